@@ -1,0 +1,15 @@
+// ============================================================================
+// ilb_clock_mux.sv
+// Clock root mux between functional and scan clock
+// ============================================================================
+
+module ilb_clock_mux (
+  input  logic func_clk,
+  input  logic scan_clk,
+  input  logic scan_mode,
+  output logic clk_out
+);
+
+  assign clk_out = scan_mode ? scan_clk : func_clk;
+
+endmodule
