@@ -1,0 +1,81 @@
+// ============================================================================
+// ilb_ingress_buffer.sv
+// Two-entry skid buffer at one ingress port
+// ============================================================================
+
+module ilb_ingress_buffer
+  import ilb_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 link_usable,
+
+  input  logic                 in_valid,
+  output logic                 in_ready,
+  input  logic [FLIT_BITS-1:0] in_flit,
+
+  output logic                 head_valid,
+  input  logic                 head_ready,
+  output logic [FLIT_BITS-1:0] head_flit
+);
+
+  logic [1:0][FLIT_BITS-1:0] entry_q;
+  logic [1:0]                count_q;
+  logic                      write_slot_q;
+  logic                      read_slot_q;
+  logic                      ready_q;
+
+  logic                      accept;
+  logic                      release_head;
+  logic [1:0]                count_next;
+
+  // --------------------------------------------------------------------------
+  // Entries
+  // --------------------------------------------------------------------------
+
+  // The free slot under the write pointer samples in_flit every cycle. The
+  // late in_valid then reaches only the count, not a 256-bit load enable.
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (ready_q && write_slot_q == slot[0]) begin
+        entry_q[slot] <= in_flit;
+      end
+    end
+  end
+
+  assign head_valid = (count_q != 2'd0);
+  assign head_flit  = entry_q[read_slot_q];
+
+  // --------------------------------------------------------------------------
+  // Pointers and ready
+  // --------------------------------------------------------------------------
+
+  assign accept       = in_valid && ready_q;
+  assign release_head = head_valid && head_ready;
+
+  always_comb begin
+    count_next = count_q;
+    if (accept && !release_head) begin
+      count_next = count_q + 2'd1;
+    end else if (release_head && !accept) begin
+      count_next = count_q - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_q      <= 2'd0;
+      write_slot_q <= 1'b0;
+      read_slot_q  <= 1'b0;
+      ready_q      <= 1'b0;
+    end else begin
+      count_q      <= count_next;
+      write_slot_q <= write_slot_q ^ accept;
+      read_slot_q  <= read_slot_q ^ release_head;
+      ready_q      <= link_usable && count_next != 2'd2;
+    end
+  end
+
+  assign in_ready = ready_q;
+
+endmodule
