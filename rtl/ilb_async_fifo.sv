@@ -23,10 +23,10 @@ module ilb_async_fifo #(
 
   logic [WIDTH-1:0] entry_q [8];
 
-  logic [3:0] wr_bin_q;
   logic [3:0] wr_gray_q;
-  logic [3:0] rd_bin_q;
   logic [3:0] rd_gray_q;
+  logic [3:0] wr_bin;
+  logic [3:0] rd_bin;
   logic [3:0] wr_gray_rd;
   logic [3:0] rd_gray_wr;
   logic [3:0] wr_bin_rd;
@@ -34,22 +34,30 @@ module ilb_async_fifo #(
   logic [3:0] wr_bin_next;
   logic [3:0] rd_bin_next;
 
+  // Each pointer is held only in Gray code. A binary copy would equal the
+  // Gray register in its top bit, and synthesis would merge the two, so the
+  // bus bit would leave a loaded counter flop and arrive late.
+
   // write side
-  assign wr_bin_next = wr_bin_q + 4'd1;
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      wr_bin[i] = ^(wr_gray_q >> i);
+    end
+  end
+
+  assign wr_bin_next = wr_bin + 4'd1;
 
   always_ff @(posedge wr_clk) begin
     if (!wr_rst_n) begin
-      wr_bin_q  <= 4'd0;
       wr_gray_q <= 4'd0;
     end else if (wr_en && !wr_full) begin
-      wr_bin_q  <= wr_bin_next;
       wr_gray_q <= wr_bin_next ^ (wr_bin_next >> 1);
     end
   end
 
   always_ff @(posedge wr_clk) begin
     if (wr_en && !wr_full) begin
-      entry_q[wr_bin_q[2:0]] <= wr_data;
+      entry_q[wr_bin[2:0]] <= wr_data;
     end
   end
 
@@ -67,18 +75,22 @@ module ilb_async_fifo #(
     end
   end
 
-  assign wr_count = wr_bin_q - rd_bin_wr;
+  assign wr_count = wr_bin - rd_bin_wr;
   assign wr_full  = wr_count[3];
 
   // read side
-  assign rd_bin_next = rd_bin_q + 4'd1;
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      rd_bin[i] = ^(rd_gray_q >> i);
+    end
+  end
+
+  assign rd_bin_next = rd_bin + 4'd1;
 
   always_ff @(posedge rd_clk) begin
     if (!rd_rst_n) begin
-      rd_bin_q  <= 4'd0;
       rd_gray_q <= 4'd0;
     end else if (rd_en && !rd_empty) begin
-      rd_bin_q  <= rd_bin_next;
       rd_gray_q <= rd_bin_next ^ (rd_bin_next >> 1);
     end
   end
@@ -97,8 +109,8 @@ module ilb_async_fifo #(
     end
   end
 
-  assign rd_count = wr_bin_rd - rd_bin_q;
+  assign rd_count = wr_bin_rd - rd_bin;
   assign rd_empty = (rd_count == 4'd0);
-  assign rd_data  = entry_q[rd_bin_q[2:0]];
+  assign rd_data  = entry_q[rd_bin[2:0]];
 
 endmodule

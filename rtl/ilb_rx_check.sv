@@ -35,7 +35,7 @@ module ilb_rx_check
   // balanced XOR tree over the selected state and data bits.
   localparam int CRC_INPUTS = 16 + 64;
 
-  typedef logic [15:0][CRC_INPUTS-1:0] crc_matrix_t;
+  typedef logic [16*CRC_INPUTS-1:0] crc_matrix_t;
 
   function automatic crc_matrix_t crc_matrix(input int bits);
     crc_matrix_t matrix;
@@ -47,7 +47,7 @@ module ilb_rx_check
         column = crc16_update(16'd0, 64'd1 << (i - 16), bits);
       end
       for (int j = 0; j < 16; j++) begin
-        matrix[j][i] = column[j];
+        matrix[j*CRC_INPUTS + i] = column[j];
       end
     end
     return matrix;
@@ -56,7 +56,7 @@ module ilb_rx_check
   function automatic logic [15:0] crc_apply(input crc_matrix_t matrix, input logic [CRC_INPUTS-1:0] state);
     logic [15:0] result;
     for (int j = 0; j < 16; j++) begin
-      result[j] = ^(matrix[j] & state);
+      result[j] = ^(matrix[j*CRC_INPUTS +: CRC_INPUTS] & state);
     end
     return result;
   endfunction
@@ -73,6 +73,8 @@ module ilb_rx_check
   logic        is_training;
   logic        checked;
   logic        crc_error;
+  logic [1:0]  header_type;
+  logic        costly;
   logic [1:0]  crc_run_q;
   logic        crc_run_lost_q;
   logic        far_trained_q;
@@ -173,13 +175,18 @@ module ilb_rx_check
     end
   end
 
-  // A CRC error counts as a lost data flit only when its type field reads
-  // data, so that realignment after a transmit reset on an idle link, whose
-  // cut training words all read as type 3, raises no fault.
+  // A CRC error is a fault when the header reads data, or carries a window
+  // total that may have been the domain's last. Credit-only flits of the
+  // partition's own carry only link totals, which every later header repeats,
+  // and realignment after an idle transmit reset frames only those and cut
+  // training words, so it raises no fault.
+  assign header_type = header[HDR_TYPE_LSB +: 2];
+  assign costly      = (header_type == TYPE_DATA) || ((header_type != TYPE_TRAINING) && header[HDR_WIN_VALID_BIT]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fault_q <= 1'b0;
-    end else if ((crc_error && (header[HDR_TYPE_LSB +: 2] == TYPE_DATA)) || dropped || lost) begin
+    end else if ((crc_error && costly) || dropped || lost) begin
       fault_q <= 1'b1;
     end
   end

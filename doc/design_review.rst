@@ -1,0 +1,187 @@
+==========================
+Kerikeri-ILB Design Review
+==========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work, against the requirements alone, by
+working concrete cases through it. A second review of the plan added five
+cases. Each finding below was shown with a failing case, and each was fixed in
+the specification before the RTL was written. The runs named in the last
+column are the testbench runs, the protocol models and the sign-off runs of
+*Kerikeri-ILB Specification*, section 12.
+
+The findings of the first review are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Both egress ports are held not ready until every domain has 32 flits
+       outstanding. When ready returns, about 256 window credits wait at the
+       selector, but credits rode only in stamped data flits, and every
+       ingress head waits for a credit. The bridge deadlocks until reset.
+     - High
+     - The selector sends a credit-only flit on a free channel whenever a
+       window total is pending and no stamped flit leaves. Credit-only flits
+       need no link credit.
+     - testbench run backpressure, and the message model with only
+       window-full domains holding data
+   * - R2
+     - With one link enabled, both ingress ports offer it a flit every two
+       cycles while it drains one in four. Its four-flit staging queue
+       overflows by the tenth flit.
+     - High
+     - The selector counts 4 staging slots per link, returned on
+       ``sel_slot_free`` as each flit leaves staging.
+     - testbench run single_link
+   * - R3
+     - A lane lagging by 7 words of wire skew plus most of a cycle of phase,
+       with a late synchronizer, reaches the deskew 8 or 9 words late against
+       a buffer for 7. Training fails or aligns one flit off.
+     - High
+     - Each lane's deskew buffer holds ``DESKEW_DEPTH + 2`` words. The
+       tolerance stays at ``DESKEW_DEPTH - 1`` words of wire skew.
+     - testbench run max_skew, with the worst phase and a random crossing
+       delay
+   * - R4
+     - The latency count took the request and grant as one two-cycle round
+       trip, but each direction crosses two register stages, which leaves no
+       slack at 12 cycles. A level request also stayed visible for three
+       cycles after its grant, so one flit could be granted twice.
+     - High
+     - Requests are pulses counted per partition and egress port, and a
+       granted partition is not granted in the next cycle. The stage table
+       is fixed at 11 cycles.
+     - testbench run latency, including back-to-back flits from one
+       partition to one egress port
+   * - R5
+     - Training marked only word 0 of each flit, so the deskew knew lane
+       offsets only modulo 4. A lane lagging by 5 words was taken as 1 word
+       late, and every data flit then failed its CRC.
+     - High
+     - Training flits carry a 3-bit index in word 0 of every lane, a period
+       of 32 words, and alignment is on index 0.
+     - testbench runs max_skew (random skew per lane, a lane that joins
+       during training) and rx_reset
+   * - R6
+     - A transmit reset at full rate loses the flits in that link's transmit
+       FIFO. The gapped domain fills its window and stops the whole direction,
+       and credits sent as increments in the lost headers are gone for good.
+     - High
+     - Credits travel as running totals. A lost flit is a link fault,
+       latched with the stalled domains, and recovery is a core reset on
+       both dies. No link-level retry, because it is not required and a
+       replay buffer would add about a quarter to the partition.
+     - testbench runs tx_reset, rx_reset and crc_error, each with recovery
+       by core reset
+   * - R7
+     - A lane reset is asserted with the lane clock stopped and released
+       before the clock returns. The core side leaves reset and reads stale
+       pointers, and the write pointer then jumps across the crossing.
+     - Medium
+     - Every crossing has a reset handshake. The core side stays in reset
+       until it has seen, through a synchronizer, the other side released.
+     - testbench runs tx_reset and rx_reset, with the clock stopped during
+       the reset
+   * - R8
+     - A group of four SRAMs standing in a row along the strip leaves 1,215
+       to 1,500 tracks of demand beside the macros against about 892 at 60%
+       use.
+     - High
+     - Both SRAM groups sit inside the central span with a pin-escape gap,
+       and no channel runs past a macro.
+     - global route of the top with no overflow
+   * - R9
+     - Four SRAMs at 5 mW each are about 17 W/mm2 over the macros. Fed from
+       point bumps 50 um apart, the drop is several percent against the top's
+       1.4% share.
+     - Medium
+     - An extra bump pair over each SRAM group, bumps given as pad
+       footprints on the M9 straps, and M5 straps across the macros' M4
+       supply pins.
+     - signoff ir at the top, and the summed drop per rail
+   * - R10
+     - A partition timed against its own mean clock arrival folds its lane
+       tree insertion into the hold arc of its timing view. At the top every
+       ``rx_data`` input then misses hold by 110 to 320 ps.
+     - High
+     - Lane ports are timed against the clock pin at both levels. The lane
+       trees aim at 150 ps, and hold delay sits next to the pins.
+     - partition sign-off with pin timing on the lane ports, and flat timing
+       hold at FF on every ``rx_data`` input
+
+The cases of the second review are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - One die leaves reset first and trains its receiver on the other's
+       training, then sends data to a receiver that has seen no training yet.
+       The flit is dropped and its domain stops. If both receivers are
+       untrained, each sends its retrain request in headers that the other
+       cannot read, and the link stays down.
+     - High
+     - Training is a two-way handshake. Each end sends its receiver-trained
+       bit in every header and training flit, and trains while either
+       receiver is untrained. Flits are sent only when both are trained.
+     - testbench runs rx_reset, tx_reset and tx_reset_idle. The testbench
+       loops each link back to itself, so two ends in different states are
+       not exercised by it.
+   * - C2
+     - A credit-only flit whose type is corrupted to read as data is
+       requested. The cancel after its CRC failure arrives with the grant, the
+       waiting count goes to -1, the partition is granted with an empty FIFO,
+       and the next good flit is never granted.
+     - High
+     - A request is sent only after the flit has passed its CRC check and
+       entered its receive FIFO, so no cancel exists. The latency is 11
+       cycles against 12.
+     - testbench runs crc_error and latency
+   * - C3
+     - Window totals of one domain sent on two links with different delays
+       arrive out of order. The older total then adds 63 credits, or leaves 33
+       outstanding, and the selector overruns the far window.
+     - High
+     - A received window total is accepted only if it is 1 to 32 ahead of
+       the stored total, modulo 64.
+     - testbench runs workload and max_skew, whose lanes and links have
+       unequal skews, and the reference model
+   * - C4
+     - After a transmit reset on a link with no data, the new flit boundary
+       differs from the old one. The far receiver stays trained on the old
+       boundary and sees only CRC errors, while the near selector uses the
+       link again and loses data.
+     - High
+     - Four consecutive CRC errors clear the receiver's trained state and
+       make both ends retrain. A transmit reset also clears the copy of the
+       far trained bit, and training lasts at least 64 flits.
+     - testbench run tx_reset_idle, a transmit reset on a link without data
+       followed by all traffic on that link
+   * - C5
+     - With 8 link credits and no allowance for PHY latency, the credit round
+       trip exceeds the 64 cycles that the credits cover, at depth 8 as well
+       as 12. Each egress port then falls below one flit per cycle.
+     - High
+     - ``LINK_CREDITS`` and ``RX_FIFO_DEPTH`` are 12, covering 96 cycles.
+       With a PHY latency of 4 cycles each way, the round trip derived from
+       the RTL is 70 to 90 cycles at depth 8 and 78 to 98 at depth 12, so
+       at depth 12 the cover falls 2 cycles short only when every wait is
+       at its largest at once.
+     - testbench run workload, with the lane model's PHY latency of 4
+       cycles and random skew up to ``DESKEW_DEPTH - 1`` words at the built
+       depth. Depth 12 is covered by the derivation only.
