@@ -6,7 +6,7 @@
 module ilb_link
   import ilb_pkg::*;
 #(
-  parameter int DESKEW_DEPTH = 8
+  parameter int DESKEW_DEPTH = 6
 ) (
   input  logic                 core_clk,
   input  logic                 core_rst_n,

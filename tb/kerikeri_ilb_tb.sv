@@ -1,0 +1,1595 @@
+// ============================================================================
+// kerikeri_ilb_tb.sv
+// Self-checking loopback testbench of the bridge
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module kerikeri_ilb_tb;
+
+  import kerikeri_ilb_tb_pkg::*;
+
+  // ============================================================== settings
+
+  localparam real GRID_NS         = 0.05;
+  localparam real LANE_LAUNCH_NS  = 0.10;
+  localparam real REG_HALF_NS     = 5.0;
+  localparam real REG_SAMPLE_NS   = 1.0;
+  localparam real REG_DRIVE_NS    = 2.0;
+  localparam int  REG_TIMEOUT     = 40;
+  localparam int  PRINTED_ERRORS  = 30;
+  localparam int  MAX_ERRORS      = 2000;
+  localparam int  READY_QUIET     = 16;
+  localparam int  STALL_CYCLES    = 1024;
+  localparam int  MEASURE_WINDOW  = 8192;
+  localparam int  FLITS_GOAL      = 1995;
+  localparam int  LATENCY_LIMIT   = 12;
+  localparam int  RECEIVE_CYCLES  = 7;
+
+  // traffic and egress ready patterns
+  localparam int TRAFFIC_SPLIT  = 0;
+  localparam int TRAFFIC_RANDOM = 1;
+  localparam int TRAFFIC_PORT0  = 2;
+  localparam int TRAFFIC_SINGLE = 3;
+
+  localparam int READY_ALWAYS     = 0;
+  localparam int READY_RANDOM     = 1;
+  localparam int READY_HOLD_BOTH  = 2;
+  localparam int READY_HOLD_PORT1 = 3;
+
+  // lane word marks
+  localparam logic [1:0] TAG_NONE    = 2'd0;
+  localparam logic [1:0] TAG_LAST    = 2'd1;
+  localparam logic [1:0] TAG_CORRUPT = 2'd2;
+  localparam logic [1:0] TAG_TYPE    = 2'd3;
+
+  // ============================================================== signals
+
+  // clocks, resets and scan
+  logic         core_clk       = 1'b0;
+  logic         core_rst_n     = 1'b1;
+  logic         reg_clk        = 1'b0;
+  logic         reg_rst_n      = 1'b1;
+  logic         scan_clk       = 1'b0;
+  logic [7:0]   scan_out;
+
+  // fabric ports
+  logic         ingress_valid [2] = '{default: 1'b0};
+  logic         ingress_ready [2];
+  logic [255:0] ingress_flit  [2] = '{default: '0};
+  logic         egress_valid  [2];
+  logic         egress_ready  [2] = '{default: 1'b0};
+  logic [255:0] egress_flit   [2];
+
+  // register port
+  logic         reg_req        = 1'b0;
+  logic         reg_write      = 1'b0;
+  logic [11:0]  reg_addr       = '0;
+  logic [31:0]  reg_wdata      = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+
+  // lanes
+  logic         tx_clk   [LINKS] = '{default: 1'b0};
+  logic         tx_rst_n [LINKS] = '{default: 1'b1};
+  logic         rx_clk   [LANES] = '{default: 1'b0};
+  logic         rx_rst_n [LANES] = '{default: 1'b1};
+  logic [15:0]  rx_data  [LANES] = '{default: '0};
+  logic [15:0]  tx_data  [LANES];
+
+  // ============================================================== design
+
+  kerikeri_ilb dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .reg_clk    (reg_clk),
+    .reg_rst_n  (reg_rst_n),
+    .scan_clk   (scan_clk),
+    .scan_mode  (1'b0),
+    .scan_en    (1'b0),
+    .scan_in    (8'h00),
+    .scan_out   (scan_out),
+
+    .in0_valid  (ingress_valid[0]),
+    .in0_ready  (ingress_ready[0]),
+    .in0_flit   (ingress_flit[0]),
+    .in1_valid  (ingress_valid[1]),
+    .in1_ready  (ingress_ready[1]),
+    .in1_flit   (ingress_flit[1]),
+
+    .out0_valid (egress_valid[0]),
+    .out0_ready (egress_ready[0]),
+    .out0_flit  (egress_flit[0]),
+    .out1_valid (egress_valid[1]),
+    .out1_ready (egress_ready[1]),
+    .out1_flit  (egress_flit[1]),
+
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+
+    .rx_clk_0  (rx_clk[0]),   .rx_rst_n_0  (rx_rst_n[0]),   .rx_data_0  (rx_data[0]),   .tx_data_0  (tx_data[0]),
+    .rx_clk_1  (rx_clk[1]),   .rx_rst_n_1  (rx_rst_n[1]),   .rx_data_1  (rx_data[1]),   .tx_data_1  (tx_data[1]),
+    .rx_clk_2  (rx_clk[2]),   .rx_rst_n_2  (rx_rst_n[2]),   .rx_data_2  (rx_data[2]),   .tx_data_2  (tx_data[2]),
+    .rx_clk_3  (rx_clk[3]),   .rx_rst_n_3  (rx_rst_n[3]),   .rx_data_3  (rx_data[3]),   .tx_data_3  (tx_data[3]),
+    .rx_clk_4  (rx_clk[4]),   .rx_rst_n_4  (rx_rst_n[4]),   .rx_data_4  (rx_data[4]),   .tx_data_4  (tx_data[4]),
+    .rx_clk_5  (rx_clk[5]),   .rx_rst_n_5  (rx_rst_n[5]),   .rx_data_5  (rx_data[5]),   .tx_data_5  (tx_data[5]),
+    .rx_clk_6  (rx_clk[6]),   .rx_rst_n_6  (rx_rst_n[6]),   .rx_data_6  (rx_data[6]),   .tx_data_6  (tx_data[6]),
+    .rx_clk_7  (rx_clk[7]),   .rx_rst_n_7  (rx_rst_n[7]),   .rx_data_7  (rx_data[7]),   .tx_data_7  (tx_data[7]),
+    .rx_clk_8  (rx_clk[8]),   .rx_rst_n_8  (rx_rst_n[8]),   .rx_data_8  (rx_data[8]),   .tx_data_8  (tx_data[8]),
+    .rx_clk_9  (rx_clk[9]),   .rx_rst_n_9  (rx_rst_n[9]),   .rx_data_9  (rx_data[9]),   .tx_data_9  (tx_data[9]),
+    .rx_clk_10 (rx_clk[10]),  .rx_rst_n_10 (rx_rst_n[10]),  .rx_data_10 (rx_data[10]),  .tx_data_10 (tx_data[10]),
+    .rx_clk_11 (rx_clk[11]),  .rx_rst_n_11 (rx_rst_n[11]),  .rx_data_11 (rx_data[11]),  .tx_data_11 (tx_data[11]),
+    .rx_clk_12 (rx_clk[12]),  .rx_rst_n_12 (rx_rst_n[12]),  .rx_data_12 (rx_data[12]),  .tx_data_12 (tx_data[12]),
+    .rx_clk_13 (rx_clk[13]),  .rx_rst_n_13 (rx_rst_n[13]),  .rx_data_13 (rx_data[13]),  .tx_data_13 (tx_data[13]),
+    .rx_clk_14 (rx_clk[14]),  .rx_rst_n_14 (rx_rst_n[14]),  .rx_data_14 (rx_data[14]),  .tx_data_14 (tx_data[14]),
+    .rx_clk_15 (rx_clk[15]),  .rx_rst_n_15 (rx_rst_n[15]),  .rx_data_15 (rx_data[15]),  .tx_data_15 (tx_data[15]),
+    .rx_clk_16 (rx_clk[16]),  .rx_rst_n_16 (rx_rst_n[16]),  .rx_data_16 (rx_data[16]),  .tx_data_16 (tx_data[16]),
+    .rx_clk_17 (rx_clk[17]),  .rx_rst_n_17 (rx_rst_n[17]),  .rx_data_17 (rx_data[17]),  .tx_data_17 (tx_data[17]),
+    .rx_clk_18 (rx_clk[18]),  .rx_rst_n_18 (rx_rst_n[18]),  .rx_data_18 (rx_data[18]),  .tx_data_18 (tx_data[18]),
+    .rx_clk_19 (rx_clk[19]),  .rx_rst_n_19 (rx_rst_n[19]),  .rx_data_19 (rx_data[19]),  .tx_data_19 (tx_data[19]),
+    .rx_clk_20 (rx_clk[20]),  .rx_rst_n_20 (rx_rst_n[20]),  .rx_data_20 (rx_data[20]),  .tx_data_20 (tx_data[20]),
+    .rx_clk_21 (rx_clk[21]),  .rx_rst_n_21 (rx_rst_n[21]),  .rx_data_21 (rx_data[21]),  .tx_data_21 (tx_data[21]),
+    .rx_clk_22 (rx_clk[22]),  .rx_rst_n_22 (rx_rst_n[22]),  .rx_data_22 (rx_data[22]),  .tx_data_22 (tx_data[22]),
+    .rx_clk_23 (rx_clk[23]),  .rx_rst_n_23 (rx_rst_n[23]),  .rx_data_23 (rx_data[23]),  .tx_data_23 (tx_data[23]),
+    .rx_clk_24 (rx_clk[24]),  .rx_rst_n_24 (rx_rst_n[24]),  .rx_data_24 (rx_data[24]),  .tx_data_24 (tx_data[24]),
+    .rx_clk_25 (rx_clk[25]),  .rx_rst_n_25 (rx_rst_n[25]),  .rx_data_25 (rx_data[25]),  .tx_data_25 (tx_data[25]),
+    .rx_clk_26 (rx_clk[26]),  .rx_rst_n_26 (rx_rst_n[26]),  .rx_data_26 (rx_data[26]),  .tx_data_26 (tx_data[26]),
+    .rx_clk_27 (rx_clk[27]),  .rx_rst_n_27 (rx_rst_n[27]),  .rx_data_27 (rx_data[27]),  .tx_data_27 (tx_data[27]),
+    .rx_clk_28 (rx_clk[28]),  .rx_rst_n_28 (rx_rst_n[28]),  .rx_data_28 (rx_data[28]),  .tx_data_28 (tx_data[28]),
+    .rx_clk_29 (rx_clk[29]),  .rx_rst_n_29 (rx_rst_n[29]),  .rx_data_29 (rx_data[29]),  .tx_data_29 (tx_data[29]),
+    .rx_clk_30 (rx_clk[30]),  .rx_rst_n_30 (rx_rst_n[30]),  .rx_data_30 (rx_data[30]),  .tx_data_30 (tx_data[30]),
+    .rx_clk_31 (rx_clk[31]),  .rx_rst_n_31 (rx_rst_n[31]),  .rx_data_31 (rx_data[31]),  .tx_data_31 (tx_data[31]),
+
+    .tx_clk_0  (tx_clk[0]),   .tx_rst_n_0  (tx_rst_n[0]),
+    .tx_clk_1  (tx_clk[1]),   .tx_rst_n_1  (tx_rst_n[1]),
+    .tx_clk_2  (tx_clk[2]),   .tx_rst_n_2  (tx_rst_n[2]),
+    .tx_clk_3  (tx_clk[3]),   .tx_rst_n_3  (tx_rst_n[3]),
+    .tx_clk_4  (tx_clk[4]),   .tx_rst_n_4  (tx_rst_n[4]),
+    .tx_clk_5  (tx_clk[5]),   .tx_rst_n_5  (tx_rst_n[5]),
+    .tx_clk_6  (tx_clk[6]),   .tx_rst_n_6  (tx_rst_n[6]),
+    .tx_clk_7  (tx_clk[7]),   .tx_rst_n_7  (tx_rst_n[7])
+  );
+
+  // ============================================================== run state
+
+  string       test_name      = "workload";
+  bit          config_done    = 1'b0;
+  int          error_count    = 0;
+  logic [63:0] random_state   = 64'h0;
+  real         core_period_ns = 1.0;
+  real         watchdog_ns    = 40000.0;
+  bit          trace          = 1'b0;
+  longint      cycle          = 0;
+
+  function automatic void fail(input string message);
+    error_count = error_count + 1;
+    if (error_count <= PRINTED_ERRORS) begin
+      $display("[%0.2f ns] ERROR %s", $realtime, message);
+    end
+  endfunction
+
+  function automatic logic [31:0] random32();
+    random_state = xorshift64(random_state);
+    return random_state[47:16];
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random32() % limit);
+  endfunction
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d errors in run %s", error_count, test_name);
+    end
+    $finish;
+  endtask
+
+  // ============================================================== clocks
+
+  initial begin : core_clock
+    wait (config_done);
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin : register_clock
+    #0.25;
+    forever begin
+      #(REG_HALF_NS);
+      reg_clk = ~reg_clk;
+    end
+  end
+
+  initial begin : scan_clock
+    forever begin
+      #5.0;
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  // ============================================================== lane model
+  // Each lane is a word queue from the link's transmit clock to the lane's
+  // receive clock, prefilled with the PHY latency plus the lane skew. It
+  // counts words, not time, because a recovered clock drifts against the
+  // core but never against its own data. Both ends run on free copies of
+  // the clocks, so a port clock stopped in reset loses no word.
+
+  typedef struct packed {
+    logic [15:0] data;
+    logic [1:0]  tag;
+  } lane_word_t;
+
+  lane_word_t lane_queue [LANES][$];
+
+  int  lane_skew    [LANES] = '{default: 0};
+  int  phase_low    [LANES] = '{default: 0};
+  int  phase_high   [LANES] = '{default: 19};
+  int  phase_now    [LANES] = '{default: 0};
+  bit  rx_clock_run [LANES] = '{default: 1'b1};
+  int  tx_phase     [LINKS] = '{default: 0};
+  bit  tx_clock_run [LINKS] = '{default: 1'b1};
+
+  // phase wander in steps of GRID_NS, within each lane's band
+  function automatic int drift_step(input int lane);
+    int step;
+    step = 0;
+    if (random_below(24) == 0) begin
+      step = (random_below(2) == 0) ? 1 : -1;
+      if (phase_now[lane] + step > phase_high[lane] || phase_now[lane] + step < phase_low[lane]) begin
+        step = -step;
+      end
+      phase_now[lane] = phase_now[lane] + step;
+    end
+    return step;
+  endfunction
+
+  // latency and error-injection marks
+  longint latency_watch_id    = -1;
+  int     latency_lanes_seen  = 0;
+  real    latency_last_word   = 0.0;
+  int     latency_link        = -1;
+  real    latency_out_time    = 0.0;
+  bit     latency_delivered   = 1'b0;
+  longint corrupt_id          = -1;
+  bit     corrupt_tagged      = 1'b0;
+  bit     corrupt_done        = 1'b0;
+  int     corrupt_link        = -1;
+  int     corrupt_domain      = -1;
+  int     corrupt_seq         = -1;
+  int     type_link           = -1;
+  bit     type_done           = 1'b0;
+  longint repeat_id           = -1;
+  bit     repeat_done         = 1'b0;
+
+  function automatic logic [15:0] pop_lane(input int lane);
+    lane_word_t word;
+    if (lane_queue[lane].size() == 0) begin
+      fail($sformatf("lane model %0d ran dry", lane));
+      return 16'h0000;
+    end
+    word = lane_queue[lane].pop_front();
+    if (word.tag == TAG_LAST) begin
+      latency_lanes_seen = latency_lanes_seen + 1;
+      if ($realtime > latency_last_word) begin
+        latency_last_word = $realtime;
+      end
+    end
+    if (word.tag == TAG_TYPE) begin
+      word.data = word.data ^ 16'h0008;
+      type_done = 1'b1;
+    end
+    if (word.tag == TAG_CORRUPT) begin
+      word.data = word.data ^ 16'h0020;
+      corrupt_done = 1'b1;
+    end
+    return word.data;
+  endfunction
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    initial begin : receive_clock
+      logic [15:0] word;
+      wait (config_done);
+      #(GRID_NS * (phase_now[lane] + 1));
+      forever begin
+        if (rx_clock_run[lane]) begin
+          rx_clk[lane] = 1'b1;
+        end
+        word = pop_lane(lane);
+        #(LANE_LAUNCH_NS);
+        rx_data[lane] = word;
+        #(0.5 - LANE_LAUNCH_NS);
+        rx_clk[lane] = 1'b0;
+        #(0.5 + GRID_NS * drift_step(lane));
+      end
+    end
+  end
+
+  // ============================================================== transmit monitor
+
+  logic [255:0] frame_flit      [LINKS];
+  int           frame_word      [LINKS] = '{default: 0};
+  bit           frame_locked    [LINKS] = '{default: 1'b0};
+  bit           frame_training  [LINKS] = '{default: 1'b0};
+  int           frame_index     [LINKS] = '{default: 0};
+  bit           frame_reported  [LINKS] = '{default: 1'b0};
+  longint       data_flits_sent [LINKS] = '{default: 0};
+  logic [255:0] repeat_flit     [LINKS];
+  int           repeat_words    [LINKS] = '{default: 0};
+
+  // training format, CRC, data count and lane marks
+  function automatic void check_transmitted(input int link, input logic [255:0] flit);
+    bit     training;
+    longint id;
+    training = 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      if (flit[16*n+3 +: 13] != TRAIN_MARK || flit[16*n +: 3] != flit[2:0]) begin
+        training = 1'b0;
+      end
+    end
+
+    // one report of a bad training word per link
+    if (training) begin
+      if (flit[79:65] != TRAIN_FILL[15:1] && !frame_reported[link]) begin
+        frame_reported[link] = 1'b1;
+        fail($sformatf("link %0d training flit word 1 lane 0 reads %04h", link, flit[79:64]));
+      end
+      for (int position = 5; position < 16; position++) begin
+        if (flit[16*position +: 16] != TRAIN_FILL && !frame_reported[link]) begin
+          frame_reported[link] = 1'b1;
+          fail($sformatf("link %0d training flit word %0d lane %0d reads %04h",
+                         link, position / 4, position % 4, flit[16*position +: 16]));
+        end
+      end
+      if (frame_training[link] && int'(flit[2:0]) != (frame_index[link] + 1) % 8) begin
+        fail($sformatf("link %0d training index %0d follows %0d", link, flit[2:0], frame_index[link]));
+      end
+      frame_training[link] = 1'b1;
+      frame_index[link] = int'(flit[2:0]);
+      return;
+    end
+
+    frame_training[link] = 1'b0;
+    if (crc16(flit[239:0]) != flit[255:240]) begin
+      fail($sformatf("link %0d transmitted a flit with a bad CRC (header %08h)", link, flit[31:0]));
+      return;
+    end
+
+    case (flit[4:3])
+      TYPE_DATA: begin
+        id = longint'(flit[63:32]);
+        data_flits_sent[link] = data_flits_sent[link] + 1;
+        if (id == latency_watch_id) begin
+          latency_link = link;
+          for (int n = 0; n < 4; n++) begin
+            lane_queue[4*link+n][lane_queue[4*link+n].size()-1].tag = TAG_LAST;
+          end
+        end
+        if (id == repeat_id && !repeat_done) begin
+          repeat_done = 1'b1;
+          repeat_flit[link] = flit;
+          repeat_words[link] = 4;
+        end
+        if (id == corrupt_id && !corrupt_tagged) begin
+          corrupt_tagged = 1'b1;
+          corrupt_link = link;
+          lane_queue[4*link+1][lane_queue[4*link+1].size()-2].tag = TAG_CORRUPT;
+        end
+      end
+      TYPE_CREDIT: begin
+      end
+      default: begin
+        fail($sformatf("link %0d transmitted flit type %0d", link, flit[4:3]));
+      end
+    endcase
+  endfunction
+
+  // framing on the training marks
+  function automatic void sample_link(input int link);
+    logic [15:0] words [4];
+    bit          mark;
+    // a marked data flit is sent again in place of the flit that follows it
+    for (int n = 0; n < 4; n++) begin
+      words[n] = tx_data[4*link+n];
+      if (repeat_words[link] > 0) begin
+        lane_queue[4*link+n].push_back('{data: repeat_flit[link][64*(4-repeat_words[link]) + 16*n +: 16], tag: TAG_NONE});
+      end else begin
+        lane_queue[4*link+n].push_back('{data: words[n], tag: TAG_NONE});
+      end
+    end
+    if (repeat_words[link] > 0) begin
+      repeat_words[link] = repeat_words[link] - 1;
+    end
+
+    if (!tx_rst_n[link] || !core_rst_n) begin
+      frame_locked[link] = 1'b0;
+      frame_training[link] = 1'b0;
+      return;
+    end
+
+    mark = 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      if (words[n][15:3] != TRAIN_MARK || words[n][2:0] != words[0][2:0]) begin
+        mark = 1'b0;
+      end
+    end
+    if (mark) begin
+      if (frame_locked[link] && frame_word[link] != 0) begin
+        fail($sformatf("link %0d moved its flit boundary without a reset", link));
+      end
+      frame_locked[link] = 1'b1;
+      frame_word[link] = 0;
+    end
+    if (!frame_locked[link]) begin
+      return;
+    end
+
+    // a credit-only header bit flipped so that its type reads data
+    if (frame_word[link] == 0 && !mark && words[0][4:3] == TYPE_CREDIT && link == type_link && !type_done) begin
+      lane_queue[4*link][lane_queue[4*link].size()-1].tag = TAG_TYPE;
+      type_link = -1;
+    end
+
+    for (int n = 0; n < 4; n++) begin
+      frame_flit[link][64*frame_word[link] + 16*n +: 16] = words[n];
+    end
+    frame_word[link] = frame_word[link] + 1;
+    if (frame_word[link] == 4) begin
+      frame_word[link] = 0;
+      check_transmitted(link, frame_flit[link]);
+    end
+  endfunction
+
+  // tx_data sampled in mid-cycle of the free clock
+  for (genvar link = 0; link < LINKS; link++) begin : g_link
+    initial begin : transmit_clock
+      wait (config_done);
+      #(GRID_NS * (tx_phase[link] + 1));
+      forever begin
+        if (tx_clock_run[link]) begin
+          tx_clk[link] = 1'b1;
+        end
+        #0.5;
+        tx_clk[link] = 1'b0;
+        sample_link(link);
+        #0.5;
+      end
+    end
+  end
+
+  // ============================================================== scoreboard
+
+  typedef struct packed {
+    logic [207:0] payload;
+    logic [63:0]  position;
+  } waiting_flit_t;
+
+  waiting_flit_t expected       [DOMAINS][$];
+  longint       accepted_count  [DOMAINS] = '{default: 0};
+  longint       last_progress   [DOMAINS] = '{default: 0};
+  longint       ingress_total   = 0;
+  longint       egress_total    = 0;
+  longint       ingress_port_total [2] = '{default: 0};
+  int           reset_edges     = 0;
+  int           release_edges   = 0;
+  bit           egress_held     [2] = '{default: 1'b0};
+  logic [255:0] egress_held_flit [2];
+
+  function automatic void clear_scoreboard();
+    for (int domain = 0; domain < DOMAINS; domain++) begin
+      expected[domain].delete();
+      accepted_count[domain] = 0;
+      last_progress[domain] = cycle;
+    end
+    egress_held[0] = 1'b0;
+    egress_held[1] = 1'b0;
+    latency_watch_id = -1;
+    corrupt_id = -1;
+    repeat_id = -1;
+  endfunction
+
+  function automatic void record_ingress(input int port, input logic [255:0] flit);
+    int domain;
+    domain = int'(flit[2:0]);
+    if (expected[domain].size() == 0) begin
+      last_progress[domain] = cycle;
+    end
+    if (longint'(flit[63:32]) == corrupt_id) begin
+      corrupt_domain = domain;
+      corrupt_seq = int'(accepted_count[domain] % 256);
+    end
+    if (trace) begin
+      $display("[%0.2f ns] in%0d accepts flit %0d, domain %0d, position %0d",
+               $realtime, port, flit[63:32], domain, accepted_count[domain]);
+    end
+    expected[domain].push_back('{payload: flit[239:32], position: accepted_count[domain]});
+    accepted_count[domain] = accepted_count[domain] + 1;
+    ingress_total = ingress_total + 1;
+    ingress_port_total[port] = ingress_port_total[port] + 1;
+  endfunction
+
+  function automatic void check_egress(input int port, input logic [255:0] flit);
+    int domain;
+    int found;
+    domain = int'(flit[2:0]);
+    egress_total = egress_total + 1;
+    if (trace) begin
+      $display("[%0.2f ns] out%0d delivers flit %0d, domain %0d, sequence %0d",
+               $realtime, port, flit[63:32], domain, flit[12:5]);
+    end
+
+    if (domain / 4 != port) begin
+      fail($sformatf("egress port %0d delivered domain %0d", port, domain));
+    end
+    if (flit[4:3] != TYPE_DATA) begin
+      fail($sformatf("egress port %0d delivered flit type %0d", port, flit[4:3]));
+    end
+    if (crc16(flit[239:0]) != flit[255:240]) begin
+      fail($sformatf("egress port %0d flit %0d has CRC %04h, expected %04h",
+                     port, flit[63:32], flit[255:240], crc16(flit[239:0])));
+    end
+
+    found = -1;
+    for (int index = 0; index < expected[domain].size(); index++) begin
+      if (expected[domain][index].payload == flit[239:32]) begin
+        found = index;
+        break;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("egress port %0d delivered flit %0d of domain %0d that is not waiting (duplicate, corrupted or never accepted)",
+                     port, flit[63:32], domain));
+      return;
+    end
+    if (found > 0) begin
+      fail($sformatf("domain %0d delivered flit %0d (position %0d) ahead of flit %0d (position %0d)",
+                     domain, flit[63:32], expected[domain][found].position,
+                     expected[domain][0].payload[31:0], expected[domain][0].position));
+    end
+    if (flit[12:5] != expected[domain][found].position[7:0]) begin
+      fail($sformatf("domain %0d flit %0d carries sequence %0d, its position is %0d",
+                     domain, flit[63:32], flit[12:5], expected[domain][found].position));
+    end
+    expected[domain].delete(found);
+    last_progress[domain] = cycle;
+
+    if (longint'(flit[63:32]) == latency_watch_id) begin
+      latency_out_time = $realtime;
+      latency_delivered = 1'b1;
+    end
+  endfunction
+
+  // egress before ingress, port 0 before port 1
+  always @(posedge core_clk) begin : core_monitor
+    cycle = cycle + 1;
+    // core reset
+    if (!core_rst_n) begin
+      reset_edges = reset_edges + 1;
+      release_edges = 0;
+      if (reset_edges == 1) begin
+        clear_scoreboard();
+      end else if (ingress_ready[0] || ingress_ready[1] || egress_valid[0] || egress_valid[1]) begin
+        fail("a fabric port is active during core reset");
+      end
+    end else begin
+      reset_edges = 0;
+      if (release_edges < 1000000) begin
+        release_edges = release_edges + 1;
+      end
+      if (release_edges <= READY_QUIET && (ingress_ready[0] || ingress_ready[1])) begin
+        fail($sformatf("ingress ready %0d cycles after core reset, before any link can train", release_edges));
+      end
+
+      // egress
+      for (int port = 0; port < 2; port++) begin
+        if (egress_held[port] && (!egress_valid[port] || egress_flit[port] != egress_held_flit[port])) begin
+          fail($sformatf("egress port %0d withdrew or changed a flit before it was taken", port));
+        end
+        if (egress_valid[port] && egress_ready[port]) begin
+          check_egress(port, egress_flit[port]);
+        end
+        egress_held[port] = egress_valid[port] && !egress_ready[port];
+        egress_held_flit[port] = egress_flit[port];
+      end
+
+      // ingress
+      for (int port = 0; port < 2; port++) begin
+        if (ingress_valid[port] && ingress_ready[port]) begin
+          record_ingress(port, ingress_flit[port]);
+        end
+      end
+
+      // window of 32 at the far die, plus the ingress skid and egress buffer
+      for (int domain = 0; domain < DOMAINS; domain++) begin
+        if (expected[domain].size() > WINDOW + INGRESS_SKID + EGRESS_BUFFER) begin
+          fail($sformatf("domain %0d has %0d flits accepted and not delivered", domain, expected[domain].size()));
+        end
+      end
+    end
+    if (error_count > MAX_ERRORS) begin
+      finish_run();
+    end
+  end
+
+  function automatic logic [7:0] stuck_domains(input int idle_cycles);
+    logic [7:0] mask;
+    mask = '0;
+    for (int domain = 0; domain < DOMAINS; domain++) begin
+      if (expected[domain].size() > 0 && cycle - last_progress[domain] > longint'(idle_cycles)) begin
+        mask[domain] = 1'b1;
+      end
+    end
+    return mask;
+  endfunction
+
+  // ============================================================== fabric drivers
+  // Inputs are computed on the clock edge and applied a tenth of a period
+  // later, to avoid a race with the design's own edge.
+
+  bit           traffic_on      = 1'b0;
+  int           traffic_mode    = TRAFFIC_SPLIT;
+  int           ready_mode      = READY_ALWAYS;
+  longint       next_flit_id    = 1;
+  int           rotation        [2] = '{default: 0};
+  bit           single_pending  [2] = '{default: 1'b0};
+  int           single_domain   [2] = '{default: 0};
+  bit           single_watch    = 1'b0;
+  logic         next_valid      [2] = '{default: 1'b0};
+  logic [255:0] next_flit       [2] = '{default: '0};
+  logic         next_ready      [2] = '{default: 1'b0};
+
+  function automatic logic [255:0] make_flit(input int domain);
+    logic [255:0] flit;
+    for (int word = 0; word < 8; word++) begin
+      flit[32*word +: 32] = random32();
+    end
+    flit[2:0] = domain[2:0];
+    flit[63:32] = next_flit_id[31:0];
+    next_flit_id = next_flit_id + 1;
+    return flit;
+  endfunction
+
+  function automatic int pick_domain(input int port);
+    int domain;
+    case (traffic_mode)
+      TRAFFIC_SPLIT: begin
+        domain = 4 * port + rotation[port];
+        rotation[port] = (rotation[port] + 1) % 4;
+      end
+      TRAFFIC_RANDOM: domain = random_below(DOMAINS);
+      TRAFFIC_PORT0:  domain = 2 * port + random_below(2);
+      default:        domain = single_domain[port];
+    endcase
+    return domain;
+  endfunction
+
+  always @(posedge core_clk) begin : fabric_driver
+    for (int port = 0; port < 2; port++) begin
+      // ingress flit, held until taken
+      next_valid[port] = ingress_valid[port];
+      next_flit[port] = ingress_flit[port];
+      if (!ingress_valid[port] || ingress_ready[port]) begin
+        next_valid[port] = 1'b0;
+        if (traffic_on && (traffic_mode != TRAFFIC_SINGLE || single_pending[port])) begin
+          next_valid[port] = 1'b1;
+          next_flit[port] = make_flit(pick_domain(port));
+          if (traffic_mode == TRAFFIC_SINGLE) begin
+            single_pending[port] = 1'b0;
+            if (single_watch) begin
+              latency_watch_id = longint'(next_flit[port][63:32]);
+            end
+          end
+        end
+      end
+
+      // egress ready
+      case (ready_mode)
+        READY_ALWAYS:     next_ready[port] = 1'b1;
+        READY_RANDOM:     next_ready[port] = random_below(8) != 0;
+        READY_HOLD_BOTH:  next_ready[port] = 1'b0;
+        default:          next_ready[port] = (port == 0);
+      endcase
+    end
+  end
+
+  initial begin : fabric_apply
+    forever begin
+      @(posedge core_clk);
+      #(core_period_ns * 0.1);
+      for (int port = 0; port < 2; port++) begin
+        ingress_valid[port] = next_valid[port];
+        ingress_flit[port] = next_flit[port];
+        egress_ready[port] = next_ready[port];
+      end
+    end
+  end
+
+  // ============================================================== register port
+
+  int  reg_reset_edges  = 0;
+  int  core_reset_edges = 0;
+
+  // four-phase rules, sampled 1 ns after reg_clk rises
+  initial begin : register_protocol
+    logic request_at_edge;
+    logic reset_at_edge;
+    logic acknowledge_before;
+    acknowledge_before = 1'b0;
+    forever begin
+      @(posedge reg_clk);
+      request_at_edge = reg_req;
+      reset_at_edge = reg_rst_n;
+      #(REG_SAMPLE_NS);
+      if (reset_at_edge && reg_rst_n) begin
+        if (!acknowledge_before && reg_ack && !request_at_edge) begin
+          fail("reg_ack rose with no request");
+        end
+        if (acknowledge_before && !reg_ack && request_at_edge) begin
+          fail("reg_ack fell while the request was still high");
+        end
+      end
+      if (!core_rst_n) begin
+        core_reset_edges = core_reset_edges + 1;
+        if (core_reset_edges >= 2 && reg_ack) begin
+          fail("reg_ack high during core reset");
+        end
+      end else begin
+        core_reset_edges = 0;
+      end
+      if (!reg_rst_n) begin
+        reg_reset_edges = reg_reset_edges + 1;
+        if (reg_reset_edges >= 2 && reg_ack) begin
+          fail("reg_ack high during reg_rst_n");
+        end
+      end else begin
+        reg_reset_edges = 0;
+      end
+      acknowledge_before = reg_ack;
+    end
+  end
+
+  // aligned = 0 drives at once, for the first cycle after a reset
+  task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, input bit aligned = 1'b1);
+    int waited;
+    if (aligned) begin
+      @(posedge reg_clk);
+      #(REG_DRIVE_NS);
+    end
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      #(REG_SAMPLE_NS);
+      waited = waited + 1;
+    end while (!reg_ack && waited < REG_TIMEOUT);
+    if (!reg_ack) begin
+      fail($sformatf("no reg_ack for the access to %03h", address));
+    end
+    read_data = reg_rdata;
+
+    #(REG_DRIVE_NS - REG_SAMPLE_NS);
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      #(REG_SAMPLE_NS);
+      waited = waited + 1;
+    end while (reg_ack && waited < REG_TIMEOUT);
+    if (reg_ack) begin
+      fail($sformatf("reg_ack stays high after the access to %03h", address));
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    reg_access(1'b0, address, '0, data);
+  endtask
+
+  task automatic reg_write_value(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    reg_access(1'b1, address, data, ignored);
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] mask,
+                                 input logic [31:0] value, input string name);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (value & mask)) begin
+      fail($sformatf("%s reads %08h, expected %08h under mask %08h", name, data, value, mask));
+    end
+  endtask
+
+  // ============================================================== run steps
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // settles after the monitor has counted the edge
+  task automatic wait_settled();
+    @(posedge core_clk);
+    #(core_period_ns * 0.25);
+  endtask
+
+  task automatic wait_trained(input int timeout_cycles);
+    logic [31:0] data;
+    longint      start;
+    start = cycle;
+    data = '0;
+    while (data[7:0] != 8'hFF && cycle - start < longint'(timeout_cycles)) begin
+      wait_cycles(100);
+      reg_read(REG_LINK_TRAINED, data);
+    end
+    if (data[7:0] != 8'hFF) begin
+      fail($sformatf("LINK_TRAINED reads %02h after %0d cycles", data[7:0], timeout_cycles));
+    end else begin
+      $display("[%0.2f ns] all links trained", $realtime);
+    end
+  endtask
+
+  task automatic configure_lanes(input bit worst_phase);
+    int first;
+    int last;
+    for (int link = 0; link < LINKS; link++) begin
+      tx_phase[link] = random_below(20);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_skew[lane] = random_below(DESKEW_DEPTH);
+      phase_now[lane] = 8 + random_below(4);
+      phase_low[lane] = phase_now[lane] - 8;
+      phase_high[lane] = phase_now[lane] + 8;
+    end
+
+    // one lane at no skew and early phase, another at full skew and late phase
+    if (worst_phase) begin
+      for (int link = 0; link < LINKS; link++) begin
+        first = random_below(4);
+        last = (first + 1 + random_below(3)) % 4;
+        lane_skew[4*link+first] = 0;
+        phase_low[4*link+first] = 0;
+        phase_high[4*link+first] = 8;
+        phase_now[4*link+first] = random_below(9);
+        lane_skew[4*link+last] = DESKEW_DEPTH - 1;
+        phase_low[4*link+last] = 11;
+        phase_high[4*link+last] = 19;
+        phase_now[4*link+last] = 11 + random_below(9);
+      end
+    end
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_queue[lane].delete();
+      for (int word = 0; word < PHY_LATENCY + lane_skew[lane]; word++) begin
+        lane_queue[lane].push_back('{data: 16'h0000, tag: TAG_NONE});
+      end
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      $display("link %0d skew %0d %0d %0d %0d words", link,
+               lane_skew[4*link], lane_skew[4*link+1], lane_skew[4*link+2], lane_skew[4*link+3]);
+    end
+  endtask
+
+  // Every reset falls after time zero, so its synchronizer sees an edge.
+  task automatic power_on_reset();
+    #0.1;
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_rst_n[lane] = 1'b0;
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      tx_rst_n[link] = 1'b0;
+    end
+    #25;
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_rst_n[lane] = 1'b1;
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      tx_rst_n[link] = 1'b1;
+    end
+    reg_rst_n = 1'b1;
+    #5.3;
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset_pulse();
+    @(posedge core_clk);
+    #(core_period_ns * 0.3);
+    core_rst_n = 1'b0;
+    wait_cycles(20);
+    @(posedge reg_clk);
+    #(REG_DRIVE_NS + 1.0);
+    core_rst_n = 1'b1;
+  endtask
+
+  // core reset, then a register read in the first reg_clk cycle after it
+  task automatic recover_by_core_reset();
+    logic [31:0] data;
+    core_reset_pulse();
+    reg_access(1'b0, REG_ID, '0, data, 1'b0);
+    if (data != ID_VALUE) begin
+      fail($sformatf("ID reads %08h in the first access after core reset", data));
+    end
+    wait_trained(4000);
+    expect_register(REG_LINK_FAULT,   32'hFF, 32'h00, "LINK_FAULT after core reset");
+    expect_register(REG_DOMAIN_STALL, 32'hFF, 32'h00, "DOMAIN_STALL after core reset");
+  endtask
+
+  task automatic drain_and_check(input int timeout_cycles);
+    int waited;
+    int left;
+    traffic_on = 1'b0;
+    ready_mode = READY_ALWAYS;
+    waited = 0;
+    left = 1;
+    while (left != 0 && waited < timeout_cycles) begin
+      wait_cycles(10);
+      waited = waited + 10;
+      left = 0;
+      for (int domain = 0; domain < DOMAINS; domain++) begin
+        left = left + expected[domain].size();
+      end
+    end
+    wait_cycles(200);
+    for (int domain = 0; domain < DOMAINS; domain++) begin
+      if (expected[domain].size() != 0) begin
+        fail($sformatf("domain %0d: %0d of %0d accepted flits never delivered",
+                       domain, expected[domain].size(), accepted_count[domain]));
+      end
+    end
+    left = 0;
+    for (int domain = 0; domain < DOMAINS; domain++) begin
+      left = left + int'(accepted_count[domain]);
+    end
+    $display("[%0.2f ns] drained, %0d flits delivered since the last core reset", $realtime, left);
+  endtask
+
+  task automatic expect_clean_status();
+    expect_register(REG_LINK_TRAINED,    32'hFFFFFFFF, 32'hFF, "LINK_TRAINED");
+    expect_register(REG_LINK_FAULT,      32'hFFFFFFFF, 32'h00, "LINK_FAULT");
+    expect_register(REG_DOMAIN_STALL,    32'hFFFFFFFF, 32'h00, "DOMAIN_STALL");
+    expect_register(REG_PROTOCOL_ERRORS, 32'hFFFFFFFF, 32'h00, "PROTOCOL_ERRORS");
+    for (int link = 0; link < LINKS; link++) begin
+      expect_register(REG_LINK_STATUS + 12'(4 * link), 32'hFFFFFFFF, 32'h00000003,
+                      $sformatf("LINK_STATUS_%0d", link));
+    end
+  endtask
+
+  // A lost flit stalls its domain, and other domains of its port may wait
+  // behind it at ingress. A port never stops with no stalled domain.
+  task automatic expect_link_fault(input int link);
+    logic [7:0]  stuck;
+    logic [7:0]  port_mask;
+    logic [31:0] fault;
+    logic [31:0] stall;
+    logic [31:0] state;
+    stuck = stuck_domains(STALL_CYCLES + 100);
+    reg_read(REG_LINK_FAULT, fault);
+    reg_read(REG_DOMAIN_STALL, stall);
+    $display("[%0.2f ns] domains waiting %02h, LINK_FAULT %02h, DOMAIN_STALL %02h",
+             $realtime, stuck, fault[7:0], stall[7:0]);
+    if ((fault[7:0] & ~(8'h01 << link)) != 0) begin
+      fail($sformatf("LINK_FAULT %02h names a link other than %0d", fault[7:0], link));
+    end
+    if (stuck != 0 && !fault[link]) begin
+      fail($sformatf("flits of domains %02h were lost but LINK_FAULT bit %0d is clear", stuck, link));
+    end
+    expect_register(REG_LINK_STATUS + 12'(4 * link), 32'h4, {29'h0, fault[link], 2'b00},
+                    $sformatf("LINK_STATUS_%0d fault", link));
+    if ((stall[7:0] & ~stuck) != 0) begin
+      fail($sformatf("DOMAIN_STALL reads %02h but domains %02h deliver", stall[7:0], stall[7:0] & ~stuck));
+    end
+    for (int port = 0; port < 2; port++) begin
+      port_mask = 8'h0F << (4 * port);
+      if ((stuck & port_mask) != 0 && (stall[7:0] & port_mask) == 0) begin
+        fail($sformatf("domains %02h of port %0d stopped with none stalled", stuck & port_mask, port));
+      end
+    end
+    for (int domain = 0; domain < DOMAINS; domain++) begin
+      if (stuck[domain]) begin
+        reg_read(REG_DOMAIN_STATE + 12'(4 * domain), state);
+        $display("DOMAIN_STATE_%0d reads %08h, %0d flits waiting", domain, state, expected[domain].size());
+        if (state[29:24] > 6'd32) begin
+          fail($sformatf("DOMAIN_STATE_%0d shows %0d window credits outstanding", domain, state[29:24]));
+        end
+        if (stall[domain] && (state[7:0] != expected[domain][0].position[7:0] || state[8] || !state[9])) begin
+          fail($sformatf("DOMAIN_STATE_%0d reads %08h, expected head %0d, not present, stalled",
+                         domain, state, expected[domain][0].position[7:0]));
+        end
+      end
+    end
+  endtask
+
+  // reset asserted and released with the clock stopped
+  task automatic stop_receive_lane(input int lane);
+    rx_clock_run[lane] = 1'b0;
+    #3.1;
+    rx_rst_n[lane] = 1'b0;
+    #40.0;
+    rx_rst_n[lane] = 1'b1;
+    #20.0;
+    rx_clock_run[lane] = 1'b1;
+  endtask
+
+  // clock stopped inside the reset
+  task automatic stop_transmit_link(input int link);
+    tx_rst_n[link] = 1'b0;
+    #3.1;
+    tx_clock_run[link] = 1'b0;
+    #40.0;
+    tx_rst_n[link] = 1'b1;
+    #20.0;
+    tx_clock_run[link] = 1'b1;
+  endtask
+
+  // ============================================================== runs
+
+  // sustained workload and throughput window
+  task automatic run_workload();
+    longint ingress_start;
+    longint egress_start;
+    real    start_ns;
+    int     ingress_rate;
+    int     egress_rate;
+    traffic_mode = TRAFFIC_SPLIT;
+    ready_mode = READY_ALWAYS;
+    traffic_on = 1'b1;
+    wait_trained(3000);
+    wait_cycles(1000);
+
+    wait_settled();
+    ingress_start = ingress_total;
+    egress_start = egress_total;
+    start_ns = $realtime;
+    repeat (MEASURE_WINDOW - 1) @(posedge core_clk);
+    wait_settled();
+    ingress_rate = int'((ingress_total - ingress_start) * 1000 / longint'(MEASURE_WINDOW));
+    egress_rate = int'((egress_total - egress_start) * 1000 / longint'(MEASURE_WINDOW));
+    $display("FIGURE window_start_ns %0d", int'(start_ns));
+    $display("FIGURE window_end_ns %0d", int'($realtime));
+    $display("FIGURE ingress_flits_per_kcycle %0d", ingress_rate);
+    $display("FIGURE egress_flits_per_kcycle %0d", egress_rate);
+    if (ingress_rate < FLITS_GOAL || egress_rate < FLITS_GOAL) begin
+      fail($sformatf("throughput %0d in, %0d out per 1000 cycles, goal %0d", ingress_rate, egress_rate, FLITS_GOAL));
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      $display("link %0d carried %0d data flits", link, data_flits_sent[link]);
+    end
+
+    drain_and_check(2000);
+    expect_clean_status();
+  endtask
+
+  // lane 23 reset before its link trains, so it joins training late
+  task automatic run_max_skew();
+    traffic_mode = TRAFFIC_SPLIT;
+    ready_mode = READY_RANDOM;
+    traffic_on = 1'b1;
+    wait_cycles(5);
+    stop_receive_lane(23);
+    wait_trained(4000);
+    wait_cycles(2000);
+    drain_and_check(2000);
+    expect_clean_status();
+  endtask
+
+  // core reset in traffic, with a register read waiting in it
+  task automatic run_core_reset();
+    logic [31:0] data;
+    traffic_mode = TRAFFIC_SPLIT;
+    ready_mode = READY_ALWAYS;
+    traffic_on = 1'b1;
+    wait_trained(3000);
+    reg_write_value(REG_LINK_ENABLE, 32'h7E);
+    wait_cycles(1200);
+
+    @(posedge core_clk);
+    #(core_period_ns * 0.3);
+    core_rst_n = 1'b0;
+    fork
+      reg_access(1'b0, REG_LINK_ENABLE, '0, data);
+      begin
+        wait_cycles(40);
+        core_rst_n = 1'b1;
+      end
+    join
+    if (data != 32'hFF) begin
+      fail($sformatf("LINK_ENABLE reads %08h for a read made during core reset, expected 000000ff", data));
+    end
+    wait_trained(4000);
+    expect_register(REG_LINK_FAULT,   32'hFF, 32'h00, "LINK_FAULT after core reset");
+    expect_register(REG_DOMAIN_STALL, 32'hFF, 32'h00, "DOMAIN_STALL after core reset");
+    for (int link = 0; link < LINKS; link++) begin
+      data_flits_sent[link] = 0;
+    end
+    wait_cycles(1000);
+    for (int link = 0; link < LINKS; link++) begin
+      if (data_flits_sent[link] == 0) begin
+        fail($sformatf("link %0d carried no data after core reset", link));
+      end
+    end
+    drain_and_check(2000);
+    expect_clean_status();
+  endtask
+
+  // read of ID cut by reg_rst_n, then a read in the first cycle after
+  task automatic run_reg_reset();
+    logic [31:0] data;
+    traffic_mode = TRAFFIC_SPLIT;
+    ready_mode = READY_RANDOM;
+    traffic_on = 1'b1;
+    wait_trained(3000);
+    reg_write_value(REG_LINK_ENABLE, 32'hBF);
+    wait_cycles(500);
+
+    @(posedge reg_clk);
+    #(REG_DRIVE_NS);
+    reg_write = 1'b0;
+    reg_addr = REG_ID;
+    reg_req = 1'b1;
+    @(posedge reg_clk);
+    #(REG_DRIVE_NS + 1.0);
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    repeat (3) @(posedge reg_clk);
+    #(REG_DRIVE_NS + 1.0);
+    reg_rst_n = 1'b1;
+    reg_access(1'b0, REG_LINK_ENABLE, '0, data, 1'b0);
+    if (data[7:0] != 8'hBF) begin
+      fail($sformatf("LINK_ENABLE reads %08h in the first access after reg_rst_n, expected 000000bf", data));
+    end
+    expect_register(REG_ID, 32'hFFFFFFFF, ID_VALUE, "ID after reg_rst_n");
+
+    wait_cycles(1000);
+    reg_write_value(REG_LINK_ENABLE, 32'hFF);
+    drain_and_check(2000);
+    expect_clean_status();
+  endtask
+
+  // transmit reset of link 3 in traffic
+  task automatic run_tx_reset();
+    traffic_mode = TRAFFIC_SPLIT;
+    ready_mode = READY_ALWAYS;
+    traffic_on = 1'b1;
+    wait_trained(3000);
+    wait_cycles(1000);
+    stop_transmit_link(3);
+    expect_register(REG_LINK_TRAINED, 32'h08, 32'h00, "LINK_TRAINED bit 3 after the transmit reset");
+    wait_trained(4000);
+    wait_cycles(1100);
+    expect_link_fault(3);
+    recover_by_core_reset();
+    wait_cycles(800);
+    drain_and_check(2000);
+    expect_clean_status();
+  endtask
+
+  // reset of lane 21 (link 5, lane 1) in traffic
+  task automatic run_rx_reset();
+    traffic_mode = TRAFFIC_SPLIT;
+    ready_mode = READY_ALWAYS;
+    traffic_on = 1'b1;
+    wait_trained(3000);
+    wait_cycles(1000);
+    stop_receive_lane(21);
+    expect_register(REG_LINK_TRAINED, 32'h20, 32'h00, "LINK_TRAINED bit 5 after the lane reset");
+    wait_trained(4000);
+    wait_cycles(1100);
+    expect_link_fault(5);
+    recover_by_core_reset();
+    wait_cycles(800);
+    drain_and_check(2000);
+    expect_clean_status();
+  endtask
+
+  // transmit reset of idle link 6, then all traffic on link 6
+  task automatic run_tx_reset_idle();
+    longint      start;
+    logic [31:0] data;
+    traffic_mode = TRAFFIC_SPLIT;
+    ready_mode = READY_ALWAYS;
+    traffic_on = 1'b1;
+    wait_trained(3000);
+    reg_write_value(REG_LINK_ENABLE, 32'hBF);
+    wait_cycles(300);
+    start = data_flits_sent[6];
+    wait_cycles(300);
+    if (data_flits_sent[6] != start) begin
+      fail("link 6 carried data while disabled");
+    end
+    stop_transmit_link(6);
+    expect_register(REG_LINK_TRAINED, 32'h40, 32'h00, "LINK_TRAINED bit 6 after the transmit reset");
+    wait_trained(4000);
+    wait_cycles(100);
+    reg_write_value(REG_LINK_ENABLE, 32'h40);
+    start = data_flits_sent[6];
+    wait_cycles(1000);
+    $display("link 6 carried %0d data flits after its transmit reset", data_flits_sent[6] - start);
+    if (data_flits_sent[6] - start < 200) begin
+      fail("link 6 carried too little data after its transmit reset");
+    end
+    reg_write_value(REG_LINK_ENABLE, 32'hFF);
+    wait_cycles(300);
+    drain_and_check(2000);
+    expect_register(REG_LINK_TRAINED, 32'hFF, 32'hFF, "LINK_TRAINED");
+    expect_register(REG_LINK_FAULT,   32'hFF, 32'h00, "LINK_FAULT after realignment");
+    reg_read(REG_LINK_STATUS + 12'(4 * 6), data);
+    $display("LINK_STATUS_6 reads %08h, %0d CRC errors during realignment", data, data[15:8]);
+    expect_register(REG_DOMAIN_STALL, 32'hFF, 32'h00, "DOMAIN_STALL");
+  endtask
+
+  // one bit flipped in a data flit, then in a credit-only header
+  task automatic run_crc_error();
+    int          waited;
+    traffic_mode = TRAFFIC_SPLIT;
+    ready_mode = READY_ALWAYS;
+    traffic_on = 1'b1;
+    wait_trained(3000);
+    wait_cycles(1000);
+
+    corrupt_id = next_flit_id + 20;
+    waited = 0;
+    while (!corrupt_done && waited < 1000) begin
+      wait_cycles(10);
+      waited = waited + 10;
+    end
+    if (!corrupt_done) begin
+      fail("the marked flit never reached a lane");
+      return;
+    end
+    $display("[%0.2f ns] corrupted flit %0d of domain %0d (sequence %0d) on link %0d",
+             $realtime, corrupt_id, corrupt_domain, corrupt_seq, corrupt_link);
+    wait_cycles(500);
+    expect_register(REG_DOMAIN_STALL, 32'hFF, 32'h00, "DOMAIN_STALL before 1024 cycles");
+    wait_cycles(1000);
+
+    expect_link_fault(corrupt_link);
+    if (!stuck_domains(STALL_CYCLES + 100)[corrupt_domain]) begin
+      fail($sformatf("domain %0d still delivers after its flit was lost", corrupt_domain));
+    end
+    expect_register(REG_DOMAIN_STALL, 32'hFF, 32'h01 << corrupt_domain, "DOMAIN_STALL");
+    expect_register(REG_LINK_STATUS + 12'(4 * corrupt_link), 32'h0000FF04, 32'h00000104,
+                    "LINK_STATUS of the corrupted link");
+    expect_register(REG_DOMAIN_STATE + 12'(4 * corrupt_domain), 32'h3F0003FF,
+                    {2'b00, 6'd32, 14'h0, 2'b10, 8'(corrupt_seq)}, "DOMAIN_STATE of the stalled domain");
+
+    // the stall condition persists, so it wins over the clear
+    reg_write_value(REG_DOMAIN_STALL, 32'hFF);
+    expect_register(REG_DOMAIN_STALL, 32'hFF, 32'h01 << corrupt_domain, "DOMAIN_STALL after a clear that meets the set");
+    reg_write_value(REG_LINK_FAULT, 32'h00);
+    expect_register(REG_LINK_FAULT, 32'hFF, 32'h01 << corrupt_link, "LINK_FAULT after writing 0");
+    reg_write_value(REG_LINK_FAULT, 32'hFF);
+    expect_register(REG_LINK_FAULT, 32'hFF, 32'h01 << corrupt_link, "LINK_FAULT after a clear, which holds until core reset");
+
+    recover_by_core_reset();
+    expect_register(REG_LINK_STATUS + 12'(4 * corrupt_link), 32'h0000FF04, 32'h0, "LINK_STATUS after core reset");
+    wait_cycles(800);
+    drain_and_check(2000);
+    expect_clean_status();
+
+    // A credit-only flit that fails the CRC with its type read as data sets
+    // the fault, but nothing is lost and nothing is granted for it.
+    type_link = 2;
+    wait_cycles(300);
+    if (!type_done) begin
+      fail("no credit-only flit on link 2 to corrupt");
+    end
+    traffic_on = 1'b1;
+    wait_cycles(1000);
+    drain_and_check(2000);
+    expect_register(REG_LINK_STATUS + 12'(4 * 2), 32'hFFFFFFFF, 32'h00000107, "LINK_STATUS_2 after a bad credit-only flit");
+    expect_register(REG_LINK_FAULT,      32'hFFFFFFFF, 32'h04, "LINK_FAULT after a bad credit-only flit");
+    expect_register(REG_DOMAIN_STALL,    32'hFFFFFFFF, 32'h00, "DOMAIN_STALL after a bad credit-only flit");
+    expect_register(REG_PROTOCOL_ERRORS, 32'hFFFFFFFF, 32'h00, "PROTOCOL_ERRORS after a bad credit-only flit");
+  endtask
+
+  // both egress ports held, released, then port 1 held alone
+  task automatic run_backpressure();
+    logic [31:0] state;
+    logic [7:0]  full;
+    longint      start;
+    longint      port0_start;
+    traffic_mode = TRAFFIC_SPLIT;
+    ready_mode = READY_ALWAYS;
+    traffic_on = 1'b1;
+    wait_trained(3000);
+    wait_cycles(500);
+
+    ready_mode = READY_HOLD_BOTH;
+    wait_cycles(800);
+    start = ingress_total;
+    wait_cycles(400);
+    if (ingress_total != start) begin
+      fail($sformatf("%0d flits accepted with every window full", ingress_total - start));
+    end
+    // A port stops as the domain at its head reaches 32, so the others of
+    // that port may stay up to three short.
+    full = '0;
+    for (int domain = 0; domain < DOMAINS; domain++) begin
+      reg_read(REG_DOMAIN_STATE + 12'(4 * domain), state);
+      if (state[29:24] < 6'd29 || state[29:24] > 6'd32) begin
+        fail($sformatf("domain %0d has %0d window credits outstanding with its egress port held", domain, state[29:24]));
+      end
+      full[domain] = state[29:24] == 6'd32;
+    end
+    if (full[3:0] == 0 || full[7:4] == 0) begin
+      fail($sformatf("no full window on a held port (full domains %02h)", full));
+    end
+
+    ready_mode = READY_ALWAYS;
+    wait_cycles(1000);
+    start = egress_total;
+    wait_cycles(1000);
+    $display("%0d flits delivered in 1000 cycles after the release", egress_total - start);
+    if (egress_total - start < 1900) begin
+      fail($sformatf("only %0d flits delivered in 1000 cycles after the release", egress_total - start));
+    end
+
+    ready_mode = READY_HOLD_PORT1;
+    wait_cycles(500);
+    port0_start = ingress_port_total[0];
+    wait_cycles(500);
+    if (ingress_port_total[0] - port0_start < 450) begin
+      fail($sformatf("ingress port 0 took %0d flits in 500 cycles while egress port 1 was held",
+                     ingress_port_total[0] - port0_start));
+    end
+
+    ready_mode = READY_ALWAYS;
+    wait_cycles(500);
+    drain_and_check(2000);
+    expect_clean_status();
+  endtask
+
+  // link 2 alone at full ingress rate
+  task automatic run_single_link();
+    longint start [LINKS];
+    longint accepted;
+    wait_trained(3000);
+    reg_write_value(REG_LINK_ENABLE, 32'h04);
+    for (int link = 0; link < LINKS; link++) begin
+      start[link] = data_flits_sent[link];
+    end
+    traffic_mode = TRAFFIC_RANDOM;
+    ready_mode = READY_ALWAYS;
+    traffic_on = 1'b1;
+    wait_cycles(500);
+    accepted = ingress_total;
+    wait_cycles(2000);
+    $display("FIGURE single_link_flits_per_kcycle %0d", int'((ingress_total - accepted) / 2));
+    for (int link = 0; link < LINKS; link++) begin
+      if (link != 2 && data_flits_sent[link] != start[link]) begin
+        fail($sformatf("disabled link %0d carried %0d data flits", link, data_flits_sent[link] - start[link]));
+      end
+    end
+    drain_and_check(2000);
+    reg_write_value(REG_LINK_ENABLE, 32'hFF);
+    expect_clean_status();
+  endtask
+
+  // The deskew output is not visible at the ports, so the latency is
+  // measured from the launch of the flit's last lane word, on the lane that
+  // carries it last, to the core edge that sets outP_valid. The word reaches
+  // the pin 0.1 ns after launch and the deskew buffer at most 7 cycles later
+  // (lane register, write, pointer synchronizer and read-side fill), with up
+  // to 0.05 ns of drift. The rest is a lower bound on the cycles from deskew
+  // to egress, reported as deskew_to_egress_cycles and held to 12.
+  task automatic run_latency();
+    int  cycles;
+    int  worst;
+    real span;
+    real worst_span;
+    wait_trained(3000);
+    traffic_mode = TRAFFIC_SINGLE;
+    ready_mode = READY_ALWAYS;
+    traffic_on = 1'b1;
+    worst = 0;
+    worst_span = 0.0;
+    for (int domain = 0; domain < DOMAINS; domain++) begin
+      latency_lanes_seen = 0;
+      latency_last_word = 0.0;
+      latency_delivered = 1'b0;
+      single_domain[domain / 4] = domain;
+      single_watch = 1'b1;
+      single_pending[domain / 4] = 1'b1;
+      fork
+        wait (latency_delivered);
+        wait_cycles(1000);
+      join_any
+      disable fork;
+      single_watch = 1'b0;
+      if (!latency_delivered || latency_lanes_seen != 4) begin
+        fail($sformatf("latency flit of domain %0d: delivered %0d, lane words seen %0d",
+                       domain, latency_delivered, latency_lanes_seen));
+        continue;
+      end
+      span = latency_out_time - core_period_ns - latency_last_word;
+      cycles = int'($ceil((span - LANE_LAUNCH_NS - GRID_NS) / core_period_ns)) - RECEIVE_CYCLES;
+      $display("domain %0d via link %0d: %0.2f ns from the last lane word to out%0d_valid, at least %0d cycles from deskew",
+               domain, latency_link, span, domain / 4, cycles);
+      if (cycles > worst) begin
+        worst = cycles;
+      end
+      if (span > worst_span) begin
+        worst_span = span;
+      end
+      wait_cycles(200);
+    end
+    $display("FIGURE rx_to_egress_ns %0.2f", worst_span);
+    $display("FIGURE deskew_to_egress_cycles %0d", worst);
+    if (worst > LATENCY_LIMIT) begin
+      fail($sformatf("at least %0d cycles from deskew to egress, limit %0d", worst, LATENCY_LIMIT));
+    end
+
+    // back-to-back flits from each partition to egress port 0, with no
+    // domain shared between the ingress ports
+    traffic_mode = TRAFFIC_PORT0;
+    wait_cycles(1200);
+    reg_write_value(REG_LINK_ENABLE, 32'h01);
+    wait_cycles(600);
+    reg_write_value(REG_LINK_ENABLE, 32'hFF);
+    drain_and_check(2000);
+    expect_clean_status();
+  endtask
+
+  // register map, W1C and the four-phase port
+  task automatic run_registers();
+    logic [31:0] data;
+    longint      start;
+    wait_trained(3000);
+
+    expect_register(REG_ID,           32'hFFFFFFFF, ID_VALUE, "ID");
+    expect_register(12'h003,          32'hFFFFFFFF, ID_VALUE, "ID at byte address 3");
+    expect_register(REG_LINK_ENABLE,  32'hFFFFFFFF, 32'hFF,   "LINK_ENABLE at reset");
+    reg_access(1'b1, REG_LINK_ENABLE, 32'h5A, data);
+    if (data != 32'hFF) begin
+      fail($sformatf("a write to LINK_ENABLE returns %08h, not the value before it", data));
+    end
+    expect_register(REG_LINK_ENABLE,  32'hFFFFFFFF, 32'h5A,   "LINK_ENABLE");
+    reg_write_value(REG_LINK_ENABLE, 32'hFFFFFF00);
+    expect_register(REG_LINK_ENABLE,  32'hFFFFFFFF, 32'h00,   "LINK_ENABLE upper bits");
+    reg_write_value(REG_LINK_ENABLE, 32'hFF);
+
+    reg_write_value(REG_ID, 32'h0);
+    expect_register(REG_ID,           32'hFFFFFFFF, ID_VALUE, "ID after a write");
+    reg_write_value(REG_LINK_TRAINED, 32'h0);
+    expect_register(REG_LINK_TRAINED, 32'hFFFFFFFF, 32'hFF,   "LINK_TRAINED after a write");
+    reg_write_value(REG_LINK_FAULT, 32'hFF);
+    expect_register(REG_LINK_FAULT,   32'hFFFFFFFF, 32'h00,   "LINK_FAULT after clearing clear bits");
+    reg_write_value(REG_DOMAIN_STALL, 32'hFF);
+    expect_register(REG_DOMAIN_STALL, 32'hFFFFFFFF, 32'h00,   "DOMAIN_STALL after clearing clear bits");
+    reg_write_value(REG_PROTOCOL_ERRORS, 32'hFFFF);
+    expect_register(REG_PROTOCOL_ERRORS, 32'hFFFFFFFF, 32'h00, "PROTOCOL_ERRORS after a write");
+
+    reg_write_value(12'h018, 32'hFFFFFFFF);
+    expect_register(12'h018, 32'hFFFFFFFF, 32'h0, "undefined address 018");
+    expect_register(12'h01C, 32'hFFFFFFFF, 32'h0, "undefined address 01C");
+    expect_register(12'h060, 32'hFFFFFFFF, 32'h0, "undefined address 060");
+    expect_register(12'h100, 32'hFFFFFFFF, 32'h0, "undefined address 100");
+    expect_register(12'hFFC, 32'hFFFFFFFF, 32'h0, "undefined address FFC");
+    expect_register(REG_LINK_ENABLE, 32'hFFFFFFFF, 32'hFF, "LINK_ENABLE after a write to an undefined address");
+
+    for (int link = 0; link < LINKS; link++) begin
+      expect_register(REG_LINK_STATUS + 12'(4 * link), 32'hFFFFFFFF, 32'h3, $sformatf("LINK_STATUS_%0d", link));
+    end
+    for (int domain = 0; domain < DOMAINS; domain++) begin
+      expect_register(REG_DOMAIN_STATE + 12'(4 * domain), 32'hFFFFFFFF, 32'h0, $sformatf("DOMAIN_STATE_%0d at rest", domain));
+    end
+
+    // disabling a link in traffic stops its data and loses nothing
+    traffic_mode = TRAFFIC_SPLIT;
+    ready_mode = READY_ALWAYS;
+    traffic_on = 1'b1;
+    wait_cycles(300);
+    reg_write_value(REG_LINK_ENABLE, 32'hEF);
+    wait_cycles(200);
+    start = data_flits_sent[4];
+    wait_cycles(800);
+    if (data_flits_sent[4] != start) begin
+      fail($sformatf("disabled link 4 carried %0d data flits", data_flits_sent[4] - start));
+    end
+    reg_write_value(REG_LINK_ENABLE, 32'hFF);
+    wait_cycles(300);
+    if (data_flits_sent[4] == start) begin
+      fail("link 4 carried no data after it was enabled again");
+    end
+    drain_and_check(2000);
+
+    // heads and stamps follow the traffic, and every window credit returns
+    wait_cycles(300);
+    for (int domain = 0; domain < DOMAINS; domain++) begin
+      expect_register(REG_DOMAIN_STATE + 12'(4 * domain), 32'h3FFF03FF,
+                      {8'h00, 8'(accepted_count[domain]), 8'h00, 8'(accepted_count[domain])},
+                      $sformatf("DOMAIN_STATE_%0d after traffic", domain));
+    end
+    expect_clean_status();
+
+    // A flit repeated on its link is dropped and counted. The repeat also
+    // returns one link credit too many, so a core reset follows.
+    traffic_mode = TRAFFIC_SINGLE;
+    traffic_on = 1'b1;
+    repeat_id = next_flit_id;
+    single_domain[0] = 2;
+    single_pending[0] = 1'b1;
+    wait_cycles(400);
+    if (!repeat_done) begin
+      fail("the repeated flit never reached a lane");
+    end
+    expect_register(REG_PROTOCOL_ERRORS, 32'hFFFF, 32'h1, "PROTOCOL_ERRORS after a repeated flit");
+    reg_write_value(REG_PROTOCOL_ERRORS, 32'h0);
+    expect_register(REG_PROTOCOL_ERRORS, 32'hFFFF, 32'h0, "PROTOCOL_ERRORS after a write");
+    drain_and_check(500);
+    recover_by_core_reset();
+    traffic_mode = TRAFFIC_SPLIT;
+    traffic_on = 1'b1;
+    wait_cycles(500);
+    drain_and_check(2000);
+    expect_clean_status();
+  endtask
+
+  // ============================================================== sequencer
+
+  initial begin : sequencer
+    longint seed;
+
+    // run name, core period and seed
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    seed = 64'h9E3779B97F4A7C15;
+    for (int index = 0; index < test_name.len(); index++) begin
+      seed = (seed ^ longint'(test_name[index])) * 64'h100000001B3;
+    end
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    random_state = seed;
+    if (random_state == 0) begin
+      random_state = 64'h1;
+    end
+    if (test_name == "workload") begin
+      watchdog_ns = 60000.0;
+    end
+
+    // lanes and resets
+    configure_lanes(test_name == "max_skew");
+    $display("run %s, core period %0.3f ns, seed %0d", test_name, core_period_ns, seed);
+    config_done = 1'b1;
+    power_on_reset();
+
+    // run
+    case (test_name)
+      "workload":      run_workload();
+      "max_skew":      run_max_skew();
+      "core_reset":    run_core_reset();
+      "reg_reset":     run_reg_reset();
+      "tx_reset":      run_tx_reset();
+      "rx_reset":      run_rx_reset();
+      "tx_reset_idle": run_tx_reset_idle();
+      "crc_error":     run_crc_error();
+      "backpressure":  run_backpressure();
+      "single_link":   run_single_link();
+      "latency":       run_latency();
+      "registers":     run_registers();
+      default:         fail($sformatf("unknown run %s", test_name));
+    endcase
+    $display("FIGURE cycles %0d", cycle);
+    finish_run();
+  end
+
+  initial begin : watchdog
+    wait (config_done);
+    #(watchdog_ns);
+    fail($sformatf("watchdog at %0.0f ns", watchdog_ns));
+    finish_run();
+  end
+
+endmodule
