@@ -23,41 +23,47 @@ module ilb_async_fifo #(
 
   logic [WIDTH-1:0] entry_q [8];
 
+  logic [2:0] wr_address_q;
   logic [3:0] wr_gray_q;
+  logic       wr_full_q;
+  logic [2:0] rd_address_q;
   logic [3:0] rd_gray_q;
-  logic [3:0] wr_bin;
-  logic [3:0] rd_bin;
   logic [3:0] wr_gray_rd;
   logic [3:0] rd_gray_wr;
+  logic [3:0] wr_bin;
+  logic [3:0] rd_bin;
   logic [3:0] wr_bin_rd;
   logic [3:0] rd_bin_wr;
   logic [3:0] wr_bin_next;
   logic [3:0] rd_bin_next;
+  logic [3:0] wr_bin_after;
+  logic       wr_full_next;
+  logic       wr_push;
+  logic       rd_pop;
 
-  // Each pointer is held only in Gray code. A binary copy would equal the
-  // Gray register in its top bit, and synthesis would merge the two, so the
-  // bus bit would leave a loaded counter flop and arrive late.
+  // Each pointer is a Gray register plus a binary copy of its three low bits
+  // only. A full binary copy would equal the Gray register in its top bit,
+  // and synthesis would merge the two, so that bus bit would leave a loaded
+  // counter flop and arrive late.
 
   // write side
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      wr_bin[i] = ^(wr_gray_q >> i);
-    end
-  end
-
+  assign wr_bin      = {wr_gray_q[3], wr_address_q};
   assign wr_bin_next = wr_bin + 4'd1;
+  assign wr_push     = wr_en && !wr_full_q;
 
   always_ff @(posedge wr_clk) begin
     if (!wr_rst_n) begin
-      wr_gray_q <= 4'd0;
-    end else if (wr_en && !wr_full) begin
-      wr_gray_q <= wr_bin_next ^ (wr_bin_next >> 1);
+      wr_address_q <= 3'd0;
+      wr_gray_q    <= 4'd0;
+    end else if (wr_push) begin
+      wr_address_q <= wr_bin_next[2:0];
+      wr_gray_q    <= wr_bin_next ^ (wr_bin_next >> 1);
     end
   end
 
   always_ff @(posedge wr_clk) begin
-    if (wr_en && !wr_full) begin
-      entry_q[wr_bin[2:0]] <= wr_data;
+    if (wr_push) begin
+      entry_q[wr_address_q] <= wr_data;
     end
   end
 
@@ -75,23 +81,34 @@ module ilb_async_fifo #(
     end
   end
 
-  assign wr_count = wr_bin - rd_bin_wr;
-  assign wr_full  = wr_count[3];
+  // Full is registered from the count after this cycle's write. The read
+  // pointer only moves on, so the flag is at worst one cycle late to clear.
+  assign wr_bin_after   = wr_push ? wr_bin_next : wr_bin;
+  assign wr_full_next   = (4'(wr_bin_after - rd_bin_wr) == 4'd8);
 
-  // read side
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      rd_bin[i] = ^(rd_gray_q >> i);
+  always_ff @(posedge wr_clk) begin
+    if (!wr_rst_n) begin
+      wr_full_q <= 1'b0;
+    end else begin
+      wr_full_q <= wr_full_next;
     end
   end
 
+  assign wr_count = wr_bin - rd_bin_wr;
+  assign wr_full  = wr_full_q;
+
+  // read side
+  assign rd_bin      = {rd_gray_q[3], rd_address_q};
   assign rd_bin_next = rd_bin + 4'd1;
+  assign rd_pop      = rd_en && !rd_empty;
 
   always_ff @(posedge rd_clk) begin
     if (!rd_rst_n) begin
-      rd_gray_q <= 4'd0;
-    end else if (rd_en && !rd_empty) begin
-      rd_gray_q <= rd_bin_next ^ (rd_bin_next >> 1);
+      rd_address_q <= 3'd0;
+      rd_gray_q    <= 4'd0;
+    end else if (rd_pop) begin
+      rd_address_q <= rd_bin_next[2:0];
+      rd_gray_q    <= rd_bin_next ^ (rd_bin_next >> 1);
     end
   end
 
@@ -111,6 +128,6 @@ module ilb_async_fifo #(
 
   assign rd_count = wr_bin_rd - rd_bin;
   assign rd_empty = (rd_count == 4'd0);
-  assign rd_data  = entry_q[rd_bin[2:0]];
+  assign rd_data  = entry_q[rd_address_q];
 
 endmodule

@@ -1,0 +1,137 @@
+# ============================================================================
+# Makefile
+# Kerikeri-ILB implementation flow
+# ============================================================================
+
+# ---------------------------------------------------------------- settings
+THREADS   ?= 8
+BUILD     ?= build
+PARTITION := ilb_link
+TOP       := kerikeri_ilb
+LEVELS    := $(if $(LEVEL),$(LEVEL),$(PARTITION) $(TOP))
+CORNERS   := SS TT FF
+
+export THREADS
+export TMPDIR := /tmp
+
+YOSYS    := yosys
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# RTL lists come from each level's design description.
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+
+FLOW_LIB := flow/lib/platform.tcl flow/lib/common.tcl
+
+.PHONY: all synth floorplan place cts abstract ci-flow check-floorplan clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+synth:     $(addsuffix .synth,$(LEVELS))
+floorplan: $(addsuffix .floorplan,$(LEVELS))
+place:     $(addsuffix .place,$(LEVELS))
+cts:       $(addsuffix .cts,$(LEVELS))
+abstract:  $(BUILD)/$(PARTITION)/$(PARTITION).lef
+
+# ---------------------------------------------------------------- content stamps
+# A stage reruns when the content of its inputs changes, not their dates.
+# Each stage keeps a checksum list of its inputs, rewritten only when it
+# differs, and the stage's output depends on that list.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# ---------------------------------------------------------------- stage rules
+# $(1) level, $(2) extra synthesis inputs, $(3) extra floorplan inputs, $(4) extra placement inputs
+define level_rules
+$(1)_ENV := LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1)
+
+.PHONY: $(1).synth $(1).floorplan $(1).place $(1).cts
+$(1).synth:     $(BUILD)/$(1)/1_synth.v
+$(1).floorplan: $(BUILD)/$(1)/2_floorplan.odb
+$(1).place:     $(BUILD)/$(1)/3_place.odb
+$(1).cts:       $(BUILD)/$(1)/4_cts.odb
+
+$(BUILD)/$(1)/1_synth.sum: $(call design_files,$(1)) flow/synth/synth.tcl \
+    flow/synth/ilb_clock_gate.v flow/lib/platform.tcl flow/$(1)/setup.tcl $(2) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sum
+	@mkdir -p $$(@D)/logs
+	$$($(1)_ENV) $(YOSYS) -q -l $$(@D)/logs/1_synth.log -c flow/synth/synth.tcl
+	@grep -h -A3 "Number of cells\|Chip area" $$(@D)/reports/synth_stat.txt | head -20
+
+$(BUILD)/$(1)/2_floorplan.sum: $(BUILD)/$(1)/1_synth.v $(FLOW_LIB) flow/lib/floorplan.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl constraints/$(1).func.sdc $(3) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.sum
+	@mkdir -p $$(@D)/logs
+	$$($(1)_ENV) $(OPENROAD) -log $$(@D)/logs/2_floorplan.log flow/lib/floorplan.tcl
+	scripts/check_log.sh $$(@D)/logs/2_floorplan.log
+
+$(BUILD)/$(1)/3_place.sum: $(BUILD)/$(1)/2_floorplan.odb $(FLOW_LIB) flow/lib/place.tcl flow/lib/checks.tcl \
+    flow/$(1)/setup.tcl $(wildcard flow/$(1)/place.tcl) constraints/$(1).func.sdc $(4) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.sum
+	@mkdir -p $$(@D)/logs
+	$$($(1)_ENV) $(OPENROAD) -log $$(@D)/logs/3_place.log flow/lib/place.tcl
+	scripts/check_log.sh $$(@D)/logs/3_place.log
+
+$(BUILD)/$(1)/4_cts.sum: $(BUILD)/$(1)/3_place.odb $(FLOW_LIB) flow/lib/cts.tcl flow/lib/checks.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/cts.tcl constraints/$(1).func.sdc $(4) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.sum
+	@mkdir -p $$(@D)/logs
+	$$($(1)_ENV) $(OPENROAD) -log $$(@D)/logs/4_cts.log flow/lib/cts.tcl
+	scripts/check_log.sh $$(@D)/logs/4_cts.log
+endef
+
+PARTITION_VIEWS := $(BUILD)/$(PARTITION)/$(PARTITION).lef \
+                   $(foreach corner,$(CORNERS),$(BUILD)/$(PARTITION)/$(PARTITION)_$(corner).lib)
+
+$(eval $(call level_rules,$(PARTITION),,,))
+$(eval $(call level_rules,$(TOP),$(BUILD)/$(PARTITION)/$(PARTITION)_SS.lib,$(PARTITION_VIEWS),$(PARTITION_VIEWS)))
+
+# ---------------------------------------------------------------- partition views
+# The top is placed against the placed partition: an abstract LEF and one
+# timing view per corner, each written in a session of its own.
+$(BUILD)/$(PARTITION)/4_abstract.sum: $(BUILD)/$(PARTITION)/3_place.odb $(FLOW_LIB) \
+    flow/lib/abstract.tcl constraints/$(PARTITION).func.sdc FORCE
+	$(stamp)
+
+$(BUILD)/$(PARTITION)/$(PARTITION).lef: $(BUILD)/$(PARTITION)/4_abstract.sum
+	@mkdir -p $(@D)/logs
+	LEVEL=$(PARTITION) BUILD_DIR=$(@D) VIEW=lef $(OPENROAD) -log $(@D)/logs/4_abstract_lef.log flow/lib/abstract.tcl
+	scripts/check_log.sh $(@D)/logs/4_abstract_lef.log
+
+$(BUILD)/$(PARTITION)/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/4_abstract.sum
+	@mkdir -p $(@D)/logs
+	LEVEL=$(PARTITION) BUILD_DIR=$(@D) VIEW=$* $(OPENROAD) -log $(@D)/logs/4_abstract_$*.log flow/lib/abstract.tcl
+	scripts/check_log.sh $(@D)/logs/4_abstract_$*.log
+
+# ---------------------------------------------------------------- checks
+check-floorplan: $(BUILD)/$(PARTITION)/3_place.odb $(BUILD)/$(TOP)/3_place.odb
+	LEVEL=$(PARTITION) BUILD_DIR=$(BUILD)/$(PARTITION) $(OPENROAD) scripts/check_floorplan.tcl
+	LEVEL=$(TOP) BUILD_DIR=$(BUILD)/$(TOP) $(OPENROAD) scripts/check_floorplan.tcl
+
+# CI takes the partition through global placement in a build folder of its own.
+CI_BUILD := $(BUILD)/ci
+
+ci-flow:
+	$(MAKE) BUILD=$(CI_BUILD) LEVEL=$(PARTITION) $(PARTITION).floorplan
+	@mkdir -p $(CI_BUILD)/$(PARTITION)/logs
+	LEVEL=$(PARTITION) BUILD_DIR=$(CI_BUILD)/$(PARTITION) STOP_AFTER=global \
+	  $(OPENROAD) -log $(CI_BUILD)/$(PARTITION)/logs/3_global.log flow/lib/place.tcl
+	scripts/check_log.sh $(CI_BUILD)/$(PARTITION)/logs/3_global.log
+	LEVEL=$(PARTITION) BUILD_DIR=$(CI_BUILD)/$(PARTITION) STAGE=3_global \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/$(TOP) $(CI_BUILD)
+
+FORCE:

@@ -1,0 +1,102 @@
+# ============================================================================
+# kerikeri_ilb.func.sdc
+# Top-level constraints, functional mode
+# ============================================================================
+
+# Units are ps and fF, as in the kit's Liberty.
+
+# ---------------------------------------------------------------- mode
+# Functional mode: every clock mux selects its functional clock.
+set_case_analysis 0 [get_ports scan_mode]
+# Functional mode: shift is off and the clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# ---------------------------------------------------------------- clocks
+set links {0 1 2 3 4 5 6 7}
+set lanes {}
+for {set lane 0} {$lane < 32} {incr lane} {
+  lappend lanes $lane
+}
+
+create_clock -name core_clk -period 1000  [get_ports core_clk]
+create_clock -name reg_clk  -period 10000 [get_ports reg_clk]
+foreach link $links {
+  create_clock -name tx_clk_$link -period 1000 [get_ports tx_clk_$link]
+}
+foreach lane $lanes {
+  create_clock -name rx_clk_$lane -period 1000 [get_ports rx_clk_$lane]
+}
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+# ---------------------------------------------------------------- derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAM has a typical view only, so it carries twice the common derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# ---------------------------------------------------------------- drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+
+# ---------------------------------------------------------------- receive lanes
+# Lane K is lane K mod 4 of partition K/4. Its data is timed against the
+# clock pin, because the top has no register on rx_clk.
+foreach lane $lanes {
+  set_input_delay -clock rx_clk_$lane -max 400 [get_ports "rx_data_${lane}\[*\]"]
+  set_input_delay -clock rx_clk_$lane -min 50  [get_ports "rx_data_${lane}\[*\]"]
+}
+
+# ---------------------------------------------------------------- transmit lanes
+foreach lane $lanes {
+  set link [expr {$lane / 4}]
+  set_output_delay -clock tx_clk_$link -max 400 [get_ports "tx_data_${lane}\[*\]"]
+  set_output_delay -clock tx_clk_$link -min 0   [get_ports "tx_data_${lane}\[*\]"]
+}
+
+# ---------------------------------------------------------------- fabric ports
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+
+set fabric_inputs  [get_ports {in0_valid in0_flit* in1_valid in1_flit* out0_ready out1_ready}]
+set fabric_outputs [get_ports {in0_ready in1_ready out0_valid out0_flit* out1_valid out1_flit*}]
+
+set_input_delay  {*}$core_outside -max 550 $fabric_inputs
+set_input_delay  {*}$core_outside -min 0   $fabric_inputs
+set_output_delay {*}$core_outside -max 550 $fabric_outputs
+set_output_delay {*}$core_outside -min 0   $fabric_outputs
+
+# ---------------------------------------------------------------- register port
+set reg_outside [at_mean_arrival reg_clk]
+
+set reg_inputs  [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set reg_outputs [get_ports {reg_ack reg_rdata*}]
+
+set_input_delay  {*}$reg_outside -max 4000 $reg_inputs
+set_input_delay  {*}$reg_outside -min 0    $reg_inputs
+set_output_delay {*}$reg_outside -max 4000 $reg_outputs
+set_output_delay {*}$reg_outside -min 0    $reg_outputs
+
+# ---------------------------------------------------------------- resets
+set reset_ports [get_ports {core_rst_n reg_rst_n tx_rst_n_* rx_rst_n_*}]
+
+# Resets assert asynchronously and release through a synchronizer in each
+# clock domain, so they get a bound in place of a clocked check.
+set_max_delay 1000 -ignore_clock_latency -from $reset_ports
+# Reset assertion has no hold relation to any clock.
+set_false_path -hold -from $reset_ports
+
+# ---------------------------------------------------------------- clock crossings
+# Register requests and address or data qualified by them, bounded to one core cycle.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# The register and core clocks have no phase relation, so no hold check applies.
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# Acknowledge and read data back to the register port, bounded to one core cycle.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+# The register and core clocks have no phase relation, so no hold check applies.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]

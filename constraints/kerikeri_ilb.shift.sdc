@@ -1,0 +1,52 @@
+# ============================================================================
+# kerikeri_ilb.shift.sdc
+# Top-level constraints, scan shift mode
+# ============================================================================
+
+# Units are ps and fF, as in the kit's Liberty.
+
+# ---------------------------------------------------------------- mode
+# Shift mode: every clock mux selects scan_clk and the reset synchronizers are held released.
+set_case_analysis 1 [get_ports scan_mode]
+# Shift mode: scan enable is held for the whole shift and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# ---------------------------------------------------------------- clocks
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+# ---------------------------------------------------------------- derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAM has a typical view only, so it carries twice the common derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# ---------------------------------------------------------------- drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+
+# ---------------------------------------------------------------- scan and data ports
+# The tester drives and samples every data port on scan_clk, with the
+# shift budget split evenly between tester and die.
+set data_inputs [get_ports {scan_in* rx_data_* in0_valid in0_flit* in1_valid in1_flit* out0_ready out1_ready reg_req reg_write reg_addr* reg_wdata*}]
+set data_outputs [all_outputs]
+
+set_input_delay  -clock scan_clk -max 2000 $data_inputs
+set_input_delay  -clock scan_clk -min 0    $data_inputs
+set_output_delay -clock scan_clk -max 2000 $data_outputs
+set_output_delay -clock scan_clk -min 0    $data_outputs
+
+# ---------------------------------------------------------------- resets
+set reset_ports [get_ports {core_rst_n reg_rst_n tx_rst_n_* rx_rst_n_*}]
+
+# Resets still reach the synchronizers' asynchronous pins in shift, so they
+# keep the functional bound in place of a clocked check.
+set_max_delay 1000 -ignore_clock_latency -from $reset_ports
+# Reset assertion has no hold relation to scan_clk.
+set_false_path -hold -from $reset_ports

@@ -1,0 +1,41 @@
+# ============================================================================
+# setup.tcl
+# Top-level settings by flow stage
+# ============================================================================
+
+# ---------------------------------------------------------------- synthesis
+set clock_period     1000
+set synth_blackboxes {ilb_link}
+
+# ---------------------------------------------------------------- views of lower levels
+set partition        ilb_link
+set partition_dir    build/$partition
+set level_lefs       [list $partition_dir/$partition.lef]
+proc level_libs {corner} {
+  global partition partition_dir
+  return [list $partition_dir/${partition}_$corner.lib]
+}
+
+# ---------------------------------------------------------------- floorplan
+set core_utilization 0.52
+set partition_count  8
+set channel_width    8.64
+set strip_depth      60.48
+set core_margin      8.64
+set sram_gap         12.096
+set sram_group_size  4
+
+# ---------------------------------------------------------------- routing layers
+set min_route_layer  M2
+set max_route_layer  M7
+set min_clock_layer  M4
+set pin_layer_across M5
+
+# Every third M6 track over each partition is left free of the top's metal.
+set reserved_layer   M6
+set reserved_every   3
+set reserved_phase   0
+
+# ---------------------------------------------------------------- placement
+set place_density    0.60
+set cell_padding     1

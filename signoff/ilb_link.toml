@@ -1,0 +1,90 @@
+# ============================================================================
+# ilb_link.toml
+# Sign-off configuration of the link partition
+# ============================================================================
+
+include = "signoff/ilb_link.limits.toml"
+design  = "designs/ilb_link.json"
+
+# The layout stage is a variable so that --early and the checks that need
+# only a netlist can run on an earlier database (-D stage=3_place).
+[vars]
+stage = "6_final"
+
+[files]
+synth = "build/ilb_link/1_synth.v"
+odb   = "build/ilb_link/$stage.odb"
+gds   = "build/ilb_link/6_final.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/ilb_link.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ilb_link.shift.sdc"]
+
+# ---------------------------------------------------------------- port budgets
+# Every port, clocks and resets too, is driven by a BUFx4 and loads 4 fF.
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# In shift the tester and the partition split the 10 ns scan cycle.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
+# The core-side channels are registered at the north edge and again at the
+# central logic. The top's flop, wire and repeaters take 600 ps of the
+# cycle and the partition keeps 400 ps.
+[[timing.port]]
+name      = ["sel_*", "rsq_*", "csr_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
+# lanes are timed against the clock pin, as at the top
+[[timing.port]]
+name     = "rx_data_*"
+modes    = ["func"]
+input_ns = [0.050, 0.400]
+against  = "pin"
+driver   = "BUFx4_ASAP7_75t_L"
+load_ff  = 4.0
+
+[[timing.port]]
+name      = "tx_data_*"
+modes     = ["func"]
+output_ns = [0.0, 0.400]
+against   = "pin"
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx.g_lane*.u_lane.u_buffer.u_wr_gray_sync.d", "u_rx.g_lane*.u_lane.u_buffer.u_rd_gray_sync.d",
+          "u_tx.u_fifo.u_wr_gray_sync.d", "u_tx.u_fifo.u_rd_gray_sync.d"]
+reason = "Gray pointer buses of the lane elastic buffers and the transmit FIFO"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "tx_rst_n", "rx_rst_n_*"]
+modes  = ["func"]
+reason = "asynchronous reset ports, released through a synchronizer in each domain"
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement"
