@@ -25,7 +25,6 @@ module ilb_async_fifo #(
 
   logic [2:0] wr_address_q;
   logic [3:0] wr_gray_q;
-  logic       wr_full_q;
   logic [2:0] rd_address_q;
   logic [3:0] rd_gray_q;
   logic [3:0] wr_gray_rd;
@@ -36,8 +35,6 @@ module ilb_async_fifo #(
   logic [3:0] rd_bin_wr;
   logic [3:0] wr_bin_next;
   logic [3:0] rd_bin_next;
-  logic [3:0] wr_bin_after;
-  logic       wr_full_next;
   logic       wr_push;
   logic       rd_pop;
 
@@ -49,7 +46,7 @@ module ilb_async_fifo #(
   // write side
   assign wr_bin      = {wr_gray_q[3], wr_address_q};
   assign wr_bin_next = wr_bin + 4'd1;
-  assign wr_push     = wr_en && !wr_full_q;
+  assign wr_push     = wr_en && !wr_full;
 
   always_ff @(posedge wr_clk) begin
     if (!wr_rst_n) begin
@@ -81,21 +78,8 @@ module ilb_async_fifo #(
     end
   end
 
-  // Full is registered from the count after this cycle's write. The read
-  // pointer only moves on, so the flag is at worst one cycle late to clear.
-  assign wr_bin_after   = wr_push ? wr_bin_next : wr_bin;
-  assign wr_full_next   = (4'(wr_bin_after - rd_bin_wr) == 4'd8);
-
-  always_ff @(posedge wr_clk) begin
-    if (!wr_rst_n) begin
-      wr_full_q <= 1'b0;
-    end else begin
-      wr_full_q <= wr_full_next;
-    end
-  end
-
   assign wr_count = wr_bin - rd_bin_wr;
-  assign wr_full  = wr_full_q;
+  assign wr_full  = wr_count[3];
 
   // read side
   assign rd_bin      = {rd_gray_q[3], rd_address_q};

@@ -16,18 +16,25 @@ module ilb_ingress_buffer
 
   output logic                 head_valid,
   input  logic                 head_ready,
-  output logic [FLIT_BITS-1:0] head_flit
+  output logic [FLIT_BITS-1:0] head_flit,
+
+  input  logic [1:0]           other_older,
+  input  logic                 other_release,
+  output logic [1:0]           kept,
+  output logic [1:0]           head_preceding,
+  output logic [2:0]           follower_domain
 );
 
-  logic [1:0][FLIT_BITS-1:0] entry_q;
-  logic [1:0]                count_q;
-  logic                      write_slot_q;
-  logic                      read_slot_q;
-  logic                      ready_q;
+  logic [FLIT_BITS-1:0] entry_q [2];
+  logic [1:0]           preceding_q [2];
+  logic [1:0]           count_q;
+  logic                 write_slot_q;
+  logic                 read_slot_q;
+  logic                 ready_q;
 
-  logic                      accept;
-  logic                      release_head;
-  logic [1:0]                count_next;
+  logic                 accept;
+  logic                 release_head;
+  logic [1:0]           count_next;
 
   // --------------------------------------------------------------------------
   // Entries
@@ -43,8 +50,29 @@ module ilb_ingress_buffer
     end
   end
 
-  assign head_valid = (count_q != 2'd0);
-  assign head_flit  = entry_q[read_slot_q];
+  assign head_valid      = (count_q != 2'd0);
+  assign head_flit       = entry_q[read_slot_q];
+  assign follower_domain = entry_q[!read_slot_q][HDR_DOMAIN_LSB +: 3];
+
+  // --------------------------------------------------------------------------
+  // Age against the other port
+  // --------------------------------------------------------------------------
+
+  // Each entry counts the flits at the other port that were accepted before
+  // it. The count is taken on entry and falls as the other port's head leaves.
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (!rst_n) begin
+        preceding_q[slot] <= 2'd0;
+      end else if (ready_q && write_slot_q == slot[0]) begin
+        preceding_q[slot] <= other_older;
+      end else if (other_release && preceding_q[slot] != 2'd0) begin
+        preceding_q[slot] <= preceding_q[slot] - 2'd1;
+      end
+    end
+  end
+
+  assign head_preceding = preceding_q[read_slot_q];
 
   // --------------------------------------------------------------------------
   // Pointers and ready
@@ -76,6 +104,7 @@ module ilb_ingress_buffer
     end
   end
 
+  assign kept     = count_q - {1'b0, release_head};
   assign in_ready = ready_q;
 
 endmodule

@@ -50,10 +50,12 @@ module ilb_registers
   localparam logic [31:0] ID_VALUE             = 32'h494C4201;
 
   logic [9:0] word;
+  logic [6:0] block;
   logic [2:0] entry;
   logic       write_access;
 
   assign word         = access_address[11:2];
+  assign block        = word[9:3];
   assign entry        = word[2:0];
   assign write_access = access_valid && access_write;
 
@@ -130,12 +132,12 @@ module ilb_registers
       read_value[DOMAINS-1:0] = domain_stall_q;
     end else if (word == WORD_PROTOCOL_ERRORS) begin
       read_value[15:0] = protocol_errors_q;
-    end else if (word[9:3] == BLOCK_LINK_STATUS) begin
+    end else if (block == BLOCK_LINK_STATUS) begin
       read_value[0]    = rx_trained[entry];
       read_value[1]    = far_trained[entry];
       read_value[2]    = link_fault[entry];
       read_value[15:8] = crc_errors[entry];
-    end else if (word[9:3] == BLOCK_DOMAIN_STATE) begin
+    end else if (block == BLOCK_DOMAIN_STATE) begin
       read_value[7:0]   = head_sequence[entry];
       read_value[8]     = head_present[entry];
       read_value[9]     = stalled[entry];

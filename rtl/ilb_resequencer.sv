@@ -56,8 +56,8 @@ module ilb_resequencer
   logic [WINDOW*LOCAL_DOMAINS-1:0]           release_onehot;
 
   logic [WINDOW*LOCAL_DOMAINS-1:0]           present_q;
-  logic [LOCAL_DOMAINS-1:0][7:0]             head_q;
-  logic [LOCAL_DOMAINS-1:0][WINDOW-1:0]      head_slot_q;
+  logic [7:0]                                head_q [LOCAL_DOMAINS];
+  logic [WINDOW-1:0]                         head_slot_q [LOCAL_DOMAINS];
   logic [LOCAL_DOMAINS-1:0]                  after_last_q;
   logic [LOCAL_DOMAINS-1:0]                  candidates;
   logic [LOCAL_DOMAINS-1:0]                  pick;
@@ -185,9 +185,9 @@ module ilb_resequencer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_q       <= '0;
       after_last_q <= '0;
       for (int domain = 0; domain < LOCAL_DOMAINS; domain++) begin
+        head_q[domain]      <= '0;
         head_slot_q[domain] <= WINDOW'(1);
       end
     end else begin

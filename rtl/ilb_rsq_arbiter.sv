@@ -14,17 +14,18 @@ module ilb_rsq_arbiter
   output logic [LINKS-1:0]      grant_port
 );
 
-  logic [LINKS-1:0][1:0][3:0] waiting_q;
-  logic [LINKS-1:0][1:0]      nonzero_q;
-  logic [1:0][LINKS-1:0]      after_last_q;
-  logic [LINKS-1:0]           favor_port1_q;
+  logic [3:0]       waiting_q [LINKS][2];
+  logic [1:0]       nonzero_q [LINKS];
+  logic [LINKS-1:0] after_last_q [2];
+  logic [LINKS-1:0] favor_port1_q;
 
-  logic [1:0][LINKS-1:0]      taken;
-  logic [LINKS-1:0][1:0][3:0] waiting_next;
-  logic [1:0][LINKS-1:0]      eligible;
-  logic [1:0][LINKS-1:0]      first_choice;
-  logic [1:0][LINKS-1:0]      other_choice;
-  logic [1:0][LINKS-1:0]      grant;
+  logic [1:0]       requested [LINKS];
+  logic [LINKS-1:0] taken [2];
+  logic [3:0]       waiting_next [LINKS][2];
+  logic [LINKS-1:0] eligible [2];
+  logic [LINKS-1:0] first_choice [2];
+  logic [LINKS-1:0] other_choice [2];
+  logic [LINKS-1:0] grant [2];
   logic [LINKS-1:0]           contested;
   logic                       port0_loses;
   logic                       port1_loses;
@@ -36,9 +37,12 @@ module ilb_rsq_arbiter
   // A link granted last cycle still sends its second half, so it sits out. The
   // pulse arriving now counts at once to keep the grant within one cycle.
   always_comb begin
+    for (int link = 0; link < LINKS; link++) begin
+      requested[link] = request[link];
+    end
     for (int port = 0; port < 2; port++) begin
       for (int link = 0; link < LINKS; link++) begin
-        eligible[port][link] = (nonzero_q[link][port] || request[link][port])
+        eligible[port][link] = (nonzero_q[link][port] || requested[link][port])
                                && !grant_valid[link]
                                && ready[port];
       end
@@ -117,20 +121,20 @@ module ilb_rsq_arbiter
       taken[1][link] = grant_valid[link] && grant_port[link];
       for (int port = 0; port < 2; port++) begin
         waiting_next[link][port] = waiting_q[link][port]
-                                   + {3'd0, request[link][port]}
+                                   + {3'd0, requested[link][port]}
                                    - {3'd0, taken[port][link]};
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      waiting_q <= '0;
-      nonzero_q <= '0;
-    end else begin
-      waiting_q <= waiting_next;
-      for (int link = 0; link < LINKS; link++) begin
-        for (int port = 0; port < 2; port++) begin
+    for (int link = 0; link < LINKS; link++) begin
+      for (int port = 0; port < 2; port++) begin
+        if (!rst_n) begin
+          waiting_q[link][port] <= '0;
+          nonzero_q[link][port] <= 1'b0;
+        end else begin
+          waiting_q[link][port] <= waiting_next[link][port];
           nonzero_q[link][port] <= (waiting_next[link][port] != 4'd0);
         end
       end
@@ -138,14 +142,12 @@ module ilb_rsq_arbiter
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      after_last_q <= '0;
-    end else begin
-      for (int port = 0; port < 2; port++) begin
-        if (|taken[port]) begin
-          for (int link = 0; link < LINKS; link++) begin
-            after_last_q[port][link] <= |(taken[port] & LINKS'((1 << link) - 1));
-          end
+    for (int port = 0; port < 2; port++) begin
+      if (!rst_n) begin
+        after_last_q[port] <= '0;
+      end else if (|taken[port]) begin
+        for (int link = 0; link < LINKS; link++) begin
+          after_last_q[port][link] <= |(taken[port] & LINKS'((1 << link) - 1));
         end
       end
     end

@@ -12,7 +12,9 @@ module ilb_selector
 
   input  logic [1:0]                      head_valid,
   output logic [1:0]                      head_ready,
-  input  logic [1:0][FLIT_BITS-1:0]       head_flit,
+  input  logic [FLIT_BITS-1:0]            head_flit [2],
+  input  logic [1:0]                      head_preceding [2],
+  input  logic [2:0]                      follower_domain [2],
 
   input  logic [1:0]                      release_valid,
   input  logic [1:0][2:0]                 release_domain,
@@ -43,20 +45,23 @@ module ilb_selector
   // Partition inputs
   // --------------------------------------------------------------------------
 
-  logic [LINKS-1:0]           slot_free_q;
-  logic [LINKS-1:0]           link_ready_q;
-  logic [LINKS-1:0][1:0][3:0] far_total_q;
-  logic [LINKS-1:0]           window_valid_q;
-  logic [LINKS-1:0][2:0]      window_domain_q;
-  logic [LINKS-1:0][5:0]      window_total_q;
+  logic [LINKS-1:0]      slot_free_q;
+  logic [LINKS-1:0]      link_ready_q;
+  logic [3:0]            far_total_q [LINKS][2];
+  logic [LINKS-1:0]      window_valid_q;
+  logic [LINKS-1:0][2:0] window_domain_q;
+  logic [LINKS-1:0][5:0] window_total_q;
 
   // pulses and levels
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_free_q    <= '0;
       link_ready_q   <= '0;
-      far_total_q    <= '0;
       window_valid_q <= '0;
+      for (int link = 0; link < LINKS; link++) begin
+        far_total_q[link][0] <= '0;
+        far_total_q[link][1] <= '0;
+      end
     end else begin
       slot_free_q    <= sel_slot_free;
       link_ready_q   <= sel_ready;
@@ -78,17 +83,17 @@ module ilb_selector
   // Link credits returned by the far die
   // --------------------------------------------------------------------------
 
-  logic [LINKS-1:0][1:0][3:0] far_seen_q;
-  logic [LINKS-1:0][1:0][3:0] returned_q;
+  logic [3:0] far_seen_q [LINKS][2];
+  logic [3:0] returned_q [LINKS][2];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      far_seen_q <= '0;
-      returned_q <= '0;
-    end else begin
-      far_seen_q <= far_total_q;
-      for (int link = 0; link < LINKS; link++) begin
-        for (int port = 0; port < 2; port++) begin
+    for (int link = 0; link < LINKS; link++) begin
+      for (int port = 0; port < 2; port++) begin
+        if (!rst_n) begin
+          far_seen_q[link][port] <= '0;
+          returned_q[link][port] <= '0;
+        end else begin
+          far_seen_q[link][port] <= far_total_q[link][port];
           returned_q[link][port] <= far_total_q[link][port] - far_seen_q[link][port];
         end
       end
@@ -102,19 +107,19 @@ module ilb_selector
   // Counters follow the dispatch registers, one cycle after the pick. The link
   // picked in the current cycle is masked directly, because its channel is
   // busy with the second half in the next one.
-  logic [LINKS-1:0]           dispatch_valid_q;
-  logic [LINKS-1:0]           dispatch_credit_q;
-  logic [LINKS-1:0]           dispatch_head_q;
-  logic [LINKS-1:0]           dispatch_port_q;
+  logic [LINKS-1:0] dispatch_valid_q;
+  logic [LINKS-1:0] dispatch_credit_q;
+  logic [LINKS-1:0] dispatch_head_q;
+  logic [LINKS-1:0] dispatch_port_q;
 
-  logic [LINKS-1:0][2:0]      used_q;
-  logic [LINKS-1:0][1:0][3:0] in_flight_q;
-  logic [LINKS-1:0][1:0][4:0] load_q;
+  logic [2:0]       used_q [LINKS];
+  logic [3:0]       in_flight_q [LINKS][2];
+  logic [4:0]       load_q [LINKS][2];
 
-  logic [LINKS-1:0][2:0]      used_next;
-  logic [LINKS-1:0][1:0][3:0] in_flight_next;
-  logic [LINKS-1:0][1:0][4:0] load_next;
-  logic [LINKS-1:0][1:0]      data_sent;
+  logic [2:0]       used_next [LINKS];
+  logic [3:0]       in_flight_next [LINKS][2];
+  logic [4:0]       load_next [LINKS][2];
+  logic             data_sent [LINKS][2];
 
   always_comb begin
     for (int link = 0; link < LINKS; link++) begin
@@ -134,14 +139,21 @@ module ilb_selector
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      used_q      <= '0;
-      in_flight_q <= '0;
-      load_q      <= '0;
-    end else begin
-      used_q      <= used_next;
-      in_flight_q <= in_flight_next;
-      load_q      <= load_next;
+    for (int link = 0; link < LINKS; link++) begin
+      if (!rst_n) begin
+        used_q[link] <= '0;
+      end else begin
+        used_q[link] <= used_next[link];
+      end
+      for (int port = 0; port < 2; port++) begin
+        if (!rst_n) begin
+          in_flight_q[link][port] <= '0;
+          load_q[link][port]      <= '0;
+        end else begin
+          in_flight_q[link][port] <= in_flight_next[link][port];
+          load_q[link][port]      <= load_next[link][port];
+        end
+      end
     end
   end
 
@@ -152,13 +164,13 @@ module ilb_selector
   // Load is staging slots used plus link credits in flight for the port,
   // which orders links as slots used minus credits available. Ties go to the
   // lower link number.
-  logic [LINKS-1:0]            picked;
-  logic [LINKS-1:0]            link_open;
-  logic [1:0][LINKS-1:0]       eligible_next;
-  logic [1:0][PAIRS-1:0]       precedes_next;
-  logic [1:0][LINKS-1:0]       eligible_q;
-  logic [LINKS-1:0]            spare_q;
-  logic [1:0][PAIRS-1:0]       precedes_q;
+  logic [LINKS-1:0] picked;
+  logic [LINKS-1:0] link_open;
+  logic [LINKS-1:0] eligible_next [2];
+  logic [PAIRS-1:0] precedes_next [2];
+  logic [LINKS-1:0] eligible_q [2];
+  logic [LINKS-1:0] spare_q;
+  logic [PAIRS-1:0] precedes_q [2];
 
   always_comb begin
     for (int link = 0; link < LINKS; link++) begin
@@ -178,13 +190,18 @@ module ilb_selector
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      eligible_q <= '0;
-      spare_q    <= '0;
-      precedes_q <= '0;
+      spare_q <= '0;
     end else begin
-      eligible_q <= eligible_next;
-      spare_q    <= link_open;
-      precedes_q <= precedes_next;
+      spare_q <= link_open;
+    end
+    for (int port = 0; port < 2; port++) begin
+      if (!rst_n) begin
+        eligible_q[port] <= '0;
+        precedes_q[port] <= '0;
+      end else begin
+        eligible_q[port] <= eligible_next[port];
+        precedes_q[port] <= precedes_next[port];
+      end
     end
   end
 
@@ -192,11 +209,11 @@ module ilb_selector
   // Best and second-best link per egress port
   // --------------------------------------------------------------------------
 
-  logic [1:0][LINKS-1:0][LINKS-1:0] order;
-  logic [1:0][LINKS-1:0]            best;
-  logic [1:0][LINKS-1:0]            runner;
-  logic [1:0]                       any_eligible;
-  logic [1:0]                       two_eligible;
+  logic [LINKS-1:0] order [2][LINKS];
+  logic [LINKS-1:0] best [2];
+  logic [LINKS-1:0] runner [2];
+  logic [1:0]       any_eligible;
+  logic [1:0]       two_eligible;
 
   // full order from the triangle
   always_comb begin
@@ -244,7 +261,7 @@ module ilb_selector
   // --------------------------------------------------------------------------
 
   logic [DOMAINS-1:0][7:0] next_sequence_q;
-  logic [DOMAINS-1:0][5:0] outstanding_q;
+  logic [5:0]              outstanding_q [DOMAINS];
   logic [DOMAINS-1:0][5:0] far_window_q;
   logic [DOMAINS-1:0][5:0] advance_q;
   logic [DOMAINS-1:0]      window_full;
@@ -304,7 +321,7 @@ module ilb_selector
     newer_q            <= newer_next;
   end
 
-  logic [DOMAINS-1:0][LINKS-1:0] newest;
+  logic [LINKS-1:0]              newest [DOMAINS];
   logic [DOMAINS-1:0]            update_valid_next;
   logic [DOMAINS-1:0][5:0]       update_total_next;
   logic [DOMAINS-1:0]            update_valid_q;
@@ -428,38 +445,60 @@ module ilb_selector
   end
 
   // --------------------------------------------------------------------------
+  // Order between the heads
+  // --------------------------------------------------------------------------
+
+  logic       first_q;
+  logic [2:0] head_domain [2];
+  logic       same_domain;
+  logic [1:0] held;
+  logic [1:0] stampable;
+  logic       lead;
+
+  // A head waits while the other buffer holds an earlier flit of its domain
+  // behind that buffer's head, so that each domain is stamped in the order of
+  // acceptance across both ports. Of two heads in one domain the older leads.
+  always_comb begin
+    head_domain[0] = head_flit[0][HDR_DOMAIN_LSB +: 3];
+    head_domain[1] = head_flit[1][HDR_DOMAIN_LSB +: 3];
+    same_domain    = head_valid[0] && head_valid[1] && head_domain[0] == head_domain[1];
+    held[0]        = head_preceding[0] == 2'd2 && follower_domain[1] == head_domain[0];
+    held[1]        = head_preceding[1] == 2'd2 && follower_domain[0] == head_domain[1];
+    stampable      = head_valid & ~held;
+    lead           = same_domain ? head_preceding[0] != 2'd0 : first_q;
+  end
+
+  // --------------------------------------------------------------------------
   // Picks
   // --------------------------------------------------------------------------
 
   // first and second picks
-  logic                    first_q;
-  logic [1:0][2:0]         head_domain;
-  logic [2:0]              first_domain;
-  logic [2:0]              second_domain;
-  logic                    same_domain;
-  logic                    first_wants;
-  logic                    second_fits;
-  logic                    second_wants;
-  logic                    first_sent;
-  logic                    second_sent;
-  logic                    clash;
-  logic [LINKS-1:0]        first_pick;
-  logic [LINKS-1:0]        second_pick;
-  logic [LINKS-1:0]        credit_pick;
-  logic                    credit_sent;
-  logic                    credit_group;
-  logic [1:0]              head_sent;
-  logic [1:0]              carried;
+  logic [2:0]       first_domain;
+  logic [2:0]       second_domain;
+  logic             first_wants;
+  logic             second_fits;
+  logic             second_wants;
+  logic             first_sent;
+  logic             second_sent;
+  logic             clash;
+  logic             contest;
+  logic [LINKS-1:0] first_pick;
+  logic [LINKS-1:0] second_pick;
+  logic [LINKS-1:0] credit_pick;
+  logic             credit_sent;
+  logic             credit_group;
+  logic [1:0]       head_sent;
+  logic [1:0]       carried;
 
   always_comb begin
-    head_domain[0] = head_flit[0][HDR_DOMAIN_LSB +: 3];
-    head_domain[1] = head_flit[1][HDR_DOMAIN_LSB +: 3];
-    first_domain   = head_domain[first_q];
-    second_domain  = head_domain[!first_q];
-    same_domain    = head_valid[0] && head_valid[1] && head_domain[0] == head_domain[1];
+    // The domains follow first_q, not lead, to keep the age compare off the
+    // window lookup. Both give the same domains, since lead differs from
+    // first_q only when the two heads share a domain.
+    first_domain  = head_domain[first_q];
+    second_domain = head_domain[!first_q];
 
-    first_wants  = head_valid[first_q] && !window_full[first_domain];
-    second_fits  = head_valid[!first_q] && !window_full[second_domain];
+    first_wants  = stampable[lead] && !window_full[first_domain];
+    second_fits  = stampable[!lead] && !window_full[second_domain];
     second_wants = second_fits && !(same_domain && window_last[second_domain]);
 
     first_sent = first_wants && any_eligible[first_domain[2]];
@@ -483,9 +522,11 @@ module ilb_selector
 
     picked = first_pick | second_pick | credit_pick;
 
-    head_sent[first_q]  = first_sent;
-    head_sent[!first_q] = second_sent;
-    head_ready          = head_sent;
+    head_sent[0] = lead ? second_sent : first_sent;
+    head_sent[1] = lead ? first_sent : second_sent;
+    head_ready       = head_sent;
+
+    contest = first_wants && second_fits && first_sent != second_sent;
 
     // head P carries group P ^ group_swap_q
     credit_group = group_waiting[group_swap_q] ? group_swap_q : !group_swap_q;
@@ -532,10 +573,12 @@ module ilb_selector
     end
   end
 
+  // First choice goes to the head that lost the last contest. Alternating
+  // every cycle aliases with a link that frees a staging slot at a fixed
+  // period and starves one port.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_sequence_q <= '0;
-      outstanding_q   <= '0;
       released_q      <= '0;
       pending_q       <= '0;
       group_pointer_q <= '0;
@@ -546,7 +589,6 @@ module ilb_selector
         released_q[domain] <= released_q[domain] + {4'd0, bump[domain]};
       end
       next_sequence_q <= sequence_next;
-      outstanding_q   <= outstanding_next;
       pending_q       <= pending_next;
       for (int group = 0; group < 2; group++) begin
         if (carried[group]) begin
@@ -554,34 +596,52 @@ module ilb_selector
         end
       end
       group_swap_q <= !group_swap_q;
-      first_q      <= !first_q;
+      if (contest) begin
+        first_q <= first_sent ? !lead : lead;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int domain = 0; domain < DOMAINS; domain++) begin
+      if (!rst_n) begin
+        outstanding_q[domain] <= '0;
+      end else begin
+        outstanding_q[domain] <= outstanding_next[domain];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int domain = 0; domain < DOMAINS; domain++) begin
+      outstanding[domain] = outstanding_q[domain];
     end
   end
 
   assign next_sequence = next_sequence_q;
-  assign outstanding   = outstanding_q;
 
   // --------------------------------------------------------------------------
   // Stamped flits
   // --------------------------------------------------------------------------
 
-  logic [1:0][31:0]          header;
-  logic [1:0][7:0]           head_sequence;
-  logic [7:0]                following_sequence;
-  logic [31:0]               credit_header;
-  logic [1:0][FLIT_BITS-1:0] stage_q;
-  logic [1:0][HALF_BITS-1:0] tail_q;
-  logic [31:0]               credit_header_q;
+  logic [31:0]          header [2];
+  logic [7:0]           head_sequence [2];
+  logic [7:0]           following_sequence;
+  logic [31:0]          credit_header;
+  logic [FLIT_BITS-1:0] stage_q [2];
+  logic [HALF_BITS-1:0] tail_q [2];
+  logic [31:0]          credit_header_q;
 
-  // Ingress port 0 takes the lower number when both heads of one domain go
-  // in one cycle. The increment is formed early and only selected late.
+  // The younger of two heads in one domain takes the following number when
+  // the older is sent. The increment is formed early and only selected late.
   always_comb begin
-    head_sequence[0]   = next_sequence_q[head_domain[0]];
-    following_sequence = next_sequence_q[head_domain[1]] + 8'd1;
-    if (same_domain && head_sent[0]) begin
-      head_sequence[1] = following_sequence;
-    end else begin
-      head_sequence[1] = next_sequence_q[head_domain[1]];
+    following_sequence = next_sequence_q[head_domain[0]] + 8'd1;
+    for (int head = 0; head < 2; head++) begin
+      if (same_domain && lead != head[0] && first_sent) begin
+        head_sequence[head] = following_sequence;
+      end else begin
+        head_sequence[head] = next_sequence_q[head_domain[head]];
+      end
     end
   end
 
@@ -629,7 +689,7 @@ module ilb_selector
 
   always_ff @(posedge clk) begin
     for (int link = 0; link < LINKS; link++) begin
-      dispatch_head_q[link] <= first_pick[link] ? first_q : !first_q;
+      dispatch_head_q[link] <= first_pick[link] ? lead : !lead;
       dispatch_port_q[link] <= first_pick[link] ? first_domain[2] : second_domain[2];
     end
   end

@@ -303,38 +303,61 @@ module kerikeri_ilb
   // Transmit side
   // --------------------------------------------------------------------------
 
-  logic [LINKS-1:0]          link_enable;
-  logic                      link_usable;
-  logic [1:0]                head_valid;
-  logic [1:0]                head_ready;
-  logic [1:0][FLIT_BITS-1:0] head_flit;
-  logic [1:0]                release_valid;
-  logic [1:0][2:0]           release_domain;
-  logic [DOMAINS-1:0][7:0]   next_sequence;
-  logic [DOMAINS-1:0][5:0]   outstanding;
+  logic [LINKS-1:0]        link_enable;
+  logic                    link_usable;
+  logic [1:0]              head_valid;
+  logic [1:0]              head_ready;
+  logic [FLIT_BITS-1:0]    head_flit [2];
+  logic [1:0]              other_older [2];
+  logic [1:0]              other_release;
+  logic [1:0]              kept [2];
+  logic [1:0]              head_preceding [2];
+  logic [2:0]              follower_domain [2];
+  logic [1:0]              release_valid;
+  logic [1:0][2:0]         release_domain;
+  logic [DOMAINS-1:0][7:0] next_sequence;
+  logic [DOMAINS-1:0][5:0] outstanding;
+
+  // Ingress port 0 counts as earlier when both ports accept in one cycle.
+  always_comb begin
+    other_older[0]   = kept[1];
+    other_older[1]   = kept[0] + {1'b0, in0_valid && in0_ready};
+    other_release[0] = head_valid[1] && head_ready[1];
+    other_release[1] = head_valid[0] && head_ready[0];
+  end
 
   ilb_ingress_buffer u_ingress_0 (
-    .clk         (core_clock),
-    .rst_n       (core_reset_n),
-    .link_usable (link_usable),
-    .in_valid    (in0_valid),
-    .in_ready    (in0_ready),
-    .in_flit     (in0_flit),
-    .head_valid  (head_valid[0]),
-    .head_ready  (head_ready[0]),
-    .head_flit   (head_flit[0])
+    .clk             (core_clock),
+    .rst_n           (core_reset_n),
+    .link_usable     (link_usable),
+    .in_valid        (in0_valid),
+    .in_ready        (in0_ready),
+    .in_flit         (in0_flit),
+    .head_valid      (head_valid[0]),
+    .head_ready      (head_ready[0]),
+    .head_flit       (head_flit[0]),
+    .other_older     (other_older[0]),
+    .other_release   (other_release[0]),
+    .kept            (kept[0]),
+    .head_preceding  (head_preceding[0]),
+    .follower_domain (follower_domain[0])
   );
 
   ilb_ingress_buffer u_ingress_1 (
-    .clk         (core_clock),
-    .rst_n       (core_reset_n),
-    .link_usable (link_usable),
-    .in_valid    (in1_valid),
-    .in_ready    (in1_ready),
-    .in_flit     (in1_flit),
-    .head_valid  (head_valid[1]),
-    .head_ready  (head_ready[1]),
-    .head_flit   (head_flit[1])
+    .clk             (core_clock),
+    .rst_n           (core_reset_n),
+    .link_usable     (link_usable),
+    .in_valid        (in1_valid),
+    .in_ready        (in1_ready),
+    .in_flit         (in1_flit),
+    .head_valid      (head_valid[1]),
+    .head_ready      (head_ready[1]),
+    .head_flit       (head_flit[1]),
+    .other_older     (other_older[1]),
+    .other_release   (other_release[1]),
+    .kept            (kept[1]),
+    .head_preceding  (head_preceding[1]),
+    .follower_domain (follower_domain[1])
   );
 
   ilb_selector u_selector (
@@ -344,6 +367,8 @@ module kerikeri_ilb
     .head_valid        (head_valid),
     .head_ready        (head_ready),
     .head_flit         (head_flit),
+    .head_preceding    (head_preceding),
+    .follower_domain   (follower_domain),
     .release_valid     (release_valid),
     .release_domain    (release_domain),
     .sel_valid         (sel_valid),
