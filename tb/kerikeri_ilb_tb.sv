@@ -24,7 +24,16 @@ module kerikeri_ilb_tb;
   localparam int  MEASURE_WINDOW  = 8192;
   localparam int  FLITS_GOAL      = 1995;
   localparam int  LATENCY_LIMIT   = 12;
-  localparam int  RECEIVE_CYCLES  = 7;
+  localparam int  FAIR_PERCENT    = 40;
+  localparam int  BURST_FLITS     = 24;
+
+  // front end of the latest lane, launch edge to leaving deskew
+  localparam int  CROSSING_MIN    = 6;
+  localparam int  CROSSING_MAX    = 7;
+  localparam int  DESKEW_SPARE    = 2;
+  localparam int  DESKEW_EXIT     = 1;
+  localparam int  FRONT_END_MIN   = CROSSING_MIN + DESKEW_EXIT;
+  localparam int  FRONT_END_MAX   = CROSSING_MAX + DESKEW_SPARE + DESKEW_EXIT;
 
   // traffic and egress ready patterns
   localparam int TRAFFIC_SPLIT  = 0;
@@ -36,6 +45,7 @@ module kerikeri_ilb_tb;
   localparam int READY_RANDOM     = 1;
   localparam int READY_HOLD_BOTH  = 2;
   localparam int READY_HOLD_PORT1 = 3;
+  localparam int READY_TOGGLE     = 4;
 
   // lane word marks
   localparam logic [1:0] TAG_NONE    = 2'd0;
@@ -269,6 +279,11 @@ module kerikeri_ilb_tb;
   bit     type_done           = 1'b0;
   longint repeat_id           = -1;
   bit     repeat_done         = 1'b0;
+  bit     alias_armed         = 1'b0;
+  bit     alias_done          = 1'b0;
+  int     alias_domain        = 0;
+  logic [7:0] alias_seq       = '0;
+  int     alias_link          = -1;
 
   function automatic logic [15:0] pop_lane(input int lane);
     lane_word_t word;
@@ -438,6 +453,28 @@ module kerikeri_ilb_tb;
       type_link = -1;
     end
 
+    // A credit-only flit is replaced by a data flit that the far die should
+    // never send, one whose sequence number lies outside the window.
+    if (frame_word[link] == 0 && !mark && words[0][4:3] == TYPE_CREDIT && alias_armed && repeat_words[link] == 0) begin
+      alias_armed = 1'b0;
+      alias_done = 1'b1;
+      alias_link = link;
+      repeat_flit[link] = '0;
+      repeat_flit[link][31:0] = {words[1], words[0]};
+      repeat_flit[link][2:0] = 3'(alias_domain);
+      repeat_flit[link][4:3] = TYPE_DATA;
+      repeat_flit[link][12:5] = alias_seq;
+      for (int part = 1; part < 8; part++) begin
+        repeat_flit[link][32*part +: 32] = random32();
+      end
+      repeat_flit[link][63:32] = 32'hFFFF0000;
+      repeat_flit[link][255:240] = crc16(repeat_flit[link][239:0]);
+      for (int n = 0; n < 4; n++) begin
+        lane_queue[4*link+n][lane_queue[4*link+n].size()-1].data = repeat_flit[link][16*n +: 16];
+      end
+      repeat_words[link] = 3;
+    end
+
     for (int n = 0; n < 4; n++) begin
       frame_flit[link][64*frame_word[link] + 16*n +: 16] = words[n];
     end
@@ -478,6 +515,7 @@ module kerikeri_ilb_tb;
   longint       ingress_total   = 0;
   longint       egress_total    = 0;
   longint       ingress_port_total [2] = '{default: 0};
+  longint       contended_total [2] = '{default: 0};
   int           reset_edges     = 0;
   int           release_edges   = 0;
   bit           egress_held     [2] = '{default: 1'b0};
@@ -600,10 +638,13 @@ module kerikeri_ilb_tb;
         egress_held_flit[port] = egress_flit[port];
       end
 
-      // ingress
+      // ingress, with the shares taken while both ports offer
       for (int port = 0; port < 2; port++) begin
         if (ingress_valid[port] && ingress_ready[port]) begin
           record_ingress(port, ingress_flit[port]);
+          if (ingress_valid[0] && ingress_valid[1]) begin
+            contended_total[port] = contended_total[port] + 1;
+          end
         end
       end
 
@@ -639,12 +680,13 @@ module kerikeri_ilb_tb;
   int           ready_mode      = READY_ALWAYS;
   longint       next_flit_id    = 1;
   int           rotation        [2] = '{default: 0};
-  bit           single_pending  [2] = '{default: 1'b0};
+  int           single_left     [2] = '{default: 0};
   int           single_domain   [2] = '{default: 0};
   bit           single_watch    = 1'b0;
   logic         next_valid      [2] = '{default: 1'b0};
   logic [255:0] next_flit       [2] = '{default: '0};
   logic         next_ready      [2] = '{default: 1'b0};
+  bit           toggle_phase    = 1'b0;
 
   function automatic logic [255:0] make_flit(input int domain);
     logic [255:0] flit;
@@ -672,17 +714,18 @@ module kerikeri_ilb_tb;
   endfunction
 
   always @(posedge core_clk) begin : fabric_driver
+    toggle_phase = ~toggle_phase;
     for (int port = 0; port < 2; port++) begin
       // ingress flit, held until taken
       next_valid[port] = ingress_valid[port];
       next_flit[port] = ingress_flit[port];
       if (!ingress_valid[port] || ingress_ready[port]) begin
         next_valid[port] = 1'b0;
-        if (traffic_on && (traffic_mode != TRAFFIC_SINGLE || single_pending[port])) begin
+        if (traffic_on && (traffic_mode != TRAFFIC_SINGLE || single_left[port] > 0)) begin
           next_valid[port] = 1'b1;
           next_flit[port] = make_flit(pick_domain(port));
           if (traffic_mode == TRAFFIC_SINGLE) begin
-            single_pending[port] = 1'b0;
+            single_left[port] = single_left[port] - 1;
             if (single_watch) begin
               latency_watch_id = longint'(next_flit[port][63:32]);
             end
@@ -695,6 +738,7 @@ module kerikeri_ilb_tb;
         READY_ALWAYS:     next_ready[port] = 1'b1;
         READY_RANDOM:     next_ready[port] = random_below(8) != 0;
         READY_HOLD_BOTH:  next_ready[port] = 1'b0;
+        READY_TOGGLE:     next_ready[port] = toggle_phase ^ port[0];
         default:          next_ready[port] = (port == 0);
       endcase
     end
@@ -865,6 +909,18 @@ module kerikeri_ilb_tb;
         phase_low[4*link+last] = 11;
         phase_high[4*link+last] = 19;
         phase_now[4*link+last] = 11 + random_below(9);
+      end
+
+      // link 0 as late as the tolerance allows, link 1 with no skew at all
+      for (int n = 0; n < 4; n++) begin
+        lane_skew[n] = (n == 0) ? 0 : DESKEW_DEPTH - 1;
+        phase_low[n] = (n == 0) ? 0 : 11;
+        phase_high[n] = (n == 0) ? 8 : 19;
+        phase_now[n] = phase_low[n] + random_below(9);
+        lane_skew[4+n] = 0;
+        phase_low[4+n] = 0;
+        phase_high[4+n] = 8;
+        phase_now[4+n] = random_below(9);
       end
     end
 
@@ -1073,13 +1129,34 @@ module kerikeri_ilb_tb;
 
   // lane 23 reset before its link trains, so it joins training late
   task automatic run_max_skew();
+    longint start [LINKS];
     traffic_mode = TRAFFIC_SPLIT;
     ready_mode = READY_RANDOM;
     traffic_on = 1'b1;
     wait_cycles(5);
     stop_receive_lane(23);
     wait_trained(4000);
-    wait_cycles(2000);
+    wait_cycles(1000);
+
+    // Link 0 fills its staging queue alone, then link 1 joins with no skew
+    // and an empty queue. Its window totals overtake older ones still held
+    // on link 0, which must be ignored, so no flit is dropped as out of
+    // window.
+    for (int link = 0; link < LINKS; link++) begin
+      start[link] = data_flits_sent[link];
+    end
+    repeat (3) begin
+      reg_write_value(REG_LINK_ENABLE, 32'h01);
+      wait_cycles(300);
+      reg_write_value(REG_LINK_ENABLE, 32'h03);
+      wait_cycles(200);
+      reg_write_value(REG_LINK_ENABLE, 32'hFF);
+      wait_cycles(300);
+    end
+    $display("late link 0 carried %0d data flits, early link 1 %0d",
+             data_flits_sent[0] - start[0], data_flits_sent[1] - start[1]);
+    expect_register(REG_PROTOCOL_ERRORS, 32'hFFFF, 32'h0, "PROTOCOL_ERRORS after totals overtaken");
+
     drain_and_check(2000);
     expect_clean_status();
   endtask
@@ -1345,6 +1422,17 @@ module kerikeri_ilb_tb;
                      ingress_port_total[0] - port0_start));
     end
 
+    // ready toggled every cycle, the two ports in opposite phase
+    ready_mode = READY_TOGGLE;
+    wait_cycles(300);
+    start = egress_total;
+    wait_cycles(1000);
+    $display("%0d flits delivered in 1000 cycles with ready toggled", egress_total - start);
+    if (egress_total - start < 950) begin
+      fail($sformatf("only %0d flits delivered in 1000 cycles with ready high half the time",
+                     egress_total - start));
+    end
+
     ready_mode = READY_ALWAYS;
     wait_cycles(500);
     drain_and_check(2000);
@@ -1355,6 +1443,9 @@ module kerikeri_ilb_tb;
   task automatic run_single_link();
     longint start [LINKS];
     longint accepted;
+    longint shared_start [2];
+    longint shared [2];
+    int     percent;
     wait_trained(3000);
     reg_write_value(REG_LINK_ENABLE, 32'h04);
     for (int link = 0; link < LINKS; link++) begin
@@ -1365,8 +1456,22 @@ module kerikeri_ilb_tb;
     traffic_on = 1'b1;
     wait_cycles(500);
     accepted = ingress_total;
+    shared_start = contended_total;
     wait_cycles(2000);
     $display("FIGURE single_link_flits_per_kcycle %0d", int'((ingress_total - accepted) / 2));
+
+    // fair share of the link while both ports offer
+    for (int port = 0; port < 2; port++) begin
+      shared[port] = contended_total[port] - shared_start[port];
+    end
+    for (int port = 0; port < 2; port++) begin
+      percent = (shared[0] + shared[1] == 0) ? 0 : int'(100 * shared[port] / (shared[0] + shared[1]));
+      $display("FIGURE single_link_port%0d_percent %0d", port, percent);
+      if (percent < FAIR_PERCENT) begin
+        fail($sformatf("ingress port %0d took %0d of %0d flits while both ports offered, under %0d%%",
+                       port, shared[port], shared[0] + shared[1], FAIR_PERCENT));
+      end
+    end
     for (int link = 0; link < LINKS; link++) begin
       if (link != 2 && data_flits_sent[link] != start[link]) begin
         fail($sformatf("disabled link %0d carried %0d data flits", link, data_flits_sent[link] - start[link]));
@@ -1377,16 +1482,19 @@ module kerikeri_ilb_tb;
     expect_clean_status();
   endtask
 
-  // The deskew output is not visible at the ports, so the latency is
-  // measured from the launch of the flit's last lane word, on the lane that
-  // carries it last, to the core edge that sets outP_valid. The word reaches
-  // the pin 0.1 ns after launch and the deskew buffer at most 7 cycles later
-  // (lane register, write, pointer synchronizer and read-side fill), with up
-  // to 0.05 ns of drift. The rest is a lower bound on the cycles from deskew
-  // to egress, reported as deskew_to_egress_cycles and held to 12.
+  // The deskew output is not visible at the ports, so the latency is taken
+  // from the rx_clk edge that launches the flit's last word on its latest
+  // lane to the core edge that sets outP_valid. The largest front end of
+  // that lane (7 cycles of elastic buffer crossing, 2 spare words of deskew
+  // wait and 1 cycle out of deskew) is subtracted, which gives a lower bound
+  // that is held to the limit. The smallest front end (6 and 1 cycles)
+  // gives the printed upper bound.
   task automatic run_latency();
     int  cycles;
+    int  upper;
     int  worst;
+    int  worst_upper;
+    int  domain;
     real span;
     real worst_span;
     wait_trained(3000);
@@ -1394,14 +1502,15 @@ module kerikeri_ilb_tb;
     ready_mode = READY_ALWAYS;
     traffic_on = 1'b1;
     worst = 0;
+    worst_upper = 0;
     worst_span = 0.0;
-    for (int domain = 0; domain < DOMAINS; domain++) begin
+    for (int watched = 0; watched < DOMAINS; watched++) begin
       latency_lanes_seen = 0;
       latency_last_word = 0.0;
       latency_delivered = 1'b0;
-      single_domain[domain / 4] = domain;
+      single_domain[watched / 4] = watched;
       single_watch = 1'b1;
-      single_pending[domain / 4] = 1'b1;
+      single_left[watched / 4] = 1;
       fork
         wait (latency_delivered);
         wait_cycles(1000);
@@ -1410,15 +1519,19 @@ module kerikeri_ilb_tb;
       single_watch = 1'b0;
       if (!latency_delivered || latency_lanes_seen != 4) begin
         fail($sformatf("latency flit of domain %0d: delivered %0d, lane words seen %0d",
-                       domain, latency_delivered, latency_lanes_seen));
+                       watched, latency_delivered, latency_lanes_seen));
         continue;
       end
       span = latency_out_time - core_period_ns - latency_last_word;
-      cycles = int'($ceil((span - LANE_LAUNCH_NS - GRID_NS) / core_period_ns)) - RECEIVE_CYCLES;
-      $display("domain %0d via link %0d: %0.2f ns from the last lane word to out%0d_valid, at least %0d cycles from deskew",
-               domain, latency_link, span, domain / 4, cycles);
+      cycles = int'($ceil((span - 2.0 * GRID_NS) / core_period_ns)) - FRONT_END_MAX;
+      upper = int'($floor((span + 2.0 * GRID_NS) / core_period_ns)) - FRONT_END_MIN;
+      $display("domain %0d via link %0d: %0.2f ns from the last word launch to out%0d_valid, %0d to %0d cycles from deskew",
+               watched, latency_link, span, watched / 4, cycles, upper);
       if (cycles > worst) begin
         worst = cycles;
+      end
+      if (upper > worst_upper) begin
+        worst_upper = upper;
       end
       if (span > worst_span) begin
         worst_span = span;
@@ -1426,9 +1539,23 @@ module kerikeri_ilb_tb;
       wait_cycles(200);
     end
     $display("FIGURE rx_to_egress_ns %0.2f", worst_span);
+    $display("FIGURE deskew_to_egress_upper_cycles %0d", worst_upper);
     $display("FIGURE deskew_to_egress_cycles %0d", worst);
     if (worst > LATENCY_LIMIT) begin
       fail($sformatf("at least %0d cycles from deskew to egress, limit %0d", worst, LATENCY_LIMIT));
+    end
+
+    // back-to-back flits of one domain into an idle egress port, each
+    // released as soon as its second half is written
+    for (int port = 0; port < 2; port++) begin
+      domain = (port == 0) ? 1 : 6;
+      single_domain[port] = domain;
+      single_left[port] = BURST_FLITS;
+      wait_cycles(400);
+      if (single_left[port] != 0 || expected[domain].size() != 0) begin
+        fail($sformatf("burst of domain %0d: %0d flits not sent, %0d not delivered",
+                       domain, single_left[port], expected[domain].size()));
+      end
     end
 
     // back-to-back flits from each partition to egress port 0, with no
@@ -1520,7 +1647,7 @@ module kerikeri_ilb_tb;
     traffic_on = 1'b1;
     repeat_id = next_flit_id;
     single_domain[0] = 2;
-    single_pending[0] = 1'b1;
+    single_left[0] = 1;
     wait_cycles(400);
     if (!repeat_done) begin
       fail("the repeated flit never reached a lane");
@@ -1528,6 +1655,30 @@ module kerikeri_ilb_tb;
     expect_register(REG_PROTOCOL_ERRORS, 32'hFFFF, 32'h1, "PROTOCOL_ERRORS after a repeated flit");
     reg_write_value(REG_PROTOCOL_ERRORS, 32'h0);
     expect_register(REG_PROTOCOL_ERRORS, 32'hFFFF, 32'h0, "PROTOCOL_ERRORS after a write");
+    drain_and_check(500);
+
+    // A flit 32 ahead of a present head shares the head's SRAM word. It is
+    // dropped and counted, and the head flit leaves intact.
+    traffic_on = 1'b1;
+    ready_mode = READY_HOLD_BOTH;
+    single_left[0] = 8;
+    wait_cycles(300);
+    reg_read(REG_DOMAIN_STATE + 12'(4 * 2), data);
+    if (!data[8]) begin
+      fail($sformatf("DOMAIN_STATE_2 reads %08h, its head is not present with the egress port held", data));
+    end
+    alias_domain = 2;
+    alias_seq = data[7:0] + 8'd32;
+    alias_armed = 1'b1;
+    wait_cycles(300);
+    if (!alias_done) begin
+      fail("no credit-only flit to replace by a flit 32 ahead");
+    end
+    $display("[%0.2f ns] sequence %0d of domain 2 sent on link %0d with head %0d present",
+             $realtime, alias_seq, alias_link, data[7:0]);
+    expect_register(REG_PROTOCOL_ERRORS, 32'hFFFF, 32'h1, "PROTOCOL_ERRORS after a flit 32 ahead");
+    expect_register(REG_DOMAIN_STATE + 12'(4 * 2), 32'h1FF, {23'h0, 1'b1, data[7:0]},
+                    "DOMAIN_STATE_2 after a flit 32 ahead");
     drain_and_check(500);
     recover_by_core_reset();
     traffic_mode = TRAFFIC_SPLIT;

@@ -10,7 +10,7 @@ package kerikeri_ilb_tb_pkg;
   localparam int LANES          = 32;
   localparam int DOMAINS        = 8;
   localparam int WINDOW         = 32;
-  localparam int DESKEW_DEPTH   = 8;
+  localparam int DESKEW_DEPTH   = 6;
   localparam int PHY_LATENCY    = 4;
   localparam int INGRESS_SKID   = 2;
   localparam int EGRESS_BUFFER  = 2;
