@@ -1,0 +1,32 @@
+# ============================================================================
+# tests.mk
+# Continuous integration checks
+# ============================================================================
+
+SIGNOFF_CI   := $(BUILD)/signoff-ci
+SIGNOFF_JOBS ?= $(THREADS)
+
+.PHONY: test test-model test-function test-partition test-early
+
+# ---------------------------------------------------------------- entry
+test: test-model test-function test-partition ci-flow test-early
+	@echo "CI checks: model, function, partition bench, flow to global placement, early sign-off"
+
+# ---------------------------------------------------------------- reference model
+test-model:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+# ---------------------------------------------------------------- testbench and mutants
+test-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/$(TOP)
+
+test-partition:
+	signoff run signoff/$(PARTITION).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/$(PARTITION)
+
+# ---------------------------------------------------------------- constraints before routing
+# The partition is judged on the database that ci-flow placed, the top on
+# its synthesized netlist.
+test-early: ci-flow
+	signoff run signoff/$(PARTITION).toml --early $(CI_BUILD)/$(PARTITION)/3_global.odb -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/$(PARTITION).early
+	$(MAKE) BUILD=$(CI_BUILD) LEVEL=$(TOP) $(TOP).synth
+	signoff run signoff/$(TOP).toml --early $(CI_BUILD)/$(TOP)/1_synth.v -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/$(TOP).early
