@@ -8,9 +8,9 @@ Kerikeri-ILB Design Review
 The plan was reviewed before design work, against the requirements alone, by
 working concrete cases through it. A second review of the plan added five
 cases. Each finding below was shown with a failing case, and each was fixed in
-the specification before the RTL was written. The runs named in the last
-column are the testbench runs, the protocol models and the sign-off runs of
-*Kerikeri-ILB Specification*, section 12.
+the specification before the RTL was written. The last column names the
+testbench runs, model tests and sign-off runs of *Kerikeri-ILB Specification*,
+section 12, as they stand. A run marked planned has not been run yet.
 
 The findings of the first review are listed in the following table.
 
@@ -32,8 +32,8 @@ The findings of the first review are listed in the following table.
      - The selector sends a credit-only flit on a free channel whenever a
        window total is pending and no stamped flit leaves. Credit-only flits
        need no link credit.
-     - testbench run backpressure, and the message model with only
-       window-full domains holding data
+     - testbench run backpressure, the message model with only window-full
+       domains holding data, and model counterexample M1
    * - R2
      - With one link enabled, both ingress ports offer it a flit every two
        cycles while it drains one in four. Its four-flit staging queue
@@ -41,7 +41,8 @@ The findings of the first review are listed in the following table.
      - High
      - The selector counts 4 staging slots per link, returned on
        ``sel_slot_free`` as each flit leaves staging.
-     - testbench run single_link
+     - testbench run single_link, which also requires each ingress port to
+       take at least 40% of the link's flits
    * - R3
      - A lane lagging by 7 words of wire skew plus most of a cycle of phase,
        with a late synchronizer, reaches the deskew 8 or 9 words late against
@@ -49,8 +50,9 @@ The findings of the first review are listed in the following table.
      - High
      - Each lane's deskew buffer holds ``DESKEW_DEPTH + 2`` words. The
        tolerance stays at ``DESKEW_DEPTH - 1`` words of wire skew.
-     - testbench run max_skew, with the worst phase and a random crossing
-       delay
+     - testbench run max_skew, with one lane at 5 words of skew and late
+       phase against one at none and early phase on every link, and drifting
+       phase on every lane
    * - R4
      - The latency count took the request and grant as one two-cycle round
        trip, but each direction crosses two register stages, which leaves no
@@ -58,10 +60,10 @@ The findings of the first review are listed in the following table.
        cycles after its grant, so one flit could be granted twice.
      - High
      - Requests are pulses counted per partition and egress port, and a
-       granted partition is not granted in the next cycle. The stage table
-       is fixed at 11 cycles.
-     - testbench run latency, including back-to-back flits from one
-       partition to one egress port
+       granted partition is not granted in the next cycle. By the stage
+       table ``out_valid`` rises in cycle 11.
+     - testbench run latency, which measured 8 to 10 cycles and includes
+       back-to-back flits from one partition to one egress port
    * - R5
      - Training marked only word 0 of each flit, so the deskew knew lane
        offsets only modulo 4. A lane lagging by 5 words was taken as 1 word
@@ -98,7 +100,7 @@ The findings of the first review are listed in the following table.
      - High
      - Both SRAM groups sit inside the central span with a pin-escape gap,
        and no channel runs past a macro.
-     - global route of the top with no overflow
+     - global route of the top with no overflow (planned)
    * - R9
      - Four SRAMs at 5 mW each are about 17 W/mm2 over the macros. Fed from
        point bumps 50 um apart, the drop is several percent against the top's
@@ -107,7 +109,7 @@ The findings of the first review are listed in the following table.
      - An extra bump pair over each SRAM group, bumps given as pad
        footprints on the M9 straps, and M5 straps across the macros' M4
        supply pins.
-     - signoff ir at the top, and the summed drop per rail
+     - signoff ir at the top, and the summed drop per rail (planned)
    * - R10
      - A partition timed against its own mean clock arrival folds its lane
        tree insertion into the hold arc of its timing view. At the top every
@@ -116,7 +118,7 @@ The findings of the first review are listed in the following table.
      - Lane ports are timed against the clock pin at both levels. The lane
        trees aim at 150 ps, and hold delay sits next to the pins.
      - partition sign-off with pin timing on the lane ports, and flat timing
-       hold at FF on every ``rx_data`` input
+       hold at FF on every ``rx_data`` input (planned)
 
 The cases of the second review are listed in the following table.
 
@@ -148,19 +150,25 @@ The cases of the second review are listed in the following table.
        waiting count goes to -1, the partition is granted with an empty FIFO,
        and the next good flit is never granted.
      - High
-     - A request is sent only after the flit has passed its CRC check and
-       entered its receive FIFO, so no cancel exists. The latency is 11
-       cycles against 12.
-     - testbench runs crc_error and latency
+     - No cancel exists. A request is sent only after the flit has passed its
+       CRC check and entered its receive FIFO, and ``out_valid`` still rises
+       in cycle 11 against 12.
+     - testbench run crc_error, which corrupts a credit-only flit so that its
+       type reads data and checks that nothing is granted or lost, and run
+       latency
    * - C3
      - Window totals of one domain sent on two links with different delays
        arrive out of order. The older total then adds 63 credits, or leaves 33
        outstanding, and the selector overruns the far window.
      - High
-     - A received window total is accepted only if it is 1 to 32 ahead of
-       the stored total, modulo 64.
-     - testbench runs workload and max_skew, whose lanes and links have
-       unequal skews, and the reference model
+     - A received window total is accepted only if it is ahead of the stored
+       total, modulo 64, by at least 1 and by no more than the flits
+       outstanding. A total passed by 32 releases can still be misread, so
+       the specification bounds the spread of header delay between links
+       (age bound, section 7.4), with 7 cycles of margin at depth 6.
+     - testbench run max_skew, in which totals held on a full staging queue
+       are overtaken on an idle link, model counterexamples M2 and M3, and
+       model test ``test_total_ahead_of_the_stamps_is_ignored``
    * - C4
      - After a transmit reset on a link with no data, the new flit boundary
        differs from the old one. The far receiver stays trained on the old
@@ -169,19 +177,24 @@ The cases of the second review are listed in the following table.
      - High
      - Four consecutive CRC errors clear the receiver's trained state and
        make both ends retrain. A transmit reset also clears the copy of the
-       far trained bit, and training lasts at least 64 flits.
+       far trained bit, and training lasts at least 64 flits. Idle lanes and
+       word 1 of a training flit's lane 0 read as type training, and a CRC
+       error sets a fault only on a header that reads data or carries a
+       window total, so the realignment loses nothing and sets no fault.
      - testbench run tx_reset_idle, a transmit reset on a link without data
-       followed by all traffic on that link
+       followed by all traffic on that link, with ``LINK_FAULT`` checked
+       clear
    * - C5
      - With 8 link credits and no allowance for PHY latency, the credit round
-       trip exceeds the 64 cycles that the credits cover, at depth 8 as well
-       as 12. Each egress port then falls below one flit per cycle.
+       trip exceeds the 64 cycles that the credits cover at every allowed
+       depth. Each egress port then falls below one flit per cycle.
      - High
-     - ``LINK_CREDITS`` and ``RX_FIFO_DEPTH`` are 12, covering 96 cycles.
-       With a PHY latency of 4 cycles each way, the round trip derived from
-       the RTL is 70 to 90 cycles at depth 8 and 78 to 98 at depth 12, so
-       at depth 12 the cover falls 2 cycles short only when every wait is
-       at its largest at once.
+     - ``LINK_CREDITS`` and ``RX_FIFO_DEPTH`` are 12, covering 96 cycles, and
+       ``DESKEW_DEPTH`` is 6. With a PHY latency of 4 cycles each way, the
+       round trip derived from the RTL is 66 to 90 cycles at depth 6. At
+       depth 12, the limit of the range, it is 78 to 102, so the cover falls
+       6 cycles short only when every wait is at its largest at once.
      - testbench run workload, with the lane model's PHY latency of 4
-       cycles and random skew up to ``DESKEW_DEPTH - 1`` words at the built
-       depth. Depth 12 is covered by the derivation only.
+       cycles and random skew up to 5 words, which measured 2000 flits in
+       and 1998 out per 1,000 cycles. Depth 12 is covered by the derivation
+       only.

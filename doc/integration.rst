@@ -6,11 +6,12 @@ Kerikeri-ILB Integration Notes
 ======================
 
 Kerikeri-ILB is one hard block, ``kerikeri_ilb``, placed once on each compute
-die between the fabric and the PHY row. Its planned outline is about 1,112 by
-135 um. The eight link partitions form a row along the south edge, facing the
+die between the fabric and the PHY row. Its outline in the first placement
+(run T1) is 1,211 by 164 um. The eight link partitions form a row along the south edge, facing the
 PHYs, with partition 0 at the west. The fabric ports, the register port and
 ``core_clk`` are on the north edge near the centre. The outline is derived in
-*Kerikeri-ILB Specification*, section 9, and the first synthesis sets it.
+*Kerikeri-ILB Specification*, section 9, and is not final until the top is
+routed.
 
 The far end of each link, on the I/O die, must follow the link format, the
 training handshake and the credit rules of that specification.
@@ -115,11 +116,10 @@ and 400 ps after the edge of ``rx_clk_K`` at the block's pin, and it captures
 the pin.
 
 The lane-to-lane skew within a link must stay within ``DESKEW_DEPTH - 1``
-words (7 ns at the default depth of 8). The PHY and die-to-die latency is taken
-as 4 core cycles in each direction, and it must be the same on every link
-within 7 cycles at depth 8 (3 cycles at depth 12), because window credit totals
-of one domain travel on different links and an old total must not arrive a
-whole window late. Both figures are derived in *Kerikeri-ILB Specification*,
+words, which is 5 ns at the built depth of 6. The PHY and die-to-die latency is
+taken as 4 core cycles in each direction, and it must be the same on every link
+within 7 cycles, because window credit totals of one domain travel on different
+links and an old total must not arrive a whole window late. Both figures are derived in *Kerikeri-ILB Specification*,
 sections 5.1, 7.1 and 7.4.
 
 7 Power and IR drop

@@ -102,7 +102,7 @@ Port                    Dir Width Clock      Function
 ``rsq_data``            out 128   core_clk   half flit
 ``csr_rx_trained``      out 1     core_clk   own receiver trained
 ``csr_far_trained``     out 1     core_clk   far receiver reports trained
-``csr_fault``           out 1     core_clk   sticky link fault, a data flit may be lost
+``csr_fault``           out 1     core_clk   sticky link fault, a data flit or total may be lost
 ``csr_crc_errors``      out 8     core_clk   saturating CRC error count
 ``scan_clk``            in  1                scan clock
 ``scan_mode``           in  1     static     selects ``scan_clk``, holds resets released
@@ -128,9 +128,10 @@ at least one enabled link is trained. After that they show room in the port's
 two-entry ingress buffer.
 
 The flits of one domain leave their egress port in the order in which the
-selector stamped them. That is the order of arrival on each ingress port, and
-ingress port 0 first for two flits of one domain taken in the same cycle. Flits
-of different domains have no order between them. The egress flit carries the
+selector stamped them. That is the order in which the ingress ports accepted
+them, across both ports, with ingress port 0 first for two flits of one domain
+accepted in the same cycle. Flits of different domains have no order between
+them. The egress flit carries the
 link header written by the far die (section 3.1 of the specification), the
 unchanged payload and the CRC. ``out0_valid`` and ``out1_valid`` never fall
 before their flit has been taken.
@@ -158,7 +159,7 @@ striped as the specification's section 3.4 describes, and a new flit follows
 the last without a gap. Between flits the transmitter sends credit-only flits
 of its own, and after a reset or a retrain request it sends the training
 sequence. The receiver accepts lane-to-lane skew of up to ``DESKEW_DEPTH - 1``
-words.
+words, which is 5 words (5 ns) at the built depth of 6.
 
 3.4 Selector channel (``sel_``)
 -------------------------------
@@ -192,8 +193,8 @@ overlap.
 ---------------------
 
 The status outputs are levels. ``csr_fault`` is set on every event that can
-cost a data flit, as the specification's section 8.3 lists, and stays set until
-a core reset. ``csr_crc_errors`` counts flits that failed the CRC while the
+cost a data flit or a window total, as the specification's section 8.3 lists,
+and stays set until a core reset. ``csr_crc_errors`` counts flits that failed the CRC while the
 receiver was trained, saturates at 255 and clears on a core reset.
 
 4 Registers
@@ -224,9 +225,10 @@ The selector skips a link whose ``LINK_ENABLE`` bit is 0 in every pick from the
 second cycle after the write. Flits already sent to that link are carried to
 the far die.
 
-A ``LINK_FAULT`` bit is set while the partition's ``csr_fault`` is high, which
-is from the first event that can cost a data flit until the next core reset. A
-write of 1 therefore leaves the bit set. A ``DOMAIN_STALL`` bit is set while
+A ``LINK_FAULT`` bit is set in every cycle in which the partition's
+``csr_fault`` is high, which is from the first event that can cost a data flit
+or a window total until the next core reset. A write of 1 therefore has no
+effect, and a ``LINK_FAULT`` bit once set is cleared only by ``core_rst_n``. A ``DOMAIN_STALL`` bit is set while
 the domain's head has been missing for 1024 consecutive cycles with a later
 flit of the domain present. A write of 1 clears it unless the domain is still
 stalled in that cycle, and a write of 0 leaves it.
@@ -271,19 +273,28 @@ must accept either order.
 ================================ ===============================================================
 Case                             Outcome
 ================================ ===============================================================
-two flits of one domain, one on  Both are stamped if both are sent in the cycle, and ingress
-each ingress port, in one cycle  port 0's flit takes the lower sequence number. If the window
-                                 or the links allow only one, the ingress port that has first
-                                 choice in that cycle sends, and the other flit waits and takes
-                                 the next number.
-both ingress flits want the      The port with first choice in that cycle takes the link, and
-same link                        the other flit takes the next least-loaded link or waits. First
-                                 choice alternates every cycle.
+two flits of one domain, one on  Port 0's flit is the older. The older head is stamped first,
+each ingress port, accepted in   and when both are sent in one cycle they take consecutive
+one cycle                        numbers. If the window or the links allow only one, the older
+                                 is sent, and the younger waits and takes the next number.
+two heads of one domain accepted The older head is stamped first, as above, whichever port it
+in different cycles              is on.
+a head, and an earlier flit of   The head waits until that flit is the head of its own buffer,
+its domain behind the other      and the older of the two heads is then stamped first.
+port's head
+both ingress heads want the      The head with first choice takes the link, and the other
+same link                        takes the next least-loaded link or waits. Of two heads in one
+                                 domain the older has first choice. Otherwise first choice goes
+                                 to the port that lost the last contest, a cycle in which both
+                                 heads could go and only one was sent, and stays where it is
+                                 after a cycle without a contest.
 a staging slot returned and      The selector's count for the link is unchanged.
 taken in one cycle
-window totals of one domain from The furthest ahead of the totals that are 1 to 32 ahead of
-two links in one cycle           the stored one is kept. The order of acceptance is free,
-                                 because it does not change the result.
+window totals of one domain from Of the totals that are 1 to 32 ahead of the stored one, the
+two links in one cycle           furthest ahead is chosen. It is taken only if it is ahead by
+                                 no more than the flits outstanding, and otherwise none of them
+                                 is taken. The order of arrival is free, because it does not
+                                 change the result.
 a window total arrives as a flit The stamp uses the stored total from before the update, and
 of its domain is stamped         the new total counts from the next cycle.
 both egress ports want one       At most one port grants the partition in a cycle. The port
@@ -313,8 +324,9 @@ release pulses of both           They belong to different domains, and both tota
 resequencers in one cycle
 protocol errors at both          The count rises by the number of flits dropped in the cycle.
 resequencers in one cycle
-write of 1 to a ``LINK_FAULT``   The bit stays set. The hardware set wins, and it holds until
-bit as the hardware sets it      a core reset.
+write of 1 to a ``LINK_FAULT``   The bit stays set. The hardware set wins, and because
+bit as the hardware sets it      ``csr_fault`` holds until a core reset, every later write of 1
+                                 leaves the bit set as well.
 write of 1 to a ``DOMAIN_STALL`` The bit stays set. The hardware set wins.
 bit as the hardware sets it
 write to ``PROTOCOL_ERRORS`` as  The count reads 1 after the cycle, or the number of flits

@@ -13,13 +13,16 @@ pipeline model covers one resequencer cycle by cycle, with its SRAM words,
 presence bits, heads and egress buffer. ``make model`` runs all three outside
 CI and writes its logs to ``build/model/``.
 
-The models and their checks are summarized in the following table. The figures
-come from one ``make model`` run with Rumur 2025.02.02 on two threads.
+The models and their checks are summarized in the following table. The Murphi
+figures come from one ``make model`` run with Rumur 2025.02.02 on two threads.
+The reference model's figures come from a later run of its test suite alone
+(``python3 -m unittest discover -s model -p 'test_*.py'``), after the
+selector rules of section 2 were brought in.
 
 ================ ======================== ============ ========== ========
 Model            File                     Size         Result     Run time
 ================ ======================== ============ ========== ========
-Reference model  ``model/ilb_model.py``   full size    44 tests   14 s
+Reference model  ``model/ilb_model.py``   full size    52 tests   15 s
 Message model    ``ilb_messages.m``       2 links,     2,277,504  75 s
                                           2 domains    states
 Pipeline model   ``ilb_pipeline.m``       3 domains    284,160    44 s
@@ -40,14 +43,25 @@ data is reported as an error.
 
 The reference model works at flit level with the full sizes of the
 specification. It contains the CRC-16, header packing, lane striping and the
-training flit, the selector's link and window credit bookkeeping, the
-partition's staging queue, header fill and CRC check, the receive FIFOs and the
-resequencer. The selector follows the specification in its choice of the
-least-loaded link (ties to the lower link number), the alternating first choice
-of the ingress ports, stamping with ingress port 0 first, the hold at 32 flits
-outstanding, the two header groups of window totals and the credit-only flit on
-the lowest-numbered eligible link. Every check raises an error on a bad input,
-and a test shows each one firing.
+training flit, the two ingress buffers with the order of acceptance, the
+selector's link and window credit bookkeeping, the partition's staging queue,
+header fill, CRC check and fault rule, the receive FIFOs and the resequencer.
+The selector follows the specification in the following points:
+
+* the least-loaded link, with ties to the lower link number,
+* first choice to the ingress port that lost the last contest, and to the
+  older of two heads in one domain,
+* stamping in the order of acceptance across both ports, ingress port 0 first
+  within a cycle, and a head held while the other buffer holds an earlier flit
+  of its domain behind its head,
+* the hold at 32 flits outstanding, and a window total accepted only when it is
+  ahead by no more than the flits outstanding,
+* the two header groups of window totals, and the credit-only flit on the
+  lowest-numbered eligible link.
+
+A CRC error sets the partition's fault only when the header reads data, or
+reads credit-only or reserved with window-valid set. Every check raises an
+error on a bad input, and a test shows each one firing.
 
 The model leaves out cycle timing. Loads are taken from the current cycle
 rather than the one before, and training, deskew, resets and the registers are
@@ -113,13 +127,17 @@ The model checks the following properties:
 
 The model leaves out data on the return direction, the stamping order of two
 flits in one cycle (the reference model covers it), the group rotation of
-totals, training and link faults. No flit is lost, because every CRC error is
-a link fault recovered by core reset. The partition's own
-credit-only flits are modelled only when they carry a changed link total,
-which is enough because a link sends headers back to back.
+totals, training and link faults. No flit is lost, because a CRC error that
+can cost data or a window total is a link fault recovered by core reset. The
+partition's own credit-only flits are modelled only when they carry a changed
+link total, which is enough because a link sends headers back to back.
 
 The model assumes that a window total in flight is passed by fewer than 2
-releases of its domain, the scaled form of the bound in section 5.1.
+releases of its domain, the scaled form of the bound in section 5.1. It
+accepts a total that is 1 to 2 ahead, the scaled form of 1 to 32. The RTL
+also rejects a total that is further ahead than the flits outstanding. That
+rule only rejects stale totals, because a true total is never ahead of the
+flits stamped, so the model's check of order and bounds covers it.
 
 4 Pipeline model
 ================
@@ -163,30 +181,35 @@ must state each of them.
 5.1 Age of a window total
 -------------------------
 
-A total is accepted when it is 1 to 32 ahead of the stored one, modulo 64. That
-rule reads a total that is 32 or more behind as ahead, so it holds only while
-no total is passed by 32 releases of its domain before it arrives. Releasing 32
+A total is accepted when it is ahead of the stored one, modulo 64, by 1 to 32
+and by no more than the flits outstanding. That rule can still read a total
+that is 32 or more behind as ahead, so it holds only while no total is passed
+by 32 releases of its domain before it arrives. Releasing 32
 flits of one domain takes at least 32 cycles, so a total 32 releases newer is
 written at least 32 cycles after the old one. The old one is misread only if
 its header takes 32 cycles or more longer to cross than the newer one's.
 
-The spread of header delay between two links is estimated from the stages of
-the link credit round trip in the specification: the framer boundary (0 to 3),
-the transmit FIFO (5 to 7), lane skew (0 to 11 at depth 12), the lane crossing
-(6 to 7) and up to three flits ahead in staging (0 to 12). That spread is about
-29 cycles, which leaves a margin of about 3 cycles at depth 12. The
-specification must derive this bound, and any stage later added to the return
-path uses up part of the margin.
+The spread of header delay between two links follows from the stages of the
+link credit round trip: the framer boundary (0 to 3), the transmit FIFO (5 to
+7), lane skew (0 to 5 at depth 6), the receive stages (7 to 10) and up to three
+flits ahead in staging (0 to 12). The specification derives it in section 7.4
+as 25 cycles at depth 6, which leaves a margin of 7 cycles, and 31 cycles at
+depth 12. Any stage later added to the return path uses up part of the
+margin.
 
 5.2 Lost totals
 ---------------
 
-A total is sent again only when it changes, or in a data
-header by rotation. A domain whose released totals are all lost with their
-credit-only flits therefore stays held with no traffic to refresh it. Every
-CRC error is a link fault recovered by core reset, so no refresh was added. If
-a CRC error on a credit-only flit is ever made harmless, the selector must send
-totals again at a slow rate.
+A total is sent again only when it changes, or in a data header by rotation. A
+domain whose released totals are all lost with their credit-only flits
+therefore stays held with no traffic to refresh it. The design settles this
+with the fault rule. A CRC error on a flit whose header reads data, or reads
+credit-only or reserved with window-valid set, is a link fault recovered by
+core reset, so no refresh was added. A CRC error on a partition's own
+credit-only flit (window-valid clear) or on a flit whose type reads training
+loses no total and sets no fault. A bit error that corrupts the type or
+window-valid field itself can still hide a lost total, which the
+specification lists as an open hazard.
 
 5.3 Release stall
 -----------------
@@ -197,13 +220,15 @@ cycle's pop. The model releases when the buffer's count, plus a read in
 flight, less a pop in this cycle, is at most 1. This puts ``outP_ready`` into
 the enable of the release loop. The alternative is a third egress entry,
 releasing when count plus read in flight is at most 2. Without either, the
-loop runs at two releases in three cycles when the buffer is busy.
+loop runs at two releases in three cycles when the buffer is busy. The RTL
+takes the second way, with the macros' read registers as the third entry,
+which assumes that the macro holds its read data while ``read_enable`` is low.
 
 5.4 Hold compare
 ----------------
 
-The reference model holds a domain while its outstanding
-count is 32 or more. With the age bound above, the count never passes 32, and
+The reference model holds a domain while its outstanding count is 32 or
+more. With the age bound above, the count never passes 32, and
 the compare is the same as the specification's test for exactly 32.
 
 6 Counterexamples
@@ -243,16 +268,21 @@ verification plan.
        1 then reads as 2 ahead and is accepted, and the selector again
        exceeds the window.
      - ``TOTAL_DELAY_BOUNDED``
-     - ``test_total_stale_by_a_whole_window_is_misread`` in ``model/``,
-       and a testbench case with one link's staging queue full and its
-       lanes at the largest skew while another link is idle, checking that
-       no flit is dropped as out of window
+     - ``test_total_stale_by_a_whole_window_is_misread`` and
+       ``test_total_ahead_of_the_stamps_is_ignored`` in ``model/``, and
+       testbench run max_skew, in which link 0 holds totals in a full
+       staging queue at 5 words of skew while link 1 overtakes them with
+       no skew, and no flit may be dropped as out of window
    * - M4
      - A release's total is lost with its credit-only flit, and the domain
-       stays held with nothing left to send.
+       stays held with nothing left to send. The design makes a CRC error
+       on a flit that carries a window total a link fault.
      - ``RETURN_LOSS``
-     - ``test_lost_totals_hold_the_domain_and_set_the_fault`` in
-       ``model/``, testbench run crc_error
+     - ``test_lost_totals_hold_the_domain_and_set_the_fault`` and
+       ``test_fault_only_for_data_or_a_total`` in ``model/``, and testbench
+       run crc_error, which corrupts a credit-only flit so that its type
+       reads data. No testbench run corrupts a flit whose header still
+       reads credit-only with window-valid set.
    * - M5
      - With the presence bit set by the first half, the release reads SRAMs
        2 and 3 in the cycle in which the second half is written and gets
@@ -266,11 +296,12 @@ verification plan.
        half.
      - ``WRITE_AFTER_CHECK``
      - ``test_aliasing_flit_leaves_the_present_one_intact`` in ``model/``,
-       and a testbench case that injects a flit 32 ahead of a present head,
-       checking the drop, the protocol error count and the head's payload
+       and testbench run registers, which sends a flit 32 ahead of a
+       present head and checks the drop, the protocol error count and the
+       head's payload
    * - M7
      - A release stall that does not count the current pop lets a third
        read into the two-entry egress buffer.
      - ``STALL_SEES_EGRESS_POP``
-     - testbench run backpressure, with one egress port's ready toggled
-       every cycle, and run workload for the rate
+     - testbench run backpressure, with both egress ports' ready toggled
+       every cycle in opposite phase, and run workload for the rate

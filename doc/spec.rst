@@ -19,24 +19,25 @@ The design has two levels. The top ``kerikeri_ilb`` holds the selector, the two
 resequencers with their eight SRAMs, the register block and eight instances of
 the hardened partition ``ilb_link`` (``u_link_0`` to ``u_link_7``, one per
 link, with no parameter override). The levels are listed below with their
-planned sizes and shares of the budgets.
+sizes and shares of the budgets.
 
-================ ===================================== ========== ======= ======== ========
-Level            Contents                              Cells      Ceiling Routing  IR share
-================ ===================================== ========== ======= ======== ========
-``ilb_link``     lanes, deskew, CRC, receive FIFOs,    21,000     42,000  M1 to M6 0.6%
+================ ===================================== ============ ======= ======== ========
+Level            Contents                              Cells        Ceiling Routing  IR share
+================ ===================================== ============ ======= ======== ========
+``ilb_link``     lanes, deskew, CRC, receive FIFOs,    about 23,700 42,000  M1 to M6 0.6%
                  staging, transmit FIFO, serializer
-``kerikeri_ilb`` selector, resequencers, registers,    19,000 own 38,000  M1 to M7 1.4%
-                 8 SRAMs, 8 partition instances
-================ ===================================== ========== ======= ======== ========
+``kerikeri_ilb`` selector, resequencers, registers,    about 32,500 38,000  M1 to M7 1.4%
+                 8 SRAMs, 8 partition instances        of its own
+================ ===================================== ============ ======= ======== ========
 
-The cell counts are planned estimates. ``DESKEW_DEPTH`` (6 to 12) is the only
-sizing parameter. The first synthesis counts the cells, and the default of
-``DESKEW_DEPTH`` is then set within its range to come nearest 21,000 cells per
-partition. If the count is still far off, the planned size in this document is
-corrected, and no logic is added or removed to reach it. Every round trip in
-section 7 is derived at ``DESKEW_DEPTH`` 12, the largest depth, and also given
-at the default of 8.
+The cell counts come from the first syntheses. Run P1 counted 23,733 cells in
+the partition at ``DESKEW_DEPTH`` 8, and run T1 counted 32,497 cells of the
+top's own. The plan had estimated 21,000 and 19,000. ``DESKEW_DEPTH`` (6 to 12)
+is the only sizing parameter, and it is set to 6, the depth in its range that
+comes nearest 21,000 cells. The partition has not yet been counted at depth 6.
+No logic was added or removed to meet the estimates. Every round trip in
+section 7 is derived at depth 6 and also given at depth 12, the limit of the
+range.
 
 The fixed sizes of the design are given in the following table.
 
@@ -52,7 +53,7 @@ Name               Value Meaning
 ``LINK_CREDITS``   12    link credits per link and egress port
 ``RX_FIFO_DEPTH``  12    receive FIFO depth per egress port in a partition
 ``STAGING_DEPTH``  4     staging slots per link
-``DESKEW_DEPTH``   8     words per lane, range 6 to 12, default of ``ilb_link``
+``DESKEW_DEPTH``   6     words per lane, range 6 to 12, default of ``ilb_link``
 ``TRAIN_FLITS``    64    shortest training sequence in flits
 ================== ===== ====================================================
 
@@ -180,12 +181,17 @@ header carries the same total or a later one.
   two groups, and the two headers made in a cycle carry one group each,
   swapping groups every cycle. Within a group the selector takes the next
   domain in rotation whose total changed since it was last sent, or the
-  rotation's current domain when none did. A received total is accepted only if it is 1 to 32 ahead of the stored
-  total, modulo 64, and is ignored otherwise, because totals of one domain sent
-  on different links can arrive out of order.
+  rotation's current domain when none did.
 
 A domain has ``(next_seq - stored_total) mod 64`` flits outstanding at the far
-die, and its flits are held while that figure is 32.
+die, and its flits are held while that figure is 32. Totals of one domain sent
+on different links can arrive out of order. A received total is therefore
+accepted only if it is ahead of the stored total, modulo 64, by at least 1 and
+by no more than the flits outstanding, and is ignored otherwise. A true total
+can never be ahead of the flits stamped, so the rule rejects only old totals,
+and it is stricter than a test for 1 to 32 ahead. An old total is misread only
+when it is at least 64 less the outstanding count behind the stored one, which
+is 32 or more (section 7.4).
 
 3.3 Training flit
 -----------------
@@ -198,20 +204,25 @@ words. The words of a training flit are given below.
 Word           Lanes                                         Value
 ============== ============================================= ========================
 0              every lane                                    {13'h1C5B, index[2:0]}
-1              lane 0                                        {15'h0, receiver trained}
+1              lane 0                                        {TRAIN_FILL[15:1],
+                                                             receiver trained}
 1              lanes 1 to 3                                  16'hA55A
 2, 3           every lane                                    16'hA55A
 ============== ============================================= ========================
 
-Bits [4:3] of the word-0 mark read 3, so a training flit decodes as type 3. A
-training flit carries no CRC and no credits.
+``TRAIN_FILL`` is 16'hA55A. Bits [4:3] of the word-0 mark and of lane 0's word
+1 read 3, so a training flit decodes as type 3 wherever a receiver frames it.
+A lane whose transmitter is in reset or has not started carries
+``TRAIN_FILL``, whose bits [4:3] also read 3. Words cut from training or idle
+lanes at a wrong flit boundary therefore read as type training. A training
+flit carries no CRC and no credits.
 
 The largest offset between two lanes at the deskew buffer is the tolerated
-skew of ``DESKEW_DEPTH - 1`` words plus two words of crossing and phase, or 13
-words at depth 12. Two index-0 marks on one lane are 32 words apart, which is
-more than twice that offset, so a mark found within 13 words of the earliest
-lane's mark can belong to one training flit only. A mark on word 0 of each flit
-alone would give lane offsets only modulo 4.
+skew of ``DESKEW_DEPTH - 1`` words plus two words of crossing and phase, which
+is 7 words at depth 6 and 13 at depth 12. Two index-0 marks on one lane are 32
+words apart, which is more than twice that offset, so a mark found within the
+offset of the earliest lane's mark can belong to one training flit only. A mark
+on word 0 of each flit alone would give lane offsets only modulo 4.
 
 3.4 Lane striping
 -----------------
@@ -229,9 +240,20 @@ lane N takes bits [16N+15 : 16N] of it. The header is in word 0 of lanes 0 and
 ------------
 
 The selector in the top takes at most one flit from each ingress port's
-two-entry skid buffer every cycle. A flit is held while its domain has 32 flits
-outstanding. Otherwise it takes its domain's next sequence number. Two flits of
-one domain sent in one cycle take consecutive numbers, ingress port 0 first.
+two-entry buffer every cycle. A flit is held while its domain has 32 flits
+outstanding. Otherwise it takes its domain's next sequence number.
+
+The flits of one domain are stamped in the order in which the ingress ports
+accepted them, across both ports. Flits accepted on both ports in one cycle
+count ingress port 0 first. Each buffer entry carries a small age tag for this
+purpose, the number of flits in the other buffer that were accepted before it
+(0 to 2), which falls as the other port's head leaves. The order is kept by two
+rules:
+
+* Of two heads in one domain, the older is stamped first, and when both are
+  sent in one cycle they take consecutive numbers.
+* A head waits while the other buffer holds an earlier flit of its domain
+  behind that buffer's head.
 
 Each stamped flit goes to the least-loaded link that can take it. A link can
 take a flit when it meets all of the following conditions:
@@ -245,21 +267,26 @@ take a flit when it meets all of the following conditions:
 
 A link's load is its number of staging slots in use, flits in flight to it
 included, less its link credits available for the flit's egress port, and ties
-go to the lower link number. The two ingress ports take first choice in
-alternate cycles. The flit with first choice takes the least-loaded link for
-its egress port, and the other flit takes its own least-loaded link, or the
-next one when both would take the same link. The selector works out eligibility
-and load order one cycle ahead of the pick, from the counts of the cycle
-before, and masks a link picked in the current cycle. The partition returns one
-staging slot on ``sel_slot_free`` each time a flit leaves staging, so a staging
-queue never overflows.
+go to the lower link number. The head with first choice takes the
+least-loaded link for its egress port, and the other head takes its own
+least-loaded link, or the next one when both would take the same link. Of two
+heads in one domain the older has first choice. Otherwise first choice goes
+to the ingress port that lost the last contest, where a contest is a cycle in
+which both heads could go and only one was sent. A cycle without a contest
+leaves first choice where it is. Alternating first choice every cycle would
+alias with a link that frees a slot at a fixed period and could starve one
+port. The selector works out eligibility and load order one cycle ahead of the
+pick, from the counts of the cycle before, and masks a link picked in the
+current cycle. The partition returns one staging slot on ``sel_slot_free``
+each time a flit leaves staging, so a staging queue never overflows.
 
 The selector writes a window credit total into every header it makes. When a
-total is pending and no stamped flit leaves in a cycle, the selector sends a
-credit-only flit on the lowest-numbered link that is enabled, trained, free of
-a channel transfer and has a free staging slot. A credit-only flit needs no
-link credit, because it never enters a receive FIFO. Released credits therefore
-reach the far die even when every ingress head waits for a window credit.
+total is pending and no head is sent in a cycle, the selector sends a
+credit-only flit on the lowest-numbered spare link, one that is enabled,
+trained, has a free staging slot and was not picked in the cycle before. A
+credit-only flit needs no link credit, because it never enters a receive FIFO.
+Released credits therefore reach the far die even when every ingress head
+waits for a window credit.
 
 A flit crosses the ``sel_`` channel as two 128-bit halves in consecutive
 cycles, bits [127:0] first. A link can start a flit every two cycles, so at the
@@ -302,8 +329,9 @@ cycle either way. A buffer that runs empty, or that the read side sees holding
 in ``core_clk``, which aligns them on training index 0. Each lane's deskew
 buffer holds ``DESKEW_DEPTH + 2`` words, because the crossing and the phase
 between lanes can add two words of offset to the wire skew. The tolerated
-lane-to-lane skew is ``DESKEW_DEPTH - 1`` words at 1 ns a word (7 ns at depth
-8). A mark that is not found within the tolerance is a training failure.
+lane-to-lane skew is ``DESKEW_DEPTH - 1`` words at 1 ns a word, which is 5
+words (5 ns) at depth 6. A mark that is not found within the tolerance is a
+training failure.
 
 Each partition has exactly ten Gray pointer buses: two for each lane and two in
 the transmit FIFO.
@@ -312,8 +340,8 @@ the transmit FIFO.
 --------------------------------
 
 After deskew, the four words of a flit are reassembled and its CRC is checked.
-A flit that fails the CRC is dropped and counted. A CRC error sets the link's
-fault bit when the flit's type field reads data. From a flit that passes, the
+A flit that fails the CRC is dropped and counted, and section 8.3 gives the
+errors that set the link's fault bit. From a flit that passes, the
 link credit totals and any window credit total go to the selector on the
 ``sel_`` outputs, and the receiver-trained bit goes to the partition's own
 transmitter. Credit-only and training flits end here. A data flit enters the
@@ -337,15 +365,23 @@ with a 32-entry window per domain. Its memory is four 128x64 SRAMs
 
 The top keeps a count of waiting flits (0 to 12) for each partition and egress
 port from the request pulses. In every cycle each egress port grants at most
-one partition with a waiting flit, the two egress ports never grant the same
-partition, and a partition granted in one cycle gets no grant in the next. The
-granted partition pops the flit and sends it as two halves. The first half is
-written into SRAMs 0 and 1 and the second half, one cycle later, into SRAMs 2
-and 3, so each egress port can take one flit per cycle. The window and
-duplicate check is made on the first half, whose header holds the sequence
-number. A flit whose sequence number is outside the window (32 from the head)
-or already present writes neither half, is dropped and is counted as a protocol
-error. The presence bit is set with the second half.
+one partition with a waiting flit, in round-robin order after the partition it
+granted last. The two egress ports never grant the same partition. When both
+would grant one partition first, the port that lost the previous contest for
+that partition wins, and the other port grants the last waiting partition in
+its own order, or none. A partition granted in one cycle gets no grant in the
+next. The granted partition pops the flit and sends it as two halves in
+consecutive cycles.
+
+The first half is held for one cycle with its SRAM address already decoded,
+so that the window and duplicate check starts from registers. In the next
+cycle, as the second half arrives, the check is made on the first half, whose
+header holds the sequence number, and both halves are written together, the
+first into SRAMs 0 and 1 and the second into SRAMs 2 and 3. The presence bit
+is set in the same cycle. Each egress port can therefore take one flit per
+cycle. A flit whose sequence number is outside the window (32 from the head)
+or already present writes no SRAM, is dropped and is counted as a protocol
+error.
 
 5.4 Release loop and egress
 ---------------------------
@@ -353,14 +389,18 @@ error. The presence bit is set with the second half.
 The release loop takes one cycle. It looks up the presence bit at each of the
 four domains' heads, picks one present head round-robin, clears its presence
 bit, advances the head and reads all four SRAMs at that address. The read data
-is registered into a two-entry egress buffer, and ``out_valid`` and
-``out_flit`` come from that buffer's registers. The SRAM's output register
-keeps the last word read until the next read and serves as a third entry. A
-read is issued unless a read is already waiting there and the buffer's spare
-entry is full, so ``out_ready`` stays out of the release loop and the loop
-still releases one flit per cycle. ``out_ready`` low loses no data. Every
-release adds one to its domain's window credit total, which the selector
-carries back to the far die.
+lands in the macros' read registers in the next cycle. The egress buffer behind
+them has two entries, and ``out_valid`` and ``out_flit`` come from its output
+register. The macros' read registers serve as a third stage. A read is issued
+unless the read registers hold data that has not yet moved into the buffer and
+both buffer entries are full. ``out_ready`` therefore stays out of the release
+loop, one flit per cycle leaves each egress port, and ``out_ready`` low loses
+no data. Every release adds one to its domain's window credit total, which the
+selector carries back to the far die.
+
+This rule assumes that the macro holds its read data while ``read_enable`` is
+low. The project's model of the macro does, and the macro's own behaviour has
+not been checked against it.
 
 6 Training
 ==========
@@ -397,20 +437,35 @@ used, because payload on any lane can equal a mark.
 7 Round trips and latency
 =========================
 
-The stages below are taken from the RTL at the largest skew (``DESKEW_DEPTH``
-12, so 11 words) and include a PHY and die-to-die latency of 4 cycles in each
-direction. They count core cycles. Where a stage waits for a flit boundary, a
-clock phase or another requester, its range is given, and the running total
-uses the largest value. Besides the wait for a grant, three stages of the
-partition set most of the spread:
+The stages below are taken from the RTL at ``DESKEW_DEPTH`` 6, where the
+largest skew is 5 words, and include a PHY and die-to-die latency of 4 cycles
+in each direction. They count core cycles. Where a stage waits for a flit
+boundary, a clock phase or another requester, its range is given, and the
+running total uses the largest value. Besides the wait for a grant, three
+stages of the partition set most of the spread:
 
 * The framer starts a flit only at its own flit boundary, 0 to 3 cycles away.
 * The framer writes whenever the transmit FIFO has room, and its write side
   sees the read pointer 2 to 3 cycles late, so 5 to 6 words stand in the FIFO.
   A word reaches ``tx_data`` 5 to 7 cycles after its write, phase included.
-* A received word takes 6 to 7 cycles from the pin to the deskew buffer: the
-  lane register, the write, the pointer synchronizer with its phase, and the
-  read-side fill of about 3 words.
+* A received word leaves deskew 7 to 10 cycles after the ``rx_clk`` edge that
+  launches it on the latest lane, as listed in the following table.
+
+================================================= ======
+Receive stage                                     Cycles
+================================================= ======
+lane register                                     1
+write into the elastic buffer                     1
+pointer synchronizer, and up to one cycle of      2-3
+phase
+wait behind the read side's start fill of 3 words 2
+wait for up to 2 spare words in deskew            0-2
+out of deskew                                     1
+total                                             7-10
+================================================= ======
+
+The spare-word wait covers a lane that launched earlier but crossed later, so
+the range is an upper bound for the lane that sets the flit's timing.
 
 7.1 Link credit round trip
 --------------------------
@@ -434,46 +489,47 @@ A     word 0 written into the transmit FIFO                         1      10
 A     word 0 on ``tx_data``                                         5-7    17
 A     word 3 on ``tx_data``                                         3      20
 PHY   PHY and die-to-die                                            4      24
-B     lane-to-lane skew, latest lane                                11     35
-B     word 3 through the lane register and elastic buffer           6-7    42
-B     last word leaves deskew                                       1      43
-B     CRC checked, flit in receive FIFO P, request at north edge    1      44
-B     request counted, grant registered, grant at north edge        3      47
-B     wait for a grant behind other partitions                      0-8    55
-B     grant taken, flit popped, link credit total P incremented     1      56
-B     wait for the framer's next flit boundary                      0-3    59
-B     word 0 built with the new total                               1      60
-B     word 0 written, through the transmit FIFO onto ``tx_data``    6-8    68
-B     word 3 on ``tx_data``                                         3      71
-PHY   PHY and die-to-die                                            4      75
-A     skew, lane register, elastic buffer, deskew                   18-19  94
-A     CRC checked, totals in the partition's output register        1      95
-A     totals registered in the selector                             1      96
-A     returned credits counted                                      1      97
-A     credit count and link eligibility updated                     1      98
-A     next pick that can use the credit                             1      99
+B     lane-to-lane skew, latest lane                                5      29
+B     word 3 through the receive stages, last word leaves deskew    7-10   39
+B     CRC checked, flit in receive FIFO P, request at north edge    1      40
+B     request counted, grant registered, grant at north edge        3      43
+B     wait for a grant behind other partitions                      0-8    51
+B     grant taken, flit popped, link credit total P incremented     1      52
+B     wait for the framer's next flit boundary                      0-3    55
+B     word 0 built with the new total                               1      56
+B     word 0 written, through the transmit FIFO onto ``tx_data``    6-8    64
+B     word 3 on ``tx_data``                                         3      67
+PHY   PHY and die-to-die                                            4      71
+A     skew and the receive stages                                   12-15  86
+A     CRC checked, totals in the partition's output register        1      87
+A     totals registered in the selector                             1      88
+A     returned credits counted                                      1      89
+A     credit count and link eligibility updated                     1      90
+A     next pick that can use the credit                             1      91
 ===== ============================================================= ====== =====
 
 The credit is taken by the pick registered at the end of cycle 1 and can be
-used again by the pick registered at the end of cycle 99. The round trip is
-therefore 78 to 98 cycles at depth 12, 88 in the middle of its range, and 70 to
-90 cycles at depth 8. The grant wait of up to 8 cycles allows for seven other
-partitions ahead in the round-robin and one cycle lost to the other egress
-port.
+used again by the pick registered at the end of cycle 91. The round trip is
+therefore 66 to 90 cycles at depth 6, 78 in the middle of its range. At depth
+12 each skew stage grows by 6 cycles, which gives 78 to 102 cycles. The grant
+wait of up to 8 cycles allows for seven other partitions ahead in the
+round-robin and one cycle lost to the other egress port.
 
 An egress port takes one flit per cycle from eight links, so each link and
-egress port pair carries one flit in 8 cycles at the sustained rate. At depth
-12 the middle of the range needs 88 / 8 = 11 credits. ``LINK_CREDITS`` is 12,
-which covers 96 cycles. Only when every wait is at its largest at once does the
-round trip exceed that cover, by 2 cycles, which costs at most 2% of that
-pair's rate while it lasts. At depth 8 the cover holds over the whole range.
-The 4-bit totals hold up to 15 credits.
+egress port pair carries one flit in 8 cycles at the sustained rate. At depth 6
+the longest round trip needs 90 / 8 = 11.25 credits. ``LINK_CREDITS`` is 12,
+which covers 96 cycles, 6 cycles more than the longest round trip. At depth 12
+the middle of the range needs 90 / 8 = 11.25 credits, and only when every wait
+is at its largest at once does the round trip exceed the cover, by 6 cycles,
+which costs at most 6% of that pair's rate while it lasts. The 4-bit totals
+hold up to 15 credits.
 
 With the 8 credits first planned, the credits cover only 64 cycles, less than
-the shortest round trip at depth 8. Each egress port then carries at most 64 /
-80 = 0.80 flits per cycle at depth 8 and 64 / 88 = 0.73 at depth 12, which is
-1,600 and 1,455 flits per 1,000 cycles for both ports together, against the
-required 1,995. Even the shortest round trip (70 cycles) allows only 1,829.
+the shortest round trip. Each egress port then carries at most 64 / 78 = 0.82
+flits per cycle at depth 6 and 64 / 90 = 0.71 at depth 12, in the middle of
+the range, which is 1,641 and 1,422 flits per 1,000 cycles for both ports
+together, against the required 1,995. Even the shortest round trip (66 cycles)
+allows only 1,939.
 
 The receive FIFO of each egress port holds ``LINK_CREDITS`` flits, so it can
 never overflow.
@@ -512,56 +568,61 @@ as shown below.
 =============================================================== ====== =====
 Stage                                                           Cycles Total
 =============================================================== ====== =====
-flit stamped, last word leaves deskew at the far die (7.1)      43     43
-wait for a grant                                                0-8    51
-request to release, uncontended (7.5, cycles 1 to 9)            9      60
-release pulse registered in the resequencer and the selector    2      62
-released total counted and marked pending                       1      63
-wait for a header that carries the domain's group               0-4    67
-carrying flit, pick to last word leaving deskew at the near die 42     109
-CRC checked, total in the partition's output register           1      110
-total registered in the selector                                1      111
-total checked against the stored one, newest chosen             2      113
-stored total and outstanding count updated                      2      115
-next pick that can use the credit                               1      116
+flit stamped, last word leaves deskew at the far die (7.1)      39     39
+wait for a grant                                                0-8    47
+request to release, uncontended (7.5, cycles 1 to 9)            9      56
+release pulse registered in the resequencer and the selector    2      58
+released total counted and marked pending                       1      59
+wait for a header that carries the domain's group               0-4    63
+carrying flit, pick to last word leaving deskew at the near die 38     101
+CRC checked, total in the partition's output register           1      102
+total registered in the selector                                1      103
+total checked against the stored one, newest chosen             2      105
+stored total and outstanding count updated                      2      107
+next pick that can use the credit                               1      108
 =============================================================== ====== =====
 
-The round trip is 91 to 115 cycles at depth 12. Each header carries one
-domain's total, and two headers per cycle serve the two groups of four domains,
-so a changed total waits at most 4 cycles for its header. At the sustained rate
-each ingress port spreads its flit per cycle over its four domains, so a domain
-sends one flit in four cycles and needs at most 115 / 4 = 29 credits. The
-window of 32 covers 128 cycles, a margin of 13 cycles. A single domain that
-takes a whole ingress port is held by its window to about 32 / 103, or 0.3
-flits per cycle, in the middle of the range.
+The round trip is 79 to 107 cycles at depth 6 and 91 to 119 at depth 12. Each
+header carries one domain's total, and two headers per cycle serve the two
+groups of four domains, so a changed total waits at most 4 cycles for its
+header. At the sustained rate each ingress port spreads its flit per cycle
+over its four domains, so a domain sends one flit in four cycles and needs at
+most 107 / 4 = 27 credits at depth 6 and 30 at depth 12. The window of 32
+covers 128 cycles, a margin of 21 cycles at depth 6 and 9 at depth 12. A single
+domain that takes a whole ingress port is held by its window to about 32 / 93,
+or 0.34 flits per cycle, in the middle of the range at depth 6.
 
 7.4 Age of a window total
 -------------------------
 
-A window total is accepted when it is 1 to 32 ahead of the stored one, modulo
-64, so a total that a later total has passed by 32 releases or more would be
-read as new. A domain releases at most one flit per cycle, and a header carries
+A total that a later total has passed by 32 releases or more reads as 32 or
+more ahead. The rule of section 3.2 still accepts it when the outstanding
+count is high enough, which is 32 for a total exactly 32 behind. The rule
+therefore holds only if no total is passed by 32 releases of its domain before
+it arrives. A domain releases at most one flit per cycle, and a header carries
 the total of the cycle in which it is built, so two headers whose totals differ
 by 32 are built at least 32 cycles apart. The older one is misread only if its
-crossing takes at least 32 cycles longer than the newer one's. The spread of the
-crossing time between two headers on different links is derived in the
+crossing takes at least 32 cycles longer than the newer one's. The spread of
+the crossing time between two headers on different links is derived in the
 following table.
 
-============================================ ======
-Stage                                        Spread
-============================================ ======
-flits ahead in staging, up to 3              12
-framer's flit boundary                       3
-transmit FIFO                                2
-lane-to-lane skew of the latest lane         11
-lane register and elastic buffer             1
-total                                        29
-============================================ ======
+============================================ ======= ========
+Stage                                        Depth 6 Depth 12
+============================================ ======= ========
+flits ahead in staging, up to 3              12      12
+framer's flit boundary                       3       3
+transmit FIFO                                2       2
+lane-to-lane skew of the latest lane         5       11
+receive stages (7 to 10)                     3       3
+total                                        25      31
+============================================ ======= ========
 
-The spread is 29 cycles at depth 12 and 25 at depth 8, so 3 cycles of margin
-remain at depth 12 and 7 at depth 8. The PHY and die-to-die latency is taken as
-equal on every link, and any difference between links, or any stage later added
-to this path that varies by link, uses up part of that margin.
+The spread leaves 7 cycles of margin at depth 6 and 1 cycle at depth 12. The
+PHY and die-to-die latency is taken as equal on every link, and any difference
+between links, or any stage later added to this path that varies by link, uses
+up part of that margin. The model counterexample M3 shows the misread when the
+bound is broken, and testbench run max_skew checks that totals overtaken on an
+idle link are ignored.
 
 The selector holds a domain when exactly 32 flits are outstanding. Because no
 total is misread, the count never passes 32, and the test is the same as a
@@ -570,10 +631,9 @@ test for 32 or more.
 7.5 Uncontended latency
 -----------------------
 
-An in-order flit that meets no other traffic reaches its egress port 11 cycles
-after its last word leaves deskew, against the limit of 12. The stages are
-fixed in the following table, and the testbench measures and asserts the
-figure.
+An in-order flit that meets no other traffic has ``out_valid`` high in cycle 11
+after its last word leaves deskew at the latest, against the limit of 12. The
+stages are fixed in the following table.
 
 ======= ========================================================================
 Cycle   Stage complete at the end of the cycle
@@ -581,15 +641,16 @@ Cycle   Stage complete at the end of the cycle
 0       last word leaves deskew into reassembly
 1       CRC checked, flit written into its receive FIFO, request pulse
         registered at the north edge
-2       request at the central logic, waiting count incremented
-3       grant registered at the central logic
-4       grant at the partition's north edge
-5       first half registered at the north edge
-6       first half at the central logic
-7       SRAMs 0 and 1 written, window and duplicate check
-8       SRAMs 2 and 3 written, presence set
-9       release, SRAM read address taken
-10      read data in the egress buffer
+2       request registered at the central logic
+3       waiting count incremented, grant registered at the central logic
+4       grant registered at the partition's north edge
+5       flit popped, first half registered at the north edge
+6       first half registered at the central logic
+7       first half held with its SRAM address decoded, second half
+        registered at the central logic
+8       window and duplicate check, all four SRAMs written, presence set
+9       release, read of all four SRAMs into the macros' read registers
+10      read data loaded into the egress output register
 11      ``out_valid`` high
 ======= ========================================================================
 
@@ -597,6 +658,16 @@ Every channel signal is registered at the partition's north edge and again at
 the central logic, so each direction costs two register stages. Because the
 request is sent only after the CRC check, no request is ever withdrawn. Cycle 9
 reads SRAMs 2 and 3 in the cycle after their write, which returns the new data.
+
+The deskew output is not visible at the ports, so testbench run latency
+measures from the ``rx_clk`` edge that launches the flit's last word on its
+latest lane to the core edge that sets ``out_valid`` (the end of cycle 10
+above). It subtracts the largest receive front end of 10 cycles (section 7)
+and asserts that the result is 12 or less. Subtracting the smallest front end
+of 7 cycles gives an upper bound, which is printed. In the sign-off run of
+section 12.1 the run printed ``FIGURE deskew_to_egress_cycles 8`` and an upper
+bound of 10, so the measured edge lies 8 to 10 cycles after the deskew exit,
+against the design value of 10.
 
 8 Resets and link faults
 ========================
@@ -640,8 +711,8 @@ Reset             Effect
                   training. The flit in progress and every flit that arrives
                   before the receiver is trained again are dropped, and the
                   loss of training sets the link's fault bit. Flits already in
-                  the receive FIFOs are kept. The untrained receiver makes both ends
-                  retrain, as section 6 describes.
+                  the receive FIFOs are kept. The untrained receiver makes both
+                  ends retrain, as section 6 describes.
 ================= ================================================================
 
 The outcome at each port in the first cycle after each reset ends is given in
@@ -655,25 +726,42 @@ transmit reset or a CRC error, leaves a gap in its domain's sequence. The
 gapped domain stops at the resequencer, its window fills, and the ingress port
 whose head flit belongs to that domain then stops too.
 
-The partition sets its fault bit on every event that can cost a data flit, as
-listed below. The bit stays set until a core reset.
+The partition sets its fault bit (``csr_fault``) on every event that can cost
+a data flit or a window total, as listed below. The bit stays set until a core
+reset, and ``LINK_FAULT`` is set from it in every cycle, so a write of 1 to
+``LINK_FAULT`` cannot clear the bit before a core reset.
 
-* a flit whose type field reads data fails its CRC,
-* a lane reset or a lane error ends training while the receiver is trained,
+* a flit fails its CRC while its header reads data,
+* a flit fails its CRC while its header reads credit-only or reserved with
+  window-valid set,
 * a data flit finds its receive FIFO full,
+* a lane reset or a lane error occurs while the receiver is trained,
 * a flit finds the staging queue full,
-* a transmit reset finds a data flit in the transmit FIFO or in the framer,
-* the serializer runs out of words inside a flit.
+* the serializer runs out of words inside a flit,
+* a transmit reset loses a data flit in the transmit FIFO or in the framer.
+
+A CRC error on a flit whose header reads training, or reads credit-only with
+window-valid clear, sets no fault. Such a flit is either a training flit or
+the partition's own credit-only flit, whose link totals every later header
+repeats. Realignment after a transmit reset on a link without data therefore
+sets no fault. The transmitter sends at least 64 training flits after the
+reset, so while the far receiver is still on the old flit boundary it frames
+only training flits and idle lanes. Every word it can cut from them reads as
+type training (section 3.3), and four such CRC errors in a row make it retrain
+(section 6).
 
 A domain whose head has been missing for 1024 cycles while a later flit is
 present is flagged as stalled. Recovery is ``core_rst_n`` on both dies. Credits
 are not lost in a fault, because they travel as running totals.
 
-A CRC error on a flit whose type field does not read data loses no data, so it
-sets no fault. A window total that such a flit carried is sent again only when
-the domain's total changes, or when a data header carries it in rotation. If the
-far die has no data to send on any link, a domain whose total was lost this way
-stays held with no fault latched. This is an open hazard of the design.
+The fault rule reads the class of a flit from a header that has failed its
+CRC. A bit error in the type field or in window-valid can therefore make a
+flit that carried data or a total read as one that costs nothing, and no fault
+is set. A lost data flit is still flagged in ``DOMAIN_STALL`` once a later
+flit of its domain waits for 1024 cycles. A lost total is sent again when the
+domain's total changes or when a data header carries it in rotation, but if
+the far die has no data to send on any link, its domain stays held with no
+bit set. This is an open hazard of the design.
 
 A replay buffer would avoid the stop, but it would add about a quarter to the
 partition, and link-level retry is not required of the bridge.
@@ -695,17 +783,20 @@ the north band. The source register and first synchronizer stage of each Gray
 bus are placed together in a small region, and the bus is routed on M2 to M4.
 
 Utilization counts the partition's cells over its core area and starts at 54%.
-The outline follows from the cell area as shown below. The cell area is a
-planned figure until the first synthesis sets it.
+The outline follows from the cell area as shown below. The cell area is that
+of run P1 at ``DESKEW_DEPTH`` 8, and the outline in run P1 was 141.4 by 72.7
+um. Depth 6 has not been placed yet, and its smaller deskew buffers leave the
+outline slightly large.
 
 ============================== ================ ================================
 Quantity                       Value            Source
 ============================== ================ ================================
-cell area, flops in scan form  4,400 um2        planned, first synthesis sets it
-core area                      8,150 um2        cell area / 0.54
-core outline (2:1)             127.7 x 63.8 um  width = sqrt(2 x core area)
-block outline                  132.0 x 68.1 um  core and a 2.16 um margin
-block area                     8,990 um2
+cell area, flops in scan form  5,108 um2        run P1 (4,386 um2 before the
+                                                scan flops)
+core area                      9,460 um2        cell area / 0.54
+core outline (2:1)             137.5 x 68.8 um  width = sqrt(2 x core area)
+block outline                  141.8 x 73.1 um  core and a 2.16 um margin
+block area                     10,370 um2
 ============================== ================ ================================
 
 Every third M6 track over the partition carries no partition metal. The
@@ -717,33 +808,36 @@ partition as M6 straps between the reserved tracks.
 -------
 
 The top is a row of the eight partitions along the south edge, partition 0 at
-the west, with 8 um channels between them (at most 12 um). The channels are
-placement blockages, because rows that narrow get no well taps. A strip lies
-north of the row, 67 um deep at the planned areas (table below). Its central span holds the selector, the
+the west, with channels of about 9 um between them (at most 12 um). The
+channels are placement blockages, because rows that narrow get no well taps. A
+strip lies north of the row. Its central span holds the selector, the
 resequencers and the registers under the fabric ports, which sit on the north
 edge near the centre.
 
 Utilization counts the top's own cells, the SRAMs and the partitions over the
 core area and starts at 52%. The outline is derived in the following table
-from the planned partition outline.
+from the partition outline and the top's cell count of runs P1 and T1. The
+floorplan of run T1 came out at 1,211 by 164 um, with a strip 74 um deep and
+channels of 9.07 um.
 
 ============================== ================ ================================
 Quantity                       Value            Source
 ============================== ================ ================================
-partitions                     71,950 um2       8 x 8,990 um2
+partitions                     82,240 um2       8 x 141.4 x 72.7 um (run P1)
 SRAMs                          2,250 um2        8 x 8.36 x 33.6 um
-own cells                      3,980 um2        planned, 19,000 cells at the
+own cells                      6,990 um2        32,497 cells (run T1) at the
                                                 partition's mean cell area
-total                          78,180 um2
-core area                      150,350 um2      total / 0.52
-row width                      1,112 um         8 x 132.0 + 7 x 8 um
-core depth                     135.2 um         core area / row width
-strip depth                    67 um            core depth less the partition
+                                                of 0.215 um2
+total                          91,480 um2
+core area                      175,920 um2      total / 0.52
+row width                      1,195 um         8 x 141.4 + 7 x 9.07 um
+core depth                     147.3 um         core area / row width
+strip depth                    74.6 um          core depth less the partition
 ============================== ================ ================================
 
 The width is set by the partition row, and the depth by the 52% start. The
-strip therefore holds few cells outside its central span, and its depth is more
-than its wiring needs (section 9.3).
+own-cell area is derived, not measured, and the strip depth is more than its
+wiring needs (section 9.3).
 
 9.3 Strip wiring cut
 --------------------
@@ -777,23 +871,24 @@ signals in the cut (3 x 299)            897
 usable signals per um at 60% of tracks  21.9
 depth needed                            41 um
 signals offered in 60 um                1,313
-signals offered in the 67 um strip      1,466
+signals offered in the 74 um strip      1,620
 depth needed with 256-bit channels      76 um
 ======================================= ===============
 
 These figures differ slightly from the first estimate of about 290 signals per
 partition, 870 in the cut and 40 um of depth, because the recount includes the
 ``csr_`` status, the reset and the scan chain. The conclusion is unchanged. A
-cut with no macro in it offers 1,313 signals in 60 um and 1,466 in the derived
-67 um strip, against 897. The channels are 128 bits wide, because full 256-bit
+cut with no macro in it offers 1,313 signals in 60 um and 1,620 in the 74 um
+strip of run T1, against 897. The channels are 128 bits wide, because full 256-bit
 channels (about 1,667 signals) would need 76 um, more than the strip.
 
 9.4 SRAM groups
 ---------------
 
 The SRAMs are 8.36 by 33.6 um, with every pin on the west edge on M4 and M1 to
-M4 blocked over them. Two stacked (67.2 um) would fill the strip's whole depth,
-so each egress port's group of four stands in a row inside the central span,
+M4 blocked over them. Two stacked (67.2 um) would take all but about 7 um of
+the 74 um strip of run T1 and leave no cut past them for wiring, so each
+egress port's group of four stands in a row inside the central span,
 with a pin-escape gap of about 12 um west of each macro. No channel runs past a
 macro, and the channels end at the edges of the central logic. Because each
 partition's channels are registered at its north edge and again at the central
@@ -852,23 +947,24 @@ uncertainty, about 120 ps remains. At a 150 ps tree about 320 ps remains.
 10.3 Partition port budgets
 ---------------------------
 
-Every ``sel_``, ``rsq_`` and ``csr_`` signal has one register at the
-partition's north edge and one at the central logic, so each segment has one
-cycle. The cycle is split as shown below. The top's share covers the
+Every ``sel_``, ``rsq_`` and ``csr_`` wire has one register at the partition's
+north edge and one at the central logic, so each wire has one cycle of
+1,000 ps between them. The top takes 600 ps of that cycle, which covers the
 clock-to-output of the central register and up to about 600 um of buffered
-wire. The partition's ports are timed against the mean arrival of its
-``core_clk`` tree.
+wire, and the partition takes the other 400 ps. The partition's SDC therefore
+gives these ports 600 ps of maximum and 0 ps of minimum delay, against the
+mean arrival of the partition's ``core_clk`` tree, as shown below.
 
-====================================== ====== =====================================
+====================================== ====== ======================================
 Ports                                  Budget Constraint at the partition pins
-====================================== ====== =====================================
-inputs ``sel_valid``, ``sel_last``,    600 ps input delay 600 ps on ``core_clk``
-``sel_data``, ``rsq_grant_*``
-outputs ``sel_*``, ``rsq_*``,          600 ps output delay 600 ps on ``core_clk``
-``csr_*``
-inside the partition                   400 ps pin to north-edge flop, or flop to pin,
-                                              30 ps of uncertainty included
-====================================== ====== =====================================
+====================================== ====== ======================================
+inputs ``sel_valid``, ``sel_last``,    600 ps input delay ``-max 600``, ``-min 0``
+``sel_data``, ``rsq_grant_*``                 on ``core_clk``
+outputs ``sel_*``, ``rsq_*``,          600 ps output delay ``-max 600``, ``-min 0``
+``csr_*``                                     on ``core_clk``
+inside the partition                   400 ps pin to north-edge flop, or flop to
+                                              pin, 30 ps of uncertainty included
+====================================== ====== ======================================
 
 11 Power grid and IR drop
 =========================
@@ -903,42 +999,94 @@ the extra bump pair sits over each group.
 The top-level testbench is self-checking and written from this specification by
 an engineer other than the RTL's author. It loops each link's transmit lanes
 back to its receive lanes through a lane model with a base delay of 4 cycles
-(the PHY latency of section 7), drifting phase on every ``rx_clk_K``, skew up
-to ``DESKEW_DEPTH - 1`` words and, in one run, the worst phase between lanes.
-Every flit is checked for loss, order and payload. The partition is tested
-where it stands, by this testbench. The runs are listed below, and all of them
-together must take less than 40 seconds.
+(the PHY latency of section 7), drifting phase on every ``rx_clk_K`` and a
+random skew per lane of up to ``DESKEW_DEPTH - 1`` words at the built depth of
+6. Every flit is checked for loss, order and payload. The partition is tested
+where it stands, by this testbench. The twelve runs are listed below, and all
+of them together must take less than 40 seconds.
 
-=================== ========================================================
-Run                 Checks
-=================== ========================================================
-workload            sustained traffic, ingress port 0 to domains 0 to 3 and
-                    port 1 to domains 4 to 7, each at one flit per cycle.
-                    Over an 8,192-cycle steady window it prints
-                    ``FIGURE ingress_flits_per_kcycle N`` and
-                    ``FIGURE egress_flits_per_kcycle N``, each at least 1995
-max_skew            skew of ``DESKEW_DEPTH - 1`` words with the worst phase
-                    between lanes, unequal skew between links, and a lane
-                    that joins during training
-core_reset          ``core_rst_n`` in mid-traffic, registers back at their
-                    reset values, and traffic on every link afterwards
-reg_reset           ``reg_rst_n`` during an access, and an access in the first
-                    ``reg_clk`` cycle after it
-tx_reset            a transmit reset in mid-traffic with its clock stopped, the
-                    link fault, and recovery by ``core_rst_n``
-rx_reset            a lane reset in mid-traffic with its clock stopped, the
-                    link fault, and recovery by ``core_rst_n``
-tx_reset_idle       a transmit reset on a link without data, then all traffic
-                    on that link alone
-crc_error           an injected CRC error, the stalled domain and the status
-                    registers, and recovery by ``core_rst_n``
-backpressure        both egress ports held until every window is full, then
-                    full traffic, then one egress port held
-single_link         one link enabled at the full ingress rate
-latency             uncontended latency asserted at 12 cycles or less, and
-                    back-to-back flits from one partition to one egress port
-registers           every register, and accesses that meet hardware updates
-=================== ========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Checks
+   * - workload
+     - Sustained traffic, ingress port 0 to domains 0 to 3 and port 1 to
+       domains 4 to 7, each at one flit per cycle. Over an 8,192-cycle steady
+       window it prints ``FIGURE ingress_flits_per_kcycle N`` and
+       ``FIGURE egress_flits_per_kcycle N``, and fails below 1995.
+   * - max_skew
+     - On every link one lane at no skew and early phase and another at 5
+       words and late phase. Lane 23 is reset before its link trains, so it
+       joins training late. Link 0 has three lanes at 5 words and link 1 none.
+       Link 0 is then enabled alone to fill its staging queue, and link 1
+       joins, so that its window totals overtake older ones held on link 0
+       (M3). No flit may be dropped as out of window.
+   * - core_reset
+     - ``core_rst_n`` in mid-traffic with a register read waiting in it, which
+       returns the reset value. The links retrain, ``LINK_FAULT`` and
+       ``DOMAIN_STALL`` read 0, and every enabled link carries data again.
+   * - reg_reset
+     - ``reg_rst_n`` during a read, and an access in the first ``reg_clk``
+       cycle after it, which returns the register's value.
+   * - tx_reset
+     - A transmit reset of link 3 in mid-traffic with its clock stopped inside
+       the reset. ``LINK_TRAINED`` drops and returns, the link fault and the
+       stalled domains are checked, and recovery is by ``core_rst_n`` with a
+       register read in the first cycle after it.
+   * - rx_reset
+     - A reset of lane 21 (link 5) in mid-traffic, asserted and released with
+       its clock stopped. The checks are those of tx_reset.
+   * - tx_reset_idle
+     - A transmit reset of link 6 while it carries no data. After training,
+       link 6 is enabled alone and must carry at least 200 data flits in 1,000
+       cycles, and ``LINK_FAULT`` must read 0 after the realignment.
+   * - crc_error
+     - One bit flipped in a data flit. The link fault, the domain stall after
+       1,024 cycles, ``LINK_STATUS``, ``DOMAIN_STATE``, and writes of 0 and 1
+       to ``LINK_FAULT`` and of 1 to ``DOMAIN_STALL`` that meet held bits are
+       checked, then recovery by ``core_rst_n``. A credit-only flit is then
+       corrupted so that its type reads data. It sets the fault, but nothing
+       is granted for it and nothing is lost (M4).
+   * - backpressure
+     - Both egress ports held until no flit is accepted and each port has a
+       full window, then released, with at least 1,900 flits delivered in
+       1,000 cycles (M1). Then egress port 1 held alone while ingress port 0
+       keeps its rate, and both ``out_ready`` toggled every cycle in opposite
+       phase with at least 950 flits delivered in 1,000 cycles (M7).
+   * - single_link
+     - Link 2 enabled alone at the full ingress rate. No other link carries
+       data, no flit is lost, and each ingress port must take at least 40% of
+       the flits sent while both ports offered. It prints the link's rate and
+       each port's share.
+   * - latency
+     - The uncontended latency of one flit of each domain, asserted at 12
+       cycles or less as section 7.5 describes. Then bursts of 24
+       back-to-back flits of one domain into an idle egress port, each
+       released as soon as its second half is written (M5), and back-to-back
+       flits from each partition to egress port 0.
+   * - registers
+     - Every register, reads and writes of unmapped addresses, writes to
+       read-only registers, write-1-to-clear, a link disabled in traffic,
+       ``DOMAIN_STATE`` after traffic, a flit repeated on its link (dropped
+       and counted), and a flit 32 ahead of a present head, which is dropped
+       and counted while the head flit leaves intact (M6).
+
+The figures from the bench of the sign-off run of 07:14 UTC are given in the
+following table. All twelve runs passed. The bench check of that run still
+failed on one item, because a pending entry for run single_link no longer
+fails and must be removed.
+
+================================================ ===============
+Figure                                           Value
+================================================ ===============
+``ingress_flits_per_kcycle`` (workload)          2000
+``egress_flits_per_kcycle`` (workload)           1998
+``single_link_flits_per_kcycle`` (single_link)   241
+``single_link_port0_percent``, ``port1_percent`` 49, 50
+``deskew_to_egress_cycles`` (latency)            8, upper bound 10
+================================================ ===============
 
 12.2 Models
 -----------
@@ -960,18 +1108,21 @@ ID   Case                                               Settled in
 ==== ================================================== =====================
 M1   only window-full domains have data, and their      4.1, credit-only
      totals wait at the far selector                    flits
-M2   totals of one domain on two links arrive out of    3.2, totals 1 to 32
-     order                                              ahead only
+M2   totals of one domain on two links arrive out of    3.2, totals ahead by
+     order                                              no more than the
+                                                        flits outstanding
 M3   a total passed by a whole window of releases is    7.4, age bound
      read as new
-M4   a total lost with its credit-only flit holds its   8.3, open hazard
-     domain
+M4   a total lost with its credit-only flit holds its   8.3, fault on a CRC
+     domain                                             error that carries a
+                                                        window total
 M5   presence set with the first half lets a release    5.3, presence set
-     read the second half too early                     with the second half
+     read the second half too early                     with both halves
 M6   a flit 32 ahead, written before its check,         5.3, check before
      overwrites the present flit                        write
-M7   a release stall that ignores the current pop       5.4, SRAM output as a
-     overfills the egress buffer                        third entry
+M7   a release stall that ignores the current pop       5.4, macro read
+     overfills the egress buffer                        registers as a third
+                                                        stage
 ==== ================================================== =====================
 
 12.3 Sign-off and the project's own checks
@@ -992,3 +1143,12 @@ scripts measure what the command does not:
 * a scan shift simulation through every chain,
 * a short four-state simulation in which no control output is unknown after
   reset.
+
+The sign-off run of 07:14 UTC at the top ran the checks lock, design, bench
+and mutants. The mutants check passed its bars with 8 survivors. Of the 53
+mutants drawn, 26 of 30 in the full draw were caught (86.7% against a bar of
+85%, with 3 more proved equivalent) and 16 of 20 in the control draw (80%
+against 70%). Each survivor is being answered by a better test. Apart
+from that run and the implementation runs recorded in runs/ (P1 and T1),
+nothing has been measured yet, and every other figure in this document is
+derived or planned.

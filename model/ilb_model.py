@@ -278,9 +278,11 @@ class WindowCredits:
         self.next_seq[domain] = (seq + 1) % SEQ_MODULUS
         return seq
 
+    # A total can never be ahead of the flits stamped, so one that reads as
+    # further ahead than the outstanding count is stale.
     def accept(self, domain, total):
         ahead = (total - self.stored_total[domain]) % TOTAL_MODULUS
-        if 1 <= ahead <= WINDOW:
+        if 1 <= ahead <= min(WINDOW, self.outstanding(domain)):
             self.stored_total[domain] = total
             return True
         return False
@@ -314,6 +316,55 @@ class ReleaseTotals:
         self.rotation[group] = (domain - first + 1) % 4
         self.pending[domain] = False
         return domain, self.total[domain]
+
+
+# ----------------------------------------------------------------------------
+# Ingress buffers
+# ----------------------------------------------------------------------------
+
+class IngressBuffers:
+    """Both two-entry ingress buffers, each entry tagged with its age."""
+
+    def __init__(self):
+        self.entries = [deque(), deque()]
+        self.accepted = 0
+
+    def room(self, port):
+        return len(self.entries[port]) < 2
+
+    # port 0 counts as earlier when both ports accept in one cycle
+    def accept(self, flits):
+        for port in (0, 1):
+            if flits[port] is None:
+                continue
+            if not self.room(port):
+                raise ProtocolError(f"ingress buffer {port} overflow")
+            self.entries[port].append((self.accepted, flits[port]))
+            self.accepted += 1
+
+    def heads(self):
+        return [queue[0][1] if queue else None for queue in self.entries]
+
+    def ages(self):
+        return [queue[0][0] if queue else None for queue in self.entries]
+
+    def held(self):
+        """A head waits while the other buffer holds an earlier flit of its
+        domain behind that buffer's head."""
+        result = [False, False]
+        for port in (0, 1):
+            if not self.entries[port]:
+                continue
+            age, flit = self.entries[port][0]
+            domain = flit_header(flit).domain
+            for other_age, other_flit in list(self.entries[1 - port])[1:]:
+                if other_age < age and flit_header(other_flit).domain == domain:
+                    result[port] = True
+        return result
+
+    def pop(self, ports):
+        for port in ports:
+            self.entries[port].popleft()
 
 
 # ----------------------------------------------------------------------------
@@ -365,37 +416,50 @@ class Selector:
         header.window_domain = domain
         header.window_total = total
 
-    def cycle(self, heads):
-        """One core cycle. heads holds the flit at each ingress port or None.
+    def cycle(self, heads, ages=None, held=(False, False)):
+        """One core cycle. heads holds the flit at each ingress port or None,
+        ages their order of acceptance (port 0 first when None), and held the
+        heads that wait behind an earlier flit of their domain.
 
         Returns the ports that were accepted and the (link, flit) sent.
         """
         accepted = []
         sent = []
         taken = set()
+        if ages is None:
+            ages = [0, 1]
+        domains = [None if flit is None else flit_header(flit).domain
+                   for flit in heads]
+        wants = [domains[port] is not None and not held[port]
+                 and not self.window.held(domains[port]) for port in (0, 1)]
 
-        # links picked in alternating port order
+        # the older of two heads in one domain picks first
+        lead = self.first_port
+        if domains[0] is not None and domains[0] == domains[1]:
+            lead = 0 if ages[0] < ages[1] else 1
+
+        # link choice
         choice = {}
-        for port in (self.first_port, 1 - self.first_port):
-            flit = heads[port]
-            if flit is None:
+        for port in (lead, 1 - lead):
+            if not wants[port]:
                 continue
-            header = flit_header(flit)
-            if self.window.outstanding(header.domain) + sum(
-                    1 for other in choice
-                    if flit_header(heads[other]).domain == header.domain
-            ) >= WINDOW:
+            ahead = sum(1 for other in choice if domains[other] == domains[port])
+            if self.window.outstanding(domains[port]) + ahead >= WINDOW:
                 continue
-            link = self.pick_link(egress_port(header.domain), taken)
+            if domains[0] == domains[1] and port != lead and lead not in choice:
+                continue
+            link = self.pick_link(egress_port(domains[port]), taken)
             if link is None:
                 continue
             taken.add(link)
             choice[port] = link
 
-        # stamping, port 0 first
-        for port in (0, 1):
-            if port not in choice:
-                continue
+        # first choice goes to the loser of a contest
+        if all(wants) and len(choice) == 1:
+            self.first_port = 1 - next(iter(choice))
+
+        # stamping in the order of acceptance
+        for port in sorted(choice, key=lambda number: ages[number]):
             header = flit_header(heads[port])
             header.kind = TYPE_DATA
             header.seq = self.window.stamp(header.domain)
@@ -422,7 +486,6 @@ class Selector:
         for link, _ in sent:
             self.links[link].staging_free -= 1
             self.links[link].busy = True
-        self.first_port = 1 - self.first_port
         self.release_totals.group = 1 - self.release_totals.group
         return accepted, sent
 
@@ -443,6 +506,13 @@ class Selector:
 # ----------------------------------------------------------------------------
 # Partition
 # ----------------------------------------------------------------------------
+
+def costly(header):
+    """A failed flit may have held data or a window total."""
+    if header.kind == TYPE_DATA:
+        return True
+    return header.kind != TYPE_TRAINING and header.window_valid == 1
+
 
 class Partition:
     """One link's core side: staging, header fill, CRC check and queues."""
@@ -482,9 +552,8 @@ class Partition:
             self.crc_run += 1
             if self.crc_run >= CRC_ERROR_LIMIT:
                 self.rx_trained = False
-
-            # a failed flit may have carried data, so every error is a fault
-            self.fault = True
+            if costly(flit_header(flit)):
+                self.fault = True
             return None
         self.crc_run = 0
         header = flit_header(flit)

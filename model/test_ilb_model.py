@@ -249,16 +249,37 @@ class WindowCreditTest(unittest.TestCase):
 
     def test_accept_range(self):
         window = m.WindowCredits()
+        for _ in range(32):
+            window.stamp(0)
         self.assertFalse(window.accept(0, 0))
+        self.assertFalse(window.accept(0, 33))
         self.assertTrue(window.accept(0, 32))
-        self.assertFalse(window.accept(0, 32 + 33))
+        for _ in range(31):
+            window.stamp(0)
+        self.assertFalse(window.accept(0, 32 + 32))
         self.assertTrue(window.accept(0, 63))
 
+    def test_total_ahead_of_the_stamps_is_ignored(self):
+        # 5 outstanding, so a total 32 ahead can only be a stale one
+        window = m.WindowCredits()
+        for _ in range(32):
+            window.stamp(0)
+        self.assertTrue(window.accept(0, 32))
+        for _ in range(5):
+            window.stamp(0)
+        self.assertEqual(window.outstanding(0), 5)
+        self.assertFalse(window.accept(0, 0))
+        self.assertTrue(window.accept(0, 37))
+
     def test_total_stale_by_a_whole_window_is_misread(self):
-        # The mod-64 rule cannot tell 32 behind from 32 ahead. The
+        # With the window full, a total 32 behind reads as 32 ahead. The
         # specification bounds the link delay difference to rule this out.
         window = m.WindowCredits()
+        for _ in range(32):
+            window.stamp(0)
         self.assertTrue(window.accept(0, 32))
+        for _ in range(32):
+            window.stamp(0)
         self.assertTrue(window.accept(0, 0))
         self.assertEqual(window.stored_total[0], 0)
 
@@ -375,6 +396,72 @@ class SelectorTest(unittest.TestCase):
             selector.links[0].busy = False
             selector.links[0].staging_free = 4
         self.assertEqual(winners, [[0], [1], [0], [1]])
+
+
+    def test_first_choice_goes_to_the_loser(self):
+        # One link takes a flit every other cycle. Alternating first choice
+        # would give it to port 0 in every cycle in which the link is free.
+        selector = m.Selector()
+        for link in range(1, 8):
+            selector.links[link].enabled = False
+        counts = [0, 0]
+        for _ in range(16):
+            accepted, _ = selector.cycle([ingress_flit(0), ingress_flit(4)])
+            for port in accepted:
+                counts[port] += 1
+            selector.links[0].staging_free = 4
+        self.assertEqual(counts, [4, 4])
+
+    def test_no_contest_keeps_first_choice(self):
+        selector = m.Selector()
+        selector.cycle([ingress_flit(0), None])
+        self.assertEqual(selector.first_port, 0)
+        for link in range(1, 8):
+            selector.links[link].enabled = False
+        selector.links[0].busy = False
+        selector.cycle([None, ingress_flit(4)])
+        self.assertEqual(selector.first_port, 0)
+
+
+class IngressOrderTest(unittest.TestCase):
+
+    def step(self, selector, ingress):
+        accepted, sent = selector.cycle(ingress.heads(), ingress.ages(),
+                                        ingress.held())
+        ingress.pop(accepted)
+        return {m.flit_payload(flit): m.flit_header(flit).seq
+                for _, flit in sent}
+
+    def test_same_domain_stamped_in_acceptance_order(self):
+        selector = m.Selector()
+        ingress = m.IngressBuffers()
+        ingress.accept([None, ingress_flit(2, 1)])
+        ingress.accept([ingress_flit(2, 2), None])
+        self.assertEqual(self.step(selector, ingress), {1: 0, 2: 1})
+
+    def test_one_cycle_acceptance_puts_port_0_first(self):
+        selector = m.Selector()
+        selector.first_port = 1
+        ingress = m.IngressBuffers()
+        ingress.accept([ingress_flit(6, 1), ingress_flit(6, 2)])
+        self.assertEqual(self.step(selector, ingress), {1: 0, 2: 1})
+
+    def test_head_waits_behind_an_earlier_flit_of_its_domain(self):
+        selector = m.Selector()
+        ingress = m.IngressBuffers()
+        ingress.accept([ingress_flit(3, 1), None])
+        ingress.accept([ingress_flit(5, 2), None])
+        ingress.accept([None, ingress_flit(5, 3)])
+        self.assertEqual(ingress.held(), [False, True])
+        self.assertEqual(self.step(selector, ingress), {1: 0})
+        self.assertEqual(self.step(selector, ingress), {2: 0, 3: 1})
+
+    def test_ingress_overflow(self):
+        ingress = m.IngressBuffers()
+        ingress.accept([ingress_flit(0), None])
+        ingress.accept([ingress_flit(0), None])
+        with self.assertRaises(m.ProtocolError):
+            ingress.accept([ingress_flit(0), None])
 
 
 # ----------------------------------------------------------------------------
@@ -644,6 +731,18 @@ class BadInputTest(unittest.TestCase):
         self.assertEqual(partition.crc_errors, 4)
         self.assertFalse(partition.rx_trained)
         self.assertTrue(partition.fault)
+
+    def test_fault_only_for_data_or_a_total(self):
+        partition = m.Partition()
+        own_credit = m.make_flit(m.Header(kind=m.TYPE_CREDIT))
+        self.assertIsNone(partition.receive_flit(own_credit ^ (1 << 200)))
+        training_type = m.make_flit(m.Header(kind=m.TYPE_TRAINING, window_valid=1))
+        self.assertIsNone(partition.receive_flit(training_type ^ (1 << 200)))
+        self.assertFalse(partition.fault)
+        reserved = m.make_flit(m.Header(kind=m.TYPE_RESERVED, window_valid=1))
+        self.assertIsNone(partition.receive_flit(reserved ^ (1 << 200)))
+        self.assertTrue(partition.fault)
+        self.assertEqual(partition.crc_errors, 3)
 
     def test_credit_checks(self):
         credits = m.LinkCredits()
