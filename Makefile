@@ -4,7 +4,7 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- settings
-THREADS   ?= 8
+THREADS   ?= 6
 BUILD     ?= build
 PARTITION := ilb_link
 TOP       := kerikeri_ilb
@@ -22,7 +22,7 @@ design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 
 FLOW_LIB := flow/lib/platform.tcl flow/lib/common.tcl
 
-.PHONY: all synth floorplan place cts abstract ci-flow check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts route final views abstract scan-shift ci-flow check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -31,6 +31,10 @@ synth:     $(addsuffix .synth,$(LEVELS))
 floorplan: $(addsuffix .floorplan,$(LEVELS))
 place:     $(addsuffix .place,$(LEVELS))
 cts:       $(addsuffix .cts,$(LEVELS))
+route:     $(addsuffix .route,$(LEVELS))
+final:     $(addsuffix .final,$(LEVELS))
+scan-shift: $(addsuffix .scan-shift,$(LEVELS))
+views:     $(BUILD)/$(PARTITION)/$(PARTITION).lef $(foreach corner,$(CORNERS),$(BUILD)/$(PARTITION)/$(PARTITION)_$(corner).lib $(BUILD)/$(PARTITION)/$(PARTITION)_shift_$(corner).lib)
 abstract:  $(BUILD)/$(PARTITION)/$(PARTITION).lef
 
 # ---------------------------------------------------------------- content stamps
@@ -44,7 +48,8 @@ define stamp
 endef
 
 # ---------------------------------------------------------------- stage rules
-# $(1) level, $(2) extra synthesis inputs, $(3) extra floorplan inputs, $(4) extra placement inputs
+# $(1) level, $(2) extra synthesis inputs, $(3) extra floorplan inputs, $(4) extra placement
+# inputs, $(5) settings for the GDS merge, $(6) its extra inputs
 define level_rules
 $(1)_ENV := LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1)
 
@@ -63,7 +68,7 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sum
 	$$($(1)_ENV) $(YOSYS) -q -l $$(@D)/logs/1_synth.log -c flow/synth/synth.tcl
 	@grep -h -A3 "Number of cells\|Chip area" $$(@D)/reports/synth_stat.txt | head -20
 
-$(BUILD)/$(1)/2_floorplan.sum: $(BUILD)/$(1)/1_synth.v $(FLOW_LIB) flow/lib/floorplan.tcl \
+$(BUILD)/$(1)/2_floorplan.sum: $(BUILD)/$(1)/1_synth.v $(FLOW_LIB) flow/lib/floorplan.tcl flow/lib/scan.tcl \
     flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl constraints/$(1).func.sdc $(3) FORCE
 	$$(stamp)
 
@@ -72,7 +77,7 @@ $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.sum
 	$$($(1)_ENV) $(OPENROAD) -log $$(@D)/logs/2_floorplan.log flow/lib/floorplan.tcl
 	scripts/check_log.sh $$(@D)/logs/2_floorplan.log
 
-$(BUILD)/$(1)/3_place.sum: $(BUILD)/$(1)/2_floorplan.odb $(FLOW_LIB) flow/lib/place.tcl flow/lib/checks.tcl \
+$(BUILD)/$(1)/3_place.sum: $(BUILD)/$(1)/2_floorplan.odb $(FLOW_LIB) flow/lib/place.tcl flow/lib/checks.tcl flow/lib/scan.tcl \
     flow/$(1)/setup.tcl $(wildcard flow/$(1)/place.tcl) constraints/$(1).func.sdc $(4) FORCE
 	$$(stamp)
 
@@ -81,38 +86,87 @@ $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.sum
 	$$($(1)_ENV) $(OPENROAD) -log $$(@D)/logs/3_place.log flow/lib/place.tcl
 	scripts/check_log.sh $$(@D)/logs/3_place.log
 
-$(BUILD)/$(1)/4_cts.sum: $(BUILD)/$(1)/3_place.odb $(FLOW_LIB) flow/lib/cts.tcl flow/lib/checks.tcl \
-    flow/$(1)/setup.tcl flow/$(1)/cts.tcl constraints/$(1).func.sdc $(4) FORCE
+$(BUILD)/$(1)/4_cts.sum: $(BUILD)/$(1)/3_place.odb $(FLOW_LIB) flow/lib/cts.tcl flow/lib/checks.tcl flow/lib/tree.tcl \
+    flow/$(1)/setup.tcl $(wildcard flow/$(1)/cts.tcl) $(wildcard constraints/$(1).*.sdc) $(4) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.sum
 	@mkdir -p $$(@D)/logs
 	$$($(1)_ENV) $(OPENROAD) -log $$(@D)/logs/4_cts.log flow/lib/cts.tcl
 	scripts/check_log.sh $$(@D)/logs/4_cts.log
+
+$(BUILD)/$(1)/5_route.sum: $(BUILD)/$(1)/4_cts.odb $(FLOW_LIB) flow/lib/route.tcl flow/lib/checks.tcl \
+    flow/$(1)/setup.tcl $(wildcard flow/$(1)/route.tcl) constraints/$(1).func.sdc $(4) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.sum
+	@mkdir -p $$(@D)/logs
+	$$($(1)_ENV) $(OPENROAD) -log $$(@D)/logs/5_route.log flow/lib/route.tcl
+	scripts/check_log.sh $$(@D)/logs/5_route.log
+
+$(BUILD)/$(1)/6_final.sum: $(BUILD)/$(1)/5_route.odb $(FLOW_LIB) flow/lib/final.tcl flow/lib/tree.tcl flow/lib/stream.py \
+    flow/$(1)/setup.tcl $(wildcard flow/$(1)/final.tcl) constraints/$(1).func.sdc $(4) $(6) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.sum
+	@mkdir -p $$(@D)/logs
+	$$($(1)_ENV) $(OPENROAD) -log $$(@D)/logs/6_final.log flow/lib/final.tcl
+	scripts/check_log.sh $$(@D)/logs/6_final.log
+	$$($(1)_ENV) $(5) klayout -zz -r flow/lib/stream.py > $$(@D)/logs/6_stream.log 2>&1 \
+	  || (tail -20 $$(@D)/logs/6_stream.log; exit 1)
+
+.PHONY: $(1).route $(1).final
+$(1).route: $(BUILD)/$(1)/5_route.odb
+$(1).final: $(BUILD)/$(1)/6_final.odb
 endef
 
 PARTITION_VIEWS := $(BUILD)/$(PARTITION)/$(PARTITION).lef \
-                   $(foreach corner,$(CORNERS),$(BUILD)/$(PARTITION)/$(PARTITION)_$(corner).lib)
+                   $(foreach corner,$(CORNERS),$(BUILD)/$(PARTITION)/$(PARTITION)_$(corner).lib) \
+                   $(foreach corner,$(CORNERS),$(BUILD)/$(PARTITION)/$(PARTITION)_shift_$(corner).lib)
 
 $(eval $(call level_rules,$(PARTITION),,,))
-$(eval $(call level_rules,$(TOP),$(BUILD)/$(PARTITION)/$(PARTITION)_SS.lib,$(PARTITION_VIEWS),$(PARTITION_VIEWS)))
+PARTITION_STREAM := STREAM_GDS=$(BUILD)/$(PARTITION)/6_final.gds STREAM_LEFS=$(BUILD)/$(PARTITION)/$(PARTITION).lef
+
+$(eval $(call level_rules,$(TOP),$(BUILD)/$(PARTITION)/$(PARTITION)_SS.lib,$(PARTITION_VIEWS),$(PARTITION_VIEWS),$(PARTITION_STREAM),$(BUILD)/$(PARTITION)/6_final.odb))
 
 # ---------------------------------------------------------------- partition views
-# The top is placed against the placed partition: an abstract LEF and one
-# timing view per corner, each written in a session of its own.
-$(BUILD)/$(PARTITION)/4_abstract.sum: $(BUILD)/$(PARTITION)/3_place.odb $(FLOW_LIB) \
-    flow/lib/abstract.tcl constraints/$(PARTITION).func.sdc FORCE
+# The top is built against the routed partition: an abstract LEF and one
+# timing view per corner, each written in a session of its own. The shift
+# view carries the scan ports and scan_clk for the top's shift mode.
+ABSTRACT_STAGE ?= 6_final
+
+$(BUILD)/$(PARTITION)/views.sum: $(BUILD)/$(PARTITION)/$(ABSTRACT_STAGE).odb $(FLOW_LIB) \
+    flow/lib/abstract.tcl $(wildcard constraints/$(PARTITION).*.sdc) FORCE
 	$(stamp)
 
-$(BUILD)/$(PARTITION)/$(PARTITION).lef: $(BUILD)/$(PARTITION)/4_abstract.sum
+$(BUILD)/$(PARTITION)/$(PARTITION).lef: $(BUILD)/$(PARTITION)/views.sum
 	@mkdir -p $(@D)/logs
-	LEVEL=$(PARTITION) BUILD_DIR=$(@D) VIEW=lef $(OPENROAD) -log $(@D)/logs/4_abstract_lef.log flow/lib/abstract.tcl
-	scripts/check_log.sh $(@D)/logs/4_abstract_lef.log
+	LEVEL=$(PARTITION) BUILD_DIR=$(@D) STAGE=$(ABSTRACT_STAGE) VIEW=lef \
+	  $(OPENROAD) -log $(@D)/logs/view_lef.log flow/lib/abstract.tcl
+	scripts/check_log.sh $(@D)/logs/view_lef.log
 
-$(BUILD)/$(PARTITION)/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/4_abstract.sum
+$(BUILD)/$(PARTITION)/$(PARTITION)_shift_%.lib: $(BUILD)/$(PARTITION)/views.sum
 	@mkdir -p $(@D)/logs
-	LEVEL=$(PARTITION) BUILD_DIR=$(@D) VIEW=$* $(OPENROAD) -log $(@D)/logs/4_abstract_$*.log flow/lib/abstract.tcl
-	scripts/check_log.sh $(@D)/logs/4_abstract_$*.log
+	LEVEL=$(PARTITION) BUILD_DIR=$(@D) STAGE=$(ABSTRACT_STAGE) VIEW=$* MODE=shift \
+	  $(OPENROAD) -log $(@D)/logs/view_shift_$*.log flow/lib/abstract.tcl
+	scripts/check_log.sh $(@D)/logs/view_shift_$*.log
+
+$(BUILD)/$(PARTITION)/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/views.sum
+	@mkdir -p $(@D)/logs
+	LEVEL=$(PARTITION) BUILD_DIR=$(@D) STAGE=$(ABSTRACT_STAGE) VIEW=$* MODE=func \
+	  $(OPENROAD) -log $(@D)/logs/view_$*.log flow/lib/abstract.tcl
+	scripts/check_log.sh $(@D)/logs/view_$*.log
+
+# ---------------------------------------------------------------- scan shift
+# Flushes a pattern through every chain of the stitched netlist.
+SCAN_STAGE ?= 6_final
+
+.PHONY: $(PARTITION).scan-shift $(TOP).scan-shift
+$(PARTITION).scan-shift:
+	THREADS=$(THREADS) BUILD=$(BUILD) tclsh scripts/scan_shift/scan_shift.tcl $(PARTITION) $(SCAN_STAGE)
+
+$(TOP).scan-shift:
+	THREADS=$(THREADS) BUILD=$(BUILD) tclsh scripts/scan_shift/scan_shift.tcl $(TOP) $(SCAN_STAGE) $(SCAN_STAGE)
 
 # ---------------------------------------------------------------- checks
 check-floorplan: $(BUILD)/$(PARTITION)/3_place.odb $(BUILD)/$(TOP)/3_place.odb
@@ -130,6 +184,10 @@ ci-flow:
 	scripts/check_log.sh $(CI_BUILD)/$(PARTITION)/logs/3_global.log
 	LEVEL=$(PARTITION) BUILD_DIR=$(CI_BUILD)/$(PARTITION) STAGE=3_global \
 	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# ---------------------------------------------------------------- checks outside the flow
+include model/model.mk
+include tests.mk
 
 clean:
 	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/$(TOP) $(CI_BUILD)

@@ -9,7 +9,11 @@
 # Functional mode: every clock mux selects its functional clock.
 set_case_analysis 0 [get_ports scan_mode]
 # Functional mode: shift is off and the clock gates follow their enables.
-set_case_analysis 0 [get_ports scan_en]
+# The flow leaves scan_en free, so that hold repair also sees the shift
+# paths between neighbouring flops of a chain.
+if {![info exists ::flow_scan_en_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # ---------------------------------------------------------------- clocks
 set lanes {0 1 2 3}
@@ -63,6 +67,53 @@ set_input_delay  {*}$outside -max 600 $channel_inputs
 set_input_delay  {*}$outside -min 0   $channel_inputs
 set_output_delay {*}$outside -max 600 $channel_outputs
 set_output_delay {*}$outside -min 0   $channel_outputs
+
+# ---------------------------------------------------------------- scan ports
+# The chains carry no data in functional mode, but the top joins them to its
+# own segments and to each other, so each scan port keeps a clocked budget
+# and its hold check. A port is timed on the clock of the flop at its end of
+# the chain, which the stitching picks by placement. Before stitching a port
+# reaches no flop and is left on core_clk.
+proc scan_port_clock {port} {
+  set forward [expr {[get_property $port direction] eq "input"}]
+  set toward  [expr {$forward ? "input" : "output"}]
+  set away    [expr {$forward ? "output" : "input"}]
+  set net [get_nets -quiet [get_name $port]]
+  for {set step 0} {$step < 8 && [llength $net]} {incr step} {
+    set pins [get_pins -quiet -of_objects $net -filter "direction == $toward"]
+    if {![llength $pins]} {
+      break
+    }
+    set instance [get_cells -of_objects [lindex $pins 0]]
+    set clock_pin [get_pins -quiet [get_full_name $instance]/CLK]
+    if {[llength $clock_pin]} {
+      foreach clock [get_property $clock_pin clocks] {
+        return [get_property $clock name]
+      }
+      break
+    }
+    set next_pins [get_pins -quiet -of_objects $instance -filter "direction == $away"]
+    if {![llength $next_pins]} {
+      break
+    }
+    set net [[lindex $next_pins 0] net]
+    if {$net eq "NULL"} {
+      break
+    }
+  }
+  return core_clk
+}
+
+foreach port [get_ports {scan_in* scan_out*}] {
+  set scan_budget [at_mean_arrival [scan_port_clock $port]]
+  if {[get_property $port direction] eq "input"} {
+    set_input_delay {*}$scan_budget -max 600 $port
+    set_input_delay {*}$scan_budget -min 0   $port
+  } else {
+    set_output_delay {*}$scan_budget -max 600 $port
+    set_output_delay {*}$scan_budget -min 0   $port
+  }
+}
 
 # ---------------------------------------------------------------- resets
 set reset_ports [get_ports {core_rst_n tx_rst_n rx_rst_n_*}]

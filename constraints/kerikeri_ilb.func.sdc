@@ -9,7 +9,11 @@
 # Functional mode: every clock mux selects its functional clock.
 set_case_analysis 0 [get_ports scan_mode]
 # Functional mode: shift is off and the clock gates follow their enables.
-set_case_analysis 0 [get_ports scan_en]
+# The flow leaves scan_en free, so that hold repair also covers the shift
+# paths between neighbouring flops of a chain.
+if {![info exists ::flow_scan_en_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # ---------------------------------------------------------------- clocks
 set links {0 1 2 3 4 5 6 7}
@@ -71,6 +75,26 @@ set_input_delay  {*}$core_outside -min 0   $fabric_inputs
 set_output_delay {*}$core_outside -max 550 $fabric_outputs
 set_output_delay {*}$core_outside -min 0   $fabric_outputs
 
+# ---------------------------------------------------------------- scan ports
+# The chains carry no data in functional mode and the tester holds the scan
+# ports steady, so they get a small budget on core_clk, which keeps each
+# path checked. A chain runs from its port near the north centre to a
+# segment at its partition, several hundred microns away.
+set scan_inputs  [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+
+set_input_delay  {*}$core_outside -max 100 $scan_inputs
+set_input_delay  {*}$core_outside -min 0   $scan_inputs
+set_output_delay {*}$core_outside -max 100 $scan_outputs
+set_output_delay {*}$core_outside -min 0   $scan_outputs
+
+# Each partition's chain 0 starts in its tx_clk flops, so the top's core_clk
+# lockup latch meets tx_clk at that pin. With scan_en at 0 the pin reaches
+# only a scan input, so the path is bounded as a crossing.
+set_max_delay 1000 -ignore_clock_latency -to [get_pins {u_link_*/scan_in[0]}]
+# The latch and tx_clk have no phase relation, so no hold check applies.
+set_false_path -hold -to [get_pins {u_link_*/scan_in[0]}]
+
 # ---------------------------------------------------------------- register port
 set reg_outside [at_mean_arrival reg_clk]
 
@@ -92,6 +116,7 @@ set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # ---------------------------------------------------------------- clock crossings
+
 # Register requests and address or data qualified by them, bounded to one core cycle.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # The register and core clocks have no phase relation, so no hold check applies.

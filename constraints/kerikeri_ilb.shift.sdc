@@ -12,7 +12,11 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # ---------------------------------------------------------------- clocks
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+# The partition's timing view is written in functional mode, so its lane
+# and link flops hang on its rx_clk and tx_clk pins. In shift the
+# partition's own clock muxes put scan_clk on those flops, which is modelled
+# by a scan_clk source at every lane and link clock port.
+create_clock -name scan_clk -period 10000 [get_ports {scan_clk rx_clk_* tx_clk_*}]
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  10 [all_clocks]

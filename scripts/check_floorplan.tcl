@@ -336,6 +336,49 @@ if {$tracks == 0} {
   pass "$tracks reserved $reserved_layer tracks blocked and free of supply metal"
 }
 
+# ---------------------------------------------------------------- signal wires on reserved tracks
+# Once routed, no signal wire of the level runs along a reserved track. The
+# routes are read from the stage's DEF, where each M6 segment is a pair of
+# points on one track.
+set def_file $build_dir/$stage.def
+if {[file exists $def_file]} {
+  set reserved_y {}
+  set index 0
+  foreach y [$grid getGridY] {
+    if {$index % $reserved_step == $reserved_phase} {
+      dict set reserved_y $y 1
+    }
+    incr index
+  }
+  set handle [open $def_file]
+  set in_nets 0
+  set segments 0
+  set on_track 0
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+      set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+      set in_nets 0
+    }
+    if {!$in_nets} {
+      continue
+    }
+    foreach {match x y} [regexp -all -inline "$reserved_layer \\( (-?\\d+) (-?\\d+) \\)" $line] {
+      incr segments
+      if {[dict exists $reserved_y $y]} {
+        incr on_track
+      }
+    }
+  }
+  close $handle
+  incr checks
+  if {$on_track} {
+    fail "$on_track of $segments routed $reserved_layer segments lie on reserved tracks"
+  } else {
+    pass "none of $segments routed $reserved_layer segments lies on a reserved track"
+  }
+}
+
 # ---------------------------------------------------------------- verdict
 puts ""
 if {$failures} {

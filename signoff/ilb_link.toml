@@ -83,8 +83,13 @@ modes  = ["func"]
 reason = "asynchronous reset ports, released through a synchronizer in each domain"
 
 # ---------------------------------------------------------------- scan
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes from one clock tree to the next"
+
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
+hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched after placement"
+reason = "flops are swapped to scan flops at the floorplan and stitched after global placement"

@@ -10,6 +10,8 @@ design  = "designs/kerikeri_ilb.json"
 # only a netlist can run on an earlier database (-D stage=3_place).
 [vars]
 stage = "6_final"
+# Folder of the partition's abstract and timing views (-D partition_views=...)
+partition_views = "build/ilb_link"
 
 [files]
 synth = "build/kerikeri_ilb/1_synth.v"
@@ -41,6 +43,13 @@ output_ns = [0.0, 2.0]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
 
+# Scan ports are idle in func and keep a small budget on core_clk.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
 # ---------------------------------------------------------------- macros
 [[macro]]
 name  = "fakeregfile_128x64"
@@ -50,9 +59,9 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "ilb_link"
-lef  = "build/ilb_link/ilb_link.lef"
+lef  = "$partition_views/ilb_link.lef"
 gds  = "build/ilb_link/6_final.gds"
-lib  = { SS = "build/ilb_link/ilb_link_SS.lib", TT = "build/ilb_link/ilb_link_TT.lib", FF = "build/ilb_link/ilb_link_FF.lib" }
+lib  = { SS = "$partition_views/ilb_link_SS.lib", TT = "$partition_views/ilb_link_TT.lib", FF = "$partition_views/ilb_link_FF.lib" }
 
 # ---------------------------------------------------------------- crossings
 [[crossing]]
@@ -77,3 +86,161 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement"
+
+# ---------------------------------------------------------------- supply
+# One VDD and one VSS bump every 50 um, VSS set 25 um east of VDD, in rows at
+# y = 32, 82 and 132 um, and one more pair over each SRAM group at y = 107 um.
+# Each bump is a 16 um pad, given as five points along the M9 strap under it.
+[power]
+sources.VDD = [
+  ["M9", 15.84, 24.00], ["M9", 15.84, 28.00], ["M9", 15.84, 32.00], ["M9", 15.84, 36.00], ["M9", 15.84, 40.00],
+  ["M9", 65.84, 24.00], ["M9", 65.84, 28.00], ["M9", 65.84, 32.00], ["M9", 65.84, 36.00], ["M9", 65.84, 40.00],
+  ["M9", 115.84, 24.00], ["M9", 115.84, 28.00], ["M9", 115.84, 32.00], ["M9", 115.84, 36.00], ["M9", 115.84, 40.00],
+  ["M9", 165.84, 24.00], ["M9", 165.84, 28.00], ["M9", 165.84, 32.00], ["M9", 165.84, 36.00], ["M9", 165.84, 40.00],
+  ["M9", 215.84, 24.00], ["M9", 215.84, 28.00], ["M9", 215.84, 32.00], ["M9", 215.84, 36.00], ["M9", 215.84, 40.00],
+  ["M9", 265.84, 24.00], ["M9", 265.84, 28.00], ["M9", 265.84, 32.00], ["M9", 265.84, 36.00], ["M9", 265.84, 40.00],
+  ["M9", 315.84, 24.00], ["M9", 315.84, 28.00], ["M9", 315.84, 32.00], ["M9", 315.84, 36.00], ["M9", 315.84, 40.00],
+  ["M9", 365.84, 24.00], ["M9", 365.84, 28.00], ["M9", 365.84, 32.00], ["M9", 365.84, 36.00], ["M9", 365.84, 40.00],
+  ["M9", 415.84, 24.00], ["M9", 415.84, 28.00], ["M9", 415.84, 32.00], ["M9", 415.84, 36.00], ["M9", 415.84, 40.00],
+  ["M9", 465.84, 24.00], ["M9", 465.84, 28.00], ["M9", 465.84, 32.00], ["M9", 465.84, 36.00], ["M9", 465.84, 40.00],
+  ["M9", 515.84, 24.00], ["M9", 515.84, 28.00], ["M9", 515.84, 32.00], ["M9", 515.84, 36.00], ["M9", 515.84, 40.00],
+  ["M9", 565.84, 24.00], ["M9", 565.84, 28.00], ["M9", 565.84, 32.00], ["M9", 565.84, 36.00], ["M9", 565.84, 40.00],
+  ["M9", 615.84, 24.00], ["M9", 615.84, 28.00], ["M9", 615.84, 32.00], ["M9", 615.84, 36.00], ["M9", 615.84, 40.00],
+  ["M9", 665.84, 24.00], ["M9", 665.84, 28.00], ["M9", 665.84, 32.00], ["M9", 665.84, 36.00], ["M9", 665.84, 40.00],
+  ["M9", 715.84, 24.00], ["M9", 715.84, 28.00], ["M9", 715.84, 32.00], ["M9", 715.84, 36.00], ["M9", 715.84, 40.00],
+  ["M9", 765.84, 24.00], ["M9", 765.84, 28.00], ["M9", 765.84, 32.00], ["M9", 765.84, 36.00], ["M9", 765.84, 40.00],
+  ["M9", 815.84, 24.00], ["M9", 815.84, 28.00], ["M9", 815.84, 32.00], ["M9", 815.84, 36.00], ["M9", 815.84, 40.00],
+  ["M9", 865.84, 24.00], ["M9", 865.84, 28.00], ["M9", 865.84, 32.00], ["M9", 865.84, 36.00], ["M9", 865.84, 40.00],
+  ["M9", 915.84, 24.00], ["M9", 915.84, 28.00], ["M9", 915.84, 32.00], ["M9", 915.84, 36.00], ["M9", 915.84, 40.00],
+  ["M9", 965.84, 24.00], ["M9", 965.84, 28.00], ["M9", 965.84, 32.00], ["M9", 965.84, 36.00], ["M9", 965.84, 40.00],
+  ["M9", 1015.84, 24.00], ["M9", 1015.84, 28.00], ["M9", 1015.84, 32.00], ["M9", 1015.84, 36.00], ["M9", 1015.84, 40.00],
+  ["M9", 1065.84, 24.00], ["M9", 1065.84, 28.00], ["M9", 1065.84, 32.00], ["M9", 1065.84, 36.00], ["M9", 1065.84, 40.00],
+  ["M9", 1115.84, 24.00], ["M9", 1115.84, 28.00], ["M9", 1115.84, 32.00], ["M9", 1115.84, 36.00], ["M9", 1115.84, 40.00],
+  ["M9", 1165.84, 24.00], ["M9", 1165.84, 28.00], ["M9", 1165.84, 32.00], ["M9", 1165.84, 36.00], ["M9", 1165.84, 40.00],
+  ["M9", 15.84, 74.00], ["M9", 15.84, 78.00], ["M9", 15.84, 82.00], ["M9", 15.84, 86.00], ["M9", 15.84, 90.00],
+  ["M9", 65.84, 74.00], ["M9", 65.84, 78.00], ["M9", 65.84, 82.00], ["M9", 65.84, 86.00], ["M9", 65.84, 90.00],
+  ["M9", 115.84, 74.00], ["M9", 115.84, 78.00], ["M9", 115.84, 82.00], ["M9", 115.84, 86.00], ["M9", 115.84, 90.00],
+  ["M9", 165.84, 74.00], ["M9", 165.84, 78.00], ["M9", 165.84, 82.00], ["M9", 165.84, 86.00], ["M9", 165.84, 90.00],
+  ["M9", 215.84, 74.00], ["M9", 215.84, 78.00], ["M9", 215.84, 82.00], ["M9", 215.84, 86.00], ["M9", 215.84, 90.00],
+  ["M9", 265.84, 74.00], ["M9", 265.84, 78.00], ["M9", 265.84, 82.00], ["M9", 265.84, 86.00], ["M9", 265.84, 90.00],
+  ["M9", 315.84, 74.00], ["M9", 315.84, 78.00], ["M9", 315.84, 82.00], ["M9", 315.84, 86.00], ["M9", 315.84, 90.00],
+  ["M9", 365.84, 74.00], ["M9", 365.84, 78.00], ["M9", 365.84, 82.00], ["M9", 365.84, 86.00], ["M9", 365.84, 90.00],
+  ["M9", 415.84, 74.00], ["M9", 415.84, 78.00], ["M9", 415.84, 82.00], ["M9", 415.84, 86.00], ["M9", 415.84, 90.00],
+  ["M9", 465.84, 74.00], ["M9", 465.84, 78.00], ["M9", 465.84, 82.00], ["M9", 465.84, 86.00], ["M9", 465.84, 90.00],
+  ["M9", 515.84, 74.00], ["M9", 515.84, 78.00], ["M9", 515.84, 82.00], ["M9", 515.84, 86.00], ["M9", 515.84, 90.00],
+  ["M9", 565.84, 74.00], ["M9", 565.84, 78.00], ["M9", 565.84, 82.00], ["M9", 565.84, 86.00], ["M9", 565.84, 90.00],
+  ["M9", 615.84, 74.00], ["M9", 615.84, 78.00], ["M9", 615.84, 82.00], ["M9", 615.84, 86.00], ["M9", 615.84, 90.00],
+  ["M9", 665.84, 74.00], ["M9", 665.84, 78.00], ["M9", 665.84, 82.00], ["M9", 665.84, 86.00], ["M9", 665.84, 90.00],
+  ["M9", 715.84, 74.00], ["M9", 715.84, 78.00], ["M9", 715.84, 82.00], ["M9", 715.84, 86.00], ["M9", 715.84, 90.00],
+  ["M9", 765.84, 74.00], ["M9", 765.84, 78.00], ["M9", 765.84, 82.00], ["M9", 765.84, 86.00], ["M9", 765.84, 90.00],
+  ["M9", 815.84, 74.00], ["M9", 815.84, 78.00], ["M9", 815.84, 82.00], ["M9", 815.84, 86.00], ["M9", 815.84, 90.00],
+  ["M9", 865.84, 74.00], ["M9", 865.84, 78.00], ["M9", 865.84, 82.00], ["M9", 865.84, 86.00], ["M9", 865.84, 90.00],
+  ["M9", 915.84, 74.00], ["M9", 915.84, 78.00], ["M9", 915.84, 82.00], ["M9", 915.84, 86.00], ["M9", 915.84, 90.00],
+  ["M9", 965.84, 74.00], ["M9", 965.84, 78.00], ["M9", 965.84, 82.00], ["M9", 965.84, 86.00], ["M9", 965.84, 90.00],
+  ["M9", 1015.84, 74.00], ["M9", 1015.84, 78.00], ["M9", 1015.84, 82.00], ["M9", 1015.84, 86.00], ["M9", 1015.84, 90.00],
+  ["M9", 1065.84, 74.00], ["M9", 1065.84, 78.00], ["M9", 1065.84, 82.00], ["M9", 1065.84, 86.00], ["M9", 1065.84, 90.00],
+  ["M9", 1115.84, 74.00], ["M9", 1115.84, 78.00], ["M9", 1115.84, 82.00], ["M9", 1115.84, 86.00], ["M9", 1115.84, 90.00],
+  ["M9", 1165.84, 74.00], ["M9", 1165.84, 78.00], ["M9", 1165.84, 82.00], ["M9", 1165.84, 86.00], ["M9", 1165.84, 90.00],
+  ["M9", 15.84, 124.00], ["M9", 15.84, 128.00], ["M9", 15.84, 132.00], ["M9", 15.84, 136.00], ["M9", 15.84, 140.00],
+  ["M9", 65.84, 124.00], ["M9", 65.84, 128.00], ["M9", 65.84, 132.00], ["M9", 65.84, 136.00], ["M9", 65.84, 140.00],
+  ["M9", 115.84, 124.00], ["M9", 115.84, 128.00], ["M9", 115.84, 132.00], ["M9", 115.84, 136.00], ["M9", 115.84, 140.00],
+  ["M9", 165.84, 124.00], ["M9", 165.84, 128.00], ["M9", 165.84, 132.00], ["M9", 165.84, 136.00], ["M9", 165.84, 140.00],
+  ["M9", 215.84, 124.00], ["M9", 215.84, 128.00], ["M9", 215.84, 132.00], ["M9", 215.84, 136.00], ["M9", 215.84, 140.00],
+  ["M9", 265.84, 124.00], ["M9", 265.84, 128.00], ["M9", 265.84, 132.00], ["M9", 265.84, 136.00], ["M9", 265.84, 140.00],
+  ["M9", 315.84, 124.00], ["M9", 315.84, 128.00], ["M9", 315.84, 132.00], ["M9", 315.84, 136.00], ["M9", 315.84, 140.00],
+  ["M9", 365.84, 124.00], ["M9", 365.84, 128.00], ["M9", 365.84, 132.00], ["M9", 365.84, 136.00], ["M9", 365.84, 140.00],
+  ["M9", 415.84, 124.00], ["M9", 415.84, 128.00], ["M9", 415.84, 132.00], ["M9", 415.84, 136.00], ["M9", 415.84, 140.00],
+  ["M9", 465.84, 124.00], ["M9", 465.84, 128.00], ["M9", 465.84, 132.00], ["M9", 465.84, 136.00], ["M9", 465.84, 140.00],
+  ["M9", 515.84, 124.00], ["M9", 515.84, 128.00], ["M9", 515.84, 132.00], ["M9", 515.84, 136.00], ["M9", 515.84, 140.00],
+  ["M9", 565.84, 124.00], ["M9", 565.84, 128.00], ["M9", 565.84, 132.00], ["M9", 565.84, 136.00], ["M9", 565.84, 140.00],
+  ["M9", 615.84, 124.00], ["M9", 615.84, 128.00], ["M9", 615.84, 132.00], ["M9", 615.84, 136.00], ["M9", 615.84, 140.00],
+  ["M9", 665.84, 124.00], ["M9", 665.84, 128.00], ["M9", 665.84, 132.00], ["M9", 665.84, 136.00], ["M9", 665.84, 140.00],
+  ["M9", 715.84, 124.00], ["M9", 715.84, 128.00], ["M9", 715.84, 132.00], ["M9", 715.84, 136.00], ["M9", 715.84, 140.00],
+  ["M9", 765.84, 124.00], ["M9", 765.84, 128.00], ["M9", 765.84, 132.00], ["M9", 765.84, 136.00], ["M9", 765.84, 140.00],
+  ["M9", 815.84, 124.00], ["M9", 815.84, 128.00], ["M9", 815.84, 132.00], ["M9", 815.84, 136.00], ["M9", 815.84, 140.00],
+  ["M9", 865.84, 124.00], ["M9", 865.84, 128.00], ["M9", 865.84, 132.00], ["M9", 865.84, 136.00], ["M9", 865.84, 140.00],
+  ["M9", 915.84, 124.00], ["M9", 915.84, 128.00], ["M9", 915.84, 132.00], ["M9", 915.84, 136.00], ["M9", 915.84, 140.00],
+  ["M9", 965.84, 124.00], ["M9", 965.84, 128.00], ["M9", 965.84, 132.00], ["M9", 965.84, 136.00], ["M9", 965.84, 140.00],
+  ["M9", 1015.84, 124.00], ["M9", 1015.84, 128.00], ["M9", 1015.84, 132.00], ["M9", 1015.84, 136.00], ["M9", 1015.84, 140.00],
+  ["M9", 1065.84, 124.00], ["M9", 1065.84, 128.00], ["M9", 1065.84, 132.00], ["M9", 1065.84, 136.00], ["M9", 1065.84, 140.00],
+  ["M9", 1115.84, 124.00], ["M9", 1115.84, 128.00], ["M9", 1115.84, 132.00], ["M9", 1115.84, 136.00], ["M9", 1115.84, 140.00],
+  ["M9", 1165.84, 124.00], ["M9", 1165.84, 128.00], ["M9", 1165.84, 132.00], ["M9", 1165.84, 136.00], ["M9", 1165.84, 140.00],
+  ["M9", 540.84, 99.00], ["M9", 540.84, 103.00], ["M9", 540.84, 107.00], ["M9", 540.84, 111.00], ["M9", 540.84, 115.00],
+  ["M9", 690.84, 99.00], ["M9", 690.84, 103.00], ["M9", 690.84, 107.00], ["M9", 690.84, 111.00], ["M9", 690.84, 115.00],
+]
+sources.VSS = [
+  ["M9", 37.64, 24.00], ["M9", 37.64, 28.00], ["M9", 37.64, 32.00], ["M9", 37.64, 36.00], ["M9", 37.64, 40.00],
+  ["M9", 87.64, 24.00], ["M9", 87.64, 28.00], ["M9", 87.64, 32.00], ["M9", 87.64, 36.00], ["M9", 87.64, 40.00],
+  ["M9", 137.64, 24.00], ["M9", 137.64, 28.00], ["M9", 137.64, 32.00], ["M9", 137.64, 36.00], ["M9", 137.64, 40.00],
+  ["M9", 187.64, 24.00], ["M9", 187.64, 28.00], ["M9", 187.64, 32.00], ["M9", 187.64, 36.00], ["M9", 187.64, 40.00],
+  ["M9", 237.64, 24.00], ["M9", 237.64, 28.00], ["M9", 237.64, 32.00], ["M9", 237.64, 36.00], ["M9", 237.64, 40.00],
+  ["M9", 287.64, 24.00], ["M9", 287.64, 28.00], ["M9", 287.64, 32.00], ["M9", 287.64, 36.00], ["M9", 287.64, 40.00],
+  ["M9", 337.64, 24.00], ["M9", 337.64, 28.00], ["M9", 337.64, 32.00], ["M9", 337.64, 36.00], ["M9", 337.64, 40.00],
+  ["M9", 387.64, 24.00], ["M9", 387.64, 28.00], ["M9", 387.64, 32.00], ["M9", 387.64, 36.00], ["M9", 387.64, 40.00],
+  ["M9", 437.64, 24.00], ["M9", 437.64, 28.00], ["M9", 437.64, 32.00], ["M9", 437.64, 36.00], ["M9", 437.64, 40.00],
+  ["M9", 487.64, 24.00], ["M9", 487.64, 28.00], ["M9", 487.64, 32.00], ["M9", 487.64, 36.00], ["M9", 487.64, 40.00],
+  ["M9", 537.64, 24.00], ["M9", 537.64, 28.00], ["M9", 537.64, 32.00], ["M9", 537.64, 36.00], ["M9", 537.64, 40.00],
+  ["M9", 587.64, 24.00], ["M9", 587.64, 28.00], ["M9", 587.64, 32.00], ["M9", 587.64, 36.00], ["M9", 587.64, 40.00],
+  ["M9", 637.64, 24.00], ["M9", 637.64, 28.00], ["M9", 637.64, 32.00], ["M9", 637.64, 36.00], ["M9", 637.64, 40.00],
+  ["M9", 687.64, 24.00], ["M9", 687.64, 28.00], ["M9", 687.64, 32.00], ["M9", 687.64, 36.00], ["M9", 687.64, 40.00],
+  ["M9", 737.64, 24.00], ["M9", 737.64, 28.00], ["M9", 737.64, 32.00], ["M9", 737.64, 36.00], ["M9", 737.64, 40.00],
+  ["M9", 787.64, 24.00], ["M9", 787.64, 28.00], ["M9", 787.64, 32.00], ["M9", 787.64, 36.00], ["M9", 787.64, 40.00],
+  ["M9", 837.64, 24.00], ["M9", 837.64, 28.00], ["M9", 837.64, 32.00], ["M9", 837.64, 36.00], ["M9", 837.64, 40.00],
+  ["M9", 887.64, 24.00], ["M9", 887.64, 28.00], ["M9", 887.64, 32.00], ["M9", 887.64, 36.00], ["M9", 887.64, 40.00],
+  ["M9", 937.64, 24.00], ["M9", 937.64, 28.00], ["M9", 937.64, 32.00], ["M9", 937.64, 36.00], ["M9", 937.64, 40.00],
+  ["M9", 987.64, 24.00], ["M9", 987.64, 28.00], ["M9", 987.64, 32.00], ["M9", 987.64, 36.00], ["M9", 987.64, 40.00],
+  ["M9", 1037.64, 24.00], ["M9", 1037.64, 28.00], ["M9", 1037.64, 32.00], ["M9", 1037.64, 36.00], ["M9", 1037.64, 40.00],
+  ["M9", 1087.64, 24.00], ["M9", 1087.64, 28.00], ["M9", 1087.64, 32.00], ["M9", 1087.64, 36.00], ["M9", 1087.64, 40.00],
+  ["M9", 1137.64, 24.00], ["M9", 1137.64, 28.00], ["M9", 1137.64, 32.00], ["M9", 1137.64, 36.00], ["M9", 1137.64, 40.00],
+  ["M9", 1187.64, 24.00], ["M9", 1187.64, 28.00], ["M9", 1187.64, 32.00], ["M9", 1187.64, 36.00], ["M9", 1187.64, 40.00],
+  ["M9", 37.64, 74.00], ["M9", 37.64, 78.00], ["M9", 37.64, 82.00], ["M9", 37.64, 86.00], ["M9", 37.64, 90.00],
+  ["M9", 87.64, 74.00], ["M9", 87.64, 78.00], ["M9", 87.64, 82.00], ["M9", 87.64, 86.00], ["M9", 87.64, 90.00],
+  ["M9", 137.64, 74.00], ["M9", 137.64, 78.00], ["M9", 137.64, 82.00], ["M9", 137.64, 86.00], ["M9", 137.64, 90.00],
+  ["M9", 187.64, 74.00], ["M9", 187.64, 78.00], ["M9", 187.64, 82.00], ["M9", 187.64, 86.00], ["M9", 187.64, 90.00],
+  ["M9", 237.64, 74.00], ["M9", 237.64, 78.00], ["M9", 237.64, 82.00], ["M9", 237.64, 86.00], ["M9", 237.64, 90.00],
+  ["M9", 287.64, 74.00], ["M9", 287.64, 78.00], ["M9", 287.64, 82.00], ["M9", 287.64, 86.00], ["M9", 287.64, 90.00],
+  ["M9", 337.64, 74.00], ["M9", 337.64, 78.00], ["M9", 337.64, 82.00], ["M9", 337.64, 86.00], ["M9", 337.64, 90.00],
+  ["M9", 387.64, 74.00], ["M9", 387.64, 78.00], ["M9", 387.64, 82.00], ["M9", 387.64, 86.00], ["M9", 387.64, 90.00],
+  ["M9", 437.64, 74.00], ["M9", 437.64, 78.00], ["M9", 437.64, 82.00], ["M9", 437.64, 86.00], ["M9", 437.64, 90.00],
+  ["M9", 487.64, 74.00], ["M9", 487.64, 78.00], ["M9", 487.64, 82.00], ["M9", 487.64, 86.00], ["M9", 487.64, 90.00],
+  ["M9", 537.64, 74.00], ["M9", 537.64, 78.00], ["M9", 537.64, 82.00], ["M9", 537.64, 86.00], ["M9", 537.64, 90.00],
+  ["M9", 587.64, 74.00], ["M9", 587.64, 78.00], ["M9", 587.64, 82.00], ["M9", 587.64, 86.00], ["M9", 587.64, 90.00],
+  ["M9", 637.64, 74.00], ["M9", 637.64, 78.00], ["M9", 637.64, 82.00], ["M9", 637.64, 86.00], ["M9", 637.64, 90.00],
+  ["M9", 687.64, 74.00], ["M9", 687.64, 78.00], ["M9", 687.64, 82.00], ["M9", 687.64, 86.00], ["M9", 687.64, 90.00],
+  ["M9", 737.64, 74.00], ["M9", 737.64, 78.00], ["M9", 737.64, 82.00], ["M9", 737.64, 86.00], ["M9", 737.64, 90.00],
+  ["M9", 787.64, 74.00], ["M9", 787.64, 78.00], ["M9", 787.64, 82.00], ["M9", 787.64, 86.00], ["M9", 787.64, 90.00],
+  ["M9", 837.64, 74.00], ["M9", 837.64, 78.00], ["M9", 837.64, 82.00], ["M9", 837.64, 86.00], ["M9", 837.64, 90.00],
+  ["M9", 887.64, 74.00], ["M9", 887.64, 78.00], ["M9", 887.64, 82.00], ["M9", 887.64, 86.00], ["M9", 887.64, 90.00],
+  ["M9", 937.64, 74.00], ["M9", 937.64, 78.00], ["M9", 937.64, 82.00], ["M9", 937.64, 86.00], ["M9", 937.64, 90.00],
+  ["M9", 987.64, 74.00], ["M9", 987.64, 78.00], ["M9", 987.64, 82.00], ["M9", 987.64, 86.00], ["M9", 987.64, 90.00],
+  ["M9", 1037.64, 74.00], ["M9", 1037.64, 78.00], ["M9", 1037.64, 82.00], ["M9", 1037.64, 86.00], ["M9", 1037.64, 90.00],
+  ["M9", 1087.64, 74.00], ["M9", 1087.64, 78.00], ["M9", 1087.64, 82.00], ["M9", 1087.64, 86.00], ["M9", 1087.64, 90.00],
+  ["M9", 1137.64, 74.00], ["M9", 1137.64, 78.00], ["M9", 1137.64, 82.00], ["M9", 1137.64, 86.00], ["M9", 1137.64, 90.00],
+  ["M9", 1187.64, 74.00], ["M9", 1187.64, 78.00], ["M9", 1187.64, 82.00], ["M9", 1187.64, 86.00], ["M9", 1187.64, 90.00],
+  ["M9", 37.64, 124.00], ["M9", 37.64, 128.00], ["M9", 37.64, 132.00], ["M9", 37.64, 136.00], ["M9", 37.64, 140.00],
+  ["M9", 87.64, 124.00], ["M9", 87.64, 128.00], ["M9", 87.64, 132.00], ["M9", 87.64, 136.00], ["M9", 87.64, 140.00],
+  ["M9", 137.64, 124.00], ["M9", 137.64, 128.00], ["M9", 137.64, 132.00], ["M9", 137.64, 136.00], ["M9", 137.64, 140.00],
+  ["M9", 187.64, 124.00], ["M9", 187.64, 128.00], ["M9", 187.64, 132.00], ["M9", 187.64, 136.00], ["M9", 187.64, 140.00],
+  ["M9", 237.64, 124.00], ["M9", 237.64, 128.00], ["M9", 237.64, 132.00], ["M9", 237.64, 136.00], ["M9", 237.64, 140.00],
+  ["M9", 287.64, 124.00], ["M9", 287.64, 128.00], ["M9", 287.64, 132.00], ["M9", 287.64, 136.00], ["M9", 287.64, 140.00],
+  ["M9", 337.64, 124.00], ["M9", 337.64, 128.00], ["M9", 337.64, 132.00], ["M9", 337.64, 136.00], ["M9", 337.64, 140.00],
+  ["M9", 387.64, 124.00], ["M9", 387.64, 128.00], ["M9", 387.64, 132.00], ["M9", 387.64, 136.00], ["M9", 387.64, 140.00],
+  ["M9", 437.64, 124.00], ["M9", 437.64, 128.00], ["M9", 437.64, 132.00], ["M9", 437.64, 136.00], ["M9", 437.64, 140.00],
+  ["M9", 487.64, 124.00], ["M9", 487.64, 128.00], ["M9", 487.64, 132.00], ["M9", 487.64, 136.00], ["M9", 487.64, 140.00],
+  ["M9", 537.64, 124.00], ["M9", 537.64, 128.00], ["M9", 537.64, 132.00], ["M9", 537.64, 136.00], ["M9", 537.64, 140.00],
+  ["M9", 587.64, 124.00], ["M9", 587.64, 128.00], ["M9", 587.64, 132.00], ["M9", 587.64, 136.00], ["M9", 587.64, 140.00],
+  ["M9", 637.64, 124.00], ["M9", 637.64, 128.00], ["M9", 637.64, 132.00], ["M9", 637.64, 136.00], ["M9", 637.64, 140.00],
+  ["M9", 687.64, 124.00], ["M9", 687.64, 128.00], ["M9", 687.64, 132.00], ["M9", 687.64, 136.00], ["M9", 687.64, 140.00],
+  ["M9", 737.64, 124.00], ["M9", 737.64, 128.00], ["M9", 737.64, 132.00], ["M9", 737.64, 136.00], ["M9", 737.64, 140.00],
+  ["M9", 787.64, 124.00], ["M9", 787.64, 128.00], ["M9", 787.64, 132.00], ["M9", 787.64, 136.00], ["M9", 787.64, 140.00],
+  ["M9", 837.64, 124.00], ["M9", 837.64, 128.00], ["M9", 837.64, 132.00], ["M9", 837.64, 136.00], ["M9", 837.64, 140.00],
+  ["M9", 887.64, 124.00], ["M9", 887.64, 128.00], ["M9", 887.64, 132.00], ["M9", 887.64, 136.00], ["M9", 887.64, 140.00],
+  ["M9", 937.64, 124.00], ["M9", 937.64, 128.00], ["M9", 937.64, 132.00], ["M9", 937.64, 136.00], ["M9", 937.64, 140.00],
+  ["M9", 987.64, 124.00], ["M9", 987.64, 128.00], ["M9", 987.64, 132.00], ["M9", 987.64, 136.00], ["M9", 987.64, 140.00],
+  ["M9", 1037.64, 124.00], ["M9", 1037.64, 128.00], ["M9", 1037.64, 132.00], ["M9", 1037.64, 136.00], ["M9", 1037.64, 140.00],
+  ["M9", 1087.64, 124.00], ["M9", 1087.64, 128.00], ["M9", 1087.64, 132.00], ["M9", 1087.64, 136.00], ["M9", 1087.64, 140.00],
+  ["M9", 1137.64, 124.00], ["M9", 1137.64, 128.00], ["M9", 1137.64, 132.00], ["M9", 1137.64, 136.00], ["M9", 1137.64, 140.00],
+  ["M9", 1187.64, 124.00], ["M9", 1187.64, 128.00], ["M9", 1187.64, 132.00], ["M9", 1187.64, 136.00], ["M9", 1187.64, 140.00],
+  ["M9", 562.64, 99.00], ["M9", 562.64, 103.00], ["M9", 562.64, 107.00], ["M9", 562.64, 111.00], ["M9", 562.64, 115.00],
+  ["M9", 662.64, 99.00], ["M9", 662.64, 103.00], ["M9", 662.64, 107.00], ["M9", 662.64, 111.00], ["M9", 662.64, 115.00],
+]

@@ -74,8 +74,25 @@ initialize_floorplan \
   -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 
+# ---------------------------------------------------------------- rows
+# Rows are kept only in the strip. Rows left under the partitions and in
+# the channels would take endcaps inside the channel blockages, and rows
+# that narrow get no taps. The band just above the row stays free as a
+# halo for the partitions' north-edge pins.
+set row_y      $core_margin
+set row_top    [expr {$row_y + $partition_height}]
+set row_halo   2.16
+set rows_removed 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMin] < [um_to_dbu [expr {$row_top + $row_halo}]]} {
+    odb::dbRow_destroy $row
+    incr rows_removed
+  }
+}
+puts "floorplan: $rows_removed rows removed under the partition row"
+
 # ---------------------------------------------------------------- partition row
-set row_y $core_margin
 set index 0
 foreach inst $partitions {
   set x [expr {$core_margin + $index * $partition_pitch}]
@@ -87,7 +104,6 @@ foreach inst $partitions {
 
 # Channels between partitions are placement blockages: rows this narrow
 # get no taps. Every third M6 track over a partition stays clear.
-set row_top [expr {$row_y + $partition_height}]
 for {set index 0} {$index < $partition_count - 1} {incr index} {
   set x0 [expr {$core_margin + $index * $partition_pitch + $partition_width}]
   set x1 [expr {$x0 + $channel}]
@@ -148,11 +164,20 @@ foreach inst $partitions {
     -region bottom:[dbu_to_um [$box xMin]]-[dbu_to_um [$box xMax]]
   incr index
 }
+# core_clk enters at the middle of the north edge, where its spine starts.
+place_pin -pin_name core_clk -layer $pin_layer_across -pin_size {0.024 0.2} \
+  -location [list [snap_down $centre 0.048] $die_height] -force_to_die_boundary
+
 set north_span 240.0
 set_io_pin_constraint -pin_names [get_ports {in0_* in1_* out0_* out1_* reg_* core_clk core_rst_n scan_*}] \
   -region top:[expr {$centre - $north_span}]-[expr {$centre + $north_span}]
 
 place_pins -hor_layers M4 -ver_layers $pin_layer_across -min_distance 0.096
+
+# The scan inputs are kept free of buffers through global placement,
+# because the stitch finds each partition's chain head by its port net.
+# The placement stage releases them just before the stitch.
+set_dont_touch [get_nets scan_in*]
 
 # ---------------------------------------------------------------- taps
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \

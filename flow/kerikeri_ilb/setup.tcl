@@ -9,7 +9,11 @@ set synth_blackboxes {ilb_link}
 
 # ---------------------------------------------------------------- views of lower levels
 set partition        ilb_link
+# A frozen copy of the partition's views can be named by PARTITION_VIEWS.
 set partition_dir    build/$partition
+if {[info exists ::env(PARTITION_VIEWS)]} {
+  set partition_dir $::env(PARTITION_VIEWS)
+}
 set level_lefs       [list $partition_dir/$partition.lef]
 proc level_libs {corner} {
   global partition partition_dir

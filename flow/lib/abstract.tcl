@@ -5,14 +5,15 @@
 
 source flow/lib/common.tcl
 
-set view $::env(VIEW)
+set view  $::env(VIEW)
+set stage $::env(STAGE)
 read_physical
 
 # ---------------------------------------------------------------- abstract LEF
-# Every layer that the partition uses is blocked whole, so the top routes
-# only above M6 across it and the reserved tracks stay clear.
+# Every layer that the partition uses is blocked whole, so the reserved M6
+# tracks stay obstructed and the M6 supply straps are the only pins there.
 if {$view eq "lef"} {
-  load_stage 3_place
+  load_stage $stage
   write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
   exit
 }
@@ -20,12 +21,27 @@ if {$view eq "lef"} {
 # ---------------------------------------------------------------- timing view
 # One corner per session, or the fast view takes the slow clock-to-output.
 # The SDC is read without its driving cell, which write_timing_model would
-# otherwise fold into every arc.
+# otherwise fold into every arc. The tree is propagated, so every arc
+# carries the partition's own clock insertion.
+set mode $::env(MODE)
 read_timing $view
-load_stage 3_place
+load_stage $stage
 set ::timing_model_view 1
-read_constraints func
+set ::clock_tree_built [expr {$stage ne "3_place"}]
+read_constraints $mode
 set_parasitic_model
-estimate_parasitics -placement
 
-write_timing_model -library_name ${level}_$view $build_dir/${level}_$view.lib
+if {[file exists $build_dir/$stage.spef]} {
+  read_spef $build_dir/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+set name ${level}_$view
+if {$mode ne "func"} {
+  set name ${level}_${mode}_$view
+}
+write_timing_model -library_name $name $build_dir/$name.lib

@@ -5,7 +5,7 @@
 
 source flow/lib/common.tcl
 source flow/lib/checks.tcl
-source flow/$level/cts.tcl
+source flow/lib/tree.tcl
 
 read_physical
 read_timing {SS FF}
@@ -21,28 +21,62 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_l
 set_wire_rc -clock -layer M5
 
 # ---------------------------------------------------------------- trees
+set clock_tree_options  {-sink_clustering_enable}
+set setup_margin        0
+set hold_margin         10
+set hold_buffer_percent 20
+
+# Each level's own settings (buffers, margins, steps before the tree)
+source flow/$level/cts.tcl
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  {*}$clock_tree_options -repair_clock_nets
 global_connect
 
+# ---------------------------------------------------------------- port budgets
 # Port budgets count from the mean arrival of the built tree, so the SDC
-# is read again once the tree stands.
+# is read again once the tree stands. The flow leaves scan_en free here, so
+# that hold repair covers the shift paths too.
 set ::clock_tree_built 1
+set ::flow_scan_en_free 1
 read_constraints func
 set_propagated_clock [all_clocks]
 
-# ---------------------------------------------------------------- repair
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin $hold_margin
+report_stage_timing 4_tree
+save_stage 4_tree
+
+if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "tree"} {
+  exit
+}
+
+# ---------------------------------------------------------------- repair
+# Setup first at the slow corner, then hold at both with a margin.
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_connect
+
+if {[llength [info procs level_after_cts]]} {
+  level_after_cts
+}
+
+# ---------------------------------------------------------------- checks
+# The checks read the functional case analysis that sign-off reads.
+set_case_analysis 0 [get_ports scan_en]
 check_placement -verbose
 run_stage_checks 1
 
 # ---------------------------------------------------------------- report and save
 estimate_parasitics -placement
 report_stage_timing 4_cts
+foreach corner {SS FF} {
+  puts [format "4_cts      hold %s %8.1f ps" $corner [sta::worst_slack -min -corner $corner]]
+}
+report_tree 4_cts $report_dir/4_cts.tree.rpt
 report_clock_skew -digits 1 > $report_dir/4_cts.skew.rpt
 report_clock_latency -digits 1 >> $report_dir/4_cts.skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/4_cts.electrical.rpt
 save_stage 4_cts

@@ -34,6 +34,10 @@ proc block_reserved_tracks {layer_name every phase x0 y0 x1 y1} {
 source flow/$level/floorplan.tcl
 source flow/$level/pdn.tcl
 
+# ---------------------------------------------------------------- scan flops
+source flow/lib/scan.tcl
+scan_replace_flops
+
 # ---------------------------------------------------------------- save
 # The grid is checked with the placed cells, in the placement stage.
 report_design_area

@@ -19,6 +19,10 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_l
 global_placement -timing_driven -density $place_density \
   -pad_left $cell_padding -pad_right $cell_padding
 
+# ---------------------------------------------------------------- scan chains
+source flow/lib/scan.tcl
+scan_stitch
+
 global_connect
 estimate_parasitics -placement
 run_stage_checks 0
@@ -27,6 +31,18 @@ report_stage_timing 3_global
 if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "global"} {
   save_stage 3_global
   exit
+}
+
+# ---------------------------------------------------------------- port buffers
+# Every switching port gets a buffer of its own at the pin. buffer_ports
+# skips inputs under case analysis, so the static scan ports get theirs one
+# by one, and repair_design then builds the scan_en fanout tree.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach port_name {scan_en scan_mode} {
+  set port_net [[ord::get_db_block] findNet $port_name]
+  if {$port_net ne "NULL"} {
+    insert_buffer -net $port_name -buffer_cell $port_buffer -buffer_name ${port_name}_port_buffer
+  }
 }
 
 # ---------------------------------------------------------------- electrical repair

@@ -50,6 +50,7 @@ set tap_cell    TAPCELL_ASAP7_75t_$primary_tag
 set tie_high    [list TIEHIx1_ASAP7_75t_$primary_tag H]
 set tie_low     [list TIELOx1_ASAP7_75t_$primary_tag L]
 set min_buffer  [list BUFx2_ASAP7_75t_$primary_tag A Y]
+set port_buffer BUFx4_ASAP7_75t_$primary_tag
 
 # Small cells are kept out to ease pin access, as the kit's own flow does.
 # Flops without a scan twin (the Q-output x4 flops) and the scan flops
