@@ -26,6 +26,13 @@ module kerikeri_ilb_tb;
   localparam int  LATENCY_LIMIT   = 12;
   localparam int  FAIR_PERCENT    = 40;
   localparam int  BURST_FLITS     = 24;
+  localparam int  PAIR_FLITS      = 14;
+  localparam int  PAIR_CYCLES     = 20;
+  localparam int  LONE_FLITS      = 10;
+  localparam int  LONE_SPACING    = 120;
+  localparam int  PORT_GOAL       = 950;
+  localparam int  NOISE_FIRST     = 20;
+  localparam int  NOISE_TOTAL     = 270;
 
   // front end of the latest lane, launch edge to leaving deskew
   localparam int  CROSSING_MIN    = 6;
@@ -35,11 +42,22 @@ module kerikeri_ilb_tb;
   localparam int  FRONT_END_MIN   = CROSSING_MIN + DESKEW_EXIT;
   localparam int  FRONT_END_MAX   = CROSSING_MAX + DESKEW_SPARE + DESKEW_EXIT;
 
+  // stall detector, from the last word of the first later flit
+  localparam int  PRESENT_CYCLES  = 8;
+  localparam int  STALL_EARLY     = 12;
+  localparam int  STALL_LATE      = 40;
+  localparam real REG_TO_SAMPLE   = 18.0;
+
+  // lane reset released just after an index-0 mark
+  localparam int  MARK_WORDS      = 32;
+  localparam int  TRAIN_LATE      = 40;
+
   // traffic and egress ready patterns
   localparam int TRAFFIC_SPLIT  = 0;
   localparam int TRAFFIC_RANDOM = 1;
   localparam int TRAFFIC_PORT0  = 2;
   localparam int TRAFFIC_SINGLE = 3;
+  localparam int TRAFFIC_PORT1  = 4;
 
   localparam int READY_ALWAYS     = 0;
   localparam int READY_RANDOM     = 1;
@@ -211,10 +229,15 @@ module kerikeri_ilb_tb;
     end
   end
 
+  real reg_clock_shift_ns = 0.0;
+
   initial begin : register_clock
+    real half_ns;
     #0.25;
     forever begin
-      #(REG_HALF_NS);
+      half_ns = REG_HALF_NS + reg_clock_shift_ns;
+      reg_clock_shift_ns = 0.0;
+      #(half_ns);
       reg_clk = ~reg_clk;
     end
   end
@@ -247,6 +270,8 @@ module kerikeri_ilb_tb;
   bit  rx_clock_run [LANES] = '{default: 1'b1};
   int  tx_phase     [LINKS] = '{default: 0};
   bit  tx_clock_run [LINKS] = '{default: 1'b1};
+  real tx_half_ns   [LINKS] = '{default: 0.5};
+  bit  tx_unframed  [LINKS] = '{default: 1'b0};
 
   // phase wander in steps of GRID_NS, within each lane's band
   function automatic int drift_step(input int lane);
@@ -284,6 +309,10 @@ module kerikeri_ilb_tb;
   int     alias_domain        = 0;
   logic [7:0] alias_seq       = '0;
   int     alias_link          = -1;
+  int     noise_left          [LINKS] = '{default: 0};
+  int     noise_streak        [LINKS] = '{default: 0};
+  int     release_lane        = -1;
+  real    release_mark_ns     = 0.0;
 
   function automatic logic [15:0] pop_lane(input int lane);
     lane_word_t word;
@@ -312,6 +341,7 @@ module kerikeri_ilb_tb;
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     initial begin : receive_clock
       logic [15:0] word;
+      bit          mark_next;
       wait (config_done);
       #(GRID_NS * (phase_now[lane] + 1));
       forever begin
@@ -319,10 +349,16 @@ module kerikeri_ilb_tb;
           rx_clk[lane] = 1'b1;
         end
         word = pop_lane(lane);
+        mark_next = lane == release_lane && word == {TRAIN_MARK, 3'd0};
         #(LANE_LAUNCH_NS);
         rx_data[lane] = word;
         #(0.5 - LANE_LAUNCH_NS);
         rx_clk[lane] = 1'b0;
+        if (mark_next) begin
+          rx_rst_n[lane] = 1'b1;
+          release_lane = -1;
+          release_mark_ns = $realtime - 0.5;
+        end
         #(0.5 + GRID_NS * drift_step(lane));
       end
     end
@@ -424,7 +460,7 @@ module kerikeri_ilb_tb;
       repeat_words[link] = repeat_words[link] - 1;
     end
 
-    if (!tx_rst_n[link] || !core_rst_n) begin
+    if (!tx_rst_n[link] || !core_rst_n || tx_unframed[link]) begin
       frame_locked[link] = 1'b0;
       frame_training[link] = 1'b0;
       return;
@@ -475,6 +511,18 @@ module kerikeri_ilb_tb;
       repeat_words[link] = 3;
     end
 
+    // Partition credit-only flits fail the CRC three in a row at most, one
+    // short of the count that drops training.
+    if (frame_word[link] == 0 && !mark && noise_left[link] > 0) begin
+      if (words[0][4:3] == TYPE_CREDIT && !words[1][5] && noise_streak[link] < 3) begin
+        lane_queue[4*link+2][lane_queue[4*link+2].size()-1].data ^= 16'h0001;
+        noise_left[link] = noise_left[link] - 1;
+        noise_streak[link] = noise_streak[link] + 1;
+      end else begin
+        noise_streak[link] = 0;
+      end
+    end
+
     for (int n = 0; n < 4; n++) begin
       frame_flit[link][64*frame_word[link] + 16*n +: 16] = words[n];
     end
@@ -494,10 +542,10 @@ module kerikeri_ilb_tb;
         if (tx_clock_run[link]) begin
           tx_clk[link] = 1'b1;
         end
-        #0.5;
+        #(tx_half_ns[link]);
         tx_clk[link] = 1'b0;
         sample_link(link);
-        #0.5;
+        #(tx_half_ns[link]);
       end
     end
   end
@@ -515,6 +563,7 @@ module kerikeri_ilb_tb;
   longint       ingress_total   = 0;
   longint       egress_total    = 0;
   longint       ingress_port_total [2] = '{default: 0};
+  longint       egress_port_total  [2] = '{default: 0};
   longint       contended_total [2] = '{default: 0};
   int           reset_edges     = 0;
   int           release_edges   = 0;
@@ -633,6 +682,7 @@ module kerikeri_ilb_tb;
         end
         if (egress_valid[port] && egress_ready[port]) begin
           check_egress(port, egress_flit[port]);
+          egress_port_total[port] = egress_port_total[port] + 1;
         end
         egress_held[port] = egress_valid[port] && !egress_ready[port];
         egress_held_flit[port] = egress_flit[port];
@@ -708,6 +758,7 @@ module kerikeri_ilb_tb;
       end
       TRAFFIC_RANDOM: domain = random_below(DOMAINS);
       TRAFFIC_PORT0:  domain = 2 * port + random_below(2);
+      TRAFFIC_PORT1:  domain = 4 + 2 * port + random_below(2);
       default:        domain = single_domain[port];
     endcase
     return domain;
@@ -1236,9 +1287,25 @@ module kerikeri_ilb_tb;
 
   // transmit reset of link 3 in traffic
   task automatic run_tx_reset();
+    real target_ns;
     traffic_mode = TRAFFIC_SPLIT;
     ready_mode = READY_ALWAYS;
     traffic_on = 1'b1;
+
+    // Lane 12 is held in reset through power-on training and released, with
+    // its clock running, just after it launches an index-0 mark. The first
+    // edge after the release samples the mark while the lane side is still
+    // in reset, so link 3 must train on the next mark, 32 words later.
+    rx_rst_n[12] = 1'b0;
+    wait_cycles(100);
+    release_lane = 12;
+    wait (release_lane < 0);
+    target_ns = release_mark_ns + core_period_ns * MARK_WORDS;
+    wait_cycles(int'((target_ns - REG_TO_SAMPLE - $realtime) / core_period_ns));
+    expect_register(REG_LINK_STATUS + 12'(4 * 3), 32'h1, 32'h0, "LINK_STATUS_3 rx trained one mark period after lane 12 left reset");
+    target_ns = release_mark_ns + core_period_ns * (MARK_WORDS + TRAIN_LATE);
+    wait_cycles(int'((target_ns - REG_TO_SAMPLE - $realtime) / core_period_ns));
+    expect_register(REG_LINK_STATUS + 12'(4 * 3), 32'h1, 32'h1, "LINK_STATUS_3 rx trained on the mark after");
     wait_trained(3000);
     wait_cycles(1000);
     stop_transmit_link(3);
@@ -1309,27 +1376,53 @@ module kerikeri_ilb_tb;
   // one bit flipped in a data flit, then in a credit-only header
   task automatic run_crc_error();
     int          waited;
-    traffic_mode = TRAFFIC_SPLIT;
+    real         present_ns;
+    real         target_ns;
+    wait_trained(3000);
+
+    // Two flits of domain 2 alone, the first corrupted. The second is
+    // present from about 8 cycles after its last word leaves deskew, which
+    // fixes when the 1024-cycle stall count starts.
+    traffic_mode = TRAFFIC_SINGLE;
     ready_mode = READY_ALWAYS;
     traffic_on = 1'b1;
-    wait_trained(3000);
-    wait_cycles(1000);
-
-    corrupt_id = next_flit_id + 20;
+    corrupt_id = next_flit_id;
+    latency_lanes_seen = 0;
+    latency_last_word = 0.0;
+    single_domain[0] = 2;
+    single_watch = 1'b1;
+    single_left[0] = 2;
     waited = 0;
-    while (!corrupt_done && waited < 1000) begin
-      wait_cycles(10);
-      waited = waited + 10;
+    while ((!corrupt_done || latency_lanes_seen < 4) && waited < 1000) begin
+      wait_cycles(1);
+      waited = waited + 1;
     end
-    if (!corrupt_done) begin
-      fail("the marked flit never reached a lane");
+    single_watch = 1'b0;
+    if (!corrupt_done || latency_lanes_seen != 4) begin
+      fail("the marked flits never reached a lane");
       return;
     end
     $display("[%0.2f ns] corrupted flit %0d of domain %0d (sequence %0d) on link %0d",
              $realtime, corrupt_id, corrupt_domain, corrupt_seq, corrupt_link);
-    wait_cycles(500);
-    expect_register(REG_DOMAIN_STALL, 32'hFF, 32'h00, "DOMAIN_STALL before 1024 cycles");
-    wait_cycles(1000);
+
+    // The presence time is known to within the front end's 3 cycles. A read
+    // is taken at the second reg_clk edge after the call and sampled a few
+    // core cycles later, which adds about 10 ns of spread. Both reads keep
+    // clear of 1024 cycles by more than that.
+    present_ns = latency_last_word + core_period_ns * (real'(FRONT_END_MIN + FRONT_END_MAX) / 2.0 + PRESENT_CYCLES);
+    target_ns = present_ns + core_period_ns * (STALL_CYCLES - STALL_EARLY);
+    wait_cycles(int'((target_ns - REG_TO_SAMPLE - $realtime) / core_period_ns));
+    expect_register(REG_DOMAIN_STATE + 12'(4 * corrupt_domain), 32'h3FF, {22'h0, 2'b00, 8'(corrupt_seq)},
+                    $sformatf("DOMAIN_STATE_%0d %0d cycles after a later flit", corrupt_domain, STALL_CYCLES - STALL_EARLY));
+    target_ns = present_ns + core_period_ns * (STALL_CYCLES + STALL_LATE);
+    wait_cycles(int'((target_ns - REG_TO_SAMPLE - $realtime) / core_period_ns));
+    expect_register(REG_DOMAIN_STATE + 12'(4 * corrupt_domain), 32'h3FF, {22'h0, 2'b10, 8'(corrupt_seq)},
+                    $sformatf("DOMAIN_STATE_%0d %0d cycles after a later flit", corrupt_domain, STALL_CYCLES + STALL_LATE));
+    expect_register(REG_DOMAIN_STALL, 32'hFF, 32'h01 << corrupt_domain, "DOMAIN_STALL after 1024 cycles");
+
+    // the window fills behind the lost flit
+    traffic_mode = TRAFFIC_SPLIT;
+    wait_cycles(600);
 
     expect_link_fault(corrupt_link);
     if (!stuck_domains(STALL_CYCLES + 100)[corrupt_domain]) begin
@@ -1369,6 +1462,57 @@ module kerikeri_ilb_tb;
     expect_register(REG_LINK_FAULT,      32'hFFFFFFFF, 32'h04, "LINK_FAULT after a bad credit-only flit");
     expect_register(REG_DOMAIN_STALL,    32'hFFFFFFFF, 32'h00, "DOMAIN_STALL after a bad credit-only flit");
     expect_register(REG_PROTOCOL_ERRORS, 32'hFFFFFFFF, 32'h00, "PROTOCOL_ERRORS after a bad credit-only flit");
+
+    // Link 2's transmit clock runs at twice the rate for 20 ns, so its FIFO
+    // runs empty inside flits, and then at half the rate for 40 ns, which
+    // takes back the 20 words that the lane model gained. The broken flits
+    // fail the CRC at the receiver, and the link retrains.
+    tx_unframed[2] = 1'b1;
+    tx_half_ns[2] = 0.25;
+    #20.0;
+    tx_half_ns[2] = 1.0;
+    #40.0;
+    tx_half_ns[2] = 0.5;
+    tx_unframed[2] = 1'b0;
+    wait_cycles(300);
+    wait_trained(4000);
+    traffic_on = 1'b1;
+    wait_cycles(500);
+    drain_and_check(2000);
+    expect_register(REG_LINK_FAULT, 32'hFFFFFFFF, 32'h04, "LINK_FAULT after a transmit underflow");
+
+    // CRC errors that lose nothing, an odd count on link 1 and a count to
+    // saturation on link 6
+    noise_left[1] = NOISE_FIRST + 1;
+    noise_left[6] = NOISE_FIRST;
+    waited = 0;
+    while ((noise_left[1] > 0 || noise_left[6] > 0) && waited < 500) begin
+      wait_cycles(10);
+      waited = waited + 10;
+    end
+    wait_cycles(100);
+    expect_register(REG_LINK_STATUS + 12'(4 * 1), 32'hFFFFFFFF, {16'h0, 8'(NOISE_FIRST + 1), 8'h03},
+                    $sformatf("LINK_STATUS_1 after %0d CRC errors", NOISE_FIRST + 1));
+    expect_register(REG_LINK_STATUS + 12'(4 * 6), 32'hFFFFFFFF, {16'h0, 8'(NOISE_FIRST), 8'h03},
+                    $sformatf("LINK_STATUS_6 after %0d CRC errors", NOISE_FIRST));
+    noise_left[6] = NOISE_TOTAL - NOISE_FIRST;
+    waited = 0;
+    while (noise_left[6] > 0 && waited < 4000) begin
+      wait_cycles(10);
+      waited = waited + 10;
+    end
+    wait_cycles(100);
+
+    // reg_clk is exactly ten core cycles, so every read samples on the same
+    // core cycle parity. One stretched reg_clk phase moves the second read
+    // to the other parity.
+    expect_register(REG_LINK_STATUS + 12'(4 * 6), 32'hFFFFFFFF, 32'h0000FF03,
+                    $sformatf("LINK_STATUS_6 after %0d CRC errors", NOISE_TOTAL));
+    reg_clock_shift_ns = core_period_ns;
+    expect_register(REG_LINK_STATUS + 12'(4 * 6), 32'hFFFFFFFF, 32'h0000FF03,
+                    $sformatf("LINK_STATUS_6 after %0d CRC errors, one core cycle later", NOISE_TOTAL));
+    expect_register(REG_LINK_TRAINED,    32'hFFFFFFFF, 32'hFF, "LINK_TRAINED after CRC errors three in a row");
+    expect_register(REG_LINK_FAULT,      32'hFFFFFFFF, 32'h04, "LINK_FAULT after CRC errors on credit-only flits");
   endtask
 
   // both egress ports held, released, then port 1 held alone
@@ -1490,13 +1634,17 @@ module kerikeri_ilb_tb;
   // that is held to the limit. The smallest front end (6 and 1 cycles)
   // gives the printed upper bound.
   task automatic run_latency();
-    int  cycles;
-    int  upper;
-    int  worst;
-    int  worst_upper;
-    int  domain;
-    real span;
-    real worst_span;
+    int     cycles;
+    int     upper;
+    int     worst;
+    int     worst_upper;
+    int     domain;
+    real    span;
+    real    worst_span;
+    longint start;
+    longint start_cycle;
+    longint start_link [LINKS];
+    int     rate;
     wait_trained(3000);
     traffic_mode = TRAFFIC_SINGLE;
     ready_mode = READY_ALWAYS;
@@ -1557,6 +1705,55 @@ module kerikeri_ilb_tb;
                        domain, single_left[port], expected[domain].size()));
       end
     end
+
+    // Both ingress ports offer domain 2 into an empty window, and a pair
+    // is stamped in every cycle.
+    wait_cycles(200);
+    single_domain[0] = 2;
+    single_domain[1] = 2;
+    start = ingress_total;
+    start_cycle = cycle;
+    single_left[0] = PAIR_FLITS;
+    single_left[1] = PAIR_FLITS;
+    while (ingress_total - start < 2 * PAIR_FLITS && cycle - start_cycle < 200) begin
+      wait_cycles(1);
+    end
+    $display("FIGURE pair_burst_cycles %0d", cycle - start_cycle);
+    if (cycle - start_cycle > PAIR_CYCLES) begin
+      fail($sformatf("%0d flits of one domain on both ingress ports took %0d cycles, limit %0d",
+                     2 * PAIR_FLITS, cycle - start_cycle, PAIR_CYCLES));
+    end
+    wait_cycles(300);
+
+    // Lone flits of egress port 0 with links 1 and 2 enabled. Both are
+    // idle with every credit back, so the tie goes to link 1.
+    reg_write_value(REG_LINK_ENABLE, 32'h06);
+    wait_cycles(LONE_SPACING);
+    single_domain[0] = 1;
+    for (int flit = 0; flit < LONE_FLITS; flit++) begin
+      for (int link = 0; link < LINKS; link++) begin
+        start_link[link] = data_flits_sent[link];
+      end
+      single_left[0] = 1;
+      wait_cycles(LONE_SPACING);
+      if (data_flits_sent[1] - start_link[1] != 1 || data_flits_sent[2] != start_link[2]) begin
+        fail($sformatf("lone flit %0d went %0d to link 1 and %0d to link 2, expected link 1", flit,
+                       data_flits_sent[1] - start_link[1], data_flits_sent[2] - start_link[2]));
+      end
+    end
+
+    // Egress port 1 alone takes a flit per cycle from seven links.
+    reg_write_value(REG_LINK_ENABLE, 32'hDF);
+    traffic_mode = TRAFFIC_PORT1;
+    wait_cycles(400);
+    start = egress_port_total[1];
+    wait_cycles(1000);
+    rate = int'(egress_port_total[1] - start);
+    $display("FIGURE egress1_alone_flits_per_kcycle %0d", rate);
+    if (rate < PORT_GOAL) begin
+      fail($sformatf("egress port 1 delivered %0d flits in 1000 cycles with link 5 disabled, goal %0d", rate, PORT_GOAL));
+    end
+    reg_write_value(REG_LINK_ENABLE, 32'hFF);
 
     // back-to-back flits from each partition to egress port 0, with no
     // domain shared between the ingress ports
