@@ -24,9 +24,12 @@ test-partition:
 	signoff run signoff/$(PARTITION).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/$(PARTITION)
 
 # ---------------------------------------------------------------- constraints before routing
-# The partition is judged on the database that ci-flow placed, the top on
-# its synthesized netlist.
+# The partition is judged on the database that ci-flow placed. The top is
+# judged on its synthesized netlist, which needs partition views: they are
+# written from that same placed database, so CI never routes the partition.
 test-early: ci-flow
 	signoff run signoff/$(PARTITION).toml --early $(CI_BUILD)/$(PARTITION)/3_global.odb -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/$(PARTITION).early
-	$(MAKE) BUILD=$(CI_BUILD) LEVEL=$(TOP) $(TOP).synth
-	signoff run signoff/$(TOP).toml --early $(CI_BUILD)/$(TOP)/1_synth.v -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/$(TOP).early
+	mkdir -p $(BUILD)/$(PARTITION)
+	cp $(CI_BUILD)/$(PARTITION)/3_global.odb $(BUILD)/$(PARTITION)/3_global.odb
+	$(MAKE) ABSTRACT_STAGE=3_global LEVEL=$(TOP) $(TOP).synth
+	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/1_synth.v -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/$(TOP).early

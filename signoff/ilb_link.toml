@@ -52,6 +52,16 @@ output_ns = [0.0, 0.600]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
 
+# Scan ports carry data only in shift. In func they keep the core-side
+# channel budget on the clock of the flop at their end of the chain.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
 # lanes are timed against the clock pin, as at the top
 [[timing.port]]
 name     = "rx_data_*"
