@@ -31,5 +31,6 @@ test-early: ci-flow
 	signoff run signoff/$(PARTITION).toml --early $(CI_BUILD)/$(PARTITION)/3_global.odb -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/$(PARTITION).early
 	mkdir -p $(BUILD)/$(PARTITION)
 	cp $(CI_BUILD)/$(PARTITION)/3_global.odb $(BUILD)/$(PARTITION)/3_global.odb
+	$(MAKE) ABSTRACT_STAGE=3_global views
 	$(MAKE) ABSTRACT_STAGE=3_global LEVEL=$(TOP) $(TOP).synth
 	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/1_synth.v -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/$(TOP).early

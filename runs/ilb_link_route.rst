@@ -6,7 +6,8 @@ P2: scan, clock trees and routing of the partition
 =====
 
 The partition ``ilb_link`` was synthesized again at ``DESKEW_DEPTH`` 6 with
-the registered full flag of ``ilb_async_fifo``, and taken through
+the split Gray and binary pointers of ``ilb_async_fifo`` (full flag
+combinational), and taken through
 ``make route LEVEL=ilb_link`` (6 threads). The floorplan stage swaps every
 flop for its scan twin, and placement stitches four chains after global
 placement. The clock stage builds the ``core_clk``, ``tx_clk`` and four lane
