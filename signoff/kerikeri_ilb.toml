@@ -89,7 +89,7 @@ reason = "scan chains are stitched after placement"
 
 # ---------------------------------------------------------------- supply
 # One VDD and one VSS bump every 50 um, VSS set 25 um east of VDD, in rows at
-# y = 32, 82 and 132 um, and one more pair over each SRAM group at y = 107 um.
+# y = 32, 82 and 132 um, and one more pair over each SRAM group at y = 148 um.
 # Each bump is a 16 um pad, given as five points along the M9 strap under it.
 [power]
 sources.VDD = [
@@ -165,8 +165,8 @@ sources.VDD = [
   ["M9", 1065.84, 124.00], ["M9", 1065.84, 128.00], ["M9", 1065.84, 132.00], ["M9", 1065.84, 136.00], ["M9", 1065.84, 140.00],
   ["M9", 1115.84, 124.00], ["M9", 1115.84, 128.00], ["M9", 1115.84, 132.00], ["M9", 1115.84, 136.00], ["M9", 1115.84, 140.00],
   ["M9", 1165.84, 124.00], ["M9", 1165.84, 128.00], ["M9", 1165.84, 132.00], ["M9", 1165.84, 136.00], ["M9", 1165.84, 140.00],
-  ["M9", 540.84, 99.00], ["M9", 540.84, 103.00], ["M9", 540.84, 107.00], ["M9", 540.84, 111.00], ["M9", 540.84, 115.00],
-  ["M9", 690.84, 99.00], ["M9", 690.84, 103.00], ["M9", 690.84, 107.00], ["M9", 690.84, 111.00], ["M9", 690.84, 115.00],
+  ["M9", 540.84, 142.00], ["M9", 540.84, 145.00], ["M9", 540.84, 148.00], ["M9", 540.84, 151.00], ["M9", 540.84, 154.00],
+  ["M9", 690.84, 142.00], ["M9", 690.84, 145.00], ["M9", 690.84, 148.00], ["M9", 690.84, 151.00], ["M9", 690.84, 154.00],
 ]
 sources.VSS = [
   ["M9", 37.64, 24.00], ["M9", 37.64, 28.00], ["M9", 37.64, 32.00], ["M9", 37.64, 36.00], ["M9", 37.64, 40.00],
@@ -241,6 +241,6 @@ sources.VSS = [
   ["M9", 1087.64, 124.00], ["M9", 1087.64, 128.00], ["M9", 1087.64, 132.00], ["M9", 1087.64, 136.00], ["M9", 1087.64, 140.00],
   ["M9", 1137.64, 124.00], ["M9", 1137.64, 128.00], ["M9", 1137.64, 132.00], ["M9", 1137.64, 136.00], ["M9", 1137.64, 140.00],
   ["M9", 1187.64, 124.00], ["M9", 1187.64, 128.00], ["M9", 1187.64, 132.00], ["M9", 1187.64, 136.00], ["M9", 1187.64, 140.00],
-  ["M9", 562.64, 99.00], ["M9", 562.64, 103.00], ["M9", 562.64, 107.00], ["M9", 562.64, 111.00], ["M9", 562.64, 115.00],
-  ["M9", 662.64, 99.00], ["M9", 662.64, 103.00], ["M9", 662.64, 107.00], ["M9", 662.64, 111.00], ["M9", 662.64, 115.00],
+  ["M9", 562.64, 142.00], ["M9", 562.64, 145.00], ["M9", 562.64, 148.00], ["M9", 562.64, 151.00], ["M9", 562.64, 154.00],
+  ["M9", 662.64, 142.00], ["M9", 662.64, 145.00], ["M9", 662.64, 148.00], ["M9", 662.64, 151.00], ["M9", 662.64, 154.00],
 ]

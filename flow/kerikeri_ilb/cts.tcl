@@ -26,6 +26,26 @@ if {$partition_insertion > $partition_insertion_limit} {
   lappend clock_tree_options -no_insertion_delay
 }
 
+# ---------------------------------------------------------------- lane nets
+# The lane ports run straight to the partition pins below them, and each
+# partition holds the hold delay for its own lanes next to those pins. No
+# row lies near the south edge, so a repair buffer on these nets would land
+# in the strip and drag the net across the partition.
+# The port buffers that placement gave these nets go for the same reason.
+set lane_nets [get_nets {rx_data_* tx_data_* rx_clk_* tx_clk_* rx_rst_n_* tx_rst_n_*}]
+set lane_buffers {}
+foreach pin [get_pins -of_objects $lane_nets] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match BUF* [get_property $cell ref_name]] && [regexp {^(input|output)\d+$} [get_full_name $cell]]} {
+    lappend lane_buffers [get_full_name $cell]
+  }
+}
+if {[llength $lane_buffers]} {
+  remove_buffers {*}[lsort -unique $lane_buffers]
+}
+puts "cts: [llength [lsort -unique $lane_buffers]] port buffers taken off the lane nets"
+set_dont_touch [get_nets {rx_data_* tx_data_* rx_clk_* tx_clk_* rx_rst_n_* tx_rst_n_*}]
+
 # ---------------------------------------------------------------- clock mux
 # The core_clk mux maps to an AO21x1, whose 160 ps output slew costs every
 # branch of the tree. It is sized up before the tree is built.

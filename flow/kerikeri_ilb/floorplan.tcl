@@ -124,7 +124,10 @@ puts "floorplan: $reserved_count reserved $reserved_layer track segments blocked
 set centre      [expr {$die_width / 2}]
 set group_width [expr {$sram_group_size * ($sram_gap + $sram_width)}]
 set centre_gap  [expr {2 * $sram_gap}]
-set sram_y      [snap_down [expr {$row_top + ($strip - $sram_height) / 2}] 2.16]
+# The groups stand against the north edge of the core, because every
+# partition's channels meet below them at the central logic. Centred in the
+# strip, they would leave that band only 20 um deep.
+set sram_y      [snap_down [expr {$core_margin + $core_height - $sram_height - $row_halo}] 2.16]
 
 set index 0
 foreach inst $srams {

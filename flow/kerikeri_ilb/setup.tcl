@@ -41,5 +41,5 @@ set reserved_every   3
 set reserved_phase   0
 
 # ---------------------------------------------------------------- placement
-set place_density    0.60
+set place_density    0.40
 set cell_padding     1
