@@ -15,4 +15,8 @@ Run   Level            Stage        WNS (ps)   TNS (ps)   Hold (ps) Overflow DRC
 ===== ================ ============ ========== ========== ========= ======== ===== =========== =====================
 P1    ``ilb_link``     placement    +63.0      0          --        --       --    4,386       `P1 <p1_ilb_link_place.rst>`_
 T1    ``kerikeri_ilb`` global place -3,429.6   -3.13e6    --        --       --    --          `T1 <t1_kerikeri_ilb_place.rst>`_
+P2    ``ilb_link``     global route +0.4       0          +0.2 (FF) 0        --    6,696       `P2 <ilb_link_route.rst>`_
+T2    ``kerikeri_ilb`` placement    -3,450     --         --        --       --    --          `T2 <kerikeri_ilb_t2_place.rst>`_
+T3    ``kerikeri_ilb`` global route -455.5     -8,761.7   +5.0 (FF) 243,823  --    --          `T3 <kerikeri_ilb_t3_route.rst>`_
+T4    ``kerikeri_ilb`` clock tree   -112.3     -14,807.3  +2.1 (FF) 32,856   --    89,337      `T4 <kerikeri_ilb_t4_place.rst>`_
 ===== ================ ============ ========== ========== ========= ======== ===== =========== =====================
