@@ -101,7 +101,25 @@ The second attempt buffers every switching port at its pin
 of 24 ahead of global routing, and follows buffers forward when the SDC
 looks up the chain head's clock.
 
-4 Not checked
+4 Detailed routing
+==================
+
+The routing stage was started a third time from the same clock-tree
+database (``make route LEVEL=ilb_link``, 6 threads), with the same global
+route and repair (+0.4 ps, no overflow). The detailed router's violation
+count fell slowly, and the run was stopped in its third pass when the
+work was handed over, so no routed database exists::
+
+    [INFO DRT-0199]   Number of violations = 11676.    (initial pass)
+    [INFO DRT-0199]   Number of violations = 1531.     (first optimization pass)
+        Completing 70% with 1118 violations.          (second pass, 22 min)
+
+The second pass alone took over 22 minutes with 16 GB of memory. The
+density of 72% after the clock stage, most of it hold buffers on the scan
+links, is the likely cause, and it is the first thing to remove before the
+next attempt (section 3).
+
+5 Not checked
 =============
 
 Detailed routing, antenna check, the final database, GDS, extraction and

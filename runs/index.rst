@@ -8,7 +8,8 @@ Kerikeri-ILB Runs
 Each implementation run that decided something is listed below with the
 stage it reached. Slacks are at the SS corner in ``func`` with the clocks as
 they stood at that stage (ideal before the clock tree). A dash marks a figure
-that the stage does not give.
+that the stage does not give. The DRC column of P3 is the detailed router's
+own count when the run was stopped, not a DRC deck result.
 
 ===== ================ ============ ========== ========== ========= ======== ===== =========== =====================
 Run   Level            Stage        WNS (ps)   TNS (ps)   Hold (ps) Overflow DRC   Area (um2)  Record
@@ -19,4 +20,5 @@ P2    ``ilb_link``     global route +0.4       0          +0.2 (FF) 0        -- 
 T2    ``kerikeri_ilb`` placement    -3,450     --         --        --       --    --          `T2 <kerikeri_ilb_t2_place.rst>`_
 T3    ``kerikeri_ilb`` global route -455.5     -8,761.7   +5.0 (FF) 243,823  --    --          `T3 <kerikeri_ilb_t3_route.rst>`_
 T4    ``kerikeri_ilb`` clock tree   -112.3     -14,807.3  +2.1 (FF) 32,856   --    89,337      `T4 <kerikeri_ilb_t4_place.rst>`_
+P3    ``ilb_link``     detail route +0.4       0          +0.2 (FF) 0        1,118 6,696       `P3 <ilb_link_route.rst>`_
 ===== ================ ============ ========== ========== ========= ======== ===== =========== =====================
