@@ -19,6 +19,7 @@ The table gives every target of the specification with the best figure measured 
 | Uncontended latency, last word out of deskew to `outP_valid` | 12 cycles or less | 8 to 10 (lower and upper bound of the method) | testbench run latency |
 | No flit lost or reordered, drifting phase, skew up to depth less one word | all runs | 12 of 12 runs pass | signoff bench, commit 2c6e29b |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants, 08:21 UTC run |
+| Line and branch coverage of the RTL by the testbench | 90% each | 99.0% lines, 97.9% branches | signoff coverage, commit 80c67bd |
 | Partition cells (`ilb_link`) | planned 21,000, ceiling 42,000 | 23,220 at `DESKEW_DEPTH` 6 | P2 synthesis |
 | Top cells of its own (`kerikeri_ilb`) | planned 19,000, ceiling 38,000 | 32,497 | T1 synthesis |
 | Setup, `func`, SS, partition | 0 ps or better | +0.4 ps (*flow*, global route) | P2 |
