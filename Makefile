@@ -77,7 +77,7 @@ $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.sum
 	$$($(1)_ENV) $(OPENROAD) -log $$(@D)/logs/2_floorplan.log flow/lib/floorplan.tcl
 	scripts/check_log.sh $$(@D)/logs/2_floorplan.log
 
-$(BUILD)/$(1)/3_place.sum: $(BUILD)/$(1)/2_floorplan.odb $(FLOW_LIB) flow/lib/place.tcl flow/lib/checks.tcl flow/lib/scan.tcl \
+$(BUILD)/$(1)/3_place.sum: $(BUILD)/$(1)/2_floorplan.odb $(FLOW_LIB) flow/lib/place.tcl flow/lib/checks.tcl \
     flow/$(1)/setup.tcl $(wildcard flow/$(1)/place.tcl) constraints/$(1).func.sdc $(4) FORCE
 	$$(stamp)
 
@@ -86,7 +86,7 @@ $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.sum
 	$$($(1)_ENV) $(OPENROAD) -log $$(@D)/logs/3_place.log flow/lib/place.tcl
 	scripts/check_log.sh $$(@D)/logs/3_place.log
 
-$(BUILD)/$(1)/4_cts.sum: $(BUILD)/$(1)/3_place.odb $(FLOW_LIB) flow/lib/cts.tcl flow/lib/checks.tcl flow/lib/tree.tcl \
+$(BUILD)/$(1)/4_cts.sum: $(BUILD)/$(1)/3_place.odb $(FLOW_LIB) flow/lib/cts.tcl flow/lib/checks.tcl flow/lib/tree.tcl flow/lib/scan.tcl \
     flow/$(1)/setup.tcl $(wildcard flow/$(1)/cts.tcl) $(wildcard constraints/$(1).*.sdc) $(4) FORCE
 	$$(stamp)
 
@@ -188,6 +188,7 @@ ci-flow:
 # ---------------------------------------------------------------- checks outside the flow
 include model/model.mk
 include tests.mk
+include signoff.mk
 
 clean:
 	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/$(TOP) $(CI_BUILD)

@@ -118,8 +118,12 @@ A clock mux (``ilb_clock_mux``) at every clock root of both levels selects
 ``scan_clk`` while ``scan_mode`` is 1. The reset synchronizers are held
 released while ``scan_mode`` is 1, and every clock gate (``ilb_clock_gate``)
 passes its clock while ``scan_en`` is 1. The scan chains are stitched by the
-flow. The top has eight chains, and chain i runs through the top's own flops
-and then the four chains of ``u_link_i`` in series.
+flow once the clock trees are built. Within each tree the flops of one leaf
+buffer are stitched together, so that most links between flops see only one
+leaf net's skew and need no hold delay. A lockup latch is placed wherever a
+chain passes from one tree to another. The top has eight chains, and chain i
+runs through the top's own flops and then the four chains of ``u_link_i`` in
+series.
 
 3 Flit and link format
 ======================
@@ -276,9 +280,22 @@ which both heads could go and only one was sent. A cycle without a contest
 leaves first choice where it is. Alternating first choice every cycle would
 alias with a link that frees a slot at a fixed period and could starve one
 port. The selector works out eligibility and load order one cycle ahead of the
-pick, from the counts of the cycle before, and masks a link picked in the
-current cycle. The partition returns one staging slot on ``sel_slot_free``
-each time a flit leaves staging, so a staging queue never overflows.
+pick, from the counts of the cycle before. A link picked in one cycle carries
+its second half in the next, so the pick also sets a block register for that
+link, and the next pick masks the registered eligibility with it. No pick
+reaches the eligibility or load registers in its own cycle. The staging-slot
+and credit counts take a pick one cycle after it, from the dispatch registers,
+and eligibility is formed from those counts, so a link with a full staging
+queue or no link credit is never eligible. The partition returns one staging
+slot on ``sel_slot_free`` each time a flit leaves staging, so a staging queue
+never overflows.
+
+The sequence and outstanding counts of each domain take the stamps of a cycle
+one cycle late, from a two-bit stamp count per domain. The current values,
+which stamp the next flits and are read through the registers, are the counts
+plus that stamp count. The window-full and last-slot flags are registered from
+the exact next value, so a domain is held at 32 outstanding flits in the same
+cycle as before.
 
 The selector writes a window credit total into every header it makes. When a
 total is pending and no head is sent in a cycle, the selector sends a
@@ -390,13 +407,17 @@ The release loop takes one cycle. It looks up the presence bit at each of the
 four domains' heads, picks one present head round-robin, clears its presence
 bit, advances the head and reads all four SRAMs at that address. The read data
 lands in the macros' read registers in the next cycle. The egress buffer behind
-them has two entries, and ``out_valid`` and ``out_flit`` come from its output
-register. The macros' read registers serve as a third stage. A read is issued
-unless the read registers hold data that has not yet moved into the buffer and
-both buffer entries are full. ``out_ready`` therefore stays out of the release
-loop, one flit per cycle leaves each egress port, and ``out_ready`` low loses
-no data. Every release adds one to its domain's window credit total, which the
-selector carries back to the far die.
+them is a ring of two entries. A word moves from the read registers into the
+entry under the write pointer when a ring slot is free at the start of the
+cycle, so every entry is written under registered conditions only.
+``out_valid`` is a register, and ``out_flit`` is selected from the two entries
+by the registered read pointer. ``out_ready`` moves only the read pointer and
+the ring count. The macros' read registers serve as a third stage. A read is
+issued unless the read registers hold data that has not yet moved into the
+ring and both ring entries are full. ``out_ready`` therefore stays out of the
+release loop and off every 256-bit load enable, one flit per cycle leaves each
+egress port, and ``out_ready`` low loses no data. Every release adds one to its
+domain's window credit total, which the selector carries back to the far die.
 
 This rule assumes that the macro holds its read data while ``read_enable`` is
 low. The project's model of the macro does, and the macro's own behaviour has
@@ -650,7 +671,7 @@ Cycle   Stage complete at the end of the cycle
         registered at the central logic
 8       window and duplicate check, all four SRAMs written, presence set
 9       release, read of all four SRAMs into the macros' read registers
-10      read data loaded into the egress output register
+10      read data written into an egress buffer entry
 11      ``out_valid`` high
 ======= ========================================================================
 

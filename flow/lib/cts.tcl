@@ -33,6 +33,19 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   {*}$clock_tree_options -repair_clock_nets
 global_connect
 
+# Pins that each level hangs on the built tree (the top's SRAM clocks)
+if {[llength [info procs level_after_tree]]} {
+  level_after_tree
+}
+
+# ---------------------------------------------------------------- scan chains
+# Stitched on the built tree, each leaf's flops together, so that most
+# links see one leaf net's skew and need no hold buffer.
+source flow/lib/scan.tcl
+scan_stitch
+detailed_placement
+global_connect
+
 # ---------------------------------------------------------------- port budgets
 # Port budgets count from the mean arrival of the built tree, so the SDC
 # is read again once the tree stands. The flow leaves scan_en free here, so

@@ -19,9 +19,7 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_l
 global_placement -timing_driven -density $place_density \
   -pad_left $cell_padding -pad_right $cell_padding
 
-# ---------------------------------------------------------------- scan chains
-source flow/lib/scan.tcl
-scan_stitch
+# Scan chains are stitched after the clock tree (cts.tcl), by leaf.
 
 global_connect
 estimate_parasitics -placement

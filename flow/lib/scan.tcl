@@ -117,6 +117,42 @@ proc scan_net_driver {net} {
   return "NULL"
 }
 
+# The chain starts behind the port buffer that placement gave the input.
+proc scan_input_net {net} {
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} {
+    return $net
+  }
+  set cell [[lindex $loads 0] getInst]
+  if {![regexp {^BUF} [[$cell getMaster] getName]]} {
+    return $net
+  }
+  set output [$cell findITerm Y]
+  if {[$output getNet] eq "NULL"} {
+    $output connect [odb::dbNet_create [ord::get_db_block] "[$cell getName]_scan_in"]
+  }
+  return [$output getNet]
+}
+
+# The buffer with an open input at the head of a chain of buffers
+proc scan_open_buffer {driver} {
+  while {$driver ne "NULL"} {
+    set cell [$driver getInst]
+    if {![regexp {^BUF} [[$cell getMaster] getName]]} {
+      return NULL
+    }
+    set net [[$cell findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return $cell
+    }
+    set driver [scan_net_driver $net]
+    if {$driver eq "NULL"} {
+      return $cell
+    }
+  }
+  return NULL
+}
+
 # Tie load removal, and the tie once unused
 proc scan_release {tie load} {
   set net [$tie getNet]
@@ -189,7 +225,8 @@ proc scan_distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Elements: {inst x y root first_stage}
+# Elements: {inst x y root first_stage leaf}, where leaf is the clock net
+# at the flop's own pin: after the tree, the net of its leaf buffer.
 proc scan_elements {insts} {
   set elements {}
   foreach inst $insts {
@@ -197,7 +234,8 @@ proc scan_elements {insts} {
       error "scan: [$inst getName] is not placed"
     }
     lassign [scan_centre $inst] x y
-    lappend elements [list $inst $x $y [scan_clock_root $inst] [scan_is_first_stage $inst]]
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    lappend elements [list $inst $x $y [scan_clock_root $inst] [scan_is_first_stage $inst] $leaf]
   }
   return $elements
 }
@@ -312,6 +350,53 @@ proc scan_serpentine {elements from} {
   return [lmap entry $best {lindex $entry 2}]
 }
 
+# ---------------------------------------------------------------- leaf ordering
+# Chains are stitched once the trees stand. A link between two flops on
+# one leaf net sees only that net's few picoseconds of skew, which the
+# flop's clock-to-output covers, while a link between leaves can see the
+# tree's whole skew and needs a hold buffer. So each tree's leaves are
+# taken one after another in a serpentine over their centres, and each
+# leaf's flops in a nearest-neighbour walk from where the last one ended.
+proc scan_by_leaf {elements from} {
+  set leaves {}
+  foreach element $elements {
+    dict lappend leaves [lindex $element 5] $element
+  }
+  set centres {}
+  dict for {leaf members} $leaves {
+    set sx 0.0
+    set sy 0.0
+    foreach element $members {
+      set sx [expr {$sx + [lindex $element 1]}]
+      set sy [expr {$sy + [lindex $element 2]}]
+    }
+    set n [llength $members]
+    lappend centres [list $leaf [expr {round($sx / $n)}] [expr {round($sy / $n)}]]
+  }
+  set ordered {}
+  foreach centre [scan_serpentine $centres $from] {
+    set rest [dict get $leaves [lindex $centre 0]]
+    while {[llength $rest]} {
+      set best 0
+      set best_distance -1
+      set index 0
+      foreach element $rest {
+        set distance [scan_distance [lrange $element 1 2] $from]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set element [lindex $rest $best]
+      set rest [lreplace $rest $best $best]
+      lappend ordered $element
+      set from [lrange $element 1 2]
+    }
+  }
+  return $ordered
+}
+
 # Each tree in one run, west to east by centre, the largest last
 proc scan_order {elements from} {
   set trees {}
@@ -332,7 +417,7 @@ proc scan_order {elements from} {
 
   set ordered {}
   foreach entry $keyed {
-    set run [scan_fix_tail [scan_serpentine [dict get $trees [lindex $entry 0]] $from]]
+    set run [scan_fix_tail [scan_by_leaf [dict get $trees [lindex $entry 0]] $from]]
     set from [lrange [lindex $run end] 1 2]
     lappend ordered {*}$run
   }
@@ -407,6 +492,17 @@ proc scan_drive_output {port_name net} {
   } elseif {[[[$driver getInst] getMaster] getName] eq $buffer_master &&
             [[[$driver getInst] findITerm $input_pin] getNet] eq "NULL"} {
     set buffer [$driver getInst]
+  } elseif {[set open [scan_open_buffer $driver]] ne "NULL"} {
+    # the RTL's buffer, behind the port buffer from placement
+    set buffer $open
+    set input_pin A
+    set open_net [[$buffer findITerm A] getNet]
+    if {$open_net ne "NULL"} {
+      [$buffer findITerm A] disconnect
+      if {![llength [$open_net getITerms]] && ![llength [$open_net getBTerms]]} {
+        odb::dbNet_destroy $open_net
+      }
+    }
   } else {
     error "scan: $port_name is already driven by [[$driver getInst] getName], so the flops were not swapped by scan_replace_flops"
   }
@@ -416,7 +512,8 @@ proc scan_drive_output {port_name net} {
 # ============================================================================
 # Stitching
 # ============================================================================
-# Called after global placement. A partition's flops form one chain per
+# Called once the clock trees are built, ahead of timing repair. A
+# partition's flops form one chain per
 # scan_in bit. At a level that holds hardened partitions, the level's own
 # flops form one segment per partition, from the scan_in port that the RTL
 # wires to the partition's scan_in[0], ending in a lockup latch at that pin.
@@ -480,6 +577,7 @@ proc scan_stitch {} {
         set net [odb::dbNet_create $block "scan_in\[$chain\]"]
         $input connect $net
       }
+      set net [scan_input_net $net]
       lassign [scan_connect $chain $members $net [scan_pin_location $input]] net entries lockups wire from
       scan_drive_output $output_name $net
       set wire [expr {$wire + [scan_distance $from [scan_pin_location [$block findBTerm $output_name]]]}]
@@ -487,6 +585,12 @@ proc scan_stitch {} {
     }
   } else {
     # ---------------------------------------------------------------- segments ahead of partitions
+    # The floorplan keeps the scan inputs free of buffers until now.
+    foreach net [$block getNets] {
+      if {[string match {scan_in*} [$net getName]]} {
+        $net setDoNotTouch 0
+      }
+    }
     # Partitions and flops are both taken west to east, so each segment
     # holds the flops in the strip nearest its partition.
     set keyed {}
