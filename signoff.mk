@@ -1,0 +1,137 @@
+# ============================================================================
+# signoff.mk
+# Final reports, sign-off run and hand-off views
+# ============================================================================
+
+REPORTS      := $(BUILD)/reports
+SIGNOFF_OUT  := $(BUILD)/signoff
+HANDOFF      := $(BUILD)/handoff
+SIGNOFF_JOBS ?= $(THREADS)
+MODES        := func shift
+
+.PHONY: reports signoff handoff
+
+# ---------------------------------------------------------------- final parasitics and constraints
+# Reports take the final database as it stands and never start a flow
+# stage, so its content is stamped here without a rule behind it.
+# $(1) level
+define final_views
+$(BUILD)/$(1)/extract.sum: $(FLOW_LIB) flow/lib/extract.tcl FORCE
+	@test -s $(BUILD)/$(1)/6_final.odb || { echo "extract: no database $(BUILD)/$(1)/6_final.odb (make $(1).final)"; exit 1; }
+	@sha256sum $(BUILD)/$(1)/6_final.odb $$(filter-out FORCE,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+
+$(foreach corner,$(CORNERS),$(BUILD)/$(1)/6_final_$(corner).spef) &: $(BUILD)/$(1)/extract.sum
+	@mkdir -p $$(@D)/logs
+	$$($(1)_ENV) $(OPENROAD) -log $$(@D)/logs/6_extract.log flow/lib/extract.tcl
+	scripts/check_log.sh $$(@D)/logs/6_extract.log
+
+$(BUILD)/$(1)/6_final.%.sdc: $(BUILD)/$(1)/6_final_SS.spef flow/lib/resolve_sdc.tcl constraints/$(1).%.sdc
+	@mkdir -p $$(@D)/logs
+	$$($(1)_ENV) MODE=$$* $(OPENROAD) -log $$(@D)/logs/6_sdc_$$*.log flow/lib/resolve_sdc.tcl
+	scripts/check_log.sh $$(@D)/logs/6_sdc_$$*.log
+endef
+
+$(foreach level,$(PARTITION) $(TOP),$(eval $(call final_views,$(level))))
+
+final_spef = $(foreach corner,$(2),$(BUILD)/$(1)/6_final_$(corner).spef)
+
+# ---------------------------------------------------------------- reports
+# Every report runs even when another fails, and each leaves its text in
+# $(REPORTS) with the verdict on its last line.
+REPORT_NAMES := xcheck vt_share utilization scan_shift.$(PARTITION) scan_shift.$(TOP) \
+                flat_timing clock_report gray_report ir_sum
+
+# Both levels flat: the top's netlist, then the partition's, with the
+# partition's parasitics read under every instance.
+FLAT := --netlist $(BUILD)/$(TOP)/6_final.v --netlist $(BUILD)/$(PARTITION)/6_final.v --top $(TOP) \
+        --spef '$(BUILD)/$(TOP)/6_final_{corner}.spef' \
+        --partition-spef '$(BUILD)/$(PARTITION)/6_final_{corner}.spef'
+FLAT_SPEF := $(call final_spef,$(TOP),SS FF) $(call final_spef,$(PARTITION),SS FF)
+
+report_summary = for name in $(REPORT_NAMES); do \
+	  if [ -s $(REPORTS)/$$name.txt ]; then verdict=$$(tail -n 1 $(REPORTS)/$$name.txt); else verdict="not written"; fi; \
+	  printf '%-28s %s\n' $$name "$$verdict"; \
+	done
+
+reports:
+	@mkdir -p $(REPORTS)
+	@rm -f $(foreach name,$(REPORT_NAMES),$(REPORTS)/$(name).txt)
+	@$(MAKE) --no-print-directory --keep-going $(addprefix reports.,$(REPORT_NAMES)) \
+	  || { $(report_summary); echo "reports: FAIL"; exit 1; }
+	@$(report_summary)
+	@echo "reports: PASS"
+
+.PHONY: $(addprefix reports.,$(REPORT_NAMES))
+
+# Icarus reads the RTL itself. Where it cannot, the yosys front end
+# elaborates the RTL first (XCHECK_FRONTEND=yosys).
+XCHECK_FRONTEND ?= rtl
+
+reports.xcheck:
+	python3 scripts/reports/xcheck.py --frontend $(XCHECK_FRONTEND) --output $(REPORTS)/xcheck.txt
+
+reports.vt_share:
+	python3 scripts/reports/vt_share.py --level $(PARTITION)=$(BUILD)/$(PARTITION)/6_final.odb \
+	  --level $(TOP)=$(BUILD)/$(TOP)/6_final.odb \
+	  --output $(REPORTS)/vt_share.txt
+
+reports.utilization:
+	python3 scripts/reports/utilization.py --jobs $(THREADS) \
+	  --level $(PARTITION)=$(BUILD)/$(PARTITION)/2_floorplan.odb,$(BUILD)/$(PARTITION)/6_final.odb \
+	  --level $(TOP)=$(BUILD)/$(TOP)/2_floorplan.odb,$(BUILD)/$(TOP)/6_final.odb \
+	  --output $(REPORTS)/utilization.txt
+
+# The simulation writes its own log beside the level's build, which becomes
+# the report once the run has passed.
+define scan_shift_report
+reports.scan_shift.$(1): $(1).scan-shift
+	cp $(BUILD)/$(1)/scan_shift/simulation.log $(REPORTS)/scan_shift.$(1).txt
+endef
+
+$(foreach level,$(PARTITION) $(TOP),$(eval $(call scan_shift_report,$(level))))
+
+reports.flat_timing: $(FLAT_SPEF)
+	python3 scripts/reports/flat_timing.py $(FLAT) --modes $(MODES) --corners SS FF --jobs $(THREADS) \
+	  --output $(REPORTS)/flat_timing.txt
+
+reports.clock_report: $(FLAT_SPEF)
+	python3 scripts/reports/clock_report.py $(FLAT) --corners SS FF --jobs $(THREADS) \
+	  --output $(REPORTS)/clock_report.txt
+
+reports.gray_report: $(FLAT_SPEF)
+	python3 scripts/reports/gray_report.py $(FLAT) --corners SS FF --jobs $(THREADS) \
+	  --output $(REPORTS)/gray_report.txt
+
+# The drop of each level comes from its last sign-off run.
+reports.ir_sum:
+	python3 scripts/reports/ir_sum.py --level $(PARTITION)=$(SIGNOFF_OUT)/$(PARTITION)/report.json \
+	  --level $(TOP)=$(SIGNOFF_OUT)/$(TOP)/report.json --output $(REPORTS)/ir_sum.txt
+
+# ---------------------------------------------------------------- sign-off
+# Both levels are judged and the reports written before the target fails,
+# so one run shows every miss. The top's levels check reads the
+# partition's run, which therefore goes first. An open verdict exits 0.
+SIGNOFF_FAILED := $(SIGNOFF_OUT)/failed.txt
+
+signoff:
+	$(MAKE) --no-print-directory $(PARTITION).final views
+	$(MAKE) --no-print-directory $(TOP).final
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/$(PARTITION).toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(PARTITION) \
+	  || echo "$(PARTITION) sign-off" >> $(SIGNOFF_FAILED)
+	signoff run signoff/$(TOP).toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP) \
+	  || echo "$(TOP) sign-off" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory reports || echo "reports" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL in $$(paste -s -d, $(SIGNOFF_FAILED))"; exit 1; fi
+	@echo "signoff: both levels pass or stay open, every report passes"
+
+# ---------------------------------------------------------------- hand-off
+HANDOFF_INPUTS := $(PARTITION_VIEWS) \
+                  $(foreach level,$(PARTITION) $(TOP),$(call final_spef,$(level),$(CORNERS)) \
+                    $(foreach mode,$(MODES),$(BUILD)/$(level)/6_final.$(mode).sdc))
+
+handoff: $(HANDOFF_INPUTS)
+	python3 scripts/handoff.py --build $(BUILD) --output $(HANDOFF) --partition $(PARTITION) --top $(TOP) \
+	  --corners $(CORNERS) --modes $(MODES)
