@@ -40,7 +40,7 @@ final_spef = $(foreach corner,$(2),$(BUILD)/$(1)/6_final_$(corner).spef)
 # Every report runs even when another fails, and each leaves its text in
 # $(REPORTS) with the verdict on its last line.
 REPORT_NAMES := xcheck vt_share utilization scan_shift.$(PARTITION) scan_shift.$(TOP) \
-                flat_timing clock_report gray_report ir_sum
+                flat_timing clock_report gray_report ir_sum reserved_tracks
 
 # Both levels flat: the top's netlist, then the partition's, with the
 # partition's parasitics read under every instance.
@@ -107,6 +107,15 @@ reports.gray_report: $(FLAT_SPEF)
 reports.ir_sum:
 	python3 scripts/reports/ir_sum.py --level $(PARTITION)=$(SIGNOFF_OUT)/$(PARTITION)/report.json \
 	  --level $(TOP)=$(SIGNOFF_OUT)/$(TOP)/report.json --output $(REPORTS)/ir_sum.txt
+
+# The GDS check imports the klayout module, which the Python named by
+# PYTHON_EXE provides. Over each partition instance only the top's own
+# metal is judged.
+PYTHON_EXE ?= python3
+
+reports.reserved_tracks:
+	$(PYTHON_EXE) scripts/check_reserved_tracks.py --partition $(PARTITION)=$(BUILD)/$(PARTITION)/6_final.gds \
+	  --top $(TOP)=$(BUILD)/$(TOP)/6_final.gds --output $(REPORTS)/reserved_tracks.txt
 
 # ---------------------------------------------------------------- sign-off
 # Both levels are judged and the reports written before the target fails,
