@@ -64,9 +64,10 @@ reports:
 
 .PHONY: $(addprefix reports.,$(REPORT_NAMES))
 
-# Icarus reads the RTL itself. Where it cannot, the yosys front end
-# elaborates the RTL first (XCHECK_FRONTEND=yosys).
-XCHECK_FRONTEND ?= rtl
+# Icarus 13 stops at the selector's constant selects in always_comb
+# blocks, so the RTL is elaborated by Yosys first and Icarus simulates
+# the elaborated design in four states (XCHECK_FRONTEND=rtl reads it raw).
+XCHECK_FRONTEND ?= yosys
 
 reports.xcheck:
 	python3 scripts/reports/xcheck.py --frontend $(XCHECK_FRONTEND) --output $(REPORTS)/xcheck.txt

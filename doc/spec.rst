@@ -294,8 +294,8 @@ The sequence and outstanding counts of each domain take the stamps of a cycle
 one cycle late, from a two-bit stamp count per domain. The current values,
 which stamp the next flits and are read through the registers, are the counts
 plus that stamp count. The window-full and last-slot flags are registered from
-the exact next value, so a domain is held at 32 outstanding flits in the same
-cycle as before.
+the exact next count, so the late update never lets a domain pass 32
+outstanding flits.
 
 The selector writes a window credit total into every header it makes. When a
 total is pending and no head is sent in a cycle, the selector sends a

@@ -16,48 +16,62 @@ module ilb_egress_buffer
   output logic [FLIT_BITS-1:0] out_flit
 );
 
+  localparam int COPIES = 4;
+  localparam int SLICE  = FLIT_BITS / COPIES;
+
+  // The read pointer is held in four copies, one per 64-bit slice of the
+  // output mux, so that no copy drives all 256 selects. keep stops synthesis
+  // from merging them.
+  (* keep *) logic [COPIES-1:0] read_slot_q;
+
+  logic [FLIT_BITS-1:0] entry_q [2];
+  logic [1:0]           count_q;
+  logic                 write_slot_q;
   logic                 pending_q;
-  logic                 spare_valid_q;
-  logic [FLIT_BITS-1:0] spare_flit_q;
+  logic                 full_q;
 
   logic                 pop;
   logic                 load;
-  logic                 load_spare;
-  logic                 out_free;
+  logic [1:0]           count_next;
 
   // The macro output register keeps the last word read until the next read and
-  // acts as a third entry. A read is issued only when that word can move into
-  // the buffer on the same edge. This keeps out_ready out of the release loop
-  // and still allows one flit per cycle.
-  assign read_allowed = !(pending_q && spare_valid_q);
+  // acts as a third entry. The word moves into the ring only when a slot is
+  // free at the start of the cycle, and a read is issued only when that word
+  // can move on the same edge. out_ready therefore reaches the read pointer and
+  // the count only, never the release loop or a 256-bit load enable.
+  assign read_allowed = !(pending_q && full_q);
 
-  // out_ready arrives late, so it steers register inputs only
-  assign pop        = out_valid && out_ready;
-  assign out_free   = !out_valid || pop;
-  assign load       = pending_q && (!spare_valid_q || pop);
-  assign load_spare = load && out_valid && (spare_valid_q == pop);
+  assign pop  = out_valid && out_ready;
+  assign load = pending_q && !full_q;
 
   // --------------------------------------------------------------------------
   // Control
   // --------------------------------------------------------------------------
 
+  always_comb begin
+    count_next = count_q;
+    if (load && !pop) begin
+      count_next = count_q + 2'd1;
+    end else if (pop && !load) begin
+      count_next = count_q - 2'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending_q     <= 1'b0;
-      spare_valid_q <= 1'b0;
-      out_valid     <= 1'b0;
+      count_q      <= 2'd0;
+      write_slot_q <= 1'b0;
+      read_slot_q  <= '0;
+      pending_q    <= 1'b0;
+      full_q       <= 1'b0;
+      out_valid    <= 1'b0;
     end else begin
-      pending_q <= read_issued || (pending_q && !load);
-
-      if (spare_valid_q) begin
-        spare_valid_q <= !pop || load;
-      end else begin
-        spare_valid_q <= load_spare;
-      end
-
-      if (out_free) begin
-        out_valid <= spare_valid_q || load;
-      end
+      count_q      <= count_next;
+      write_slot_q <= write_slot_q ^ load;
+      read_slot_q  <= read_slot_q ^ {COPIES{pop}};
+      pending_q    <= read_issued || (pending_q && !load);
+      full_q       <= count_next == 2'd2;
+      out_valid    <= count_next != 2'd0;
     end
   end
 
@@ -66,18 +80,16 @@ module ilb_egress_buffer
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (load_spare) begin
-      spare_flit_q <= read_data;
+    for (int slot = 0; slot < 2; slot++) begin
+      if (load && write_slot_q == slot[0]) begin
+        entry_q[slot] <= read_data;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_free) begin
-      if (spare_valid_q) begin
-        out_flit <= spare_flit_q;
-      end else begin
-        out_flit <= read_data;
-      end
+  always_comb begin
+    for (int copy = 0; copy < COPIES; copy++) begin
+      out_flit[SLICE*copy +: SLICE] = entry_q[read_slot_q[copy]][SLICE*copy +: SLICE];
     end
   end
 

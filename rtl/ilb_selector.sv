@@ -104,10 +104,9 @@ module ilb_selector
   // Staging slots, credits in flight and load per link
   // --------------------------------------------------------------------------
 
-  // Counters follow the dispatch registers, one cycle after the pick. The link
-  // picked in the current cycle is masked directly, because its channel is
-  // busy with the second half in the next one.
+  // Counters follow the dispatch registers, one cycle after the pick.
   logic [LINKS-1:0] dispatch_valid_q;
+  logic [LINKS-1:0] dispatch_data_q;
   logic [LINKS-1:0] dispatch_credit_q;
   logic [LINKS-1:0] dispatch_head_q;
   logic [LINKS-1:0] dispatch_port_q;
@@ -163,18 +162,21 @@ module ilb_selector
 
   // Load is staging slots used plus link credits in flight for the port,
   // which orders links as slots used minus credits available. Ties go to the
-  // lower link number.
+  // lower link number. These registers see only counters, never the pick of
+  // their own cycle.
   logic [LINKS-1:0] picked;
   logic [LINKS-1:0] link_open;
   logic [LINKS-1:0] eligible_next [2];
   logic [PAIRS-1:0] precedes_next [2];
   logic [LINKS-1:0] eligible_q [2];
   logic [LINKS-1:0] spare_q;
+  logic [LINKS-1:0] blocked_q [2];
+  logic [LINKS-1:0] spare_blocked_q;
   logic [PAIRS-1:0] precedes_q [2];
 
   always_comb begin
     for (int link = 0; link < LINKS; link++) begin
-      link_open[link] = link_enable[link] && link_ready_q[link] && !used_next[link][2] && !picked[link];
+      link_open[link] = link_enable[link] && link_ready_q[link] && !used_next[link][2];
       for (int port = 0; port < 2; port++) begin
         eligible_next[port][link] = link_open[link] && in_flight_next[link][port] < 4'(LINK_CREDITS);
       end
@@ -188,18 +190,25 @@ module ilb_selector
     end
   end
 
+  // A link picked now carries its second half in the next cycle, so it is
+  // blocked there. The block is kept apart from the eligibility registers and
+  // from dispatch_valid_q, so that the pick feeds a few light flops only.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      spare_q <= '0;
+      spare_q         <= '0;
+      spare_blocked_q <= '0;
     end else begin
-      spare_q <= link_open;
+      spare_q         <= link_open;
+      spare_blocked_q <= picked & link_open;
     end
     for (int port = 0; port < 2; port++) begin
       if (!rst_n) begin
         eligible_q[port] <= '0;
+        blocked_q[port]  <= '0;
         precedes_q[port] <= '0;
       end else begin
         eligible_q[port] <= eligible_next[port];
+        blocked_q[port]  <= picked & eligible_next[port];
         precedes_q[port] <= precedes_next[port];
       end
     end
@@ -209,11 +218,21 @@ module ilb_selector
   // Best and second-best link per egress port
   // --------------------------------------------------------------------------
 
+  logic [LINKS-1:0] eligible [2];
+  logic [LINKS-1:0] spare;
   logic [LINKS-1:0] order [2][LINKS];
   logic [LINKS-1:0] best [2];
   logic [LINKS-1:0] runner [2];
   logic [1:0]       any_eligible;
   logic [1:0]       two_eligible;
+
+  // links usable in this cycle
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      eligible[port] = eligible_q[port] & ~blocked_q[port];
+    end
+    spare = spare_q & ~spare_blocked_q;
+  end
 
   // full order from the triangle
   always_comb begin
@@ -235,20 +254,20 @@ module ilb_selector
   // argmin and runner-up
   always_comb begin
     for (int port = 0; port < 2; port++) begin
-      any_eligible[port] = |eligible_q[port];
-      two_eligible[port] = (eligible_q[port] & (eligible_q[port] - 1'b1)) != '0;
+      any_eligible[port] = |eligible[port];
+      two_eligible[port] = (eligible[port] & (eligible[port] - 1'b1)) != '0;
       for (int link = 0; link < LINKS; link++) begin
-        best[port][link] = eligible_q[port][link];
+        best[port][link] = eligible[port][link];
         for (int other = 0; other < LINKS; other++) begin
-          if (eligible_q[port][other] && !order[port][link][other]) begin
+          if (eligible[port][other] && !order[port][link][other]) begin
             best[port][link] = 1'b0;
           end
         end
       end
       for (int link = 0; link < LINKS; link++) begin
-        runner[port][link] = eligible_q[port][link] && !best[port][link];
+        runner[port][link] = eligible[port][link] && !best[port][link];
         for (int other = 0; other < LINKS; other++) begin
-          if (eligible_q[port][other] && !order[port][link][other] && !best[port][other]) begin
+          if (eligible[port][other] && !order[port][link][other] && !best[port][other]) begin
             runner[port][link] = 1'b0;
           end
         end
@@ -260,21 +279,32 @@ module ilb_selector
   // Window state per domain
   // --------------------------------------------------------------------------
 
+  // The counters take each cycle's stamps one cycle late, from stamped_q, so
+  // that the picks drive only two bits per domain. The current values are the
+  // counters plus stamped_q. The window flags are kept exact in registers of
+  // their own.
   logic [DOMAINS-1:0][7:0] next_sequence_q;
   logic [5:0]              outstanding_q [DOMAINS];
+  logic [DOMAINS-1:0][1:0] stamped_q;
+  logic [DOMAINS-1:0]      window_full_q;
+  logic [DOMAINS-1:0]      window_last_q;
   logic [DOMAINS-1:0][5:0] far_window_q;
   logic [DOMAINS-1:0][5:0] advance_q;
   logic [DOMAINS-1:0]      window_full;
   logic [DOMAINS-1:0]      window_last;
+  logic [DOMAINS-1:0][7:0] sequence_now;
+  logic [DOMAINS-1:0][5:0] outstanding_now;
   logic [DOMAINS-1:0][5:0] settled;
 
   // Outstanding never exceeds WINDOW, so bit 5 alone marks a full window.
   // settled is next_sequence minus the stored total, exactly.
   always_comb begin
     for (int domain = 0; domain < DOMAINS; domain++) begin
-      window_full[domain] = outstanding_q[domain][5];
-      window_last[domain] = &outstanding_q[domain][4:0];
-      settled[domain]     = outstanding_q[domain] - advance_q[domain];
+      sequence_now[domain]    = next_sequence_q[domain] + {6'd0, stamped_q[domain]};
+      outstanding_now[domain] = outstanding_q[domain] + {4'd0, stamped_q[domain]};
+      window_full[domain]     = window_full_q[domain];
+      window_last[domain]     = window_last_q[domain];
+      settled[domain]         = outstanding_now[domain] - advance_q[domain];
     end
   end
 
@@ -475,6 +505,10 @@ module ilb_selector
   // first and second picks
   logic [2:0]       first_domain;
   logic [2:0]       second_domain;
+  logic [1:0]       head_port;
+  logic [1:0]       head_wants;
+  logic [1:0]       head_sendable;
+  logic             best_shared;
   logic             first_wants;
   logic             second_fits;
   logic             second_wants;
@@ -490,35 +524,41 @@ module ilb_selector
   logic [1:0]       head_sent;
   logic [1:0]       carried;
 
+  // Window and link checks are made per head and only then ordered by lead,
+  // which keeps the age compare and first_q off the window lookup. A head
+  // that leads always has the domain of head_domain[first_q], because lead
+  // differs from first_q only when the two heads share a domain.
   always_comb begin
-    // The domains follow first_q, not lead, to keep the age compare off the
-    // window lookup. Both give the same domains, since lead differs from
-    // first_q only when the two heads share a domain.
     first_domain  = head_domain[first_q];
     second_domain = head_domain[!first_q];
 
-    first_wants  = stampable[lead] && !window_full[first_domain];
-    second_fits  = stampable[!lead] && !window_full[second_domain];
-    second_wants = second_fits && !(same_domain && window_last[second_domain]);
+    // per head
+    for (int head = 0; head < 2; head++) begin
+      head_port[head]     = head_domain[head][2];
+      head_wants[head]    = stampable[head] && !window_full[head_domain[head]];
+      head_sendable[head] = head_wants[head] && any_eligible[head_port[head]];
+    end
+    best_shared = head_port[0] == head_port[1] || |(best[0] & best[1]);
 
-    first_sent = first_wants && any_eligible[first_domain[2]];
-    first_pick = first_sent ? best[first_domain[2]] : '0;
+    first_wants  = head_wants[lead];
+    second_fits  = head_wants[!lead];
+    second_wants = second_fits && !(same_domain && window_last[head_domain[0]]);
+
+    first_sent = head_sendable[lead];
+    first_pick = first_sent ? best[head_port[lead]] : '0;
 
     // second_sent comes from counts, not from the pick, to keep it short
-    clash       = first_sent && |(best[first_domain[2]] & best[second_domain[2]]);
+    clash       = first_sent && best_shared;
     second_pick = '0;
     second_sent = 1'b0;
     if (second_wants) begin
-      second_pick = clash ? runner[second_domain[2]] : best[second_domain[2]];
-      second_sent = clash ? two_eligible[second_domain[2]] : any_eligible[second_domain[2]];
+      second_pick = clash ? runner[head_port[!lead]] : best[head_port[!lead]];
+      second_sent = clash ? two_eligible[head_port[!lead]] : any_eligible[head_port[!lead]];
     end
 
-    credit_sent = |pending_q
-                  && !first_sent
-                  && !(second_fits && any_eligible[second_domain[2]])
-                  && |spare_q;
+    credit_sent = |pending_q && head_sendable == 2'b00 && |spare;
     // lowest spare link
-    credit_pick = credit_sent ? (spare_q & (~spare_q + 1'b1)) : '0;
+    credit_pick = credit_sent ? (spare & (~spare + 1'b1)) : '0;
 
     picked = first_pick | second_pick | credit_pick;
 
@@ -542,8 +582,10 @@ module ilb_selector
 
   logic [DOMAINS-1:0][1:0] stamped;
   logic [DOMAINS-1:0][1:0] bump;
-  logic [DOMAINS-1:0][7:0] sequence_next;
-  logic [DOMAINS-1:0][5:0] outstanding_next;
+  logic [DOMAINS-1:0][5:0] settled_one;
+  logic [DOMAINS-1:0][5:0] settled_two;
+  logic [DOMAINS-1:0]      full_next;
+  logic [DOMAINS-1:0]      last_next;
   logic [DOMAINS-1:0]      pending_next;
 
   // next values per domain
@@ -553,18 +595,20 @@ module ilb_selector
                         + {1'b0, second_sent && second_domain == domain[2:0]};
       bump[domain]    = {1'b0, release_valid_q[0] && release_domain_q[0] == domain[2:0]}
                         + {1'b0, release_valid_q[1] && release_domain_q[1] == domain[2:0]};
+      settled_one[domain] = settled[domain] + 6'd1;
+      settled_two[domain] = settled[domain] + 6'd2;
       case (stamped[domain])
         2'd1: begin
-          sequence_next[domain]    = next_sequence_q[domain] + 8'd1;
-          outstanding_next[domain] = settled[domain] + 6'd1;
+          full_next[domain] = settled_one[domain][5];
+          last_next[domain] = &settled_one[domain][4:0];
         end
         2'd2: begin
-          sequence_next[domain]    = next_sequence_q[domain] + 8'd2;
-          outstanding_next[domain] = settled[domain] + 6'd2;
+          full_next[domain] = settled_two[domain][5];
+          last_next[domain] = &settled_two[domain][4:0];
         end
         default: begin
-          sequence_next[domain]    = next_sequence_q[domain];
-          outstanding_next[domain] = settled[domain];
+          full_next[domain] = settled[domain][5];
+          last_next[domain] = &settled[domain][4:0];
         end
       endcase
       pending_next[domain] = bump[domain] != 2'd0
@@ -579,6 +623,9 @@ module ilb_selector
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_sequence_q <= '0;
+      stamped_q       <= '0;
+      window_full_q   <= '0;
+      window_last_q   <= '0;
       released_q      <= '0;
       pending_q       <= '0;
       group_pointer_q <= '0;
@@ -588,7 +635,10 @@ module ilb_selector
       for (int domain = 0; domain < DOMAINS; domain++) begin
         released_q[domain] <= released_q[domain] + {4'd0, bump[domain]};
       end
-      next_sequence_q <= sequence_next;
+      next_sequence_q <= sequence_now;
+      stamped_q       <= stamped;
+      window_full_q   <= full_next;
+      window_last_q   <= last_next;
       pending_q       <= pending_next;
       for (int group = 0; group < 2; group++) begin
         if (carried[group]) begin
@@ -607,18 +657,18 @@ module ilb_selector
       if (!rst_n) begin
         outstanding_q[domain] <= '0;
       end else begin
-        outstanding_q[domain] <= outstanding_next[domain];
+        outstanding_q[domain] <= settled[domain];
       end
     end
   end
 
   always_comb begin
     for (int domain = 0; domain < DOMAINS; domain++) begin
-      outstanding[domain] = outstanding_q[domain];
+      outstanding[domain] = outstanding_now[domain];
     end
   end
 
-  assign next_sequence = next_sequence_q;
+  assign next_sequence = sequence_now;
 
   // --------------------------------------------------------------------------
   // Stamped flits
@@ -635,12 +685,12 @@ module ilb_selector
   // The younger of two heads in one domain takes the following number when
   // the older is sent. The increment is formed early and only selected late.
   always_comb begin
-    following_sequence = next_sequence_q[head_domain[0]] + 8'd1;
+    following_sequence = sequence_now[head_domain[0]] + 8'd1;
     for (int head = 0; head < 2; head++) begin
       if (same_domain && lead != head[0] && first_sent) begin
         head_sequence[head] = following_sequence;
       end else begin
-        head_sequence[head] = next_sequence_q[head_domain[head]];
+        head_sequence[head] = sequence_now[head_domain[head]];
       end
     end
   end
@@ -680,9 +730,11 @@ module ilb_selector
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dispatch_valid_q  <= '0;
+      dispatch_data_q   <= '0;
       dispatch_credit_q <= '0;
     end else begin
       dispatch_valid_q  <= picked;
+      dispatch_data_q   <= first_pick | second_pick;
       dispatch_credit_q <= credit_pick;
     end
   end
@@ -705,15 +757,14 @@ module ilb_selector
   logic [LINKS-1:0]                tail_credit_q;
   logic [LINKS-1:0][HALF_BITS-1:0] channel_data;
 
-  // first half, else second half
+  // First half, else second half. The data mux has a select register of its
+  // own, which keeps the 128 selects off dispatch_valid_q and the counters.
   always_comb begin
     for (int link = 0; link < LINKS; link++) begin
-      if (dispatch_valid_q[link]) begin
-        if (dispatch_credit_q[link]) begin
-          channel_data[link] = {{(HALF_BITS - 32){1'b0}}, credit_header_q};
-        end else begin
-          channel_data[link] = stage_q[dispatch_head_q[link]][HALF_BITS-1:0];
-        end
+      if (dispatch_data_q[link]) begin
+        channel_data[link] = stage_q[dispatch_head_q[link]][HALF_BITS-1:0];
+      end else if (dispatch_credit_q[link]) begin
+        channel_data[link] = {{(HALF_BITS - 32){1'b0}}, credit_header_q};
       end else if (tail_credit_q[link]) begin
         channel_data[link] = '0;
       end else begin
