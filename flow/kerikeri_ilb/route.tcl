@@ -70,8 +70,9 @@ save_stage 5_global
 set_case_analysis 0 [get_ports scan_en]
 run_stage_checks 1
 
-detailed_route -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer \
-  -output_drc $report_dir/5_route.drc.rpt -verbose 1
+# The first full pass is bounded in time: the router stops after its
+# fifth search-and-repair iteration, and whatever it leaves is reported.
+detailed_route -droute_end_iter 5 -output_drc $report_dir/5_route.drc.rpt -verbose 1
 puts "5_route    violations [detailed_route_num_drvs]"
 
 save_stage 5_route
