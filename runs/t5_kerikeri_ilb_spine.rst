@@ -1,6 +1,6 @@
-=========================================
-T5 and T6: a core_clk spine for the top
-=========================================
+===========================================
+T5 to T7: a core_clk spine for the top
+===========================================
 
 1 Runs
 ======
@@ -68,17 +68,44 @@ so its clock pin hangs a long wire on that flop's leaf buffer::
 The same leaf also clocks egress buffer entries, which were the latest
 flops (952 ps).
 
-4 Fix for the next run
-======================
+4 T7: lockup latches beside their drivers
+=========================================
 
 The clock stage of the top now moves every lockup latch beside the cell
 that drives it, once the first repair is done, and repairs again. The
-spine and the balance stay as in T6.
+spine and the balance stay as in T6. Run T7 is the top's clock stage of
+``make kerikeri_ilb.cts`` (6 threads) on the same placed database, whose
+placement read::
+
+   3_place    WNS    -22.4 ps   TNS     -494.9 ps
+   scan: 8 chains, 7272 flops, lengths 909 to 909, 11 lockup latches
+
+The second repair needed 705 hold buffers against 2,659 in the first, and
+the stage ended at::
+
+   4_cts      WNS    -33.7 ps   TNS     -770.9 ps
+   Design area 90531 um^2 52% utilization.
+   4_cts      hold SS     12.2 ps
+   4_cts      hold FF    -19.4 ps
+
+===================== ============ ============ ============
+Figure (flow, SS)     T4           T6           T7
+===================== ============ ============ ============
+Setup WNS after tree  -112.3 ps    -55.8 ps     -33.7 ps
+Hold WNS, FF          +2.1 ps      -83.6 ps     -19.4 ps
+Area                  89,337 um2   90,486 um2   90,531 um2
+===================== ============ ============ ============
+
+Setup after the tree is now within the -50 ps aimed for at placement. The
+remaining hold misses at FF (-19.4 ps) are left to the routing stage's
+repair. The stage's own tree report counts the SRAM and partition clock
+pins among the registers (368 to 1,097 ps at SS), so the clock figures of
+record come from the flat clock report on the routed levels.
 
 5 Not checked
 =============
 
-Neither run was routed. The ``core_clk`` insertion target (600 ps to any
+None of these runs was routed here (see the run table). The ``core_clk`` insertion target (600 ps to any
 flop at SS) is missed by both: the partition's own tree takes 285 to
 359 ps, the scan clock muxes at both levels about 120 ps, and the spine
 at least three buffers.

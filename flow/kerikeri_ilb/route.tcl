@@ -40,7 +40,9 @@ detailed_placement
 global_connect
 
 # ---------------------------------------------------------------- global route
-global_route -congestion_iterations 30 -verbose \
+# Overflow left after the congestion iterations is reported and kept, so
+# that the first full pass reaches a GDS however dirty.
+global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $report_dir/5_global.congestion.rpt
 estimate_parasitics -global_routing
 report_stage_timing 5_global
@@ -71,8 +73,8 @@ set_case_analysis 0 [get_ports scan_en]
 run_stage_checks 1
 
 # The first full pass is bounded in time: the router stops after its
-# fifth search-and-repair iteration, and whatever it leaves is reported.
-detailed_route -droute_end_iter 5 -output_drc $report_dir/5_route.drc.rpt -verbose 1
+# third search-and-repair iteration, and whatever it leaves is reported.
+detailed_route -droute_end_iter 3 -output_drc $report_dir/5_route.drc.rpt -verbose 1
 puts "5_route    violations [detailed_route_num_drvs]"
 
 save_stage 5_route

@@ -1,0 +1,77 @@
+===========================================================
+P4: scan chains stitched on the clock tree, partition routed
+===========================================================
+
+1 Run
+=====
+
+The partition ``ilb_link`` was rebuilt from synthesis with
+``make ilb_link.route`` (8 threads) after the flow moved scan stitching
+from placement to the clock stage. The chains are now stitched once the
+trees stand, each tree's leaf buffers taken in a serpentine over their
+centres and each leaf's flops in a nearest-neighbour walk, so that most
+links join two flops on one leaf net. The placement stage no longer has
+chains, and its slack no longer includes the scan links.
+
+2 Results
+=========
+
+The figures below are from the stage logs (placement or global-route
+parasitics), against run P2, which stitched by placement.
+
+=============================== ================ ================
+Figure                          P2               P4
+=============================== ================ ================
+Cells after synthesis           23,220           23,266
+Setup WNS after placement (SS)  +31.6 ps         +152.0 ps
+Area after placement            5,193 um2 (56%)  5,192 um2 (56%)
+Scan flops, chains, lockups     9,781, 4, 5      9,781, 4, 5
+Endpoints with hold misses      7,370            1,546
+Hold buffers from CTS repair    12,140           2,803
+Area after CTS                  6,601 um2 (71%)  5,925 um2 (64%)
+Setup WNS after CTS (SS)        +31.6 ps         +14.3 ps
+Hold WNS after CTS (SS / FF)    +14.8 / +0.2 ps  +14.2 / +9.6 ps
+Global route overflow           0                0
+Setup WNS at global route (SS)  -35.9 ps         -51.2 ps
+Setup WNS after its repair (SS) +0.4 ps          +2.1 ps
+=============================== ================ ================
+
+The chains after the clock stage::
+
+   chain  input        output         flops  lockups  trees  wire (um)
+   0      scan_in[0]   scan_out[0]     2445        5      6     7651.6
+   1      scan_in[1]   scan_out[1]     2446        0      1    11773.2
+   2      scan_in[2]   scan_out[2]     2445        0      1    11581.7
+   3      scan_in[3]   scan_out[3]     2445        0      1     9906.2
+
+The clock trees after the clock stage, at the registers (ps):
+
+========== ====== ========= ========= ========= ========
+Clock      Corner Min       Max       Mean      Skew
+========== ====== ========= ========= ========= ========
+core_clk   SS     316.5     350.8     334.2     34.3
+core_clk   FF     177.0     205.5     189.7     28.5
+rx_clk_0-3 SS     103.9     119.8     106-111   2.6-11.8
+rx_clk_0-3 FF     58.3      69.9      61-64     3.5-8.3
+tx_clk     SS     117.5     128.6     121.7     11.2
+tx_clk     FF     68.2      77.4      72.0      9.2
+========== ====== ========= ========= ========= ========
+
+3 Detailed routing
+==================
+
+The detailed router's first passes read::
+
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 100% with 1630 violations.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+       Completing 100% with 1059 violations.
+
+Its initial pass took 40 minutes and each of the first two optimization
+passes about 50 and 25 minutes, in up to 16 GB.
+
+4 Not checked
+=============
+
+Sign-off figures for this run are in the run table once its final stage
+and ``signoff run`` have been recorded.
