@@ -921,11 +921,23 @@ logic, each wire segment has a full cycle.
 10.1 Clock trees
 ----------------
 
-The ``core_clk`` port is at the centre of the north edge. A spine along the
-strip feeds the top's registers, the SRAM clock pins and each partition's
-``core_clk`` pin. A partition pin is reached early by the partition's own
-insertion delay, as its timing view gives it, so that skew across the hierarchy
-stays within 100 ps and insertion within 600 ps.
+The ``core_clk`` port is at the centre of the north edge. Behind the scan
+clock mux the clock splits in two. A spine, an H-tree of three levels of
+BUFx12f just north of the partition row, feeds the eight partition
+``core_clk`` pins, and each of its last buffers drives two pins. The top's
+registers hang on a root of their own, from which the tree builder makes
+their tree. The SRAM clock pins hang one buffer above the leaf nearest each
+macro, because the macro's inputs need about 50 ps of hold. A partition pin
+is reached early by the partition's own insertion delay, as its timing view
+gives it (the mean of its early and late paths). Delay buffers in front of
+the register root bring the mean arrival at the top's registers to the mean
+arrival at the partitions' registers, so that skew across the hierarchy
+stays within 100 ps. Insertion is to stay within 600 ps.
+
+At SS a BUFx12f costs 45 to 70 ps and 150 um of clock wire about 15 ps, and
+the partition's own tree takes 285 to 359 ps (its view at SS). The
+partitions' registers therefore sit at about 735 ps at SS with the spine,
+above the 600 ps target (runs T5 to T7).
 
 Each ``rx_clk_K`` and ``tx_clk_L`` port sits beside its partition's pins and
 feeds a small tree inside the partition, which must stay within 350 ps of

@@ -6,6 +6,10 @@
 
 # Usage, from the repository root:
 #   tclsh scripts/scan_shift/scan_shift.tcl LEVEL [STAGE [PARTITION_STAGE]]
+#
+# SCAN_BREAK=CHAIN:POSITION ties low the scan input of the level's own flop
+# or lockup latch at that place in the chain list, so that a run can be seen
+# to fail. It is for that negative test only and is unset by default.
 
 # ---------------------------------------------------------------- settings
 set script_dir      [file dirname [file normalize [info script]]]
@@ -130,13 +134,70 @@ proc check_listed {chains cells netlist} {
   }
 }
 
+# The chain list must cover every scan port of the netlist.
+proc check_ports {chains netlist} {
+  set handle [open $netlist]
+  set text [read $handle]
+  close $handle
+  foreach port {scan_in scan_out} {
+    if {![regexp -line "^\\s*(?:input|output)\\s+\\\[(\\d+):0\\\]\\s+$port;" $text -> msb]} {
+      fail "$netlist has no $port bus"
+    }
+    if {$msb + 1 != [dict size $chains]} {
+      fail "$netlist has [expr {$msb + 1}] $port bits but the chain list has [dict size $chains] chains"
+    }
+  }
+}
+
+# ---------------------------------------------------------------- negative test
+proc break_link {chains netlist setting} {
+  if {![regexp {^(\d+):(\d+)$} $setting -> chain position]} {
+    fail "SCAN_BREAK must be CHAIN:POSITION, not $setting"
+  }
+  if {![dict exists $chains $chain] || $position >= [llength [dict get $chains $chain]]} {
+    fail "SCAN_BREAK $setting is outside the chain list"
+  }
+  lassign [lindex [dict get $chains $chain] $position] kind name
+  set pin [dict get {flop SI lockup D input "" output "" partition ""} $kind]
+  if {$pin eq ""} {
+    fail "SCAN_BREAK $setting names a $kind, not a flop or lockup latch"
+  }
+
+  set handle [open $netlist]
+  set lines [split [read $handle] \n]
+  close $handle
+  set index 0
+  set found 0
+  foreach line $lines {
+    if {[regexp {^\s*[A-Za-z_]\w*\s+\\?(\S+)\s*\(} $line -> instance] && $instance eq $name} {
+      set found 1
+    }
+    if {$found && [regsub "\\.$pin\\((\[^()\]*)\\)" $line ".$pin\(1'b0\)" line]} {
+      lset lines $index $line
+      break
+    }
+    incr index
+  }
+  if {$index == [llength $lines]} {
+    fail "SCAN_BREAK $setting: no $pin pin of $name in $netlist"
+  }
+  set handle [open $netlist w]
+  puts -nonewline $handle [join $lines \n]
+  close $handle
+  puts "scan_shift: SCAN_BREAK ties $name/$pin low (chain $chain, position $position)"
+}
+
 proc flop_count {entries} {
   return [llength [lsearch -all -index 0 $entries flop]]
 }
 
 set chains  [read_chains $build/$level/scan_chains.tsv]
 set netlist [write_netlist $level $stage]
+check_ports $chains $netlist
 check_listed $chains [read_instances $netlist] $netlist
+if {[info exists ::env(SCAN_BREAK)] && $::env(SCAN_BREAK) ne ""} {
+  break_link $chains $netlist $::env(SCAN_BREAK)
+}
 set sources [list $netlist]
 
 # At a level with partitions, each chain runs on through the four chains of
@@ -150,6 +211,7 @@ dict for {chain entries} $chains {
     if {![dict exists $partition_chains $partition_level]} {
       set listed [read_chains $build/$partition_level/scan_chains.tsv]
       set partition_netlist [write_netlist $partition_level $partition_stage]
+      check_ports $listed $partition_netlist
       check_listed $listed [read_instances $partition_netlist] $partition_netlist
       lappend sources $partition_netlist
       dict set partition_chains $partition_level $listed
