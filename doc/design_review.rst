@@ -100,7 +100,7 @@ The findings of the first review are listed in the following table.
      - High
      - Both SRAM groups sit inside the central span with a pin-escape gap,
        and no channel runs past a macro.
-     - global route of the top with no overflow (planned)
+     - global route of the top with no overflow on M2 to M7 (run T8)
    * - R9
      - Four SRAMs at 5 mW each are about 17 W/mm2 over the macros. Fed from
        point bumps 50 um apart, the drop is several percent against the top's

@@ -107,10 +107,10 @@ Order   Pins
 5       lane 4L+3: the same group
 ======= ================================================================
 
-The pin coordinates are fixed by the floorplan script and are given in the
-block's LEF. For the PHY side, the hand-off contains black-box views of the
-block (a Verilog module with its ports only, the LEF abstract and the Liberty
-timing views) and this pin order. The PHY must launch ``rx_data_K`` between 50
+The pin coordinates are fixed by the floorplan script and can be read from
+the top's DEF and GDS. Black-box views of the whole block for the PHY side (a
+Verilog module with its ports only, a LEF abstract and Liberty timing views)
+are not built yet (section 8). The PHY must launch ``rx_data_K`` between 50
 and 400 ps after the edge of ``rx_clk_K`` at the block's pin, and it captures
 ``tx_data_K``, which is valid 400 ps before the next edge of ``tx_clk_L`` at
 the pin.
@@ -137,24 +137,29 @@ from the sign-off run's activity and is not yet measured.
 8 Hand-off
 ==========
 
-The hand-off is built from a clean checkout by the Makefile's hand-off target.
-Its contents are listed below.
+The hand-off is built from a clean checkout by ``make handoff``, which
+collects the views below into ``build/handoff`` with a manifest of their
+checksums.
 
 ============ ============================================ ======================
 View         Contents                                     Corners and modes
 ============ ============================================ ======================
 GDS          ``kerikeri_ilb`` with the partitions and     none
              SRAMs merged, and ``ilb_link``
-LEF          abstracts of ``kerikeri_ilb`` and            none
-             ``ilb_link``
-Liberty      timing views of ``kerikeri_ilb`` and         SS and FF, one view
-             ``ilb_link``                                 per corner
-netlist      final Verilog of both levels                 none
-SPEF         parasitics of both levels                    SS and FF
-SDC          constraints of both levels                   ``func`` and ``shift``
-black box    Verilog module with ports only, for the PHY  none
+LEF          abstract of ``ilb_link``                     none
+Liberty      timing views of ``ilb_link``                 SS, TT and FF, one
+                                                          view per corner and
+                                                          mode
+netlist      final Verilog of both levels, with and       none
+             without supply pins
+SPEF         parasitics of both levels                    SS, TT and FF
+SDC          constraints of both levels, as written and   ``func`` and ``shift``
+             resolved on the final layout
 ============ ============================================ ======================
 
-The SRAM macro views are the PDK's own and are not part of the hand-off. The
-block is not signed off until every level has a SIGNOFF PASS, and the README
-says which figures have been measured.
+The SRAM macro views are the PDK's own and are not part of the hand-off. An
+abstract and timing views of ``kerikeri_ilb`` itself, and a black-box model
+for the PHY side, are not built yet. ASAP7 has one set of extraction rules,
+so the three SPEF files of a level carry the same parasitics. The block is
+not signed off until every level has a SIGNOFF PASS, and the README says
+which figures have been measured.

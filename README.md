@@ -4,53 +4,59 @@ Kerikeri-ILB is the multi-link interleave bridge between a GPU compute die's fab
 
 ![ilb_link after clock tree synthesis](doc/images/ilb_link.png)
 
-The picture shows one link partition after its clock trees (run P2, 140 x 72 um, metal layers only), drawn by `scripts/layout_picture.py` from the stage's DEF. No routed layout exists yet.
+The picture shows one link partition after its clock trees (run P2, 140 x 72 um, metal layers only), drawn by `scripts/layout_picture.py` from the stage's DEF.
 
 **The design is not signed off.** No level has had a whole `signoff` run yet; the status and the open items are listed below.
 
 ## Targets and results
 
-The table gives every target of the specification with the best figure measured so far and the run that made it. Figures marked *flow* are the flow's own estimates before extraction, not sign-off figures. Run records are in `runs/` (index: `runs/index.rst`).
+The table gives every target of the specification with the best figure measured so far and the run that made it. Figures marked *flow* are the flow's own estimates before extraction, not sign-off figures. Run records are in `runs/` (index: `runs/index.rst`). The RTL figures are from commit 19db615, the last RTL change.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Ingress throughput, sustained workload | 1995 flits per 1,000 cycles or more | 2000 | testbench run workload (signoff bench, commit 2c6e29b) |
+| Ingress throughput, sustained workload | 1995 flits per 1,000 cycles or more | 2000 | signoff bench, commit 19db615 |
 | Egress throughput, sustained workload | 1995 flits per 1,000 cycles or more | 1998 | same |
-| Uncontended latency, last word out of deskew to `outP_valid` | 12 cycles or less | 8 to 10 (lower and upper bound of the method) | testbench run latency |
-| No flit lost or reordered, drifting phase, skew up to depth less one word | all runs | 12 of 12 runs pass | signoff bench, commit 2c6e29b |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants, 08:21 UTC run |
-| Line and branch coverage of the RTL by the testbench | 90% each | 99.0% lines, 97.9% branches | signoff coverage, commit 80c67bd |
-| Partition cells (`ilb_link`) | planned 21,000, ceiling 42,000 | 23,220 at `DESKEW_DEPTH` 6 | P2 synthesis |
-| Top cells of its own (`kerikeri_ilb`) | planned 19,000, ceiling 38,000 | 32,497 | T1 synthesis |
-| Setup, `func`, SS, partition | 0 ps or better | +0.4 ps (*flow*, global route) | P2 |
-| Hold, `func`, FF, partition | 0 ps or better | +0.2 ps (*flow*, after the clock tree) | P2 |
-| Setup, `func`, SS, top | 0 ps or better | -112.3 ps (*flow*, after the clock tree) | T4 |
-| Hold, `func`, FF, top | 0 ps or better | +2.1 ps (*flow*, after the clock tree) | T4 |
+| Uncontended latency, last word out of deskew to `outP_valid` | 12 cycles or less | 8 to 10 (lower and upper bound of the method) | testbench run latency, same |
+| No flit lost or reordered, drifting phase, skew up to depth less one word | all runs | 12 of 12 runs pass | signoff bench, same |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants, same |
+| Line and branch coverage, top | 90% each | 99.0% lines, 97.9% branches | signoff coverage, same |
+| Line and branch coverage, partition | 90% each | 97.8% lines, 96.2% branches | signoff coverage, same |
+| Partition cells (`ilb_link`) | planned 21,000, ceiling 42,000 | 23,266 at `DESKEW_DEPTH` 6 | P4 synthesis |
+| Top cells of its own (`kerikeri_ilb`) | planned 19,000, ceiling 38,000 | 33,747 | T7 synthesis |
+| Setup, `func`, SS, partition | 0 ps or better | +2.1 ps (*flow*, global route after repair) | P4 |
+| Hold, `func`, FF, partition | 0 ps or better | +9.6 ps with a 10 ps margin (*flow*, after the clock tree) | P4 |
+| Setup, `func`, SS, top | 0 ps or better | -33.7 ps (*flow*, after the clock tree) | T7 |
+| Hold, `func`, FF, top | 0 ps or better | -19.4 ps (*flow*, after the clock tree) | T7 |
 | Setup and hold, both modes, both levels, extracted | 0 ps or better | not yet run | planned: signoff |
-| `core_clk` insertion to any flop | 600 ps or less | 355 ps in the partition at SS (*flow*); 840 ps at the top's registers and pins at SS (*flow*, misses) | P2, T4 |
-| `core_clk` skew inside a partition | 80 ps or less | 63.5 ps at SS, 42.8 ps at FF (*flow*) | P2 |
-| `core_clk` skew across the hierarchy | 100 ps or less | not yet run | planned: clock report |
-| `rx_clk` and `tx_clk` insertion | 350 ps or less | 104 to 129 ps at SS (*flow*) | P2 |
-| `rx_clk` and `tx_clk` skew | 80 ps or less | 11.1 ps or less (*flow*) | P2 |
+| `core_clk` insertion to any flop | 600 ps or less | partition's own tree 316 to 351 ps at SS (*flow*); about 735 ps mean at the registers of both levels at SS (*flow*, misses) | P4, T6, T7 |
+| `core_clk` skew inside a partition | 80 ps or less | 34.3 ps at SS, 28.5 ps at FF (*flow*) | P4 |
+| `core_clk` skew across the hierarchy | 100 ps or less | mean arrival of top and partition registers matched within 1 ps at SS (*flow*); spread not yet measured flat | T7 |
+| `rx_clk` and `tx_clk` insertion | 350 ps or less | 104 to 129 ps at SS (*flow*) | P4 |
+| `rx_clk` and `tx_clk` skew | 80 ps or less | 11.8 ps or less (*flow*) | P4 |
+| Global route of the top with no overflow (R8) | 0 | 0 on M2 to M7 | T8 |
 | Gray bus delay to first synchronizer, SS and FF | 500 ps or less | not yet run on a routed database | planned: Gray report |
 | Gray bus bit spread, SS and FF | 100 ps or less | not yet run on a routed database | planned: Gray report |
-| SLVT share of cells | 25% or less | 0% (synthesized netlists) | vt_share on P2 and T1 netlists |
+| SLVT share of cells | 25% or less | 0.2% partition, 0.5% top, 0.2% overall | vt_share on the P4 and T7 clock-stage databases |
 | Static IR drop per rail, partition plus top | 2% (0.6% + 1.4%) | not yet run | planned: signoff ir, summed drop |
-| Starting utilization | 54% partition, 52% top | 54.2%, 51.0% | check_floorplan, P2 and T1 |
+| Starting utilization | 54% partition, 52% top (within 1 point) | 54.2%; 50.5% top (misses: the core height is snapped up to 8.64 um) | utilization on P4 and T7 |
+| Scan chains flushed in `shift` | every chain | 4 chains of 2,445 to 2,446 flops per partition, 8 chains of 10,690 at the top, all pass | scan shift on the P4 and T7 clock-stage databases |
 
 ## Status
 
-Closed: the specification and the port and register specification in `doc/`, the review table (findings R1 to R10 of the plan review and the five cases of the second review), the reference model and the two Murphi models, the full RTL of both levels (the partition placed eight times without parameter override), the self-checking testbench with twelve runs, constraints for both modes, the Tcl flow through routing, scan insertion with four chains per partition, and CI.
+Closed: the specification and the port and register specification in `doc/`, the review table (findings R1 to R10 of the plan review and the five cases of the second review), the reference model and the two Murphi models, the full RTL of both levels (the partition placed eight times without parameter override), the self-checking testbench with twelve runs, constraints for both modes, scan insertion with chains stitched on the clock tree leaf by leaf, clock trees at both levels with a `core_clk` spine to the partitions, the Tcl flow through routing, coverage at both levels, CI, and placed timing of both levels within 50 ps of the period (partition +14.3 ps and top -33.7 ps after the clock tree).
+
+RTL freeze: the RTL of both levels is frozen at commit 19db615. From here on an RTL change needs a reason from a report, a review or a failing test.
 
 Open:
 
-- Detailed routing, GDS and the whole `signoff` run at both levels. The partition's detailed routing was stopped in its third pass with 1,118 router violations (run P3). The top's global route still overflows by 32,856 where the eight channels meet the central logic (run T4), and its `core_clk` tree reaches the partition pins 400 to 500 ps late across the row, because it has no pre-placed spine.
-- Top setup after the clock tree is -112.3 ps at SS (run T4), worse than the -50 ps aimed for at placement. The misses are the selector's link choice and the fan-out of `out0_ready` and `out1_ready` to the 256-bit egress buffers.
-- Hold repair adds about 12,000 buffers to the partition because scan chains are stitched by placement before the clock tree exists. Re-stitching within clock-tree leaves is the planned fix.
-- The project's own reports (Gray buses, clocks across the hierarchy, summed IR drop, flat timing, scan shift on the routed netlist) have been run only on placed or synthesized databases during development.
+- Detailed routing, GDS and the whole `signoff` run at both levels. The partition's detailed router had 14 violations left after its sixth pass and was still running at landing (run P4). The top's global route has no overflow (run T8), but its repair and detailed routing had not finished at landing.
+- `core_clk` insertion misses 600 ps: the partition's own tree takes 285 to 359 ps at SS, the scan clock muxes of both levels about 120 ps, and the spine three BUFx12f levels (runs T5 to T7).
+- The top's starting utilization is 50.5% against 52% (within 1 point): the floorplan snaps the core height up to 8.64 um.
+- The project's own reports (Gray buses, clocks across the hierarchy, summed IR drop, flat timing) need the routed databases. `make reports` runs them.
 - One mutant survives in control logic (a transmit crossing's core-side reset synchronizer stuck released). It only moves, by two cycles, the moment at which the core side enters reset, which the specification does not fix.
 - A two-die test with staggered resets (second review, case 1) is not built: the testbench loops each link back to the same die.
-- RTL freeze has not been declared.
+- The four-state check elaborates the RTL with Yosys before Icarus, because Icarus 13 refuses the selector's constant selects in `always_comb` blocks.
+- An abstract and timing views of the whole block, and a black-box model for the PHY side, are not built.
 
 ## Tools
 
@@ -59,7 +65,7 @@ The project builds from its own checkout with these installed tools:
 - OpenROAD (with OpenSTA) and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, read in place
 - Yosys with `read_slang`
 - Verilator and Icarus Verilog
-- KLayout with its Python module
+- KLayout with its Python module (`$PYTHON_EXE`)
 - Python 3 (standard library only)
 - rumur (Debian package), for `make model`
 - `signoff`, the project's sign-off. Only SIGNOFF PASS at every level is signed off.
@@ -70,4 +76,15 @@ The project builds from its own checkout with these installed tools:
 make test
 ```
 
-This is the CI entry point (`.ci/run` calls it). It runs the reference model's tests, the testbench and the mutants check at the top, the partition's bench, the flow through global placement of `ilb_link` with its constraint and floorplan checks, and signoff's early checks at both levels. `make model` runs the Murphi models outside CI. `make place`, `make cts`, `make route` and `make final` build the levels stage by stage, and `make views` writes the partition's LEF and Liberty views.
+This is the CI entry point (`.ci/run` calls it). It runs the reference model's tests, the testbench and the mutants check at the top, the partition's bench, the flow through global placement of `ilb_link` with its constraint and floorplan checks, and signoff's early checks at both levels.
+
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make model` | both Murphi models (outside CI) |
+| `make place`, `cts`, `route`, `final` | both levels stage by stage, each stage redone when its inputs' content changes |
+| `make views` | the partition's LEF and one Liberty view per corner and mode, each corner in a session of its own |
+| `make signoff` | every level to GDS, `signoff run --record` at both levels, then `make reports` |
+| `make reports` | the project's own scripts on both final databases: flat timing, Gray buses, clocks, SLVT share, utilization, summed IR drop, the four-state check, the scan shift flush and the reserved M6 tracks |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels with a manifest |
