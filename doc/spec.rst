@@ -1177,11 +1177,15 @@ scripts measure what the command does not:
 * a short four-state simulation in which no control output is unknown after
   reset.
 
-The sign-off run of 07:14 UTC at the top ran the checks lock, design, bench
-and mutants. The mutants check passed its bars with 8 survivors. Of the 53
-mutants drawn, 26 of 30 in the full draw were caught (86.7% against a bar of
-85%, with 3 more proved equivalent) and 16 of 20 in the control draw (80%
-against 70%). Each survivor is being answered by a better test. Apart
-from that run and the implementation runs recorded in runs/ (P1 and T1),
-nothing has been measured yet, and every other figure in this document is
-derived or planned.
+The testbench, mutants and coverage were last run on commit 19db615: 12 of
+12 runs pass, 30 of 30 mutants in the full draw and 19 of 20 in the control
+draw are caught, and the testbench covers 99.0% of lines and 97.9% of
+branches at the top and 97.8% and 96.2% in the partition. The implementation
+runs are recorded in runs/, and the README lists the measured figures.
+
+12.4 RTL freeze
+---------------
+
+The RTL of both levels is frozen at commit 19db615. An RTL change after it
+needs a reason from a report, a review or a failing test, and is listed with
+that reason in the commit that makes it.
