@@ -70,11 +70,16 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# ---------------------------------------------------------------- antennas and detailed route
+save_stage 5_global
+
+# ---------------------------------------------------------------- detailed route
 set_case_analysis 0 [get_ports scan_en]
 run_stage_checks 1
 
-detailed_route -output_drc $report_dir/5_route.drc.rpt -verbose 1
+# The router cleared all but about 15 violations in four repair passes and
+# then spent 8 minutes a pass on them, so it stops after its sixth pass
+# and the rest is listed in its report.
+detailed_route -droute_end_iter 6 -output_drc $report_dir/5_route.drc.rpt -verbose 1
 check_antennas -report_file $report_dir/5_route.antenna.rpt
 
 set violations [detailed_route_num_drvs]
