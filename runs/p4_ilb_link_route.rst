@@ -60,18 +60,34 @@ tx_clk     FF     68.2      77.4      72.0      9.2
 3 Detailed routing
 ==================
 
-The detailed router's first passes read::
+The detailed router's passes read::
 
    [INFO DRT-0195] Start 1st optimization iteration.
        Completing 100% with 1630 violations.
    [INFO DRT-0195] Start 2nd optimization iteration.
        Completing 100% with 1059 violations.
+   [INFO DRT-0195] Start 3rd optimization iteration.
+       Completing 100% with 54 violations.
+       Completing 100% with 15 violations.
+   [INFO DRT-0195] Start 5th guides tiles iteration.
+       Completing 100% with 14 violations.
+   [INFO DRT-0195] Start 6th guides tiles iteration.
+       Completing 100% with 14 violations.
+   [INFO DRT-0195] Start 7th stubborn tiles iteration.
+       Completing 20% with 14 violations.
+       elapsed time = 00:16:18, memory = 16022.50 (MB).
 
-Its initial pass took 40 minutes and each of the first two optimization
-passes about 50 and 25 minutes, in up to 16 GB.
+The initial pass took 40 minutes and the first four repair passes about
+50, 25, 20 and 30 minutes, in up to 16 GB. The last 14 violations did not
+move in three further passes, and the seventh had reached only a fifth of
+the die after 16 minutes, so the run was stopped there and nothing of its
+detailed route was saved. The routing stage now stops the router after
+its sixth pass, lists what is left in its report, and saves the database
+before detailed routing, so that the last violations can be repaired on
+it. That rerun had not finished when this record was written.
 
 4 Not checked
 =============
 
-Sign-off figures for this run are in the run table once its final stage
-and ``signoff run`` have been recorded.
+The final stage, GDS, timing views from the routed partition and the
+whole ``signoff`` run are still to come.
