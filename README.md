@@ -49,7 +49,7 @@ RTL freeze: the RTL of both levels is frozen at commit 19db615. From here on an 
 
 Open:
 
-- Detailed routing, GDS and the whole `signoff` run at both levels. The partition's detailed router had 14 violations left after its sixth pass and was still running at landing (run P4). The top's global route has no overflow (run T8), but its repair and detailed routing had not finished at landing.
+- Detailed routing, GDS and the whole `signoff` run at both levels. The partition's detailed router cleared 12,908 violations to 14 in six passes and then made no progress, and the run was stopped (run P4). The routing stage now stops the router after six passes and saves the database before it; that rerun had not finished at landing. The top's global route has no overflow (run T8), but its repair and detailed routing had not finished at landing.
 - `core_clk` insertion misses 600 ps: the partition's own tree takes 285 to 359 ps at SS, the scan clock muxes of both levels about 120 ps, and the spine three BUFx12f levels (runs T5 to T7).
 - The top's starting utilization is 50.5% against 52% (within 1 point): the floorplan snaps the core height up to 8.64 um.
 - The project's own reports (Gray buses, clocks across the hierarchy, summed IR drop, flat timing) need the routed databases. `make reports` runs them.
