@@ -82,9 +82,31 @@ load_ff   = 4.0
 # ---------------------------------------------------------------- crossings
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_rx.g_lane*.u_lane.u_buffer.u_wr_gray_sync.d", "u_rx.g_lane*.u_lane.u_buffer.u_rd_gray_sync.d",
-          "u_tx.u_fifo.u_wr_gray_sync.d", "u_tx.u_fifo.u_rd_gray_sync.d"]
-reason = "Gray pointer buses of the lane elastic buffers and the transmit FIFO"
+from   = ["u_rx.g_lane*.u_lane.u_buffer.u_wr_gray_sync.d", "u_tx.u_fifo.u_wr_gray_sync.d"]
+reason = "write pointers of the lane elastic buffers and the transmit FIFO, Gray coded"
+
+# The top bit of a Gray pointer equals the top bit of its binary count, and
+# synthesis keeps the two as one register, so that bit leaves from rd_bin.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx.g_lane*.u_lane.u_buffer.rd_gray_q", "u_rx.g_lane*.u_lane.u_buffer.rd_bin[3]",
+          "u_tx.u_fifo.rd_gray_q", "u_tx.u_fifo.rd_bin[3]"]
+reason = "read pointers of the lane elastic buffers and the transmit FIFO, Gray coded"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_lane_reset*.u_rx_reset.u_side_reset.stage2_q", "u_tx_reset.u_side_reset.stage2_q"]
+reason = "reset handshake: each lane or transmit side's released reset, synchronized into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tx.u_serializer.underflow"]
+reason = "transmit FIFO underflow flag, synchronized into core_clk as a link fault"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_rx.g_lane*.u_lane.u_buffer.entry_q", "u_tx.u_fifo.entry_q"]
+reason = "FIFO words, read only behind the synchronized write pointer"
 
 [[crossing]]
 scheme = "reset"
