@@ -69,23 +69,71 @@ scheme = "synchroniser"
 from   = ["u_reg_port.request_q", "u_reg_port.done_q"]
 reason = "register request into core_clk and its done flag back to reg_clk"
 
+# Synthesis names the request registers by the nets that they drive.
 [[crossing]]
 scheme = "qualified"
-from   = ["u_reg_port.write_q", "u_reg_port.address_q", "u_reg_port.wdata_q"]
-reason = "held by the four-phase protocol while the request crosses"
+from   = ["access_write", "access_address", "access_wdata"]
+reason = "register request fields, held by the four-phase protocol while the request crosses into core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["access_rdata"]
+reason = "read data, held until the next access while the done flag crosses back to reg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port_reset.u_side_reset.stage2_q"]
+reason = "reset handshake of the register port: its released reset, synchronized into core_clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_lockup_*"]
+to     = ["u_link_*.scan_in"]
+reason = "scan path into each partition's first chain, live only in shift, where scan_clk clocks every register of both levels"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "tx_rst_n_*", "rx_rst_n_*"]
+to     = ["u_link_*.core_rst_n", "u_link_*.tx_rst_n", "u_link_*.rx_rst_n_*"]
+modes  = ["func"]
+reason = "reset ports of the partitions, each released through the partition's own synchronizers, which its own sign-off checks"
 
 [[crossing]]
 scheme = "reset"
-from   = ["core_rst_n", "reg_rst_n", "tx_rst_n_*", "rx_rst_n_*"]
+from   = ["core_rst_n", "reg_rst_n"]
 modes  = ["func"]
-reason = "asynchronous reset ports, released through a synchronizer in each domain"
+reason = "asynchronous reset ports, released through a synchronizer in each domain of the top"
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
+hold   = { scan_en = 0, scan_mode = 0, "u_link_*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched after placement"
+reason = "scan chains are stitched on the clock tree, each segment ending in a lockup latch at its partition's scan input"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes from one clock tree to the next and ahead of each partition"
+
+[[allow]]
+what   = "unread_input"
+names  = ["in0_flit[3]", "in0_flit[4]", "in0_flit[5]", "in0_flit[6]", "in0_flit[7]", "in0_flit[8]", "in0_flit[9]",
+          "in0_flit[1*]", "in0_flit[2*]", "in0_flit[30]", "in0_flit[31]",
+          "in1_flit[3]", "in1_flit[4]", "in1_flit[5]", "in1_flit[6]", "in1_flit[7]", "in1_flit[8]", "in1_flit[9]",
+          "in1_flit[1*]", "in1_flit[2*]", "in1_flit[30]", "in1_flit[31]"]
+reason = "header bits [31:3] at ingress, which the bridge replaces with its own header"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[1*]", "reg_wdata[2*]",
+          "reg_wdata[30]", "reg_wdata[31]"]
+reason = "byte-address bits [1:0] are ignored, and no register takes write data above bit 7"
+
+[[allow]]
+what   = "constant_output"
+names  = ["reg_rdata[31]"]
+reason = "no register of the map has a bit 31 that can be 1 (ID reads 0x494C4201)"
 
 # ---------------------------------------------------------------- supply
 # One VDD and one VSS bump every 50 um, VSS set 25 um east of VDD, in rows at
