@@ -39,7 +39,7 @@ The table gives every target of the specification with the best figure measured 
 | SLVT share of cells | 25% or less | 0.2% partition, 0.5% top, 0.2% overall | vt_share on the P4 and T7 clock-stage databases |
 | Static IR drop per rail, partition plus top | 2% (0.6% + 1.4%) | not yet run | planned: signoff ir, summed drop |
 | Starting utilization | 54% partition, 52% top (within 1 point) | 54.2%; 50.5% top (misses: the core height is snapped up to 8.64 um) | utilization on P4 and T7 |
-| Sign-off logic checks before routing | pass | partition: size, structure, crossings, equiv, rtl, gatesim, placement, grid pass; top: structure, crossings, equiv pass | `signoff run --only ... -D stage=4_cts` on the P4 and T7 clock-stage databases |
+| Sign-off logic checks before routing | pass | partition: size, structure, crossings, equiv, rtl, gatesim, placement, grid pass; top: size, structure, crossings, equiv, rtl, gatesim, placement, macros, grid pass | `signoff run --only ... -D stage=4_cts` on the P4 and T7 clock-stage databases |
 | Scan chains flushed in `shift` | every chain | 4 chains of 2,445 to 2,446 flops per partition, 8 chains of 10,690 at the top, all pass | scan shift on the P4 and T7 clock-stage databases |
 
 ## Status
