@@ -51,8 +51,36 @@ BUFx3 drives 76 fF with a 942 ps slew::
    access_rdata[13]$_SDFFE_PN0P_/D                                1409.9
    slack (VIOLATED)                                               -439.5
 
-4 Not checked
+4 Repair on the routed estimates
+================================
+
+The stage's setup repair on the global-route parasitics ended at::
+
+   final |      37 |    2124 |      206 |     10 |    70 |    +0.0% | -732.802 |  -223936.1 |  -391897.1 |   1591 | u_resequencer_0.g_bank\[3\].u_sram.u_macro/
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 2459 endpoints with hold violations.
+
+The worst paths end at the SRAM write inputs and the resequencers' input
+registers. Two causes stand out in the report of the global route. The
+top's ``core_clk`` network is far slower with routed parasitics than the
+clock stage estimated with M5's values: the launching registers sit 1,061
+ps and the SRAM clock pins 992 ps behind the port at SS, against about
+735 ps estimated. And nets of the central registers were routed long,
+with a BUFx3 driving 94 fF into a wire of 807 ps::
+
+   u_resequencer_0.xfer_data[406]$_DFF_P_/QN (SDFHx1)          71.1  1132.4
+   place20763/Y (BUFx3_ASAP7_75t_L)          93.8 fF           56.3  1188.9
+   _32468_/B2 (OAI22x1_ASAP7_75t_L)                 2411.1    807.3  1996.2
+   ... seven hold buffers from the clock stage ...
+   u_resequencer_0.g_bank[2].u_sram.u_macro/wdata_in[22]                2675.6
+   slack (VIOLATED)                                                     -655.0
+
+The next pass needs the clock nets of the top routed on the upper layers
+with a non-default rule, so that the routed clock matches the estimate,
+and a look at where the global router sent the central nets.
+
+5 Not checked
 =============
 
-The stage's repair on the routed estimates, its detailed routing and
-everything after them had not finished when this record was written.
+The stage's hold repair, its detailed route and everything after them had
+not finished when this record was written.

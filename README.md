@@ -27,6 +27,7 @@ The table gives every target of the specification with the best figure measured 
 | Hold, `func`, FF, partition | 0 ps or better | +9.6 ps with a 10 ps margin (*flow*, after the clock tree) | P4 |
 | Setup, `func`, SS, top | 0 ps or better | -33.7 ps (*flow*, after the clock tree) | T7 |
 | Hold, `func`, FF, top | 0 ps or better | -19.4 ps (*flow*, after the clock tree) | T7 |
+| Setup, `func`, SS, top, on global-route parasitics | 0 ps or better | -732.8 ps after the routing stage's repair (*flow*; the routed clock network and long central nets, see the record) | T8 |
 | Setup and hold, both modes, both levels, extracted | 0 ps or better | not yet run | planned: signoff |
 | `core_clk` insertion to any flop | 600 ps or less | partition's own tree 316 to 351 ps at SS (*flow*); about 735 ps mean at the registers of both levels at SS (*flow*, misses) | P4, T6, T7 |
 | `core_clk` skew inside a partition | 80 ps or less | 34.3 ps at SS, 28.5 ps at FF (*flow*) | P4 |
@@ -50,7 +51,7 @@ RTL freeze: the RTL of both levels is frozen at commit 19db615. From here on an 
 
 Open:
 
-- Detailed routing, GDS and the whole `signoff` run at both levels. The partition's detailed router cleared 12,908 violations to 14 in six passes and then made no progress, and the run was stopped (run P4). The routing stage now stops the router after six passes and saves the database before it; that rerun had not finished at landing. The top's global route has no overflow (run T8), but its repair and detailed routing had not finished at landing.
+- Detailed routing, GDS and the whole `signoff` run at both levels. The partition's detailed router cleared 12,908 violations to 14 in six passes and then made no progress, and the run was stopped (run P4). The routing stage now stops the router after six passes and saves the database before it; that rerun had not finished at landing. The top's global route has no overflow (run T8), but its setup after the routing stage's repair reads -732.8 ps at SS: with routed parasitics the top's `core_clk` network is about 300 ps slower than the clock stage estimated, and some central nets were routed long. Its detailed routing had not finished at landing.
 - `core_clk` insertion misses 600 ps: the partition's own tree takes 285 to 359 ps at SS, the scan clock muxes of both levels about 120 ps, and the spine three BUFx12f levels (runs T5 to T7).
 - The top's starting utilization is 50.5% against 52% (within 1 point): the floorplan snaps the core height up to 8.64 um.
 - The project's own reports (Gray buses, clocks across the hierarchy, summed IR drop, flat timing) need the routed databases. `make reports` runs them.
