@@ -26,4 +26,5 @@ T5  ``kerikeri_ilb`` clock tree   --       --         --         --       --    
 T6  ``kerikeri_ilb`` clock tree   -55.8    -3,819.2   -83.6 (FF) --       --    90,486     `T6 <t5_kerikeri_ilb_spine.rst>`_
 T7  ``kerikeri_ilb`` clock tree   -33.7    -770.9     -19.4 (FF) --       --    90,531     `T7 <t5_kerikeri_ilb_spine.rst>`_
 T8  ``kerikeri_ilb`` global route -778.7   -279,986.4 --         0        --    90,607     `T8 <t8_kerikeri_ilb_route.rst>`_
+P5  ``ilb_link``     final        -11.1    -32.7      +3.3 (FF)  0        14    6,002      `P5 <p4_ilb_link_route.rst>`_
 === ================ ============ ======== ========== ========== ======== ===== ========== =================================

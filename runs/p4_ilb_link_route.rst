@@ -1,6 +1,6 @@
-===========================================================
-P4: scan chains stitched on the clock tree, partition routed
-===========================================================
+===================================================================
+P4 and P5: scan chains stitched on the clock tree, partition routed
+===================================================================
 
 1 Run
 =====
@@ -84,10 +84,54 @@ the die after 16 minutes, so the run was stopped there and nothing of its
 detailed route was saved. The routing stage now stops the router after
 its sixth pass, lists what is left in its report, and saves the database
 before detailed routing, so that the last violations can be repaired on
-it. That rerun had not finished when this record was written.
+it.
 
-4 Not checked
+The rerun with that stage, run P5 (8 threads, in a build folder of its own, then
+copied into the build with the stage's input stamp) followed the same
+passes to the same 14 violations and ended after 2 hours 41 minutes::
+
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+   5_route    violations 14
+
+All 14 are metal spacing on M2 to M4 in one spot of the receive queue
+(x = 63 to 73 um, y = 41 to 46 um), where the roots of its gated clocks,
+routed at double spacing, meet a core_clk delay net and the rails::
+
+   violation type: Metal Spacing
+     srcs: net:VDD net:clknet_0_u_rx.u_queue.g_port\[0\].g_entry\[7\].gated_clk
+     bbox = (67.1840, 41.2560) - (67.2880, 41.2980) on Layer M4
+
+4 Final stage
 =============
 
-The final stage, GDS, timing views from the routed partition and the
-whole ``signoff`` run are still to come.
+``make ilb_link.final`` extracted the routed partition and wrote the GDS
+(0 errors in the stream), and ``make views`` wrote the LEF and the six
+timing views from the final database. The extracted figures::
+
+   6_final    setup SS    -11.1 ps   hold SS      7.7 ps
+   6_final    setup FF    220.7 ps   hold FF      3.3 ps
+   Design area 6002 um^2 65% utilization.
+
+========== ====== ========= ========= ========= ========
+Clock      Corner Min       Max       Mean      Skew
+========== ====== ========= ========= ========= ========
+core_clk   SS     307.4     346.8     324.4     39.4
+core_clk   FF     169.4     202.0     186.4     32.7
+rx_clk_0-3 SS     99.4      120.4     102-110   4.0-15.0
+rx_clk_0-3 FF     56.0      71.7      59-64     4.3-12.0
+tx_clk     SS     100.1     112.0     104.4     11.9
+tx_clk     FF     57.7      67.4      61.4      9.6
+========== ====== ========= ========= ========= ========
+
+The project's reserved-track check passed on the GDS (376 reserved M6
+tracks, no shape of the partition on them). The picture in the README is
+drawn from this run's final DEF.
+
+5 Not checked
+=============
+
+The 14 spacing violations are still to be repaired by an ECO on the
+routed database, and the setup miss at SS (-11.1 ps, 32.7 ps in all) by
+the same ECO. A whole ``signoff`` run of the partition, and the top built
+against these views, are still to come.

@@ -2,9 +2,9 @@
 
 Kerikeri-ILB is the multi-link interleave bridge between a GPU compute die's fabric and eight links to its I/O die, in ASAP7 at 1.0 GHz. It spreads two 256-bit flits per core cycle over eight four-lane link partitions (`ilb_link`, hardened once and placed eight times) and puts each of eight ordering domains back in order on receive, through resequencers held in eight SRAMs.
 
-![ilb_link after clock tree synthesis](doc/images/ilb_link.png)
+![ilb_link routed](doc/images/ilb_link.png)
 
-The picture shows one link partition after its clock trees (run P2, 140 x 72 um, metal layers only), drawn by `scripts/layout_picture.py` from the stage's DEF.
+The picture shows one link partition routed (run P5, 140 x 72 um, metal layers only), drawn by `scripts/layout_picture.py` from its final DEF.
 
 **The design is not signed off.** No level has had a whole `signoff` run yet; the status and the open items are listed below.
 
@@ -23,17 +23,19 @@ The table gives every target of the specification with the best figure measured 
 | Line and branch coverage, partition | 90% each | 97.8% lines, 96.2% branches | signoff coverage, same |
 | Partition cells (`ilb_link`) | planned 21,000, ceiling 42,000 | 23,266 at `DESKEW_DEPTH` 6 | P4 synthesis |
 | Top cells of its own (`kerikeri_ilb`) | planned 19,000, ceiling 38,000 | 33,747 | T7 synthesis |
-| Setup, `func`, SS, partition | 0 ps or better | +2.1 ps (*flow*, global route after repair) | P4 |
-| Hold, `func`, FF, partition | 0 ps or better | +9.6 ps with a 10 ps margin (*flow*, after the clock tree) | P4 |
+| Setup, `func`, SS, partition | 0 ps or better | -11.1 ps, 32.7 ps in all (*flow*, extracted after detailed routing) | P5 |
+| Hold, `func`, FF, partition | 0 ps or better | +3.3 ps (*flow*, extracted after detailed routing) | P5 |
+| Detailed routing, partition | no violation | 14 metal spacing violations left by the router in one spot of the receive queue | P5 |
+| Reserved M6 tracks, partition GDS | every third track free | 376 tracks, none used | check_reserved_tracks on P5's GDS |
 | Setup, `func`, SS, top | 0 ps or better | -33.7 ps (*flow*, after the clock tree) | T7 |
 | Hold, `func`, FF, top | 0 ps or better | -19.4 ps (*flow*, after the clock tree) | T7 |
 | Setup, `func`, SS, top, on global-route parasitics | 0 ps or better | -732.8 ps after the routing stage's repair (*flow*; the routed clock network and long central nets, see the record) | T8 |
 | Setup and hold, both modes, both levels, extracted | 0 ps or better | not yet run | planned: signoff |
-| `core_clk` insertion to any flop | 600 ps or less | partition's own tree 316 to 351 ps at SS (*flow*); about 735 ps mean at the registers of both levels at SS (*flow*, misses) | P4, T6, T7 |
-| `core_clk` skew inside a partition | 80 ps or less | 34.3 ps at SS, 28.5 ps at FF (*flow*) | P4 |
+| `core_clk` insertion to any flop | 600 ps or less | partition's own tree 307 to 347 ps at SS (*flow*, P5); about 735 ps mean at the registers of both levels at SS (*flow*, misses) | P4, T6, T7 |
+| `core_clk` skew inside a partition | 80 ps or less | 39.4 ps at SS, 32.7 ps at FF (*flow*, extracted) | P5 |
 | `core_clk` skew across the hierarchy | 100 ps or less | mean arrival of top and partition registers matched within 1 ps at SS (*flow*); spread not yet measured flat | T7 |
-| `rx_clk` and `tx_clk` insertion | 350 ps or less | 104 to 129 ps at SS (*flow*) | P4 |
-| `rx_clk` and `tx_clk` skew | 80 ps or less | 11.8 ps or less (*flow*) | P4 |
+| `rx_clk` and `tx_clk` insertion | 350 ps or less | 99 to 121 ps at SS (*flow*, extracted) | P5 |
+| `rx_clk` and `tx_clk` skew | 80 ps or less | 15.0 ps or less (*flow*, extracted) | P5 |
 | Global route of the top with no overflow (R8) | 0 | 0 on M2 to M7 | T8 |
 | Gray bus delay to first synchronizer, SS and FF | 500 ps or less | not yet run on a routed database | planned: Gray report |
 | Gray bus bit spread, SS and FF | 100 ps or less | not yet run on a routed database | planned: Gray report |
@@ -51,7 +53,7 @@ RTL freeze: the RTL of both levels is frozen at commit 19db615. From here on an 
 
 Open:
 
-- Detailed routing, GDS and the whole `signoff` run at both levels. The partition's detailed router cleared 12,908 violations to 14 in six passes and then made no progress, and the run was stopped (run P4). The routing stage now stops the router after six passes and saves the database before it; that rerun had not finished at landing. The top's global route has no overflow (run T8), but its setup after the routing stage's repair reads -732.8 ps at SS: with routed parasitics the top's `core_clk` network is about 300 ps slower than the clock stage estimated, and some central nets were routed long. Its detailed routing had not finished at landing.
+- The whole `signoff` run at both levels, and the top's GDS. The partition is routed to GDS with its views written from the final database (run P5), but its detailed router left 14 metal spacing violations (it cleared 12,908 to 14 in four passes and made no progress in three more, so the routing stage now stops after six), and it reads -11.1 ps at SS after extraction. Both are for an ECO on the routed database. The top's global route has no overflow (run T8), but its setup after the routing stage's repair reads -732.8 ps at SS: with routed parasitics the top's `core_clk` network is about 300 ps slower than the clock stage estimated, and some central nets were routed long. Its detailed routing had not finished at landing.
 - `core_clk` insertion misses 600 ps: the partition's own tree takes 285 to 359 ps at SS, the scan clock muxes of both levels about 120 ps, and the spine three BUFx12f levels (runs T5 to T7).
 - The top's starting utilization is 50.5% against 52% (within 1 point): the floorplan snaps the core height up to 8.64 um.
 - The project's own reports (Gray buses, clocks across the hierarchy, summed IR drop, flat timing) need the routed databases. `make reports` runs them.
