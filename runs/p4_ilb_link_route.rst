@@ -128,10 +128,42 @@ The project's reserved-track check passed on the GDS (376 reserved M6
 tracks, no shape of the partition on them). The picture in the README is
 drawn from this run's final DEF.
 
-5 Not checked
+5 Sign-off checks on the final database
+========================================
+
+``signoff run signoff/ilb_link.toml --only routing,antenna,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions``
+(12 jobs, 9 minutes) on run P5 gave::
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  parasitics   3 of 3 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       25 of 25 items passed
+   FAIL  electrical   7 of 13 items passed
+   FAIL  slack        32 of 36 items passed
+   FAIL  sdc          26 of 28 items passed
+   FAIL  routing      3 of 8 items passed
+
+The misses, each listed in ``signoff/pending``:
+
+* routing: 6 rule violations, the router's own in the receive queue and
+  one M3 spacing to VSS elsewhere, among them one M3 short between a gated
+  clock root and a ``core_clk`` delay net.
+* slack: setup in ``func`` at SS -11.1 ps (4 endpoints, 32.7 ps in all);
+  hold in ``shift`` -364 ps at SS, -267 ps at TT and -220 ps at FF (285
+  endpoints), from the scan inputs and the other input ports, because
+  the flow repairs hold in ``func`` only.
+* electrical: 38 pins over the 320 ps slew limit at SS (worst 787 ps).
+* sdc: the shift constraints set the port delays against the clock source,
+  which reads -435 ps to 1,565 ps against the mean ``scan_clk`` arrival,
+  where 0 to 2 ns is asked for.
+
+6 Not checked
 =============
 
-The 14 spacing violations are still to be repaired by an ECO on the
-routed database, and the setup miss at SS (-11.1 ps, 32.7 ps in all) by
-the same ECO. A whole ``signoff`` run of the partition, and the top built
-against these views, are still to come.
+The routing, slew and setup misses are for an ECO on the routed database,
+the shift-mode hold for a hold repair in ``shift`` in the flow, and the
+shift port delays for the shift constraints. The checks not in the list
+above (among them drc, lvs, power and ir) were not run on this database,
+nor was the top built against these views.

@@ -43,6 +43,7 @@ The table gives every target of the specification with the best figure measured 
 | Static IR drop per rail, partition plus top | 2% (0.6% + 1.4%) | not yet run | planned: signoff ir, summed drop |
 | Starting utilization | 54% partition, 52% top (within 1 point) | 54.2%; 50.5% top (misses: the core height is snapped up to 8.64 um) | utilization on P4 and T7 |
 | Sign-off logic checks before routing | pass | partition: size, structure, crossings, equiv, rtl, gatesim, placement, grid pass; top: size, structure, crossings, equiv, rtl, gatesim, placement, macros, grid pass | `signoff run --only ... -D stage=4_cts` on the P4 and T7 clock-stage databases |
+| Sign-off layout and timing checks, routed partition | pass | parasitics, corners, clocks, constrained, exceptions pass; routing (6 rule violations), slack (setup -11.1 ps in `func` at SS, hold -364 ps in `shift`), electrical (38 slews over) and sdc (shift port delays) fail, listed in `signoff/pending`; drc, lvs, power and ir not yet run | `signoff run --only ...` on P5 |
 | Scan chains flushed in `shift` | every chain | 4 chains of 2,445 to 2,446 flops per partition, 8 chains of 10,690 at the top, all pass | scan shift on the P4 and T7 clock-stage databases |
 
 ## Status
@@ -53,7 +54,7 @@ RTL freeze: the RTL of both levels is frozen at commit 19db615. From here on an 
 
 Open:
 
-- The whole `signoff` run at both levels, and the top's GDS. The partition is routed to GDS with its views written from the final database (run P5), but its detailed router left 14 metal spacing violations (it cleared 12,908 to 14 in four passes and made no progress in three more, so the routing stage now stops after six), and it reads -11.1 ps at SS after extraction. Both are for an ECO on the routed database. The top's global route has no overflow (run T8), but its setup after the routing stage's repair reads -732.8 ps at SS: with routed parasitics the top's `core_clk` network is about 300 ps slower than the clock stage estimated, and some central nets were routed long. Its detailed routing had not finished at landing.
+- The whole `signoff` run at both levels, and the top's GDS. The partition's misses found so far are listed in `signoff/pending`: a hold repair in `shift` is missing from the flow, the shift constraints set port delays against the clock source, and the routing, slew and setup misses are for an ECO on the routed database. The partition is routed to GDS with its views written from the final database (run P5), but its detailed router left 14 metal spacing violations (it cleared 12,908 to 14 in four passes and made no progress in three more, so the routing stage now stops after six), and it reads -11.1 ps at SS after extraction. Both are for an ECO on the routed database. The top's global route has no overflow (run T8), but its setup after the routing stage's repair reads -732.8 ps at SS: with routed parasitics the top's `core_clk` network is about 300 ps slower than the clock stage estimated, and some central nets were routed long. Its detailed routing had not finished at landing.
 - `core_clk` insertion misses 600 ps: the partition's own tree takes 285 to 359 ps at SS, the scan clock muxes of both levels about 120 ps, and the spine three BUFx12f levels (runs T5 to T7).
 - The top's starting utilization is 50.5% against 52% (within 1 point): the floorplan snaps the core height up to 8.64 um.
 - The project's own reports (Gray buses, clocks across the hierarchy, summed IR drop, flat timing) need the routed databases. `make reports` runs them.
