@@ -159,11 +159,27 @@ The misses, each listed in ``signoff/pending``:
   which reads -435 ps to 1,565 ps against the mean ``scan_clk`` arrival,
   where 0 to 2 ns is asked for.
 
+A second run, ``--only drc,lvs,power,ir,placement,grid`` (12 jobs, 12
+minutes), gave::
+
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   FAIL  lvs          6 of 7 items passed
+           fail shorts: 1 shorts: clknet_0_u_rx.u_queue.g_port[1].g_entry[11].gated_clk to delaynet_8_core_clk
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 36 of the die's 120 windows; --seed draws others
+   PASS  power        9 of 9 items passed
+   PASS  ir           2 of 2 items passed
+           drop/VDD 0.40443 % (at most 0.6), drop/VSS 0.31986 %
+   figures: power_mw=15.41
+
+The LVS short is the same M3 short that routing reports.
+
 6 Not checked
 =============
 
 The routing, slew and setup misses are for an ECO on the routed database,
 the shift-mode hold for a hold repair in ``shift`` in the flow, and the
-shift port delays for the shift constraints. The checks not in the list
-above (among them drc, lvs, power and ir) were not run on this database,
-nor was the top built against these views.
+shift port delays for the shift constraints. The function and logic checks
+were run on the clock-stage database only (section 2 of the README), and
+the top was not built against these views.

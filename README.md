@@ -40,10 +40,10 @@ The table gives every target of the specification with the best figure measured 
 | Gray bus delay to first synchronizer, SS and FF | 500 ps or less | not yet run on a routed database | planned: Gray report |
 | Gray bus bit spread, SS and FF | 100 ps or less | not yet run on a routed database | planned: Gray report |
 | SLVT share of cells | 25% or less | 0.2% partition, 0.5% top, 0.2% overall | vt_share on the P4 and T7 clock-stage databases |
-| Static IR drop per rail, partition plus top | 2% (0.6% + 1.4%) | not yet run | planned: signoff ir, summed drop |
+| Static IR drop per rail, partition plus top | 2% (0.6% + 1.4%) | partition 0.40% VDD, 0.32% VSS (ideal supply at its M6 pins); top not yet run | signoff ir on P5 |
 | Starting utilization | 54% partition, 52% top (within 1 point) | 54.2%; 50.5% top (misses: the core height is snapped up to 8.64 um) | utilization on P4 and T7 |
 | Sign-off logic checks before routing | pass | partition: size, structure, crossings, equiv, rtl, gatesim, placement, grid pass; top: size, structure, crossings, equiv, rtl, gatesim, placement, macros, grid pass | `signoff run --only ... -D stage=4_cts` on the P4 and T7 clock-stage databases |
-| Sign-off layout and timing checks, routed partition | pass | parasitics, corners, clocks, constrained, exceptions pass; routing (6 rule violations), slack (setup -11.1 ps in `func` at SS, hold -364 ps in `shift`), electrical (38 slews over) and sdc (shift port delays) fail, listed in `signoff/pending`; drc, lvs, power and ir not yet run | `signoff run --only ...` on P5 |
+| Sign-off layout and timing checks, routed partition | pass | parasitics, corners, clocks, constrained, exceptions pass; routing (6 rule violations), slack (setup -11.1 ps in `func` at SS, hold -364 ps in `shift`), electrical (38 slews over) and sdc (shift port delays) fail, listed in `signoff/pending`; drc (36 of 120 windows), power (15.4 mW), ir, placement and grid pass; lvs fails on the routing's one short | `signoff run --only ...` on P5 |
 | Scan chains flushed in `shift` | every chain | 4 chains of 2,445 to 2,446 flops per partition, 8 chains of 10,690 at the top, all pass | scan shift on the P4 and T7 clock-stage databases |
 
 ## Status
