@@ -87,7 +87,7 @@ $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.sum
 	scripts/check_log.sh $$(@D)/logs/3_place.log
 
 $(BUILD)/$(1)/4_cts.sum: $(BUILD)/$(1)/3_place.odb $(FLOW_LIB) flow/lib/cts.tcl flow/lib/checks.tcl flow/lib/tree.tcl flow/lib/scan.tcl \
-    flow/$(1)/setup.tcl $(wildcard flow/$(1)/cts.tcl) $(wildcard constraints/$(1).*.sdc) $(4) FORCE
+    flow/$(1)/setup.tcl $(wildcard flow/$(1)/cts.tcl) constraints/$(1).func.sdc $(4) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.sum
@@ -104,6 +104,22 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.sum
 	$$($(1)_ENV) $(OPENROAD) -log $$(@D)/logs/5_route.log flow/lib/route.tcl
 	scripts/check_log.sh $$(@D)/logs/5_route.log
 
+# The repair round on the routed database stands outside the chain to the
+# final stage for now: the detailed router's first pass over the existing
+# wires reported some 496,000 violations on the partition.
+$(BUILD)/$(1)/5_eco.sum: $(BUILD)/$(1)/5_route.odb $(FLOW_LIB) flow/lib/eco.tcl flow/lib/checks.tcl \
+    flow/$(1)/setup.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(4) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/5_eco.sum
+	@mkdir -p $$(@D)/logs
+	$$($(1)_ENV) ECO_MODE=func ECO_FROM=5_route ECO_TO=5_eco_func \
+	  $(OPENROAD) -log $$(@D)/logs/5_eco_func.log flow/lib/eco.tcl
+	scripts/check_log.sh $$(@D)/logs/5_eco_func.log
+	$$($(1)_ENV) ECO_MODE=shift ECO_FROM=5_eco_func ECO_TO=5_eco \
+	  $(OPENROAD) -log $$(@D)/logs/5_eco_shift.log flow/lib/eco.tcl
+	scripts/check_log.sh $$(@D)/logs/5_eco_shift.log
+
 $(BUILD)/$(1)/6_final.sum: $(BUILD)/$(1)/5_route.odb $(FLOW_LIB) flow/lib/final.tcl flow/lib/tree.tcl flow/lib/stream.py \
     flow/$(1)/setup.tcl $(wildcard flow/$(1)/final.tcl) constraints/$(1).func.sdc $(4) $(6) FORCE
 	$$(stamp)
@@ -115,8 +131,9 @@ $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.sum
 	$$($(1)_ENV) $(5) klayout -zz -r flow/lib/stream.py > $$(@D)/logs/6_stream.log 2>&1 \
 	  || (tail -20 $$(@D)/logs/6_stream.log; exit 1)
 
-.PHONY: $(1).route $(1).final
+.PHONY: $(1).route $(1).eco $(1).final
 $(1).route: $(BUILD)/$(1)/5_route.odb
+$(1).eco:   $(BUILD)/$(1)/5_eco.odb
 $(1).final: $(BUILD)/$(1)/6_final.odb
 endef
 
@@ -124,10 +141,14 @@ PARTITION_VIEWS := $(BUILD)/$(PARTITION)/$(PARTITION).lef \
                    $(foreach corner,$(CORNERS),$(BUILD)/$(PARTITION)/$(PARTITION)_$(corner).lib) \
                    $(foreach corner,$(CORNERS),$(BUILD)/$(PARTITION)/$(PARTITION)_shift_$(corner).lib)
 
+# The top's flow reads the abstract and the functional timing views only.
+PARTITION_FLOW_VIEWS := $(BUILD)/$(PARTITION)/$(PARTITION).lef \
+                        $(foreach corner,$(CORNERS),$(BUILD)/$(PARTITION)/$(PARTITION)_$(corner).lib)
+
 $(eval $(call level_rules,$(PARTITION),,,))
 PARTITION_STREAM := STREAM_GDS=$(BUILD)/$(PARTITION)/6_final.gds STREAM_LEFS=$(BUILD)/$(PARTITION)/$(PARTITION).lef
 
-$(eval $(call level_rules,$(TOP),$(BUILD)/$(PARTITION)/$(PARTITION)_SS.lib,$(PARTITION_VIEWS),$(PARTITION_VIEWS),$(PARTITION_STREAM),$(BUILD)/$(PARTITION)/6_final.odb))
+$(eval $(call level_rules,$(TOP),$(BUILD)/$(PARTITION)/$(PARTITION)_SS.lib,$(PARTITION_FLOW_VIEWS),$(PARTITION_FLOW_VIEWS),$(PARTITION_STREAM),$(BUILD)/$(PARTITION)/6_final.odb))
 
 # ---------------------------------------------------------------- partition views
 # The top is built against the routed partition: an abstract LEF and one

@@ -35,10 +35,14 @@ set_load 4.0 [all_outputs]
 set data_inputs [get_ports {scan_in* rx_data_* sel_valid sel_last sel_data* rsq_grant_valid rsq_grant_port}]
 set data_outputs [all_outputs]
 
-set_input_delay  -clock scan_clk -max 2000 $data_inputs
-set_input_delay  -clock scan_clk -min 0    $data_inputs
-set_output_delay -clock scan_clk -max 2000 $data_outputs
-set_output_delay -clock scan_clk -min 0    $data_outputs
+# The budgets count from the mean scan_clk arrival at the registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival scan_clk]
+
+set_input_delay  {*}$outside -max 2000 $data_inputs
+set_input_delay  {*}$outside -min 0    $data_inputs
+set_output_delay {*}$outside -max 2000 $data_outputs
+set_output_delay {*}$outside -min 0    $data_outputs
 
 # ---------------------------------------------------------------- resets
 set reset_ports [get_ports {core_rst_n tx_rst_n rx_rst_n_*}]

@@ -41,10 +41,14 @@ set_load 4.0 [all_outputs]
 set data_inputs [get_ports {scan_in* rx_data_* in0_valid in0_flit* in1_valid in1_flit* out0_ready out1_ready reg_req reg_write reg_addr* reg_wdata*}]
 set data_outputs [all_outputs]
 
-set_input_delay  -clock scan_clk -max 2000 $data_inputs
-set_input_delay  -clock scan_clk -min 0    $data_inputs
-set_output_delay -clock scan_clk -max 2000 $data_outputs
-set_output_delay -clock scan_clk -min 0    $data_outputs
+# The budgets count from the mean scan_clk arrival at the registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival scan_clk]
+
+set_input_delay  {*}$outside -max 2000 $data_inputs
+set_input_delay  {*}$outside -min 0    $data_inputs
+set_output_delay {*}$outside -max 2000 $data_outputs
+set_output_delay {*}$outside -min 0    $data_outputs
 
 # ---------------------------------------------------------------- resets
 set reset_ports [get_ports {core_rst_n reg_rst_n tx_rst_n_* rx_rst_n_*}]

@@ -32,7 +32,10 @@ set sram_group_size  4
 # ---------------------------------------------------------------- routing layers
 set min_route_layer  M2
 set max_route_layer  M7
-set min_clock_layer  M4
+# Clock nets keep to M5 and up, where run T8's global route left most of
+# the room (M5 10%, M6 22%, M7 3% against M4 23%), so that they are not
+# detoured through the strip's crowded M4 channels.
+set min_clock_layer  M5
 set pin_layer_across M5
 
 # Every third M6 track over each partition is left free of the top's metal.
