@@ -189,6 +189,16 @@ $(PARTITION).scan-shift:
 $(TOP).scan-shift:
 	THREADS=$(THREADS) BUILD=$(BUILD) tclsh scripts/scan_shift/scan_shift.tcl $(TOP) $(SCAN_STAGE) $(SCAN_STAGE)
 
+# ---------------------------------------------------------------- congestion map
+# Track usage per 5 um tile and layer from the global-route guides saved
+# ahead of detailed routing, one panel per layer.
+.PHONY: congestion-map
+congestion-map: $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_global.congestion.png)
+
+$(BUILD)/%/5_global.congestion.png: $(BUILD)/%/5_global.odb scripts/congestion_map.tcl scripts/congestion_picture.py
+	ODB=$< GRID=$(@D)/5_global.congestion.grid $(OPENROAD) scripts/congestion_map.tcl
+	GRID=$(@D)/5_global.congestion.grid IMAGE=$@ $(PYTHON_EXE) scripts/congestion_picture.py
+
 # ---------------------------------------------------------------- checks
 check-floorplan: $(BUILD)/$(PARTITION)/3_place.odb $(BUILD)/$(TOP)/3_place.odb
 	LEVEL=$(PARTITION) BUILD_DIR=$(BUILD)/$(PARTITION) $(OPENROAD) scripts/check_floorplan.tcl

@@ -8,7 +8,11 @@ source flow/lib/checks.tcl
 
 read_physical
 read_timing {SS FF}
-load_stage 4_cts
+
+# ROUTE_FROM=5_global starts again from the database saved ahead of the
+# detailed router.
+set route_from [expr {[info exists ::env(ROUTE_FROM)] ? $::env(ROUTE_FROM) : "4_cts"}]
+load_stage $route_from
 set ::clock_tree_built 1
 set ::flow_scan_en_free 1
 read_constraints func
@@ -18,63 +22,71 @@ set_parasitic_model
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 
-# ---------------------------------------------------------------- layer adjustments
-# Over the partitions only M7 is free, so the strip carries every east-west
-# channel on M4 and M6. Those layers keep most of their capacity, and M6
-# already loses every third track over the partitions to the reserved
-# sideband routes.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4 0.2
-set_global_routing_layer_adjustment M5 0.2
-set_global_routing_layer_adjustment M6 0.1
-set_global_routing_layer_adjustment M7 0.1
+# Setup repair on the global-route estimates gained 46 ps in about 50
+# minutes in run T8, so the first full pass leaves it out.
+set repair_setup [expr {[info exists ::env(REPAIR_SETUP)] ? $::env(REPAIR_SETUP) : 0}]
 
-# ---------------------------------------------------------------- fanout
-# The kit's Liberty gives no fanout limit, so scan_en still drives every
-# scan flop from one buffer. A limit set in the flow builds it into a tree.
-set_max_fanout 24 [current_design]
-estimate_parasitics -placement
-repair_design
-detailed_placement
-global_connect
+if {$route_from eq "4_cts"} {
+  # ---------------------------------------------------------------- layer adjustments
+  # Over the partitions only M7 is free, so the strip carries every east-west
+  # channel on M4 and M6. Those layers keep most of their capacity, and M6
+  # already loses every third track over the partitions to the reserved
+  # sideband routes.
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.3
+  set_global_routing_layer_adjustment M4 0.2
+  set_global_routing_layer_adjustment M5 0.2
+  set_global_routing_layer_adjustment M6 0.1
+  set_global_routing_layer_adjustment M7 0.1
 
-# ---------------------------------------------------------------- global route
-# Overflow left after the congestion iterations is reported and kept, so
-# that the first full pass reaches a GDS however dirty.
-global_route -congestion_iterations 30 -allow_congestion -verbose \
-  -congestion_report_file $report_dir/5_global.congestion.rpt
-estimate_parasitics -global_routing
-report_stage_timing 5_global
+  # ---------------------------------------------------------------- fanout
+  # The kit's Liberty gives no fanout limit, so scan_en still drives every
+  # scan flop from one buffer. A limit set in the flow builds it into a tree.
+  set_max_fanout 24 [current_design]
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
+  global_connect
 
-# ---------------------------------------------------------------- repair on routed estimates
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_incremental.congestion.rpt
-global_connect
+  # ---------------------------------------------------------------- global route
+  # Overflow left after the congestion iterations is reported and kept, so
+  # that the first full pass reaches a GDS however dirty.
+  global_route -congestion_iterations 30 -allow_congestion -verbose \
+    -congestion_report_file $report_dir/5_global.congestion.rpt
+  estimate_parasitics -global_routing
+  report_stage_timing 5_global
 
-estimate_parasitics -global_routing
-report_stage_timing 5_repair
-foreach corner {SS FF} {
-  puts [format "5_repair   hold %s %8.1f ps" $corner [sta::worst_slack -min -corner $corner]]
+  # ---------------------------------------------------------------- repair on routed estimates
+  global_route -start_incremental
+  repair_design
+  if {$repair_setup} {
+    repair_timing -setup -repair_tns 100
+  }
+  repair_timing -hold -hold_margin 5
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/5_incremental.congestion.rpt
+  global_connect
+
+  estimate_parasitics -global_routing
+  report_stage_timing 5_repair
+  foreach corner {SS FF} {
+    puts [format "5_repair   hold %s %8.1f ps" $corner [sta::worst_slack -min -corner $corner]]
+  }
+
+  # ---------------------------------------------------------------- fill
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  save_stage 5_global
 }
-
-# ---------------------------------------------------------------- fill
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-save_stage 5_global
 
 # ---------------------------------------------------------------- detailed route
 set_case_analysis 0 [get_ports scan_en]
 run_stage_checks 1
 
 # The first full pass is bounded in time: the router stops after its
-# third search-and-repair iteration, and whatever it leaves is reported.
-detailed_route -droute_end_iter 3 -output_drc $report_dir/5_route.drc.rpt -verbose 1
+# first pass, and whatever it leaves is reported.
+detailed_route -droute_end_iter 1 -output_drc $report_dir/5_route.drc.rpt -verbose 1
 puts "5_route    violations [detailed_route_num_drvs]"
 
 save_stage 5_route

@@ -1,0 +1,27 @@
+name,figure,value
+ilb_link,bench_cycles,10746
+ilb_link,bench_deskew_to_egress_cycles,8
+ilb_link,bench_deskew_to_egress_upper_cycles,10
+ilb_link,bench_egress1_alone_flits_per_kcycle,1000
+ilb_link,bench_egress_flits_per_kcycle,1998
+ilb_link,bench_ingress_flits_per_kcycle,2000
+ilb_link,bench_pair_burst_cycles,15
+ilb_link,bench_rx_to_egress_ns,17.85
+ilb_link,bench_single_link_flits_per_kcycle,241
+ilb_link,bench_single_link_port0_percent,49
+ilb_link,bench_single_link_port1_percent,50
+ilb_link,bench_window_end_ns,9409
+ilb_link,bench_window_start_ns,1217
+ilb_link,cell_area_um2,5968.44
+ilb_link,core_area_um2,9291.95
+ilb_link,die_area_um2,10134.2
+ilb_link,excepted_endpoints,478
+ilb_link,exceptions,17
+ilb_link,hold_slack_ns,-0.183988
+ilb_link,max_delays_ns,1.5
+ilb_link,period_ns,1
+ilb_link,power_mw,15.41
+ilb_link,setup_slack_ns,-0.011143
+ilb_link,synth_cells,23266
+ilb_link,timed_endpoints,39722
+ilb_link,wire_length_um,229461
