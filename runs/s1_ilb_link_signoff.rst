@@ -68,6 +68,17 @@ launched on a lane tree, then miss hold against the core tree or the mean
 arrival. The flow repairs hold in ``func`` only, where these paths cross
 asynchronous clocks and are not timed for hold.
 
+The routing misses lie in one spot of the receive queue (x 63 to 73 um,
+y 41 to 46 um), among the roots of its gated clocks, where the guides use
+up to 86% of the M4 tracks. The map below is drawn from the guides saved
+ahead of detailed routing (``make congestion-map``): track usage per 5 um
+tile, one panel per layer from M2 at the top to M7 at the bottom, blue for
+none, red for full and white over full. Only two tiles near the north edge
+(x 45 to 55 um, y 65 to 70 um) go over, with M4 at 104% and 109%, and the
+router cleared them.
+
+.. image:: images/p5_congestion.png
+
 Of the 38 slew misses, 26 are on the static ``scan_mode`` fanout, where an
 INVx1 drives 26 loads and case analysis hides the net from
 ``repair_design``, and 12 on one BUFx2 driving 25 loads, whose slew grew

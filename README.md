@@ -6,7 +6,7 @@ Kerikeri-ILB is the multi-link interleave bridge between a GPU compute die's fab
 
 The picture shows one link partition routed (run P5, 140 x 72 um, metal layers only), drawn by `scripts/layout_picture.py` from its final DEF.
 
-**The design is not signed off.** No level has had a whole `signoff` run yet; the status and the open items are listed below.
+**The design is not signed off.** The partition's whole `signoff` run is OPEN (run S1), and the top has had no whole run yet; the status and the open items are listed below.
 
 ## Targets and results
 
@@ -23,9 +23,11 @@ The table gives every target of the specification with the best figure measured 
 | Line and branch coverage, partition | 90% each | 97.8% lines, 96.2% branches | signoff coverage, same |
 | Partition cells (`ilb_link`) | planned 21,000, ceiling 42,000 | 23,266 at `DESKEW_DEPTH` 6 | P4 synthesis |
 | Top cells of its own (`kerikeri_ilb`) | planned 19,000, ceiling 38,000 | 33,747 | T7 synthesis |
-| Setup, `func`, SS, partition | 0 ps or better | -11.1 ps, 32.7 ps in all (*flow*, extracted after detailed routing) | P5 |
-| Hold, `func`, FF, partition | 0 ps or better | +3.3 ps (*flow*, extracted after detailed routing) | P5 |
-| Detailed routing, partition | no violation | 14 metal spacing violations left by the router in one spot of the receive queue | P5 |
+| Setup, `func`, SS, partition | 0 ps or better | -11.1 ps, 4 endpoints, 32.7 ps in all (misses) | signoff S1 on P5 |
+| Hold, `func`, FF, partition | 0 ps or better | +3.3 ps | signoff S1 on P5 |
+| Hold, `shift`, partition | 0 ps or better | -184 ps at SS on 85 cross-tree paths into synchronizers and deskew slots, -64 ps output hold on `tx_data` (misses) | signoff S1 on P5 |
+| Setup, `shift`, partition | 0 ps or better | +867 ps at SS | signoff S1 on P5 |
+| Detailed routing, partition | no violation | 6 rule violations in signoff, one of them an M3 short, all but one in one spot of the receive queue (misses) | signoff S1 on P5 |
 | Reserved M6 tracks, partition GDS | every third track free | 376 tracks, none used | check_reserved_tracks on P5's GDS |
 | Setup, `func`, SS, top | 0 ps or better | -33.7 ps (*flow*, after the clock tree) | T7 |
 | Hold, `func`, FF, top | 0 ps or better | -19.4 ps (*flow*, after the clock tree) | T7 |
@@ -36,15 +38,15 @@ The table gives every target of the specification with the best figure measured 
 | `core_clk` skew across the hierarchy | 100 ps or less | mean arrival of top and partition registers matched within 1 ps at SS (*flow*); spread not yet measured flat | T7 |
 | `rx_clk` and `tx_clk` insertion | 350 ps or less | 99 to 121 ps at SS (*flow*, extracted) | P5 |
 | `rx_clk` and `tx_clk` skew | 80 ps or less | 15.0 ps or less (*flow*, extracted) | P5 |
-| Global route of the top with no overflow (R8) | 0 | 0 on M2 to M7 | T8 |
+| Global route of the top with no overflow (R8) | 0 | 0 on M2 to M7 (congestion map in the record) | T8, T9 |
 | Gray bus delay to first synchronizer, SS and FF | 500 ps or less | not yet run on a routed database | planned: Gray report |
 | Gray bus bit spread, SS and FF | 100 ps or less | not yet run on a routed database | planned: Gray report |
 | SLVT share of cells | 25% or less | 0.2% partition, 0.5% top, 0.2% overall | vt_share on the P4 and T7 clock-stage databases |
-| Static IR drop per rail, partition plus top | 2% (0.6% + 1.4%) | partition 0.40% VDD, 0.32% VSS (ideal supply at its M6 pins); top not yet run | signoff ir on P5 |
+| Static IR drop per rail, partition plus top | 2% (0.6% + 1.4%) | partition 0.40% (2.8 mV); top not yet run | signoff S1 on P5 |
 | Starting utilization | 54% partition, 52% top (within 1 point) | 54.2%; 50.5% top (misses: the core height is snapped up to 8.64 um) | utilization on P4 and T7 |
 | Sign-off logic checks before routing | pass | partition: size, structure, crossings, equiv, rtl, gatesim, placement, grid pass; top: size, structure, crossings, equiv, rtl, gatesim, placement, macros, grid pass | `signoff run --only ... -D stage=4_cts` on the P4 and T7 clock-stage databases |
-| Sign-off layout and timing checks, routed partition | pass | parasitics, corners, clocks, constrained, exceptions pass; routing (6 rule violations), slack (setup -11.1 ps in `func` at SS, hold -364 ps in `shift`), electrical (38 slews over) and sdc (shift port delays) fail, listed in `signoff/pending`; drc (36 of 120 windows), power (15.4 mW), ir, placement and grid pass; lvs fails on the routing's one short | `signoff run --only ...` on P5 |
-| Scan chains flushed in `shift` | every chain | 4 chains of 2,445 to 2,446 flops per partition, 8 chains of 10,690 at the top, all pass | scan shift on the P4 and T7 clock-stage databases |
+| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass; routing, lvs (the one short), slack and electrical (38 slews over 320 ps) open, listed in `signoff/pending` | signoff S1 on P5 (`runs/signoff.csv`) |
+| Scan chains flushed in `shift` | every chain | 4 chains of 2,445 to 2,446 flops per partition, all pass on the routed netlist; 8 chains of 10,690 at the top, pass on its clock-stage database | scan shift on P5 and T7 |
 
 ## Status
 
@@ -54,10 +56,12 @@ RTL freeze: the RTL of both levels is frozen at commit 19db615. From here on an 
 
 Open:
 
-- The whole `signoff` run at both levels, and the top's GDS. The partition's misses found so far are listed in `signoff/pending`: a hold repair in `shift` is missing from the flow, the shift constraints set port delays against the clock source, and the routing, slew and setup misses are for an ECO on the routed database. The partition is routed to GDS with its views written from the final database (run P5), but its detailed router left 14 metal spacing violations (it cleared 12,908 to 14 in four passes and made no progress in three more, so the routing stage now stops after six), and it reads -11.1 ps at SS after extraction. Both are for an ECO on the routed database. The top's global route has no overflow (run T8), but its setup after the routing stage's repair reads -732.8 ps at SS: with routed parasitics the top's `core_clk` network is about 300 ps slower than the clock stage estimated, and some central nets were routed long. Its detailed routing had not finished at landing.
+- The partition's whole sign-off (run S1 on P5) is OPEN, with four checks listed in `signoff/pending`: routing and lvs (one M3 short and five spacing violations among the receive queue's gated-clock roots), slack (setup -11.1 ps in `func` at SS; in `shift`, hold misses on the lane-to-core paths and the `tx_data` outputs, because `scan_clk` reaches the lane and core trees about 250 ps apart and the flow repairs hold in `func` only) and electrical (38 slews over 320 ps). A repair round on the routed database (`flow/lib/eco.tcl`, `make LEVEL.eco`) computes the fixes, but the detailed router does not yet finish over the existing wires, so the round stands outside the chain to the final stage.
+- The top (run T9) is routed against the partition's final views, with its clock nets on M5 to M7, and its global route has no overflow. Its setup on global-route parasitics reads -990.8 ps at SS before repair: the resequencers' and selector's cells are spread over about 470 um of the strip around the SRAMs, and their one-cycle nets are too long. The routing stage's setup repair on these estimates stopped on a router error (GRT-0229) and is left out of the first full pass. The state of the top's detailed route, GDS and sign-off is given in run record T9.
 - `core_clk` insertion misses 600 ps: the partition's own tree takes 285 to 359 ps at SS, the scan clock muxes of both levels about 120 ps, and the spine three BUFx12f levels (runs T5 to T7).
 - The top's starting utilization is 50.5% against 52% (within 1 point): the floorplan snaps the core height up to 8.64 um.
-- The project's own reports (Gray buses, clocks across the hierarchy, summed IR drop, flat timing) need the routed databases. `make reports` runs them.
+- The project's own reports that read both levels (Gray buses, clocks across the hierarchy, summed IR drop, flat timing) need the top's final database. `make reports` runs them. On the partition alone the scan shift flush and the four-state check pass on the routed netlist.
+- `signoff` takes one Liberty view per corner for a hardened block, not one per mode, so the top's `shift` mode sees each partition through its functional view, in which the scan ports are not on `scan_clk`. The project's flat timing, with both netlists, times `shift` across the hierarchy.
 - One mutant survives in control logic (a transmit crossing's core-side reset synchronizer stuck released). It only moves, by two cycles, the moment at which the core side enters reset, which the specification does not fix.
 - A two-die test with staggered resets (second review, case 1) is not built: the testbench loops each link back to the same die.
 - The four-state check elaborates the RTL with Yosys before Icarus, because Icarus 13 refuses the selector's constant selects in `always_comb` blocks.
