@@ -109,7 +109,8 @@ The findings of the first review are listed in the following table.
      - An extra bump pair over each SRAM group, bumps given as pad
        footprints on the M9 straps, and M5 straps across the macros' M4
        supply pins.
-     - signoff ir at the top, and the summed drop per rail (planned)
+     - signoff ir on the partition in run S1 (0.40%), signoff ir at the top
+       and the summed drop per rail (planned on the routed top)
    * - R10
      - A partition timed against its own mean clock arrival folds its lane
        tree insertion into the hold arc of its timing view. At the top every
@@ -117,8 +118,10 @@ The findings of the first review are listed in the following table.
      - High
      - Lane ports are timed against the clock pin at both levels. The lane
        trees aim at 150 ps, and hold delay sits next to the pins.
-     - partition sign-off with pin timing on the lane ports, and flat timing
-       hold at FF on every ``rx_data`` input (planned)
+     - partition sign-off run S1, with pin timing on the lane ports, whose
+       ``func`` hold passes at every corner, and flat timing hold at FF on
+       every ``rx_data`` input (flat timing report, planned on the routed
+       top)
 
 The cases of the second review are listed in the following table.
 
