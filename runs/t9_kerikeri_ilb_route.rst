@@ -49,12 +49,9 @@ iterations (41 minutes)::
    M7             2571359         64649            2.51%             0 /  0 /  0
    Total         17153222       2586769           15.08%             0 /  0 /  0
 
-The congestion map below is drawn from the guides saved ahead of detailed
-routing (``make congestion-map``): track usage per 5 um tile, one panel per
-layer from M2 at the top to M7 at the bottom, blue for none, red for full
-and white over full.
-
-.. image:: images/t9_congestion.png
+With no overflow left the router writes no congestion report. The map of
+``make congestion-map`` needs the guides saved ahead of detailed routing,
+which this run did not reach (section 7).
 
 4 Timing at global route
 ========================
@@ -88,9 +85,34 @@ and then stopped the stage::
 In run T8 the same repair had gained 46 ps in about 50 minutes. The routing
 stage of the first full pass therefore leaves setup repair out on the
 global-route estimates (``REPAIR_SETUP`` turns it back on), and keeps
-``repair_design`` and the hold repair. A second copy of the stage, started
-from the same clock-stage database with setup repair left out, carried on
-from its own global route (identical settings, 41 minutes) and saved
-``5_global`` ahead of the detailed router. The routing stage can now start
-again from that database (``ROUTE_FROM=5_global``), and the detailed router
-was run so at 12 threads, bounded to its first pass.
+``repair_design`` and the hold repair. A second copy of the stage, started from the same clock-stage database
+with setup repair left out (4 threads), repeated the global route with
+identical results (no overflow, -990.8 ps, 34 minutes) and the same
+``repair_design``. The routing stage can now also start again from the
+database that it saves ahead of the detailed router (``ROUTE_FROM=5_global``),
+and bounds the detailed router to its first pass.
+
+6 Hold repair on the routed estimates
+=====================================
+
+After ``repair_design`` the second copy's hold repair found 2,115
+endpoints, the worst at the partitions' ``sel_valid`` inputs::
+
+   [INFO RSZ-0046] Found 2115 endpoints with hold violations.
+   0 |       0 |       0 |            0 |    +0.0% | -276.975 | -175656.641 | u_link_3/sel_valid
+
+After the clock stage the worst hold miss had been -31.4 ps at FF. The
+jump to -277 ps at the partitions' inputs suggests that the global-route
+parasitics move the partitions' ``core_clk`` pins against the top's
+registers by some 250 ps; this was not traced path by path. The repair had
+printed no further pass after 85 minutes.
+
+7 Not reached
+=============
+
+The hold repair had not finished when this record was written, so run T9
+has no ``5_global`` database, no detailed route, no GDS and no sign-off
+run. No congestion map is therefore drawn from the top's guides. The
+next pass takes the top's central logic first: its cells fill the strip
+evenly, and its one-cycle nets across 400 um and more are what the
+global-route parasitics miss by up to 1 ns.

@@ -41,7 +41,7 @@ The table gives every target of the specification with the best figure measured 
 | Global route of the top with no overflow (R8) | 0 | 0 on M2 to M7 (congestion map in the record) | T8, T9 |
 | Gray bus delay to first synchronizer, SS and FF | 500 ps or less | not yet run on a routed database | planned: Gray report |
 | Gray bus bit spread, SS and FF | 100 ps or less | not yet run on a routed database | planned: Gray report |
-| SLVT share of cells | 25% or less | 0.2% partition, 0.5% top, 0.2% overall | vt_share on the P4 and T7 clock-stage databases |
+| SLVT share of cells | 25% or less | 0.3% partition (routed), 0.6% top (after its clock tree), 0.3% overall | vt_share on P5's final and T9's clock-stage databases |
 | Static IR drop per rail, partition plus top | 2% (0.6% + 1.4%) | partition 0.40% (2.8 mV); top not yet run | signoff S1 on P5 |
 | Starting utilization | 54% partition, 52% top (within 1 point) | 54.2%; 50.5% top (misses: the core height is snapped up to 8.64 um) | utilization on P4 and T7 |
 | Sign-off logic checks before routing | pass | partition: size, structure, crossings, equiv, rtl, gatesim, placement, grid pass; top: size, structure, crossings, equiv, rtl, gatesim, placement, macros, grid pass | `signoff run --only ... -D stage=4_cts` on the P4 and T7 clock-stage databases |
@@ -97,3 +97,5 @@ Other targets:
 | `make signoff` | every level to GDS, `signoff run --record` at both levels, then `make reports` |
 | `make reports` | the project's own scripts on both final databases: flat timing, Gray buses, clocks, SLVT share, utilization, summed IR drop, the four-state check, the scan shift flush and the reserved M6 tracks |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels with a manifest |
+| `make congestion-map` | a picture of track usage per 5 um tile and layer, drawn from each level's global-route guides |
+| `make LEVEL.eco` | a repair round on the routed database, one session per mode; not yet in the chain to the final stage (run record S1) |
