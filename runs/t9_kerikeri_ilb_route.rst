@@ -61,8 +61,8 @@ The global-route parasitics read, before any repair::
    5_global   WNS   -990.8 ps   TNS  -282725.0 ps
 
 The launching registers of the worst path now sit 795 ps behind the clock
-port, against 1,061 ps in T8, so the clock layers took back most of the
-clock network's loss. The worst paths are still the long central nets. A
+port, against 1,061 ps in T8, so the clock layers took back the clock
+network's loss (section 6). The worst paths are still the long central nets. A
 resequencer register drives 96 fF of wire directly (slew 2.4 ns), and the
 resequencer's cells lie spread from x = 394 um to 862 um (5% to 95%), around
 its SRAMs at 511 to 711 um, because the strip is filled evenly at 52%::
@@ -102,10 +102,28 @@ endpoints, the worst at the partitions' ``sel_valid`` inputs::
    0 |       0 |       0 |            0 |    +0.0% | -276.975 | -175656.641 | u_link_3/sel_valid
 
 After the clock stage the worst hold miss had been -31.4 ps at FF. The
-jump to -277 ps at the partitions' inputs suggests that the global-route
-parasitics move the partitions' ``core_clk`` pins against the top's
-registers by some 250 ps; this was not traced path by path. The repair had
-printed no further pass after 85 minutes.
+repair had printed no further pass after 85 minutes.
+
+To separate the routed clock from the stage's own repairs, the clock-stage
+database was routed globally once more in a session of its own, with the
+same layers and adjustments but without the stage's fanout and slew
+repairs, and the path into ``u_link_3/sel_valid`` was reported on
+placement and on global-route parasitics:
+
+============================================ =========== ============
+Figure                                       Placement   Global route
+============================================ =========== ============
+``u_link_3/core_clk`` arrival, SS            476.6 ps    444.3 ps
+Launching register ``sel_valid[3]`` CLK, SS  803.0 ps    790.9 ps
+Hold slack at ``u_link_3/sel_valid``, FF     -24.4 ps    -0.6 ps
+============================================ =========== ============
+
+With the clock nets on M5 to M7 the routed ``core_clk`` network now agrees
+with the clock stage's estimate within 35 ps. The -277 ps that the stage's
+hold repair met at the same pin therefore comes from the stage's own
+repairs ahead of it (998 fanout buffers before the global route, 1,584
+slew buffers after it), not from the routed clock. Which of their buffers
+moved the path was not traced.
 
 7 Not reached
 =============
