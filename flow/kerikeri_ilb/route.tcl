@@ -23,7 +23,9 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 
 # Setup repair on the global-route estimates gained 46 ps in about 50
-# minutes in run T8, so the first full pass leaves it out.
+# minutes in run T8, and in run T9 it stopped after 40 minutes on GRT-0229
+# (an edge usage of 65535 in the incremental router), so the first full
+# pass leaves it out.
 set repair_setup [expr {[info exists ::env(REPAIR_SETUP)] ? $::env(REPAIR_SETUP) : 0}]
 
 if {$route_from eq "4_cts"} {
