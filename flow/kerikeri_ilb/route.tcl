@@ -28,6 +28,14 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_l
 # pass leaves it out.
 set repair_setup [expr {[info exists ::env(REPAIR_SETUP)] ? $::env(REPAIR_SETUP) : 0}]
 
+# In run T9, repair_design on the global-route estimates took 48 minutes
+# (1,584 buffers for 762 slew and 22 capacitance misses), and hold repair
+# after it had found 2,115 endpoints (worst -277 ps at FF, at the partitions'
+# sel_valid inputs, against -0.6 ps there before these repairs) and had not
+# finished after 85 minutes. Run T10 routes the database as the clock stage
+# left it, and REPAIR_ROUTED=1 turns the repairs on again.
+set repair_routed [expr {[info exists ::env(REPAIR_ROUTED)] ? $::env(REPAIR_ROUTED) : 0}]
+
 if {$route_from eq "4_cts"} {
   # ---------------------------------------------------------------- layer adjustments
   # Over the partitions only M7 is free, so the strip carries every east-west
@@ -58,21 +66,27 @@ if {$route_from eq "4_cts"} {
   estimate_parasitics -global_routing
   report_stage_timing 5_global
 
-  # ---------------------------------------------------------------- repair on routed estimates
-  global_route -start_incremental
-  repair_design
-  if {$repair_setup} {
-    repair_timing -setup -repair_tns 100
-  }
-  repair_timing -hold -hold_margin 5
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $report_dir/5_incremental.congestion.rpt
-  global_connect
-
-  estimate_parasitics -global_routing
-  report_stage_timing 5_repair
   foreach corner {SS FF} {
-    puts [format "5_repair   hold %s %8.1f ps" $corner [sta::worst_slack -min -corner $corner]]
+    puts [format "5_global   hold %s %8.1f ps" $corner [sta::worst_slack -min -corner $corner]]
+  }
+
+  # ---------------------------------------------------------------- repair on routed estimates
+  if {$repair_routed} {
+    global_route -start_incremental
+    repair_design
+    if {$repair_setup} {
+      repair_timing -setup -repair_tns 100
+    }
+    repair_timing -hold -hold_margin 5
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/5_incremental.congestion.rpt
+    global_connect
+
+    estimate_parasitics -global_routing
+    report_stage_timing 5_repair
+    foreach corner {SS FF} {
+      puts [format "5_repair   hold %s %8.1f ps" $corner [sta::worst_slack -min -corner $corner]]
+    }
   }
 
   # ---------------------------------------------------------------- fill
@@ -86,9 +100,13 @@ if {$route_from eq "4_cts"} {
 set_case_analysis 0 [get_ports scan_en]
 run_stage_checks 1
 
-# The first full pass is bounded in time: the router stops after its
-# first pass, and whatever it leaves is reported.
-detailed_route -droute_end_iter 1 -output_drc $report_dir/5_route.drc.rpt -verbose 1
+# The router's passes are bounded so that the stage ends in a known time,
+# and whatever they leave is reported. DR_END_ITER is the router's last
+# pass counted from 0. In run T10 pass 0 took 24 minutes at 14 threads and
+# left 21,266 violations, and pass 1 took about 30 minutes; the first full
+# pass stops there (DR_END_ITER=1).
+set dr_end_iter [expr {[info exists ::env(DR_END_ITER)] ? $::env(DR_END_ITER) : 1}]
+detailed_route -droute_end_iter $dr_end_iter -output_drc $report_dir/5_route.drc.rpt -verbose 1
 puts "5_route    violations [detailed_route_num_drvs]"
 
 save_stage 5_route
