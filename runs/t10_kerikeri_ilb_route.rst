@@ -1,0 +1,205 @@
+=====================================================
+T10: the top routed to GDS, first full pass
+=====================================================
+
+1 Run
+=====
+
+Run T10 takes the top's clock-stage database of run T9 as it stands (the
+same ``4_cts.odb``, built at commit 478a244 against the partition's final
+views of run P5) through the routing stage of commit 34f6ce4, then the
+final stage, the stream to GDS and the whole sign-off. The routing stage
+ran in one session at 14 threads (``flow/lib/route.tcl`` with the top's
+``flow/kerikeri_ilb/route.tcl``), the final stage by ``make THREADS=14
+kerikeri_ilb.final``.
+
+Against run T9 the routing stage changed in two ways:
+
+- No repair on the global-route estimates. In T9 ``repair_design`` there
+  took 48 minutes, and the hold repair after it had not finished after 85
+  minutes. ``REPAIR_ROUTED=1`` turns both back on.
+- The detailed router runs passes 0 and 1 (``-droute_end_iter 1``,
+  ``DR_END_ITER``) and stops there, whatever it leaves.
+
+The fanout repair ahead of the global route (the ``scan_en`` tree, 1,027
+buffers in 402 nets) and the filler cells ahead of the detailed router
+stay as in T9.
+
+2 Global route and congestion map
+=================================
+
+The global route repeated T9's exactly: no overflow on M2 to M7 after 24
+of its 30 congestion iterations (R8), 1,648,402 um of wire, 56,103 nets,
+in 44 minutes 29 seconds (the router runs on one thread). The picture is
+``make congestion-map`` on the saved ``5_global.odb``: track usage per
+5 um tile, one panel per layer from M2 (top) to M7 (bottom), dark blue
+empty, red full, white over capacity.
+
+.. image:: images/t10_congestion.png
+
+::
+
+   congestion_map: 630980 guides in 243 x 33 tiles of 5.0 um
+   congestion_picture: panels M2, M3, M4, M5, M6, M7 from the top;
+     peak M2 0.88, M3 1.03, M4 1.05, M5 0.88, M6 0.93, M7 0.55
+
+The strip is busy only in its middle third, over the two groups of SRAMs
+and around them, where M3 and M4 reach their capacity in a few tiles. The
+partitions' area (the lower part of each panel) carries only the long
+vertical runs to the partition pins and the M7 crossings.
+
+3 Timing on the global-route estimates
+======================================
+
+Without repair, as the routing stage reported it::
+
+   5_global   WNS   -990.8 ps   TNS  -282725.0 ps
+   5_global   hold SS   -195.5 ps
+   5_global   hold FF   -277.0 ps
+
+These are T9's figures before its repairs: the -277 ps of hold at FF
+that T9's hold repair met was already there before ``repair_design`` on
+the global-route estimates, so it comes from the fanout repair ahead of
+the global route or from the global route itself, not from the slew
+repair. A session of its own on the clock-stage database with placement
+parasitics showed the fanout repair leaving the hold at ``u_link_3/sel_valid``
+unchanged (-24.4 ps at FF before and after).
+
+4 Detailed route
+================
+
+=========== ============ ============ ===============
+Pass        Time         Violations   Peak memory
+=========== ============ ============ ===============
+0           23 min 35 s  21,266       33.8 GB
+1           33 min 17 s  3,180        35.9 GB
+=========== ============ ============ ===============
+
+Of the 3,180 violations left, 1,339 are end-of-line keep-outs, 674 metal
+spacing, 319 end-of-line spacing, 297 shorts and 173 cut spacing. They lie
+where the congestion map is full: 3,010 of them between x = 400 and
+800 um, around the SRAMs, and 2,661 in the strip's lower 40 um (y = 80 to
+120 um), next to the partition row.
+
+5 Layout
+========
+
+.. image:: images/t10_layout.png
+
+M4 to M7 of the routed top (``scripts/layout_picture.py`` on
+``6_final.def``, 1,211 x 164 um; the partitions appear as their abstract,
+without their own metal). The strip's wiring is densest over the SRAM
+block in the middle.
+
+6 Final timing (flow)
+=====================
+
+The final stage's own report, on OpenRCX parasitics of the routed top with
+the partitions' timing views::
+
+   6_final    setup SS  -1113.7 ps   hold SS   -273.4 ps
+   6_final    setup FF   -721.4 ps   hold FF   -339.6 ps
+   6_final tree core_clk   SS   7246 registers  443.5 - 1111.8 ps  mean 753.3  spread 668.4
+   6_final tree core_clk   FF   7246 registers  309.2 -  796.2 ps  mean 478.3  spread 487.0
+
+The worst setup paths are the register block's read path from
+``access_address`` (``reg_clk``) into ``access_rdata`` (a ``set_max_delay``
+of 1 ns), -543.2 ps, across a 92 fF wire with 426 ps of wire delay. The
+worst hold path at FF ends at a partition input: ``sel_data[287]`` is
+launched at 399.1 ps and ``u_link_2/core_clk`` is reached at 660.1 ps,
+against 309 to 421 ps for the earliest partition pins in the clock stage's
+estimate.
+
+7 The project's reports on both final databases
+================================================
+
+``make reports`` ran its parts on P5's and T10's final databases
+(``build/reports``). Excerpts:
+
+Flat timing (both netlists, each level's OpenRCX parasitics)::
+
+   mode   corner  setup WNS  setup TNS  hold WNS  hold TNS    status
+   func   SS      -1113.7    -739223.0  -720.3    -675295.5   MISS
+   func   FF      -727.3     -214618.3  -547.1    -582570.5   MISS
+   shift  SS      -39.6      -717.4     -1508.8   -1862672.4  MISS
+   shift  FF      272.6      0.0        -1139.1   -1402730.5  MISS
+
+Hold at FF on every ``rx_data`` input (R10) is met: all 32 ports of 16 bits,
+worst +13.1 ps (``rx_data_15[2]``).
+
+Clock report, ``core_clk`` at SS (flops of each group, earliest, latest,
+skew, in ps)::
+
+   core_clk   hierarchy  79814  648.1   1232.8  584.8   MISS
+   core_clk   top        7222   648.1   1008.3  360.2   MISS
+   core_clk   u_link_0   9074   1119.6  1161.8  42.2    MISS (insertion)
+   core_clk   u_link_3   9074   1190.7  1232.8  42.2    MISS (insertion)
+   core_clk   u_link_4   9074   814.6   856.7   42.2    MISS (insertion)
+   core_clk   u_link_7   9074   836.7   878.9   42.2    MISS (insertion)
+
+The lane clocks meet their limits in every instance (``rx_clk`` 130.8 ps
+and ``tx_clk`` 127.1 ps at most, skew 12.8 ps at most).
+
+Gray report: the ten buses of every instance reach their first
+synchronizer within 254.8 ps; the eight lane buffers' pointers spread
+71.6 ps at most, and the transmit FIFO's spread 113.2 ps (``rd_gray``) and
+108.2 ps (``wr_gray``) at SS, against 100 ps, in every instance.
+
+The four-state check (no unknown control output after reset), the SLVT
+share (0.3% partition, 0.6% top, 0.3% overall), the reserved M6 tracks on
+both GDS files (376 tracks over each of the eight instances, none used)
+and the scan shift flush of both routed netlists (8 chains of 10,690 flops
+through the top and the partitions) pass. Utilization fails on the top's
+start figure as before (50.5% against 52%; 51.5% final).
+
+8 Causes found
+==============
+
+The spine. The flat clock report puts ``u_link_0`` to ``u_link_3`` about
+350 ps behind ``u_link_4`` to ``u_link_7``. A session on the final database
+with the SS parasitics traced the clock to ``u_link_2``::
+
+   core_clk_spine_6/Y (BUFx12f)      38.1 fF    61.0   131.7
+   max_length25554/Y (BUFx12f, SLVT) 80.3 fF    25.2   156.8
+   wire25551/Y (BUFx12f, SLVT)       27.3 fF   378.6   535.4
+   wire25550/Y (BUFx16f, SLVT)       36.1 fF    59.8   595.1
+   core_clk_spine_2/Y (BUFx12f)      21.7 fF    89.0   684.1
+   max_length25547/Y (BUFx16f, SLVT) 40.5 fF    25.1   709.3
+   core_clk_spine_1/Y (BUFx12f)      52.4 fF   104.8   814.0
+   u_link_2/core_clk                                   839.8
+
+against 472.4 ps at ``u_link_5``. The net that ``max_length25554`` drives,
+one of the repeaters that the clock stage's repair put into the west
+branch, carries 80 fF routed where the clock stage estimated 15 fF: the
+routed west branch takes a long detour through the crowded middle of the
+strip (where exactly was not traced). Every hold miss at the partitions' inputs
+follows from it (``sel_data`` launched at 399 ps, ``u_link_2/core_clk`` at
+660 ps at FF).
+
+The top's register tree. Its 7,222 registers spread 360 ps at SS routed.
+At the clock stage the registers alone reached 654 to 988 ps and the
+lockup latches up to 1,070 ps, in a session with the kit's clock wire
+estimate. Tree-only runs of the clock stage with the register tree's
+buffers 100 um or 60 um apart, in place of 250 um, left the stage's tree
+report (which counts the partition and SRAM clock pins with the
+registers) at a spread of 670 and 673 ps, against 601 ps: the spacing is
+not the cause.
+
+The reset tie. One TIEHI cell ties the D and SETN pins of nine reset
+synchronizers across the die; its net's slew (21.5 ns) is the worst of
+the 2,596 slew misses.
+
+9 Next pass
+===========
+
+- Route the spine before anything else, on M6 and M7 with its own guides,
+  or take the clock stage's repair buffers off it so that its nets are
+  the straight ones the spine builder drew; then balance the partition
+  pins again on the routed spine.
+- Repair on the routed database as a scripted stage (slew, capacitance,
+  hold in both modes), then the detailed router over the changed nets, as
+  the partition's repair round intends.
+- More detailed-router passes once the middle of the strip is less
+  crowded; the SRAM block's surroundings hold nearly all violations.
+- One tie cell per reset synchronizer.
+- Trace the top grid's drop (6.2%) before the next full run.
