@@ -100,7 +100,8 @@ The findings of the first review are listed in the following table.
      - High
      - Both SRAM groups sit inside the central span with a pin-escape gap,
        and no channel runs past a macro.
-     - global route of the top with no overflow on M2 to M7 (run T8)
+     - global route of the top with no overflow on M2 to M7 (runs T8 to
+       T10; congestion map in run record T10)
    * - R9
      - Four SRAMs at 5 mW each are about 17 W/mm2 over the macros. Fed from
        point bumps 50 um apart, the drop is several percent against the top's
@@ -109,8 +110,9 @@ The findings of the first review are listed in the following table.
      - An extra bump pair over each SRAM group, bumps given as pad
        footprints on the M9 straps, and M5 straps across the macros' M4
        supply pins.
-     - signoff ir on the partition in run S1 (0.40%), signoff ir at the top
-       and the summed drop per rail (planned on the routed top)
+     - signoff ir on the partition in run S1 (0.40%) and at the top in run
+       S2 on T10 (6.24% on VDD, 5.76% on VSS), and the summed drop per rail
+       (ir_sum): open, the top's grid misses its share
    * - R10
      - A partition timed against its own mean clock arrival folds its lane
        tree insertion into the hold arc of its timing view. At the top every
@@ -120,8 +122,8 @@ The findings of the first review are listed in the following table.
        trees aim at 150 ps, and hold delay sits next to the pins.
      - partition sign-off run S1, with pin timing on the lane ports, whose
        ``func`` hold passes at every corner, and flat timing hold at FF on
-       every ``rx_data`` input (flat timing report, planned on the routed
-       top)
+       every ``rx_data`` input (flat timing report on P5 and T10: all 512
+       bits met, worst +13.1 ps)
 
 The cases of the second review are listed in the following table.
 

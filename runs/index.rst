@@ -10,29 +10,30 @@ stage it reached. Slacks are at the SS corner in ``func`` with the clocks as
 they stood at that stage (ideal before the clock tree). A dash marks a figure
 that the stage does not give. The DRC column of P3 is the detailed router's
 own count when the run was stopped, not a DRC deck result. T10's is the
-detailed router's own count after its two passes. The figures of S1 are sign-off's own: its DRC column counts
-the rule violations of the routing check, and its hold is the worst in
+detailed router's own count after its two passes. The figures of S1 and S2 are sign-off's own: their DRC column counts
+the rule violations of the routing check, and their hold is the worst in
 ``shift`` at SS. ``runs/signoff.csv`` holds the figures of the recorded
 sign-off runs.
 
-=== ================ ============== ======== ========== ============== ======== ===== ========== =====================================
-Run Level            Stage          WNS (ps) TNS (ps)   Hold (ps)      Overflow DRC   Area (um2) Record
-=== ================ ============== ======== ========== ============== ======== ===== ========== =====================================
-P1  ``ilb_link``     placement      +63.0    0          --             --       --    4,386      `P1 <p1_ilb_link_place.rst>`_
-T1  ``kerikeri_ilb`` global place   -3,429.6 -3.13e6    --             --       --    --         `T1 <t1_kerikeri_ilb_place.rst>`_
-P2  ``ilb_link``     global route   +0.4     0          +0.2 (FF)      0        --    6,696      `P2 <ilb_link_route.rst>`_
-T2  ``kerikeri_ilb`` placement      -3,450   --         --             --       --    --         `T2 <kerikeri_ilb_t2_place.rst>`_
-T3  ``kerikeri_ilb`` global route   -455.5   -8,761.7   +5.0 (FF)      243,823  --    --         `T3 <kerikeri_ilb_t3_route.rst>`_
-T4  ``kerikeri_ilb`` clock tree     -112.3   -14,807.3  +2.1 (FF)      32,856   --    89,337     `T4 <kerikeri_ilb_t4_place.rst>`_
-P3  ``ilb_link``     detail route   +0.4     0          +0.2 (FF)      0        1,118 6,696      `P3 <ilb_link_route.rst>`_
-P4  ``ilb_link``     clock tree     +14.3    0          +9.6 (FF)      --       --    5,925      `P4 <p4_ilb_link_route.rst>`_
-T5  ``kerikeri_ilb`` clock tree     --       --         --             --       --    --         `T5 <t5_kerikeri_ilb_spine.rst>`_
-T6  ``kerikeri_ilb`` clock tree     -55.8    -3,819.2   -83.6 (FF)     --       --    90,486     `T6 <t5_kerikeri_ilb_spine.rst>`_
-T7  ``kerikeri_ilb`` clock tree     -33.7    -770.9     -19.4 (FF)     --       --    90,531     `T7 <t5_kerikeri_ilb_spine.rst>`_
-T8  ``kerikeri_ilb`` global route   -778.7   -279,986.4 --             0        --    90,607     `T8 <t8_kerikeri_ilb_route.rst>`_
-P5  ``ilb_link``     final          -11.1    -32.7      +3.3 (FF)      0        14    6,002      `P5 <p4_ilb_link_route.rst>`_
-S1  ``ilb_link``     sign-off on P5 -11.1    -32.7      -184.0 (shift) --       6     5,968      `S1 <s1_ilb_link_signoff.rst>`_
-T9  ``kerikeri_ilb`` global route   -990.8   -282,725.0 --             0        --    90,520     `T9 <t9_kerikeri_ilb_route.rst>`_
-T10 ``kerikeri_ilb`` final          -1,113.7 -352,019.2 -339.6 (FF)    0        3,180 90,520     `T10 <t10_kerikeri_ilb_route.rst>`_
-T11 ``kerikeri_ilb`` global route   -1,998.8 -457,997.8 -157.1 (FF)    74       --    90,421     `T11 <t11_kerikeri_ilb_density.rst>`_
-=== ================ ============== ======== ========== ============== ======== ===== ========== =====================================
+=== ================ =============== ======== ========== ============== ======== ===== ========== =====================================
+Run Level            Stage           WNS (ps) TNS (ps)   Hold (ps)      Overflow DRC   Area (um2) Record
+=== ================ =============== ======== ========== ============== ======== ===== ========== =====================================
+P1  ``ilb_link``     placement       +63.0    0          --             --       --    4,386      `P1 <p1_ilb_link_place.rst>`_
+T1  ``kerikeri_ilb`` global place    -3,429.6 -3.13e6    --             --       --    --         `T1 <t1_kerikeri_ilb_place.rst>`_
+P2  ``ilb_link``     global route    +0.4     0          +0.2 (FF)      0        --    6,696      `P2 <ilb_link_route.rst>`_
+T2  ``kerikeri_ilb`` placement       -3,450   --         --             --       --    --         `T2 <kerikeri_ilb_t2_place.rst>`_
+T3  ``kerikeri_ilb`` global route    -455.5   -8,761.7   +5.0 (FF)      243,823  --    --         `T3 <kerikeri_ilb_t3_route.rst>`_
+T4  ``kerikeri_ilb`` clock tree      -112.3   -14,807.3  +2.1 (FF)      32,856   --    89,337     `T4 <kerikeri_ilb_t4_place.rst>`_
+P3  ``ilb_link``     detail route    +0.4     0          +0.2 (FF)      0        1,118 6,696      `P3 <ilb_link_route.rst>`_
+P4  ``ilb_link``     clock tree      +14.3    0          +9.6 (FF)      --       --    5,925      `P4 <p4_ilb_link_route.rst>`_
+T5  ``kerikeri_ilb`` clock tree      --       --         --             --       --    --         `T5 <t5_kerikeri_ilb_spine.rst>`_
+T6  ``kerikeri_ilb`` clock tree      -55.8    -3,819.2   -83.6 (FF)     --       --    90,486     `T6 <t5_kerikeri_ilb_spine.rst>`_
+T7  ``kerikeri_ilb`` clock tree      -33.7    -770.9     -19.4 (FF)     --       --    90,531     `T7 <t5_kerikeri_ilb_spine.rst>`_
+T8  ``kerikeri_ilb`` global route    -778.7   -279,986.4 --             0        --    90,607     `T8 <t8_kerikeri_ilb_route.rst>`_
+P5  ``ilb_link``     final           -11.1    -32.7      +3.3 (FF)      0        14    6,002      `P5 <p4_ilb_link_route.rst>`_
+S1  ``ilb_link``     sign-off on P5  -11.1    -32.7      -184.0 (shift) --       6     5,968      `S1 <s1_ilb_link_signoff.rst>`_
+T9  ``kerikeri_ilb`` global route    -990.8   -282,725.0 --             0        --    90,520     `T9 <t9_kerikeri_ilb_route.rst>`_
+T10 ``kerikeri_ilb`` final           -1,113.7 -352,019.2 -339.6 (FF)    0        3,180 90,520     `T10 <t10_kerikeri_ilb_route.rst>`_
+T11 ``kerikeri_ilb`` global route    -1,998.8 -457,997.8 -157.1 (FF)    74       --    90,421     `T11 <t11_kerikeri_ilb_density.rst>`_
+S2  ``kerikeri_ilb`` sign-off on T10 -1,113.7 --         -802.5 (shift) --       2,810 90,265     `S2 <t10_kerikeri_ilb_route.rst>`_
+=== ================ =============== ======== ========== ============== ======== ===== ========== =====================================

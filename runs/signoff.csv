@@ -25,3 +25,29 @@ ilb_link,setup_slack_ns,-0.011143
 ilb_link,synth_cells,23266
 ilb_link,timed_endpoints,39722
 ilb_link,wire_length_um,229461
+kerikeri_ilb,bench_cycles,10746
+kerikeri_ilb,bench_deskew_to_egress_cycles,8
+kerikeri_ilb,bench_deskew_to_egress_upper_cycles,10
+kerikeri_ilb,bench_egress1_alone_flits_per_kcycle,1000
+kerikeri_ilb,bench_egress_flits_per_kcycle,1998
+kerikeri_ilb,bench_ingress_flits_per_kcycle,2000
+kerikeri_ilb,bench_pair_burst_cycles,15
+kerikeri_ilb,bench_rx_to_egress_ns,17.85
+kerikeri_ilb,bench_single_link_flits_per_kcycle,241
+kerikeri_ilb,bench_single_link_port0_percent,49
+kerikeri_ilb,bench_single_link_port1_percent,50
+kerikeri_ilb,bench_window_end_ns,9409
+kerikeri_ilb,bench_window_start_ns,1217
+kerikeri_ilb,cell_area_um2,6944.29
+kerikeri_ilb,core_area_um2,175382
+kerikeri_ilb,die_area_um2,198852
+kerikeri_ilb,excepted_endpoints,454
+kerikeri_ilb,exceptions,14
+kerikeri_ilb,hold_slack_ns,-0.80248
+kerikeri_ilb,max_delays_ns,1
+kerikeri_ilb,period_ns,1
+kerikeri_ilb,power_mw,261.513
+kerikeri_ilb,setup_slack_ns,-1.11366
+kerikeri_ilb,synth_cells,33731
+kerikeri_ilb,timed_endpoints,35838
+kerikeri_ilb,wire_length_um,1.47765e+06

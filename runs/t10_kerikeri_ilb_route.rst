@@ -106,9 +106,8 @@ The worst setup paths are the register block's read path from
 ``access_address`` (``reg_clk``) into ``access_rdata`` (a ``set_max_delay``
 of 1 ns), -543.2 ps, across a 92 fF wire with 426 ps of wire delay. The
 worst hold path at FF ends at a partition input: ``sel_data[287]`` is
-launched at 399.1 ps and ``u_link_2/core_clk`` is reached at 660.1 ps,
-against 309 to 421 ps for the earliest partition pins in the clock stage's
-estimate.
+launched at 399.1 ps and ``u_link_2/core_clk`` is reached at 660.1 ps
+(section 9).
 
 7 The project's reports on both final databases
 ================================================
@@ -152,7 +151,46 @@ and the scan shift flush of both routed netlists (8 chains of 10,690 flops
 through the top and the partitions) pass. Utilization fails on the top's
 start figure as before (50.5% against 52%; 51.5% final).
 
-8 Causes found
+8 Sign-off run S2
+================
+
+``signoff run signoff/kerikeri_ilb.toml --record -j 10`` on T10's final
+database (99 minutes, most of it in drc and routing), in ``func`` and
+``shift``, recorded in ``runs/signoff.csv``::
+
+   SIGNOFF FAIL kerikeri_ilb (not signed off): 21 passed; failed: routing,
+   ir, drc, lvs, slack, clocks, electrical; open: levels
+
+The run started before the top's misses were listed in
+``signoff/pending``, so each failed check reads FAIL rather than OPEN;
+every one is listed there now with its figure. ``levels`` is open because
+the partition's run S1 is OPEN. The checks that pass include bench,
+coverage, mutants, equiv, gatesim, crossings, structure, grid, macros,
+power (261.5 mW, 207.8 mW of it in the eight partitions), sdc and
+exceptions. The failing checks, in brief:
+
+============ =============================================================
+Check        Figure
+============ =============================================================
+slack        setup -1,113.7 ps (``func``, SS); hold -339.6 ps (``func``,
+             FF), -705.1 ps and output hold -802.5 ps (``shift``, SS)
+electrical   2,596 slews over 320 ps (worst 21.5 ns on a tie net), 66 pins
+             over the capacitance limit, 1,066 lane ports without a port
+             buffer of the top
+clocks       port skew 187 ps on ``core_clk`` (SS), 646 ps on ``scan_clk``;
+             801 ps clock slew on the lockup latches
+routing      2,810 rule violations, 281 shorts
+drc          438 deck violations
+lvs          150 shorts, VDD and VSS among them
+ir           6.24% on VDD, 5.76% on VSS, against 1.4%
+============ =============================================================
+
+In ``shift`` the top sees each partition through its functional timing
+view, since sign-off takes one view per corner for a hardened block; the
+project's flat timing (section 7) times ``shift`` with both netlists and
+also misses hold there.
+
+9 Causes found
 ==============
 
 The spine. The flat clock report puts ``u_link_0`` to ``u_link_3`` about
@@ -170,9 +208,14 @@ with the SS parasitics traced the clock to ``u_link_2``::
 
 against 472.4 ps at ``u_link_5``. The net that ``max_length25554`` drives,
 one of the repeaters that the clock stage's repair put into the west
-branch, carries 80 fF routed where the clock stage estimated 15 fF: the
-routed west branch takes a long detour through the crowded middle of the
-strip (where exactly was not traced). Every hold miss at the partitions' inputs
+branch, carries 80 fF routed where the clock stage estimated 15 fF. Its two pins
+stand 84 um apart at y = 85 um (x = 521 and 605 um), but its global-route
+guides in ``5_global.odb`` span x = 454 to 605 um and y = 3 to 123 um, with
+208 um of guide on M4 and 235 um on M5: the global router took it down the
+channel between ``u_link_3`` and ``u_link_4``, along the core margin below
+the partitions and up the channel between ``u_link_2`` and ``u_link_3``,
+around the crowded middle of the strip. The spine's other nets
+keep to their straight run (guides 72 to 149 um, mostly on M6). Every hold miss at the partitions' inputs
 follows from it (``sel_data`` launched at 399 ps, ``u_link_2/core_clk`` at
 660 ps at FF).
 
@@ -189,13 +232,14 @@ The reset tie. One TIEHI cell ties the D and SETN pins of nine reset
 synchronizers across the die; its net's slew (21.5 ns) is the worst of
 the 2,596 slew misses.
 
-9 Next pass
-===========
+10 Next pass
+============
 
-- Route the spine before anything else, on M6 and M7 with its own guides,
-  or take the clock stage's repair buffers off it so that its nets are
-  the straight ones the spine builder drew; then balance the partition
-  pins again on the routed spine.
+- Keep the spine's nets straight: route them before the signal nets, on
+  M6 and M7 with guides of their own (or behind a routing blockage that
+  keeps the signal nets off their track), and take the clock stage's
+  repair buffers off them; then balance the partition pins again on the
+  routed spine.
 - Repair on the routed database as a scripted stage (slew, capacitance,
   hold in both modes), then the detailed router over the changed nets, as
   the partition's repair round intends.
