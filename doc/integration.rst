@@ -131,8 +131,11 @@ VDD and one VSS bump every 50 um and an extra bump pair over each of the two
 SRAM groups, each bump taken as its pad footprint on the M9 straps. The die's
 bumps must match that pattern. Static IR drop inside the block stays within 2%
 per rail, shared as 0.6% in the partitions and 1.4% in the top, with each SRAM
-counted at 5 mW. The block's power at the sustained workload is planned to come
-from the sign-off run's activity and is not yet measured.
+counted at 5 mW. Sign-off run S2 on the routed top (run T10) measured 261.5 mW
+for the whole block at the sustained workload, 207.8 mW of it in the macros
+(partitions and SRAMs), and a static drop of 6.24% on VDD and 5.76% on VSS at
+the top, which misses the top's 1.4% share; the partition's own drop is 0.40%
+(run S1). The miss is open.
 
 8 Hand-off
 ==========

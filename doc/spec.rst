@@ -34,7 +34,8 @@ The cell counts come from the first syntheses. Run P1 counted 23,733 cells in
 the partition at ``DESKEW_DEPTH`` 8, and run T1 counted 32,497 cells of the
 top's own. The plan had estimated 21,000 and 19,000. ``DESKEW_DEPTH`` (6 to 12)
 is the only sizing parameter, and it is set to 6, the depth in its range that
-comes nearest 21,000 cells. The partition has not yet been counted at depth 6.
+comes nearest 21,000 cells. Run P4 counted 23,266 cells in the partition at
+depth 6.
 No logic was added or removed to meet the estimates. Every round trip in
 section 7 is derived at depth 6 and also given at depth 12, the limit of the
 range.

@@ -151,6 +151,12 @@ and the scan shift flush of both routed netlists (8 chains of 10,690 flops
 through the top and the partitions) pass. Utilization fails on the top's
 start figure as before (50.5% against 52%; 51.5% final).
 
+``make handoff`` then built the hand-off from P5's and T10's final
+databases: 27 views (GDS, LEF, the partition's six Liberty views, netlists
+with and without supply pins, SPEF at SS, TT and FF, and each mode's SDC as
+written and as resolved on the layout), listed with their checksums in
+``build/handoff/MANIFEST.txt``.
+
 8 Sign-off run S2
 ================
 
