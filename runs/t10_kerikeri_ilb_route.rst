@@ -234,6 +234,14 @@ report (which counts the partition and SRAM clock pins with the
 registers) at a spread of 670 and 673 ps, against 601 ps: the spacing is
 not the cause.
 
+The drop. Sign-off's VDD analysis (``ir/VDD.voltage.csv`` of run S2) puts
+the largest drops at the nodes where each partition's current enters the
+top's grid: 43.7 mV at ``u_link_7``, 40.7 at ``u_link_6``, 39.2 at
+``u_link_0``, down to 23.3 at ``u_link_3``; then at the SRAMs (23 to
+33 mV); the top's own cells see 29.2 mV at most, in the middle of the
+strip. The drop is therefore mostly in the path from the M8 and M9 mesh
+down to the partitions' M6 pins, which this run did not trace further.
+
 The reset tie. One TIEHI cell ties the D and SETN pins of nine reset
 synchronizers across the die; its net's slew (21.5 ns) is the worst of
 the 2,596 slew misses.
@@ -252,4 +260,6 @@ the 2,596 slew misses.
 - More detailed-router passes once the middle of the strip is less
   crowded; the SRAM block's surroundings hold nearly all violations.
 - One tie cell per reset synchronizer.
-- Trace the top grid's drop (6.2%) before the next full run.
+- Strengthen the path from the M7 straps to the partitions' M6 supply pins
+  (and the SRAMs'), where most of the top's 6.2% drop lies, and trace it
+  before the next full run.
