@@ -241,6 +241,9 @@ top's grid: 43.7 mV at ``u_link_7``, 40.7 at ``u_link_6``, 39.2 at
 33 mV); the top's own cells see 29.2 mV at most, in the middle of the
 strip. The drop is therefore mostly in the path from the M8 and M9 mesh
 down to the partitions' M6 pins, which this run did not trace further.
+Those pins, in the partition's abstract, are 25 VDD and 26 VSS straps of
+32 nm (M6's minimum width) at a 2.688 um pitch, which the top's M7 straps
+(10.8 um pitch) meet only at their crossings.
 
 The reset tie. One TIEHI cell ties the D and SETN pins of nine reset
 synchronizers across the die; its net's slew (21.5 ns) is the worst of
