@@ -36,4 +36,5 @@ T9  ``kerikeri_ilb`` global route    -990.8   -282,725.0 --             0       
 T10 ``kerikeri_ilb`` final           -1,113.7 -352,019.2 -339.6 (FF)    0        3,180 90,520     `T10 <t10_kerikeri_ilb_route.rst>`_
 T11 ``kerikeri_ilb`` global route    -1,998.8 -457,997.8 -157.1 (FF)    74       --    90,421     `T11 <t11_kerikeri_ilb_density.rst>`_
 S2  ``kerikeri_ilb`` sign-off on T10 -1,113.7 --         -802.5 (shift) --       2,810 90,265     `S2 <t10_kerikeri_ilb_route.rst>`_
+S3  ``kerikeri_ilb`` sign-off on T10 -1,113.7 --         -802.5 (shift) --       2,810 90,265     `S3 <t10_kerikeri_ilb_route.rst>`_
 === ================ =============== ======== ========== ============== ======== ===== ========== =====================================

@@ -157,8 +157,8 @@ with and without supply pins, SPEF at SS, TT and FF, and each mode's SDC as
 written and as resolved on the layout), listed with their checksums in
 ``build/handoff/MANIFEST.txt``.
 
-8 Sign-off run S2
-================
+8 Sign-off runs S2 and S3
+=========================
 
 ``signoff run signoff/kerikeri_ilb.toml --record -j 10`` on T10's final
 database (99 minutes, most of it in drc and routing), in ``func`` and
@@ -168,11 +168,20 @@ database (99 minutes, most of it in drc and routing), in ``func`` and
    ir, drc, lvs, slack, clocks, electrical; open: levels
 
 The run started before the top's misses were listed in
-``signoff/pending``, so each failed check reads FAIL rather than OPEN;
-every one is listed there now with its figure. ``levels`` is open because
+``signoff/pending``, so each failed check read FAIL rather than OPEN.
+With every one listed there with its figure, the same command ran again
+on the same database as run S3 (``--out build/signoff/kerikeri_ilb_s3``,
+-j 12, 82 minutes)::
+
+   SIGNOFF OPEN kerikeri_ilb (not signed off): 21 passed; open: routing,
+   ir, drc, lvs, slack, clocks, electrical, levels
+
+Its figures equal S2's, but for the RTL simulation's run time;
+``runs/signoff.csv`` keeps one row per design and figure, so S3 left it
+as S2 wrote it. ``levels`` is open because
 the partition's run S1 is OPEN. The checks that pass include bench,
 coverage, mutants, equiv, gatesim, crossings, structure, grid, macros,
-power (261.5 mW, 207.8 mW of it in the eight partitions), sdc and
+power (261.5 mW, 207.8 mW of it in the macros: partitions and SRAMs), sdc and
 exceptions. The failing checks, in brief:
 
 ============ =============================================================

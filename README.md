@@ -6,7 +6,7 @@ Kerikeri-ILB is the multi-link interleave bridge between a GPU compute die's fab
 
 The picture shows one link partition routed (run P5, 140 x 72 um, metal layers only), drawn by `scripts/layout_picture.py` from its final DEF.
 
-**The design is not signed off.** Both levels are routed to GDS at full size and have had a whole `signoff` run: the partition's is OPEN (run S1), the top's first full pass FAIL (run S2 on T10), with every miss listed in `signoff/pending`; the status and the open items are listed below.
+**The design is not signed off.** Both levels are routed to GDS at full size and have had a whole `signoff` run: both are OPEN (runs S1 and S3), with every miss listed in `signoff/pending`; the status and the open items are listed below.
 
 ## Targets and results
 
@@ -48,20 +48,20 @@ The table gives every target of the specification with the best figure measured 
 | Starting utilization | 54% partition, 52% top (within 1 point) | 54.2%; 50.5% top (misses: the core height is snapped up to 8.64 um); final 64.2% and 51.5% | utilization on P5 and T10 |
 | Sign-off logic checks before routing | pass | partition: size, structure, crossings, equiv, rtl, gatesim, placement, grid pass; top: size, structure, crossings, equiv, rtl, gatesim, placement, macros, grid pass | `signoff run --only ... -D stage=4_cts` on the P4 and T7 clock-stage databases |
 | Whole sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass; routing, lvs (the one short), slack and electrical (38 slews over 320 ps) open, listed in `signoff/pending` | signoff S1 on P5 (`runs/signoff.csv`) |
-| Whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL (first full pass, run before its misses were listed): 21 checks pass; routing (2,810 violations), lvs (150 shorts), drc (438), slack, clocks, electrical and ir (6.24%) fail, each now listed in `signoff/pending`; levels open (the partition is OPEN) | signoff S2 on T10 (`runs/signoff.csv`) |
+| Whole sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass; routing (2,810 violations), lvs (150 shorts), drc (438), slack, clocks, electrical and ir (6.24%) open, each listed in `signoff/pending`, and levels open on the partition's OPEN run. Run S2, before the misses were listed, read FAIL on the same checks | signoff S3 and S2 on T10 (`runs/signoff.csv`) |
 | Scan chains flushed in `shift` | every chain | 4 chains of 2,445 to 2,446 flops per partition and 8 chains of 10,690 through the top, all pass on the routed netlists | scan shift on P5 and T10 |
 | Reserved M6 tracks kept free over each partition, top GDS | every third track | 376 tracks over each of the 8 instances, none used | check_reserved_tracks on T10's GDS |
 
 ## Status
 
-Closed: the specification and the port and register specification in `doc/`, the review table (findings R1 to R10 of the plan review and the five cases of the second review), the reference model and the two Murphi models, the full RTL of both levels (the partition placed eight times without parameter override), the self-checking testbench with twelve runs, constraints for both modes, scan insertion with chains stitched on the clock tree leaf by leaf, clock trees at both levels with a `core_clk` spine to the partitions, the Tcl flow through routing, both levels routed to GDS at full size (runs P5 and T10) with a whole sign-off run each (S1 and S2) and the project's reports on both final databases, coverage at both levels, CI, and placed timing of both levels within 50 ps of the period (partition +14.3 ps and top -33.7 ps after the clock tree).
+Closed: the specification and the port and register specification in `doc/`, the review table (findings R1 to R10 of the plan review and the five cases of the second review), the reference model and the two Murphi models, the full RTL of both levels (the partition placed eight times without parameter override), the self-checking testbench with twelve runs, constraints for both modes, scan insertion with chains stitched on the clock tree leaf by leaf, clock trees at both levels with a `core_clk` spine to the partitions, the Tcl flow through routing, both levels routed to GDS at full size (runs P5 and T10) with a whole sign-off run each (S1, and S2 and S3) and the project's reports on both final databases, coverage at both levels, CI, and placed timing of both levels within 50 ps of the period (partition +14.3 ps and top -33.7 ps after the clock tree).
 
 RTL freeze: the RTL of both levels is frozen at commit 19db615. From here on an RTL change needs a reason from a report, a review or a failing test.
 
 Open:
 
 - The partition's whole sign-off (run S1 on P5) is OPEN, with four checks listed in `signoff/pending`: routing and lvs (one M3 short and five spacing violations among the receive queue's gated-clock roots), slack (setup -11.1 ps in `func` at SS; in `shift`, hold misses on the lane-to-core paths and the `tx_data` outputs, because `scan_clk` reaches the lane and core trees about 250 ps apart and the flow repairs hold in `func` only) and electrical (38 slews over 320 ps). A repair round on the routed database (`flow/lib/eco.tcl`, `make LEVEL.eco`) computes the fixes, but the detailed router does not yet finish over the existing wires, so the round stands outside the chain to the final stage.
-- The top's first full pass (run T10, sign-off run S2) is routed to GDS with no repair after its clock stage and two detailed-router passes, and its sign-off fails on routing, lvs (150 shorts), slack, electrical, clocks and ir, each listed in `signoff/pending` with its figure. Its causes, found in the run record: the routed `core_clk` spine's west branch detours (a clock-stage repair buffer drives 80 fF of spine wire, 379 ps), so `u_link_0` to `u_link_3` see the clock about 350 ps after `u_link_4` to `u_link_7`; the top's register tree spreads 360 ps; the resequencers' one-cycle nets cross the strip (setup -1,113.7 ps at SS); the detailed router leaves 3,180 violations around the SRAMs after two passes; and the top's grid drops 6.2% (R9). A denser placement (run T11) was tried and rejected: the global route overflowed and read -1,998.8 ps.
+- The top's first full pass (run T10, sign-off runs S2 and S3) is routed to GDS with no repair after its clock stage and two detailed-router passes, and its sign-off is OPEN on routing, drc, lvs (150 shorts), slack, electrical, clocks and ir, each listed in `signoff/pending` with its figure. Its causes, found in the run record: the routed `core_clk` spine's west branch detours (a clock-stage repair buffer drives 80 fF of spine wire, 379 ps), so `u_link_0` to `u_link_3` see the clock about 350 ps after `u_link_4` to `u_link_7`; the top's register tree spreads 360 ps; the resequencers' one-cycle nets cross the strip (setup -1,113.7 ps at SS); the detailed router leaves 3,180 violations around the SRAMs after two passes; and the top's grid drops 6.2% (R9). A denser placement (run T11) was tried and rejected: the global route overflowed and read -1,998.8 ps.
 - `core_clk` insertion misses 600 ps: the partition's own tree takes 285 to 359 ps at SS, the scan clock muxes of both levels about 120 ps, and the spine three BUFx12f levels (runs T5 to T7); on the routed top (run T10) the latest register sees 1,232.8 ps at SS.
 - The top's starting utilization is 50.5% against 52% (within 1 point): the floorplan snaps the core height up to 8.64 um.
 - The project's own reports ran on both final databases (`make reports` on P5 and T10): the four-state check, SLVT share, the scan shift flush of both levels and the reserved tracks on both GDS files pass; flat timing, the clock report, the Gray report (transmit FIFO pointer spread 113.2 ps against 100) and utilization (the start figure) fail, and the summed IR drop fails with the top's 6.24%, each listed in `signoff/pending`.
