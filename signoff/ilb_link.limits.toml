@@ -40,3 +40,11 @@ name           = "scan_clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# ---------------------------------------------------------------- outline
+# Outline at the 54% start utilization of the frozen RTL's cell area
+# (about 5,040 um2 with flops in scan form, 2:1 core, 1.92 um margin),
+# with one point for row and track snapping.
+[[goal]]
+figure = "die_area_um2"
+max    = 10320

@@ -88,3 +88,18 @@ min    = 1995
 [[goal]]
 figure = "bench_egress_flits_per_kcycle"
 min    = 1995
+
+# ---------------------------------------------------------------- latency
+# last word out of deskew to the egress port, in-order and uncontended
+[[goal]]
+figure = "bench_deskew_to_egress_upper_cycles"
+max    = 12
+
+# ---------------------------------------------------------------- outline
+# Outline at the 52% start utilization of the frozen RTL: partitions,
+# SRAMs and the top's own cells (about 88,600 um2) over the core, with
+# the width set by the partition row, an 8.64 um margin, and one point
+# for row and track snapping.
+[[goal]]
+figure = "die_area_um2"
+max    = 197100

@@ -118,16 +118,25 @@ reason = "lockup latches where a chain passes from one clock tree to the next an
 
 [[allow]]
 what   = "unread_input"
-names  = ["in0_flit[3]", "in0_flit[4]", "in0_flit[5]", "in0_flit[6]", "in0_flit[7]", "in0_flit[8]", "in0_flit[9]",
-          "in0_flit[1*]", "in0_flit[2*]", "in0_flit[30]", "in0_flit[31]",
-          "in1_flit[3]", "in1_flit[4]", "in1_flit[5]", "in1_flit[6]", "in1_flit[7]", "in1_flit[8]", "in1_flit[9]",
-          "in1_flit[1*]", "in1_flit[2*]", "in1_flit[30]", "in1_flit[31]"]
+names  = ["in0_flit[3]", "in0_flit[4]", "in0_flit[5]", "in0_flit[6]", "in0_flit[7]", "in0_flit[8]",
+          "in0_flit[9]", "in0_flit[10]", "in0_flit[11]", "in0_flit[12]", "in0_flit[13]", "in0_flit[14]",
+          "in0_flit[15]", "in0_flit[16]", "in0_flit[17]", "in0_flit[18]", "in0_flit[19]", "in0_flit[20]",
+          "in0_flit[21]", "in0_flit[22]", "in0_flit[23]", "in0_flit[24]", "in0_flit[25]", "in0_flit[26]",
+          "in0_flit[27]", "in0_flit[28]", "in0_flit[29]", "in0_flit[30]", "in0_flit[31]", "in1_flit[3]",
+          "in1_flit[4]", "in1_flit[5]", "in1_flit[6]", "in1_flit[7]", "in1_flit[8]", "in1_flit[9]",
+          "in1_flit[10]", "in1_flit[11]", "in1_flit[12]", "in1_flit[13]", "in1_flit[14]", "in1_flit[15]",
+          "in1_flit[16]", "in1_flit[17]", "in1_flit[18]", "in1_flit[19]", "in1_flit[20]", "in1_flit[21]",
+          "in1_flit[22]", "in1_flit[23]", "in1_flit[24]", "in1_flit[25]", "in1_flit[26]", "in1_flit[27]",
+          "in1_flit[28]", "in1_flit[29]", "in1_flit[30]", "in1_flit[31]"]
 reason = "header bits [31:3] at ingress, which the bridge replaces with its own header"
 
 [[allow]]
 what   = "unread_input"
-names  = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[1*]", "reg_wdata[2*]",
-          "reg_wdata[30]", "reg_wdata[31]"]
+names  = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]",
+          "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]",
+          "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]",
+          "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]",
+          "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "byte-address bits [1:0] are ignored, and no register takes write data above bit 7"
 
 [[allow]]
