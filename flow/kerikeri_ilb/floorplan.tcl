@@ -39,9 +39,11 @@ set sram_height      [dbu_to_um [$sram_master getHeight]]
 # to 1.728 um, so the tracks of M3 to M6 line up across every copy, and
 # the row starts 8.64 um up, where the rows and the M4 and M6 tracks meet.
 # The strip above the row is made deep enough for 52% utilization with
-# the top's flops in scan form.
+# the top's flops in scan form. Its height is snapped to a pair of rows
+# only: the tracks count from the die's origin, so the partitions keep
+# their alignment, and a snap to 8.64 um left the top at 50.5% (run T7).
 set align_x  1.728
-set align_y  8.64
+set row_pair 0.54
 set partition_pitch [snap_up [expr {$partition_width + $channel_width}] $align_x]
 set channel         [expr {$partition_pitch - $partition_width}]
 set core_width      [expr {($partition_count - 1) * $partition_pitch + $partition_width}]
@@ -60,7 +62,7 @@ foreach inst [$block getInsts] {
   }
 }
 set core_height [expr {$used_area / $core_utilization / $core_width}]
-set core_height [snap_up [expr {max($core_height, $partition_height + $strip_depth)}] $align_y]
+set core_height [snap_up [expr {max($core_height, $partition_height + $strip_depth)}] $row_pair]
 set strip       [expr {$core_height - $partition_height}]
 set die_width   [expr {[snap_up $core_width $align_x] + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
