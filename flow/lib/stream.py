@@ -46,8 +46,15 @@ for cell in layout.each_cell():
         cell.clear()
 
 cell_gds = [os.path.join(platform_dir, "gds", f"asap7sc7p5t_28_{tag}_220121a.gds") for tag in ("L", "R", "SL")]
-for path in cell_gds + extra_gds:
+for path in cell_gds:
     layout.read(path)
+
+# A partition's GDS carries the kit's cells again. Its copies replace
+# them, since adding them would store every shape of those cells twice.
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for path in extra_gds:
+    layout.read(path, block_options)
 
 merged = pya.Layout()
 merged.dbu = layout.dbu
