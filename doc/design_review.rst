@@ -83,7 +83,9 @@ The findings of the first review are listed in the following table.
        both dies. No link-level retry, because it is not required and a
        replay buffer would add about a quarter to the partition.
      - testbench runs tx_reset, rx_reset and crc_error, each with recovery
-       by core reset
+       by core reset. Run tx_reset fails in its sweep of a lone data flit,
+       because a transmit reset that falls in the cycle in which the framer
+       reads the flit's fourth word loses the flit with ``LINK_FAULT`` clear
    * - R7
      - A lane reset is asserted with the lane clock stopped and released
        before the clock returns. The core side leaves reset and reads stale
@@ -92,7 +94,11 @@ The findings of the first review are listed in the following table.
      - Every crossing has a reset handshake. The core side stays in reset
        until it has seen, through a synchronizer, the other side released.
      - testbench runs tx_reset and rx_reset, with the clock stopped during
-       the reset
+       the reset, run tx_reset_idle, in which links 0 to 6 take one transmit
+       reset in one instant and must stop in the same pick (the core side
+       enters reset without a clock edge, *Kerikeri-ILB Specification*,
+       section 8.1), and
+       run two_die, with one link's lanes reset on both dies at once
    * - R8
      - A group of four SRAMs standing in a row along the strip leaves 1,215
        to 1,500 tracks of demand beside the macros against about 892 at 60%
@@ -146,9 +152,11 @@ The cases of the second review are listed in the following table.
      - Training is a two-way handshake. Each end sends its receiver-trained
        bit in every header and training flit, and trains while either
        receiver is untrained. Flits are sent only when both are trained.
-     - testbench runs rx_reset, tx_reset and tx_reset_idle. The testbench
-       loops each link back to itself, so two ends in different states are
-       not exercised by it.
+     - two-die run two_die, in which die B leaves reset 670 ns after die A,
+       die A must send no data and accept no ingress flit until die B is out
+       of reset, and link 2's transmit and lane resets are asserted on both
+       dies at once between bursts, and testbench runs rx_reset, tx_reset and
+       tx_reset_idle on links looped back to themselves
    * - C2
      - A credit-only flit whose type is corrupted to read as data is
        requested. The cancel after its CRC failure arrives with the grant, the

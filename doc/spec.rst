@@ -707,6 +707,31 @@ further until it has seen the far side released, through a synchronizer on
 clock. Only one direction of handshake is needed, because ``core_clk`` never
 stops and the core side is reset on every reset of the crossing.
 
+Both sides enter reset as the reset port falls, without waiting for a clock
+edge, because their reset synchronizers clear asynchronously (section 2.2). The
+core side of a transmit crossing therefore stops at the first ``core_clk`` edge
+after ``tx_rst_n`` or ``core_rst_n`` falls, whatever the phase of ``tx_clk``
+and whether it runs. Counting that edge as edge 1, the transmit path stops as
+shown in the following table. Edges 2 to 4 follow the selector's stages of
+section 7.2.
+
+==== ========================================================================
+Edge Effect
+==== ========================================================================
+1    The framer and the write side of the transmit FIFO are in reset. From
+     this edge the framer writes no word into the transmit FIFO and takes no
+     flit from staging, and ``sel_ready`` is low at the partition's pins.
+2    ``sel_ready`` is low in the selector's register.
+3    Link eligibility is updated. The pick registered at this edge is the
+     last that can use the link.
+4    The first pick without the link.
+==== ========================================================================
+
+A flit whose fourth word the framer has not read before the cycle in which
+``tx_rst_n`` falls is therefore kept in staging and sent after training
+(section 8.2). Transmit resets that fall in one core cycle stop their links in
+the same pick.
+
 8.2 Reset of one domain alone
 -----------------------------
 
@@ -1068,14 +1093,27 @@ of them together must take less than 40 seconds.
      - A transmit reset of link 3 in mid-traffic with its clock stopped inside
        the reset. ``LINK_TRAINED`` drops and returns, the link fault and the
        stalled domains are checked, and recovery is by ``core_rst_n`` with a
-       register read in the first cycle after it.
+       register read in the first cycle after it. Then, with link 3 enabled
+       alone, a lone data flit meets a transmit reset that falls one core
+       cycle later in each trial, from 8 cycles after its offer, every offer
+       at the same ``tx_data`` word phase, until a trial sets the fault. In
+       every trial the flit must be delivered, or lost with ``LINK_FAULT``
+       set (sections 8.1 and 8.3).
    * - rx_reset
      - A reset of lane 21 (link 5) in mid-traffic, asserted and released with
-       its clock stopped. The checks are those of tx_reset.
+       its clock stopped. The checks are those of the reset in mid-traffic of
+       tx_reset.
    * - tx_reset_idle
      - A transmit reset of link 6 while it carries no data. After training,
        link 6 is enabled alone and must carry at least 200 data flits in 1,000
-       cycles, and ``LINK_FAULT`` must read 0 after the realignment.
+       cycles, and ``LINK_FAULT`` must read 0 after the realignment. Then
+       links 0 to 6 take a transmit reset in one instant, twelve times, each
+       one core cycle later against the offer of a lone flit. Each flit must
+       go to link 0, picked before the links stopped, or to link 7, which is
+       never reset, and the trials must pass from link 7 to link 0 in order.
+       A flit on any other link shows that the link stopped in a later pick
+       than link 0 (section 8.1). Links 0 and 7 themselves are not checked in
+       this way. ``LINK_FAULT`` must read 0 at the end.
    * - crc_error
      - One bit flipped in a data flit. The link fault, the domain stall after
        1,024 cycles, ``LINK_STATUS``, ``DOMAIN_STATE``, and writes of 0 and 1
@@ -1106,6 +1144,37 @@ of them together must take less than 40 seconds.
        ``DOMAIN_STATE`` after traffic, a flit repeated on its link (dropped
        and counted), and a flit 32 ahead of a present head, which is dropped
        and counted while the head flit leaves intact (M6).
+
+A second testbench top joins two bridges link to link. Lane K of die A's
+transmitter drives lane K of die B's receiver and back, each lane through the
+lane model above, with random skew, drifting phase, and on every link and
+direction one lane at no skew and early phase and another at 5 words and late
+phase. The sign-off configuration holds the design once in its own bench, so
+this top runs as a second bench, which the coverage and mutant checks run but
+the bench check does not. Its one run is described below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Checks
+   * - two_die
+     - Die B leaves core reset 670 ns after die A, and its transmit and lane
+       resets end one by one after that. Until die B is out of reset, die A's
+       ingress ports must stay not ready and no data flit may leave die A.
+       Every link must then train at both ends. Traffic runs both ways at the
+       full rate, for half of each burst with the egress ports stalling at
+       random, and every flit is checked at the other die's egress against
+       what the sending die's ingress accepted. Between bursts the transmit
+       and lane resets of link 2 are asserted on both dies in one instant,
+       with the link's clocks stopped inside the reset. Both receivers must
+       read untrained during the reset, and the link must train again.
+       ``LINK_FAULT`` must read bit 2 alone on both dies, because the lane
+       resets met trained receivers (section 8.3), and no flit may be lost.
+       The next burst must use link 2 in both directions. After each burst
+       every domain's window credits must be back, and each die's heads must
+       equal the other die's stamps.
 
 The figures from the bench of the sign-off run of 07:14 UTC are given in the
 following table. All twelve runs passed. The bench check of that run still

@@ -18,6 +18,14 @@ synth = "build/kerikeri_ilb/1_synth.v"
 odb   = "build/kerikeri_ilb/$stage.odb"
 gds   = "build/kerikeri_ilb/6_final.gds"
 
+# ---------------------------------------------------------------- benches
+# Two bridges joined link to link. The design's own bench holds one bridge
+# as dut, so this top runs as a second bench, in coverage and mutants only.
+[[extra_bench]]
+top      = "kerikeri_ilb_two_die_tb"
+files    = ["tb/kerikeri_ilb_tb_pkg.sv", "tb/kerikeri_ilb_two_die_tb.sv"]
+plusargs = ["+test=two_die"]
+
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"

@@ -52,6 +52,15 @@ module kerikeri_ilb_tb;
   localparam int  MARK_WORDS      = 32;
   localparam int  TRAIN_LATE      = 40;
 
+  // transmit resets of links 0 to 6 swept across one flit's pick
+  localparam int  COMMON_FIRST    = -6;
+  localparam int  COMMON_LAST     = 5;
+  localparam int  COMMON_SPACING  = 150;
+
+  // transmit reset of link 3 swept across one flit's framing
+  localparam int  FRAMING_FIRST   = 8;
+  localparam int  FRAMING_LAST    = 24;
+
   // traffic and egress ready patterns
   localparam int TRAFFIC_SPLIT  = 0;
   localparam int TRAFFIC_RANDOM = 1;
@@ -313,6 +322,8 @@ module kerikeri_ilb_tb;
   int     noise_streak        [LINKS] = '{default: 0};
   int     release_lane        = -1;
   real    release_mark_ns     = 0.0;
+  longint route_id            = -1;
+  int     route_link          = -1;
 
   function automatic logic [15:0] pop_lane(input int lane);
     lane_word_t word;
@@ -418,6 +429,9 @@ module kerikeri_ilb_tb;
       TYPE_DATA: begin
         id = longint'(flit[63:32]);
         data_flits_sent[link] = data_flits_sent[link] + 1;
+        if (id == route_id) begin
+          route_link = link;
+        end
         if (id == latency_watch_id) begin
           latency_link = link;
           for (int n = 0; n < 4; n++) begin
@@ -1062,13 +1076,14 @@ module kerikeri_ilb_tb;
     $display("[%0.2f ns] drained, %0d flits delivered since the last core reset", $realtime, left);
   endtask
 
-  task automatic expect_clean_status();
+  // status_mask 32'hFF leaves out CRC errors that a realignment counts
+  task automatic expect_clean_status(input logic [31:0] status_mask = 32'hFFFFFFFF);
     expect_register(REG_LINK_TRAINED,    32'hFFFFFFFF, 32'hFF, "LINK_TRAINED");
     expect_register(REG_LINK_FAULT,      32'hFFFFFFFF, 32'h00, "LINK_FAULT");
     expect_register(REG_DOMAIN_STALL,    32'hFFFFFFFF, 32'h00, "DOMAIN_STALL");
     expect_register(REG_PROTOCOL_ERRORS, 32'hFFFFFFFF, 32'h00, "PROTOCOL_ERRORS");
     for (int link = 0; link < LINKS; link++) begin
-      expect_register(REG_LINK_STATUS + 12'(4 * link), 32'hFFFFFFFF, 32'h00000003,
+      expect_register(REG_LINK_STATUS + 12'(4 * link), status_mask, 32'h00000003,
                       $sformatf("LINK_STATUS_%0d", link));
     end
   endtask
@@ -1141,6 +1156,139 @@ module kerikeri_ilb_tb;
   endtask
 
   // ============================================================== runs
+
+  // A lone data flit on link 3 meets a transmit reset that falls one core
+  // cycle later in every trial, each offer at the same tx_data word phase.
+  // The flit is kept in staging and delivered, or it is lost with the link's
+  // fault bit set. The sweep ends at the first trial that sets the fault,
+  // because the flit had left staging by then.
+  task automatic framing_transmit_reset();
+    logic [31:0] fault;
+    int          domain;
+    int          kept;
+    bit          lost;
+    string       outcome;
+    domain = 1;
+    kept = 0;
+    traffic_on = 1'b0;
+    traffic_mode = TRAFFIC_SINGLE;
+    single_domain[0] = domain;
+    reg_write_value(REG_LINK_ENABLE, 32'h08);
+    wait_cycles(300);
+
+    for (int offset = FRAMING_FIRST; offset <= FRAMING_LAST; offset++) begin
+      do begin
+        wait_settled();
+      end while (!frame_locked[3] || frame_word[3] != 0);
+      traffic_on = 1'b1;
+      single_left[0] = 1;
+      wait_cycles(offset);
+      #(core_period_ns * 0.05);
+      tx_rst_n[3] = 1'b0;
+      #40.0;
+      tx_rst_n[3] = 1'b1;
+      wait_trained(4000);
+      wait_cycles(300);
+      reg_read(REG_LINK_FAULT, fault);
+      lost = expected[domain].size() != 0;
+      outcome = lost ? "lost" : "delivered";
+      $display("[%0.2f ns] transmit reset %0d cycles after the offer: flit %s, LINK_FAULT %02h",
+               $realtime, offset, outcome, fault[7:0]);
+      if (lost && !fault[3]) begin
+        fail($sformatf("a transmit reset %0d cycles after the offer lost the flit with LINK_FAULT clear", offset));
+      end
+      if (!lost && !fault[3]) begin
+        kept = kept + 1;
+      end
+      if (fault[3] || lost) begin
+        recover_by_core_reset();
+        reg_write_value(REG_LINK_ENABLE, 32'h08);
+        wait_cycles(300);
+      end
+      if (fault[3]) begin
+        break;
+      end
+    end
+    if (kept == 0 || !fault[3]) begin
+      fail($sformatf("the sweep of link 3 kept %0d flits and ended with LINK_FAULT %02h", kept, fault[7:0]));
+    end
+    reg_write_value(REG_LINK_ENABLE, 32'hFF);
+  endtask
+
+  // transmit resets of links 0 to 6
+  task automatic common_reset(input logic level);
+    for (int link = 0; link < 7; link++) begin
+      tx_rst_n[link] = level;
+    end
+  endtask
+
+  // Links 0 to 6 take a transmit reset in the same instant, at a core
+  // cycle that moves one step per trial against the offer of a lone flit.
+  // Every core side stops at the first core edge after the fall, so the
+  // flit goes to link 0 if it is picked before the links stop, and to
+  // link 7 otherwise. Any other link stopped late.
+  task automatic common_transmit_reset();
+    int  carried [COMMON_FIRST:COMMON_LAST];
+    int  domain;
+    real fall_ns;
+    int  early;
+    int  late;
+    domain = 1;
+    traffic_on = 1'b0;
+    traffic_mode = TRAFFIC_SINGLE;
+    single_domain[0] = domain;
+    reg_write_value(REG_LINK_ENABLE, 32'hFF);
+    wait_cycles(COMMON_SPACING);
+
+    for (int offset = COMMON_FIRST; offset <= COMMON_LAST; offset++) begin
+      route_id = next_flit_id;
+      route_link = -1;
+      wait_settled();
+      if (offset <= 0) begin
+        #(core_period_ns * 0.05);
+        common_reset(1'b0);
+        fall_ns = $realtime;
+        wait_cycles(-offset);
+        #(core_period_ns * 0.25);
+        traffic_on = 1'b1;
+        single_left[0] = 1;
+      end else begin
+        traffic_on = 1'b1;
+        single_left[0] = 1;
+        wait_cycles(offset);
+        #(core_period_ns * 0.3);
+        common_reset(1'b0);
+        fall_ns = $realtime;
+      end
+      #(40.0 - ($realtime - fall_ns));
+      common_reset(1'b1);
+      wait_trained(4000);
+      wait_cycles(COMMON_SPACING);
+      carried[offset] = route_link;
+      $display("[%0.2f ns] links 0 to 6 reset %0d cycles after the offer: flit %0d on link %0d, %0d waiting",
+               $realtime, offset, route_id, route_link, expected[domain].size());
+      if (route_link != 0 && route_link != 7) begin
+        fail($sformatf("flit offered %0d cycles before links 0 to 6 took a transmit reset went to link %0d",
+                       offset, route_link));
+      end
+    end
+
+    // late resets find the flit on link 0, early ones send it to link 7
+    early = COMMON_LAST + 1;
+    late = COMMON_FIRST - 1;
+    for (int offset = COMMON_FIRST; offset <= COMMON_LAST; offset++) begin
+      if (carried[offset] == 7) begin
+        late = offset;
+      end
+      if (carried[offset] == 0 && early > COMMON_LAST) begin
+        early = offset;
+      end
+    end
+    if (early > COMMON_LAST || late < COMMON_FIRST || late > early) begin
+      fail($sformatf("the sweep did not cross the stop cycle in order (last to link 7 at %0d, first to link 0 at %0d)",
+                     late, early));
+    end
+  endtask
 
   // sustained workload and throughput window
   task automatic run_workload();
@@ -1317,6 +1465,13 @@ module kerikeri_ilb_tb;
     wait_cycles(800);
     drain_and_check(2000);
     expect_clean_status();
+
+    framing_transmit_reset();
+    traffic_mode = TRAFFIC_SPLIT;
+    traffic_on = 1'b1;
+    wait_cycles(500);
+    drain_and_check(2000);
+    expect_clean_status(32'hFF);
   endtask
 
   // reset of lane 21 (link 5, lane 1) in traffic
@@ -1371,6 +1526,10 @@ module kerikeri_ilb_tb;
     reg_read(REG_LINK_STATUS + 12'(4 * 6), data);
     $display("LINK_STATUS_6 reads %08h, %0d CRC errors during realignment", data, data[15:8]);
     expect_register(REG_DOMAIN_STALL, 32'hFF, 32'h00, "DOMAIN_STALL");
+
+    common_transmit_reset();
+    drain_and_check(2000);
+    expect_clean_status(32'hFF);
   endtask
 
   // one bit flipped in a data flit, then in a credit-only header
