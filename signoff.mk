@@ -138,10 +138,116 @@ signoff:
 	@echo "signoff: both levels pass or stay open, every report passes"
 
 # ---------------------------------------------------------------- hand-off
-HANDOFF_INPUTS := $(PARTITION_VIEWS) \
-                  $(foreach level,$(PARTITION) $(TOP),$(call final_spef,$(level),$(CORNERS)) \
-                    $(foreach mode,$(MODES),$(BUILD)/$(level)/6_final.$(mode).sdc))
+# The hand-off takes the final databases as they stand and never starts a
+# flow stage, so a missing database stops it with the name of the file.
+# The partition's views are taken as the top was built against them.
+HANDOFF_TOP    := $(BUILD)/$(TOP)
+HANDOFF_PART   := $(BUILD)/$(PARTITION)
+HANDOFF_CHECKS := $(BUILD)/handoff_checks
+HANDOFF_ENV    := LEVEL=$(TOP) BUILD_DIR=$(HANDOFF_TOP) PARTITION_VIEWS=$(HANDOFF_PART)
+
+block_lib = $(HANDOFF_TOP)/$(TOP)$(if $(filter func,$(1)),,_$(1))_$(2).lib
+part_lib  = $(HANDOFF_PART)/$(PARTITION)$(if $(filter func,$(1)),,_$(1))_$(2).lib
+
+BLOCK_LIBS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(call block_lib,$(mode),$(corner))))
+PART_LIBS  := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(call part_lib,$(mode),$(corner))))
+PHY_VIEWS  := $(HANDOFF_TOP)/$(TOP)_phy.v $(HANDOFF_TOP)/$(TOP)_phy_late.lib $(HANDOFF_TOP)/$(TOP)_phy_early.lib
+HANDOFF_REPORTS := $(addprefix $(HANDOFF_CHECKS)/,block_lef.txt block_lef_blocked.txt gds_merge.txt phy_views.txt)
+
+# $(1) files read as they stand, stamped with the scripts that read them
+define handoff_stamp
+	@for file in $(1); do test -s $$file || { echo "handoff: $$file is missing or empty (make signoff builds it)"; exit 1; }; done
+	@sha256sum $(1) $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# ---------------------------------------------------------------- block abstract
+# The abstract is written with every used layer blocked, and the reserved
+# M6 tracks over the partitions are then cut out where the merged GDS shows
+# no metal of the block.
+$(HANDOFF_TOP)/block_lef.sum: $(FLOW_LIB) flow/lib/block_views.tcl flow/$(TOP)/setup.tcl FORCE
+	$(call handoff_stamp,$(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/6_final.gds $(HANDOFF_PART)/$(PARTITION).lef)
+
+$(HANDOFF_TOP)/$(TOP).lef: $(HANDOFF_TOP)/block_lef.sum scripts/handoff/open_reserved_tracks.py \
+    scripts/handoff/layout_text.py scripts/check_reserved_tracks.py
+	@mkdir -p $(@D)/logs
+	$(HANDOFF_ENV) VIEW=lef LEF_FILE=$(@D)/$(TOP).blocked.lef $(OPENROAD) -log $(@D)/logs/view_lef.log flow/lib/block_views.tcl
+	scripts/check_log.sh $(@D)/logs/view_lef.log
+	$(PYTHON_EXE) scripts/handoff/open_reserved_tracks.py --top $(TOP) --lef $(@D)/$(TOP).blocked.lef \
+	  --gds $(@D)/6_final.gds --output $@
+
+# ---------------------------------------------------------------- block timing views
+# One corner and mode per session, as for the partition. The view's clock
+# insertion is then put together with the partition's own trees.
+$(HANDOFF_TOP)/block_lib.sum: $(FLOW_LIB) flow/lib/block_views.tcl flow/$(TOP)/setup.tcl FORCE
+	$(call handoff_stamp,$(HANDOFF_TOP)/6_final.odb $(PART_LIBS))
+
+# $(1) mode, $(2) corner
+define block_view
+$(call block_lib,$(1),$(2)): $(HANDOFF_TOP)/block_lib.sum $(HANDOFF_TOP)/6_final_$(2).spef $(HANDOFF_TOP)/6_final.$(1).sdc \
+    scripts/handoff/clock_insertion.py scripts/handoff/liberty_text.py
+	@mkdir -p $$(@D)/logs
+	$(HANDOFF_ENV) VIEW=$(2) MODE=$(1) $(OPENROAD) -log $$(@D)/logs/view_$(1)_$(2).log flow/lib/block_views.tcl
+	scripts/check_log.sh $$(@D)/logs/view_$(1)_$(2).log
+	python3 scripts/handoff/clock_insertion.py --model $$(basename $$@).model.lib --sinks $$(basename $$@).sinks \
+	  --partition-lib $(call part_lib,$(1),$(2)) --output $$@ --summary $$(basename $$@).insertion
+endef
+
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call block_view,$(mode),$(corner)))))
+
+# ---------------------------------------------------------------- pins and PHY views
+$(HANDOFF_TOP)/$(TOP).pins.tsv: $(HANDOFF_TOP)/6_final.def scripts/handoff/pin_order.py scripts/handoff/layout_text.py
+	python3 scripts/handoff/pin_order.py --top $(TOP) --def $< --partition-lef $(HANDOFF_PART)/$(PARTITION).lef --output $@
+
+$(PHY_VIEWS) &: $(HANDOFF_TOP)/$(TOP).pins.tsv $(HANDOFF_TOP)/6_final.func.sdc scripts/handoff/phy_views.py
+	python3 scripts/handoff/phy_views.py --top $(TOP) --pins $< --sdc $(HANDOFF_TOP)/6_final.func.sdc \
+	  --verilog $(word 1,$(PHY_VIEWS)) --late $(word 2,$(PHY_VIEWS)) --early $(word 3,$(PHY_VIEWS))
+
+# ---------------------------------------------------------------- checks
+# A failing check leaves its report and lets the other views be built.
+# handoff.py reads every verdict and fails the hand-off on any miss, or on
+# a report that a crashed check never wrote.
+$(HANDOFF_CHECKS)/block_lef.txt: $(HANDOFF_TOP)/$(TOP).lef $(HANDOFF_TOP)/6_final.def scripts/check_block_lef.py
+	@mkdir -p $(@D)
+	@rm -f $@
+	-python3 scripts/check_block_lef.py --top $(TOP) --lef $< --def $(HANDOFF_TOP)/6_final.def \
+	  --partition-lef $(HANDOFF_PART)/$(PARTITION).lef --output $@
+
+# The same check on the abstract before the tracks are cut out must fail.
+$(HANDOFF_CHECKS)/block_lef_blocked.txt: $(HANDOFF_TOP)/$(TOP).lef $(HANDOFF_TOP)/6_final.def scripts/check_block_lef.py
+	@mkdir -p $(@D)
+	@rm -f $@
+	-python3 scripts/check_block_lef.py --top $(TOP) --lef $(HANDOFF_TOP)/$(TOP).blocked.lef \
+	  --def $(HANDOFF_TOP)/6_final.def --partition-lef $(HANDOFF_PART)/$(PARTITION).lef --output $@ > /dev/null
+	@tail -n 1 $@
+
+.PHONY: check-block-lef-fails
+check-block-lef-fails: $(HANDOFF_CHECKS)/block_lef_blocked.txt
+	@test "$$(tail -n 1 $<)" = "BLOCK_LEF FAIL" || { echo "check_block_lef: the fully blocked abstract did not fail"; exit 1; }
+
+$(HANDOFF_CHECKS)/gds_merge.txt: $(HANDOFF_TOP)/6_final.gds $(HANDOFF_PART)/6_final.gds scripts/handoff/check_gds.py
+	@mkdir -p $(@D)
+	@rm -f $@
+	-$(PYTHON_EXE) scripts/handoff/check_gds.py --top $(TOP)=$(HANDOFF_TOP)/6_final.gds \
+	  --partition $(PARTITION)=$(HANDOFF_PART)/6_final.gds --abstract-only fakeregfile_128x64 --output $@
+
+$(HANDOFF_CHECKS)/phy_views.txt: $(PHY_VIEWS) $(call block_lib,func,TT) scripts/handoff/check_phy_views.py
+	@mkdir -p $(@D)
+	@rm -f $@
+	-python3 scripts/handoff/check_phy_views.py --top $(TOP) --verilog $(word 1,$(PHY_VIEWS)) \
+	  --late $(word 2,$(PHY_VIEWS)) --early $(word 3,$(PHY_VIEWS)) --block-lib $(call block_lib,func,TT) \
+	  --sdc $(HANDOFF_TOP)/6_final.func.sdc --work $(@D)/phy_views --output $@
+
+# ---------------------------------------------------------------- collection
+# Every session on the top loads its whole database, so the inputs are
+# built one after another even under make -j.
+HANDOFF_INPUTS := $(foreach level,$(PARTITION) $(TOP),$(call final_spef,$(level),$(CORNERS)) \
+                    $(foreach mode,$(MODES),$(BUILD)/$(level)/6_final.$(mode).sdc)) \
+                  $(HANDOFF_TOP)/$(TOP).lef $(BLOCK_LIBS) $(HANDOFF_TOP)/$(TOP).pins.tsv $(PHY_VIEWS) \
+                  $(HANDOFF_REPORTS) check-block-lef-fails
+
+.NOTPARALLEL: handoff
 
 handoff: $(HANDOFF_INPUTS)
-	python3 scripts/handoff.py --build $(BUILD) --output $(HANDOFF) --partition $(PARTITION) --top $(TOP) \
-	  --corners $(CORNERS) --modes $(MODES)
+	python3 scripts/handoff.py --build $(BUILD) --output $(HANDOFF) --checks $(HANDOFF_CHECKS) \
+	  --partition $(PARTITION) --top $(TOP) --corners $(CORNERS) --modes $(MODES)

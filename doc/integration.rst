@@ -93,27 +93,37 @@ GDS files for metal on the reserved tracks.
 6 PHY-facing pins
 =================
 
-The lanes are on the south edge in lane order, lane 0 at the west. Each link's
-pins are grouped under its partition, and the groups run from west to east as
-shown below for link L.
+The lane pins are on the south edge on M5, straight below the matching pins
+of their partition, with a pitch of 96 nm inside a group. Links run from west
+to east, link 0 at the west, and lane K belongs to link K/4. Each link's pins
+form the five groups below, in the same place under every partition. The
+offset is measured from the partition's west edge, which lies at 8.64 +
+150.336 L um for link L (run T10).
 
-======= ================================================================
-Order   Pins
-======= ================================================================
-1       lane 4L: ``rx_data``, ``rx_clk``, ``rx_rst_n``, ``tx_data``
-2       lane 4L+1: the same group
-3       ``tx_clk_L``, ``tx_rst_n_L``
-4       lane 4L+2: the same group
-5       lane 4L+3: the same group
-======= ================================================================
+===== ======================================== ========== ======
+Order Pins                                     Offset um  Pins
+===== ======================================== ========== ======
+1     lane 4L                                  30.876     34
+2     lane 4L+1                                63.996     34
+3     ``tx_clk_L``, then ``tx_rst_n_L``        70.140     2
+4     lane 4L+2                                73.308     34
+5     lane 4L+3                                106.428    34
+===== ======================================== ========== ======
 
-The pin coordinates are fixed by the floorplan script and can be read from
-the top's DEF and GDS. Black-box views of the whole block for the PHY side (a
-Verilog module with its ports only, a LEF abstract and Liberty timing views)
-are not built yet (section 8). The PHY must launch ``rx_data_K`` between 50
-and 400 ps after the edge of ``rx_clk_K`` at the block's pin, and it captures
-``tx_data_K``, which is valid 400 ps before the next edge of ``tx_clk_L`` at
-the pin.
+Within the groups of lanes 4L and 4L+1 the order from west to east is
+``rx_clk``, the 16 ``tx_data`` bits, ``rx_rst_n`` and the 16 ``rx_data``
+bits. Both buses run in the order 9 down to 1, then 15 down to 10, then 0,
+which is the descending order of the bit numbers read as text. In the groups
+of lanes 4L+2 and 4L+3 the pin placer interleaved the ``tx_data`` and
+``rx_data`` bits by wire length, with ``rx_rst_n`` inside the group and
+``rx_clk`` at its east end, and their bit order follows no rule. The
+hand-off's pin table (section 8.1) gives every lane pin with its partition, x
+position and layer, and it is the reference for the die's PHY wiring.
+
+The PHY must launch ``rx_data_K`` between 50 and 400 ps after the edge of
+``rx_clk_K`` at the block's pin, and it captures ``tx_data_K``, which is
+valid 400 ps before the next edge of ``tx_clk_L`` at the pin. The hand-off's
+PHY views (section 8.4) carry these budgets.
 
 The lane-to-lane skew within a link must stay within ``DESKEW_DEPTH - 1``
 words, which is 5 ns at the built depth of 6. The PHY and die-to-die latency is
@@ -140,29 +150,172 @@ the top, which misses the top's 1.4% share; the partition's own drop is 0.40%
 8 Hand-off
 ==========
 
-The hand-off is built from a clean checkout by ``make handoff``, which
-collects the views below into ``build/handoff`` with a manifest of their
-checksums.
+The hand-off views are built by ``make handoff`` from the final databases of
+both levels as they stand, and the target never starts a flow stage. A
+missing database or partition view stops it with the name of the file, and
+``make signoff`` builds them. The views are collected in ``build/handoff``
+with ``MANIFEST.txt``, which gives the SHA-256 checksum of every file and of
+the two databases behind them, the clock insertion of every block timing view
+and the verdict of every check. No view is committed. The figures in this
+section are from the hand-off of runs P5 and T10.
 
-============ ============================================ ======================
-View         Contents                                     Corners and modes
-============ ============================================ ======================
-GDS          ``kerikeri_ilb`` with the partitions and     none
-             SRAMs merged, and ``ilb_link``
-LEF          abstract of ``ilb_link``                     none
-Liberty      timing views of ``ilb_link``                 SS, TT and FF, one
-                                                          view per corner and
-                                                          mode
-netlist      final Verilog of both levels, with and       none
-             without supply pins
-SPEF         parasitics of both levels                    SS, TT and FF
-SDC          constraints of both levels, as written and   ``func`` and ``shift``
-             resolved on the final layout
-============ ============================================ ======================
+8.1 Views
+---------
 
-The SRAM macro views are the PDK's own and are not part of the hand-off. An
-abstract and timing views of ``kerikeri_ilb`` itself, and a black-box model
-for the PHY side, are not built yet. ASAP7 has one set of extraction rules,
-so the three SPEF files of a level carry the same parasitics. The block is
+The views are listed below by folder. C stands for the corners SS, TT and FF.
+
+================ ================================== ==========================================
+Folder           Files                              Contents
+================ ================================== ==========================================
+``ilb_link``     ``ilb_link.gds``                   layout with the kit cells merged
+\                ``ilb_link.lef``                   abstract, every used layer blocked, the
+                                                    reserved M6 tracks included
+\                ``ilb_link_C.lib``,                timing views, one per corner and mode
+                 ``ilb_link_shift_C.lib``
+\                ``ilb_link.v``, ``ilb_link.pwr.v`` final netlist without and with supply pins
+\                ``ilb_link_C.spef``                parasitics
+\                ``ilb_link.func.sdc``,             constraints resolved on the final layout
+                 ``ilb_link.shift.sdc``
+``kerikeri_ilb`` ``kerikeri_ilb.gds``               layout with the partitions and kit cells
+                                                    merged, SRAM cells empty (section 8.2)
+\                ``kerikeri_ilb.lef``               abstract, every used layer blocked except
+                                                    the reserved M6 tracks over the partitions
+\                ``kerikeri_ilb_C.lib``,            timing views with the clock insertion
+                 ``kerikeri_ilb_shift_C.lib``       through both levels (section 8.3)
+\                netlists, SPEF and SDC             as for ``ilb_link``
+\                ``kerikeri_ilb.pins.tsv``          lane pin order (section 6)
+``phy``          ``kerikeri_ilb_phy.v``             one black box per link (section 8.4)
+\                ``kerikeri_ilb_phy_late.lib``,     interface timing of the PHY side
+                 ``kerikeri_ilb_phy_early.lib``
+``checks``       one report per check               section 8.5
+================ ================================== ==========================================
+
+ASAP7 has one set of extraction rules, so the three SPEF files of a level
+carry the same parasitics and only the Liberty differs between corners. The
+SRAM macro's LEF and Liberty are the PDK's own and are not part of the
+hand-off. The constraints as written in ``constraints/`` measure their port
+budgets through a file of the sign-off tool and are not handed off. The
+resolved files hold SDC commands only, with every loop expanded, and the
+budgets of the fabric, register and scan ports keep the register pin that
+they count from as ``-reference_pin``.
+
+8.2 Layout and abstract
+-----------------------
+
+The block's GDS contains the eight partition copies and every standard cell.
+The SRAM cell ``fakeregfile_128x64`` is placed eight times without layout,
+because the PDK provides the macro as an abstract only, and the die's GDS
+must supply it. In the GDS of run T10, 103 standard cells hold every shape
+twice, because the merge reads the PDK's cells once more with the partition's
+GDS. The copies lie exactly on each other, and the check of section 8.5 lists
+this as a miss until the merge is corrected.
+
+The block's abstract blocks every layer that the block uses over its whole
+extent, with one exception on M6. Over each partition instance, every
+reserved track (section 5) is left open as a band of 96 nm centred on the
+track, which is the 32 nm wire and 32 nm of spacing on each side, wherever the
+merged GDS shows no M6 metal of the block in that band. In run T10 all 376
+reserved tracks over each of the eight instances are open. The channels
+between the partitions stay blocked. The top's M6 grid straps cross 56 to 70
+of the 376 reserved positions in each channel, and 300 positions are free in
+all seven channels, so a die-level bus on a reserved track cannot yet run
+along the whole row on M6.
+
+8.3 Timing views
+----------------
+
+Each timing view of the block is written in a session of its own, with only
+its corner loaded, from the block's netlist and SPEF, the partition's view of
+the same corner and mode, and the block's resolved SDC without its driving
+cells. A driving cell would be counted into every arc, and the die's own
+drivers would then be counted twice. The arcs include the clock insertion, as
+in a propagated analysis. Each clock pin also carries its insertion as
+``min_clock_tree_path`` and ``max_clock_tree_path``, taken through both
+levels to every register, the partitions' own trees included. The die's clock
+tree balances the ``core_clk`` pin against the figures below, and an analysis
+with ideal clocks takes the insertion back out of the arcs.
+
+======= ============================ ============================
+Corner  ``core_clk`` insertion, rise ``core_clk`` insertion, fall
+======= ============================ ============================
+SS      583.4 to 1,148.4 ps          644.8 to 1,241.2 ps
+TT      436.1 to 947.1 ps            464.3 to 1,055.3 ps
+FF      349.7 to 838.4 ps            365.5 to 946.8 ps
+======= ============================ ============================
+
+The earliest register is one of the selector's, and the latest insertion ends
+inside ``u_link_3``. The shift views give the ``scan_clk`` insertion in the
+same way. The lane and link clocks reach only partition registers, with an
+insertion of 83 to 117 ps (rise) at SS. Every input is timed from an ideal
+transition at its pin, and every output arc is tabulated against its load.
+
+The SRAM has a typical view only, so a figure that rests on it is exact at TT
+alone, and the manifest marks it as an estimate at SS and FF. A port arc rests
+on the SRAM when it starts or ends at one, and an insertion when its earliest
+or latest register is an SRAM clock pin. In the views of run T10 no port arc
+starts or ends at an SRAM and no insertion ends at one, so the manifest marks
+no estimate.
+
+8.4 PHY views
+-------------
+
+The PHY side of each link is given as the block assumes it. The Verilog black
+box ``kerikeri_ilb_phy_L`` has the ports listed below, with the names of the
+block's lane ports of link L, so that it connects to the block by name.
+
+==================== ====== ===============================================
+Port                 Dir    Timing in the interface model
+==================== ====== ===============================================
+``rx_clk_K``         out    clock source, one per lane
+``rx_rst_n_K``       out    none, asynchronous
+``rx_data_K[15:0]``  out    launched on ``rx_clk_K``, 400 ps in the late
+                            model and 50 ps in the early model
+``tx_clk_L``         out    clock source of the link
+``tx_rst_n_L``       out    none, asynchronous
+``tx_data_K[15:0]``  in     setup 400 ps and hold 0 ps to ``tx_clk_L``,
+                            4 fF of input capacitance
+==================== ====== ===============================================
+
+A Liberty arc carries one delay, so the interface model comes as two
+libraries with the same cells. The late library must be read as the maximum
+and the early library as the minimum library of one corner (for example
+``read_liberty -max`` and ``read_liberty -min``). The die's SDC creates each
+clock on the PHY instance's clock pin at 1.0 GHz. The output transitions are
+ideal, because the PHY's drivers are not known to the block. Both views are
+written by ``scripts/handoff/phy_views.py`` from the pin table and the
+block's resolved functional SDC, so they follow the constraints that the
+block is built to.
+
+8.5 Checks
+----------
+
+``make handoff`` runs the checks below. A failing check leaves its report in
+``checks`` and lets the other views be built, and the target then fails with
+every miss listed in the manifest.
+
+================ ==================================== ====================================== =============
+Check            Fails on                             Script                                 Run T10
+================ ==================================== ====================================== =============
+``block_lef``    a reserved M6 track over a partition ``scripts/check_block_lef.py``         pass
+                 blocked by an obstruction or pin
+``block_lef``,   the abstract before the tracks are   the same                               fails, as it
+fully blocked    cut out passing the check                                                   must
+``gds_merge``    an empty cell other than the SRAM,   ``scripts/handoff/check_gds.py``       miss, 103
+                 a partition cell that differs from                                          cells doubled
+                 its own GDS, a cell read twice
+``phy_views``    a lane bit whose budget through the  ``scripts/handoff/check_phy_views.py`` pass
+                 PHY views and the block's TT view
+                 differs from the resolved SDC
+SDC and netlists a statement that is not SDC, a tool  ``scripts/handoff.py``                 pass
+                 file, a lost reference pin, supply
+                 ports missing or present
+================ ==================================== ====================================== =============
+
+The target ``check-block-lef-fails``, which ``make handoff`` also runs,
+passes only when the abstract check fails on the fully blocked abstract. On
+runs P5 and T10 with three threads, ``make handoff`` took about 20 minutes,
+most of it in the sessions on the top's database. Each of the six timing
+views took about 2 minutes and each resolved SDC file 1 to 1.5 minutes. The
+block is
 not signed off until every level has a SIGNOFF PASS, and the README says
 which figures have been measured.

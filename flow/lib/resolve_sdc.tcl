@@ -19,7 +19,10 @@ read_spef $build_dir/6_final_SS.spef
 # ---------------------------------------------------------------- constraints
 # The constraint files are Tcl and measure port budgets on the clock tree
 # through the sign-off helper, so they are read on the final layout and
-# written back with every loop and reference pin resolved.
+# written back with every loop and reference pin resolved. The helper picks
+# a reference pin only on a built tree, and the budgets otherwise count from
+# the clock port.
+set ::clock_tree_built 1
 read_constraints $mode
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $build_dir/6_final.$mode.sdc
