@@ -275,3 +275,45 @@ the 2,596 slew misses.
 - Strengthen the path from the M7 straps to the partitions' M6 supply pins
   (and the SRAMs'), where most of the top's 6.2% drop lies, and trace it
   before the next full run.
+
+11 IR drop traced
+=================
+
+``scripts/reports/ir_trace.py`` follows the worst node of each rail back to
+its nearest source point through sign-off S2's own resistor currents
+(``ir/NET.current.csv``), with each resistor's value from the layer
+resistances that sign-off set and the drawn widths of the final DEF. Its
+path sums land 1.39 mV under sign-off's figure on VDD and 0.04 mV under on
+VSS. The per-layer drop along each path is given below.
+
+=============================== ============== ==============
+Layer                           VDD, mV        VSS, mV
+=============================== ============== ==============
+M4 and V4 (SRAM pin)            --             2.8
+M5 and V5 (SRAM straps)         --             2.1
+M6 (partition pin or strap)     23.8           5.9
+V6                              0.6            0.3
+M7                              2.6            3.6
+V7                              0.0            0.1
+M8                              15.2           2.2
+V8 and M9                       0.0            23.4
+**path sum**                    **42.3**       **40.3**
+**sign-off**                    **43.7**       **40.3**
+=============================== ============== ==============
+
+On VDD (``u_link_7``) 56% of the drop lies on the partition's own 32 nm M6
+supply pin, over the 3.5 um between the top's via and the pin's centre,
+where sign-off draws the partition's current, and 36% on the 1.6 um M8
+strap over the 18.9 um to the nearest bump. The vias carry under 0.1 mV.
+On VSS (the bank 1 SRAM of ``u_resequencer_1``) 58% lies on one M9 strap:
+the extra VSS bump over the SRAM group sits north of the VSS M8 strap and
+meets the grid only through the strap's north end, 17 um away.
+
+The fixes that follow, none of them solved yet: an M7 pair over each
+partition at its pin centres in the partition's macro grid (the pin run
+goes, about 20 mV left at ``u_link_7``); M8 straps of 6.4 um instead of
+1.6 um at the same pitch (about 7 mV, 1.0%, with the first); and the VSS
+bump over each SRAM group moved over its M8 strap (about 18 mV at that
+SRAM). Each needs a sign-off IR run on both rails, then DRC and LVS.
+Sign-off puts 10.5 to 10.7 mW on each SRAM, twice the 5 mW that the
+specification's estimate assumed, which doubles the SRAM paths' currents.
