@@ -211,3 +211,116 @@ The cases of the second review are listed in the following table.
        cycles and random skew up to 5 words, which measured 2000 flits in
        and 1998 out per 1,000 cycles. Depth 12 is covered by the derivation
        only.
+
+The top's ``core_clk`` structure was changed for run T12 (the top's
+registers hung on the spine's last buffers, *Kerikeri-ILB Specification*,
+section 10.1), and the changed plan was reviewed against the requirements
+alone. Its findings are listed in the following table. They were not shown
+with failing cases, so the last column names the measurement that settles
+each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Action
+     - Covered by
+   * - K1
+     - The insertion budget's segments did not add up to its total, and the
+       three changes it names leave about 607 ps, over 600 ps, unless the
+       segments between the spine's levels also shrink.
+     - High
+     - Budget table corrected to the measured chain (825 ps in T10) and the
+       wire figures marked as estimates to be measured.
+     - spine trace of run T12 (``scripts/reports/spine_trace.tcl``) and the
+       clock report on its routed database
+   * - K2
+     - Top registers balanced to the partitions' mean sit near 570 ps, which
+       leaves little of the fabric outputs' cycle if their budget counted from
+       the clock port.
+     - High
+     - None needed: the port budgets count from the layout's mean clock
+       arrival (section 10.3), so port skew, not insertion, binds them.
+     - port_skew of sign-off on run T12
+   * - K3
+     - The SRAM clock tap was ambiguous: at a spine leaf it would be 300 ps
+       early, at a local leaf one buffer is less than the macro's 50 ps of
+       hold at FF.
+     - High
+     - The tap is the net one buffer above the leaf of the nearest flop of the
+       macro's own resequencer. Hold at the macro's inputs is repaired at
+       both corners.
+     - sign-off slack at SS and FF on run T12 (the macro's view is typical
+       only, so its figures are estimates)
+   * - K4
+     - In ``shift`` the top's registers see the mux, spine and delay buffers
+       while each partition sees its own mux, so chain hops between the two
+       can miss hold.
+     - High
+     - Lockup latches at every hop between trees, and hold repair in
+       ``shift`` (planned).
+     - flat timing in ``shift`` at SS and FF, and the scan shift simulation,
+       on run T12
+   * - K5
+     - The west branch's detour in T10 was not explained, and double-width
+       nets need a clear corridor.
+     - High
+     - The spine is never buffered again, and the routing stage prints how
+       far each spine net's guides stray from its pins.
+     - spine lines of run T12's routing log and the spine trace
+   * - K6
+     - Without repair, the spine's long nets may break the slew limit where
+       no repair may act.
+     - Medium
+     - Slew on the spine is read from sign-off; a repeater of the spine's own
+       is the remedy.
+     - sign-off electrical on run T12
+   * - K7
+     - The partition's 280 ps tree in the budget rests on no run.
+     - Medium
+     - Partition tree with fewer, stronger levels (planned).
+     - planned: a partition run with its own clock report
+   * - K8
+     - No skew budget for paths between regions, with about 470 ps unshared
+       on each side of the spine root (about 47 ps at 5% OCV).
+     - Medium
+     - Regions are balanced to one mean, and the clock report gives their
+       spread.
+     - clock report (hierarchy skew) and flat timing on run T12
+   * - K9
+     - The balance is made at SS. Cell-delay buffers and wire-heavy trees
+       scale differently to FF, which can turn into hold misses there.
+     - Medium
+     - Hold is repaired at both corners after the balance.
+     - clock report at FF and sign-off hold at FF on run T12
+   * - K10
+     - Each last spine buffer drives two partitions' pins, whose leaf wires
+       differ unless the pin sits on the partition's centreline.
+     - Medium
+     - The buffer sits midway between the two pins. Routed in T10, the two
+       pins of one buffer still differed by up to 7.8 ps (``u_link_4`` and
+       ``u_link_5``).
+     - spine trace of run T12 (arrival at all eight pins)
+   * - K11
+     - A 150 ps lane tree against a 50 ps minimum input delay needs hold
+       delay on every receive bit.
+     - Medium
+     - As R10: the delay sits next to the pins inside the partition.
+     - flat timing hold at FF on every ``rx_data`` input
+   * - K12
+     - The AO21x2 used as the clock mux distorts the duty cycle and needs case
+       analysis in each mode.
+     - Low
+     - Case analysis on ``scan_mode`` in both modes' constraints; minimum
+       pulse width is checked by sign-off.
+     - sign-off clocks and slack on run T12
+   * - K13
+     - Clock gates, the clock cells' threshold voltage and IR drop are not in
+       the budget.
+     - Low
+     - The top has no clock gate; the clock cells are LVT; the drop is judged
+       by sign-off.
+     - sign-off ir and the SLVT share on run T12

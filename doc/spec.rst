@@ -948,22 +948,51 @@ logic, each wire segment has a full cycle.
 ----------------
 
 The ``core_clk`` port is at the centre of the north edge. Behind the scan
-clock mux the clock splits in two. A spine, an H-tree of three levels of
-BUFx12f just north of the partition row, feeds the eight partition
-``core_clk`` pins, and each of its last buffers drives two pins. The top's
-registers hang on a root of their own, from which the tree builder makes
-their tree. The SRAM clock pins hang one buffer above the leaf nearest each
-macro, because the macro's inputs need about 50 ps of hold. A partition pin
-is reached early by the partition's own insertion delay, as its timing view
-gives it (the mean of its early and late paths). Delay buffers in front of
-the register root bring the mean arrival at the top's registers to the mean
-arrival at the partitions' registers, so that skew across the hierarchy
-stays within 100 ps. Insertion is to stay within 600 ps.
+clock mux the clock enters a spine, an H-tree of three levels of BUFx12f just
+north of the partition row. Each of its four last buffers drives two partition
+``core_clk`` pins and the root of one register region, which holds the top's
+registers nearest that buffer, so that each local tree is short and starts
+where its two partitions' clock starts. The spine's nets are routed at double
+width and spacing and are never buffered or resized by repair. The SRAM clock
+pins hang one buffer above the leaf nearest each macro, because the macro's
+inputs need about 50 ps of hold.
 
-At SS a BUFx12f costs 45 to 70 ps and 150 um of clock wire about 15 ps, and
-the partition's own tree takes 285 to 359 ps (its view at SS). The
-partitions' registers therefore sit at about 735 ps at SS with the spine,
-above the 600 ps target (runs T5 to T7).
+A partition pin is reached early by the partition's own insertion delay, as
+its timing view gives it (the mean of its early and late paths). Delay buffers
+in front of each region root bring the mean arrival at its registers to the
+mean arrival at its two partitions' registers, so that skew across the
+hierarchy stays within 100 ps. Insertion is to stay within 600 ps at every
+register.
+
+The insertion budget at SS, with the sign-off derates, is given below against
+the chain to ``u_link_4`` measured on the routed run T10 (the east half,
+which its spine detour did not touch). The T10 segments include the repair
+buffers then on the spine. The budget's wire figures are estimates for single
+double-width wires, which run T12 measures.
+
+======================================== ============= ==========
+Segment                                  Run T10       Budget
+======================================== ============= ==========
+``core_clk`` port to the mux output      71 ps         35 ps
+mux to the spine root                    17 ps         20 ps
+spine root buffer                        44 ps         45 ps
+root to first level, about 300 um        180 ps        70 ps
+first-level buffer                       40 ps         40 ps
+first to second level, about 150 um      61 ps         25 ps
+second-level buffer and leaf wire        68 ps         55 ps
+partition pin to its registers           280 to 345 ps 280 ps
+**total to the latest register**         **825 ps**    **570 ps**
+======================================== ============= ==========
+
+The budget leaves 30 ps of margin under 600 ps only with three changes. The
+spine's long nets must stay single wires at double width (run T10 split them
+with four repair buffers, which cost about 110 ps on the east half and,
+through a detour, 380 ps on the west half). The mux must cost half of what
+the AO21x2 costs, either by a stronger cell or by leaving the partitions'
+path, since each partition selects ``scan_clk`` behind its own mux in
+``shift``. The partition's own tree must lose about 65 ps at its latest
+register, with fewer and stronger levels. Run T12 makes the first change
+only.
 
 Each ``rx_clk_K`` and ``tx_clk_L`` port sits beside its partition's pins and
 feeds a small tree inside the partition, which must stay within 350 ps of

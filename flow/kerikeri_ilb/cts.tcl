@@ -52,6 +52,14 @@ if {[llength $lane_buffers]} {
 puts "cts: [llength [lsort -unique $lane_buffers]] port buffers taken off the lane nets"
 set_dont_touch [get_nets {rx_data_* tx_data_* rx_clk_* tx_clk_* rx_rst_n_* tx_rst_n_*}]
 
+# ---------------------------------------------------------------- tie cells
+# Synthesis gives one tie cell to every constant of the top, so one TIEHI
+# tied nine reset synchronizers across the die (21.5 ns of slew, run T10).
+# Each load gets a tie of its own beside it.
+repair_tie_fanout -separation 1.0 [lindex $tie_high 0]/[lindex $tie_high 1]
+repair_tie_fanout -separation 1.0 [lindex $tie_low 0]/[lindex $tie_low 1]
+detailed_placement
+
 # ---------------------------------------------------------------- clock mux
 # The core_clk mux maps to an AO21x1, whose 160 ps output slew costs every
 # branch of the tree. It is sized up before the tree is built.
@@ -124,7 +132,7 @@ proc spine_branch {node child} {
 # Leaves in x order, paired up level by level. The last level drives two
 # partition pins directly.
 proc spine_build {leaves} {
-  global spine_y
+  global spine_y spine_leaves
   if {[llength $leaves] == 2} {
     lassign [lindex $leaves 0] west_x west_pin
     lassign [lindex $leaves 1] east_x east_pin
@@ -132,6 +140,8 @@ proc spine_build {leaves} {
     set net [spine_net $node]
     $west_pin connect $net
     $east_pin connect $net
+    lappend spine_leaves [list [expr {($west_x + $east_x) / 2}] $node \
+      [[$west_pin getInst] getName] [[$east_pin getInst] getName]]
     return $node
   }
   set half [expr {[llength $leaves] / 2}]
@@ -162,35 +172,90 @@ foreach leaf $leaves {
   [lindex $leaf 1] disconnect
 }
 set spine_y [expr {$row_top + 4.32}]
+set spine_leaves {}
 set spine_root [spine_build [lsort -real -index 0 $leaves]]
 [$spine_root findITerm A] connect $clock_net
 puts "cts: core_clk spine of $spine_count buffers to $partition_count partition pins at y $spine_y um"
 
-# The top's registers hang on a root of their own, whose delay is matched
-# to the partitions after the tree is built.
-set register_root [odb::dbInst_create $block $spine_master core_clk_register_root]
-set register_net  [odb::dbNet_create $block core_clock_registers]
-$register_net setSigType CLOCK
-[$register_root findITerm Y] connect $register_net
-set mux_location {}
-foreach iterm [$clock_net getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set mux_location [[$iterm getInst] getLocation]
-    continue
-  }
-  if {[$iterm getInst] eq $spine_root} {
-    continue
-  }
-  $iterm disconnect
-  $iterm connect $register_net
+# ---------------------------------------------------------------- spine protection
+# The spine keeps double width and spacing and is never buffered again. In
+# run T10 a repair buffer split a west branch, whose net then detoured
+# through the channels (80 fF where 15 fF was estimated, 379 ps).
+create_ndr -name core_clk_spine -spacing {*2} -width {*2}
+foreach net $spine_nets {
+  assign_ndr -ndr core_clk_spine -net [$net getName]
 }
-[$register_root findITerm A] connect $clock_net
-$register_root setLocation {*}$mux_location
-$register_root setPlacementStatus PLACED
 
-# Trees are built from the register root, reg_clk and every clock gate
+# ---------------------------------------------------------------- register regions
+# The top's registers hang on the spine leaf nearest them, each leaf through
+# a root of its own, so that every local tree is short and starts where its
+# two partitions' clock starts. In run T10 they hung on one root at the
+# clock mux, and their tree spread 360 ps across the strip.
+set region_roots {}
+set region_nets  {}
+set region_x     {}
+set index 0
+foreach leaf [lsort -real -index 0 $spine_leaves] {
+  lassign $leaf x node
+  set root [odb::dbInst_create $block $spine_master core_clk_region_root_$index]
+  set net  [odb::dbNet_create $block core_clock_region_$index]
+  $net setSigType CLOCK
+  [$root findITerm Y] connect $net
+  [$root findITerm A] connect [[$node findITerm Y] getNet]
+  $root setLocation [lindex [$node getLocation] 0] [um_to_dbu [expr {$spine_y + 2.16}]]
+  $root setPlacementStatus PLACED
+  lappend region_roots $root
+  lappend region_nets  $net
+  lappend region_x     $x
+  incr index
+}
+
+proc nearest_region {x} {
+  global region_x
+  set best 0
+  for {set index 1} {$index < [llength $region_x]} {incr index} {
+    if {abs([lindex $region_x $index] - $x) < abs([lindex $region_x $best] - $x)} {
+      set best $index
+    }
+  }
+  return $best
+}
+
+proc inst_x {inst} {
+  set box [$inst getBBox]
+  return [dbu_to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+set region_sinks [lrepeat [llength $region_nets] 0]
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isOutputSignal] || [$iterm getInst] eq $spine_root} {
+    continue
+  }
+  set region [nearest_region [inst_x [$iterm getInst]]]
+  $iterm disconnect
+  $iterm connect [lindex $region_nets $region]
+  lset region_sinks $region [expr {[lindex $region_sinks $region] + 1}]
+}
+puts "cts: top registers on [llength $region_nets] spine leaves, sinks $region_sinks"
+
+# Supplies are connected first, since global_connect passes over cells
+# that are marked untouchable.
+global_connect
+foreach net $spine_nets {
+  $net setDoNotTouch 1
+}
+foreach inst [$block getInsts] {
+  if {[string match core_clk_spine_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# Trees are built from the region roots, reg_clk and every clock gate
 # output, and nowhere else, so the spine is left as it stands.
-set tree_roots [list core_clock_registers reg_clock]
+set tree_roots [list reg_clock]
+foreach net $region_nets {
+  lappend tree_roots [$net getName]
+}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set gated [[$inst findITerm GCLK] getNet]
@@ -201,6 +266,14 @@ foreach inst [$block getInsts] {
 }
 lappend clock_tree_options -clk_nets [join $tree_roots " "]
 puts "cts: [llength $tree_roots] tree roots"
+
+# The builder's clock-net repair stops at the untouchable spine (RSZ-3006),
+# so the top's trees are built without it. repair_design after the tree
+# still covers the region and leaf nets.
+rename clock_tree_synthesis clock_tree_builder
+proc clock_tree_synthesis {args} {
+  clock_tree_builder {*}[lsearch -all -inline -not -exact $args -repair_clock_nets]
+}
 
 # ---------------------------------------------------------------- SRAM clocks
 # The tree builder puts SRAMs and partitions on one macro tree and clocks
@@ -255,8 +328,8 @@ proc sram_clock_net {iterm} {
 }
 
 # ---------------------------------------------------------------- balance
-# The register root is delayed until the top's registers meet the mean of
-# the partitions' registers: their pin arrival plus the view's insertion.
+# Each region root is delayed until its registers meet the mean of its two
+# partitions' registers: their pin arrival plus the view's insertion.
 proc pin_arrival_ps {pin_name corner} {
   set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
   set late -1
@@ -269,63 +342,100 @@ proc pin_arrival_ps {pin_name corner} {
   return $late
 }
 
-proc balance_gap_ps {} {
-  global partition partition_insertion
+# Gap of each region at SS, partitions' mean less the region registers' mean
+proc region_gaps_ps {} {
+  global block partition partition_insertion spine_leaves macro_name
   estimate_parasitics -placement
-  set register_mean [expr {[dict get [lindex [::clock_arrival::measure core_clk] 2] SS] * 1e12}]
-  set sum 0.0
-  set count 0
-  foreach inst [get_cells -filter "ref_name == $partition"] {
-    set sum [expr {$sum + [pin_arrival_ps [get_full_name $inst]/core_clk SS]}]
-    incr count
+  sta::worst_slack_cmd max
+  set sums   [lrepeat [llength $spine_leaves] 0.0]
+  set counts [lrepeat [llength $spine_leaves] 0]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set arrival [pin_arrival_ps [$inst getName]/CLK SS]
+    if {$arrival < 0} {
+      continue
+    }
+    set region [nearest_region [inst_x $inst]]
+    lset sums   $region [expr {[lindex $sums $region] + $arrival}]
+    lset counts $region [expr {[lindex $counts $region] + 1}]
   }
-  set partition_mean [expr {$sum / $count + $partition_insertion}]
-  puts [format "cts: core_clk mean at SS, top registers %.1f ps, partition registers %.1f ps" \
-    $register_mean $partition_mean]
-  return [expr {$partition_mean - $register_mean}]
+  set gaps {}
+  set index 0
+  foreach leaf [lsort -real -index 0 $spine_leaves] {
+    set partition_mean 0.0
+    foreach name [lrange $leaf 2 3] {
+      set partition_mean [expr {$partition_mean + ([pin_arrival_ps $name/core_clk SS] + $partition_insertion) / 2}]
+    }
+    set register_mean [expr {[lindex $sums $index] / max(1, [lindex $counts $index])}]
+    puts [format "cts: region %d at SS, %d registers %.1f ps, partitions %.1f ps" \
+      $index [lindex $counts $index] $register_mean $partition_mean]
+    lappend gaps [expr {$partition_mean - $register_mean}]
+    incr index
+  }
+  return $gaps
 }
 
 # One delay buffer in front of the given root buffer
-proc balance_add {late_side index} {
+proc balance_add {late_side name} {
   global block
   set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set input [$late_side findITerm A]
   set net [$input getNet]
-  set delay [odb::dbInst_create $block $delay_master core_clk_balance_$index]
-  set delay_net [odb::dbNet_create $block core_clk_balance_${index}_y]
+  set untouchable [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  set delay [odb::dbInst_create $block $delay_master core_clk_balance_$name]
+  set delay_net [odb::dbNet_create $block core_clk_balance_${name}_y]
   $delay_net setSigType CLOCK
   $input disconnect
   [$delay findITerm A] connect $net
   [$delay findITerm Y] connect $delay_net
   $input connect $delay_net
+  $net setDoNotTouch $untouchable
   $delay setLocation {*}[$late_side getLocation]
   $delay setPlacementStatus PLACED
 }
 
+# The first buffer of each region measures the step, and each later round
+# adds as many as the gap needs at the step last measured. A region later
+# than its partitions is reported, since only the spine could move it.
 proc balance_core_clock {} {
-  global block
+  global region_roots
   set ::clock_tree_built 1
   set_propagated_clock [all_clocks]
-  set root [$block findInst core_clk_register_root]
-  set added 0
-  set gap [balance_gap_ps]
-  set wanted 1
-  while {abs($gap) > 12.0 && $added < 40} {
-    # The first buffer measures the step, and each later round adds as
-    # many as the gap needs at the step last measured.
-    if {$added > 0} {
-      set step [expr {max(5.0, abs($previous_gap - $gap) / $wanted)}]
-      set wanted [expr {max(1, round(abs($gap) / $step))}]
+  set count   [llength $region_roots]
+  set added   [lrepeat $count 0]
+  set wanted  [lrepeat $count 1]
+  set gaps    [region_gaps_ps]
+  for {set round 0} {$round < 8} {incr round} {
+    set busy 0
+    for {set region 0} {$region < $count} {incr region} {
+      set gap [lindex $gaps $region]
+      if {$gap <= 12.0 || [lindex $added $region] >= 40} {
+        continue
+      }
+      set busy 1
+      for {set step 0} {$step < [lindex $wanted $region]} {incr step} {
+        balance_add [lindex $region_roots $region] ${region}_[lindex $added $region]
+        lset added $region [expr {[lindex $added $region] + 1}]
+      }
     }
-    set previous_gap $gap
-    set late_side [expr {$gap > 0 ? $root : $::spine_root}]
-    for {set count 0} {$count < $wanted} {incr count} {
-      balance_add $late_side $added
-      incr added
+    if {!$busy} {
+      break
     }
-    set gap [balance_gap_ps]
+    set previous $gaps
+    set gaps [region_gaps_ps]
+    for {set region 0} {$region < $count} {incr region} {
+      set moved [expr {[lindex $previous $region] - [lindex $gaps $region]}]
+      set step  [expr {max(5.0, $moved / max(1, [lindex $wanted $region]))}]
+      lset wanted $region [expr {max(1, round([lindex $gaps $region] / $step))}]
+    }
   }
-  puts [format "cts: %d balance buffers, gap %.1f ps" $added $gap]
+  for {set region 0} {$region < $count} {incr region} {
+    puts [format "cts: region %d, %d balance buffers, gap %.1f ps" \
+      $region [lindex $added $region] [lindex $gaps $region]]
+  }
 }
 
 proc level_after_tree {} {

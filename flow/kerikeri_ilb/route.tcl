@@ -66,8 +66,40 @@ if {$route_from eq "4_cts"} {
   estimate_parasitics -global_routing
   report_stage_timing 5_global
 
-  foreach corner {SS FF} {
-    puts [format "5_global   hold %s %8.1f ps" $corner [sta::worst_slack -min -corner $corner]]
+  # ---------------------------------------------------------------- spine routes
+  # A spine net whose guides stray from the box of its pins is printed, since
+  # in run T10 one of them detoured through the channels.
+  proc box_union {boxes} {
+    set union {}
+    foreach box $boxes {
+      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {$union eq {}} {
+        set union $corners
+        continue
+      }
+      lassign $union x0 y0 x1 y1
+      set union [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+    return $union
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match core_clk_spine_*_y [$net getName]]} {
+      continue
+    }
+    set pin_boxes {}
+    foreach iterm [$net getITerms] {
+      lappend pin_boxes [$iterm getBBox]
+    }
+    set guide_boxes {}
+    foreach guide [$net getGuides] {
+      lappend guide_boxes [$guide getBox]
+    }
+    lassign [box_union $pin_boxes] px0 py0 px1 py1
+    lassign [box_union $guide_boxes] gx0 gy0 gx1 gy1
+    set stray [expr {max($py0 - $gy0, $gy1 - $py1, $px0 - $gx0, $gx1 - $px1)}]
+    puts [format "5_global   spine %-22s pins x %7.1f-%7.1f y %6.1f-%6.1f, guides stray %6.1f um" \
+      [$net getName] [dbu_to_um $px0] [dbu_to_um $px1] [dbu_to_um $py0] [dbu_to_um $py1] [dbu_to_um $stray]]
   }
 
   # ---------------------------------------------------------------- repair on routed estimates
