@@ -1,6 +1,6 @@
 # ============================================================================
 # layout_picture.py
-# Layout picture of a DEF before streaming
+# Layout picture of a DEF or a merged GDS
 # ============================================================================
 
 import os
@@ -9,10 +9,23 @@ import sys
 
 import pya
 
-def_file = os.path.abspath(os.environ["DEF"])
 image_file = os.path.abspath(os.environ["IMAGE"])
 platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 work_dir = os.path.dirname(image_file)
+
+# ---------------------------------------------------------------- merged GDS
+# A GDS that already holds every cell is drawn as it stands, all layers.
+if os.environ.get("GDS"):
+    view = pya.LayoutView()
+    view.load_layout(os.path.abspath(os.environ["GDS"]), False)
+    view.load_layer_props(os.path.join(platform_dir, "KLayout", "asap7.lyp"))
+    view.max_hier()
+    view.zoom_fit()
+    view.save_image(image_file, int(os.environ.get("WIDTH", "800")), int(os.environ.get("HEIGHT", "420")))
+    print(f"layout_picture: {image_file} written")
+    sys.exit(0)
+
+def_file = os.path.abspath(os.environ["DEF"])
 
 # ---------------------------------------------------------------- technology
 lef_dir = os.path.join(platform_dir, "lef")

@@ -2,9 +2,9 @@
 
 Kerikeri-ILB is the multi-link interleave bridge between a GPU compute die's fabric and eight links to its I/O die, in ASAP7 at 1.0 GHz. It spreads two 256-bit flits per core cycle over eight four-lane link partitions (`ilb_link`, hardened once and placed eight times) and puts each of eight ordering domains back in order on receive, through resequencers held in eight SRAMs.
 
-![ilb_link routed](doc/images/ilb_link.png)
+![kerikeri_ilb routed](doc/images/kerikeri_ilb.png)
 
-The picture shows one link partition routed (run P5, 140 x 72 um, metal layers only), drawn by `scripts/layout_picture.py` from its final DEF.
+The picture shows the whole block routed (run T10, 1,211 x 164 um): the eight link partitions along the south edge, the two groups of four SRAMs at the north edge of the central strip, and the strip's own logic between them. It is the final stage's picture of the merged GDS.
 
 **The design is not signed off.** Both levels are routed to GDS at full size and have had a whole `signoff` run: both are OPEN (runs S1 and S3), with every miss listed in `signoff/pending`; the status and the open items are listed below.
 
