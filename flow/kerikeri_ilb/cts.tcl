@@ -140,7 +140,7 @@ proc spine_build {leaves} {
     set net [spine_net $node]
     $west_pin connect $net
     $east_pin connect $net
-    lappend spine_leaves [list [expr {($west_x + $east_x) / 2}] $node \
+    lappend spine_leaves [list $west_x $east_x $node \
       [[$west_pin getInst] getName] [[$east_pin getInst] getName]]
     return $node
   }
@@ -187,22 +187,38 @@ foreach net $spine_nets {
 }
 
 # ---------------------------------------------------------------- register regions
-# The top's registers hang on the spine leaf nearest them, each leaf through
-# a root of its own, so that every local tree is short and starts where its
-# two partitions' clock starts. In run T10 they hung on one root at the
-# clock mux, and their tree spread 360 ps across the strip.
+# The top's registers hang on the spine nearest them, each region through a
+# root of its own, so that every local tree is short and starts where its
+# partitions' clock starts. Each last spine buffer feeds two regions, one
+# over each of its partitions, and the spine root feeds one more for the
+# central logic. In run T10 all hung on one root at the clock mux and their
+# tree spread 360 ps; in run T12 one region per last buffer still left the
+# central registers about 200 ps late, at the far ends of two wide trees.
+set regions {}
+foreach leaf [lsort -real -index 0 $spine_leaves] {
+  lassign $leaf west_x east_x node west_name east_name
+  lappend regions [list $west_x $node [list $west_name $east_name]]
+  lappend regions [list $east_x $node [list $west_name $east_name]]
+}
+set partition_names {}
+foreach leaf $spine_leaves {
+  lappend partition_names [lindex $leaf 3] [lindex $leaf 4]
+}
+lappend regions [list [dbu_to_um [lindex [$spine_root getLocation] 0]] $spine_root $partition_names]
+set regions [lsort -real -index 0 $regions]
+
 set region_roots {}
 set region_nets  {}
 set region_x     {}
 set index 0
-foreach leaf [lsort -real -index 0 $spine_leaves] {
-  lassign $leaf x node
+foreach region $regions {
+  lassign $region x node
   set root [odb::dbInst_create $block $spine_master core_clk_region_root_$index]
   set net  [odb::dbNet_create $block core_clock_region_$index]
   $net setSigType CLOCK
   [$root findITerm Y] connect $net
   [$root findITerm A] connect [[$node findITerm Y] getNet]
-  $root setLocation [lindex [$node getLocation] 0] [um_to_dbu [expr {$spine_y + 2.16}]]
+  $root setLocation [um_to_dbu $x] [um_to_dbu [expr {$spine_y + 2.16}]]
   $root setPlacementStatus PLACED
   lappend region_roots $root
   lappend region_nets  $net
@@ -236,7 +252,19 @@ foreach iterm [$clock_net getITerms] {
   $iterm connect [lindex $region_nets $region]
   lset region_sinks $region [expr {[lindex $region_sinks $region] + 1}]
 }
-puts "cts: top registers on [llength $region_nets] spine leaves, sinks $region_sinks"
+puts "cts: top registers in [llength $region_nets] regions, sinks $region_sinks"
+
+# A region without registers is taken out again.
+for {set index [expr {[llength $regions] - 1}]} {$index >= 0} {incr index -1} {
+  if {[lindex $region_sinks $index] > 0} {
+    continue
+  }
+  odb::dbInst_destroy [lindex $region_roots $index]
+  odb::dbNet_destroy [lindex $region_nets $index]
+  foreach name {regions region_roots region_nets region_x region_sinks} {
+    set $name [lreplace [set $name] $index $index]
+  }
+}
 
 # Supplies are connected first, since global_connect passes over cells
 # that are marked untouchable.
@@ -328,7 +356,7 @@ proc sram_clock_net {iterm} {
 }
 
 # ---------------------------------------------------------------- balance
-# Each region root is delayed until its registers meet the mean of its two
+# Each region root is delayed until its registers meet the mean of its
 # partitions' registers: their pin arrival plus the view's insertion.
 proc pin_arrival_ps {pin_name corner} {
   set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
@@ -344,11 +372,11 @@ proc pin_arrival_ps {pin_name corner} {
 
 # Gap of each region at SS, partitions' mean less the region registers' mean
 proc region_gaps_ps {} {
-  global block partition partition_insertion spine_leaves macro_name
+  global block partition_insertion regions
   estimate_parasitics -placement
   sta::worst_slack_cmd max
-  set sums   [lrepeat [llength $spine_leaves] 0.0]
-  set counts [lrepeat [llength $spine_leaves] 0]
+  set sums   [lrepeat [llength $regions] 0.0]
+  set counts [lrepeat [llength $regions] 0]
   foreach inst [$block getInsts] {
     if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
       continue
@@ -363,10 +391,12 @@ proc region_gaps_ps {} {
   }
   set gaps {}
   set index 0
-  foreach leaf [lsort -real -index 0 $spine_leaves] {
+  foreach region $regions {
+    set names [lindex $region 2]
     set partition_mean 0.0
-    foreach name [lrange $leaf 2 3] {
-      set partition_mean [expr {$partition_mean + ([pin_arrival_ps $name/core_clk SS] + $partition_insertion) / 2}]
+    foreach name $names {
+      set partition_mean [expr {$partition_mean + \
+        ([pin_arrival_ps $name/core_clk SS] + $partition_insertion) / [llength $names]}]
     }
     set register_mean [expr {[lindex $sums $index] / max(1, [lindex $counts $index])}]
     puts [format "cts: region %d at SS, %d registers %.1f ps, partitions %.1f ps" \

@@ -126,6 +126,11 @@ if {$route_from eq "4_cts"} {
   global_connect
   check_placement -verbose
   save_stage 5_global
+
+  # STOP_AFTER=global ends the stage here, to judge a run at global route.
+  if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "global"} {
+    exit
+  }
 }
 
 # ---------------------------------------------------------------- detailed route
