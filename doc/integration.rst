@@ -6,12 +6,13 @@ Kerikeri-ILB Integration Notes
 ======================
 
 Kerikeri-ILB is one hard block, ``kerikeri_ilb``, placed once on each compute
-die between the fabric and the PHY row. Its outline in the first placement
-(run T1) is 1,211 by 164 um. The eight link partitions form a row along the south edge, facing the
+die between the fabric and the PHY row. Its outline is 1,211.3 by 160.4 um
+(194,271 um2, run T12's floorplan); the routed run T10 was 3.8 um taller.
+The eight link partitions form a row along the south edge, facing the
 PHYs, with partition 0 at the west. The fabric ports, the register port and
 ``core_clk`` are on the north edge near the centre. The outline is derived in
 *Kerikeri-ILB Specification*, section 9, and is not final until the top is
-routed.
+routed at it.
 
 The far end of each link, on the I/O die, must follow the link format, the
 training handshake and the credit rules of that specification.
@@ -88,7 +89,10 @@ grid is a multiple of three, so one track in every 192 nm is free across the
 height of the partition row. The partition's LEF shows those tracks as
 obstructions so that the top keeps off them, and the top's LEF leaves them open
 over the partition row for the die router. A script of the project checks both
-GDS files for metal on the reserved tracks.
+GDS files for metal on the reserved tracks. Between the partitions the
+block's own M6 supply straps cover 56 to 70 of the 376 reserved positions in
+each channel, so a die bus on M6 can cross the whole row on only 300 of them
+(hand-off on run T10).
 
 6 PHY-facing pins
 =================
@@ -140,12 +144,17 @@ to an M8 and M9 mesh, and it is analysed as fed from a bump pattern with one
 VDD and one VSS bump every 50 um and an extra bump pair over each of the two
 SRAM groups, each bump taken as its pad footprint on the M9 straps. The die's
 bumps must match that pattern. Static IR drop inside the block stays within 2%
-per rail, shared as 0.6% in the partitions and 1.4% in the top, with each SRAM
-counted at 5 mW. Sign-off run S2 on the routed top (run T10) measured 261.5 mW
+per rail, shared as 0.6% in the partitions and 1.4% in the top. The
+specification's estimate counted each SRAM at 5 mW, and sign-off's power
+analysis gives each 10.5 to 10.7 mW. Sign-off run S2 on the routed top (run T10) measured 261.5 mW
 for the whole block at the sustained workload, 207.8 mW of it in the macros
 (partitions and SRAMs), and a static drop of 6.24% on VDD and 5.76% on VSS at
 the top, which misses the top's 1.4% share; the partition's own drop is 0.40%
-(run S1). The miss is open.
+(run S1). The miss is open. Traced layer by layer (T10 record, section
+11), most of the top's drop lies on the partitions' 32 nm M6 supply pins and
+the M8 straps on VDD, and on VSS at the extra bump over each SRAM group,
+which misses its M8 strap. Until the grid is changed, a die that places its
+bumps as given here sees that drop.
 
 8 Hand-off
 ==========
@@ -302,7 +311,8 @@ Check            Fails on                             Script                    
 fully blocked    cut out passing the check                                                   must
 ``gds_merge``    an empty cell other than the SRAM,   ``scripts/handoff/check_gds.py``       miss, 103
                  a partition cell that differs from                                          cells doubled
-                 its own GDS, a cell read twice
+                 its own GDS, a cell read twice                                              (merge fixed
+                                                                                             since)
 ``phy_views``    a lane bit whose budget through the  ``scripts/handoff/check_phy_views.py`` pass
                  PHY views and the block's TT view
                  differs from the resolved SDC
@@ -315,7 +325,28 @@ The target ``check-block-lef-fails``, which ``make handoff`` also runs,
 passes only when the abstract check fails on the fully blocked abstract. On
 runs P5 and T10 with three threads, ``make handoff`` took about 20 minutes,
 most of it in the sessions on the top's database. Each of the six timing
-views took about 2 minutes and each resolved SDC file 1 to 1.5 minutes. The
-block is
-not signed off until every level has a SIGNOFF PASS, and the README says
-which figures have been measured.
+views took about 2 minutes and each resolved SDC file 1 to 1.5 minutes.
+
+9 Estimates and what is not checked
+===================================
+
+The block is not signed off until every level has a SIGNOFF PASS, and the
+README says which figures have been measured. The integrator should also
+note the following limits of what the hand-off rests on.
+
+* The SRAM has a typical timing view only, used at every corner with a
+  derate, and no layout of its own; every timing figure at an SRAM pin is an
+  estimate, and the die must supply the macro's layout.
+* The top sees each partition through an abstract and one timing view per
+  corner, and in ``shift`` through the functional view. Flat timing of both
+  netlists stands in for ``shift`` across the hierarchy.
+* The PHY interface views carry the specification's lane budgets, not a
+  PHY's measured timing. The pin order of lanes 4L+2 and 4L+3 follows the pin
+  placer (section 6).
+* The far die's obligations (the training handshake, link credits and window
+  totals of the specification, sections 3 and 7) are checked by the two-die
+  testbench run, two copies of this block joined link to link, not against
+  the I/O die's own logic.
+* Static IR drop is analysed with each partition's current drawn at its
+  supply pins and the bumps as given in section 7; no dynamic drop is
+  analysed.
