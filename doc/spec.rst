@@ -1276,9 +1276,10 @@ scripts measure what the command does not:
 * a short four-state simulation in which no control output is unknown after
   reset.
 
-The testbench, mutants and coverage were last run on commit 19db615: 12 of
-12 runs pass, 30 of 30 mutants in the full draw and 19 of 20 in the control
-draw are caught, and the testbench covers 99.0% of lines and 97.9% of
+The testbench and mutants were last run on the commit that changed the
+framer (section 12.4): 12 of 12 runs pass, and 30 of 30 mutants in the full
+draw and 20 of 20 in the control draw are caught. Coverage was last measured
+on commit 19db615, where the testbench covered 99.0% of lines and 97.9% of
 branches at the top and 97.8% and 96.2% in the partition. The implementation
 runs are recorded in runs/, and the README lists the measured figures.
 
@@ -1287,4 +1288,8 @@ runs are recorded in runs/, and the README lists the measured figures.
 
 The RTL of both levels is frozen at commit 19db615. An RTL change after it
 needs a reason from a report, a review or a failing test, and is listed with
-that reason in the commit that makes it.
+that reason in the commit that makes it. One change has been made since: the
+framer's staging pop is held off by the framer's reset, because run tx_reset
+showed a transmit reset in the cycle of a flit's fourth word losing the flit
+with ``LINK_FAULT`` clear (section 8.1). The layouts of runs P5 to T13 were
+built from the RTL before that change.

@@ -148,7 +148,9 @@ module ilb_tx_framer
     end
   end
 
-  assign head_pop = advance && (word_q == 2'd3) && (kind_q == KIND_STAGING);
+  // A flit leaves staging only outside reset. A reset that falls while its
+  // last word is selected keeps the flit, which is sent again after training.
+  assign head_pop = rst_n && advance && (word_q == 2'd3) && (kind_q == KIND_STAGING);
 
   // word build
   assign staging_header = {rx_trained, head_flit[30:21], own_credit_1, own_credit_0, head_flit[12:0]};
