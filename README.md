@@ -6,7 +6,7 @@ Kerikeri-ILB is the multi-link interleave bridge between a GPU compute die's fab
 
 The picture shows the whole block routed (run T10, 1,211 x 164 um): the eight link partitions along the south edge, the two groups of four SRAMs at the north edge of the central strip, and the strip's own logic between them. It is the final stage's picture of the merged GDS.
 
-**The design is not signed off.** Both levels are routed to GDS at full size and have had a whole `signoff` run: both are OPEN (runs S1 and S3 on P5 and T10), with every miss listed in `signoff/pending`. The later top runs T12 and T13 stopped at global route and at the clock stage (below). A functional bug found by the testbench stays open: a transmit reset that falls in one particular core cycle loses a flit without flagging a fault (run tx_reset fails).
+**The design is not signed off.** Both levels are routed to GDS at full size and have had a whole `signoff` run: both are OPEN (runs S1 and S3 on P5 and T10), with every miss listed in `signoff/pending`. The later top runs T12 and T13 stopped at global route and at the clock stage (below). A functional bug that the testbench found (a transmit reset in one particular core cycle lost a flit without flagging a fault) is fixed in the RTL at commit 0241515; every layout so far was built from the RTL before that change.
 
 ## Targets and results
 
@@ -17,9 +17,9 @@ The table gives every target of the specification with the best figure measured 
 | Ingress throughput, sustained workload | 1995 flits per 1,000 cycles or more | 2000 | signoff bench, 19db615 |
 | Egress throughput, sustained workload | 1995 flits per 1,000 cycles or more | 1998 | same |
 | Uncontended latency, last word out of deskew to `outP_valid` | 12 cycles or less | 8 to 10 (lower and upper bound of the method) | testbench run latency, 19db615 |
-| No flit lost or reordered, drifting phase, skew up to depth less one word | all runs | 11 of 12 runs pass; tx_reset fails (a flit lost with `LINK_FAULT` clear, RTL change needed) | signoff bench, ec06e0d |
+| No flit lost or reordered, drifting phase, skew up to depth less one word | all runs | 12 of 12 runs pass (tx_reset failed before the framer's change) | signoff bench, 0241515 |
 | Two dies joined link to link, staggered resets, one link reset on both dies | no flit lost or reordered | passes (extra bench `kerikeri_ilb_two_die_tb`, run in coverage and mutants) | two_die, ec06e0d |
-| Mutants caught | 26 of 30, 14 of 20 | not judged while tx_reset fails; 30 of 30 and 20 of 20 in a copy without tx_reset's failing sweep | signoff mutants, ec06e0d |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (the former control survivor caught by run tx_reset_idle) | signoff mutants, 0241515 |
 | Line and branch coverage, top | 90% each | 99.0% lines, 97.9% branches | signoff coverage, 19db615 |
 | Line and branch coverage, partition | 90% each | 97.8% lines, 96.2% branches | signoff coverage, 19db615 |
 | Partition cells (`ilb_link`) | planned 21,000, ceiling 42,000 | 23,266 at `DESKEW_DEPTH` 6 | P4 synthesis |
@@ -58,11 +58,11 @@ The table gives every target of the specification with the best figure measured 
 
 Closed: the specification, the port and register specification and the integration notes in `doc/`, the review table (R1 to R10 of the plan review, the five cases of the second review, K1 to K13 of the review of the top's changed clock plan), the reference model and the two Murphi models, the full RTL of both levels, the self-checking testbench with twelve runs and a second top of two bridges joined link to link, constraints for both modes, scan chains stitched on the clock tree, clock trees at both levels, the Tcl flow through routing, both levels routed to GDS at full size (P5 and T10) with a whole sign-off run each (S1, S2 and S3), the project's reports on both final databases, coverage at both levels, CI, the hand-off views (`make handoff`: GDS, netlists, the block's LEF with the reserved tracks open, the block's Liberty per corner and mode, SPEF, resolved SDC, the PHY black boxes and interface models, and the south-edge pin table), and the outline goals at both levels.
 
-RTL freeze: the RTL of both levels is frozen at commit 19db615. An RTL change needs a reason from a report, a review or a failing test. Two are now due: the transmit reset bug below (failing test) and a `core_clk` pipeline for the register read path (the T8, T10 and T12 records).
+RTL freeze: the RTL of both levels is frozen at commit 19db615. An RTL change needs a reason from a report, a review or a failing test. One was made since, at commit 0241515: the framer's staging pop is held off by its reset (failing run tx_reset). One more is due: a `core_clk` pipeline for the register read path (the T8, T10 and T12 records), not yet made.
 
 Open:
 
-- Run tx_reset fails: a transmit reset of a link that falls in the core cycle in which the framer reads the fourth word of a lone data flit loses that flit with `LINK_FAULT` clear, against the specification, sections 8.1 to 8.3. The framer's staging pop is not held off by its reset. The RTL is not yet changed, because the change rebuilds the partition and, through its views, the top. Until then the mutants check is not judged (signoff judges mutants only when every run passes with no mutant on); in a copy without that run's failing sweep, 30 of 30 mutants and 20 of 20 control mutants are caught, the former survivor by run tx_reset_idle.
+- The layouts of runs P5 to T13 and the sign-off runs S1 to S3 were built from the RTL before commit 0241515, which holds the framer's staging pop off in reset. The partition and the top must be built again from it; until then the layouts carry that bug.
 - The two-die test is an extra bench of signoff, which runs it in its coverage and mutants checks and not at `--only bench` or a release, because signoff's bench holds the bridge once and at most twelve runs.
 - The top (T10, S2 and S3) is OPEN on routing, drc, lvs, slack, electrical, clocks and ir, each listed in `signoff/pending`. Run T12 (outline goal, untouchable double-width spine, registers on the spine's last buffers, one tie per load) balanced the partition pins within 8 ps at the clock stage, but its global route did not converge (overflow 14 in the band between the SRAM groups and the partition row, which the smaller core shortened by 3.8 um) and read -1,816.3 ps, so it was not detail-routed. Run T13 (a register region over each partition and one at the spine root) met setup and hold at the clock stage; its global route is recorded in the T12 record.
 - `core_clk` insertion misses 600 ps. The specification's budget (section 10.1) shows that the spine without repair buffers, a mux at half the AO21x2's delay and a partition tree 65 ps shorter are all needed; only the first is built.
