@@ -83,9 +83,10 @@ The findings of the first review are listed in the following table.
        both dies. No link-level retry, because it is not required and a
        replay buffer would add about a quarter to the partition.
      - testbench runs tx_reset, rx_reset and crc_error, each with recovery
-       by core reset. Run tx_reset fails in its sweep of a lone data flit,
-       because a transmit reset that falls in the cycle in which the framer
-       reads the flit's fourth word loses the flit with ``LINK_FAULT`` clear
+       by core reset. Run tx_reset's sweep of a lone data flit found a
+       transmit reset that lost the flit with ``LINK_FAULT`` clear when it
+       fell in the cycle of the flit's fourth word; the framer's staging pop
+       is held off by its reset since commit 0241515, and the run passes
    * - R7
      - A lane reset is asserted with the lane clock stopped and released
        before the clock returns. The core side leaves reset and reads stale
