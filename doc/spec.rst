@@ -1277,10 +1277,10 @@ scripts measure what the command does not:
   reset.
 
 The testbench and mutants were last run on the commit that changed the
-framer (section 12.4): 12 of 12 runs pass, and 30 of 30 mutants in the full
-draw and 20 of 20 in the control draw are caught. Coverage was last measured
-on commit 19db615, where the testbench covered 99.0% of lines and 97.9% of
-branches at the top and 97.8% and 96.2% in the partition. The implementation
+framer (section 12.4): 12 of 12 runs pass, 30 of 30 mutants in the full
+draw and 20 of 20 in the control draw are caught, and the testbench covers
+99.0% of lines and 98.2% of branches at the top (97.9% of branches without
+the two-die run) and 97.8% and 96.2% in the partition. The implementation
 runs are recorded in runs/, and the README lists the measured figures.
 
 12.4 RTL freeze

@@ -20,8 +20,8 @@ The table gives every target of the specification with the best figure measured 
 | No flit lost or reordered, drifting phase, skew up to depth less one word | all runs | 12 of 12 runs pass (tx_reset failed before the framer's change) | signoff bench, 0241515 |
 | Two dies joined link to link, staggered resets, one link reset on both dies | no flit lost or reordered | passes (extra bench `kerikeri_ilb_two_die_tb`, run in coverage and mutants) | two_die, ec06e0d |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (the former control survivor caught by run tx_reset_idle) | signoff mutants, 0241515 |
-| Line and branch coverage, top | 90% each | 99.0% lines, 97.9% branches | signoff coverage, 19db615 |
-| Line and branch coverage, partition | 90% each | 97.8% lines, 96.2% branches | signoff coverage, 19db615 |
+| Line and branch coverage, top | 90% each | 99.0% lines, 98.2% branches (97.9% by the design's own bench alone) | signoff coverage, 0241515 |
+| Line and branch coverage, partition | 90% each | 97.8% lines, 96.2% branches | signoff coverage, 0241515 |
 | Partition cells (`ilb_link`) | planned 21,000, ceiling 42,000 | 23,266 at `DESKEW_DEPTH` 6 | P4 synthesis |
 | Top cells of its own (`kerikeri_ilb`) | planned 19,000, ceiling 38,000 | 33,747 | T7 synthesis |
 | Die area, partition | 10,320 um2 or less | 10,134 um2 (140.46 x 72.15 um) | P5 floorplan |
