@@ -102,6 +102,10 @@ if {$route_from eq "4_cts"} {
       [$net getName] [dbu_to_um $px0] [dbu_to_um $px1] [dbu_to_um $py0] [dbu_to_um $py1] [dbu_to_um $stray]]
   }
 
+  foreach corner {SS FF} {
+    puts [format "5_global   hold %s %8.1f ps" $corner [sta::worst_slack -min -corner $corner]]
+  }
+
   # ---------------------------------------------------------------- repair on routed estimates
   if {$repair_routed} {
     global_route -start_incremental
