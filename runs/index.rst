@@ -38,5 +38,5 @@ T11 ``kerikeri_ilb`` global route    -1,998.8 -457,997.8 -157.1 (FF)    74      
 S2  ``kerikeri_ilb`` sign-off on T10 -1,113.7 --         -802.5 (shift) --       2,810 90,265     `S2 <t10_kerikeri_ilb_route.rst>`_
 S3  ``kerikeri_ilb`` sign-off on T10 -1,113.7 --         -802.5 (shift) --       2,810 90,265     `S3 <t10_kerikeri_ilb_route.rst>`_
 T12 ``kerikeri_ilb`` global route    -1,816.3 -567,084.2 --             14       --    90,587     `T12 <t12_kerikeri_ilb_regions.rst>`_
-T13 ``kerikeri_ilb`` clock tree      +0.2     0.0        +5.0 (FF)      --       --    90,168     `T13 <t12_kerikeri_ilb_regions.rst>`_
+T13 ``kerikeri_ilb`` global route    -1,556.3 -427,860.2 --             0        --    90,242     `T13 <t12_kerikeri_ilb_regions.rst>`_
 === ================ =============== ======== ========== ============== ======== ===== ========== =====================================

@@ -125,9 +125,31 @@ Of T13's 66 registers above 700 ps, 62 are entries of ``u_resequencer_1``'s
 egress buffer (806 to 822 ps) and three are lockup latches; they are the
 next thing to read in the tree.
 
-T13's global route runs on T12's placement, so it meets the same band.
-Its global route was started with the record's commit and is not part of
-it.
+T13's global route, on T12's placement, converged in its first 30
+congestion iterations, in 55 min::
+
+   Total        0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1674695 um
+   [INFO GRT-0303] Global routing runtime = 00:55:28
+   5_global   WNS  -1556.3 ps   TNS  -427860.2 ps
+   5_global   spine core_clk_spine_6_y     pins x   303.4-  904.8 y   85.1- 117.4, guides stray   79.4 um
+
+.. image:: images/t13_congestion.png
+
+::
+
+   congestion_picture: panels M2, M3, M4, M5, M6, M7 from the top;
+     peak M2 0.82, M3 0.91, M4 1.11, M5 0.94, M6 1.02, M7 0.53
+
+Its worst path is now inside the selector (``u_selector.returned_q`` to
+``u_selector.order``, -1,556.3 ps), and the register read path reads
+-1,085.2 ps (T12: -1,816.3 ps). T13's clock stage placed 3,847 hold
+buffers (T12: 303) and still ended with less wire (1.67 against 1.81
+million um) and no overflow. The global route printed no hold figure,
+because the spine report of commit d92f5b1 had displaced those lines by
+mistake (restored in commit 9634e07). With setup 1.56 ns short the run
+was not detail-routed. The spine's root net again strayed 79 um from its
+row.
 
 5 Why the detailed router needs 36 GB
 =====================================
@@ -158,6 +180,7 @@ The time of each stage, as the logs of the runs named give it.
 =============================================== ========= =================
 Stage                                           Run       Time
 =============================================== ========= =================
+top, global route, no overflow (one thread)     T13       55 min
 partition, detailed route (6 threads)           P5        2 h 41 min
 top, placement (8 threads)                      T12       12 min
 top, clock stage (8 threads)                    T12       25 min
@@ -171,3 +194,27 @@ A ``make signoff`` from a clean checkout therefore takes about 7 to 8
 hours, most of it in the two levels' detailed routes and the top's global
 route and sign-off. The router's time follows its shape count (section
 5), and the global route's its congestion (section 3).
+
+7 Causes and next steps
+=======================
+
+- The smaller core that the area goal asks for leaves the band between the
+  SRAM groups and the partition row 3.8 um shorter. T13 routed it without
+  overflow, but the selector's and the register port's paths still detour
+  through it (-1.56 ns). The SRAM groups' place (at the centre of the north
+  edge, above the central logic) is the next thing to change, or the band
+  under them must carry less: the register read path as a ``core_clk``
+  pipeline (an RTL change the closure work names) and the selector's
+  one-cycle nets registered beside the SRAM groups.
+- The spine's root net, 600 um long through the centre, strays 77 to 79 um
+  in both runs even with its double-width rule. It needs a guide or a
+  routing blockage of its own, or a repeater at each side of the centre.
+- The region trees (T13) are the first structure that keeps the top's
+  registers within 50 ps of each other between the 5th and 95th percentile
+  at the clock stage; 62 egress entries of ``u_resequencer_1`` still sit
+  about 150 ps late and are to be read in the tree.
+- T13's hold repair placed 3,847 buffers at the clock stage. Where they sit
+  and whether a region's balance against its partitions at FF would need
+  fewer is to be read before the next run.
+- A cut pitch on the M1 to M2 rail connection to shrink the router's
+  database (section 5).

@@ -33,7 +33,7 @@ The table gives every target of the specification with the best figure measured 
 | Setup, `shift`, partition | 0 ps or better | +867 ps at SS | signoff S1 on P5 |
 | Detailed routing, partition | no violation | 6 rule violations, one M3 short (misses) | signoff S1 on P5 |
 | Reserved M6 tracks, partition GDS | every third track free | 376 tracks, none used | check_reserved_tracks on P5 |
-| Setup, `func`, SS, top | 0 ps or better | +0.2 ps (*flow*, after the clock tree, T13); -1,816.3 ps at global route with overflow (T12); -1,113.7 ps routed and extracted (T10) (misses) | T13, b936520; T12, d92f5b1; signoff S2 on T10 |
+| Setup, `func`, SS, top | 0 ps or better | +0.2 ps (*flow*, after the clock tree, T13); -1,556.3 ps at global route without overflow (T13), -1,816.3 ps with overflow (T12); -1,113.7 ps routed and extracted (T10) (misses) | T13, b936520; T12, d92f5b1; signoff S2 on T10 |
 | Hold, `func`, FF, top | 0 ps or better | +5.0 ps (*flow*, after the clock tree, T13); -339.6 ps routed and extracted (T10) (misses) | T13, b936520; signoff S2 on T10 |
 | Setup and hold, both modes, both levels flat, extracted | 0 ps or better | setup -1,113.7 ps (`func`, SS) and -39.6 ps (`shift`, SS); hold -547.1 ps (`func`, FF) and -1,508.8 ps (`shift`, SS) (misses) | flat timing on P5 and T10 |
 | Hold at FF on every `rx_data` input, flat (R10) | 0 ps or better | +13.1 ps worst of 512 bits | flat timing on P5 and T10 |
@@ -42,7 +42,7 @@ The table gives every target of the specification with the best figure measured 
 | `core_clk` skew across the hierarchy | 100 ps or less | top registers 625 to 671 ps between the 5th and 95th percentile against the partitions' 630 to 700 ps (*flow*, SS, T13); 584.8 ps routed (T10) (misses) | T13, b936520; clock report on T10 |
 | `rx_clk` and `tx_clk` insertion | 350 ps or less | 130.8 ps at SS or less in every instance | clock report on P5 and T10 |
 | `rx_clk` and `tx_clk` skew | 80 ps or less | 12.8 ps or less | clock report on P5 and T10 |
-| Global route of the top with no overflow (R8) | 0 | 0 in T10; 14 in T12, whose strip is 3.8 um shorter for the die area goal (misses) | T10; T12, d92f5b1 |
+| Global route of the top with no overflow (R8) | 0 | 0 in T13 at the area goal (T12 at the same floorplan: 14) | T13, b936520; T12, d92f5b1 |
 | Detailed routing, top | no violation | 3,180 router violations after two passes, 150 shorts in the GDS (misses) | T10; signoff S2 |
 | Gray bus delay to first synchronizer, SS and FF | 500 ps or less | 254.8 ps worst, ten buses in every instance | Gray report on P5 and T10 |
 | Gray bus bit spread, SS and FF | 100 ps or less | lane buffers 71.6 ps or less; transmit FIFO 113.2 ps (`rd_gray`) and 108.2 ps (`wr_gray`) at SS (misses) | Gray report on P5 and T10 |
@@ -64,7 +64,7 @@ Open:
 
 - The layouts of runs P5 to T13 and the sign-off runs S1 to S3 were built from the RTL before commit 0241515, which holds the framer's staging pop off in reset. The partition and the top must be built again from it; until then the layouts carry that bug.
 - The two-die test is an extra bench of signoff, which runs it in its coverage and mutants checks and not at `--only bench` or a release, because signoff's bench holds the bridge once and at most twelve runs.
-- The top (T10, S2 and S3) is OPEN on routing, drc, lvs, slack, electrical, clocks and ir, each listed in `signoff/pending`. Run T12 (outline goal, untouchable double-width spine, registers on the spine's last buffers, one tie per load) balanced the partition pins within 8 ps at the clock stage, but its global route did not converge (overflow 14 in the band between the SRAM groups and the partition row, which the smaller core shortened by 3.8 um) and read -1,816.3 ps, so it was not detail-routed. Run T13 (a register region over each partition and one at the spine root) met setup and hold at the clock stage; its global route is recorded in the T12 record.
+- The top (T10, S2 and S3) is OPEN on routing, drc, lvs, slack, electrical, clocks and ir, each listed in `signoff/pending`. Run T12 (outline goal, untouchable double-width spine, registers on the spine's last buffers, one tie per load) balanced the partition pins within 8 ps at the clock stage, but its global route did not converge (overflow 14 in the band between the SRAM groups and the partition row, which the smaller core shortened by 3.8 um) and read -1,816.3 ps, so it was not detail-routed. Run T13 (a register region over each partition and one at the spine root) met setup and hold at the clock stage and routed globally without overflow in 55 minutes, but read -1,556.3 ps there, on the selector's and the register port's paths through the same band; it was not detail-routed either.
 - `core_clk` insertion misses 600 ps. The specification's budget (section 10.1) shows that the spine without repair buffers, a mux at half the AO21x2's delay and a partition tree 65 ps shorter are all needed; only the first is built.
 - The partition's repair round on the routed database (slews, the M3 short, `shift` hold) and a timing view that carries both modes are in progress and not yet landed; the partition's misses of S1 stand.
 - The top's IR drop (6.24%) is traced (T10 record, section 11); the grid fixes are not yet built.
