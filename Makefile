@@ -104,23 +104,38 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.sum
 	$$($(1)_ENV) $(OPENROAD) -log $$(@D)/logs/5_route.log flow/lib/route.tcl
 	scripts/check_log.sh $$(@D)/logs/5_route.log
 
-# The repair round on the routed database stands outside the chain to the
-# final stage for now: the detailed router's first pass over the existing
-# wires reported some 496,000 violations on the partition.
+# The repair round on the routed database runs once in each mode, then in
+# func again, which rechecks setup and hold after the shift repairs. Each
+# session routes only the nets that it changed and hands the parasitics of
+# its result to the next. LEVEL_ECO_SPEF (for example ilb_link_ECO_SPEF)
+# may name sign-off's parasitics of the routed database, CORNER standing
+# for the corner, for the first session in place of the flow's extraction.
 $(BUILD)/$(1)/5_eco.sum: $(BUILD)/$(1)/5_route.odb $(FLOW_LIB) flow/lib/eco.tcl flow/lib/checks.tcl \
-    flow/$(1)/setup.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(4) FORCE
+    flow/$(1)/setup.tcl $(wildcard flow/$(1)/eco.tcl) constraints/$(1).func.sdc constraints/$(1).shift.sdc $(4) FORCE
 	$$(stamp)
 
-$(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/5_eco.sum
+$(BUILD)/$(1)/5_route.spef: $(BUILD)/$(1)/5_eco.sum
 	@mkdir -p $$(@D)/logs
-	$$($(1)_ENV) ECO_MODE=func ECO_FROM=5_route ECO_TO=5_eco_func \
+	$$($(1)_ENV) ECO_MODE=extract ECO_FROM=5_route ECO_TO=5_route \
+	  $(OPENROAD) -log $$(@D)/logs/5_eco_extract.log flow/lib/eco.tcl
+	scripts/check_log.sh $$(@D)/logs/5_eco_extract.log
+
+$(BUILD)/$(1)/5_eco_func.odb: $(BUILD)/$(1)/5_route.spef
+	$$($(1)_ENV) ECO_MODE=func ECO_FROM=5_route ECO_TO=5_eco_func ECO_SPEF=$$($(1)_ECO_SPEF) \
 	  $(OPENROAD) -log $$(@D)/logs/5_eco_func.log flow/lib/eco.tcl
 	scripts/check_log.sh $$(@D)/logs/5_eco_func.log
-	$$($(1)_ENV) ECO_MODE=shift ECO_FROM=5_eco_func ECO_TO=5_eco \
+
+$(BUILD)/$(1)/5_eco_shift.odb: $(BUILD)/$(1)/5_eco_func.odb
+	$$($(1)_ENV) ECO_MODE=shift ECO_FROM=5_eco_func ECO_TO=5_eco_shift ECO_SPEF= \
 	  $(OPENROAD) -log $$(@D)/logs/5_eco_shift.log flow/lib/eco.tcl
 	scripts/check_log.sh $$(@D)/logs/5_eco_shift.log
 
-$(BUILD)/$(1)/6_final.sum: $(BUILD)/$(1)/5_route.odb $(FLOW_LIB) flow/lib/final.tcl flow/lib/tree.tcl flow/lib/stream.py \
+$(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/5_eco_shift.odb
+	$$($(1)_ENV) ECO_MODE=func ECO_FROM=5_eco_shift ECO_TO=5_eco ECO_SPEF= \
+	  $(OPENROAD) -log $$(@D)/logs/5_eco.log flow/lib/eco.tcl
+	scripts/check_log.sh $$(@D)/logs/5_eco.log
+
+$(BUILD)/$(1)/6_final.sum: $(BUILD)/$(1)/5_eco.odb $(FLOW_LIB) flow/lib/final.tcl flow/lib/tree.tcl flow/lib/stream.py \
     flow/$(1)/setup.tcl $(wildcard flow/$(1)/final.tcl) constraints/$(1).func.sdc $(4) $(6) FORCE
 	$$(stamp)
 
@@ -152,12 +167,14 @@ $(eval $(call level_rules,$(TOP),$(BUILD)/$(PARTITION)/$(PARTITION)_SS.lib,$(PAR
 
 # ---------------------------------------------------------------- partition views
 # The top is built against the routed partition: an abstract LEF and one
-# timing view per corner, each written in a session of its own. The shift
-# view carries the scan ports and scan_clk for the top's shift mode.
+# timing view per corner, each written in a session of its own. That view
+# carries both modes, the functional clocks' arcs and scan_clk's, because
+# the top's sign-off reads one view per corner in every mode. The shift
+# view holds scan_clk's arcs alone and goes to the hand-off.
 ABSTRACT_STAGE ?= 6_final
 
 $(BUILD)/$(PARTITION)/views.sum: $(BUILD)/$(PARTITION)/$(ABSTRACT_STAGE).odb $(FLOW_LIB) \
-    flow/lib/abstract.tcl $(wildcard constraints/$(PARTITION).*.sdc) FORCE
+    flow/lib/abstract.tcl $(wildcard constraints/$(PARTITION).*.sdc) $(wildcard flow/$(PARTITION)/view.sdc) FORCE
 	$(stamp)
 
 $(BUILD)/$(PARTITION)/$(PARTITION).lef: $(BUILD)/$(PARTITION)/views.sum
@@ -174,7 +191,7 @@ $(BUILD)/$(PARTITION)/$(PARTITION)_shift_%.lib: $(BUILD)/$(PARTITION)/views.sum
 
 $(BUILD)/$(PARTITION)/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/views.sum
 	@mkdir -p $(@D)/logs
-	LEVEL=$(PARTITION) BUILD_DIR=$(@D) STAGE=$(ABSTRACT_STAGE) VIEW=$* MODE=func \
+	LEVEL=$(PARTITION) BUILD_DIR=$(@D) STAGE=$(ABSTRACT_STAGE) VIEW=$* MODE=both \
 	  $(OPENROAD) -log $(@D)/logs/view_$*.log flow/lib/abstract.tcl
 	scripts/check_log.sh $(@D)/logs/view_$*.log
 

@@ -28,7 +28,17 @@ read_timing $view
 load_stage $stage
 set ::timing_model_view 1
 set ::clock_tree_built [expr {$stage ne "3_place"}]
-read_constraints $mode
+
+# A view of both modes reads the functional constraints with the scan
+# enable free, which keeps the clock gates open to either clock, and then
+# the level's shift additions.
+if {$mode eq "both"} {
+  set ::flow_scan_en_free 1
+  read_constraints func
+  read_sdc flow/$level/view.sdc
+} else {
+  read_constraints $mode
+}
 set_parasitic_model
 
 if {[file exists $build_dir/$stage.spef]} {
@@ -41,7 +51,7 @@ if {$::clock_tree_built} {
 }
 
 set name ${level}_$view
-if {$mode ne "func"} {
+if {$mode eq "shift"} {
   set name ${level}_${mode}_$view
 }
 write_timing_model -library_name $name $build_dir/$name.lib

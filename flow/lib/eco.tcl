@@ -11,11 +11,43 @@ set mode $::env(ECO_MODE)
 set from $::env(ECO_FROM)
 set to   $::env(ECO_TO)
 
+# ---------------------------------------------------------------- level settings
+set eco_hold_margin      5
+set eco_route_iterations 12
+set eco_release_margin   0.0
+set eco_violation_rules  keep
+set eco_gray_endpoints   {}
+set eco_gray_spread      80
+set eco_side_buffer      $port_buffer
+set eco_scan_clock       ""
+set eco_scan_early_trees {}
+set eco_scan_late_tree   ""
+set eco_delay_buffer     [lindex $min_buffer 0]
+set eco_scan_wire_delay  0.0
+if {[file exists flow/$level/eco.tcl]} {
+  source flow/$level/eco.tcl
+}
+
 read_physical
+
+# ---------------------------------------------------------------- parasitics of the input
+# Extraction reorders every wire and drops the router's patches, so the
+# routed database is extracted in a session of its own, and every round
+# hands the parasitics of what it saved to the next.
+if {$mode eq "extract"} {
+  load_stage $from
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$from.spef
+  exit
+}
+
 read_timing {SS FF}
 load_stage $from
 set ::clock_tree_built 1
-set ::flow_scan_en_free 1
+if {$mode eq "func"} {
+  set ::flow_scan_en_free 1
+}
 read_constraints $mode
 set_propagated_clock [all_clocks]
 set_parasitic_model
@@ -25,17 +57,87 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_l
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------- extracted timing
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/$to.before.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/$to.before.spef
+# The input's parasitics are sign-off's own when ECO_SPEF names them
+# (CORNER stands for the corner), else those that the previous session
+# wrote. The result is extracted after it is saved.
+proc read_parasitics {tag} {
+  global build_dir platform_dir from to
+  if {$tag eq "before"} {
+    set spef $build_dir/$from.spef
+    if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+      set spef $::env(ECO_SPEF)
+    }
+    foreach corner {SS FF} {
+      set file [string map [list CORNER $corner] $spef]
+      if {![file exists $file]} {
+        error "eco: no parasitics $file of $from"
+      }
+      read_spef -corner $corner $file
+    }
+    return
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$to.spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $build_dir/$to.spef
+  }
 }
-report_stage_timing ${to}_before
-foreach corner {SS FF} {
-  puts [format "%-10s before hold %s %8.1f ps" $to $corner [sta::worst_slack -min -corner $corner]]
+
+# The path queries below read the timing graph as it stands, so it is
+# brought up to date after every change first.
+proc update_arrivals {} {
+  sta::worst_slack_cmd max
 }
-report_check_types -max_slew -max_capacitance -violators > $report_dir/$to.before.electrical.rpt
+
+# Latest arrival of the first stage of each Gray bus, by bus (ps).
+proc gray_arrivals {} {
+  global eco_gray_endpoints
+  set buses [dict create]
+  if {![llength $eco_gray_endpoints]} {
+    return $buses
+  }
+  update_arrivals
+  foreach endpoint [get_pins -quiet -hierarchical $eco_gray_endpoints] {
+    set path [sta::vertex_worst_arrival_path [lindex [$endpoint vertices] 0] max]
+    if {$path eq "NULL" || $path eq ""} {
+      continue
+    }
+    regsub {stage1_q.*} [get_full_name $endpoint] {} bus
+    dict lappend buses $bus [list $endpoint [expr {[$path arrival] * 1e12}]]
+  }
+  return $buses
+}
+
+proc gray_spread {bits} {
+  set arrivals [lmap bit $bits {lindex $bit 1}]
+  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+
+proc report_round {tag} {
+  global to mode report_dir
+  report_stage_timing ${to}_$tag
+  foreach corner {SS FF} {
+    puts [format "%-10s %-6s %-5s setup %s %8.1f ps   hold %s %8.1f ps" $to $tag $mode \
+      $corner [sta::worst_slack -max -corner $corner] $corner [sta::worst_slack -min -corner $corner]]
+  }
+  report_check_types -max_slew -max_capacitance -violators > $report_dir/$to.$tag.electrical.rpt
+  set slews 0
+  set file [open $report_dir/$to.$tag.electrical.rpt]
+  foreach line [split [read $file] "\n"] {
+    if {[string match *VIOLATED* $line]} {
+      incr slews
+    }
+  }
+  close $file
+  puts [format "%-10s %-6s %-5s %d slew and capacitance violations" $to $tag $mode $slews]
+  dict for {bus bits} [gray_arrivals] {
+    puts [format "%-10s %-6s %-5s Gray %-40s spread %6.1f ps" $to $tag $mode $bus [gray_spread $bits]]
+  }
+}
+
+read_parasitics before
+report_round before
 
 # ---------------------------------------------------------------- net signatures
 # A net is rerouted when its pins change or any of its cells moves.
@@ -67,25 +169,192 @@ foreach net [signal_nets] {
   set before([$net getName]) [net_signature $net]
 }
 
-# ---------------------------------------------------------------- repairs
 array set master_before {}
 foreach inst [$block getInsts] {
   set master_before([$inst getName]) [[$inst getMaster] getName]
 }
 
+# ---------------------------------------------------------------- repair procedures
+proc pin_location {pin} {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set box [$inst getBBox]
+  return [list [dbu_to_um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [dbu_to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Each Gray bit's source flop and inverter drive only the next cell on the
+# way to the first stage. Their other loads go behind a buffer.
+proc isolate_gray_bits {} {
+  global eco_gray_spread eco_side_buffer
+  set count 0
+  dict for {bus bits} [gray_arrivals] {
+    if {[gray_spread $bits] <= $eco_gray_spread} {
+      continue
+    }
+    foreach bit $bits {
+      set endpoint [lindex $bit 0]
+      update_arrivals
+      set path [sta::vertex_worst_arrival_path [lindex [$endpoint vertices] 0] max]
+      # The path's pins run from the endpoint back to the source register.
+      set pins [$path pins]
+      for {set index 1} {$index < [llength $pins]} {incr index} {
+        set pin [lindex $pins $index]
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set next [lindex $pins [expr {$index - 1}]]
+        set source [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+        set net [get_nets -of_objects $pin]
+        set side {}
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+          if {[get_full_name $load] ne [get_full_name $next]} {
+            lappend side $load
+          }
+        }
+        set names [list -buffer_name gray_side -net_name gray_side_net -location [pin_location $pin]]
+        if {[llength $side] == 1} {
+          insert_buffer -buffer_cell $eco_side_buffer -load_pins $side {*}$names
+          incr count
+        } elseif {[llength $side] > 1} {
+          insert_buffer -buffer_cell $eco_side_buffer -net $net -load_pins $side {*}$names
+          incr count
+        }
+        if {[$source isSequential]} {
+          break
+        }
+      }
+    }
+  }
+  puts "eco: $count Gray side loads moved behind buffers"
+}
+
+# Latest rising arrival of the clock at a register clock pin (ps).
+proc clock_arrival {pin} {
+  set arrival ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {\^ \(clock prop} [$path tag]] && ($arrival eq "" || [$path arrival] > $arrival)} {
+      set arrival [expr {[$path arrival] * 1e12}]
+    }
+  }
+  $paths finish
+  return $arrival
+}
+
+proc mean_arrival {pins} {
+  update_arrivals
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [clock_arrival $pin]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+# Registers behind each tree's root net, found on their clock paths.
+proc tree_registers {tree_nets} {
+  set roots {}
+  foreach net [get_nets -quiet $tree_nets] {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set roots [get_full_name $pin] [get_full_name $net]
+    }
+  }
+  set registers [dict create]
+  update_arrivals
+  foreach pin [sta::all_registers -clock_pins] {
+    set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+    if {$path eq "NULL" || $path eq ""} {
+      continue
+    }
+    foreach step [$path pins] {
+      set name [get_full_name $step]
+      if {[dict exists $roots $name]} {
+        dict lappend registers [dict get $roots $name] $pin
+        break
+      }
+    }
+  }
+  return $registers
+}
+
+# The scan input of each early tree's clock mux gets delay buffers, one at
+# a time, until the tree's mean arrival is within half a buffer of the
+# late tree's. The new nets have no wires yet, so each buffer is counted
+# with the level's allowance for its wire on top.
+proc balance_scan_trees {} {
+  global eco_scan_clock eco_scan_early_trees eco_scan_late_tree eco_delay_buffer eco_scan_wire_delay
+  if {$eco_scan_clock eq "" || ![llength $eco_scan_early_trees]} {
+    return
+  }
+  set registers [tree_registers [concat $eco_scan_early_trees $eco_scan_late_tree]]
+  set late_net [get_full_name [get_nets $eco_scan_late_tree]]
+
+  # Each new buffer takes the parasitics off the shared scan leg, which
+  # moves the late tree too, so its mean is taken again at every step from
+  # a sample of its registers.
+  set late_pins {}
+  set late_all [dict get $registers $late_net]
+  set stride [expr {max(1, [llength $late_all] / 400)}]
+  for {set index 0} {$index < [llength $late_all]} {incr index $stride} {
+    lappend late_pins [lindex $late_all $index]
+  }
+  puts [format "eco: %s tree %s mean arrival %.1f ps" $eco_scan_clock $late_net [mean_arrival $late_pins]]
+  foreach net [get_nets $eco_scan_early_trees] {
+    set name [get_full_name $net]
+    set mux [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    set scan_pin ""
+    foreach pin [get_pins -of_objects $mux -filter "direction == input"] {
+      foreach clock [get_property $pin clocks] {
+        if {[get_name $clock] eq $eco_scan_clock} {
+          set scan_pin $pin
+        }
+      }
+    }
+    if {$scan_pin eq ""} {
+      error "eco: no $eco_scan_clock input on the mux of $name"
+    }
+    set pins [dict get $registers $name]
+    set start [expr {[mean_arrival $late_pins] - [mean_arrival $pins]}]
+    set gap $start
+    set added 0
+    set step 0.0
+    while {$gap - $added * $eco_scan_wire_delay > (max($step, 0.0) + $eco_scan_wire_delay) / 2} {
+      insert_buffer -buffer_cell $eco_delay_buffer -load_pins $scan_pin -location [pin_location $scan_pin] \
+        -buffer_name scan_delay -net_name scan_delay_net
+      set next [expr {[mean_arrival $late_pins] - [mean_arrival $pins]}]
+      set step [expr {$gap - $next}]
+      set gap $next
+      incr added
+      if {$added >= 40} {
+        error "eco: delay on the scan input of $name does not converge"
+      }
+    }
+    set gap [expr {$gap - $added * $eco_scan_wire_delay}]
+    puts [format "eco: %-40s %2d delay buffers, gap to %s %.1f -> %.1f ps" $name $added $late_net $start $gap]
+  }
+}
+
+# ---------------------------------------------------------------- repairs
 remove_fillers
 global_route -start_incremental
 if {$mode eq "func"} {
   repair_design
+  isolate_gray_bits
   repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin $eco_hold_margin
 } else {
   # Case analysis hides the static test nets from repair_design, which
   # then leaves the scan_mode fanout with slews over the limit.
   unset_case_analysis [get_ports scan_mode]
   repair_design
   set_case_analysis 1 [get_ports scan_mode]
-  repair_timing -hold -hold_margin 5
+  balance_scan_trees
+  repair_timing -hold -hold_margin $eco_hold_margin
 }
 
 # Unchanged cells are locked while the new and resized ones are legalized.
@@ -102,10 +371,11 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
 
 # ---------------------------------------------------------------- wires to redo
-# Nets whose pins changed, and the nets of the router's own leftovers,
-# lose their wires and are routed again.
+# Nets whose pins changed, the nets of the router's leftovers in the input
+# database and every net that passes close to them lose their wires.
 set redo {}
 foreach net [signal_nets] {
   set name [$net getName]
@@ -113,43 +383,158 @@ foreach net [signal_nets] {
     lappend redo $net
   }
 }
+
+set violation_boxes {}
 if {[file exists $report_dir/$from.drc.rpt]} {
   set drc_file [open $report_dir/$from.drc.rpt]
   set drc_text [read $drc_file]
   close $drc_file
   foreach {match name} [regexp -all -inline {net:(\S+)} $drc_text] {
-    set net [$block findNet [string map {\\ {}} $name]]
-    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $redo $net] < 0} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {$eco_violation_rules eq "drop" && [$net getNonDefaultRule] ne "NULL"} {
+      puts "eco: [$net getName] is routed again without its non-default rule"
+      $net setNonDefaultRule NULL
+    }
+    if {[lsearch -exact $redo $net] < 0} {
       lappend redo $net
     }
   }
-}
-foreach net $redo {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  set margin [um_to_dbu $eco_release_margin]
+  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $drc_text] {
+    lappend violation_boxes [list [expr {[um_to_dbu $x0] - $margin}] [expr {[um_to_dbu $y0] - $margin}] \
+                                  [expr {[um_to_dbu $x1] + $margin}] [expr {[um_to_dbu $y1] + $margin}]]
   }
 }
-puts [format "%-10s %d nets to route again" $to [llength $redo]]
 
 global_route -end_incremental -congestion_report_file $report_dir/$to.congestion.rpt
 global_connect
 
-# The detailed router routes every net that has a guide, over the wires
-# already there, so only the nets to redo keep theirs.
-foreach net [signal_nets] {
-  if {[lsearch -exact $redo $net] < 0} {
-    $net clearGuides
-  }
-}
-
-# ---------------------------------------------------------------- detailed route
 filler_placement $fill_cells
 global_connect
-set_case_analysis 0 [get_ports scan_en]
-detailed_route -droute_end_iter 6 -output_drc $report_dir/$to.drc.rpt -verbose 1
-check_antennas -report_file $report_dir/$to.antenna.rpt
-puts [format "%-10s violations %d" $to [detailed_route_num_drvs]]
 
+# ---------------------------------------------------------------- held wiring
+# The detailed router revisits every wire that it finds in the database,
+# and on this database that undid thousands of clean routes. Every net that
+# keeps its wires is therefore handed to it as special wiring, which it
+# treats as fixed, and gets its own wires, guides and pins back afterwards.
+# The held nets' instance pins are disconnected meanwhile: the router
+# crashed writing access points for instance pins on special nets.
+proc wire_shapes {wire} {
+  set shapes {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set walker [odb::dbWirePathItr]
+  $walker begin $wire
+  while {[$walker getNextPath $path]} {
+    while {[$walker getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list via $via {*}[$shape getViaXY] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      } else {
+        lappend shapes [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+proc near_violation {shapes boxes} {
+  foreach shape $shapes {
+    lassign [lrange $shape end-3 end] x0 y0 x1 y1
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$x0 <= $bx1 && $x1 >= $bx0 && $y0 <= $by1 && $y1 >= $by0} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set held {}
+set released 0
+foreach net [signal_nets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  if {[lsearch -exact $redo $net] >= 0} {
+    odb::dbWire_destroy $wire
+    continue
+  }
+  set shapes [wire_shapes $wire]
+  if {[near_violation $shapes $violation_boxes]} {
+    odb::dbWire_destroy $wire
+    lappend redo $net
+    incr released
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach shape $shapes {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape kind via x y
+      odb::dbSBox_create $swire $via $x $y NONE
+    } else {
+      lassign $shape kind layer x0 y0 x1 y1
+      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+    }
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm]]
+  }
+  $net clearGuides
+  $wire detach
+  set terms [$net getITerms]
+  foreach iterm $terms {
+    $iterm disconnect
+  }
+  $net setSpecial
+  lappend held [list $net $wire $guides $terms]
+}
+puts [format "%-10s %d nets to route again (%d near violations), %d held" $to [llength $redo] $released [llength $held]]
+
+# ---------------------------------------------------------------- detailed route
+set violations 0
+if {[llength $redo]} {
+  detailed_route -droute_end_iter $eco_route_iterations -output_drc $report_dir/$to.drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+} else {
+  close [open $report_dir/$to.drc.rpt w]
+}
+
+foreach item $held {
+  lassign $item net wire guides terms
+  $net destroySWires
+  $net clearSpecial
+  foreach iterm $terms {
+    $iterm connect $net
+  }
+  $wire attach $net
+  foreach guide $guides {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested to_term
+    set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    if {$to_term} {
+      $restored setIsConnectedToTerm 1
+    }
+  }
+}
+check_antennas -report_file $report_dir/$to.antenna.rpt
+puts "$to    violations $violations"
+
+# ---------------------------------------------------------------- result
 save_stage $to
-file delete $build_dir/$to.before.spef
+read_parasitics after
+report_round after

@@ -14,7 +14,7 @@ source flow/lib/tree.tcl
 
 read_physical
 read_timing {SS FF}
-load_stage 5_route
+load_stage 5_eco
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
