@@ -6,7 +6,7 @@ Kerikeri-ILB is the multi-link interleave bridge between a GPU compute die's fab
 
 The picture shows the whole block routed (run T10, 1,211 x 164 um): the eight link partitions along the south edge, the two groups of four SRAMs at the north edge of the central strip, and the strip's own logic between them. It is the final stage's picture of the merged GDS.
 
-**The design is not signed off.** Both levels are routed to GDS at full size and have had a whole `signoff` run: both are OPEN (runs S1 and S3 on P5 and T10), with every miss listed in `signoff/pending`. The later top runs T12 and T13 stopped at global route and at the clock stage (below). A functional bug that the testbench found (a transmit reset in one particular core cycle lost a flit without flagging a fault) is fixed in the RTL at commit 0241515; every layout so far was built from the RTL before that change.
+**The design is not signed off.** Both levels are routed to GDS at full size and have had a whole `signoff` run: both are OPEN (runs S1 and S3 on P5 and T10), with every miss listed in `signoff/pending`. The later top runs T12 and T13 stopped at global route (below). A functional bug that the testbench found (a transmit reset in one particular core cycle lost a flit without flagging a fault) is fixed in the RTL at commit 0241515; every layout so far was built from the RTL before that change.
 
 ## Targets and results
 
