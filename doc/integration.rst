@@ -98,31 +98,30 @@ each channel, so a die bus on M6 can cross the whole row on only 300 of them
 =================
 
 The lane pins are on the south edge on M5, straight below the matching pins
-of their partition, with a pitch of 96 nm inside a group. Links run from west
-to east, link 0 at the west, and lane K belongs to link K/4. Each link's pins
-form the five groups below, in the same place under every partition. The
-offset is measured from the partition's west edge, which lies at 8.64 +
-150.336 L um for link L (run T10).
+of their partition, one pin on every second M5 track (96 nm). Links run from
+west to east, link 0 at the west, and lane K belongs to link K/4. The
+partition's floorplan places every lane pin by a fixed rule, so each link's
+pins form the five groups below, in the same place under every partition.
+The offset is the centre of a group's westmost pin, measured from the
+partition's west edge, which lies at 8.64 + 150.336 L um for link L (run P6
+floorplan).
 
 ===== ======================================== ========== ======
 Order Pins                                     Offset um  Pins
 ===== ======================================== ========== ======
-1     lane 4L                                  30.876     34
-2     lane 4L+1                                63.996     34
-3     ``tx_clk_L``, then ``tx_rst_n_L``        70.140     2
-4     lane 4L+2                                73.308     34
-5     lane 4L+3                                106.428    34
+1     lane 4L                                  15.948     34
+2     lane 4L+1                                50.988     34
+3     ``tx_clk_L``, then ``tx_rst_n_L``        69.996     2
+4     lane 4L+2                                86.028     34
+5     lane 4L+3                                121.068    34
 ===== ======================================== ========== ======
 
-Within the groups of lanes 4L and 4L+1 the order from west to east is
-``rx_clk``, the 16 ``tx_data`` bits, ``rx_rst_n`` and the 16 ``rx_data``
-bits. Both buses run in the order 9 down to 1, then 15 down to 10, then 0,
-which is the descending order of the bit numbers read as text. In the groups
-of lanes 4L+2 and 4L+3 the pin placer interleaved the ``tx_data`` and
-``rx_data`` bits by wire length, with ``rx_rst_n`` inside the group and
-``rx_clk`` at its east end, and their bit order follows no rule. The
-hand-off's pin table (section 8.1) gives every lane pin with its partition, x
-position and layer, and it is the reference for the die's PHY wiring.
+Each lane's group is centred in its quarter of the partition's south edge.
+Within a group the order from west to east is ``rx_clk``, ``rx_rst_n``,
+``rx_data`` bits 0 to 15 and ``tx_data`` bits 0 to 15, every pin 96 nm from
+the next. The hand-off's pin table (section 8.1) gives every lane pin with its
+partition, x position and layer, and it is the reference for the die's PHY
+wiring.
 
 The PHY must launch ``rx_data_K`` between 50 and 400 ps after the edge of
 ``rx_clk_K`` at the block's pin, and it captures ``tx_data_K``, which is
@@ -341,8 +340,7 @@ note the following limits of what the hand-off rests on.
   corner, and in ``shift`` through the functional view. Flat timing of both
   netlists stands in for ``shift`` across the hierarchy.
 * The PHY interface views carry the specification's lane budgets, not a
-  PHY's measured timing. The pin order of lanes 4L+2 and 4L+3 follows the pin
-  placer (section 6).
+  PHY's measured timing.
 * The far die's obligations (the training handshake, link credits and window
   totals of the specification, sections 3 and 7) are checked by the two-die
   testbench run, two copies of this block joined link to link, not against

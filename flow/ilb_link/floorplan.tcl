@@ -43,25 +43,45 @@ initialize_floorplan \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # ---------------------------------------------------------------- pins
-# Lanes sit on the south edge in lane order, each with its receive data,
-# clock and reset beside its transmit data. The link's own transmit clock
-# and reset sit between lanes 1 and 2.
+# Lane pins are placed by rule, because the PHY row under the block must
+# match them. Each lane's 34 pins form one group centred in its quarter of
+# the south edge, on every second M5 track, west to east: rx_clk, rx_rst_n,
+# rx_data bits 0 to 15, then tx_data bits 0 to 15. The link's transmit
+# clock and reset sit at the middle of the edge, between lanes 1 and 2.
+set block     [ord::get_db_block]
+set m5_grid   [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_origin [lindex [$m5_grid getGridX] 0]
+set m5_pitch  [expr {[lindex [$m5_grid getGridX] 1] - $m5_origin}]
+set pin_step  2
+set pin_size  {0.024 0.084}
+
+proc south_pin {name track} {
+  global m5_origin m5_pitch pin_size
+  set x [dbu_to_um [expr {$m5_origin + $track * $m5_pitch}]]
+  place_pin -pin_name $name -layer M5 -location [list $x 0.042] -pin_size $pin_size
+}
+
 set lane_span [expr {$die_width / $lane_count}]
 for {set lane 0} {$lane < $lane_count} {incr lane} {
-  set lane_pins [get_ports [list rx_data_${lane}* rx_clk_$lane rx_rst_n_$lane tx_data_${lane}*]]
-  set x0 [expr {$lane * $lane_span + 1.0}]
-  set x1 [expr {($lane + 1) * $lane_span - 1.0}]
-  if {$lane == 1} {
-    set x1 [expr {$x1 - 2.0}]
+  set names [list rx_clk_$lane rx_rst_n_$lane]
+  for {set bit 0} {$bit < 16} {incr bit} {
+    lappend names "rx_data_${lane}\[$bit\]"
   }
-  if {$lane == 2} {
-    set x0 [expr {$x0 + 2.0}]
+  for {set bit 0} {$bit < 16} {incr bit} {
+    lappend names "tx_data_${lane}\[$bit\]"
   }
-  set_io_pin_constraint -pin_names $lane_pins -region bottom:$x0-$x1
+  set group_width [expr {([llength $names] - 1) * $pin_step * [dbu_to_um $m5_pitch]}]
+  set west [expr {($lane + 0.5) * $lane_span - $group_width / 2}]
+  set track [expr {int(ceil(([um_to_dbu $west] - $m5_origin) / double($m5_pitch)))}]
+  foreach name $names {
+    south_pin $name $track
+    incr track $pin_step
+  }
 }
-set middle [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names [get_ports {tx_clk tx_rst_n}] \
-  -region bottom:[expr {$middle - 2.0}]-[expr {$middle + 2.0}]
+
+set middle_track [expr {int(([um_to_dbu [expr {$die_width / 2}]] - $m5_origin) / $m5_pitch)}]
+south_pin tx_clk   [expr {$middle_track - 1}]
+south_pin tx_rst_n [expr {$middle_track + 1}]
 
 # Core-side ports face the central logic on the north edge: the transmit
 # channel to the west, the receive channel to the east, clock, reset,

@@ -15,7 +15,11 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_connect -grid core -layers {M1 M2}
+# The rails overlap along every row, and pdngen fills the whole overlap with
+# V1 cuts at their minimum pitch: 8.6 million at the top and 1.1 million in
+# the partition, which made up most of the detailed router's shape database
+# (run T12 record, section 5). One cut every 0.54 um keeps the rails joined.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0.54}
 add_pdn_connect -grid core -layers {M2 M5}
 
 pdngen

@@ -70,7 +70,7 @@ Open:
 - The top's IR drop (6.24%) is traced (T10 record, section 11); the grid fixes are not yet built.
 - `signoff` takes one Liberty view per corner for a hardened block, so the top's `shift` mode sees each partition through its functional view. The project's flat timing stands in for the top's `shift` figures through the partitions.
 - The four-state check elaborates the RTL with Yosys before Icarus, because Icarus 13 refuses the selector's constant selects in `always_comb` blocks.
-- The pin order of lanes 4L+2 and 4L+3 follows the pin placer, not a rule (integration notes, section 6), and the top's M6 straps cover some reserved M6 positions in the channels between partitions.
+- The top's M6 straps cover some reserved M6 positions in the channels between partitions (integration notes, section 5).
 - A `make signoff` from a clean checkout takes about 7 to 8 hours (T12 record, section 6), most of it in the two levels' detailed routes and the top's global route.
 
 ## Tools
