@@ -117,7 +117,8 @@ set_false_path -hold -from $reset_ports
 
 # ---------------------------------------------------------------- clock crossings
 
-# Register requests and address or data qualified by them, bounded to one core cycle.
+# Register request and released reset into their synchronizers, and request
+# fields into their core_clk copies, register to register, bounded to one core cycle.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # The register and core clocks have no phase relation, so no hold check applies.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]

@@ -145,10 +145,36 @@ must stay stable until ``reg_ack`` rises. The bridge carries out the access in
 ``core_clk`` and raises ``reg_ack``, with the read data on ``reg_rdata``. After
 a write, ``reg_rdata`` shows the value of the addressed register from before
 the write. The requester then lowers ``reg_req``, and the bridge lowers
-``reg_ack``. A new request may start only after ``reg_ack`` has fallen. The
-time from ``reg_req`` to ``reg_ack`` is not fixed, because the request and the
-acknowledge each cross a clock boundary. Every access is acknowledged,
-including one to an unmapped address.
+``reg_ack``. A new request may start only after ``reg_ack`` has fallen. Every
+access is acknowledged, including one to an unmapped address.
+
+The bridge samples ``reg_req`` on every rising edge of ``reg_clk``. The access
+itself takes place in one ``core_clk`` cycle, the access cycle. A write takes
+effect at the end of it, and a read returns the registers and status inputs as
+they stand in it. The steps of an access are given in the following table, in
+``core_clk`` edges counted from the ``reg_clk`` edge that first samples
+``reg_req`` high. The two clocks have no phase relation, so each step has a
+range.
+
+=============================================== ======= =======
+Step                                            Minimum Maximum
+=============================================== ======= =======
+request taken by the first synchronizer stage   1       2
+request fields copied into ``core_clk``         3       4
+end of the access cycle                         4       5
+read data and the done flag registered          5       6
+=============================================== ======= =======
+
+Each step can come one edge later when the first synchronizer stage resolves
+late. Even then the done flag is registered within 7 ``core_clk`` cycles,
+well inside one ``reg_clk`` period, so the ``core_clk`` range never moves the
+acknowledge. ``reg_ack`` rises on exactly the third ``reg_clk`` edge after the
+edge that first samples ``reg_req`` high, which is 3 ``reg_clk`` cycles
+(30 ns) at minimum and maximum. In the same way ``reg_ack`` falls on the third
+``reg_clk`` edge after the edge that first samples ``reg_req`` low. These
+counts hold at the clock frequencies of the specification and are derived
+from the RTL. The testbench checks the order of the handshake but not the
+counts.
 
 3.3 Lanes
 ---------

@@ -1054,6 +1054,33 @@ inside the partition                   400 ps pin to north-edge flop, or flop to
                                               pin, 30 ps of uncertainty included
 ====================================== ====== ======================================
 
+10.4 Register port crossing
+---------------------------
+
+The register port crosses from ``reg_clk`` to ``core_clk`` and back, and every
+crossing runs from a register to a register. The request and the done flag
+each pass a two-flop synchronizer. The request fields are held by the
+four-phase protocol and are copied into ``core_clk`` registers in the cycle
+after the synchronized request rises. The access is issued from those copies
+one cycle later. The read data crosses back from the register that drives
+``access_rdata``, which holds its value from the done flag until the next
+access. The constraints bound both directions to 1,000 ps without clock
+latency, so that a field or the read data arrives within one ``core_clk``
+cycle, long before the flag that qualifies it is seen on the other side. No
+hold check applies, because the two clocks have no phase relation.
+
+The read mux takes its inputs from all eight partitions across the die, and
+the access address drives the selects of every group. In the RTL of runs T8 to
+T13 the whole mux lay in one cycle behind the ``reg_clk`` address register,
+under the 1,000 ps bound, and that path was among the worst of the top. It
+read -543.2 ps in the routed run T10, and -1,816.3 ps and -1,085.2 ps at
+global route in runs T12 and T13. The mux is therefore a ``core_clk`` pipeline
+of two stages behind the access cycle. The first stage registers the field
+that the address selects in each group (single words, link status, domain
+state), or 0 outside the group. The second stage ORs the groups into
+``access_rdata``, and the done flag rises with it. The counts that this gives
+at the port are in *Kerikeri-ILB Ports and Registers*, section 3.2.
+
 11 Power grid and IR drop
 =========================
 
@@ -1276,11 +1303,13 @@ scripts measure what the command does not:
 * a short four-state simulation in which no control output is unknown after
   reset.
 
-The testbench and mutants were last run on the commit that changed the
-framer (section 12.4): 12 of 12 runs pass, 30 of 30 mutants in the full
-draw and 20 of 20 in the control draw are caught, and the testbench covers
-99.0% of lines and 98.2% of branches at the top (97.9% of branches without
-the two-die run) and 97.8% and 96.2% in the partition. The implementation
+The testbench, mutants and coverage of the top were last run on the RTL
+with the register read pipeline (section 12.4): 12 of 12 runs pass, 30 of 30
+mutants in the full draw and 20 of 20 in the control draw are caught, and
+the testbench covers 99.1% of lines and 98.2% of branches at the top (97.9%
+of branches without the two-die run). The partition's coverage, 97.8% of
+lines and 96.2% of branches, was measured on the commit that changed the
+framer, and the partition's RTL has not changed since. The implementation
 runs are recorded in runs/, and the README lists the measured figures.
 
 12.4 RTL freeze
@@ -1288,8 +1317,14 @@ runs are recorded in runs/, and the README lists the measured figures.
 
 The RTL of both levels is frozen at commit 19db615. An RTL change after it
 needs a reason from a report, a review or a failing test, and is listed with
-that reason in the commit that makes it. One change has been made since: the
-framer's staging pop is held off by the framer's reset, because run tx_reset
-showed a transmit reset in the cycle of a flit's fourth word losing the flit
-with ``LINK_FAULT`` clear (section 8.1). The layouts of runs P5 to T13 were
-built from the RTL before that change.
+that reason in the commit that makes it. Two changes have been made since.
+The framer's staging pop is held off by the framer's reset, because run
+tx_reset showed a transmit reset in the cycle of a flit's fourth word losing
+the flit with ``LINK_FAULT`` clear (section 8.1). The register read path is a
+``core_clk`` pipeline behind copies of the request fields (section 10.4),
+because the run records of T8, T10 and T12 show the read mux behind the
+``reg_clk`` address register among the worst setup paths of the top, at
+-543.2 ps in the routed run T10. The change adds two ``core_clk`` cycles to an access,
+and ``reg_ack`` still rises on the third ``reg_clk`` edge after the request is
+sampled. The layouts of runs P5 to T13 were built from the RTL before both
+changes.

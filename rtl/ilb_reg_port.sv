@@ -80,20 +80,55 @@ module ilb_reg_port (
     .q   (request_core)
   );
 
-  // One access per rising request. The done flag holds until the request
-  // falls, and access_rdata holds until the next access. The synchronizer
-  // has no reset, so the access is also gated by the reset itself.
+  // The request fields are copied into core_clk as the synchronized request
+  // rises, and the access is issued from the copies one cycle later. Every
+  // reg_clk to core_clk path then runs from register to register, through
+  // the load mux of the copies at most.
+  logic        taken_q;
+  logic        request_rise;
+  logic        issue_q;
+  logic        read_pending_q;
+  logic        access_write_q;
+  logic [11:0] access_address_q;
+  logic [31:0] access_wdata_q;
+
+  assign request_rise = request_core && !taken_q;
+
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      done_q <= 1'b0;
-    end else begin
-      done_q <= request_core;
+    if (request_rise) begin
+      access_write_q   <= write_q;
+      access_address_q <= address_q;
+      access_wdata_q   <= wdata_q;
     end
   end
 
-  assign access_valid   = core_rst_n && request_core && !done_q;
-  assign access_write   = write_q;
-  assign access_address = address_q;
-  assign access_wdata   = wdata_q;
+  // one access per rising request
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      taken_q <= 1'b0;
+      issue_q <= 1'b0;
+    end else begin
+      taken_q <= request_core;
+      issue_q <= request_rise;
+    end
+  end
+
+  // ilb_registers takes two cycles after the access to form access_rdata, so
+  // the done flag rises with its second stage. The flag holds until the
+  // request falls, and access_rdata holds until the next access.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      read_pending_q <= 1'b0;
+      done_q         <= 1'b0;
+    end else begin
+      read_pending_q <= issue_q;
+      done_q         <= request_core && (done_q || read_pending_q);
+    end
+  end
+
+  assign access_valid   = issue_q;
+  assign access_write   = access_write_q;
+  assign access_address = access_address_q;
+  assign access_wdata   = access_wdata_q;
 
 endmodule

@@ -112,45 +112,79 @@ module ilb_registers
   // Read data
   // --------------------------------------------------------------------------
 
+  // The status inputs come from every partition, so the read mux takes two
+  // cycles. The first stage registers each group's field at the access
+  // address, or 0 outside the group, and the second ORs the groups together.
   logic [LINKS-1:0] link_trained;
-  logic [31:0]      read_value;
+  logic [31:0]      word_value;
+  logic [31:0]      link_value;
+  logic [31:0]      domain_value;
+  logic [31:0]      word_value_q;
+  logic [31:0]      link_value_q;
+  logic [31:0]      domain_value_q;
+  logic             read_valid_q;
   logic [31:0]      rdata_q;
 
   assign link_trained = rx_trained & far_trained;
 
+  // single words
   always_comb begin
-    read_value = '0;
+    word_value = '0;
     if (word == WORD_ID) begin
-      read_value = ID_VALUE;
+      word_value = ID_VALUE;
     end else if (word == WORD_LINK_ENABLE) begin
-      read_value[LINKS-1:0] = link_enable_q;
+      word_value[LINKS-1:0] = link_enable_q;
     end else if (word == WORD_LINK_TRAINED) begin
-      read_value[LINKS-1:0] = link_trained;
+      word_value[LINKS-1:0] = link_trained;
     end else if (word == WORD_LINK_FAULT) begin
-      read_value[LINKS-1:0] = link_fault_q;
+      word_value[LINKS-1:0] = link_fault_q;
     end else if (word == WORD_DOMAIN_STALL) begin
-      read_value[DOMAINS-1:0] = domain_stall_q;
+      word_value[DOMAINS-1:0] = domain_stall_q;
     end else if (word == WORD_PROTOCOL_ERRORS) begin
-      read_value[15:0] = protocol_errors_q;
-    end else if (block == BLOCK_LINK_STATUS) begin
-      read_value[0]    = rx_trained[entry];
-      read_value[1]    = far_trained[entry];
-      read_value[2]    = link_fault[entry];
-      read_value[15:8] = crc_errors[entry];
-    end else if (block == BLOCK_DOMAIN_STATE) begin
-      read_value[7:0]   = head_sequence[entry];
-      read_value[8]     = head_present[entry];
-      read_value[9]     = stalled[entry];
-      read_value[23:16] = next_sequence[entry];
-      read_value[29:24] = outstanding[entry];
+      word_value[15:0] = protocol_errors_q;
     end
+  end
+
+  // link status block
+  always_comb begin
+    link_value = '0;
+    if (block == BLOCK_LINK_STATUS) begin
+      link_value[0]    = rx_trained[entry];
+      link_value[1]    = far_trained[entry];
+      link_value[2]    = link_fault[entry];
+      link_value[15:8] = crc_errors[entry];
+    end
+  end
+
+  // domain state block
+  always_comb begin
+    domain_value = '0;
+    if (block == BLOCK_DOMAIN_STATE) begin
+      domain_value[7:0]   = head_sequence[entry];
+      domain_value[8]     = head_present[entry];
+      domain_value[9]     = stalled[entry];
+      domain_value[23:16] = next_sequence[entry];
+      domain_value[29:24] = outstanding[entry];
+    end
+  end
+
+  // Stage 1 loads in every cycle. Only the value of the access cycle reaches
+  // rdata_q, so a read returns the state from before a write in that cycle.
+  always_ff @(posedge clk) begin
+    word_value_q   <= word_value;
+    link_value_q   <= link_value;
+    domain_value_q <= domain_value;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rdata_q <= '0;
-    end else if (access_valid) begin
-      rdata_q <= read_value;
+      read_valid_q <= 1'b0;
+      rdata_q      <= '0;
+    end else begin
+      read_valid_q <= access_valid;
+      if (read_valid_q) begin
+        rdata_q <= word_value_q | link_value_q | domain_value_q;
+      end
     end
   end
 

@@ -77,11 +77,10 @@ scheme = "synchroniser"
 from   = ["u_reg_port.request_q", "u_reg_port.done_q"]
 reason = "register request into core_clk and its done flag back to reg_clk"
 
-# Synthesis names the request registers by the nets that they drive.
 [[crossing]]
 scheme = "qualified"
-from   = ["access_write", "access_address", "access_wdata"]
-reason = "register request fields, held by the four-phase protocol while the request crosses into core_clk"
+from   = ["u_reg_port.write_q", "u_reg_port.address_q", "u_reg_port.wdata_q"]
+reason = "register request fields, held by the four-phase protocol while the request crosses into core_clk, where they are copied once the request is synchronized"
 
 [[crossing]]
 scheme = "qualified"

@@ -58,7 +58,7 @@ The table gives every target of the specification with the best figure measured 
 
 Closed: the specification, the port and register specification and the integration notes in `doc/`, the review table (R1 to R10 of the plan review, the five cases of the second review, K1 to K13 of the review of the top's changed clock plan), the reference model and the two Murphi models, the full RTL of both levels, the self-checking testbench with twelve runs and a second top of two bridges joined link to link, constraints for both modes, scan chains stitched on the clock tree, clock trees at both levels, the Tcl flow through routing, both levels routed to GDS at full size (P5 and T10) with a whole sign-off run each (S1, S2 and S3), the project's reports on both final databases, coverage at both levels, CI, the hand-off views (`make handoff`: GDS, netlists, the block's LEF with the reserved tracks open, the block's Liberty per corner and mode, SPEF, resolved SDC, the PHY black boxes and interface models, and the south-edge pin table), and the outline goals at both levels.
 
-RTL freeze: the RTL of both levels is frozen at commit 19db615. An RTL change needs a reason from a report, a review or a failing test. One was made since, at commit 0241515: the framer's staging pop is held off by its reset (failing run tx_reset). One more is due: a `core_clk` pipeline for the register read path (the T8, T10 and T12 records), not yet made.
+RTL freeze: the RTL of both levels is frozen at commit 19db615. An RTL change needs a reason from a report, a review or a failing test. Two were made since. At commit 0241515 the framer's staging pop is held off by its reset (failing run tx_reset). The register read path is now a `core_clk` pipeline of two stages behind core copies of the request fields, because the T8, T10 and T12 records show the read mux behind the `reg_clk` address register among the top's worst setup paths under its 1 ns bound (-543.2 ps routed in T10, -1,816.3 ps and -1,085.2 ps at global route in T12 and T13). An access takes two more `core_clk` cycles, and `reg_ack` still rises on the third `reg_clk` edge after the request is sampled. No layout has been built from it yet.
 
 Open:
 
