@@ -14,16 +14,16 @@ The table gives every target of the specification with the best figure measured 
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Ingress throughput, sustained workload | 1995 flits per 1,000 cycles or more | 2000 | signoff bench, 19db615 |
+| Ingress throughput, sustained workload | 1995 flits per 1,000 cycles or more | 2000 | signoff bench, 344b29d |
 | Egress throughput, sustained workload | 1995 flits per 1,000 cycles or more | 1998 | same |
 | Uncontended latency, last word out of deskew to `outP_valid` | 12 cycles or less | 8 to 10 (lower and upper bound of the method) | testbench run latency, 19db615 |
-| No flit lost or reordered, drifting phase, skew up to depth less one word | all runs | 12 of 12 runs pass (tx_reset failed before the framer's change) | signoff bench, 0241515 |
+| No flit lost or reordered, drifting phase, skew up to depth less one word | all runs | 12 of 12 runs pass (tx_reset failed before the framer's change) | signoff bench, 344b29d |
 | Two dies joined link to link, staggered resets, one link reset on both dies | no flit lost or reordered | passes (extra bench `kerikeri_ilb_two_die_tb`, run in coverage and mutants) | two_die, ec06e0d |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (the former control survivor caught by run tx_reset_idle) | signoff mutants, 0241515 |
-| Line and branch coverage, top | 90% each | 99.0% lines, 98.2% branches (97.9% by the design's own bench alone) | signoff coverage, 0241515 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (the former control survivor caught by run tx_reset_idle) | signoff mutants, 344b29d |
+| Line and branch coverage, top | 90% each | 99.1% lines, 98.2% branches (97.9% of branches by the design's own bench alone) | signoff coverage, 344b29d |
 | Line and branch coverage, partition | 90% each | 97.8% lines, 96.2% branches | signoff coverage, 0241515 |
 | Partition cells (`ilb_link`) | planned 21,000, ceiling 42,000 | 23,266 at `DESKEW_DEPTH` 6 | P4 synthesis |
-| Top cells of its own (`kerikeri_ilb`) | planned 19,000, ceiling 38,000 | 33,747 | T7 synthesis |
+| Top cells of its own (`kerikeri_ilb`) | planned 19,000, ceiling 38,000 | 33,899 | synthesis at 344b29d |
 | Die area, partition | 10,320 um2 or less | 10,134 um2 (140.46 x 72.15 um) | P5 floorplan |
 | Die area, top | 197,100 um2 or less | 194,271 um2 (1,211.3 x 160.4 um); T10 had 198,852 | T12 floorplan, 0d8aa66 |
 | Starting utilization | 54% partition, 52% top (within 1 point) | 54.2%; top 51.9% | P5; T12 floorplan, 0d8aa66 |
