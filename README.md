@@ -66,9 +66,9 @@ Open:
 - The two-die test is an extra bench of signoff, which runs it in its coverage and mutants checks and not at `--only bench` or a release, because signoff's bench holds the bridge once and at most twelve runs.
 - The top (T10, S2 and S3) is OPEN on routing, drc, lvs, slack, electrical, clocks and ir, each listed in `signoff/pending`. Run T12 (outline goal, untouchable double-width spine, registers on the spine's last buffers, one tie per load) balanced the partition pins within 8 ps at the clock stage, but its global route did not converge (overflow 14 in the band between the SRAM groups and the partition row, which the smaller core shortened by 3.8 um) and read -1,816.3 ps, so it was not detail-routed. Run T13 (a register region over each partition and one at the spine root) met setup and hold at the clock stage and routed globally without overflow in 55 minutes, but read -1,556.3 ps there, on the selector's and the register port's paths through the same band; it was not detail-routed either.
 - `core_clk` insertion misses 600 ps. The specification's budget (section 10.1) shows that the spine without repair buffers, a mux at half the AO21x2's delay and a partition tree 65 ps shorter are all needed; only the first is built.
-- The repair round on the routed database now stands in the chain to the final stage (`flow/lib/eco.tcl`, commit f5d7449). On P5's routed database, in a build of its own and by the flow's own extraction, it met `func` setup (+2.4 ps at SS, was -11.1 ps) and hold (+17.4 ps SS, +5.1 ps FF), left no slew, capacitance or router violation, and took `shift` hold from -183.4 ps to -62.7 ps at SS (still a miss). Sign-off has not judged that database, so S1's misses stand in `signoff/pending`. The round has not yet run at the top. A partition view that carries both modes' arcs can be written (`MODE=both`), but the top's functional constraints do not yet clock the partitions' `scan_clk` pins that it times (signoff's constrained check failed on it), so the flow keeps one view per mode.
+- The repair round on the routed database now stands in the chain to the final stage (`flow/lib/eco.tcl`, commit f5d7449). On P5's routed database, in a build of its own and by the flow's own extraction, it met `func` setup (+2.4 ps at SS, was -11.1 ps) and hold (+17.4 ps SS, +5.1 ps FF), left no slew, capacitance or router violation, and took `shift` hold from -183.4 ps to -62.7 ps at SS (still a miss). Sign-off has not judged that database, so S1's misses stand in `signoff/pending`. The round has not yet run at the top.
 - The top's IR drop (6.24%) is traced (T10 record, section 11); the grid fixes are not yet built.
-- `signoff` takes one Liberty view per corner for a hardened block, so the top's `shift` mode sees each partition through its functional view. The project's flat timing stands in for the top's `shift` figures through the partitions.
+- `signoff` takes one Liberty view per corner for a hardened block, so the top's `shift` mode sees each partition through its functional view. The project's flat timing stands in for the top's `shift` figures through the partitions. A view of both modes per corner (`MODE=both`) was tried on CI's placed partition: with `scan_clk` defined on the top's port in `func` and the partitions' `scan_clk` arcs disabled there (as `scan_mode` at 0 blocks them inside), signoff's early checks pass at the top with no new unclocked or unconstrained endpoint, and `shift` then times through the partitions' own `scan_clk` arcs. Two things keep it out of the flow for now: the top's own placement check (`check_setup`, which ignores case analysis) then reports 7,369 registers with two clocks, and `scan_clk`, once a clock, loses its port buffer. A logically exclusive clock group in place of the disable failed signoff's crossings check, because the clock muxes that would justify it lie inside the partition views.
 - The four-state check elaborates the RTL with Yosys before Icarus, because Icarus 13 refuses the selector's constant selects in `always_comb` blocks.
 - The top's M6 straps cover some reserved M6 positions in the channels between partitions (integration notes, section 5).
 - A `make signoff` from a clean checkout takes about 7 to 8 hours (T12 record, section 6), most of it in the two levels' detailed routes and the top's global route.
