@@ -39,4 +39,5 @@ S2  ``kerikeri_ilb`` sign-off on T10 -1,113.7 --         -802.5 (shift) --      
 S3  ``kerikeri_ilb`` sign-off on T10 -1,113.7 --         -802.5 (shift) --       2,810 90,265     `S3 <t10_kerikeri_ilb_route.rst>`_
 T12 ``kerikeri_ilb`` global route    -1,816.3 -567,084.2 --             14       --    90,587     `T12 <t12_kerikeri_ilb_regions.rst>`_
 T13 ``kerikeri_ilb`` global route    -1,556.3 -427,860.2 --             0        --    90,242     `T13 <t12_kerikeri_ilb_regions.rst>`_
+T14 ``kerikeri_ilb`` global route    -1,425.4 -220,789.9 -110.5 (FF)    0        --    90,508     `T14 <t14_kerikeri_ilb_detours.rst>`_
 === ================ =============== ======== ========== ============== ======== ===== ========== =====================================

@@ -106,6 +106,26 @@ if {$route_from eq "4_cts"} {
     puts [format "5_global   hold %s %8.1f ps" $corner [sta::worst_slack -min -corner $corner]]
   }
 
+  # ---------------------------------------------------------------- clock on routed estimates
+  # The clock stage balances the register regions against the partitions
+  # on placement estimates, at M5's wire values, while the spine routes at
+  # double width on M5 to M7. The arrivals on the global routes show how
+  # far that balance moved.
+  source flow/lib/tree.tcl
+  report_tree 5_global $report_dir/5_global.tree.rpt
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $partition} {
+      continue
+    }
+    set vertex [lindex [[sta::find_pin [$inst getName]/core_clk] vertices] 0]
+    dict for {key seconds} [::clock_arrival::edges $vertex rise max] {
+      lassign $key clock key_corner edge
+      if {$clock eq "core_clk" && $edge eq "rise"} {
+        puts [format "5_global   pin %s/core_clk %s %7.1f ps" [$inst getName] $key_corner [expr {$seconds * 1e12}]]
+      }
+    }
+  }
+
   # ---------------------------------------------------------------- repair on routed estimates
   if {$repair_routed} {
     global_route -start_incremental
