@@ -820,8 +820,11 @@ partition, and link-level retry is not required of the bridge.
 -------------
 
 The partition is a 2:1 rectangle. Lanes sit on the outer (south) long edge in
-lane order, with each lane's receive pins, clock and transmit pins together.
-The link's ``tx_clk`` and ``tx_rst_n`` sit between lanes 1 and 2. The core-side
+lane order, each lane's 34 pins in one group centred in its quarter of the
+edge, west to east ``rx_clk``, ``rx_rst_n``, ``rx_data`` bits 0 to 15 and
+``tx_data`` bits 0 to 15, on every second M5 track. The link's ``tx_clk`` and
+``tx_rst_n`` sit at the middle of the edge, between lanes 1 and 2. The PHY row
+matches this order. The core-side
 ports sit on the inner (north) edge, with ``sel_`` to the west, ``rsq_`` to the
 east, and ``core_clk``, ``core_rst_n``, ``csr_`` and scan between them. Each
 lane's elastic buffer and serializer lie in a column above its pins. Deskew,
