@@ -1108,6 +1108,25 @@ Each SRAM is counted at 5 mW for analysis. A group of four is 20 mW over 1,124
 um2 of macro, about 17 W/mm2, so M5 straps cross the macros' M4 supply pins and
 the extra bump pair sits over each group.
 
+The top's grid is sized for the two drops that run T10 traced. The table
+gives its straps above M6.
+
+===== ========================= ======================== ===================
+Layer Width and spacing         Pitch                    Placed
+===== ========================= ======================== ===================
+M7    0.544 um, 0.32 um pair    partition pitch / 12     a VDD and VSS pair
+                                (12.528 um)              centred over every
+                                                         partition
+M8    2.0 um, 1.0 um pair       12.5 um                  over the whole die
+M9    1.6 um, 1.6 um pair       25 um                    under the bumps
+===== ========================= ======================== ===================
+
+A partition's current enters at the centre of its 32 nm M6 supply pins, so
+the M7 pair over that centre removes the pin run that carried 23.8 mV in
+T10. M8 may be no wider than 2 um, so its straps are doubled in number
+instead of widened (T10: 1.6 um at 25 um, 15.2 mV). Every bump, 16 um tall,
+then covers at least one M8 strap of its own rail.
+
 12 Verification plan
 ====================
 
