@@ -42,4 +42,6 @@ T13 ``kerikeri_ilb`` global route    -1,556.3 -427,860.2 --             0       
 T14 ``kerikeri_ilb`` global route    -1,425.4 -220,789.9 -110.5 (FF)    0        --    90,508     `T14 <t14_kerikeri_ilb_detours.rst>`_
 P6  ``ilb_link``     final           +1.0     0          +6.2 (FF)      0        0     5,991      `P6 <p6_ilb_link_route.rst>`_
 S4  ``ilb_link``     sign-off on P6  +1.0     --         -30.1 (shift)  --       115   5,991      `S4 <p6_ilb_link_route.rst>`_
+P7  ``ilb_link``     final           +1.0     0          +6.2 (FF)      0        0     6,000      `P7 <p6_ilb_link_route.rst>`_
+S5  ``ilb_link``     sign-off on P7  +1.0     --         -25.5 (shift)  --       131   6,000      `S5 <p6_ilb_link_route.rst>`_
 === ================ =============== ======== ========== ============== ======== ===== ========== =====================================

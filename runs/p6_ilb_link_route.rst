@@ -171,3 +171,42 @@ FIFO's Gray spread (9.2 and 7.9 ps on the flow's extraction) is not yet
 confirmed flat. ``make views`` wrote the partition's LEF and six timing
 views from P6's final database; the top runs T14 and T15 used views of the
 clock-stage database instead.
+
+8 Run P7: Gray first stages delayed in shift
+============================================
+
+Run P7 repeats the repair round on P6's routed database (``make
+ilb_link.final``, which redid only the round and the final stage) with one
+addition in the ``shift`` session: once any first stage of a Gray bus has
+less than 80 ps of hold slack on the session's estimate, every bit of that
+bus gets three BUFx2 on D, so the bus's spread in ``func`` stays as it was.
+All ten buses took the chain::
+
+   eco: u_tx.u_fifo.u_wr_gray_sync.    shift hold   44.6 ps, 4 bits delayed by 3 buffers
+   eco: 10 Gray buses delayed for shift hold
+   5_eco_shift after  shift setup SS    894.8 ps   hold SS    -22.8 ps
+   6_final    setup SS      1.0 ps   hold SS     15.7 ps
+   6_final    setup FF    225.0 ps   hold FF      6.2 ps
+
+Sign-off on P7 (run S5, ``--record``) is OPEN with the same 24 checks
+passing.
+
+===================================== ============= =============
+Figure                                S4 on P6      S5 on P7
+===================================== ============= =============
+setup, ``func``, SS                   +1.0 ps       +1.0 ps
+hold, ``shift``, SS / TT / FF         -29.7 / -30.1 -23.4 / -25.2
+                                      / -28.0 ps    / -25.5 ps
+shift hold endpoints, SS / TT / FF    11 / 64 / 104 9 / 51 / 90
+routing rule violations               115           131
+deck violations (36 of 120 windows)   34            35
+static drop VDD / VSS                 0.39 / 0.40 % 0.39 / 0.40 %
+===================================== ============= =============
+
+The Gray synchronizers no longer miss. The worst shift hold path now runs
+from the port ``scan_in[0]`` into the first flop of chain 0 in lane 0's
+elastic buffer, whose tree the ``scan_clk`` delay chain has made later. The
+new chains brought 16 more corner spacing violations with them, at their
+own nets (``gray_hold_net``), which the flow's router again did not count.
+The corner spacing that the router leaves is therefore the partition's
+first problem, ahead of the last 25 ps of shift hold.

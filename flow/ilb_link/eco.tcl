@@ -42,3 +42,12 @@ set eco_delay_buffer     BUFx2_ASAP7_75t_L
 # Built with no wires on its nets, a chain of 14 buffers left the lane
 # trees 61 to 83 ps late once routed (run P6), about 5 ps a buffer.
 set eco_scan_wire_delay  5.0
+
+# After the round of run P6 the transmit FIFO's write synchronizer still
+# missed shift hold by 30 ps at every corner, where the session's own
+# estimate had read it repaired, and the lane buffers' read synchronizers
+# came within 25 ps of a miss at FF. Three BUFx2 add about 60 ps at SS (19
+# to 21 ps each in P6's scan_clk chains) to every bit of a bus under the
+# margin.
+set eco_gray_shift_hold  80.0
+set eco_gray_shift_chain 3

@@ -24,6 +24,8 @@ set eco_scan_early_trees {}
 set eco_scan_late_tree   ""
 set eco_delay_buffer     [lindex $min_buffer 0]
 set eco_scan_wire_delay  0.0
+set eco_gray_shift_hold  0.0
+set eco_gray_shift_chain 3
 if {[file exists flow/$level/eco.tcl]} {
   source flow/$level/eco.tcl
 }
@@ -228,6 +230,42 @@ proc isolate_gray_bits {} {
   puts "eco: $count Gray side loads moved behind buffers"
 }
 
+# In shift, every first stage of a Gray bus gets the same short chain of
+# delay buffers on D once any bit of the bus has less hold slack than the
+# margin (ps), since the hold repair works on estimates made before the
+# scan_clk chains are routed. The whole bus is delayed, so its spread in
+# func stays as it was.
+proc gray_shift_hold {} {
+  global eco_gray_endpoints eco_gray_shift_hold eco_gray_shift_chain eco_delay_buffer
+  if {$eco_gray_shift_hold <= 0.0} {
+    return
+  }
+  sta::worst_slack_cmd min
+  set buses [dict create]
+  foreach endpoint [get_pins -quiet -hierarchical $eco_gray_endpoints] {
+    regsub {stage1_q.*} [get_full_name $endpoint] {} bus
+    dict lappend buses $bus [list [get_full_name $endpoint] [get_property $endpoint slack_min]]
+  }
+  set count 0
+  dict for {bus bits} $buses {
+    set worst [tcl::mathfunc::min {*}[lmap bit $bits {lindex $bit 1}]]
+    if {$worst >= $eco_gray_shift_hold} {
+      continue
+    }
+    foreach bit $bits {
+      set name [lindex $bit 0]
+      for {set step 0} {$step < $eco_gray_shift_chain} {incr step} {
+        insert_buffer -buffer_cell $eco_delay_buffer -load_pins [get_pins $name] \
+          -buffer_name gray_hold -net_name gray_hold_net -location [pin_location [get_pins $name]]
+      }
+    }
+    puts [format "eco: %-48s shift hold %6.1f ps, %d bits delayed by %d buffers" \
+      $bus $worst [llength $bits] $eco_gray_shift_chain]
+    incr count
+  }
+  puts "eco: $count Gray buses delayed for shift hold"
+}
+
 # Latest rising arrival of the clock at a register clock pin (ps).
 proc clock_arrival {pin} {
   set arrival ""
@@ -355,6 +393,7 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports scan_mode]
   balance_scan_trees
   repair_timing -hold -hold_margin $eco_hold_margin
+  gray_shift_hold
 }
 
 # Unchanged cells are locked while the new and resized ones are legalized.
