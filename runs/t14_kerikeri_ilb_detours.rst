@@ -1,6 +1,6 @@
-==================================================
-T14 and T15: the top on the register read pipeline
-==================================================
+=========================================================
+T14 to T16: the top on the register read pipeline
+=========================================================
 
 1 Runs
 ======
@@ -109,16 +109,70 @@ SRAM groups (x = 540 to 750 um), where M4 peaks at 1.05 and M6 at 0.93.
 Global routing removed the overflow there by detours, which the placement
 estimates cannot see.
 
-4 Causes and next steps
+4 Runs T15 and T16
+==================
+
+Run T15 takes T14's netlist and partition views through the same stages
+with two changes: routability-driven global placement, and, after global
+routing, slew and capacitance repair on the global routes (``REPAIR_ROUTED=1
+REPAIR_HOLD=0``). The placer's routability passes inflated only 0.2 to
+0.3% of the cell area and its congestion estimate rose from 1.043 to 1.072
+over them; placement ended at -51.4 ps (T14: -22.7 ps). The clock stage met
+setup and hold again (+0.5 ps, +5.2 ps SS, +4.9 ps FF, 1,377 hold buffers).
+Global routing then ended its 30 iterations with overflow::
+
+   M4             2983342        782722           26.24%             1 /  0 /  2
+   M6             2455295        496472           20.22%             2 /  0 / 45
+   Total         16467808       2711425           16.47%             3 /  0 / 47
+   5_global   WNS   -941.5 ps   TNS  -661545.9 ps
+
+T15's worst path (-941.5 ps) is better than T14's, but the total negative
+slack is three times T14's, and the worst paths again end in long wires
+(a BUFx6f of the selector driving 85 fF with 717 ps of wire, a BUFx3 in
+``u_resequencer_0`` driving 88 fF with 641 ps). On the global routes the
+top's register tree reads 445.7 to 1,224.3 ps at SS (mean 733.2 ps, at the
+clock stage 632.2 ps). The slew repair on the global routes had not ended
+after two hours (T9's took 48 minutes) and was stopped, so no figure
+after it exists.
+
+Run T16 routes T15's clock-stage database again with 30% of the nets with
+the worst slack given priority in the congestion iterations
+(``-critical_nets_percentage 30``). Its first 30 iterations did not remove
+the overflow, the router then dropped the non-default rule of a clock net
+and began another 30, and the run was stopped there, two hours after it
+started, without a figure.
+
+================================= ============ ============ ============
+Global route                      T13          T14          T15
+================================= ============ ============ ============
+placement                         timing       timing       + routability
+overflow                          0            0            47
+WNS (ps)                          -1,556.3     -1,425.4     -941.5
+TNS (ps)                          -427,860     -220,790     -661,546
+wire (um)                         1,674,695    1,690,591    1,735,559
+================================= ============ ============ ============
+
+Neither change is kept in the flow's defaults: the top places without
+routability spreading (the setting stays, off), and the routing stage's
+critical-net share stays at 0.
+
+5 Causes and next steps
 =======================
 
 - The centre of the strip, under and between the SRAM groups, is where the
   receive buses of all eight partitions meet the resequencers and the
   SRAMs' west-edge pins, and the detours come from its congestion, not
-  from the length of the nets. Run T15 places with routability-driven
-  spreading and repairs slew and capacitance on the global routes.
+  from the length of the nets. The top's own cells fill only about 9,000
+  um2 of the strip's 84,000 (T14's placement, 50 um columns): from x = 350
+  to 850 um they reach 12 to 27% of the strip, and outside it under 3%. The
+  SRAMs (33.6 um tall, blocking M1 to M4) take half of the strip's height in
+  that range, where horizontal routing (M2, M4, M6) is short. Spreading the
+  placement (T15) or favouring the worst nets (T16) did not cure it; the
+  next attempt is the floorplan: the SRAM groups out of the path of the
+  receive buses, or rows of them laid along the north edge so that the
+  band under them is deeper.
 - The spine's root net again strays 82.5 um from its row (T13: 79.4 um).
 - The partition-pin insertion is about 110 ps over the budget, most of it
   in the root's 600 um net at its placement estimate; the route stage now
-  prints each partition pin's arrival on the global routes, which T15
-  reports.
+  prints the tree on the global routes, where T15's register tree read
+  100 ps later on average than at the clock stage.

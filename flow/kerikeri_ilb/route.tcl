@@ -35,6 +35,8 @@ set repair_setup [expr {[info exists ::env(REPAIR_SETUP)] ? $::env(REPAIR_SETUP)
 # finished after 85 minutes. Run T10 routes the database as the clock stage
 # left it, and REPAIR_ROUTED=1 turns the repairs on again.
 set repair_routed [expr {[info exists ::env(REPAIR_ROUTED)] ? $::env(REPAIR_ROUTED) : 0}]
+# REPAIR_HOLD=0 leaves hold to the repair round on the routed database.
+set repair_hold [expr {[info exists ::env(REPAIR_HOLD)] ? $::env(REPAIR_HOLD) : 1}]
 
 if {$route_from eq "4_cts"} {
   # ---------------------------------------------------------------- layer adjustments
@@ -61,7 +63,11 @@ if {$route_from eq "4_cts"} {
   # ---------------------------------------------------------------- global route
   # Overflow left after the congestion iterations is reported and kept, so
   # that the first full pass reaches a GDS however dirty.
+  # CRITICAL_NETS gives that share of the worst-slack nets priority in the
+  # congestion iterations, so that others detour first.
+  set critical_nets [expr {[info exists ::env(CRITICAL_NETS)] ? $::env(CRITICAL_NETS) : 0}]
   global_route -congestion_iterations 30 -allow_congestion -verbose \
+    -critical_nets_percentage $critical_nets \
     -congestion_report_file $report_dir/5_global.congestion.rpt
   estimate_parasitics -global_routing
   report_stage_timing 5_global
@@ -133,7 +139,9 @@ if {$route_from eq "4_cts"} {
     if {$repair_setup} {
       repair_timing -setup -repair_tns 100
     }
-    repair_timing -hold -hold_margin 5
+    if {$repair_hold} {
+      repair_timing -hold -hold_margin 5
+    }
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/5_incremental.congestion.rpt
     global_connect

@@ -45,4 +45,7 @@ set reserved_phase   0
 
 # ---------------------------------------------------------------- placement
 set place_density    0.40
+# Routability-driven placement (1) spread the cells by less than 1% in run
+# T15 and left global routing with overflow, so it stays off.
+set place_routability 0
 set cell_padding     1

@@ -16,7 +16,13 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 
 # ---------------------------------------------------------------- global placement
-global_placement -timing_driven -density $place_density \
+# A level may ask for routability-driven placement, which spreads cells
+# where the estimated routing demand is high.
+set place_options {}
+if {[info exists place_routability] && $place_routability} {
+  lappend place_options -routability_driven
+}
+global_placement -timing_driven {*}$place_options -density $place_density \
   -pad_left $cell_padding -pad_right $cell_padding
 
 # Scan chains are stitched after the clock tree (cts.tcl), by leaf.
