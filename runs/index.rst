@@ -40,7 +40,7 @@ S3  ``kerikeri_ilb`` sign-off on T10 -1,113.7 --         -802.5 (shift) --      
 T12 ``kerikeri_ilb`` global route    -1,816.3 -567,084.2 --             14       --    90,587     `T12 <t12_kerikeri_ilb_regions.rst>`_
 T13 ``kerikeri_ilb`` global route    -1,556.3 -427,860.2 --             0        --    90,242     `T13 <t12_kerikeri_ilb_regions.rst>`_
 T14 ``kerikeri_ilb`` global route    -1,425.4 -220,789.9 -110.5 (FF)    0        --    90,508     `T14 <t14_kerikeri_ilb_detours.rst>`_
-T15 ``kerikeri_ilb`` global route    -941.5   -661,545.9 --             47       --    90,656     `T15 <t14_kerikeri_ilb_detours.rst>`_
+T15 ``kerikeri_ilb`` global route    -941.5   -661,545.9 -153.3 (FF)    47       --    90,656     `T15 <t14_kerikeri_ilb_detours.rst>`_
 T16 ``kerikeri_ilb`` global route    --       --         --             --       --    --         `T16 <t14_kerikeri_ilb_detours.rst>`_
 P6  ``ilb_link``     final           +1.0     0          +6.2 (FF)      0        0     5,991      `P6 <p6_ilb_link_route.rst>`_
 S4  ``ilb_link``     sign-off on P6  +1.0     --         -30.1 (shift)  --       115   5,991      `S4 <p6_ilb_link_route.rst>`_

@@ -125,6 +125,8 @@ Global routing then ended its 30 iterations with overflow::
    M6             2455295        496472           20.22%             2 /  0 / 45
    Total         16467808       2711425           16.47%             3 /  0 / 47
    5_global   WNS   -941.5 ps   TNS  -661545.9 ps
+   5_global   hold SS    -93.3 ps
+   5_global   hold FF   -153.3 ps
 
 T15's worst path (-941.5 ps) is better than T14's, but the total negative
 slack is three times T14's, and the worst paths again end in long wires
