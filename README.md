@@ -4,9 +4,9 @@ Kerikeri-ILB is the multi-link interleave bridge between a GPU compute die's fab
 
 ![kerikeri_ilb routed](doc/images/kerikeri_ilb.png)
 
-The picture shows the whole block routed (run T10, 1,211 x 164 um): the eight link partitions along the south edge, the two groups of four SRAMs at the north edge of the central strip, and the strip's own logic between them. It is the final stage's picture of the merged GDS.
+The picture shows the whole block routed (run T10, on the RTL before the two later changes, 1,211 x 164 um): the eight link partitions along the south edge, the two groups of four SRAMs at the north edge of the central strip, and the strip's own logic between them. It is the final stage's picture of the merged GDS.
 
-**The design is not signed off.** Both levels are routed to GDS at full size and have had a whole `signoff` run: both are OPEN (runs S1 and S3 on P5 and T10), with every miss listed in `signoff/pending`. The later top runs T12 and T13 stopped at global route (below). A functional bug that the testbench found (a transmit reset in one particular core cycle lost a flit without flagging a fault) is fixed in the RTL at commit 0241515; every layout so far was built from the RTL before that change.
+**The design is not signed off.** The partition is built on the current RTL (run P7) and its whole `signoff` run S5 is OPEN, with 24 checks passing and routing, drc and slack open. The top was last routed to GDS in run T10, on RTL older than two later changes (the framer's reset fix at 0241515 and the register read pipeline at 344b29d), and its sign-off S3 is OPEN. The top runs T14 to T16 on the current RTL stopped at global route with setup 0.9 to 1.4 ns short, on wires that global routing detoured around the SRAM groups. Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -21,34 +21,34 @@ The table gives every target of the specification with the best figure measured 
 | Two dies joined link to link, staggered resets, one link reset on both dies | no flit lost or reordered | passes (extra bench `kerikeri_ilb_two_die_tb`, run in coverage and mutants) | two_die, ec06e0d |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (the former control survivor caught by run tx_reset_idle) | signoff mutants, 344b29d |
 | Line and branch coverage, top | 90% each | 99.1% lines, 98.2% branches (97.9% of branches by the design's own bench alone) | signoff coverage, 344b29d |
-| Line and branch coverage, partition | 90% each | 97.8% lines, 96.2% branches | signoff coverage, 0241515 |
-| Partition cells (`ilb_link`) | planned 21,000, ceiling 42,000 | 23,266 at `DESKEW_DEPTH` 6 | P4 synthesis |
+| Line and branch coverage, partition | 90% each | 97.8% lines, 96.2% branches | signoff coverage S5 on P7, 8dfbe65 |
+| Partition cells (`ilb_link`) | planned 21,000, ceiling 42,000 | 23,366 at `DESKEW_DEPTH` 6 | P6 synthesis, d111f70 |
 | Top cells of its own (`kerikeri_ilb`) | planned 19,000, ceiling 38,000 | 33,899 | synthesis at 344b29d |
-| Die area, partition | 10,320 um2 or less | 10,134 um2 (140.46 x 72.15 um) | P5 floorplan |
-| Die area, top | 197,100 um2 or less | 194,271 um2 (1,211.3 x 160.4 um); T10 had 198,852 | T12 floorplan, 0d8aa66 |
-| Starting utilization | 54% partition, 52% top (within 1 point) | 54.2%; top 51.9% | P5; T12 floorplan, 0d8aa66 |
-| Setup, `func`, SS, partition | 0 ps or better | -11.1 ps, 4 endpoints (misses) | signoff S1 on P5 |
-| Hold, `func`, FF, partition | 0 ps or better | +3.3 ps | signoff S1 on P5 |
-| Hold, `shift`, partition | 0 ps or better | -184 ps at SS on 85 cross-tree paths, -64 ps output hold on `tx_data` (misses) | signoff S1 on P5 |
-| Setup, `shift`, partition | 0 ps or better | +867 ps at SS | signoff S1 on P5 |
-| Detailed routing, partition | no violation | 6 rule violations, one M3 short (misses) | signoff S1 on P5 |
+| Die area, partition | 10,320 um2 or less | 10,148.6 um2 (140.136 x 72.42 um) | P6 floorplan, d111f70 |
+| Die area, top | 197,100 um2 or less | 194,271 um2 (1,211.3 x 160.4 um); T10 had 198,852 | T12 to T15 floorplans, 0d8aa66 and later |
+| Starting utilization | 54% partition, 52% top (within 1 point) | 54.2%; top 52% | CI's floorplan check on 92bdb89; T14 floorplan |
+| Setup, `func`, SS, partition | 0 ps or better | +1.0 ps | signoff S5 on P7, 8dfbe65 |
+| Hold, `func`, FF, partition | 0 ps or better | met (flow: +6.2 ps) | signoff S5 on P7, 8dfbe65 |
+| Hold, `shift`, partition | 0 ps or better | -23.4 ps at SS, -25.2 ps at TT, -25.5 ps at FF (9, 51 and 90 endpoints; S1 on P5 read -184 ps) (misses) | signoff S5 on P7, 8dfbe65 |
+| Setup, `shift`, partition | 0 ps or better | met (flow: +894.8 ps at SS) | signoff S5 on P7, 8dfbe65 |
+| Detailed routing, partition | no violation | 131 rule violations, 123 of them corner spacing that the flow's router did not count; no short (misses) | signoff S5 on P7, 8dfbe65 |
 | Reserved M6 tracks, partition GDS | every third track free | 376 tracks, none used | check_reserved_tracks on P5 |
-| Setup, `func`, SS, top | 0 ps or better | +0.2 ps (*flow*, after the clock tree, T13); -1,556.3 ps at global route without overflow (T13), -1,816.3 ps with overflow (T12); -1,113.7 ps routed and extracted (T10) (misses) | T13, b936520; T12, d92f5b1; signoff S2 on T10 |
-| Hold, `func`, FF, top | 0 ps or better | +5.0 ps (*flow*, after the clock tree, T13); -339.6 ps routed and extracted (T10) (misses) | T13, b936520; signoff S2 on T10 |
+| Setup, `func`, SS, top | 0 ps or better | +0.8 ps (*flow*, after the clock tree, T14); -1,425.4 ps at global route without overflow (T14; T13 -1,556.3 ps), -941.5 ps with overflow 47 (T15); -1,113.7 ps routed and extracted on the older RTL (T10) (misses) | T14, 127bfeb; T15, 7c44b11; signoff S2 on T10 |
+| Hold, `func`, FF, top | 0 ps or better | +5.0 ps (*flow*, after the clock tree, T14); -110.5 ps at global route before any repair there (T14); -339.6 ps routed and extracted (T10) (misses) | T14, 127bfeb; signoff S2 on T10 |
 | Setup and hold, both modes, both levels flat, extracted | 0 ps or better | setup -1,113.7 ps (`func`, SS) and -39.6 ps (`shift`, SS); hold -547.1 ps (`func`, FF) and -1,508.8 ps (`shift`, SS) (misses) | flat timing on P5 and T10 |
 | Hold at FF on every `rx_data` input, flat (R10) | 0 ps or better | +13.1 ps worst of 512 bits | flat timing on P5 and T10 |
-| `core_clk` insertion to any flop | 600 ps or less | top registers 617 to 901 ps, partition pins 348 to 356 ps plus the partition's 280 to 345 ps (*flow*, SS, T13); up to 1,232.8 ps routed (T10) (misses; budget in the specification, section 10.1) | T13, b936520; clock report on T10 |
+| `core_clk` insertion to any flop | 600 ps or less | partition pins 398.6 ps at the clock stage (placement estimates, T14) plus the partition's own 288.1 to 331.7 ps (P6 final), against a budget of about 290 ps to the pin (specification, section 10.1); up to 1,232.8 ps routed (T10) (misses) | T14, 127bfeb; P6; clock report on T10 |
 | `core_clk` skew inside a partition | 80 ps or less | 42.2 ps at SS, 35.0 ps at FF in every instance | clock report on P5 and T10 |
 | `core_clk` skew across the hierarchy | 100 ps or less | top registers 625 to 671 ps between the 5th and 95th percentile against the partitions' 630 to 700 ps (*flow*, SS, T13); 584.8 ps routed (T10) (misses) | T13, b936520; clock report on T10 |
 | `rx_clk` and `tx_clk` insertion | 350 ps or less | 130.8 ps at SS or less in every instance | clock report on P5 and T10 |
 | `rx_clk` and `tx_clk` skew | 80 ps or less | 12.8 ps or less | clock report on P5 and T10 |
-| Global route of the top with no overflow (R8) | 0 | 0 in T13 at the area goal (T12 at the same floorplan: 14) | T13, b936520; T12, d92f5b1 |
+| Global route of the top with no overflow (R8) | 0 | 0 in T13 and T14 at the area goal (T12: 14, T15 with routability-driven placement: 47) | T14, 127bfeb; T13, b936520 |
 | Detailed routing, top | no violation | 3,180 router violations after two passes, 150 shorts in the GDS (misses) | T10; signoff S2 |
 | Gray bus delay to first synchronizer, SS and FF | 500 ps or less | 254.8 ps worst, ten buses in every instance | Gray report on P5 and T10 |
-| Gray bus bit spread, SS and FF | 100 ps or less | lane buffers 71.6 ps or less; transmit FIFO 113.2 ps (`rd_gray`) and 108.2 ps (`wr_gray`) at SS (misses) | Gray report on P5 and T10 |
+| Gray bus bit spread, SS and FF | 100 ps or less | lane buffers 71.6 ps or less; transmit FIFO 113.2 ps (`rd_gray`) and 108.2 ps (`wr_gray`) at SS in the flat report (misses); 11.2 and 10.4 ps after P7's repair round on the partition's own extraction (*flow*, not yet flat) | Gray report on P5 and T10; P7 |
 | SLVT share of cells | 25% or less | 0.3% partition, 0.6% top, 0.3% overall | vt_share on P5 and T10 |
-| Static IR drop per rail, partition plus top | 2% (0.6% + 1.4%) | partition 0.40%; top 6.24% on VDD and 5.76% on VSS, traced to the partitions' M6 pin runs, the M8 straps and one misplaced VSS bump per SRAM group (misses) | signoff S1 on P5, S2 on T10; ir_trace, 19441c9 |
-| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass; routing, lvs, slack and electrical open | signoff S1 on P5 (`runs/signoff.csv`) |
+| Static IR drop per rail, partition plus top | 2% (0.6% + 1.4%) | partition 0.39% on VDD, 0.40% on VSS; top 6.24% on VDD and 5.76% on VSS in T10, traced to the partitions' M6 pin runs, the M8 straps and one misplaced VSS bump per SRAM group; the grid that answers them (specification, section 11) is built from T14 on but not yet analysed (misses) | signoff S5 on P7, S2 on T10; ir_trace, 19441c9 |
+| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; routing, drc and slack open (S1 on P5: 22 pass) | signoff S5 on P7, 8dfbe65 (`runs/signoff.csv`) |
 | Whole sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass; routing, lvs, drc, slack, clocks, electrical, ir and levels open | signoff S3 on T10 (`runs/signoff.csv`) |
 | Scan chains flushed in `shift` | every chain | 4 chains of 2,445 to 2,446 flops per partition and 8 chains of 10,690 through the top, all pass | scan shift on P5 and T10 |
 | Reserved M6 tracks kept free over each partition, top GDS | every third track | 376 tracks over each of the 8 instances, none used | check_reserved_tracks on T10 |
@@ -56,22 +56,20 @@ The table gives every target of the specification with the best figure measured 
 
 ## Status
 
-Closed: the specification, the port and register specification and the integration notes in `doc/`, the review table (R1 to R10 of the plan review, the five cases of the second review, K1 to K13 of the review of the top's changed clock plan), the reference model and the two Murphi models, the full RTL of both levels, the self-checking testbench with twelve runs and a second top of two bridges joined link to link, constraints for both modes, scan chains stitched on the clock tree, clock trees at both levels, the Tcl flow through routing, both levels routed to GDS at full size (P5 and T10) with a whole sign-off run each (S1, S2 and S3), the project's reports on both final databases, coverage at both levels, CI, the hand-off views (`make handoff`: GDS, netlists, the block's LEF with the reserved tracks open, the block's Liberty per corner and mode, SPEF, resolved SDC, the PHY black boxes and interface models, and the south-edge pin table), and the outline goals at both levels.
+Closed: the specification, the port and register specification and the integration notes in `doc/`, the review table (R1 to R10 of the plan review, the five cases of the second review, K1 to K13 of the review of the top's changed clock plan), the reference model and the two Murphi models, the full RTL of both levels, the self-checking testbench with twelve runs and a second top of two bridges joined link to link, constraints for both modes, scan chains stitched on the clock tree, clock trees at both levels, the Tcl flow through routing, both levels routed to GDS at full size (P5 and T10) with a whole sign-off run each (S1, S2 and S3), the partition rebuilt on the current RTL with the repair round in its chain (P6 and P7, sign-off S4 and S5), the lane pins placed by a fixed rule (integration notes, section 6), the project's reports on both final databases, coverage at both levels, CI, the hand-off views (`make handoff`: GDS, netlists, the block's LEF with the reserved tracks open, the block's Liberty per corner and mode, SPEF, resolved SDC, the PHY black boxes and interface models, and the south-edge pin table), and the outline goals at both levels.
 
 RTL freeze: the RTL of both levels is frozen at commit 19db615. An RTL change needs a reason from a report, a review or a failing test. Two were made since. At commit 0241515 the framer's staging pop is held off by its reset (failing run tx_reset). The register read path is now a `core_clk` pipeline of two stages behind core copies of the request fields, because the T8, T10 and T12 records show the read mux behind the `reg_clk` address register among the top's worst setup paths under its 1 ns bound (-543.2 ps routed in T10, -1,816.3 ps and -1,085.2 ps at global route in T12 and T13). An access takes two more `core_clk` cycles, and `reg_ack` still rises on the third `reg_clk` edge after the request is sampled. No layout has been built from it yet.
 
 Open:
 
-- The layouts of runs P5 to T13 and the sign-off runs S1 to S3 were built from the RTL before commit 0241515, which holds the framer's staging pop off in reset. The partition and the top must be built again from it; until then the layouts carry that bug.
-- The two-die test is an extra bench of signoff, which runs it in its coverage and mutants checks and not at `--only bench` or a release, because signoff's bench holds the bridge once and at most twelve runs.
-- The top (T10, S2 and S3) is OPEN on routing, drc, lvs, slack, electrical, clocks and ir, each listed in `signoff/pending`. Run T12 (outline goal, untouchable double-width spine, registers on the spine's last buffers, one tie per load) balanced the partition pins within 8 ps at the clock stage, but its global route did not converge (overflow 14 in the band between the SRAM groups and the partition row, which the smaller core shortened by 3.8 um) and read -1,816.3 ps, so it was not detail-routed. Run T13 (a register region over each partition and one at the spine root) met setup and hold at the clock stage and routed globally without overflow in 55 minutes, but read -1,556.3 ps there, on the selector's and the register port's paths through the same band; it was not detail-routed either.
-- `core_clk` insertion misses 600 ps. The specification's budget (section 10.1) shows that the spine without repair buffers, a mux at half the AO21x2's delay and a partition tree 65 ps shorter are all needed; only the first is built.
-- The repair round on the routed database now stands in the chain to the final stage (`flow/lib/eco.tcl`, commit f5d7449). On P5's routed database, in a build of its own and by the flow's own extraction, it met `func` setup (+2.4 ps at SS, was -11.1 ps) and hold (+17.4 ps SS, +5.1 ps FF), left no slew, capacitance or router violation, and took `shift` hold from -183.4 ps to -62.7 ps at SS (still a miss). Sign-off has not judged that database, so S1's misses stand in `signoff/pending`. The round has not yet run at the top.
-- The top's IR drop (6.24%) is traced (T10 record, section 11); the grid fixes are not yet built.
-- `signoff` takes one Liberty view per corner for a hardened block, so the top's `shift` mode sees each partition through its functional view. The project's flat timing stands in for the top's `shift` figures through the partitions. A view of both modes per corner (`MODE=both`) was tried on CI's placed partition: with `scan_clk` defined on the top's port in `func` and the partitions' `scan_clk` arcs disabled there (as `scan_mode` at 0 blocks them inside), signoff's early checks pass at the top with no new unclocked or unconstrained endpoint, and `shift` then times through the partitions' own `scan_clk` arcs. Two things keep it out of the flow for now: the top's own placement check (`check_setup`, which ignores case analysis) then reports 7,369 registers with two clocks, and `scan_clk`, once a clock, loses its port buffer. A logically exclusive clock group in place of the disable failed signoff's crossings check, because the clock muxes that would justify it lie inside the partition views.
+- The partition (P7, sign-off S5) is OPEN on three checks. Routing and drc: 131 rule violations and 35 deck violations, nearly all corner spacing between a cell's own shapes and a route in the lane logic near the south edge, which the flow's detailed router does not count. Slack: `shift` hold -25.5 ps at worst, from `scan_in[0]` into lane 0, because the repair round's hold repair works on estimates made before its `scan_clk` delay chains are routed (run record P6, sections 6 and 8).
+- The top has not been routed on the current RTL. Its last routed run, T10 (sign-off S2 and S3), was built from the RTL before commits 0241515 and 344b29d and stays OPEN on routing, drc, lvs, slack, electrical, clocks and ir. Runs T14 to T16 on the current RTL met setup and hold at the clock stage and reached global route without overflow (T14), but read -1,425.4 ps there, on nets that global routing detoured up to five times their length around the SRAM groups in the centre of the strip. Routability-driven placement (T15) and priority for the worst nets in global routing (T16) did not cure it. The next attempt is the floorplan of the SRAM groups (run record T14, section 5).
+- `core_clk` insertion misses 600 ps. At T14's clock stage a partition pin is reached after 398.6 ps against the budget's 290 ps (specification, section 10.1), most of it on the spine root's 600 um net, and the partition's own tree adds 288 to 332 ps, where the budget asks for 65 ps less through a stronger scan clock mux and fewer gated levels.
+- The top's new grid (an M7 pair centred over each partition's supply pins, M8 straps doubled) answers both traced IR causes of T10, but no routed top has been analysed with it.
+- The repair round on the routed database stands in the chain to the final stage at both levels and has run on the partition (P6, P7); it has not run at the top.
 - The four-state check elaborates the RTL with Yosys before Icarus, because Icarus 13 refuses the selector's constant selects in `always_comb` blocks.
 - The top's M6 straps cover some reserved M6 positions in the channels between partitions (integration notes, section 5).
-- A `make signoff` from a clean checkout takes about 7 to 8 hours (T12 record, section 6), most of it in the two levels' detailed routes and the top's global route.
+- A `make signoff` from a clean checkout takes about 7 to 8 hours (T12 record, section 6), most of it in the two levels' detailed routes and the top's global route. The partition's detailed route took 2 h 13 min at 8 threads in P6; the rail cuts that shrank the router's database did not shorten it, since its first three passes carry more than a thousand violations each.
 
 ## Tools
 
