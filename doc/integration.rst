@@ -152,8 +152,13 @@ the top, which misses the top's 1.4% share; the partition's own drop is 0.40%
 (run S1). The miss is open. Traced layer by layer (T10 record, section
 11), most of the top's drop lies on the partitions' 32 nm M6 supply pins and
 the M8 straps on VDD, and on VSS at the extra bump over each SRAM group,
-which misses its M8 strap. Until the grid is changed, a die that places its
-bumps as given here sees that drop.
+which misses its M8 strap. The grid of runs T14 and later answers both
+causes: a VDD and VSS pair of M7 straps is centred over every partition's
+supply pins, and the M8 straps are doubled to a 12.5 um pitch, so every
+16 um bump covers an M8 strap of its own rail (*Kerikeri-ILB Specification*,
+section 11). No routed top has been analysed with it yet, so the drop above
+stands until one is. The partition's own drop on run P7 is 0.39% on VDD and
+0.40% on VSS (run S5).
 
 8 Hand-off
 ==========
