@@ -935,14 +935,29 @@ channels (about 1,667 signals) would need 76 um, more than the strip.
 9.4 SRAM groups
 ---------------
 
-The SRAMs are 8.36 by 33.6 um, with every pin on the west edge on M4 and M1 to
-M4 blocked over them. Two stacked (67.2 um) would take all but about 7 um of
-the 74 um strip of run T1 and leave no cut past them for wiring, so each
-egress port's group of four stands in a row inside the central span,
-with a pin-escape gap of about 12 um west of each macro. No channel runs past a
-macro, and the channels end at the edges of the central logic. Because each
-partition's channels are registered at its north edge and again at the central
-logic, each wire segment has a full cycle.
+The SRAMs are 8.36 by 33.6 um, with every pin on one long edge on M4 and M1 to
+M4 blocked over them. Two stacked (67.2 um) would take nearly all of the 70.7
+um strip and leave no cut past them for wiring, so each egress port's group
+of four stands in a row against the north edge of the core, with a
+pin-escape gap of about 12 um on the pin side of each macro.
+
+The groups stand 250 um out from the die's centre on either side, over the
+boundary of partitions 1 and 2 (x = 274 to 356 um) and of partitions 5 and 6
+(x = 856 to 938 um), with their pins facing the centre: the west group is
+mirrored (MY) and the east group stands in R0. In the centre of the strip,
+where every partition's channels meet the resequencers, about 2,000 nets
+cross each vertical cut (run T14's placement, counted from the nets' pin
+spans), and with the groups there (runs T1 to T16) only the 35 um under
+them was left for those nets on M2 and M4; global routing detoured the
+longest of them up to five times their length (run T14 record). At the new
+places, the channels of two partitions pass under each group, about 610
+nets against 35 um of M2 and M4 and the 33.6 um of M6 over the macros, and
+the central span keeps the whole depth of the strip. Each resequencer's
+memory nets (about 570 a group) run from its group to the central logic in
+the upper half of the strip, which the channels leave nearly empty.
+
+Because each partition's channels are registered at its north edge and again
+at the central logic, each wire segment has a full cycle.
 
 10 Clocks and timing budgets
 ============================
@@ -957,8 +972,12 @@ north of the partition row. Each of its four last buffers drives two partition
 registers nearest that buffer, so that each local tree is short and starts
 where its two partitions' clock starts. The spine's nets are routed at double
 width and spacing and are never buffered or resized by repair. The SRAM clock
-pins hang one buffer above the leaf nearest each macro, because the macro's
-inputs need about 50 ps of hold.
+pins of each macro are driven by a clock buffer of its own beside its pins,
+fed from the register tree two nets above the leaf of the nearest flop of
+its resequencer, because each clock pin loads 25 fF and the macro's inputs
+need about 50 ps of hold: the macro is clocked about one buffer earlier than
+the flops around it. Hung directly on the tree, a group's eight clock pins
+loaded one net of it with 245 fF and reached 1.56 ns of slew (run T18).
 
 A partition pin is reached early by the partition's own insertion delay, as
 its timing view gives it (the mean of its early and late paths). Delay buffers

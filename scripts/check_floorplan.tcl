@@ -183,18 +183,34 @@ if {$order_faults} {
 }
 
 # ---------------------------------------------------------------- macros
+# Partitions stand in R0. Every SRAM has its pins on one edge, which faces
+# the die's centre: R0 (pins west) east of the centre, MY (pins east) west
+# of it.
+set die_centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+proc sram_pins_east {inst} {
+  return [expr {[$inst getOrient] eq "MY"}]
+}
 set wrong 0
-foreach inst [concat $partitions $srams] {
+foreach inst $partitions {
   if {[$inst getOrient] ne "R0" || ![$inst isFixed]} {
     puts "      [$inst getName] is [$inst getOrient], [$inst getPlacementStatus]"
     incr wrong
   }
 }
+foreach inst $srams {
+  set box [$inst getBBox]
+  set east_of_centre [expr {[$box xMin] >= $die_centre}]
+  set facing [expr {([$inst getOrient] eq "R0" && $east_of_centre) || ([$inst getOrient] eq "MY" && !$east_of_centre)}]
+  if {!$facing || ![$inst isFixed]} {
+    puts "      [$inst getName] is [$inst getOrient], [$inst getPlacementStatus], [expr {$east_of_centre ? "east" : "west"}] of the centre"
+    incr wrong
+  }
+}
 incr checks
 if {$wrong} {
-  fail "$wrong macros are not fixed in R0 (SRAM pins facing west)"
+  fail "$wrong macros are not fixed as planned (partitions R0, SRAM pins facing the centre)"
 } elseif {[llength $srams] + [llength $partitions]} {
-  pass "[llength $srams] SRAMs and [llength $partitions] partitions fixed in R0"
+  pass "[llength $partitions] partitions fixed in R0 and [llength $srams] SRAMs fixed with their pins facing the centre"
 }
 
 # ---------------------------------------------------------------- channels and keep-outs
@@ -248,15 +264,20 @@ if {[llength $partitions]} {
 set open 0
 foreach inst $srams {
   set box [$inst getBBox]
-  if {![blocked [expr {[$box xMin] - 1000 * 10}] [$box yMin] [$box xMin] [$box yMax] 1]} {
+  if {[sram_pins_east $inst]} {
+    set keep_out [list [$box xMax] [$box yMin] [expr {[$box xMax] + 1000 * 10}] [$box yMax]]
+  } else {
+    set keep_out [list [expr {[$box xMin] - 1000 * 10}] [$box yMin] [$box xMin] [$box yMax]]
+  }
+  if {![blocked {*}$keep_out 1]} {
     incr open
   }
 }
 incr checks
 if {$open} {
-  fail "$open SRAMs have no pin-escape keep-out on their west side"
+  fail "$open SRAMs have no pin-escape keep-out on their pin side"
 } elseif {[llength $srams]} {
-  pass "every SRAM has a pin-escape keep-out on its west side"
+  pass "every SRAM has a pin-escape keep-out on its pin side"
 }
 
 # ---------------------------------------------------------------- reserved M6 tracks

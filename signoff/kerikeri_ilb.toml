@@ -229,8 +229,8 @@ sources.VDD = [
   ["M9", 1065.84, 124.00], ["M9", 1065.84, 128.00], ["M9", 1065.84, 132.00], ["M9", 1065.84, 136.00], ["M9", 1065.84, 140.00],
   ["M9", 1115.84, 124.00], ["M9", 1115.84, 128.00], ["M9", 1115.84, 132.00], ["M9", 1115.84, 136.00], ["M9", 1115.84, 140.00],
   ["M9", 1165.84, 124.00], ["M9", 1165.84, 128.00], ["M9", 1165.84, 132.00], ["M9", 1165.84, 136.00], ["M9", 1165.84, 140.00],
-  ["M9", 540.84, 142.00], ["M9", 540.84, 145.00], ["M9", 540.84, 148.00], ["M9", 540.84, 151.00], ["M9", 540.84, 154.00],
-  ["M9", 690.84, 142.00], ["M9", 690.84, 145.00], ["M9", 690.84, 148.00], ["M9", 690.84, 151.00], ["M9", 690.84, 154.00],
+  ["M9", 290.84, 142.00], ["M9", 290.84, 145.00], ["M9", 290.84, 148.00], ["M9", 290.84, 151.00], ["M9", 290.84, 154.00],
+  ["M9", 890.84, 142.00], ["M9", 890.84, 145.00], ["M9", 890.84, 148.00], ["M9", 890.84, 151.00], ["M9", 890.84, 154.00],
 ]
 sources.VSS = [
   ["M9", 37.64, 24.00], ["M9", 37.64, 28.00], ["M9", 37.64, 32.00], ["M9", 37.64, 36.00], ["M9", 37.64, 40.00],
@@ -305,6 +305,6 @@ sources.VSS = [
   ["M9", 1087.64, 124.00], ["M9", 1087.64, 128.00], ["M9", 1087.64, 132.00], ["M9", 1087.64, 136.00], ["M9", 1087.64, 140.00],
   ["M9", 1137.64, 124.00], ["M9", 1137.64, 128.00], ["M9", 1137.64, 132.00], ["M9", 1137.64, 136.00], ["M9", 1137.64, 140.00],
   ["M9", 1187.64, 124.00], ["M9", 1187.64, 128.00], ["M9", 1187.64, 132.00], ["M9", 1187.64, 136.00], ["M9", 1187.64, 140.00],
-  ["M9", 562.64, 142.00], ["M9", 562.64, 145.00], ["M9", 562.64, 148.00], ["M9", 562.64, 151.00], ["M9", 562.64, 154.00],
-  ["M9", 662.64, 142.00], ["M9", 662.64, 145.00], ["M9", 662.64, 148.00], ["M9", 662.64, 151.00], ["M9", 662.64, 154.00],
+  ["M9", 312.64, 142.00], ["M9", 312.64, 145.00], ["M9", 312.64, 148.00], ["M9", 312.64, 151.00], ["M9", 312.64, 154.00],
+  ["M9", 912.64, 142.00], ["M9", 912.64, 145.00], ["M9", 912.64, 148.00], ["M9", 912.64, 151.00], ["M9", 912.64, 154.00],
 ]

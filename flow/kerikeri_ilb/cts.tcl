@@ -242,9 +242,13 @@ proc inst_x {inst} {
   return [dbu_to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
 }
 
+# The SRAM clock pins are left out: they come off the tree below and get
+# buffers of their own. Counted here, they kept two regions without a
+# register, which the balance then padded with 133 buffers each (run T20).
 set region_sinks [lrepeat [llength $region_nets] 0]
 foreach iterm [$clock_net getITerms] {
-  if {[$iterm isOutputSignal] || [$iterm getInst] eq $spine_root} {
+  if {[$iterm isOutputSignal] || [$iterm getInst] eq $spine_root ||
+      [[[$iterm getInst] getMaster] getName] eq $macro_name} {
     continue
   }
   set region [nearest_region [inst_x [$iterm getInst]]]
@@ -321,12 +325,24 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "cts: [llength $sram_clock_pins] SRAM clock pins held off the tree"
 
-# Nearest flop of the SRAM's own resequencer, whose tree is core_clk. The
-# pin goes on the net above that flop's leaf buffer, one buffer earlier
-# than the flops, because the macro's inputs need about 50 ps of hold and
-# its setup paths have room to spare.
-proc sram_clock_net {iterm} {
-  set inst [$iterm getInst]
+# Nearest flop of the SRAM's own resequencer, whose tree is core_clk. Each
+# macro gets a clock buffer of its own beside its pins, because each clock
+# pin loads 25 fF: in run T18 a group's eight pins hung on one net of the
+# register tree (245 fF) and reached 1.56 ns of slew. The buffer's input
+# goes two nets above that flop's leaf buffer, so that the macro is clocked
+# about one buffer earlier than the flops: its inputs need about 50 ps of
+# hold, and its setup paths have room to spare. Above a region root, the
+# spine is left untouched and the region's own net is taken.
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc sram_clock_net {inst} {
   set owner [lindex [split [$inst getName] .] 0]
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -347,12 +363,46 @@ proc sram_clock_net {iterm} {
   if {$best_net eq "NULL"} {
     return NULL
   }
-  foreach driver [$best_net getITerms] {
-    if {[$driver isOutputSignal] && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-      return [[[$driver getInst] findITerm A] getNet]
+  set net $best_net
+  for {set level 0} {$level < 2} {incr level} {
+    set driver [driver_inst $net]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]] ||
+        [string match core_clk_region_root_* [$driver getName]]} {
+      break
     }
+    set net [[$driver findITerm A] getNet]
   }
-  return $best_net
+  return $net
+}
+
+proc sram_clock_buffer {inst net index} {
+  global block clock_buffers
+  set master [[ord::get_db] findMaster [lindex $clock_buffers 1]]
+  set buffer [odb::dbInst_create $block $master core_clk_sram_$index]
+  set output [odb::dbNet_create $block core_clk_sram_${index}_y]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set xs {}
+  set ys {}
+  foreach pin_name {wclk rclk} {
+    set iterm [$inst findITerm $pin_name]
+    $iterm connect $output
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lappend xs $pin_x
+    lappend ys $pin_y
+  }
+  # Beside the pins, on the macro's pin side, where the legalizer finds room.
+  set box [$inst getBBox]
+  set pin_x [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}]
+  set pin_y [expr {([lindex $ys 0] + [lindex $ys 1]) / 2}]
+  if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+    set pin_x [expr {[$box xMin] - [um_to_dbu 2.0]}]
+  } else {
+    set pin_x [expr {[$box xMax] + [um_to_dbu 1.0]}]
+  }
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
 }
 
 # ---------------------------------------------------------------- balance
@@ -471,23 +521,28 @@ proc balance_core_clock {} {
 proc level_after_tree {} {
   global sram_clock_pins
   balance_core_clock
-  foreach iterm $sram_clock_pins {
-    set net [sram_clock_net $iterm]
+  set index 0
+  foreach inst [lsort -unique [lmap iterm $sram_clock_pins {$iterm getInst}]] {
+    set net [sram_clock_net $inst]
     if {$net eq "NULL"} {
-      error "cts: no core_clk leaf near [[$iterm getInst] getName]"
+      error "cts: no core_clk leaf near [$inst getName]"
     }
-    $iterm connect $net
+    sram_clock_buffer $inst $net $index
+    puts "cts: [$inst getName] clocked by core_clk_sram_$index from [$net getName]"
+    incr index
   }
-  puts "cts: SRAM clock pins hung on the register tree"
+  puts "cts: SRAM clock pins hung on the register tree through $index buffers"
 }
 
 # ---------------------------------------------------------------- lockup latches
 # The stitch puts the lockup latch that ends each segment at the partition's
 # scan_in pin, but clocks it from the segment's last flop, so its clock pin
-# hung a long wire on that flop's leaf. The latch moves beside the flop and
-# its output runs to the pin, and repair runs again on the new wires.
-proc level_after_cts {} {
-  global block hold_margin hold_buffer_percent
+# hung a long wire on that flop's leaf. The latch moves beside the flop as
+# soon as the chains stand, and its output runs to the pin. Moved only after
+# the repairs (runs T10 to T20), the latch was repaired where it first stood:
+# in run T20, 161 hold buffers at scan_lockup_0_0 and still -29.2 ps at FF.
+proc level_after_stitch {} {
+  global block
   set moved 0
   foreach inst [$block getInsts] {
     if {![string match scan_lockup_* [$inst getName]]} {
@@ -501,11 +556,4 @@ proc level_after_cts {} {
     }
   }
   puts "cts: $moved lockup latches moved beside their drivers"
-  detailed_placement
-  estimate_parasitics -placement
-  repair_design
-  repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-  detailed_placement
-  global_connect
 }

@@ -120,38 +120,51 @@ foreach inst $partitions {
 puts "floorplan: $reserved_count reserved $reserved_layer track segments blocked"
 
 # ---------------------------------------------------------------- SRAM groups
-# One group of four per egress port, on either side of the central logic.
-# Every macro has its pins on its west edge (M4), so it faces west with a
-# pin-escape gap between it and its neighbour.
+# One group of four per egress port, one on either side of the central
+# logic, each standing against the north edge of the core. The groups stand
+# sram_group_offset um out from the die's centre, clear of the central span
+# where every partition's channels meet: there the channels cross at about
+# 2,000 nets, and with a group above them they had only the 35 um under it
+# on M2 and M4 (run T14). Every macro has its pins on one edge (M4), and
+# that edge faces the centre: the west group is mirrored (MY). A pin-escape
+# gap lies on the pin side of each macro.
 set centre      [expr {$die_width / 2}]
 set group_width [expr {$sram_group_size * ($sram_gap + $sram_width)}]
-set centre_gap  [expr {2 * $sram_gap}]
-# The groups stand against the north edge of the core, because every
-# partition's channels meet below them at the central logic. Centred in the
-# strip, they would leave that band only 20 um deep.
 set sram_y      [snap_down [expr {$core_margin + $core_height - $sram_height - $row_halo}] 2.16]
 
 set index 0
 foreach inst $srams {
   set group    [expr {$index / $sram_group_size}]
   set position [expr {$index % $sram_group_size}]
+  set slot     [expr {$position * ($sram_gap + $sram_width)}]
   if {$group == 0} {
-    set group_x0 [expr {$centre - $centre_gap - $group_width}]
+    # Macro first, then its gap, counted from the group's west end.
+    set group_x0 [expr {$centre - $sram_group_offset - $group_width}]
+    set x        [snap_down [expr {$group_x0 + $slot}] 0.432]
+    set gap_x0   [expr {$x + $sram_width}]
+    set gap_x1   [expr {$gap_x0 + $sram_gap}]
+    set orient   MY
   } else {
-    set group_x0 [expr {$centre + $centre_gap}]
+    # Gap first, then the macro.
+    set group_x0 [expr {$centre + $sram_group_offset}]
+    set gap_x0   [snap_down [expr {$group_x0 + $slot}] 0.432]
+    set x        [expr {$gap_x0 + $sram_gap}]
+    set gap_x1   $x
+    set orient   R0
   }
-  set gap_x0 [snap_down [expr {$group_x0 + $position * ($sram_gap + $sram_width)}] 0.432]
-  set x      [expr {$gap_x0 + $sram_gap}]
-  $inst setOrient R0
+  $inst setOrient $orient
   $inst setLocation [um_to_dbu $x] [um_to_dbu $sram_y]
   $inst setPlacementStatus FIRM
 
   # Cells may enter the gap only as repair buffers, so the pins escape.
   set gap [odb::dbBlockage_create $block [um_to_dbu $gap_x0] [um_to_dbu $sram_y] \
-    [um_to_dbu $x] [um_to_dbu [expr {$sram_y + $sram_height}]]]
+    [um_to_dbu $gap_x1] [um_to_dbu [expr {$sram_y + $sram_height}]]]
   $gap setSoft
   incr index
 }
+puts [format "floorplan: SRAM groups at x %.1f to %.1f and %.1f to %.1f um" \
+  [expr {$centre - $sram_group_offset - $group_width}] [expr {$centre - $sram_group_offset}] \
+  [expr {$centre + $sram_group_offset}] [expr {$centre + $sram_group_offset + $group_width}]]
 
 # ---------------------------------------------------------------- pins
 # Each partition's lanes and link clock leave on the south edge under it.

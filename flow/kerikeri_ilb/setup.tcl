@@ -28,6 +28,12 @@ set strip_depth      60.48
 set core_margin      8.64
 set sram_gap         12.096
 set sram_group_size  4
+# Distance from the die's centre to each SRAM group's inner edge. At 170,
+# 250 and 340 um (runs T21, T20 and T19) global routing took two to four
+# minutes without overflow, against 53 minutes for the groups at the centre
+# (T14); at 250 um it read the best slack (-181.9 ps against -182.9 ps at
+# 170 um, total -14.1 ns against -22.8 ns).
+set sram_group_offset 250.0
 
 # ---------------------------------------------------------------- routing layers
 set min_route_layer  M2

@@ -43,6 +43,10 @@ if {[llength [info procs level_after_tree]]} {
 # links see one leaf net's skew and need no hold buffer.
 source flow/lib/scan.tcl
 scan_stitch
+# Cells that each level moves once the chains stand (the top's lockup latches)
+if {[llength [info procs level_after_stitch]]} {
+  level_after_stitch
+}
 detailed_placement
 global_connect
 
