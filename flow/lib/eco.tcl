@@ -10,6 +10,22 @@ source flow/lib/checks.tcl
 set mode $::env(ECO_MODE)
 set from $::env(ECO_FROM)
 set to   $::env(ECO_TO)
+# A hold round runs in shift again, on the parasitics of the shift round's
+# routed result, and repairs hold only. The shift round works on estimates
+# for the wires that it adds: after run P7's shift round, which read every
+# hold path met at 5 ps of margin, the routed result read -22.8 ps at SS
+# (scan_in[0] into lane 0's first chain flop, behind the scan_clk delay
+# chain of the same round).
+set hold_round [expr {$mode eq "hold"}]
+if {$hold_round} {
+  set mode shift
+}
+# A cleanup round changes wiring only, and reports func timing before and
+# after it.
+set clean_round [expr {$mode eq "clean"}]
+if {$clean_round} {
+  set mode func
+}
 
 # ---------------------------------------------------------------- level settings
 set eco_hold_margin      5
@@ -377,86 +393,6 @@ proc balance_scan_trees {} {
   }
 }
 
-# ---------------------------------------------------------------- repairs
-remove_fillers
-global_route -start_incremental
-if {$mode eq "func"} {
-  repair_design
-  isolate_gray_bits
-  repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin $eco_hold_margin
-} else {
-  # Case analysis hides the static test nets from repair_design, which
-  # then leaves the scan_mode fanout with slews over the limit.
-  unset_case_analysis [get_ports scan_mode]
-  repair_design
-  set_case_analysis 1 [get_ports scan_mode]
-  balance_scan_trees
-  repair_timing -hold -hold_margin $eco_hold_margin
-  gray_shift_hold
-}
-
-# Unchanged cells are locked while the new and resized ones are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [info exists master_before($name)] \
-      && $master_before($name) eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ---------------------------------------------------------------- wires to redo
-# Nets whose pins changed, the nets of the router's leftovers in the input
-# database and every net that passes close to them lose their wires.
-set redo {}
-foreach net [signal_nets] {
-  set name [$net getName]
-  if {![info exists before($name)] || $before($name) ne [net_signature $net]} {
-    lappend redo $net
-  }
-}
-
-set violation_boxes {}
-if {[file exists $report_dir/$from.drc.rpt]} {
-  set drc_file [open $report_dir/$from.drc.rpt]
-  set drc_text [read $drc_file]
-  close $drc_file
-  foreach {match name} [regexp -all -inline {net:(\S+)} $drc_text] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {$eco_violation_rules eq "drop" && [$net getNonDefaultRule] ne "NULL"} {
-      puts "eco: [$net getName] is routed again without its non-default rule"
-      $net setNonDefaultRule NULL
-    }
-    if {[lsearch -exact $redo $net] < 0} {
-      lappend redo $net
-    }
-  }
-  set margin [um_to_dbu $eco_release_margin]
-  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $drc_text] {
-    lappend violation_boxes [list [expr {[um_to_dbu $x0] - $margin}] [expr {[um_to_dbu $y0] - $margin}] \
-                                  [expr {[um_to_dbu $x1] + $margin}] [expr {[um_to_dbu $y1] + $margin}]]
-  }
-}
-
-global_route -end_incremental -congestion_report_file $report_dir/$to.congestion.rpt
-global_connect
-
-filler_placement $fill_cells
-global_connect
-
 # ---------------------------------------------------------------- held wiring
 # The detailed router revisits every wire that it finds in the database,
 # and on this database that undid thousands of clean routes. Every net that
@@ -500,76 +436,257 @@ proc near_violation {shapes boxes} {
   return 0
 }
 
-set held {}
-set released 0
-foreach net [signal_nets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
+# Every net outside the list keeps its wires as special wiring while the
+# listed nets are routed, and gets them back afterwards.
+proc route_again {redo tag} {
+  global block eco_route_iterations report_dir to
+  set held {}
+  foreach net [signal_nets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    if {[lsearch -exact $redo $net] >= 0} {
+      odb::dbWire_destroy $wire
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape [wire_shapes $wire] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind via x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        lassign $shape kind layer x0 y0 x1 y1
+        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+      }
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+    $wire detach
+    set terms [$net getITerms]
+    foreach iterm $terms {
+      $iterm disconnect
+    }
+    $net setSpecial
+    lappend held [list $net $wire $guides $terms]
   }
-  if {[lsearch -exact $redo $net] >= 0} {
-    odb::dbWire_destroy $wire
-    continue
+  puts [format "%-10s %s: %d nets to route again, %d held" $to $tag [llength $redo] [llength $held]]
+
+  set violations 0
+  if {[llength $redo]} {
+    detailed_route -droute_end_iter $eco_route_iterations -output_drc $report_dir/$to.$tag.drc.rpt -verbose 1
+    set violations [detailed_route_num_drvs]
+  } else {
+    close [open $report_dir/$to.$tag.drc.rpt w]
   }
-  set shapes [wire_shapes $wire]
-  if {[near_violation $shapes $violation_boxes]} {
-    odb::dbWire_destroy $wire
-    lappend redo $net
-    incr released
-    continue
-  }
-  set swire [odb::dbSWire_create $net ROUTED]
-  foreach shape $shapes {
-    if {[lindex $shape 0] eq "via"} {
-      lassign $shape kind via x y
-      odb::dbSBox_create $swire $via $x $y NONE
-    } else {
-      lassign $shape kind layer x0 y0 x1 y1
-      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+
+  foreach item $held {
+    lassign $item net wire guides terms
+    $net destroySWires
+    $net clearSpecial
+    foreach iterm $terms {
+      $iterm connect $net
+    }
+    $wire attach $net
+    foreach guide $guides {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested to_term
+      set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      if {$to_term} {
+        $restored setIsConnectedToTerm 1
+      }
     }
   }
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isConnectedToTerm]]
-  }
-  $net clearGuides
-  $wire detach
-  set terms [$net getITerms]
-  foreach iterm $terms {
-    $iterm disconnect
-  }
-  $net setSpecial
-  lappend held [list $net $wire $guides $terms]
+  return $violations
 }
-puts [format "%-10s %d nets to route again (%d near violations), %d held" $to [llength $redo] $released [llength $held]]
 
-# ---------------------------------------------------------------- detailed route
-set violations 0
-if {[llength $redo]} {
-  detailed_route -droute_end_iter $eco_route_iterations -output_drc $report_dir/$to.drc.rpt -verbose 1
-  set violations [detailed_route_num_drvs]
+# ---------------------------------------------------------------- cleanup
+# The router's own count misses violations that its checker finds on the
+# saved database: after run P7's rounds, which the router ended with none,
+# the checker found 165 corner-spacing violations between two signal nets
+# (sign-off's routing check 123). A cleanup round checks its input database
+# with the router's checker and routes both nets of every violation between
+# two signal nets again. The check reads the saved database in a session of
+# its own: run in the session that had just routed, it wrote an empty
+# report where a new session found 209 violations (run P8). In P8 one round
+# took the violations between two signal nets from 206 to 124, and 54 of
+# the 183 markers then left lay between two nets that the same pass had
+# routed, so rounds reduce them but need not end them.
+proc marker_nets {report} {
+  global block
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set nets {}
+  set kinds [dict create]
+  set pairs 0
+  foreach {match kind sources} [regexp -all -inline {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)} $text] {
+    set found {}
+    foreach {item name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet [string map {\\ {}} $name]]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        lappend found $net
+      }
+    }
+    set found [lsort -unique $found]
+    if {[llength $found] < 2} {
+      continue
+    }
+    dict incr kinds $kind
+    incr pairs
+    foreach net $found {
+      if {[lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  return [list $pairs $kinds $nets]
+}
+
+proc fresh_check {odb} {
+  global report_dir to
+  set report $report_dir/$to.check.rpt
+  set log    $report_dir/$to.check.log
+  set script $report_dir/$to.check.tcl
+  file delete -force $report
+  set file [open $script w]
+  puts $file "read_db $odb"
+  puts $file "drt::check_drc -output_file $report -marker_name eco_check"
+  puts $file "puts \"MARKERS \[\[\[ord::get_db_block\] findMarkerCategory eco_check\] getMarkerCount\]\""
+  close $file
+  exec openroad -no_init -no_splash -exit -threads $::env(THREADS) $script > $log 2>@1
+  set file [open $log]
+  set text [read $file]
+  close $file
+  if {![regexp {MARKERS (\d+)} $text -> markers]} {
+    error "eco: the check printed no marker count ($log)"
+  }
+  if {![file exists $report]} {
+    error "eco: the check wrote no report ($report)"
+  }
+  set file [open $report]
+  set listed [regexp -all {violation type:} [read $file]]
+  close $file
+  if {$listed != $markers} {
+    error "eco: the check lists $listed violations of $markers markers"
+  }
+  return $report
+}
+
+# One cleanup round a session: a second detailed route in the session that
+# had routed once stopped on guides that it took as unconnected (DRT-0218,
+# run P8).
+if {$clean_round} {
+  set report [fresh_check $build_dir/$from.odb]
+  lassign [marker_nets $report] pairs kinds nets
+  puts [format "%-10s check: %d violations between two signal nets %s, %d nets" $to $pairs $kinds [llength $nets]]
+  set violations [route_again $nets clean]
+  file copy -force $report_dir/$to.clean.drc.rpt $report_dir/$to.drc.rpt
 } else {
-  close [open $report_dir/$to.drc.rpt w]
-}
-
-foreach item $held {
-  lassign $item net wire guides terms
-  $net destroySWires
-  $net clearSpecial
-  foreach iterm $terms {
-    $iterm connect $net
+  # ---------------------------------------------------------------- repairs
+  remove_fillers
+  global_route -start_incremental
+  if {$mode eq "func"} {
+    repair_design
+    isolate_gray_bits
+    repair_timing -setup -repair_tns 100
+    repair_timing -hold -hold_margin $eco_hold_margin
+  } else {
+    # Case analysis hides the static test nets from repair_design, which
+    # then leaves the scan_mode fanout with slews over the limit.
+    unset_case_analysis [get_ports scan_mode]
+    repair_design
+    set_case_analysis 1 [get_ports scan_mode]
+    balance_scan_trees
+    repair_timing -hold -hold_margin $eco_hold_margin
+    gray_shift_hold
   }
-  $wire attach $net
-  foreach guide $guides {
-    lassign $guide layer via_layer x0 y0 x1 y1 congested to_term
-    set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-    if {$to_term} {
-      $restored setIsConnectedToTerm 1
+
+  # Unchanged cells are locked while the new and resized ones are legalized.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [info exists master_before($name)] \
+        && $master_before($name) eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # ---------------------------------------------------------------- wires to redo
+  # Nets whose pins changed, the nets of the router's leftovers in the input
+  # database and every net that passes close to them lose their wires.
+  set redo {}
+  foreach net [signal_nets] {
+    set name [$net getName]
+    if {![info exists before($name)] || $before($name) ne [net_signature $net]} {
+      lappend redo $net
+    }
+  }
+
+  set violation_boxes {}
+  if {[file exists $report_dir/$from.drc.rpt]} {
+    set drc_file [open $report_dir/$from.drc.rpt]
+    set drc_text [read $drc_file]
+    close $drc_file
+    foreach {match name} [regexp -all -inline {net:(\S+)} $drc_text] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {$eco_violation_rules eq "drop" && [$net getNonDefaultRule] ne "NULL"} {
+        puts "eco: [$net getName] is routed again without its non-default rule"
+        $net setNonDefaultRule NULL
+      }
+      if {[lsearch -exact $redo $net] < 0} {
+        lappend redo $net
+      }
+    }
+    set margin [um_to_dbu $eco_release_margin]
+    foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $drc_text] {
+      lappend violation_boxes [list [expr {[um_to_dbu $x0] - $margin}] [expr {[um_to_dbu $y0] - $margin}] \
+                                    [expr {[um_to_dbu $x1] + $margin}] [expr {[um_to_dbu $y1] + $margin}]]
+    }
+  }
+
+  global_route -end_incremental -congestion_report_file $report_dir/$to.congestion.rpt
+  global_connect
+
+  filler_placement $fill_cells
+  global_connect
+
+  # Nets near the input's leftover violations are routed again as well.
+  set released 0
+  foreach net [expr {[llength $violation_boxes] ? [signal_nets] : {}}] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [lsearch -exact $redo $net] >= 0} {
+      continue
+    }
+    if {[near_violation [wire_shapes $wire] $violation_boxes]} {
+      lappend redo $net
+      incr released
+    }
+  }
+  puts [format "%-10s %d nets to route again (%d near violations)" $to [llength $redo] $released]
+
+  # ---------------------------------------------------------------- detailed route
+  set violations [route_again $redo route]
+  file copy -force $report_dir/$to.route.drc.rpt $report_dir/$to.drc.rpt
+
 }
+
 check_antennas -report_file $report_dir/$to.antenna.rpt
 puts "$to    violations $violations"
 
