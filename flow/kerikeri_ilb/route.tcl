@@ -22,21 +22,19 @@ set_parasitic_model
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 
-# Setup repair on the global-route estimates gained 46 ps in about 50
-# minutes in run T8, and in run T9 it stopped after 40 minutes on GRT-0229
-# (an edge usage of 65535 in the incremental router), so the first full
-# pass leaves it out.
-set repair_setup [expr {[info exists ::env(REPAIR_SETUP)] ? $::env(REPAIR_SETUP) : 0}]
-
-# In run T9, repair_design on the global-route estimates took 48 minutes
-# (1,584 buffers for 762 slew and 22 capacitance misses), and hold repair
-# after it had found 2,115 endpoints (worst -277 ps at FF, at the partitions'
-# sel_valid inputs, against -0.6 ps there before these repairs) and had not
-# finished after 85 minutes. Run T10 routes the database as the clock stage
-# left it, and REPAIR_ROUTED=1 turns the repairs on again.
-set repair_routed [expr {[info exists ::env(REPAIR_ROUTED)] ? $::env(REPAIR_ROUTED) : 0}]
-# REPAIR_HOLD=0 leaves hold to the repair round on the routed database.
-set repair_hold [expr {[info exists ::env(REPAIR_HOLD)] ? $::env(REPAIR_HOLD) : 1}]
+# Repair on the global-route estimates: repair_design, setup and hold.
+# Runs T8 to T15 left it out, because their global routes took about 50
+# minutes and their repairs 48 minutes or more (T9, T15), all on a strip
+# whose centre the SRAM groups crowded. With the groups moved out of the
+# centre, global routing takes under three minutes (runs T20 to T22), and
+# T22's global route left the reset synchronizer's fanout tree 259.5 ps
+# short at SS. REPAIR_ROUTED=0 or REPAIR_SETUP=0 turns the repairs off.
+set repair_setup [expr {[info exists ::env(REPAIR_SETUP)] ? $::env(REPAIR_SETUP) : 1}]
+set repair_routed [expr {[info exists ::env(REPAIR_ROUTED)] ? $::env(REPAIR_ROUTED) : 1}]
+# Hold is left to the repair rounds on the routed database: on T22's global
+# routes, hold repair (459 endpoints, worst -57.3 ps at FF) had not ended
+# after 25 minutes, and in run T9 after 85. REPAIR_HOLD=1 turns it on.
+set repair_hold [expr {[info exists ::env(REPAIR_HOLD)] ? $::env(REPAIR_HOLD) : 0}]
 
 if {$route_from eq "4_cts"} {
   # ---------------------------------------------------------------- layer adjustments
@@ -171,10 +169,11 @@ run_stage_checks 1
 
 # The router's passes are bounded so that the stage ends in a known time,
 # and whatever they leave is reported. DR_END_ITER is the router's last
-# pass counted from 0. In run T10 pass 0 took 24 minutes at 14 threads and
-# left 21,266 violations, and pass 1 took about 30 minutes; the first full
-# pass stops there (DR_END_ITER=1).
-set dr_end_iter [expr {[info exists ::env(DR_END_ITER)] ? $::env(DR_END_ITER) : 1}]
+# pass counted from 0. In run T10, on the crowded strip, pass 0 took 24
+# minutes at 14 threads and left 21,266 violations, and the run stopped
+# after pass 1. The partition, which the router clears in about seven
+# passes, stops after its sixth; the top gets ten.
+set dr_end_iter [expr {[info exists ::env(DR_END_ITER)] ? $::env(DR_END_ITER) : 9}]
 detailed_route -droute_end_iter $dr_end_iter -output_drc $report_dir/5_route.drc.rpt -verbose 1
 puts "5_route    violations [detailed_route_num_drvs]"
 
