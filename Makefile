@@ -106,11 +106,11 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.sum
 
 # The repair round on the routed database runs once in each mode, then in
 # shift again for hold alone on the shift round's routed parasitics, then in
-# func again, which rechecks setup and hold after the shift repairs, and
-# last in two cleanup rounds, each of which checks the wiring with the
-# router's checker and routes the nets of its violations again. Each
+# func again, which rechecks setup and hold after the shift repairs. Each
 # session routes only the nets that it changed and hands the parasitics of
-# its result to the next. LEVEL_ECO_SPEF (for example ilb_link_ECO_SPEF)
+# its result to the next. The cleanup round (ECO_MODE=clean) is not in the
+# chain: in run P8 two of them took sign-off's routing count only from 131
+# to 127, for 45 minutes and 0.1 ps of setup. LEVEL_ECO_SPEF (for example ilb_link_ECO_SPEF)
 # may name sign-off's parasitics of the routed database, CORNER standing
 # for the corner, for the first session in place of the flow's extraction.
 $(BUILD)/$(1)/5_eco.sum: $(BUILD)/$(1)/5_route.odb $(FLOW_LIB) flow/lib/eco.tcl flow/lib/checks.tcl \
@@ -138,18 +138,8 @@ $(BUILD)/$(1)/5_eco_hold.odb: $(BUILD)/$(1)/5_eco_shift.odb
 	  $(OPENROAD) -log $$(@D)/logs/5_eco_hold.log flow/lib/eco.tcl
 	scripts/check_log.sh $$(@D)/logs/5_eco_hold.log
 
-$(BUILD)/$(1)/5_eco_recheck.odb: $(BUILD)/$(1)/5_eco_hold.odb
-	$$($(1)_ENV) ECO_MODE=func ECO_FROM=5_eco_hold ECO_TO=5_eco_recheck ECO_SPEF= \
-	  $(OPENROAD) -log $$(@D)/logs/5_eco_recheck.log flow/lib/eco.tcl
-	scripts/check_log.sh $$(@D)/logs/5_eco_recheck.log
-
-$(BUILD)/$(1)/5_eco_clean.odb: $(BUILD)/$(1)/5_eco_recheck.odb
-	$$($(1)_ENV) ECO_MODE=clean ECO_FROM=5_eco_recheck ECO_TO=5_eco_clean ECO_SPEF= \
-	  $(OPENROAD) -log $$(@D)/logs/5_eco_clean.log flow/lib/eco.tcl
-	scripts/check_log.sh $$(@D)/logs/5_eco_clean.log
-
-$(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/5_eco_clean.odb
-	$$($(1)_ENV) ECO_MODE=clean ECO_FROM=5_eco_clean ECO_TO=5_eco ECO_SPEF= \
+$(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/5_eco_hold.odb
+	$$($(1)_ENV) ECO_MODE=func ECO_FROM=5_eco_hold ECO_TO=5_eco ECO_SPEF= \
 	  $(OPENROAD) -log $$(@D)/logs/5_eco.log flow/lib/eco.tcl
 	scripts/check_log.sh $$(@D)/logs/5_eco.log
 

@@ -515,7 +515,10 @@ proc route_again {redo tag} {
 # report where a new session found 209 violations (run P8). In P8 one round
 # took the violations between two signal nets from 206 to 124, and 54 of
 # the 183 markers then left lay between two nets that the same pass had
-# routed, so rounds reduce them but need not end them.
+# routed, so rounds reduce them but need not end them. Two rounds took
+# sign-off's routing count from 131 (S5) to 127 (S6) and cost 0.1 ps of
+# setup, so the round is not in the make chain; it stays for diagnosis
+# (ECO_MODE=clean).
 proc marker_nets {report} {
   global block
   set file [open $report]
