@@ -105,10 +105,17 @@ The findings of the first review are listed in the following table.
        to 1,500 tracks of demand beside the macros against about 892 at 60%
        use.
      - High
-     - Both SRAM groups sit inside the central span with a pin-escape gap,
-       and no channel runs past a macro.
+     - Runs T1 to T16 kept both SRAM groups inside the central span, with
+       a pin-escape gap and no channel past a macro; the channels then met
+       the resequencers under the macros, and global routing detoured them
+       (run T14). From run T20 on, each group stands 250 um out from the
+       centre with its pins facing it, where two partitions' channels
+       (about 610 nets) pass under it (*Kerikeri-ILB Specification*,
+       section 9.4).
      - global route of the top with no overflow on M2 to M7 (runs T8 to
-       T10; congestion map in run record T10)
+       T14 with the groups in the centre, T13 and T14 in about 50 minutes;
+       runs T19 to T22 with the groups moved, in 2 to 4 minutes and with
+       peaks of 0.74 on M4 and 0.77 on M6; run records T10 and T17)
    * - R9
      - Four SRAMs at 5 mW each are about 17 W/mm2 over the macros. Fed from
        point bumps 50 um apart, the drop is several percent against the top's

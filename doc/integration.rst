@@ -142,7 +142,12 @@ The block has one supply, VDD and VSS, with no power domains. Its grid runs up
 to an M8 and M9 mesh, and it is analysed as fed from a bump pattern with one
 VDD and one VSS bump every 50 um and an extra bump pair over each of the two
 SRAM groups, each bump taken as its pad footprint on the M9 straps. The die's
-bumps must match that pattern. Static IR drop inside the block stays within 2%
+bumps must match that pattern. The regular bumps stand in rows at y = 32, 82
+and 132 um, VDD at x = 15.84 + 50 k um and VSS 21.8 um east of each; the
+SRAM groups stand over the boundaries of partitions 1 and 2 and of
+partitions 5 and 6 (*Kerikeri-ILB Specification*, section 9.4), and their
+extra pairs lie at y = 148 um, VDD at x = 290.84 and 890.84 um and VSS at
+x = 312.64 and 912.64 um. Static IR drop inside the block stays within 2%
 per rail, shared as 0.6% in the partitions and 1.4% in the top. The
 specification's estimate counted each SRAM at 5 mW, and sign-off's power
 analysis gives each 10.5 to 10.7 mW. Sign-off run S2 on the routed top (run T10) measured 261.5 mW

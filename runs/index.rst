@@ -46,4 +46,12 @@ P6  ``ilb_link``     final           +1.0     0          +6.2 (FF)      0       
 S4  ``ilb_link``     sign-off on P6  +1.0     --         -30.1 (shift)  --       115   5,991      `S4 <p6_ilb_link_route.rst>`_
 P7  ``ilb_link``     final           +1.0     0          +6.2 (FF)      0        0     6,000      `P7 <p6_ilb_link_route.rst>`_
 S5  ``ilb_link``     sign-off on P7  +1.0     --         -25.5 (shift)  --       131   6,000      `S5 <p6_ilb_link_route.rst>`_
+T17 ``kerikeri_ilb`` placement       -12.5    -13.7      --             --       --    90,197     `T17 <t17_kerikeri_ilb_floorplan.rst>`_
+T18 ``kerikeri_ilb`` placement       -6.9     -8.1       --             --       --    90,277     `T18 <t17_kerikeri_ilb_floorplan.rst>`_
+T19 ``kerikeri_ilb`` global route    -675.5   -584,576.8 -810.2 (FF)    0        --    92,251     `T19 <t17_kerikeri_ilb_floorplan.rst>`_
+T20 ``kerikeri_ilb`` global route    -181.9   -14,094.4  -181.6 (FF)    0        --    90,726     `T20 <t17_kerikeri_ilb_floorplan.rst>`_
+T21 ``kerikeri_ilb`` global route    -182.9   -22,750.5  -101.4 (FF)    0        --    90,646     `T21 <t17_kerikeri_ilb_floorplan.rst>`_
+T22 ``kerikeri_ilb`` global route    -17.4    -17.4      -57.3 (FF)     0        --    90,745     `T22 <t17_kerikeri_ilb_floorplan.rst>`_
+P8  ``ilb_link``     final           -0.1     -0.1       +6.2 (FF)      0        0     6,019      `P8 <p8_ilb_link_eco.rst>`_
+S6  ``ilb_link``     sign-off on P8  -0.1     --         -1.7 (shift)   --       127   6,019      `S6 <p8_ilb_link_eco.rst>`_
 === ================ =============== ======== ========== ============== ======== ===== ========== =====================================

@@ -152,7 +152,7 @@ names  = ["reg_rdata[31]"]
 reason = "no register of the map has a bit 31 that can be 1 (ID reads 0x494C4201)"
 
 # ---------------------------------------------------------------- supply
-# One VDD and one VSS bump every 50 um, VSS set 25 um east of VDD, in rows at
+# One VDD and one VSS bump every 50 um, VSS set 21.8 um east of VDD, in rows at
 # y = 32, 82 and 132 um, and one more pair over each SRAM group at y = 148 um.
 # Each bump is a 16 um pad, given as five points along the M9 strap under it.
 [power]

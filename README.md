@@ -6,7 +6,7 @@ Kerikeri-ILB is the multi-link interleave bridge between a GPU compute die's fab
 
 The picture shows the whole block routed (run T10, on the RTL before the two later changes, 1,211 x 164 um): the eight link partitions along the south edge, the two groups of four SRAMs at the north edge of the central strip, and the strip's own logic between them. It is the final stage's picture of the merged GDS.
 
-**The design is not signed off.** The partition is built on the current RTL (run P7) and its whole `signoff` run S5 is OPEN, with 24 checks passing and routing, drc and slack open. The top was last routed to GDS in run T10, on RTL older than two later changes (the framer's reset fix at 0241515 and the register read pipeline at 344b29d), and its sign-off S3 is OPEN. The top runs T14 to T16 on the current RTL stopped at global route with setup 0.9 to 1.4 ns short, on wires that global routing detoured around the SRAM groups. Every miss is listed in `signoff/pending`.
+**The design is not signed off.** The partition is built on the current RTL (run P8) and its whole `signoff` run S6 is OPEN, with 24 checks passing and routing (127 rule violations), drc (30) and slack (-0.145 ps setup on one endpoint, -1.7 ps shift hold at FF on five) open. The top's SRAM groups now stand 250 um out from the centre of the strip, and its global route takes under three minutes without overflow (runs T17 to T22; T14 took 53 minutes and read -1,425.4 ps); after repair on the global routes, T22 reads -17.4 ps. T22's detailed route was cut to one pass (18,507 router violations, most in the central logic), so the top has no clean routed database on the current RTL; its last whole sign-off is S3 on T10, on older RTL. Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -21,20 +21,20 @@ The table gives every target of the specification with the best figure measured 
 | Two dies joined link to link, staggered resets, one link reset on both dies | no flit lost or reordered | passes (extra bench `kerikeri_ilb_two_die_tb`, run in coverage and mutants) | two_die, ec06e0d |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (the former control survivor caught by run tx_reset_idle) | signoff mutants, 344b29d |
 | Line and branch coverage, top | 90% each | 99.1% lines, 98.2% branches (97.9% of branches by the design's own bench alone) | signoff coverage, 344b29d |
-| Line and branch coverage, partition | 90% each | 97.8% lines, 96.2% branches | signoff coverage S5 on P7, 8dfbe65 |
+| Line and branch coverage, partition | 90% each | 97.8% lines, 96.2% branches | signoff coverage S6 on P8, 78e5b51 |
 | Partition cells (`ilb_link`) | planned 21,000, ceiling 42,000 | 23,366 at `DESKEW_DEPTH` 6 | P6 synthesis, d111f70 |
 | Top cells of its own (`kerikeri_ilb`) | planned 19,000, ceiling 38,000 | 33,899 | synthesis at 344b29d |
 | Die area, partition | 10,320 um2 or less | 10,148.6 um2 (140.136 x 72.42 um) | P6 floorplan, d111f70 |
 | Die area, top | 197,100 um2 or less | 194,271 um2 (1,211.3 x 160.4 um); T10 had 198,852 | T12 to T15 floorplans, 0d8aa66 and later |
 | Starting utilization | 54% partition, 52% top (within 1 point) | 54.2%; top 52% | CI's floorplan check on 92bdb89; T14 floorplan |
-| Setup, `func`, SS, partition | 0 ps or better | +1.0 ps | signoff S5 on P7, 8dfbe65 |
-| Hold, `func`, FF, partition | 0 ps or better | met (flow: +6.2 ps) | signoff S5 on P7, 8dfbe65 |
-| Hold, `shift`, partition | 0 ps or better | -23.4 ps at SS, -25.2 ps at TT, -25.5 ps at FF (9, 51 and 90 endpoints; S1 on P5 read -184 ps) (misses) | signoff S5 on P7, 8dfbe65 |
-| Setup, `shift`, partition | 0 ps or better | met (flow: +894.8 ps at SS) | signoff S5 on P7, 8dfbe65 |
-| Detailed routing, partition | no violation | 131 rule violations, 123 of them corner spacing that the flow's router did not count; no short (misses) | signoff S5 on P7, 8dfbe65 |
+| Setup, `func`, SS, partition | 0 ps or better | -0.145 ps on one endpoint (+1.0 ps in S5 on P7, before P8's cleanup rounds routed that path again) (misses) | signoff S6 on P8, 78e5b51 |
+| Hold, `func`, FF, partition | 0 ps or better | +6.2 ps (SS +16.0 ps, TT +10.3 ps) | signoff S6 on P8, 78e5b51 |
+| Hold, `shift`, partition | 0 ps or better | -1.7 ps at FF on 5 endpoints (`rx_data_0` ports into lane 0); +16.0 ps at SS and +10.3 ps at TT (S5 on P7: -25.5 ps on 90 endpoints) (misses) | signoff S6 on P8, 78e5b51 |
+| Setup, `shift`, partition | 0 ps or better | +893.3 ps at SS | signoff S6 on P8, 78e5b51 |
+| Detailed routing, partition | no violation | 127 rule violations (102 corner spacing) that the flow's router did not count; no short (S5: 131) (misses) | signoff S6 on P8, 78e5b51 |
 | Reserved M6 tracks, partition GDS | every third track free | 376 tracks, none used | check_reserved_tracks on P5 |
-| Setup, `func`, SS, top | 0 ps or better | +0.8 ps (*flow*, after the clock tree, T14); -1,425.4 ps at global route without overflow (T14; T13 -1,556.3 ps), -941.5 ps with overflow 47 (T15); -1,113.7 ps routed and extracted on the older RTL (T10) (misses) | T14, 127bfeb; T15, 7c44b11; signoff S2 on T10 |
-| Hold, `func`, FF, top | 0 ps or better | +5.0 ps (*flow*, after the clock tree, T14); -110.5 ps at global route before any repair there (T14); -339.6 ps routed and extracted (T10) (misses) | T14, 127bfeb; signoff S2 on T10 |
+| Setup, `func`, SS, top | 0 ps or better | +5.4 ps (*flow*, after the clock tree, T22); -17.4 ps on the global routes after repair there (*flow*, T22; T14 before the floorplan change: -1,425.4 ps before repair); -1,113.7 ps routed and extracted on the older RTL (T10) (misses) | T22, 4ffee10; T14, 127bfeb; signoff S2 on T10 |
+| Hold, `func`, FF, top | 0 ps or better | +5.1 ps (*flow*, after the clock tree, T22); -57.3 ps on the global routes, left to the repair rounds (T22); -339.6 ps routed and extracted (T10) (misses) | T22, 4ffee10; signoff S2 on T10 |
 | Setup and hold, both modes, both levels flat, extracted | 0 ps or better | setup -1,113.7 ps (`func`, SS) and -39.6 ps (`shift`, SS); hold -547.1 ps (`func`, FF) and -1,508.8 ps (`shift`, SS) (misses) | flat timing on P5 and T10 |
 | Hold at FF on every `rx_data` input, flat (R10) | 0 ps or better | +13.1 ps worst of 512 bits | flat timing on P5 and T10 |
 | `core_clk` insertion to any flop | 600 ps or less | partition pins 398.6 ps at the clock stage (placement estimates, T14) plus the partition's own 288.1 to 331.7 ps (P6 final), against a budget of about 290 ps to the pin (specification, section 10.1); up to 1,232.8 ps routed (T10) (misses) | T14, 127bfeb; P6; clock report on T10 |
@@ -42,13 +42,13 @@ The table gives every target of the specification with the best figure measured 
 | `core_clk` skew across the hierarchy | 100 ps or less | top registers 625 to 671 ps between the 5th and 95th percentile against the partitions' 630 to 700 ps (*flow*, SS, T13); 584.8 ps routed (T10) (misses) | T13, b936520; clock report on T10 |
 | `rx_clk` and `tx_clk` insertion | 350 ps or less | 130.8 ps at SS or less in every instance | clock report on P5 and T10 |
 | `rx_clk` and `tx_clk` skew | 80 ps or less | 12.8 ps or less | clock report on P5 and T10 |
-| Global route of the top with no overflow (R8) | 0 | 0 in T13 and T14 at the area goal (T12: 14, T15 with routability-driven placement: 47) | T14, 127bfeb; T13, b936520 |
+| Global route of the top with no overflow (R8) | 0 | 0 in T19 to T22 with the SRAM groups out of the centre, in 2 to 4 minutes (T14: 0 in 53 minutes; T15: 47) | T22, 4ffee10; T14, 127bfeb |
 | Detailed routing, top | no violation | 3,180 router violations after two passes, 150 shorts in the GDS (misses) | T10; signoff S2 |
 | Gray bus delay to first synchronizer, SS and FF | 500 ps or less | 254.8 ps worst, ten buses in every instance | Gray report on P5 and T10 |
 | Gray bus bit spread, SS and FF | 100 ps or less | lane buffers 71.6 ps or less; transmit FIFO 113.2 ps (`rd_gray`) and 108.2 ps (`wr_gray`) at SS in the flat report (misses); 11.2 and 10.4 ps after P7's repair round on the partition's own extraction (*flow*, not yet flat) | Gray report on P5 and T10; P7 |
 | SLVT share of cells | 25% or less | 0.3% partition, 0.6% top, 0.3% overall | vt_share on P5 and T10 |
-| Static IR drop per rail, partition plus top | 2% (0.6% + 1.4%) | partition 0.39% on VDD, 0.40% on VSS; top 6.24% on VDD and 5.76% on VSS in T10, traced to the partitions' M6 pin runs, the M8 straps and one misplaced VSS bump per SRAM group; the grid that answers them (specification, section 11) is built from T14 on but not yet analysed (misses) | signoff S5 on P7, S2 on T10; ir_trace, 19441c9 |
-| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; routing, drc and slack open (S1 on P5: 22 pass) | signoff S5 on P7, 8dfbe65 (`runs/signoff.csv`) |
+| Static IR drop per rail, partition plus top | 2% (0.6% + 1.4%) | partition 0.41% (S6 on P8); top 6.24% on VDD and 5.76% on VSS in T10, traced to the partitions' M6 pin runs, the M8 straps and one misplaced VSS bump per SRAM group; the grid that answers them (specification, section 11) is built from T14 on but not yet analysed (misses) | signoff S5 on P7, S2 on T10; ir_trace, 19441c9 |
+| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; routing, drc and slack open | signoff S6 on P8, 78e5b51 (`runs/signoff.csv`) |
 | Whole sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass; routing, lvs, drc, slack, clocks, electrical, ir and levels open | signoff S3 on T10 (`runs/signoff.csv`) |
 | Scan chains flushed in `shift` | every chain | 4 chains of 2,445 to 2,446 flops per partition and 8 chains of 10,690 through the top, all pass | scan shift on P5 and T10 |
 | Reserved M6 tracks kept free over each partition, top GDS | every third track | 376 tracks over each of the 8 instances, none used | check_reserved_tracks on T10 |
@@ -62,14 +62,14 @@ RTL freeze: the RTL of both levels is frozen at commit 19db615. An RTL change ne
 
 Open:
 
-- The partition (P7, sign-off S5) is OPEN on three checks. Routing and drc: 131 rule violations and 35 deck violations, nearly all corner spacing between a cell's own shapes and a route in the lane logic near the south edge, which the flow's detailed router does not count. Slack: `shift` hold -25.5 ps at worst, from `scan_in[0]` into lane 0, because the repair round's hold repair works on estimates made before its `scan_clk` delay chains are routed (run record P6, sections 6 and 8).
-- The top has not been routed on the current RTL. Its last routed run, T10 (sign-off S2 and S3), was built from the RTL before commits 0241515 and 344b29d and stays OPEN on routing, drc, lvs, slack, electrical, clocks and ir. Runs T14 to T16 on the current RTL met setup and hold at the clock stage and reached global route without overflow (T14), but read -1,425.4 ps there, on nets that global routing detoured up to five times their length around the SRAM groups in the centre of the strip. Routability-driven placement (T15) and priority for the worst nets in global routing (T16) did not cure it. The next attempt is the floorplan of the SRAM groups (run record T14, section 5).
-- `core_clk` insertion misses 600 ps. At T14's clock stage a partition pin is reached after 398.6 ps against the budget's 290 ps (specification, section 10.1), most of it on the spine root's 600 um net, and the partition's own tree adds 288 to 332 ps, where the budget asks for 65 ps less through a stronger scan clock mux and fewer gated levels.
+- The partition (P8, sign-off S6) is OPEN on three checks. Routing and drc: 127 rule violations and 30 deck violations, nearly all corner spacing that the flow's router does not count; two attempts (the router's own passes, and cleanup rounds that route both nets of every violation again) have not removed them (run record P8, sections 3 and 5). Slack: -0.145 ps of setup on one path that the cleanup rounds routed again, and -1.7 ps of `shift` hold at FF on five `rx_data_0` inputs, after the new hold round on routed parasitics took `shift` hold from -25.5 ps.
+- The top has no clean routed database on the current RTL. T10 (sign-off S2 and S3, older RTL) stays OPEN on routing, drc, lvs, slack, electrical, clocks and ir. With the SRAM groups moved (run record T17), global routing no longer detours and repair on the global routes leaves -17.4 ps (T22), but the detailed router's first pass takes about 45 minutes at 8 threads and leaves 18,507 violations, 86% of them in the central logic (x = 400 to 800 um), and T22 stopped there. The repair rounds have not run at the top.
+- `core_clk` insertion misses 600 ps. On T22's global routes a partition pin is reached after 375.0 to 428.0 ps at SS (T14's clock stage: 398.6 ps) against the budget's 290 ps (specification, section 10.1), most of it on the spine root's 600 um net, and the partition's own tree adds 288 to 332 ps, where the budget asks for 65 ps less through a stronger scan clock mux and fewer gated levels.
 - The top's new grid (an M7 pair centred over each partition's supply pins, M8 straps doubled) answers both traced IR causes of T10, but no routed top has been analysed with it.
-- The repair round on the routed database stands in the chain to the final stage at both levels and has run on the partition (P6, P7); it has not run at the top.
+- The repair rounds on the routed database (func, shift, a shift hold round on routed parasitics, func again) stand in the chain to the final stage at both levels and have run on the partition (P6 to P8); they have not run at the top.
 - The four-state check elaborates the RTL with Yosys before Icarus, because Icarus 13 refuses the selector's constant selects in `always_comb` blocks.
 - The top's M6 straps cover some reserved M6 positions in the channels between partitions (integration notes, section 5).
-- A `make signoff` from a clean checkout takes about 7 to 8 hours (T12 record, section 6), most of it in the two levels' detailed routes and the top's global route. The partition's detailed route took 2 h 13 min at 8 threads in P6; the rail cuts that shrank the router's database did not shorten it, since its first three passes carry more than a thousand violations each.
+- A `make signoff` from a clean checkout takes about 7 to 8 hours (T12 record, section 6), most of it in the two levels' detailed routes; the top's global route no longer counts (under three minutes from T19 on, against 53), but its detailed router's passes take 45 minutes or more each at 8 threads (T22). The partition's detailed route took 2 h 13 min at 8 threads in P6; the rail cuts that shrank the router's database did not shorten it, since its first three passes carry more than a thousand violations each.
 
 ## Tools
 
