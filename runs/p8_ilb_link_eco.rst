@@ -92,6 +92,8 @@ Two faults of the first cleanup code were found on the way:
 4 Final stage and sign-off S6
 =============================
 
+.. image:: images/p8_layout.png
+
 The final stage read the cleanup's result::
 
    6_final    setup SS     -0.1 ps   hold SS     16.0 ps

@@ -175,3 +175,92 @@ Outside the central logic the router found little (2,535 west of x = 400
 um and east of x = 800 um together). The next run needs the router's later
 passes, at more threads or with the central logic spread (its local
 density, not the strip's routing demand, is what the first pass shows).
+
+6 Final stage and partial sign-off S7 on T22
+============================================
+
+.. image:: images/t22_layout.png
+
+The final stage's picture of T22's merged GDS: the SRAM groups at the north
+edge over the boundaries of partitions 1/2 and 5/6, the central logic
+between them.
+
+To read sign-off on the new floorplan in this session, T22's final stage ran
+from the routed database of that one pass, without the repair rounds (its
+``5_eco`` is a copy of ``5_route``), with partition P8's GDS and views::
+
+   6_final    setup SS   -101.4 ps   hold SS    -32.6 ps
+   6_final    setup FF    117.4 ps   hold FF   -109.1 ps
+
+Sign-off S7 ran the layout and timing groups only (``signoff run
+signoff/kerikeri_ilb.toml --only layout,timing -j 8``), not drc, lvs or the
+function and project groups, so its verdict is partial. Its figures, SS
+unless named:
+
+======================================= ============== ==================
+Figure                                  S2 on T10      S7 on T22
+======================================= ============== ==================
+setup, ``func``                         -1,113.7 ps    -101.4 ps (120)
+output setup, ``func``                  -296.7 ps      -49.0 ps (148)
+hold, ``func``, FF                      -339.6 ps      -109.1 ps (794)
+hold, ``shift``                         -705.1 ps      -681.1 ps (464)
+output hold, ``shift``                  -802.5 ps      -747.7 ps (544)
+slew over the limit                     2,596 pins     179 pins
+port buffers missing                    1,066          1,066
+======================================= ============== ==================
+
+The worst setup path ends at an SRAM write input (``xfer_port`` to
+``wdata_in``), now 250 um from the central logic; the output setup misses
+are the ``out0_flit`` ports; the ``func`` hold misses at FF lie between the
+selector and the partitions' ``sel_data`` registers, which no repair round
+has yet seen on routed parasitics. The ``shift`` misses are those of T10:
+the top's own shift paths and the partitions' ``tx_data`` outputs, which
+the top sees through the partitions' functional timing views. The worst
+slew (3.2 ns) is on one net of the reset tree's tie cells.
+
+7 Static IR drop on the new grid
+================================
+
+S7's ir check first stopped on the bump points of the extra pair over each
+SRAM group (``power.sources: ['M9', 290.84, 154.0] lies on no wire of
+VDD``): the M9 straps end at the core's north edge (151.74 um), and the
+points up to y = 154 um dated from T10's taller die. The points now lie
+between 141.5 and 151.5 um (``signoff/kerikeri_ilb.toml``), and the ir check
+ran again on its own (``--only ir``):
+
+=================== ================ ===============================
+Rail                S2 on T10        S7 on T22
+=================== ================ ===============================
+VDD                 6.24% (43.7 mV)  2.73% (19.1 mV), at an SRAM of
+                                     ``u_resequencer_0``
+VSS                 5.76%            3.12% (21.9 mV), at an SRAM of
+                                     ``u_resequencer_1``
+=================== ================ ===============================
+
+The M7 pair over each partition's pins took the partitions out of the worst
+spots. ``scripts/reports/ir_trace.py`` on S7's voltage files, per layer:
+
+======= ============ ============
+Layer   VDD (mV)     VSS (mV)
+======= ============ ============
+M4      1.61         1.84
+V4      0.44         0.48
+M5      1.18         1.68
+V5      0.40         0.49
+M6      5.67         5.35
+V6      0.21         0.28
+M7      1.56         2.31
+V7      0.01         0.02
+M8      6.77         1.18
+V8      0.02         0.00
+M9      --           8.11
+sum     17.86        21.75
+======= ============ ============
+
+On VDD the path leaves the macro's M4 pin through the M5 and M6 straps and
+15.3 um of M8 (9.3 mA) to the regular bump at x = 315.84 um, not to the
+extra one at 290.84 um; on VSS it runs 12.9 um along an M9 strap (2.9 mA) to
+the extra bump. Each SRAM draws 10.5 mW in sign-off's power analysis. The
+grid over the SRAM groups, not the partitions, is now the cause: the next
+grid needs denser M6 and M7 straps over each group and the extra bumps over
+the macros' supply pins.

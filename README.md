@@ -33,8 +33,8 @@ The table gives every target of the specification with the best figure measured 
 | Setup, `shift`, partition | 0 ps or better | +893.3 ps at SS | signoff S6 on P8, 78e5b51 |
 | Detailed routing, partition | no violation | 127 rule violations (102 corner spacing) that the flow's router did not count; no short (S5: 131) (misses) | signoff S6 on P8, 78e5b51 |
 | Reserved M6 tracks, partition GDS | every third track free | 376 tracks, none used | check_reserved_tracks on P5 |
-| Setup, `func`, SS, top | 0 ps or better | +5.4 ps (*flow*, after the clock tree, T22); -17.4 ps on the global routes after repair there (*flow*, T22; T14 before the floorplan change: -1,425.4 ps before repair); -1,113.7 ps routed and extracted on the older RTL (T10) (misses) | T22, 4ffee10; T14, 127bfeb; signoff S2 on T10 |
-| Hold, `func`, FF, top | 0 ps or better | +5.1 ps (*flow*, after the clock tree, T22); -57.3 ps on the global routes, left to the repair rounds (T22); -339.6 ps routed and extracted (T10) (misses) | T22, 4ffee10; signoff S2 on T10 |
+| Setup, `func`, SS, top | 0 ps or better | -101.4 ps routed and extracted from one detailed-route pass, no repair rounds (120 endpoints, the SRAM write inputs); -17.4 ps on the global routes after repair there (*flow*); T10 on the older RTL: -1,113.7 ps (misses) | signoff S7 on T22 (layout and timing only), ecf0984; T22 route stage, 4ffee10; S2 on T10 |
+| Hold, `func`, FF, top | 0 ps or better | -109.1 ps routed and extracted, no repair rounds (794 endpoints, selector to the partitions' `sel_data` registers); +5.1 ps (*flow*) after the clock tree (T22); T10: -339.6 ps (misses) | signoff S7 on T22, ecf0984; T22, fa59cfd |
 | Setup and hold, both modes, both levels flat, extracted | 0 ps or better | setup -1,113.7 ps (`func`, SS) and -39.6 ps (`shift`, SS); hold -547.1 ps (`func`, FF) and -1,508.8 ps (`shift`, SS) (misses) | flat timing on P5 and T10 |
 | Hold at FF on every `rx_data` input, flat (R10) | 0 ps or better | +13.1 ps worst of 512 bits | flat timing on P5 and T10 |
 | `core_clk` insertion to any flop | 600 ps or less | partition pins 398.6 ps at the clock stage (placement estimates, T14) plus the partition's own 288.1 to 331.7 ps (P6 final), against a budget of about 290 ps to the pin (specification, section 10.1); up to 1,232.8 ps routed (T10) (misses) | T14, 127bfeb; P6; clock report on T10 |
@@ -43,11 +43,11 @@ The table gives every target of the specification with the best figure measured 
 | `rx_clk` and `tx_clk` insertion | 350 ps or less | 130.8 ps at SS or less in every instance | clock report on P5 and T10 |
 | `rx_clk` and `tx_clk` skew | 80 ps or less | 12.8 ps or less | clock report on P5 and T10 |
 | Global route of the top with no overflow (R8) | 0 | 0 in T19 to T22 with the SRAM groups out of the centre, in 2 to 4 minutes (T14: 0 in 53 minutes; T15: 47) | T22, 4ffee10; T14, 127bfeb |
-| Detailed routing, top | no violation | 3,180 router violations after two passes, 150 shorts in the GDS (misses) | T10; signoff S2 |
+| Detailed routing, top | no violation | 18,507 router violations after T22's one pass (86% in the central logic); T10: 3,180 after two passes, 150 shorts in the GDS (misses) | T22, 4ffee10; T10; signoff S2 |
 | Gray bus delay to first synchronizer, SS and FF | 500 ps or less | 254.8 ps worst, ten buses in every instance | Gray report on P5 and T10 |
 | Gray bus bit spread, SS and FF | 100 ps or less | lane buffers 71.6 ps or less; transmit FIFO 113.2 ps (`rd_gray`) and 108.2 ps (`wr_gray`) at SS in the flat report (misses); 11.2 and 10.4 ps after P7's repair round on the partition's own extraction (*flow*, not yet flat) | Gray report on P5 and T10; P7 |
 | SLVT share of cells | 25% or less | 0.3% partition, 0.6% top, 0.3% overall | vt_share on P5 and T10 |
-| Static IR drop per rail, partition plus top | 2% (0.6% + 1.4%) | partition 0.41% (S6 on P8); top 6.24% on VDD and 5.76% on VSS in T10, traced to the partitions' M6 pin runs, the M8 straps and one misplaced VSS bump per SRAM group; the grid that answers them (specification, section 11) is built from T14 on but not yet analysed (misses) | signoff S5 on P7, S2 on T10; ir_trace, 19441c9 |
+| Static IR drop per rail, partition plus top | 2% (0.6% + 1.4%) | partition 0.41%; top 2.73% on VDD and 3.12% on VSS on the new grid (T22, from one detailed-route pass; T10: 6.24% and 5.76%), now worst at the SRAM groups: M8 and M6 on VDD, M9 and M6 on VSS (run record T17, section 7) (misses) | signoff S6 on P8; S7 on T22, ecf0984 and later; ir_trace |
 | Whole sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; routing, drc and slack open | signoff S6 on P8, 78e5b51 (`runs/signoff.csv`) |
 | Whole sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass; routing, lvs, drc, slack, clocks, electrical, ir and levels open | signoff S3 on T10 (`runs/signoff.csv`) |
 | Scan chains flushed in `shift` | every chain | 4 chains of 2,445 to 2,446 flops per partition and 8 chains of 10,690 through the top, all pass | scan shift on P5 and T10 |
