@@ -33,8 +33,8 @@ The table gives every target of the specification with the best figure measured 
 | Setup, `shift`, partition | 0 ps or better | +893.3 ps at SS | signoff S6 on P8, 78e5b51 |
 | Detailed routing, partition | no violation | 127 rule violations (102 corner spacing) that the flow's router did not count; no short (S5: 131) (misses) | signoff S6 on P8, 78e5b51 |
 | Reserved M6 tracks, partition GDS | every third track free | 376 tracks, none used | check_reserved_tracks on P5 |
-| Setup, `func`, SS, top | 0 ps or better | -101.4 ps routed and extracted from one detailed-route pass, no repair rounds (120 endpoints, the SRAM write inputs); -17.4 ps on the global routes after repair there (*flow*); T10 on the older RTL: -1,113.7 ps (misses) | signoff S7 on T22 (layout and timing only), ecf0984; T22 route stage, 4ffee10; S2 on T10 |
-| Hold, `func`, FF, top | 0 ps or better | -109.1 ps routed and extracted, no repair rounds (794 endpoints, selector to the partitions' `sel_data` registers); +5.1 ps (*flow*) after the clock tree (T22); T10: -339.6 ps (misses) | signoff S7 on T22, ecf0984; T22, fa59cfd |
+| Setup, `func`, SS, top | 0 ps or better | -101.4 ps routed and extracted from one detailed-route pass, no repair rounds (120 endpoints, the SRAM write inputs); -17.4 ps on the global routes after repair there (*flow*); T10 on the older RTL: -1,113.7 ps (misses) | signoff S7 on T22 (layout and timing only; flow of 4ffee10, one router pass); T22 route stage, 4ffee10; S2 on T10 |
+| Hold, `func`, FF, top | 0 ps or better | -109.1 ps routed and extracted, no repair rounds (794 endpoints, selector to the partitions' `sel_data` registers); +5.1 ps (*flow*) after the clock tree (T22); T10: -339.6 ps (misses) | signoff S7 on T22 (flow of 4ffee10); T22, fa59cfd |
 | Setup and hold, both modes, both levels flat, extracted | 0 ps or better | setup -1,113.7 ps (`func`, SS) and -39.6 ps (`shift`, SS); hold -547.1 ps (`func`, FF) and -1,508.8 ps (`shift`, SS) (misses) | flat timing on P5 and T10 |
 | Hold at FF on every `rx_data` input, flat (R10) | 0 ps or better | +13.1 ps worst of 512 bits | flat timing on P5 and T10 |
 | `core_clk` insertion to any flop | 600 ps or less | partition pins 398.6 ps at the clock stage (placement estimates, T14) plus the partition's own 288.1 to 331.7 ps (P6 final), against a budget of about 290 ps to the pin (specification, section 10.1); up to 1,232.8 ps routed (T10) (misses) | T14, 127bfeb; P6; clock report on T10 |
@@ -47,7 +47,7 @@ The table gives every target of the specification with the best figure measured 
 | Gray bus delay to first synchronizer, SS and FF | 500 ps or less | 254.8 ps worst, ten buses in every instance | Gray report on P5 and T10 |
 | Gray bus bit spread, SS and FF | 100 ps or less | lane buffers 71.6 ps or less; transmit FIFO 113.2 ps (`rd_gray`) and 108.2 ps (`wr_gray`) at SS in the flat report (misses); 11.2 and 10.4 ps after P7's repair round on the partition's own extraction (*flow*, not yet flat) | Gray report on P5 and T10; P7 |
 | SLVT share of cells | 25% or less | 0.3% partition, 0.6% top, 0.3% overall | vt_share on P5 and T10 |
-| Static IR drop per rail, partition plus top | 2% (0.6% + 1.4%) | partition 0.41%; top 2.73% on VDD and 3.12% on VSS on the new grid (T22, from one detailed-route pass; T10: 6.24% and 5.76%), now worst at the SRAM groups: M8 and M6 on VDD, M9 and M6 on VSS (run record T17, section 7) (misses) | signoff S6 on P8; S7 on T22, ecf0984 and later; ir_trace |
+| Static IR drop per rail, partition plus top | 2% (0.6% + 1.4%) | partition 0.41%; top 2.73% on VDD and 3.12% on VSS on the new grid (T22, from one detailed-route pass; T10: 6.24% and 5.76%), now worst at the SRAM groups: M8 and M6 on VDD, M9 and M6 on VSS (run record T17, section 7) (misses) | signoff S6 on P8; S7 on T22 with the bump points of b1ca2d8; ir_trace |
 | Whole sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; routing, drc and slack open | signoff S6 on P8, 78e5b51 (`runs/signoff.csv`) |
 | Whole sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass; routing, lvs, drc, slack, clocks, electrical, ir and levels open | signoff S3 on T10 (`runs/signoff.csv`) |
 | Scan chains flushed in `shift` | every chain | 4 chains of 2,445 to 2,446 flops per partition and 8 chains of 10,690 through the top, all pass | scan shift on P5 and T10 |
