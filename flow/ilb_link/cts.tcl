@@ -11,6 +11,11 @@ set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # free-running registers at FF.
 set clock_tree_options {-sink_clustering_enable}
 
+# The tree's root nets are built without the double-spacing rule. With the
+# rule on its 88 root nets the detailed route took 2 h 13 min at 8 threads
+# (run P6), without it 22 min at 6 threads (P10).
+lappend clock_tree_options -apply_ndr none
+
 # ---------------------------------------------------------------- repair margins
 # Hold inside a partition reads a few picoseconds worse in flat timing
 # than alone, so the partition keeps a margin of its own.

@@ -7,6 +7,13 @@
 # The clock stage's 10 ps hold margin took 114 buffers on scan links here,
 # and their new wires cost the router ten minutes a pass. 5 ps took seven.
 set eco_hold_margin      5
+
+# Sign-off read the shift hold round's result 5.4 ps below the round's own
+# routed estimate at FF, and func setup 0.6 ps below it (run P8, sign-off
+# S6), so the hold round and the setup repair keep margins above that.
+set eco_hold_round_margin 12
+set eco_setup_margin     3
+
 # Passes after the sixth cleared two of the last ten violations in twelve
 # minutes.
 set eco_route_iterations 6
@@ -18,6 +25,13 @@ set eco_route_iterations 6
 # well gave the router some 800 nets and 2,000 new violations.
 set eco_violation_rules  drop
 set eco_release_margin   0.0
+
+# Nets beside the routed ones can stay ordinary wiring (flow/lib/eco.tcl).
+# In run P9's shift round that cut the checker's markers between two nets
+# from 206 to 127 (the 46 shorts and 11 of 23 end-of-line keepouts went, the
+# corner spacings fell from 133 to 115), but the round took 63 minutes
+# instead of 20 at 4 threads, so it stays off.
+set eco_neighbour_margin -1
 
 # ---------------------------------------------------------------- Gray buses
 # A Gray pointer bit whose source flop or output inverter also drives the

@@ -29,6 +29,9 @@ if {$clean_round} {
 
 # ---------------------------------------------------------------- level settings
 set eco_hold_margin      5
+set eco_hold_round_margin ""
+set eco_setup_margin     0
+set eco_neighbour_margin -1
 set eco_route_iterations 12
 set eco_release_margin   0.0
 set eco_violation_rules  keep
@@ -44,6 +47,9 @@ set eco_gray_shift_hold  0.0
 set eco_gray_shift_chain 3
 if {[file exists flow/$level/eco.tcl]} {
   source flow/$level/eco.tcl
+}
+if {$hold_round && $eco_hold_round_margin ne ""} {
+  set eco_hold_margin $eco_hold_round_margin
 }
 
 read_physical
@@ -436,11 +442,59 @@ proc near_violation {shapes boxes} {
   return 0
 }
 
-# Every net outside the list keeps its wires as special wiring while the
-# listed nets are routed, and gets them back afterwards.
+# After run P8's rounds, 85 of sign-off's 102 corner spacings paired a net
+# that a round had routed with one that it held as special wiring. With
+# eco_neighbour_margin at 0 or more, every net with a shape on the same
+# layer in a 1 um bin of the routed nets' guides stays ordinary wiring, which
+# the router checks and may route again (run P9).
+proc guide_bins {nets margin} {
+  set bin [um_to_dbu 1.0]
+  set bins {}
+  foreach net $nets {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set layer [[$guide getLayer] getName]
+      set x0 [expr {([$box xMin] - $margin) / $bin}]
+      set x1 [expr {([$box xMax] + $margin) / $bin}]
+      set y0 [expr {([$box yMin] - $margin) / $bin}]
+      set y1 [expr {([$box yMax] + $margin) / $bin}]
+      for {set x $x0} {$x <= $x1} {incr x} {
+        for {set y $y0} {$y <= $y1} {incr y} {
+          dict set bins $layer,$x,$y 1
+        }
+      }
+    }
+  }
+  return $bins
+}
+
+proc near_bins {wire bins} {
+  set bin [um_to_dbu 1.0]
+  foreach shape [wire_shapes $wire] {
+    if {[lindex $shape 0] eq "via"} {
+      continue
+    }
+    lassign $shape kind layer x0 y0 x1 y1
+    set name [$layer getName]
+    for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+      for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
+        if {[dict exists $bins $name,$x,$y]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Every other net keeps its wires as special wiring while the listed nets
+# are routed, and gets them back afterwards.
 proc route_again {redo tag} {
-  global block eco_route_iterations report_dir to
+  global block eco_route_iterations eco_neighbour_margin report_dir to
   set held {}
+  set neighbours 0
+  set margin [expr {$eco_neighbour_margin < 0 ? -1 : [um_to_dbu $eco_neighbour_margin]}]
+  set bins [expr {$margin >= 0 ? [guide_bins $redo $margin] : {}}]
   foreach net [signal_nets] {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
@@ -448,6 +502,10 @@ proc route_again {redo tag} {
     }
     if {[lsearch -exact $redo $net] >= 0} {
       odb::dbWire_destroy $wire
+      continue
+    }
+    if {$margin >= 0 && [near_bins $wire $bins]} {
+      incr neighbours
       continue
     }
     set swire [odb::dbSWire_create $net ROUTED]
@@ -475,7 +533,7 @@ proc route_again {redo tag} {
     $net setSpecial
     lappend held [list $net $wire $guides $terms]
   }
-  puts [format "%-10s %s: %d nets to route again, %d held" $to $tag [llength $redo] [llength $held]]
+  puts [format "%-10s %s: %d nets to route again, %d held, %d neighbours kept as ordinary wiring" $to $tag [llength $redo] [llength $held] $neighbours]
 
   set violations 0
   if {[llength $redo]} {
@@ -596,7 +654,7 @@ if {$clean_round} {
   if {$mode eq "func"} {
     repair_design
     isolate_gray_bits
-    repair_timing -setup -repair_tns 100
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
     repair_timing -hold -hold_margin $eco_hold_margin
   } else {
     # Case analysis hides the static test nets from repair_design, which
