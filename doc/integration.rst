@@ -140,15 +140,27 @@ sections 5.1, 7.1 and 7.4.
 
 The block has one supply, VDD and VSS, with no power domains. Its grid runs up
 to an M8 and M9 mesh, and it is analysed as fed from a bump pattern with one
-VDD and one VSS bump every 50 um and an extra bump pair over each of the two
-SRAM groups, each bump taken as its pad footprint on the M9 straps. The die's
-bumps must match that pattern. The regular bumps stand in rows at y = 32, 82
-and 132 um, VDD at x = 15.84 + 50 k um and VSS 21.8 um east of each; the
-SRAM groups stand over the boundaries of partitions 1 and 2 and of
-partitions 5 and 6 (*Kerikeri-ILB Specification*, section 9.4), and their
-extra pairs lie at y = 148 um, VDD at x = 290.84 and 890.84 um and VSS at
-x = 312.64 and 912.64 um. Static IR drop inside the block stays within 2%
-per rail, shared as 0.6% in the partitions and 1.4% in the top. The
+VDD and one VSS bump every 50 um and two more rows of bumps over each of the
+two SRAM groups, each bump taken as its pad footprint on the M9 straps. The
+die's bumps must match that pattern. The regular bumps stand in rows at y =
+32, 82 and 132 um, VDD at x = 15.84 + 50 k um and VSS 21.8 um east of each.
+The SRAM groups stand over the boundaries of partitions 1 and 2 and of
+partitions 5 and 6 (*Kerikeri-ILB Specification*, section 9.4). Over each
+group the rows at y = 116 and 148 um repeat the regular pattern shifted by
+25 um, so that every extra bump lies 16 um from the row at y = 132 um and
+3.2 um to the side of its nearest regular bump.
+
+The table lists the extra bumps, which are the same in both rows.
+
+===== ================================= =================================
+Net   West group (x, um)                East group (x, um)
+===== ================================= =================================
+VDD   290.84, 340.84                    890.84, 940.84
+VSS   262.64, 312.64                    862.64, 912.64
+===== ================================= =================================
+
+Static IR drop inside the block stays within 2% per rail, shared as 0.6% in
+the partitions and 1.4% in the top. The
 specification's estimate counted each SRAM at 5 mW, and sign-off's power
 analysis gives each 10.5 to 10.7 mW. Sign-off run S2 on the routed top (run T10) measured 261.5 mW
 for the whole block at the sustained workload, 207.8 mW of it in the macros

@@ -153,10 +153,13 @@ reason = "no register of the map has a bit 31 that can be 1 (ID reads 0x494C4201
 
 # ---------------------------------------------------------------- supply
 # One VDD and one VSS bump every 50 um, VSS set 21.8 um east of VDD, in rows at
-# y = 32, 82 and 132 um, and one more pair over each SRAM group at y = 148 um.
-# Each bump is a 16 um pad, given as five points along the M9 strap under it.
-# The straps end at the core's north edge (151.74 um), which the pads over
-# the SRAM groups reach past, so their points lie between 141.5 and 151.5 um.
+# y = 32, 82 and 132 um. Over each SRAM group two more rows at y = 116 and
+# 148 um repeat that pattern shifted by 25 um, with VSS at x = 262.64 and
+# 312.64 um and VDD at 290.84 and 340.84 um in the west group and the same
+# 600 um east. Each bump is a 16 um pad, given as five points along the M9
+# strap under it. The straps end at the core's north edge (151.74 um), which
+# the pads at y = 148 um reach past, so their points lie between 141.5 and
+# 151.5 um.
 [power]
 sources.VDD = [
   ["M9", 15.84, 24.00], ["M9", 15.84, 28.00], ["M9", 15.84, 32.00], ["M9", 15.84, 36.00], ["M9", 15.84, 40.00],
@@ -231,8 +234,14 @@ sources.VDD = [
   ["M9", 1065.84, 124.00], ["M9", 1065.84, 128.00], ["M9", 1065.84, 132.00], ["M9", 1065.84, 136.00], ["M9", 1065.84, 140.00],
   ["M9", 1115.84, 124.00], ["M9", 1115.84, 128.00], ["M9", 1115.84, 132.00], ["M9", 1115.84, 136.00], ["M9", 1115.84, 140.00],
   ["M9", 1165.84, 124.00], ["M9", 1165.84, 128.00], ["M9", 1165.84, 132.00], ["M9", 1165.84, 136.00], ["M9", 1165.84, 140.00],
+  ["M9", 290.84, 108.00], ["M9", 290.84, 112.00], ["M9", 290.84, 116.00], ["M9", 290.84, 120.00], ["M9", 290.84, 124.00],
+  ["M9", 340.84, 108.00], ["M9", 340.84, 112.00], ["M9", 340.84, 116.00], ["M9", 340.84, 120.00], ["M9", 340.84, 124.00],
+  ["M9", 890.84, 108.00], ["M9", 890.84, 112.00], ["M9", 890.84, 116.00], ["M9", 890.84, 120.00], ["M9", 890.84, 124.00],
+  ["M9", 940.84, 108.00], ["M9", 940.84, 112.00], ["M9", 940.84, 116.00], ["M9", 940.84, 120.00], ["M9", 940.84, 124.00],
   ["M9", 290.84, 141.50], ["M9", 290.84, 144.00], ["M9", 290.84, 146.50], ["M9", 290.84, 149.00], ["M9", 290.84, 151.50],
+  ["M9", 340.84, 141.50], ["M9", 340.84, 144.00], ["M9", 340.84, 146.50], ["M9", 340.84, 149.00], ["M9", 340.84, 151.50],
   ["M9", 890.84, 141.50], ["M9", 890.84, 144.00], ["M9", 890.84, 146.50], ["M9", 890.84, 149.00], ["M9", 890.84, 151.50],
+  ["M9", 940.84, 141.50], ["M9", 940.84, 144.00], ["M9", 940.84, 146.50], ["M9", 940.84, 149.00], ["M9", 940.84, 151.50],
 ]
 sources.VSS = [
   ["M9", 37.64, 24.00], ["M9", 37.64, 28.00], ["M9", 37.64, 32.00], ["M9", 37.64, 36.00], ["M9", 37.64, 40.00],
@@ -307,6 +316,12 @@ sources.VSS = [
   ["M9", 1087.64, 124.00], ["M9", 1087.64, 128.00], ["M9", 1087.64, 132.00], ["M9", 1087.64, 136.00], ["M9", 1087.64, 140.00],
   ["M9", 1137.64, 124.00], ["M9", 1137.64, 128.00], ["M9", 1137.64, 132.00], ["M9", 1137.64, 136.00], ["M9", 1137.64, 140.00],
   ["M9", 1187.64, 124.00], ["M9", 1187.64, 128.00], ["M9", 1187.64, 132.00], ["M9", 1187.64, 136.00], ["M9", 1187.64, 140.00],
+  ["M9", 262.64, 108.00], ["M9", 262.64, 112.00], ["M9", 262.64, 116.00], ["M9", 262.64, 120.00], ["M9", 262.64, 124.00],
+  ["M9", 312.64, 108.00], ["M9", 312.64, 112.00], ["M9", 312.64, 116.00], ["M9", 312.64, 120.00], ["M9", 312.64, 124.00],
+  ["M9", 862.64, 108.00], ["M9", 862.64, 112.00], ["M9", 862.64, 116.00], ["M9", 862.64, 120.00], ["M9", 862.64, 124.00],
+  ["M9", 912.64, 108.00], ["M9", 912.64, 112.00], ["M9", 912.64, 116.00], ["M9", 912.64, 120.00], ["M9", 912.64, 124.00],
+  ["M9", 262.64, 141.50], ["M9", 262.64, 144.00], ["M9", 262.64, 146.50], ["M9", 262.64, 149.00], ["M9", 262.64, 151.50],
   ["M9", 312.64, 141.50], ["M9", 312.64, 144.00], ["M9", 312.64, 146.50], ["M9", 312.64, 149.00], ["M9", 312.64, 151.50],
+  ["M9", 862.64, 141.50], ["M9", 862.64, 144.00], ["M9", 862.64, 146.50], ["M9", 862.64, 149.00], ["M9", 862.64, 151.50],
   ["M9", 912.64, 141.50], ["M9", 912.64, 144.00], ["M9", 912.64, 146.50], ["M9", 912.64, 149.00], ["M9", 912.64, 151.50],
 ]

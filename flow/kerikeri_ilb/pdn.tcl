@@ -50,10 +50,31 @@ define_pdn_grid -name partition -macro -cells $partition -voltage_domains CORE -
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # ---------------------------------------------------------------- SRAMs
-# The core grid's M5 straps cross the macros' M4 supply pins.
-define_pdn_grid -name sram -macro -cells $macro_name -voltage_domains CORE -halo {2 2 2 2}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.5
+# Each SRAM draws about 15 mA over 8.4 x 33.6 um. With only the core's M6
+# and M7 above its M5 straps, 11.1 mV of the 19.1 mV that sign-off S7 read
+# at the worst SRAM (run T22) lay between its M4 pins and the M8 straps, so
+# the macro grid carries its own M5, M6 and M7 up to the core's M8. M6 and
+# M7 stop at 0.544 um, the widest entry of the kit's width table.
+# The halo reaches the core's north edge, because pdngen cannot join the
+# core's M6 left over the macros once the macro grid takes M7 (PDN-0179).
+# Only tap cells stand there, on rails fed from the gaps. The 1 um side
+# halo keeps the core's M7 pairs in the gaps between the macros.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_name} {
+    set sram_box [$inst getBBox]
+    break
+  }
+}
+set sram_top_halo [dbu_to_um [expr {[[$block getCoreArea] yMax] - [$sram_box yMax]}]]
+
+define_pdn_grid -name sram -macro -cells $macro_name -voltage_domains CORE -halo [list 1 2 1 $sram_top_halo]
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.072 -pitch 1.35 -offset 0.5
+add_pdn_stripe -grid sram -layer M6 -width 0.544 -spacing 0.096 -pitch 2.7  -offset 0.5
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.32  -pitch 2.0  -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M7 M8}
 
 pdngen
