@@ -121,12 +121,14 @@ The findings of the first review are listed in the following table.
        point bumps 50 um apart, the drop is several percent against the top's
        1.4% share.
      - Medium
-     - An extra bump pair over each SRAM group, bumps given as pad
-       footprints on the M9 straps, and M5 straps across the macros' M4
-       supply pins.
-     - signoff ir on the partition in run S1 (0.40%) and at the top in run
-       S2 on T10 (6.24% on VDD, 5.76% on VSS), and the summed drop per rail
-       (ir_sum): open, the top's grid misses its share
+     - Two rows of extra bumps over each SRAM group, bumps given as pad
+       footprints on the M9 straps, and a macro grid of M5, M6 and M7 over
+       each SRAM up to the core's M8.
+     - signoff ir on the partition in runs S1 and S9 (0.40%, 0.41%) and at
+       the top in run S2 on T10 (6.24% on VDD, 5.76% on VSS) and S7 on T22
+       (2.73%, 3.12%), and the summed drop per rail (ir_sum): open, the
+       top's grid misses its share; the macro grid halves the drop at the
+       SRAMs in the flow's own analysis of T22's placement (run record T23)
    * - R10
      - A partition timed against its own mean clock arrival folds its lane
        tree insertion into the hold arc of its timing view. At the top every

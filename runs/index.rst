@@ -10,48 +10,56 @@ stage it reached. Slacks are at the SS corner in ``func`` with the clocks as
 they stood at that stage (ideal before the clock tree). A dash marks a figure
 that the stage does not give. The DRC column of P3 is the detailed router's
 own count when the run was stopped, not a DRC deck result. T10's is the
-detailed router's own count after its two passes. The figures of S1 and S2 are sign-off's own: their DRC column counts
+detailed router's own count after its two passes. T23's and T25's are the router's count after
+its first pass, and P9's that of its repair round. The figures of S1 and S2 are sign-off's own: their DRC column counts
 the rule violations of the routing check, and their hold is the worst in
 ``shift`` at SS. ``runs/signoff.csv`` holds the figures of the recorded
 sign-off runs.
 
-=== ================ =============== ======== ========== ============== ======== ===== ========== =====================================
-Run Level            Stage           WNS (ps) TNS (ps)   Hold (ps)      Overflow DRC   Area (um2) Record
-=== ================ =============== ======== ========== ============== ======== ===== ========== =====================================
-P1  ``ilb_link``     placement       +63.0    0          --             --       --    4,386      `P1 <p1_ilb_link_place.rst>`_
-T1  ``kerikeri_ilb`` global place    -3,429.6 -3.13e6    --             --       --    --         `T1 <t1_kerikeri_ilb_place.rst>`_
-P2  ``ilb_link``     global route    +0.4     0          +0.2 (FF)      0        --    6,696      `P2 <ilb_link_route.rst>`_
-T2  ``kerikeri_ilb`` placement       -3,450   --         --             --       --    --         `T2 <kerikeri_ilb_t2_place.rst>`_
-T3  ``kerikeri_ilb`` global route    -455.5   -8,761.7   +5.0 (FF)      243,823  --    --         `T3 <kerikeri_ilb_t3_route.rst>`_
-T4  ``kerikeri_ilb`` clock tree      -112.3   -14,807.3  +2.1 (FF)      32,856   --    89,337     `T4 <kerikeri_ilb_t4_place.rst>`_
-P3  ``ilb_link``     detail route    +0.4     0          +0.2 (FF)      0        1,118 6,696      `P3 <ilb_link_route.rst>`_
-P4  ``ilb_link``     clock tree      +14.3    0          +9.6 (FF)      --       --    5,925      `P4 <p4_ilb_link_route.rst>`_
-T5  ``kerikeri_ilb`` clock tree      --       --         --             --       --    --         `T5 <t5_kerikeri_ilb_spine.rst>`_
-T6  ``kerikeri_ilb`` clock tree      -55.8    -3,819.2   -83.6 (FF)     --       --    90,486     `T6 <t5_kerikeri_ilb_spine.rst>`_
-T7  ``kerikeri_ilb`` clock tree      -33.7    -770.9     -19.4 (FF)     --       --    90,531     `T7 <t5_kerikeri_ilb_spine.rst>`_
-T8  ``kerikeri_ilb`` global route    -778.7   -279,986.4 --             0        --    90,607     `T8 <t8_kerikeri_ilb_route.rst>`_
-P5  ``ilb_link``     final           -11.1    -32.7      +3.3 (FF)      0        14    6,002      `P5 <p4_ilb_link_route.rst>`_
-S1  ``ilb_link``     sign-off on P5  -11.1    -32.7      -184.0 (shift) --       6     5,968      `S1 <s1_ilb_link_signoff.rst>`_
-T9  ``kerikeri_ilb`` global route    -990.8   -282,725.0 --             0        --    90,520     `T9 <t9_kerikeri_ilb_route.rst>`_
-T10 ``kerikeri_ilb`` final           -1,113.7 -352,019.2 -339.6 (FF)    0        3,180 90,520     `T10 <t10_kerikeri_ilb_route.rst>`_
-T11 ``kerikeri_ilb`` global route    -1,998.8 -457,997.8 -157.1 (FF)    74       --    90,421     `T11 <t11_kerikeri_ilb_density.rst>`_
-S2  ``kerikeri_ilb`` sign-off on T10 -1,113.7 --         -802.5 (shift) --       2,810 90,265     `S2 <t10_kerikeri_ilb_route.rst>`_
-S3  ``kerikeri_ilb`` sign-off on T10 -1,113.7 --         -802.5 (shift) --       2,810 90,265     `S3 <t10_kerikeri_ilb_route.rst>`_
-T12 ``kerikeri_ilb`` global route    -1,816.3 -567,084.2 --             14       --    90,587     `T12 <t12_kerikeri_ilb_regions.rst>`_
-T13 ``kerikeri_ilb`` global route    -1,556.3 -427,860.2 --             0        --    90,242     `T13 <t12_kerikeri_ilb_regions.rst>`_
-T14 ``kerikeri_ilb`` global route    -1,425.4 -220,789.9 -110.5 (FF)    0        --    90,508     `T14 <t14_kerikeri_ilb_detours.rst>`_
-T15 ``kerikeri_ilb`` global route    -941.5   -661,545.9 -153.3 (FF)    47       --    90,656     `T15 <t14_kerikeri_ilb_detours.rst>`_
-T16 ``kerikeri_ilb`` global route    --       --         --             --       --    --         `T16 <t14_kerikeri_ilb_detours.rst>`_
-P6  ``ilb_link``     final           +1.0     0          +6.2 (FF)      0        0     5,991      `P6 <p6_ilb_link_route.rst>`_
-S4  ``ilb_link``     sign-off on P6  +1.0     --         -30.1 (shift)  --       115   5,991      `S4 <p6_ilb_link_route.rst>`_
-P7  ``ilb_link``     final           +1.0     0          +6.2 (FF)      0        0     6,000      `P7 <p6_ilb_link_route.rst>`_
-S5  ``ilb_link``     sign-off on P7  +1.0     --         -25.5 (shift)  --       131   6,000      `S5 <p6_ilb_link_route.rst>`_
-T17 ``kerikeri_ilb`` placement       -12.5    -13.7      --             --       --    90,197     `T17 <t17_kerikeri_ilb_floorplan.rst>`_
-T18 ``kerikeri_ilb`` placement       -6.9     -8.1       --             --       --    90,277     `T18 <t17_kerikeri_ilb_floorplan.rst>`_
-T19 ``kerikeri_ilb`` global route    -675.5   -584,576.8 -810.2 (FF)    0        --    92,251     `T19 <t17_kerikeri_ilb_floorplan.rst>`_
-T20 ``kerikeri_ilb`` global route    -181.9   -14,094.4  -181.6 (FF)    0        --    90,726     `T20 <t17_kerikeri_ilb_floorplan.rst>`_
-T21 ``kerikeri_ilb`` global route    -182.9   -22,750.5  -101.4 (FF)    0        --    90,646     `T21 <t17_kerikeri_ilb_floorplan.rst>`_
-T22 ``kerikeri_ilb`` global route    -17.4    -17.4      -57.3 (FF)     0        --    90,745     `T22 <t17_kerikeri_ilb_floorplan.rst>`_
-P8  ``ilb_link``     final           -0.1     -0.1       +6.2 (FF)      0        0     6,019      `P8 <p8_ilb_link_eco.rst>`_
-S6  ``ilb_link``     sign-off on P8  -0.1     --         -1.7 (shift)   --       127   6,019      `S6 <p8_ilb_link_eco.rst>`_
-=== ================ =============== ======== ========== ============== ======== ===== ========== =====================================
+=== ================ =============== ======== ========== ============== ======== ====== ========== =====================================
+Run Level            Stage           WNS (ps) TNS (ps)   Hold (ps)      Overflow DRC    Area (um2) Record
+=== ================ =============== ======== ========== ============== ======== ====== ========== =====================================
+P1  ``ilb_link``     placement       +63.0    0          --             --       --     4,386      `P1 <p1_ilb_link_place.rst>`_
+T1  ``kerikeri_ilb`` global place    -3,429.6 -3.13e6    --             --       --     --         `T1 <t1_kerikeri_ilb_place.rst>`_
+P2  ``ilb_link``     global route    +0.4     0          +0.2 (FF)      0        --     6,696      `P2 <ilb_link_route.rst>`_
+T2  ``kerikeri_ilb`` placement       -3,450   --         --             --       --     --         `T2 <kerikeri_ilb_t2_place.rst>`_
+T3  ``kerikeri_ilb`` global route    -455.5   -8,761.7   +5.0 (FF)      243,823  --     --         `T3 <kerikeri_ilb_t3_route.rst>`_
+T4  ``kerikeri_ilb`` clock tree      -112.3   -14,807.3  +2.1 (FF)      32,856   --     89,337     `T4 <kerikeri_ilb_t4_place.rst>`_
+P3  ``ilb_link``     detail route    +0.4     0          +0.2 (FF)      0        1,118  6,696      `P3 <ilb_link_route.rst>`_
+P4  ``ilb_link``     clock tree      +14.3    0          +9.6 (FF)      --       --     5,925      `P4 <p4_ilb_link_route.rst>`_
+T5  ``kerikeri_ilb`` clock tree      --       --         --             --       --     --         `T5 <t5_kerikeri_ilb_spine.rst>`_
+T6  ``kerikeri_ilb`` clock tree      -55.8    -3,819.2   -83.6 (FF)     --       --     90,486     `T6 <t5_kerikeri_ilb_spine.rst>`_
+T7  ``kerikeri_ilb`` clock tree      -33.7    -770.9     -19.4 (FF)     --       --     90,531     `T7 <t5_kerikeri_ilb_spine.rst>`_
+T8  ``kerikeri_ilb`` global route    -778.7   -279,986.4 --             0        --     90,607     `T8 <t8_kerikeri_ilb_route.rst>`_
+P5  ``ilb_link``     final           -11.1    -32.7      +3.3 (FF)      0        14     6,002      `P5 <p4_ilb_link_route.rst>`_
+S1  ``ilb_link``     sign-off on P5  -11.1    -32.7      -184.0 (shift) --       6      5,968      `S1 <s1_ilb_link_signoff.rst>`_
+T9  ``kerikeri_ilb`` global route    -990.8   -282,725.0 --             0        --     90,520     `T9 <t9_kerikeri_ilb_route.rst>`_
+T10 ``kerikeri_ilb`` final           -1,113.7 -352,019.2 -339.6 (FF)    0        3,180  90,520     `T10 <t10_kerikeri_ilb_route.rst>`_
+T11 ``kerikeri_ilb`` global route    -1,998.8 -457,997.8 -157.1 (FF)    74       --     90,421     `T11 <t11_kerikeri_ilb_density.rst>`_
+S2  ``kerikeri_ilb`` sign-off on T10 -1,113.7 --         -802.5 (shift) --       2,810  90,265     `S2 <t10_kerikeri_ilb_route.rst>`_
+S3  ``kerikeri_ilb`` sign-off on T10 -1,113.7 --         -802.5 (shift) --       2,810  90,265     `S3 <t10_kerikeri_ilb_route.rst>`_
+T12 ``kerikeri_ilb`` global route    -1,816.3 -567,084.2 --             14       --     90,587     `T12 <t12_kerikeri_ilb_regions.rst>`_
+T13 ``kerikeri_ilb`` global route    -1,556.3 -427,860.2 --             0        --     90,242     `T13 <t12_kerikeri_ilb_regions.rst>`_
+T14 ``kerikeri_ilb`` global route    -1,425.4 -220,789.9 -110.5 (FF)    0        --     90,508     `T14 <t14_kerikeri_ilb_detours.rst>`_
+T15 ``kerikeri_ilb`` global route    -941.5   -661,545.9 -153.3 (FF)    47       --     90,656     `T15 <t14_kerikeri_ilb_detours.rst>`_
+T16 ``kerikeri_ilb`` global route    --       --         --             --       --     --         `T16 <t14_kerikeri_ilb_detours.rst>`_
+P6  ``ilb_link``     final           +1.0     0          +6.2 (FF)      0        0      5,991      `P6 <p6_ilb_link_route.rst>`_
+S4  ``ilb_link``     sign-off on P6  +1.0     --         -30.1 (shift)  --       115    5,991      `S4 <p6_ilb_link_route.rst>`_
+P7  ``ilb_link``     final           +1.0     0          +6.2 (FF)      0        0      6,000      `P7 <p6_ilb_link_route.rst>`_
+S5  ``ilb_link``     sign-off on P7  +1.0     --         -25.5 (shift)  --       131    6,000      `S5 <p6_ilb_link_route.rst>`_
+T17 ``kerikeri_ilb`` placement       -12.5    -13.7      --             --       --     90,197     `T17 <t17_kerikeri_ilb_floorplan.rst>`_
+T18 ``kerikeri_ilb`` placement       -6.9     -8.1       --             --       --     90,277     `T18 <t17_kerikeri_ilb_floorplan.rst>`_
+T19 ``kerikeri_ilb`` global route    -675.5   -584,576.8 -810.2 (FF)    0        --     92,251     `T19 <t17_kerikeri_ilb_floorplan.rst>`_
+T20 ``kerikeri_ilb`` global route    -181.9   -14,094.4  -181.6 (FF)    0        --     90,726     `T20 <t17_kerikeri_ilb_floorplan.rst>`_
+T21 ``kerikeri_ilb`` global route    -182.9   -22,750.5  -101.4 (FF)    0        --     90,646     `T21 <t17_kerikeri_ilb_floorplan.rst>`_
+T22 ``kerikeri_ilb`` global route    -17.4    -17.4      -57.3 (FF)     0        --     90,745     `T22 <t17_kerikeri_ilb_floorplan.rst>`_
+P8  ``ilb_link``     final           -0.1     -0.1       +6.2 (FF)      0        0      6,019      `P8 <p8_ilb_link_eco.rst>`_
+S6  ``ilb_link``     sign-off on P8  -0.1     --         -1.7 (shift)   --       127    6,019      `S6 <p8_ilb_link_eco.rst>`_
+P9  ``ilb_link``     repair round    --       --         -20.6 (shift)  --       0      --         `P9 <p9_ilb_link_rounds.rst>`_
+P10 ``ilb_link``     final           +8.7     0          +5.8 (FF)      0        0      6,020      `P10 <p9_ilb_link_rounds.rst>`_
+S9  ``ilb_link``     sign-off on P10 +8.7     --         +3.4 (shift)   --       168    6,020      `S9 <p9_ilb_link_rounds.rst>`_
+T23 ``kerikeri_ilb`` detail route    --       --         --             0        18,507 --         `T23 <t23_kerikeri_ilb_route.rst>`_
+T24 ``kerikeri_ilb`` placement       -320.9   -43,176.0  --             --       --     91,589     `T24 <t23_kerikeri_ilb_route.rst>`_
+T25 ``kerikeri_ilb`` detail route    --       --         --             0        16,976 --         `T25 <t23_kerikeri_ilb_route.rst>`_
+S8  ``kerikeri_ilb`` timing on T22   -101.4   --         -681.1 (shift) --       --     --         `S8 <t23_kerikeri_ilb_route.rst>`_
+=== ================ =============== ======== ========== ============== ======== ====== ========== =====================================

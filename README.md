@@ -6,7 +6,7 @@ Kerikeri-ILB is the multi-link interleave bridge between a GPU compute die's fab
 
 The picture shows the whole block routed (run T10, on the RTL before the two later changes, 1,211 x 164 um): the eight link partitions along the south edge, the two groups of four SRAMs at the north edge of the central strip, and the strip's own logic between them. It is the final stage's picture of the merged GDS.
 
-**The design is not signed off.** The partition is built on the current RTL (run P8) and its whole `signoff` run S6 is OPEN, with 24 checks passing and routing (127 rule violations), drc (30) and slack (-0.145 ps setup on one endpoint, -1.7 ps shift hold at FF on five) open. The top's SRAM groups now stand 250 um out from the centre of the strip, and its global route takes under three minutes without overflow (runs T17 to T22; T14 took 53 minutes and read -1,425.4 ps); after repair on the global routes, T22 reads -17.4 ps. T22's detailed route was cut to one pass (18,507 router violations, most in the central logic), so the top has no clean routed database on the current RTL; its last whole sign-off is S3 on T10, on older RTL. Every miss is listed in `signoff/pending`.
+**The design is not signed off.** The partition is built on the current RTL and the committed flow (run P10, commit f8ed85f). Its whole `signoff` run S9 meets timing in both modes at every corner, and stays open on routing (168 rule violations, nearly all corner spacing that the flow's router does not count) and drc (50), which have had three attempts (run record P9). The top's SRAM groups now stand 250 um out from the centre of the strip, and its global route takes under three minutes without overflow (runs T17 to T22; T14 took 53 minutes and read -1,425.4 ps); after repair on the global routes, T22 reads -17.4 ps. T22's detailed route was cut to one pass (18,507 router violations, most in the central logic), so the top has no clean routed database on the current RTL; its last whole sign-off is S3 on T10, on older RTL. Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -27,11 +27,11 @@ The table gives every target of the specification with the best figure measured 
 | Die area, partition | 10,320 um2 or less | 10,148.6 um2 (140.136 x 72.42 um) | P6 floorplan, d111f70 |
 | Die area, top | 197,100 um2 or less | 194,271 um2 (1,211.3 x 160.4 um); T10 had 198,852 | T12 to T15 floorplans, 0d8aa66 and later |
 | Starting utilization | 54% partition, 52% top (within 1 point) | 54.2%; top 52% | CI's floorplan check on 92bdb89; T14 floorplan |
-| Setup, `func`, SS, partition | 0 ps or better | -0.145 ps on one endpoint (+1.0 ps in S5 on P7, before P8's cleanup rounds routed that path again) (misses) | signoff S6 on P8, 78e5b51 |
-| Hold, `func`, FF, partition | 0 ps or better | +6.2 ps (SS +16.0 ps, TT +10.3 ps) | signoff S6 on P8, 78e5b51 |
-| Hold, `shift`, partition | 0 ps or better | -1.7 ps at FF on 5 endpoints (`rx_data_0` ports into lane 0); +16.0 ps at SS and +10.3 ps at TT (S5 on P7: -25.5 ps on 90 endpoints) (misses) | signoff S6 on P8, 78e5b51 |
-| Setup, `shift`, partition | 0 ps or better | +893.3 ps at SS | signoff S6 on P8, 78e5b51 |
-| Detailed routing, partition | no violation | 127 rule violations (102 corner spacing) that the flow's router did not count; no short (S5: 131) (misses) | signoff S6 on P8, 78e5b51 |
+| Setup, `func`, SS, partition | 0 ps or better | +8.7 ps (S6 on P8: -0.145 ps) | signoff S9 on P10, f8ed85f |
+| Hold, `func`, FF, partition | 0 ps or better | +5.8 ps (SS +14.8 ps, TT +10.8 ps) | signoff S9 on P10, f8ed85f |
+| Hold, `shift`, partition | 0 ps or better | +3.4 ps at FF, +7.1 ps at TT, +14.8 ps at SS (S6 on P8: -1.7 ps at FF) | signoff S9 on P10, f8ed85f |
+| Setup, `shift`, partition | 0 ps or better | +895.7 ps at SS | signoff S9 on P10, f8ed85f |
+| Detailed routing, partition | no violation | 168 rule violations (152 corner spacing) that the flow's router did not count, no short; S6 on P8: 127 (misses, three attempts) | signoff S9 on P10, f8ed85f |
 | Reserved M6 tracks, partition GDS | every third track free | 376 tracks, none used | check_reserved_tracks on P5 |
 | Setup, `func`, SS, top | 0 ps or better | -101.4 ps routed and extracted from one detailed-route pass, no repair rounds (120 endpoints, the SRAM write inputs); -17.4 ps on the global routes after repair there (*flow*); T10 on the older RTL: -1,113.7 ps (misses) | signoff S7 on T22 (layout and timing only; flow of 4ffee10, one router pass); T22 route stage, 4ffee10; S2 on T10 |
 | Hold, `func`, FF, top | 0 ps or better | -109.1 ps routed and extracted, no repair rounds (794 endpoints, selector to the partitions' `sel_data` registers); +5.1 ps (*flow*) after the clock tree (T22); T10: -339.6 ps (misses) | signoff S7 on T22 (flow of 4ffee10); T22, fa59cfd |
@@ -43,12 +43,12 @@ The table gives every target of the specification with the best figure measured 
 | `rx_clk` and `tx_clk` insertion | 350 ps or less | 130.8 ps at SS or less in every instance | clock report on P5 and T10 |
 | `rx_clk` and `tx_clk` skew | 80 ps or less | 12.8 ps or less | clock report on P5 and T10 |
 | Global route of the top with no overflow (R8) | 0 | 0 in T19 to T22 with the SRAM groups out of the centre, in 2 to 4 minutes (T14: 0 in 53 minutes; T15: 47) | T22, 4ffee10; T14, 127bfeb |
-| Detailed routing, top | no violation | 18,507 router violations after T22's one pass (86% in the central logic); T10: 3,180 after two passes, 150 shorts in the GDS (misses) | T22, 4ffee10; T10; signoff S2 |
+| Detailed routing, top | no violation | 18,507 router violations after the first pass on T22's global routes (86% in the central logic); 16,976 with the spine's and region roots' non-default rules cleared and 2,418 after the second pass (T25, 6 threads); no run has finished the router's passes (T23 ran out of memory in its second pass); T10: 3,180 after two passes, 150 shorts in the GDS (misses) | T22, 4ffee10; T23 and T25 (run record T23); T10; signoff S2 |
 | Gray bus delay to first synchronizer, SS and FF | 500 ps or less | 254.8 ps worst, ten buses in every instance | Gray report on P5 and T10 |
 | Gray bus bit spread, SS and FF | 100 ps or less | lane buffers 71.6 ps or less; transmit FIFO 113.2 ps (`rd_gray`) and 108.2 ps (`wr_gray`) at SS in the flat report (misses); 11.2 and 10.4 ps after P7's repair round on the partition's own extraction (*flow*, not yet flat) | Gray report on P5 and T10; P7 |
 | SLVT share of cells | 25% or less | 0.3% partition, 0.6% top, 0.3% overall | vt_share on P5 and T10 |
-| Static IR drop per rail, partition plus top | 2% (0.6% + 1.4%) | partition 0.41%; top 2.73% on VDD and 3.12% on VSS on the new grid (T22, from one detailed-route pass; T10: 6.24% and 5.76%), now worst at the SRAM groups: M8 and M6 on VDD, M9 and M6 on VSS (run record T17, section 7) (misses) | signoff S6 on P8; S7 on T22 with the bump points of b1ca2d8; ir_trace |
-| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; routing, drc and slack open | signoff S6 on P8, 78e5b51 (`runs/signoff.csv`) |
+| Static IR drop per rail, partition plus top | 2% (0.6% + 1.4%) | partition 0.41%; top 2.73% on VDD and 3.12% on VSS on T22's grid, worst at the SRAM groups (run record T17, section 7); the grid of a563dde (M5 to M7 over each SRAM, two rows of extra bumps) reads 7.5 and 10.5 mV at the worst SRAM in OpenROAD's analysis of T22's placement (*flow*), against 19.2 and 21.9 mV there on T22's grid, not yet built (misses) | signoff S9 on P10; S7 on T22; flow analysis on T22's placement, a563dde |
+| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass, routing and drc open; slack failed only on the pending row that its pass made stale, and passes with the row removed (slack check again, same database) | signoff S9 on P10, f8ed85f (`runs/signoff.csv`) |
 | Whole sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass; routing, lvs, drc, slack, clocks, electrical, ir and levels open | signoff S3 on T10 (`runs/signoff.csv`) |
 | Scan chains flushed in `shift` | every chain | 4 chains of 2,445 to 2,446 flops per partition and 8 chains of 10,690 through the top, all pass | scan shift on P5 and T10 |
 | Reserved M6 tracks kept free over each partition, top GDS | every third track | 376 tracks over each of the 8 instances, none used | check_reserved_tracks on T10 |
@@ -62,14 +62,15 @@ RTL freeze: the RTL of both levels is frozen at commit 19db615. An RTL change ne
 
 Open:
 
-- The partition (P8, sign-off S6) is OPEN on three checks. Routing and drc: 127 rule violations and 30 deck violations, nearly all corner spacing that the flow's router does not count; two attempts (the router's own passes, and cleanup rounds that route both nets of every violation again) have not removed them (run record P8, sections 3 and 5). Slack: -0.145 ps of setup on one path that the cleanup rounds routed again, and -1.7 ps of `shift` hold at FF on five `rx_data_0` inputs, after the new hold round on routed parasitics took `shift` hold from -25.5 ps.
-- The top has no clean routed database on the current RTL. T10 (sign-off S2 and S3, older RTL) stays OPEN on routing, drc, lvs, slack, electrical, clocks and ir. With the SRAM groups moved (run record T17), global routing no longer detours and repair on the global routes leaves -17.4 ps (T22), but the detailed router's first pass takes about 45 minutes at 8 threads and leaves 18,507 violations, 86% of them in the central logic (x = 400 to 800 um), and T22 stopped there. The repair rounds have not run at the top.
+- The partition (P10, sign-off S9) is open on routing and drc: 168 rule violations and 50 deck violations, nearly all corner spacing that the flow's router does not count. Its own check misses corner spacing at its patches against wiring that it did not route in the same pass, so every repair round adds some (run record P9, section 2). Three attempts (the router's own passes, cleanup rounds, neighbours kept as ordinary wiring) have not removed them, so both stay pending. Timing is met in both modes at every corner.
+- The top has no clean routed database on the current RTL. T10 (sign-off S2 and S3, older RTL) stays OPEN on routing, drc, lvs, slack, electrical, clocks and ir. With the SRAM groups moved (run record T17), global routing no longer detours and repair on the global routes leaves -17.4 ps (T22), but the detailed router's first pass takes 37 to 46 minutes and leaves 17,000 to 18,500 violations, nine in ten on M2 to M4 in the central logic, and its second pass runs about an hour. T23 ran out of memory in that pass. T25 (the spine's rule cleared, 6 threads) came down to 2,418 violations after its second pass (56 minutes) and was still routing when the session ended, so the top's detailed route needs a run of four to six hours on its own (run record T23). The repair rounds have not run at the top.
 - `core_clk` insertion misses 600 ps. On T22's global routes a partition pin is reached after 375.0 to 428.0 ps at SS (T14's clock stage: 398.6 ps) against the budget's 290 ps (specification, section 10.1), most of it on the spine root's 600 um net, and the partition's own tree adds 288 to 332 ps, where the budget asks for 65 ps less through a stronger scan clock mux and fewer gated levels.
-- The top's new grid (an M7 pair centred over each partition's supply pins, M8 straps doubled) answers both traced IR causes of T10, but no routed top has been analysed with it.
+- The top's grid of T22 (an M7 pair over each partition's supply pins) reads 2.73% and 3.12% at the SRAM groups. The committed grid adds a macro grid of M5 to M7 over each SRAM and two rows of extra bumps over each group, which halves the drop there in OpenROAD's analysis of T22's placement. No routed top has been built on it, and its extra bumps stand 16.3 um from the row at y = 132 um, as the single extra pair did; the die's bump rule must allow that.
+- Partition views with both modes' arcs (trial S8 on T22, run record T23, section 4) take the `tx_data` shift output hold from -747.7 to -335.4 ps, and show the rest following `scan_clk`'s unbalanced arrival at the partitions' `scan_clk` pins (69 to 773 ps, against about 964 ps at the top's registers). They wait for a `scan_clk` distribution balanced with the spine, so the top still times `shift` through the functional views.
 - The repair rounds on the routed database (func, shift, a shift hold round on routed parasitics, func again) stand in the chain to the final stage at both levels and have run on the partition (P6 to P8); they have not run at the top.
 - The four-state check elaborates the RTL with Yosys before Icarus, because Icarus 13 refuses the selector's constant selects in `always_comb` blocks.
 - The top's M6 straps cover some reserved M6 positions in the channels between partitions (integration notes, section 5).
-- A `make signoff` from a clean checkout takes about 7 to 8 hours (T12 record, section 6), most of it in the two levels' detailed routes; the top's global route no longer counts (under three minutes from T19 on, against 53), but its detailed router's passes take 45 minutes or more each at 8 threads (T22). The partition's detailed route took 2 h 13 min at 8 threads in P6; the rail cuts that shrank the router's database did not shorten it, since its first three passes carry more than a thousand violations each.
+- A `make signoff` from a clean checkout took about 7 to 8 hours (T12 record, section 6), most of it in the two levels' detailed routes. The partition's detailed route now takes 22 minutes at 6 threads (P10, against 2 h 13 min in P6), since its tree has no non-default rule; the top's detailed route still needs several passes of 40 minutes to an hour each.
 
 ## Tools
 
