@@ -10,8 +10,8 @@ stage it reached. Slacks are at the SS corner in ``func`` with the clocks as
 they stood at that stage (ideal before the clock tree). A dash marks a figure
 that the stage does not give. The DRC column of P3 is the detailed router's
 own count when the run was stopped, not a DRC deck result. T10's is the
-detailed router's own count after its two passes. T23's and T25's are the router's count after
-its first pass, and P9's that of its repair round. The figures of S1 and S2 are sign-off's own: their DRC column counts
+detailed router's own count after its two passes. T23's is the router's count after its first
+pass, T25's after its last, and P9's that of its repair round. The figures of S1 and S2 are sign-off's own: their DRC column counts
 the rule violations of the routing check, and their hold is the worst in
 ``shift`` at SS. ``runs/signoff.csv`` holds the figures of the recorded
 sign-off runs.
@@ -60,6 +60,6 @@ P10 ``ilb_link``     final           +8.7     0          +5.8 (FF)      0       
 S9  ``ilb_link``     sign-off on P10 +8.7     --         +3.4 (shift)   --       168    6,020      `S9 <p9_ilb_link_rounds.rst>`_
 T23 ``kerikeri_ilb`` detail route    --       --         --             0        18,507 --         `T23 <t23_kerikeri_ilb_route.rst>`_
 T24 ``kerikeri_ilb`` placement       -320.9   -43,176.0  --             --       --     91,589     `T24 <t23_kerikeri_ilb_route.rst>`_
-T25 ``kerikeri_ilb`` detail route    --       --         --             0        16,976 --         `T25 <t23_kerikeri_ilb_route.rst>`_
+T25 ``kerikeri_ilb`` detail route    --       --         --             0        0      --             `T25 <t23_kerikeri_ilb_route.rst>`_
 S8  ``kerikeri_ilb`` timing on T22   -101.4   --         -681.1 (shift) --       --     --         `S8 <t23_kerikeri_ilb_route.rst>`_
 === ================ =============== ======== ========== ============== ======== ====== ========== =====================================

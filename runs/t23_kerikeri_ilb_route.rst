@@ -10,8 +10,8 @@ global routes (``ROUTE_FROM=5_global``, all ten passes) at 11 threads. T24
 repeated T22's placement with the placer's timing-driven repairs made
 virtual. T25 repeated T23's detailed route with every net at the default
 rule. Sign-off S8 timed T22's final database again with partition views
-that carry both modes. None of them changes the committed flow, and none
-left a routed database.
+that carry both modes. None of them is the committed flow; T25 left a
+routed database.
 
 2 T23: detailed route at 11 threads
 ===================================
@@ -113,13 +113,25 @@ elapsed / processor time  37.4 min / 5 h 35 min        42.6 min / 4 h 05 min
 peak memory               20.8 GB                      17.9 GB
 ========================= ============================ ============================
 
-The second pass took T25 to 2,418 violations in 56 minutes (5 h 23 min of
-processor time, peak 18.8 GB); T10's router had left 3,180 after two
-passes. They are end-of-line keepouts (1,065, 756 of them on M2), M3 metal
-spacing (262), cut spacing on V3 and V4 (271) and 128 shorts. The third
-pass was still running when the session ended, and T25 left no routed
-database. At about an hour for each early pass, the top's detailed route
-needs one run of four to six hours at 6 threads.
+The later passes cleared the rest, and T25 ended with no violation by the
+router's count after 2 h 02 min at 6 threads (11 h 31 min of processor
+time, peak 18.8 GB). It is the first top route on the current RTL that the
+router finished:
+
+========== ============ ==============
+Pass       Violations   Elapsed (min)
+========== ============ ==============
+0          16,976       42.6
+1          2,418        56.2
+2          1,631        15.8
+3          36           6.0
+4 to 6     2            0.6
+7          0            0.9
+========== ============ ==============
+
+T10's router had left 3,180 after two passes. The run is a trial: the
+committed routing stage still keeps the rules, and T25's database has had
+no repair round.
 
 The rule explains the spine's share only. Nine in ten of the first pass's
 violations lie on M2 to M4 in the central logic, where the top's own cells

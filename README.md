@@ -6,7 +6,7 @@ Kerikeri-ILB is the multi-link interleave bridge between a GPU compute die's fab
 
 The picture shows the whole block routed (run T10, on the RTL before the two later changes, 1,211 x 164 um): the eight link partitions along the south edge, the two groups of four SRAMs at the north edge of the central strip, and the strip's own logic between them. It is the final stage's picture of the merged GDS.
 
-**The design is not signed off.** The partition is built on the current RTL and the committed flow (run P10, commit f8ed85f). Its whole `signoff` run S9 meets timing in both modes at every corner, and stays open on routing (168 rule violations, nearly all corner spacing that the flow's router does not count) and drc (50), which have had three attempts (run record P9). The top's SRAM groups now stand 250 um out from the centre of the strip, and its global route takes under three minutes without overflow (runs T17 to T22; T14 took 53 minutes and read -1,425.4 ps); after repair on the global routes, T22 reads -17.4 ps. T22's detailed route was cut to one pass (18,507 router violations, most in the central logic), so the top has no clean routed database on the current RTL; its last whole sign-off is S3 on T10, on older RTL. Every miss is listed in `signoff/pending`.
+**The design is not signed off.** The partition is built on the current RTL and the committed flow (run P10, commit f8ed85f). Its whole `signoff` run S9 meets timing in both modes at every corner, and stays open on routing (168 rule violations, nearly all corner spacing that the flow's router does not count) and drc (50), which have had three attempts (run record P9). The top's SRAM groups now stand 250 um out from the centre of the strip, and its global route takes under three minutes without overflow (runs T17 to T22; T14 took 53 minutes and read -1,425.4 ps); after repair on the global routes, T22 reads -17.4 ps. Without the non-default rules on the spine, the detailed router finished T22's global routes with no violation in 2 h 02 min at 6 threads (trial run T25); that database has had no repair round, and the top's last whole sign-off is S3 on T10, on older RTL. Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -43,7 +43,7 @@ The table gives every target of the specification with the best figure measured 
 | `rx_clk` and `tx_clk` insertion | 350 ps or less | 130.8 ps at SS or less in every instance | clock report on P5 and T10 |
 | `rx_clk` and `tx_clk` skew | 80 ps or less | 12.8 ps or less | clock report on P5 and T10 |
 | Global route of the top with no overflow (R8) | 0 | 0 in T19 to T22 with the SRAM groups out of the centre, in 2 to 4 minutes (T14: 0 in 53 minutes; T15: 47) | T22, 4ffee10; T14, 127bfeb |
-| Detailed routing, top | no violation | 18,507 router violations after the first pass on T22's global routes (86% in the central logic); 16,976 with the spine's and region roots' non-default rules cleared and 2,418 after the second pass (T25, 6 threads); no run has finished the router's passes (T23 ran out of memory in its second pass); T10: 3,180 after two passes, 150 shorts in the GDS (misses) | T22, 4ffee10; T23 and T25 (run record T23); T10; signoff S2 |
+| Detailed routing, top | no violation | 18,507 router violations after the first pass on T22's global routes (86% in the central logic); none by the router's count after eight passes (2 h 02 min at 6 threads) with the spine's and region roots' non-default rules cleared (T25, trial, no repair round yet); T23 ran out of memory in its second pass; T10: 3,180 after two passes, 150 shorts in the GDS (misses) | T22, 4ffee10; T23 and T25 (run record T23); T10; signoff S2 |
 | Gray bus delay to first synchronizer, SS and FF | 500 ps or less | 254.8 ps worst, ten buses in every instance | Gray report on P5 and T10 |
 | Gray bus bit spread, SS and FF | 100 ps or less | lane buffers 71.6 ps or less; transmit FIFO 113.2 ps (`rd_gray`) and 108.2 ps (`wr_gray`) at SS in the flat report (misses); 11.2 and 10.4 ps after P7's repair round on the partition's own extraction (*flow*, not yet flat) | Gray report on P5 and T10; P7 |
 | SLVT share of cells | 25% or less | 0.3% partition, 0.6% top, 0.3% overall | vt_share on P5 and T10 |
@@ -63,14 +63,14 @@ RTL freeze: the RTL of both levels is frozen at commit 19db615. An RTL change ne
 Open:
 
 - The partition (P10, sign-off S9) is open on routing and drc: 168 rule violations and 50 deck violations, nearly all corner spacing that the flow's router does not count. Its own check misses corner spacing at its patches against wiring that it did not route in the same pass, so every repair round adds some (run record P9, section 2). Three attempts (the router's own passes, cleanup rounds, neighbours kept as ordinary wiring) have not removed them, so both stay pending. Timing is met in both modes at every corner.
-- The top has no clean routed database on the current RTL. T10 (sign-off S2 and S3, older RTL) stays OPEN on routing, drc, lvs, slack, electrical, clocks and ir. With the SRAM groups moved (run record T17), global routing no longer detours and repair on the global routes leaves -17.4 ps (T22), but the detailed router's first pass takes 37 to 46 minutes and leaves 17,000 to 18,500 violations, nine in ten on M2 to M4 in the central logic, and its second pass runs about an hour. T23 ran out of memory in that pass. T25 (the spine's rule cleared, 6 threads) came down to 2,418 violations after its second pass (56 minutes) and was still routing when the session ended, so the top's detailed route needs a run of four to six hours on its own (run record T23). The repair rounds have not run at the top.
+- The top has no clean routed database on the current RTL. T10 (sign-off S2 and S3, older RTL) stays OPEN on routing, drc, lvs, slack, electrical, clocks and ir. With the SRAM groups moved (run record T17), global routing no longer detours and repair on the global routes leaves -17.4 ps (T22), but the detailed router's first pass takes 37 to 46 minutes and leaves 17,000 to 18,500 violations, nine in ten on M2 to M4 in the central logic, and its second pass runs about an hour. T23 ran out of memory in that pass. T25, the same route with the non-default rules of the spine and the region roots cleared, finished with no router violation in 2 h 02 min at 6 threads (run record T23); it is a trial, not yet the committed routing stage, and its database has had no repair round. The repair rounds have not run at the top.
 - `core_clk` insertion misses 600 ps. On T22's global routes a partition pin is reached after 375.0 to 428.0 ps at SS (T14's clock stage: 398.6 ps) against the budget's 290 ps (specification, section 10.1), most of it on the spine root's 600 um net, and the partition's own tree adds 288 to 332 ps, where the budget asks for 65 ps less through a stronger scan clock mux and fewer gated levels.
 - The top's grid of T22 (an M7 pair over each partition's supply pins) reads 2.73% and 3.12% at the SRAM groups. The committed grid adds a macro grid of M5 to M7 over each SRAM and two rows of extra bumps over each group, which halves the drop there in OpenROAD's analysis of T22's placement. No routed top has been built on it, and its extra bumps stand 16.3 um from the row at y = 132 um, as the single extra pair did; the die's bump rule must allow that.
 - Partition views with both modes' arcs (trial S8 on T22, run record T23, section 4) take the `tx_data` shift output hold from -747.7 to -335.4 ps, and show the rest following `scan_clk`'s unbalanced arrival at the partitions' `scan_clk` pins (69 to 773 ps, against about 964 ps at the top's registers). They wait for a `scan_clk` distribution balanced with the spine, so the top still times `shift` through the functional views.
 - The repair rounds on the routed database (func, shift, a shift hold round on routed parasitics, func again) stand in the chain to the final stage at both levels and have run on the partition (P6 to P8); they have not run at the top.
 - The four-state check elaborates the RTL with Yosys before Icarus, because Icarus 13 refuses the selector's constant selects in `always_comb` blocks.
 - The top's M6 straps cover some reserved M6 positions in the channels between partitions (integration notes, section 5).
-- A `make signoff` from a clean checkout took about 7 to 8 hours (T12 record, section 6), most of it in the two levels' detailed routes. The partition's detailed route now takes 22 minutes at 6 threads (P10, against 2 h 13 min in P6), since its tree has no non-default rule; the top's detailed route still needs several passes of 40 minutes to an hour each.
+- A `make signoff` from a clean checkout took about 7 to 8 hours (T12 record, section 6), most of it in the two levels' detailed routes. The partition's detailed route now takes 22 minutes at 6 threads (P10, against 2 h 13 min in P6), since its tree has no non-default rule; the top's took 2 h 02 min at 6 threads in trial T25, without the spine's non-default rule.
 
 ## Tools
 
