@@ -62,4 +62,5 @@ T23 ``kerikeri_ilb`` detail route    --       --         --             0       
 T24 ``kerikeri_ilb`` placement       -320.9   -43,176.0  --             --       --     91,589     `T24 <t23_kerikeri_ilb_route.rst>`_
 T25 ``kerikeri_ilb`` detail route    --       --         --             0        0      --             `T25 <t23_kerikeri_ilb_route.rst>`_
 S8  ``kerikeri_ilb`` timing on T22   -101.4   --         -681.1 (shift) --       --     --         `S8 <t23_kerikeri_ilb_route.rst>`_
+S10 ``kerikeri_ilb`` sign-off on T25 -101.2   --         -136.7 (FF)    --       1      --         `S10 <t23_kerikeri_ilb_route.rst>`_
 === ================ =============== ======== ========== ============== ======== ====== ========== =====================================

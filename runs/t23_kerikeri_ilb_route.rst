@@ -131,7 +131,45 @@ Pass       Violations   Elapsed (min)
 
 T10's router had left 3,180 after two passes. The run is a trial: the
 committed routing stage still keeps the rules, and T25's database has had
-no repair round.
+no repair round. Its final stage, with P10's views and GDS and without the
+repair rounds, read::
+
+   6_final    setup SS   -101.2 ps   hold SS    -62.0 ps
+   6_final    setup FF     74.9 ps   hold FF   -136.7 ps
+   6_final tree core_clk   SS          7321     455.7     844.6     752.2     388.9
+
+against T22's one-pass route (rules kept): -101.4 ps, hold -32.6 ps at SS
+and -109.1 ps at FF, and ``core_clk`` at the top's registers 406.0 to 776.5
+ps. At the default width the spine adds about 50 to 70 ps of insertion, so
+the next route keeps its double width on the spine alone, or routes the
+spine first as special wiring, and clears the rule on the region roots.
+
+.. image:: images/t25_layout.png
+
+Sign-off S10 ran the routing, slack and electrical checks on T25's final
+database (``--only routing,slack,electrical -j 12``, from a work tree at
+f569b90 with P10's views). Its routing check found one violation, a corner
+spacing on M2 at (451.5, 134.1) um, where S2 on T10 had found 2,810. Its
+other figures, SS unless named:
+
+======================================= ============== ==================
+Figure                                  S7 on T22      S10 on T25
+======================================= ============== ==================
+routing rule violations                 not judged     1
+setup, ``func``                         -101.4 ps      -101.2 ps (145)
+output setup, ``func``                  -49.0 ps       -64.2 ps (163)
+hold, ``func``, FF                      -109.1 ps      -136.7 ps (1,143)
+hold, ``shift``                         -681.1 ps      -728.4 ps (298)
+output hold, ``shift``                  -747.7 ps      -801.7 ps (544)
+slew over the limit                     179 pins       186 pins
+port buffers missing                    1,066          1,066
+======================================= ============== ==================
+
+The worst slew (3.1 ns) is at ``_48165_/A``, the input of the top's
+``scan_clk`` AND gate, on the unbuffered ``scan_clk`` net. The timing and
+electrical misses are those that the repair rounds, a balanced
+``scan_clk`` distribution and the port buffers are to remove; none has run
+on T25.
 
 The rule explains the spine's share only. Nine in ten of the first pass's
 violations lie on M2 to M4 in the central logic, where the top's own cells

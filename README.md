@@ -4,7 +4,7 @@ Kerikeri-ILB is the multi-link interleave bridge between a GPU compute die's fab
 
 ![kerikeri_ilb routed](doc/images/kerikeri_ilb.png)
 
-The picture shows the whole block routed (run T10, on the RTL before the two later changes, 1,211 x 164 um): the eight link partitions along the south edge, the two groups of four SRAMs at the north edge of the central strip, and the strip's own logic between them. It is the final stage's picture of the merged GDS.
+The picture shows the whole block routed (trial run T25 on the current RTL, 1,211 x 160 um, with no router violation and before any repair round): the eight link partitions along the south edge, the two groups of four SRAMs at the north edge of the strip 250 um out from its centre, and the strip's own logic between them. It is the final stage's picture of the merged GDS.
 
 **The design is not signed off.** The partition is built on the current RTL and the committed flow (run P10, commit f8ed85f). Its whole `signoff` run S9 meets timing in both modes at every corner, and stays open on routing (168 rule violations, nearly all corner spacing that the flow's router does not count) and drc (50), which have had three attempts (run record P9). The top's SRAM groups now stand 250 um out from the centre of the strip, and its global route takes under three minutes without overflow (runs T17 to T22; T14 took 53 minutes and read -1,425.4 ps); after repair on the global routes, T22 reads -17.4 ps. Without the non-default rules on the spine, the detailed router finished T22's global routes with no violation in 2 h 02 min at 6 threads (trial run T25); that database has had no repair round, and the top's last whole sign-off is S3 on T10, on older RTL. Every miss is listed in `signoff/pending`.
 
@@ -43,7 +43,7 @@ The table gives every target of the specification with the best figure measured 
 | `rx_clk` and `tx_clk` insertion | 350 ps or less | 130.8 ps at SS or less in every instance | clock report on P5 and T10 |
 | `rx_clk` and `tx_clk` skew | 80 ps or less | 12.8 ps or less | clock report on P5 and T10 |
 | Global route of the top with no overflow (R8) | 0 | 0 in T19 to T22 with the SRAM groups out of the centre, in 2 to 4 minutes (T14: 0 in 53 minutes; T15: 47) | T22, 4ffee10; T14, 127bfeb |
-| Detailed routing, top | no violation | 18,507 router violations after the first pass on T22's global routes (86% in the central logic); none by the router's count after eight passes (2 h 02 min at 6 threads) with the spine's and region roots' non-default rules cleared (T25, trial, no repair round yet); T23 ran out of memory in its second pass; T10: 3,180 after two passes, 150 shorts in the GDS (misses) | T22, 4ffee10; T23 and T25 (run record T23); T10; signoff S2 |
+| Detailed routing, top | no violation | 18,507 router violations after the first pass on T22's global routes (86% in the central logic); one (a corner spacing on M2) in sign-off's routing check, none by the router's count, after eight passes in 2 h 02 min at 6 threads with the spine's and region roots' non-default rules cleared (T25, trial, no repair round yet; S2 on T10: 2,810); T23 ran out of memory in its second pass; T10: 3,180 after two passes, 150 shorts in the GDS (misses) | signoff S10 on T25 (routing, slack and electrical only), T25 at f569b90 with the rules cleared (run record T23); T10; signoff S2 |
 | Gray bus delay to first synchronizer, SS and FF | 500 ps or less | 254.8 ps worst, ten buses in every instance | Gray report on P5 and T10 |
 | Gray bus bit spread, SS and FF | 100 ps or less | lane buffers 71.6 ps or less; transmit FIFO 113.2 ps (`rd_gray`) and 108.2 ps (`wr_gray`) at SS in the flat report (misses); 11.2 and 10.4 ps after P7's repair round on the partition's own extraction (*flow*, not yet flat) | Gray report on P5 and T10; P7 |
 | SLVT share of cells | 25% or less | 0.3% partition, 0.6% top, 0.3% overall | vt_share on P5 and T10 |
