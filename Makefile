@@ -164,7 +164,7 @@ PARTITION_VIEWS := $(BUILD)/$(PARTITION)/$(PARTITION).lef \
                    $(foreach corner,$(CORNERS),$(BUILD)/$(PARTITION)/$(PARTITION)_$(corner).lib) \
                    $(foreach corner,$(CORNERS),$(BUILD)/$(PARTITION)/$(PARTITION)_shift_$(corner).lib)
 
-# The top's flow reads the abstract and the functional timing views only.
+# The top's flow reads the abstract and the timing views of both modes.
 PARTITION_FLOW_VIEWS := $(BUILD)/$(PARTITION)/$(PARTITION).lef \
                         $(foreach corner,$(CORNERS),$(BUILD)/$(PARTITION)/$(PARTITION)_$(corner).lib)
 
@@ -175,10 +175,10 @@ $(eval $(call level_rules,$(TOP),$(BUILD)/$(PARTITION)/$(PARTITION)_SS.lib,$(PAR
 
 # ---------------------------------------------------------------- partition views
 # The top is built against the routed partition: an abstract LEF and one
-# timing view per corner, each written in a session of its own. The shift
-# view carries the scan ports and scan_clk for the top's shift mode. A view
-# of both modes (MODE=both) can be written, but the top's functional
-# constraints do not yet clock the partitions' scan_clk pins that it times.
+# timing view per corner, each written in a session of its own. That view
+# carries both modes, the functional clocks' arcs and scan_clk's, because
+# the top's sign-off reads one view per corner in every mode. The shift
+# view holds scan_clk's arcs alone and goes to the hand-off.
 ABSTRACT_STAGE ?= 6_final
 
 $(BUILD)/$(PARTITION)/views.sum: $(BUILD)/$(PARTITION)/$(ABSTRACT_STAGE).odb $(FLOW_LIB) \
@@ -199,7 +199,7 @@ $(BUILD)/$(PARTITION)/$(PARTITION)_shift_%.lib: $(BUILD)/$(PARTITION)/views.sum
 
 $(BUILD)/$(PARTITION)/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/views.sum
 	@mkdir -p $(@D)/logs
-	LEVEL=$(PARTITION) BUILD_DIR=$(@D) STAGE=$(ABSTRACT_STAGE) VIEW=$* MODE=func \
+	LEVEL=$(PARTITION) BUILD_DIR=$(@D) STAGE=$(ABSTRACT_STAGE) VIEW=$* MODE=both \
 	  $(OPENROAD) -log $(@D)/logs/view_$*.log flow/lib/abstract.tcl
 	scripts/check_log.sh $(@D)/logs/view_$*.log
 

@@ -12,11 +12,14 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # ---------------------------------------------------------------- clocks
-# The partition's timing view is written in functional mode, so its lane
-# and link flops hang on its rx_clk and tx_clk pins. In shift the
-# partition's own clock muxes put scan_clk on those flops, which is modelled
-# by a scan_clk source at every lane and link clock port.
+# The partition's timing view carries both modes. In shift the partition's
+# own clock muxes give every one of its flops the clock of its scan_clk pin,
+# which the top feeds from core_clock behind the top's core_clk mux, so the
+# partitions are timed on that pin and the arcs on their functional clock
+# pins are disabled. Each lane and link clock port keeps a scan_clk source,
+# so that the pins it reaches stay clocked.
 create_clock -name scan_clk -period 10000 [get_ports {scan_clk rx_clk_* tx_clk_*}]
+set_disable_timing [get_pins {u_link_*/core_clk u_link_*/tx_clk u_link_*/rx_clk_*}]
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  10 [all_clocks]

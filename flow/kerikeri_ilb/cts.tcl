@@ -154,11 +154,23 @@ proc spine_build {leaves} {
   return $node
 }
 
+# Each partition's scan_clk pin is fed from core_clock as well (the RTL's
+# clock roots), 1.25 um west of its core_clk pin. It is taken off before the
+# spine is built and joins the spine leaf of its own core_clk pin, so that
+# in shift the partition receives scan_clk where and when its core_clk pin
+# does. In run T25 the scan_clk pins hung on a repair chain from the port
+# and were reached 69 to 773 ps after the edge, against about 964 ps at the
+# top's registers (sign-off S8).
 set leaves {}
+set scan_clock_pins {}
 set row_top 0
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] ne $partition} {
+    continue
+  }
+  if {[[$iterm getMTerm] getName] eq "scan_clk"} {
+    lappend scan_clock_pins $iterm
     continue
   }
   set box [$iterm getBBox]
@@ -168,14 +180,25 @@ foreach iterm [$clock_net getITerms] {
 if {[llength $leaves] != $partition_count} {
   error "cts: [llength $leaves] partition core_clk pins on core_clock, $partition_count expected"
 }
+if {[llength $scan_clock_pins] != $partition_count} {
+  error "cts: [llength $scan_clock_pins] partition scan_clk pins on core_clock, $partition_count expected"
+}
 foreach leaf $leaves {
   [lindex $leaf 1] disconnect
+}
+foreach iterm $scan_clock_pins {
+  $iterm disconnect
 }
 set spine_y [expr {$row_top + 4.32}]
 set spine_leaves {}
 set spine_root [spine_build [lsort -real -index 0 $leaves]]
 [$spine_root findITerm A] connect $clock_net
 puts "cts: core_clk spine of $spine_count buffers to $partition_count partition pins at y $spine_y um"
+foreach iterm $scan_clock_pins {
+  set leaf_net [[[$iterm getInst] findITerm core_clk] getNet]
+  $iterm connect $leaf_net
+  puts "cts: [[$iterm getInst] getName]/scan_clk joins spine leaf [$leaf_net getName]"
+}
 
 # ---------------------------------------------------------------- spine protection
 # The spine keeps double width and spacing and is never buffered again. In

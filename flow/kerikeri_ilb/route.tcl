@@ -174,6 +174,21 @@ run_stage_checks 1
 # after pass 1. The partition, which the router clears in about seven
 # passes, stops after its sixth; the top gets ten.
 set dr_end_iter [expr {[info exists ::env(DR_END_ITER)] ? $::env(DR_END_ITER) : 9}]
+
+# The spine and the tree builder's root nets are routed at the default rule.
+# They keep their double width and spacing through global routing, so their
+# guides stay as wide. With the rules kept, run T23's first pass left 18,507
+# violations and the router needed over 20 GB; with them cleared (run T25)
+# it finished clean in eight passes, 2 h 02 min at 6 threads, for 50 to
+# 70 ps more core_clk insertion.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "5_route    $cleared nets routed at the default rule"
 detailed_route -droute_end_iter $dr_end_iter -output_drc $report_dir/5_route.drc.rpt -verbose 1
 puts "5_route    violations [detailed_route_num_drvs]"
 
