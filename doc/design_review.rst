@@ -334,3 +334,99 @@ each one.
      - The top has no clock gate; the clock cells are LVT; the drop is judged
        by sign-off.
      - sign-off ir and the SLVT share on run T12
+
+The partitions' ``scan_clk`` pins were then moved from the ``scan_clk`` port
+to the top's ``core_clk`` root behind its mux (*Kerikeri-ILB Specification*,
+section 2.3), and the changed plan was again reviewed against the
+requirements alone. Its findings are listed in the following table. Like the
+K rows, they were not shown with failing cases. A run named in the last
+column that has not been judged yet is marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Action
+     - Covered by
+   * - S1
+     - The insertion budget still allowed the mux's saving to come from
+       leaving the partitions' path, which the change rules out, since the
+       partitions now take their shift clock from behind the top's mux.
+     - High
+     - That option is struck from the budget. Only a faster mux cell is
+       left for that segment, and insertion stays pending against 600 ps.
+     - clock report on the routed top (planned: run T26)
+   * - S2
+     - Each spine leaf now also drives two partition ``scan_clk`` pins, a
+       load that the leaf's budget line does not count, on a net that repair
+       never resizes.
+     - Medium
+     - The pin loads 0.87 fF in the partition's SS view (against 5.12 fF at
+       ``core_clk``), and the partition buffers it behind the pin.
+     - partition view of run P10; leaf delay in the clock report (planned:
+       run T26)
+   * - S3
+     - Behind ``scan_clk`` the view reaches the lane trees as well as the
+       core tree, so balancing the region roots against that pin would aim
+       at the wrong mean.
+     - Medium
+     - The clock stage takes the ``scan_clk`` pins off before it builds the
+       spine and balances the regions on the ``core_clk`` pins alone, then
+       joins each ``scan_clk`` pin to its ``core_clk`` pin's leaf.
+     - clock stage log and clock report (planned: run T26)
+   * - S4
+     - A connection made only in layout would leave the RTL and the netlist
+       driving the pin from different nets.
+     - Medium
+     - The connection is made in the top's RTL, and the clock stage only
+       chooses the spine leaf.
+     - sign-off design and bench at the top, ``make test``
+   * - S5
+     - With ``scan_mode`` free, ``core_clk`` would reach the lane registers
+       through the partitions' lane clock muxes in ``func``.
+     - Medium
+     - Both modes' constraints hold ``scan_mode`` by case analysis, at both
+       levels and in flat timing. The arc disables on the partitions' pins
+       come on top of that.
+     - sign-off crossings and slack in both modes (planned: run T26)
+   * - S6
+     - A chain that leaves one partition chain on a lane-tree flop and
+       enters the next on a core-tree flop passes between trees through the
+       top's wiring.
+     - Medium
+     - Those links are timed at the top in ``shift`` through the views of
+       both modes, and hold is repaired there by the ``shift`` round.
+     - sign-off slack in ``shift`` at FF and the scan shift simulation
+       (planned: run T26)
+   * - S7
+     - The die's test controller sees every chain clocked about one core
+       insertion after its ``scan_clk`` edge.
+     - Medium
+     - The ``shift`` port budgets (2 ns of the 10 ns cycle on each side,
+       counted from the mean ``scan_clk`` arrival at the registers) are
+       given in the integration notes and the constraints.
+     - sign-off slack and port budgets in ``shift`` (planned: run T26)
+   * - S8
+     - Inside each partition the ``scan_clk`` pin's net now toggles at
+       1 GHz in ``func``, as far as the scan inputs of its six clock muxes,
+       which the partition's own power and drop figures do not count.
+     - Low
+     - The net is short and buffered once. Its power is not estimated, which
+       the integration notes list as a limit.
+     - not covered
+   * - S9
+     - With the lane clock arcs disabled in ``shift``, the lane data ports
+       would be unconstrained if the view had no ``scan_clk`` arcs on them.
+     - Low
+     - The view of both modes gives every data port a ``scan_clk`` arc, with
+       the ``shift`` budgets.
+     - sign-off unconstrained-endpoint check in ``shift`` (planned: run T26)
+   * - S10
+     - Capture (``scan_mode`` 1 with ``scan_en`` 0) is not described.
+     - Low
+     - It is not a mode of this block and is not timed, as section 2.3 of
+       the specification states.
+     - not applicable

@@ -200,8 +200,8 @@ Folder           Files                              Contents
 ``ilb_link``     ``ilb_link.gds``                   layout with the kit cells merged
 \                ``ilb_link.lef``                   abstract, every used layer blocked, the
                                                     reserved M6 tracks included
-\                ``ilb_link_C.lib``,                timing views, one per corner and mode
-                 ``ilb_link_shift_C.lib``
+\                ``ilb_link_C.lib``,                timing views per corner, of both modes
+                 ``ilb_link_shift_C.lib``           and of ``shift`` alone
 \                ``ilb_link.v``, ``ilb_link.pwr.v`` final netlist without and with supply pins
 \                ``ilb_link_C.spef``                parasitics
 \                ``ilb_link.func.sdc``,             constraints resolved on the final layout
@@ -359,8 +359,10 @@ note the following limits of what the hand-off rests on.
   derate, and no layout of its own; every timing figure at an SRAM pin is an
   estimate, and the die must supply the macro's layout.
 * The top sees each partition through an abstract and one timing view per
-  corner, and in ``shift`` through the functional view. Flat timing of both
-  netlists stands in for ``shift`` across the hierarchy.
+  corner that carries both modes' arcs. Each partition's ``scan_clk`` pin is
+  fed from the top's ``core_clk`` root (*Kerikeri-ILB Specification*,
+  section 2.3), so a die that instantiates the partition on its own must
+  feed that pin from its own muxed clock in the same way.
 * The PHY interface views carry the specification's lane budgets, not a
   PHY's measured timing.
 * The far die's obligations (the training handshake, link credits and window
@@ -370,3 +372,6 @@ note the following limits of what the hand-off rests on.
 * Static IR drop is analysed with each partition's current drawn at its
   supply pins and the bumps as given in section 7; no dynamic drop is
   analysed.
+* In ``func`` each partition's ``scan_clk`` pin carries ``core_clk`` as far
+  as the scan inputs of the partition's clock muxes. That switching is not
+  counted in any power or drop figure.

@@ -126,6 +126,21 @@ chain passes from one tree to another. The top has eight chains, and chain i
 runs through the top's own flops and then the four chains of ``u_link_i`` in
 series.
 
+At the top, each partition's ``scan_clk`` pin is driven from the top's
+``core_clk`` root behind its clock mux, not from the ``scan_clk`` port. In
+``shift`` the partitions therefore receive ``scan_clk`` through the same spine,
+and at the same point, as their ``core_clk`` pins, and their own muxes pass it
+to every partition register. In ``func`` the pin carries ``core_clk``, which
+the partition's muxes do not pass while ``scan_mode`` is 0. The connection is
+made in the top's RTL. Capture (``scan_mode`` 1 with ``scan_en`` 0) is not a
+mode of this block and is not timed. The partition's timing view carries
+both modes. The top's ``func`` constraints disable the view's arcs on
+``scan_clk``, and its ``shift`` constraints disable those on ``core_clk``,
+``tx_clk`` and ``rx_clk_0`` to 3. Fed from the port, the pins
+were reached 69 to 773 ps after the edge through repair buffers, against
+about 964 ps at the top's registers, and the ``shift`` hold misses at the
+partitions' ports followed that spread (sign-off S8 on run T22).
+
 3 Flit and link format
 ======================
 
@@ -970,8 +985,13 @@ clock mux the clock enters a spine, an H-tree of three levels of BUFx12f just
 north of the partition row. Each of its four last buffers drives two partition
 ``core_clk`` pins and the root of one register region, which holds the top's
 registers nearest that buffer, so that each local tree is short and starts
-where its two partitions' clock starts. The spine's nets are routed at double
-width and spacing and are never buffered or resized by repair. The SRAM clock
+where its two partitions' clock starts. Each partition's ``scan_clk`` pin,
+1.25 um west of its ``core_clk`` pin, hangs on the same spine leaf. The
+spine's nets keep double width and spacing through global routing and are
+never buffered or resized by repair. The detailed router routes them, and the
+tree builder's root nets, at the default rule, because with the rules kept
+its first pass left 18,507 violations (run T23), and with them cleared it
+finished clean (run T25), for 50 to 70 ps more insertion. The SRAM clock
 pins of each macro are driven by a clock buffer of its own beside its pins,
 fed from the register tree two nets above the leaf of the nearest flop of
 its resequencer, because each clock pin loads 25 fF and the macro's inputs
@@ -1010,9 +1030,8 @@ The budget leaves 30 ps of margin under 600 ps only with three changes. The
 spine's long nets must stay single wires at double width (run T10 split them
 with four repair buffers, which cost about 110 ps on the east half and,
 through a detour, 380 ps on the west half). The mux must cost half of what
-the AO21x2 costs, either by a stronger cell or by leaving the partitions'
-path, since each partition selects ``scan_clk`` behind its own mux in
-``shift``. The partition's own tree must lose about 65 ps at its latest
+the AO21x2 costs, by a stronger cell, since the partitions now take their
+``scan_clk`` from behind it (section 2.3). The partition's own tree must lose about 65 ps at its latest
 register, with fewer and stronger levels. Run T12 makes the first change
 only.
 
