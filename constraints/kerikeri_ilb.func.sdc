@@ -34,15 +34,6 @@ foreach lane $lanes {
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  10 [all_clocks]
 
-# ---------------------------------------------------------------- partition scan clock pins
-# The top feeds each partition's scan_clk pin from core_clock, so core_clk
-# reaches that pin in func too. Inside the partition the pin reaches only
-# the scan inputs of its clock muxes (ilb_clock_mux), which pass the
-# functional clock while scan_mode is 0, so no register of the partition is
-# clocked through it in this mode. The partition's timing view carries both
-# modes, and its arcs on scan_clk are therefore disabled here.
-set_disable_timing [get_pins u_link_*/scan_clk]
-
 # ---------------------------------------------------------------- derates
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late  -cell_delay 1.05

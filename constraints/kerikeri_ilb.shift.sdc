@@ -14,7 +14,7 @@ set_case_analysis 1 [get_ports scan_en]
 # ---------------------------------------------------------------- clocks
 # The partition's timing view carries both modes. In shift the partition's
 # own clock muxes give every one of its flops the clock of its scan_clk pin,
-# which the top feeds from core_clock behind the top's core_clk mux, so the
+# which the top gates from core_clock behind the top's core_clk mux, so the
 # partitions are timed on that pin and the arcs on their functional clock
 # pins are disabled. Each lane and link clock port keeps a scan_clk source,
 # so that the pins it reaches stay clocked.

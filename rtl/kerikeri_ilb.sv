@@ -198,15 +198,23 @@ module kerikeri_ilb
   logic port_core_reset_n;
   logic port_reg_reset_n;
 
-  // Each partition's scan_clk pin is fed from core_clock, behind this mux,
-  // so that in shift the partitions receive scan_clk through the same spine
-  // as their core_clk pins. In func the pin carries core_clk, which the
-  // partition's own clock muxes do not pass while scan_mode is 0.
   ilb_clock_mux u_core_clock_mux (
     .func_clk  (core_clk),
     .scan_clk  (scan_clk),
     .scan_mode (scan_mode),
     .clk_out   (core_clock)
+  );
+
+  // The partitions' scan_clk pins take core_clock, so that in shift they
+  // receive scan_clk through the same spine as their core_clk pins. In func
+  // they are held low.
+  logic link_scan_clock;
+
+  ilb_clock_mux u_link_scan_clock_mux (
+    .func_clk  (1'b0),
+    .scan_clk  (core_clock),
+    .scan_mode (scan_mode),
+    .clk_out   (link_scan_clock)
   );
 
   ilb_clock_mux u_reg_clock_mux (
@@ -547,7 +555,7 @@ module kerikeri_ilb
     .csr_far_trained   (csr_far_trained[0]),
     .csr_fault         (csr_fault[0]),
     .csr_crc_errors    (csr_crc_errors[0]),
-    .scan_clk          (core_clock),
+    .scan_clk          (link_scan_clock),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .scan_in           ({link_scan_out[0][2:0], scan_in[0]}),
@@ -596,7 +604,7 @@ module kerikeri_ilb
     .csr_far_trained   (csr_far_trained[1]),
     .csr_fault         (csr_fault[1]),
     .csr_crc_errors    (csr_crc_errors[1]),
-    .scan_clk          (core_clock),
+    .scan_clk          (link_scan_clock),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .scan_in           ({link_scan_out[1][2:0], scan_in[1]}),
@@ -645,7 +653,7 @@ module kerikeri_ilb
     .csr_far_trained   (csr_far_trained[2]),
     .csr_fault         (csr_fault[2]),
     .csr_crc_errors    (csr_crc_errors[2]),
-    .scan_clk          (core_clock),
+    .scan_clk          (link_scan_clock),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .scan_in           ({link_scan_out[2][2:0], scan_in[2]}),
@@ -694,7 +702,7 @@ module kerikeri_ilb
     .csr_far_trained   (csr_far_trained[3]),
     .csr_fault         (csr_fault[3]),
     .csr_crc_errors    (csr_crc_errors[3]),
-    .scan_clk          (core_clock),
+    .scan_clk          (link_scan_clock),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .scan_in           ({link_scan_out[3][2:0], scan_in[3]}),
@@ -743,7 +751,7 @@ module kerikeri_ilb
     .csr_far_trained   (csr_far_trained[4]),
     .csr_fault         (csr_fault[4]),
     .csr_crc_errors    (csr_crc_errors[4]),
-    .scan_clk          (core_clock),
+    .scan_clk          (link_scan_clock),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .scan_in           ({link_scan_out[4][2:0], scan_in[4]}),
@@ -792,7 +800,7 @@ module kerikeri_ilb
     .csr_far_trained   (csr_far_trained[5]),
     .csr_fault         (csr_fault[5]),
     .csr_crc_errors    (csr_crc_errors[5]),
-    .scan_clk          (core_clock),
+    .scan_clk          (link_scan_clock),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .scan_in           ({link_scan_out[5][2:0], scan_in[5]}),
@@ -841,7 +849,7 @@ module kerikeri_ilb
     .csr_far_trained   (csr_far_trained[6]),
     .csr_fault         (csr_fault[6]),
     .csr_crc_errors    (csr_crc_errors[6]),
-    .scan_clk          (core_clock),
+    .scan_clk          (link_scan_clock),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .scan_in           ({link_scan_out[6][2:0], scan_in[6]}),
@@ -890,7 +898,7 @@ module kerikeri_ilb
     .csr_far_trained   (csr_far_trained[7]),
     .csr_fault         (csr_fault[7]),
     .csr_crc_errors    (csr_crc_errors[7]),
-    .scan_clk          (core_clock),
+    .scan_clk          (link_scan_clock),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .scan_in           ({link_scan_out[7][2:0], scan_in[7]}),

@@ -154,23 +154,11 @@ proc spine_build {leaves} {
   return $node
 }
 
-# Each partition's scan_clk pin is fed from core_clock as well (the RTL's
-# clock roots), 1.25 um west of its core_clk pin. It is taken off before the
-# spine is built and joins the spine leaf of its own core_clk pin, so that
-# in shift the partition receives scan_clk where and when its core_clk pin
-# does. In run T25 the scan_clk pins hung on a repair chain from the port
-# and were reached 69 to 773 ps after the edge, against about 964 ps at the
-# top's registers (sign-off S8).
 set leaves {}
-set scan_clock_pins {}
 set row_top 0
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] ne $partition} {
-    continue
-  }
-  if {[[$iterm getMTerm] getName] eq "scan_clk"} {
-    lappend scan_clock_pins $iterm
     continue
   }
   set box [$iterm getBBox]
@@ -180,24 +168,120 @@ foreach iterm [$clock_net getITerms] {
 if {[llength $leaves] != $partition_count} {
   error "cts: [llength $leaves] partition core_clk pins on core_clock, $partition_count expected"
 }
-if {[llength $scan_clock_pins] != $partition_count} {
-  error "cts: [llength $scan_clock_pins] partition scan_clk pins on core_clock, $partition_count expected"
-}
 foreach leaf $leaves {
   [lindex $leaf 1] disconnect
-}
-foreach iterm $scan_clock_pins {
-  $iterm disconnect
 }
 set spine_y [expr {$row_top + 4.32}]
 set spine_leaves {}
 set spine_root [spine_build [lsort -real -index 0 $leaves]]
 [$spine_root findITerm A] connect $clock_net
 puts "cts: core_clk spine of $spine_count buffers to $partition_count partition pins at y $spine_y um"
-foreach iterm $scan_clock_pins {
-  set leaf_net [[[$iterm getInst] findITerm core_clk] getNet]
-  $iterm connect $leaf_net
-  puts "cts: [[$iterm getInst] getName]/scan_clk joins spine leaf [$leaf_net getName]"
+
+# ---------------------------------------------------------------- partition scan clocks
+# The RTL gates core_clock with scan_mode for the partitions' scan_clk pins.
+# Synthesis folds that gate into the muxes' shared scan_mode AND scan_clk
+# term, which placement then buffers across the die. Each partition gets a
+# copy of the gate beside its pins instead, clocked from the spine leaf of
+# its own core_clk pin, so that in shift its scan_clk pin is reached where
+# and when its core_clk pin is. Fed from the port through repair buffers,
+# the pins were reached 69 to 773 ps after the edge, against about 964 ps at
+# the top's registers (sign-off S8 on run T22).
+proc first_gate {net} {
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc source_port {net} {
+  while {1} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc drop_unloaded_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+set scan_gates {}
+foreach leaf [lsort -real -index 0 $leaves] {
+  set partition_inst [[lindex $leaf 1] getInst]
+  set pin [$partition_inst findITerm scan_clk]
+  set old_net [$pin getNet]
+  set gate [first_gate $old_net]
+  if {$gate eq "NULL"} {
+    error "cts: no gate drives [$partition_inst getName]/scan_clk"
+  }
+  set enable_net NULL
+  set clock_input ""
+  set output ""
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [[$iterm getMTerm] getName]
+    } elseif {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      if {[source_port [$iterm getNet]] eq "scan_mode"} {
+        set enable_net [$iterm getNet]
+        set enable_input [[$iterm getMTerm] getName]
+      } else {
+        set clock_input [[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {$enable_net eq "NULL" || $clock_input eq "" || ![string match AND2* [[$gate getMaster] getName]]} {
+    error "cts: [$gate getName] driving [$partition_inst getName]/scan_clk is no AND of scan_mode"
+  }
+  set index [llength $scan_gates]
+  set copy [odb::dbInst_create $block [$gate getMaster] core_clk_scan_gate_$index]
+  set copy_net [odb::dbNet_create $block core_clk_scan_gate_${index}_y]
+  $copy_net setSigType CLOCK
+  [$copy findITerm $enable_input] connect $enable_net
+  [$copy findITerm $output] connect $copy_net
+  $pin disconnect
+  $pin connect $copy_net
+  drop_unloaded_buffers $old_net
+  set box [$pin getBBox]
+  $copy setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [um_to_dbu [expr {$row_top + 1.08}]]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm $clock_input] connect [[$partition_inst findITerm core_clk] getNet]
+  lappend scan_gates $copy
+  puts "cts: [$partition_inst getName]/scan_clk gated by [$copy getName] from spine leaf [[[$partition_inst findITerm core_clk] getNet] getName]"
 }
 
 # ---------------------------------------------------------------- spine protection

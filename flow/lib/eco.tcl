@@ -526,12 +526,24 @@ proc route_again {redo tag} {
     }
     $net clearGuides
     $wire detach
+    # The top's spine nets and buffers are untouchable, which stops the
+    # disconnect (ODB-0372), so that is lifted until the pins are back.
+    set untouchable {}
+    if {[$net isDoNotTouch]} {
+      lappend untouchable $net
+      $net setDoNotTouch 0
+    }
     set terms [$net getITerms]
     foreach iterm $terms {
+      set inst [$iterm getInst]
+      if {[$inst isDoNotTouch]} {
+        lappend untouchable $inst
+        $inst setDoNotTouch 0
+      }
       $iterm disconnect
     }
     $net setSpecial
-    lappend held [list $net $wire $guides $terms]
+    lappend held [list $net $wire $guides $terms $untouchable]
   }
   puts [format "%-10s %s: %d nets to route again, %d held, %d neighbours kept as ordinary wiring" $to $tag [llength $redo] [llength $held] $neighbours]
 
@@ -543,13 +555,15 @@ proc route_again {redo tag} {
     close [open $report_dir/$to.$tag.drc.rpt w]
   }
 
+  set restore_untouchable {}
   foreach item $held {
-    lassign $item net wire guides terms
+    lassign $item net wire guides terms untouchable
     $net destroySWires
     $net clearSpecial
     foreach iterm $terms {
       $iterm connect $net
     }
+    lappend restore_untouchable {*}$untouchable
     $wire attach $net
     foreach guide $guides {
       lassign $guide layer via_layer x0 y0 x1 y1 congested to_term
@@ -558,6 +572,9 @@ proc route_again {redo tag} {
         $restored setIsConnectedToTerm 1
       }
     }
+  }
+  foreach object $restore_untouchable {
+    $object setDoNotTouch 1
   }
   return $violations
 }
