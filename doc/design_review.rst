@@ -338,8 +338,12 @@ each one.
 The partitions' ``scan_clk`` pins were then moved from the ``scan_clk`` port
 to the top's ``core_clk`` root behind its mux (*Kerikeri-ILB Specification*,
 section 2.3), and the changed plan was again reviewed against the
-requirements alone. Its findings are listed in the following table. Like the
-K rows, they were not shown with failing cases. A run named in the last
+requirements alone. The plan reviewed fed the pins with ``core_clk`` in
+``func`` as well. The partition's testbench check then found its
+``scan_clk`` pin toggling at 1 ns against the pin's 10 ns, so the pins are
+now gated by ``scan_mode`` and held low in ``func``, which also settles S8.
+The review's findings are listed in the following table. Like the K rows,
+they were not shown with failing cases. A run named in the last
 column that has not been judged yet is marked planned.
 
 .. list-table::
@@ -373,24 +377,26 @@ column that has not been judged yet is marked planned.
        core tree, so balancing the region roots against that pin would aim
        at the wrong mean.
      - Medium
-     - The clock stage takes the ``scan_clk`` pins off before it builds the
-       spine and balances the regions on the ``core_clk`` pins alone, then
-       joins each ``scan_clk`` pin to its ``core_clk`` pin's leaf.
+     - The ``scan_clk`` pins are not on ``core_clock`` when the spine is
+       built, and the regions are balanced on the ``core_clk`` pins alone.
+       Each pin's gate then joins its ``core_clk`` pin's leaf.
      - clock stage log and clock report (planned: run T26)
    * - S4
      - A connection made only in layout would leave the RTL and the netlist
        driving the pin from different nets.
      - Medium
-     - The connection is made in the top's RTL, and the clock stage only
-       chooses the spine leaf.
+     - The gate is in the top's RTL. The clock stage copies it per
+       partition and feeds each copy from the spine leaf, which is
+       equivalent because ``core_clock`` is ``scan_clk`` whenever
+       ``scan_mode`` is 1.
      - sign-off design and bench at the top, ``make test``
    * - S5
      - With ``scan_mode`` free, ``core_clk`` would reach the lane registers
        through the partitions' lane clock muxes in ``func``.
      - Medium
      - Both modes' constraints hold ``scan_mode`` by case analysis, at both
-       levels and in flat timing. The arc disables on the partitions' pins
-       come on top of that.
+       levels and in flat timing, which holds the partitions' ``scan_clk``
+       pins low in ``func``.
      - sign-off crossings and slack in both modes (planned: run T26)
    * - S6
      - A chain that leaves one partition chain on a lane-tree flop and
@@ -414,9 +420,9 @@ column that has not been judged yet is marked planned.
        1 GHz in ``func``, as far as the scan inputs of its six clock muxes,
        which the partition's own power and drop figures do not count.
      - Low
-     - The net is short and buffered once. Its power is not estimated, which
-       the integration notes list as a limit.
-     - not covered
+     - The pins are gated by ``scan_mode`` at the top and held low in
+       ``func``.
+     - sign-off bench at the partition (clock period on ``scan_clk``)
    * - S9
      - With the lane clock arcs disabled in ``shift``, the lane data ports
        would be unconstrained if the view had no ``scan_clk`` arcs on them.

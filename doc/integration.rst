@@ -360,9 +360,9 @@ note the following limits of what the hand-off rests on.
   estimate, and the die must supply the macro's layout.
 * The top sees each partition through an abstract and one timing view per
   corner that carries both modes' arcs. Each partition's ``scan_clk`` pin is
-  fed from the top's ``core_clk`` root (*Kerikeri-ILB Specification*,
-  section 2.3), so a die that instantiates the partition on its own must
-  feed that pin from its own muxed clock in the same way.
+  fed from the top's ``core_clk`` root, gated by ``scan_mode``
+  (*Kerikeri-ILB Specification*, section 2.3), so a die that instantiates
+  the partition on its own must feed that pin in the same way.
 * The PHY interface views carry the specification's lane budgets, not a
   PHY's measured timing.
 * The far die's obligations (the training handshake, link credits and window
@@ -372,6 +372,3 @@ note the following limits of what the hand-off rests on.
 * Static IR drop is analysed with each partition's current drawn at its
   supply pins and the bumps as given in section 7; no dynamic drop is
   analysed.
-* In ``func`` each partition's ``scan_clk`` pin carries ``core_clk`` as far
-  as the scan inputs of the partition's clock muxes. That switching is not
-  counted in any power or drop figure.

@@ -104,7 +104,7 @@ Port                    Dir Width Clock      Function
 ``csr_far_trained``     out 1     core_clk   far receiver reports trained
 ``csr_fault``           out 1     core_clk   sticky link fault, a data flit or total may be lost
 ``csr_crc_errors``      out 8     core_clk   saturating CRC error count
-``scan_clk``            in  1                scan clock, fed at the top from ``core_clk``'s mux output
+``scan_clk``            in  1                scan clock, at the top ``core_clk``'s mux output gated by ``scan_mode``
 ``scan_mode``           in  1     static     selects ``scan_clk``, holds resets released
 ``scan_en``             in  1     static     shift enable, opens clock gates
 ``scan_in``             in  4     scan_clk   chain inputs

@@ -126,17 +126,16 @@ chain passes from one tree to another. The top has eight chains, and chain i
 runs through the top's own flops and then the four chains of ``u_link_i`` in
 series.
 
-At the top, each partition's ``scan_clk`` pin is driven from the top's
-``core_clk`` root behind its clock mux, not from the ``scan_clk`` port. In
-``shift`` the partitions therefore receive ``scan_clk`` through the same spine,
-and at the same point, as their ``core_clk`` pins, and their own muxes pass it
-to every partition register. In ``func`` the pin carries ``core_clk``, which
-the partition's muxes do not pass while ``scan_mode`` is 0. The connection is
-made in the top's RTL. Capture (``scan_mode`` 1 with ``scan_en`` 0) is not a
-mode of this block and is not timed. The partition's timing view carries
-both modes. The top's ``func`` constraints disable the view's arcs on
-``scan_clk``, and its ``shift`` constraints disable those on ``core_clk``,
-``tx_clk`` and ``rx_clk_0`` to 3. Fed from the port, the pins
+At the top, each partition's ``scan_clk`` pin takes the top's ``core_clk``
+root behind its clock mux, gated by ``scan_mode``, not the ``scan_clk`` port.
+In ``shift`` the partitions therefore receive ``scan_clk`` through the same
+spine, and at the same point, as their ``core_clk`` pins, and their own muxes
+pass it to every partition register. In ``func`` the pin is held low. The gate
+is in the top's RTL, and the clock stage gives each partition a copy of it
+beside its pins (section 10.1). Capture (``scan_mode`` 1 with ``scan_en`` 0)
+is not a mode of this block and is not timed. The partition's timing view
+carries both modes, and the top's ``shift`` constraints disable its arcs on
+``core_clk``, ``tx_clk`` and ``rx_clk_0`` to 3. Fed from the port, the pins
 were reached 69 to 773 ps after the edge through repair buffers, against
 about 964 ps at the top's registers, and the ``shift`` hold misses at the
 partitions' ports followed that spread (sign-off S8 on run T22).
@@ -986,7 +985,10 @@ north of the partition row. Each of its four last buffers drives two partition
 ``core_clk`` pins and the root of one register region, which holds the top's
 registers nearest that buffer, so that each local tree is short and starts
 where its two partitions' clock starts. Each partition's ``scan_clk`` pin,
-1.25 um west of its ``core_clk`` pin, hangs on the same spine leaf. The
+1.25 um west of its ``core_clk`` pin, is driven by its own AND gate with
+``scan_mode`` beside the pins, clocked from the same spine leaf. Synthesis
+folds the RTL's gate into the muxes' shared ``scan_mode`` and ``scan_clk``
+term, so the clock stage places the copies and takes the pins off that net. The
 spine's nets keep double width and spacing through global routing and are
 never buffered or resized by repair. The detailed router routes them, and the
 tree builder's root nets, at the default rule, because with the rules kept
