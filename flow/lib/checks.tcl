@@ -31,20 +31,30 @@ proc endpoint_state {name} {
   return open
 }
 
+# A register clock pin without a clock counts unless case analysis holds it
+# at a constant, as it does the top's partition scan_clk pins in func.
 proc check_constraints {} {
   with_output_to_variable findings {
     check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
   }
   set open 0
   set unreached {}
+  set held {}
   set other 0
   set in_endpoints 0
+  set in_unclocked 0
   foreach line [split $findings "\n"] {
     if {[string trim $line] eq ""} {
       continue
     }
     if {[regexp {unconstrained endpoint} $line]} {
       set in_endpoints 1
+      set in_unclocked 0
+      continue
+    }
+    if {[regexp {unclocked register/latch pin} $line]} {
+      set in_endpoints 0
+      set in_unclocked 1
       continue
     }
     if {$in_endpoints && [regexp {^\s+(\S+)$} $line -> name]} {
@@ -54,12 +64,26 @@ proc check_constraints {} {
       }
       continue
     }
+    if {$in_unclocked && [regexp {^\s+(\S+)$} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] && [sta::pin_sim_logic_value $pin] in {0 1}} {
+        lappend held $name
+      } else {
+        puts "  unclocked register pin $name"
+        incr other
+      }
+      continue
+    }
     set in_endpoints 0
+    set in_unclocked 0
     puts "  $line"
     incr other
   }
   if {[llength $unreached]} {
     puts "flow-check: note [llength $unreached] endpoints are reached by no timing arc: [lrange $unreached 0 9]"
+  }
+  if {[llength $held]} {
+    puts "flow-check: note [llength $held] register clock pins are held constant by case analysis: [lrange $held 0 9]"
   }
   if {$open || $other} {
     check_failed "check_setup: $open unconstrained endpoints, $other other findings"
