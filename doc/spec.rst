@@ -133,12 +133,16 @@ spine, and at the same point, as their ``core_clk`` pins, and their own muxes
 pass it to every partition register. In ``func`` the pin is held low. The gate
 is in the top's RTL, and the clock stage gives each partition a copy of it
 beside its pins (section 10.1). Capture (``scan_mode`` 1 with ``scan_en`` 0)
-is not a mode of this block and is not timed. The partition's timing view
-carries both modes, and the top's ``shift`` constraints disable its arcs on
-``core_clk``, ``tx_clk`` and ``rx_clk_0`` to 3. Fed from the port, the pins
-were reached 69 to 773 ps after the edge through repair buffers, against
-about 964 ps at the top's registers, and the ``shift`` hold misses at the
-partitions' ports followed that spread (sign-off S8 on run T22).
+is not a mode of this block and is not timed. The registers run of the
+testbench checks it functionally (section 12.1), with the roots of
+``core_clk``, ``reg_clk`` and every ``tx_clk`` on ``scan_clk`` and the
+synchronizers of ``core_rst_n`` and ``reg_rst_n`` held released. The
+partition's timing view carries both modes, and the top's ``shift``
+constraints disable its arcs on ``core_clk``, ``tx_clk`` and ``rx_clk_0``
+to 3. Fed from the port, the pins were reached 69 to 773 ps after the edge
+through repair buffers, against about 964 ps at the top's registers, and the
+``shift`` hold misses at the partitions' ports followed that spread (sign-off
+S8 on run T22).
 
 3 Flit and link format
 ======================
@@ -1261,7 +1265,15 @@ of them together must take less than 40 seconds.
        read-only registers, write-1-to-clear, a link disabled in traffic,
        ``DOMAIN_STATE`` after traffic, a flit repeated on its link (dropped
        and counted), and a flit 32 ahead of a present head, which is dropped
-       and counted while the head flit leaves intact (M6).
+       and counted while the head flit leaves intact (M6). Last, every
+       functional clock is stopped low and ``tx_data`` must hold. Then
+       ``scan_mode`` rises with ``scan_en`` at 0, and ``core_rst_n`` and
+       ``reg_rst_n`` are asserted. A register read and write must complete on
+       ``scan_clk`` alone, ``LINK_ENABLE`` must keep the value written before
+       the phase, and ``tx_data`` of every link must change, only at rising
+       edges of ``scan_clk``. The lane clock roots are not observed. This is
+       the only run in which the partitions' ``scan_clk`` pins toggle, and it
+       ends in ``scan_mode``.
 
 A second testbench top joins two bridges link to link. Lane K of die A's
 transmitter drives lane K of die B's receiver and back, each lane through the

@@ -88,6 +88,7 @@ module kerikeri_ilb_tb;
   logic         reg_clk        = 1'b0;
   logic         reg_rst_n      = 1'b1;
   logic         scan_clk       = 1'b0;
+  logic         scan_mode      = 1'b0;
   logic [7:0]   scan_out;
 
   // fabric ports
@@ -122,7 +123,7 @@ module kerikeri_ilb_tb;
     .reg_clk    (reg_clk),
     .reg_rst_n  (reg_rst_n),
     .scan_clk   (scan_clk),
-    .scan_mode  (1'b0),
+    .scan_mode  (scan_mode),
     .scan_en    (1'b0),
     .scan_in    (8'h00),
     .scan_out   (scan_out),
@@ -230,11 +231,17 @@ module kerikeri_ilb_tb;
 
   // ============================================================== clocks
 
+  // A stopped clock finishes its high phase, so it always stops low.
+  bit core_clock_run = 1'b1;
+  bit reg_clock_run  = 1'b1;
+
   initial begin : core_clock
     wait (config_done);
     forever begin
       #(core_period_ns / 2.0);
-      core_clk = ~core_clk;
+      if (core_clock_run || core_clk) begin
+        core_clk = ~core_clk;
+      end
     end
   end
 
@@ -247,16 +254,27 @@ module kerikeri_ilb_tb;
       half_ns = REG_HALF_NS + reg_clock_shift_ns;
       reg_clock_shift_ns = 0.0;
       #(half_ns);
-      reg_clk = ~reg_clk;
+      if (reg_clock_run || reg_clk) begin
+        reg_clk = ~reg_clk;
+      end
     end
   end
+
+  real scan_rise_ns = 0.0;
 
   initial begin : scan_clock
     forever begin
       #5.0;
       scan_clk = ~scan_clk;
+      if (scan_clk) begin
+        scan_rise_ns = $realtime;
+      end
     end
   end
+
+  // the register port's root takes scan_clk in scan_mode
+  logic reg_port_clk;
+  assign reg_port_clk = scan_mode ? scan_clk : reg_clk;
 
   // ============================================================== lane model
   // Each lane is a word queue from the link's transmit clock to the lane's
@@ -564,6 +582,25 @@ module kerikeri_ilb_tb;
     end
   end
 
+  // With every functional clock stopped, tx_data may change only at a rising
+  // edge of scan_clk, and only in scan_mode.
+  bit clocks_stopped          = 1'b0;
+  int stopped_changes [LINKS] = '{default: 0};
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_stopped_lane
+    always @(tx_data[lane]) begin
+      if (clocks_stopped) begin
+        stopped_changes[lane / 4] = stopped_changes[lane / 4] + 1;
+        if (!scan_mode) begin
+          fail($sformatf("tx_data_%0d changed with every functional clock stopped and scan_mode 0", lane));
+        end else if (!scan_clk || $realtime - scan_rise_ns > 0.5) begin
+          fail($sformatf("tx_data_%0d changed %0.2f ns after scan_clk rose, with tx_clk_%0d stopped",
+                         lane, $realtime - scan_rise_ns, lane / 4));
+        end
+      end
+    end
+  end
+
   // ============================================================== scoreboard
 
   typedef struct packed {
@@ -826,18 +863,19 @@ module kerikeri_ilb_tb;
   int  reg_reset_edges  = 0;
   int  core_reset_edges = 0;
 
-  // four-phase rules, sampled 1 ns after reg_clk rises
+  // Four-phase rules, sampled 1 ns after the port clock rises. A reset
+  // port held low in scan_mode counts as released.
   initial begin : register_protocol
     logic request_at_edge;
     logic reset_at_edge;
     logic acknowledge_before;
     acknowledge_before = 1'b0;
     forever begin
-      @(posedge reg_clk);
+      @(posedge reg_port_clk);
       request_at_edge = reg_req;
-      reset_at_edge = reg_rst_n;
+      reset_at_edge = reg_rst_n || scan_mode;
       #(REG_SAMPLE_NS);
-      if (reset_at_edge && reg_rst_n) begin
+      if (reset_at_edge && (reg_rst_n || scan_mode)) begin
         if (!acknowledge_before && reg_ack && !request_at_edge) begin
           fail("reg_ack rose with no request");
         end
@@ -845,7 +883,7 @@ module kerikeri_ilb_tb;
           fail("reg_ack fell while the request was still high");
         end
       end
-      if (!core_rst_n) begin
+      if (!core_rst_n && !scan_mode) begin
         core_reset_edges = core_reset_edges + 1;
         if (core_reset_edges >= 2 && reg_ack) begin
           fail("reg_ack high during core reset");
@@ -853,7 +891,7 @@ module kerikeri_ilb_tb;
       end else begin
         core_reset_edges = 0;
       end
-      if (!reg_rst_n) begin
+      if (!reg_rst_n && !scan_mode) begin
         reg_reset_edges = reg_reset_edges + 1;
         if (reg_reset_edges >= 2 && reg_ack) begin
           fail("reg_ack high during reg_rst_n");
@@ -868,9 +906,11 @@ module kerikeri_ilb_tb;
   // aligned = 0 drives at once, for the first cycle after a reset
   task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, input bit aligned = 1'b1);
-    int waited;
+    int    waited;
+    string clock_name;
+    clock_name = scan_mode ? "scan_clk" : "reg_clk";
     if (aligned) begin
-      @(posedge reg_clk);
+      @(posedge reg_port_clk);
       #(REG_DRIVE_NS);
     end
     reg_write = write;
@@ -880,12 +920,12 @@ module kerikeri_ilb_tb;
 
     waited = 0;
     do begin
-      @(posedge reg_clk);
+      @(posedge reg_port_clk);
       #(REG_SAMPLE_NS);
       waited = waited + 1;
     end while (!reg_ack && waited < REG_TIMEOUT);
     if (!reg_ack) begin
-      fail($sformatf("no reg_ack for the access to %03h", address));
+      fail($sformatf("no reg_ack within %0d %s cycles for the access to %03h", REG_TIMEOUT, clock_name, address));
     end
     read_data = reg_rdata;
 
@@ -893,12 +933,12 @@ module kerikeri_ilb_tb;
     reg_req = 1'b0;
     waited = 0;
     do begin
-      @(posedge reg_clk);
+      @(posedge reg_port_clk);
       #(REG_SAMPLE_NS);
       waited = waited + 1;
     end while (reg_ack && waited < REG_TIMEOUT);
     if (reg_ack) begin
-      fail($sformatf("reg_ack stays high after the access to %03h", address));
+      fail($sformatf("reg_ack stays high for %0d %s cycles after the access to %03h", REG_TIMEOUT, clock_name, address));
     end
   endtask
 
@@ -1925,7 +1965,7 @@ module kerikeri_ilb_tb;
     expect_clean_status();
   endtask
 
-  // register map, W1C and the four-phase port
+  // register map, W1C, the four-phase port and scan_mode
   task automatic run_registers();
     logic [31:0] data;
     longint      start;
@@ -2042,6 +2082,58 @@ module kerikeri_ilb_tb;
     wait_cycles(500);
     drain_and_check(2000);
     expect_clean_status();
+
+    // value to be kept through scan_mode
+    reg_write_value(REG_LINK_ENABLE, 32'h3C);
+    expect_register(REG_LINK_ENABLE, 32'hFFFFFFFF, 32'h3C, "LINK_ENABLE before scan_mode");
+
+    // functional clocks stopped low
+    core_clock_run = 1'b0;
+    reg_clock_run = 1'b0;
+    for (int link = 0; link < LINKS; link++) begin
+      tx_clock_run[link] = 1'b0;
+      tx_unframed[link] = 1'b1;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_clock_run[lane] = 1'b0;
+    end
+    wait (!core_clk && !reg_clk);
+    for (int link = 0; link < LINKS; link++) begin
+      wait (!tx_clk[link]);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      wait (!rx_clk[lane]);
+    end
+    clocks_stopped = 1'b1;
+
+    // The mode changes while scan_clk is low, so that no root sees a short
+    // pulse. The reset ports then fall, and the synchronizers must hold.
+    repeat (2) @(negedge scan_clk);
+    #(REG_SAMPLE_NS);
+    scan_mode = 1'b1;
+    $display("[%0.2f ns] functional clocks stopped, scan_mode 1", $realtime);
+    @(negedge scan_clk);
+    #(REG_SAMPLE_NS);
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (2) @(posedge scan_clk);
+
+    // register port and registers on scan_clk alone
+    expect_register(REG_ID, 32'hFFFFFFFF, ID_VALUE, "ID in scan_mode");
+    expect_register(REG_LINK_ENABLE, 32'hFFFFFFFF, 32'h3C, "LINK_ENABLE in scan_mode with both reset ports low");
+    reg_access(1'b1, REG_LINK_ENABLE, 32'hC3, data);
+    if (data != 32'h3C) begin
+      fail($sformatf("a write to LINK_ENABLE in scan_mode returns %08h, not the value before it", data));
+    end
+    expect_register(REG_LINK_ENABLE, 32'hFFFFFFFF, 32'hC3, "LINK_ENABLE written in scan_mode");
+
+    // every transmit root on scan_clk
+    for (int link = 0; link < LINKS; link++) begin
+      if (stopped_changes[link] == 0) begin
+        fail($sformatf("tx_data of link %0d never changed in scan_mode with tx_clk_%0d stopped", link, link));
+      end
+    end
+    $display("[%0.2f ns] scan_mode phase done, tx_data of link 0 changed %0d times", $realtime, stopped_changes[0]);
   endtask
 
   // ============================================================== sequencer
