@@ -19,6 +19,7 @@ set_case_analysis 1 [get_ports scan_en]
 # pins are disabled. Each lane and link clock port keeps a scan_clk source,
 # so that the pins it reaches stay clocked.
 create_clock -name scan_clk -period 10000 [get_ports {scan_clk rx_clk_* tx_clk_*}]
+# Behind the partition's clock muxes, scan_mode at 1 gives every flop scan_clk, so no flop hangs on its functional clock pins.
 set_disable_timing [get_pins {u_link_*/core_clk u_link_*/tx_clk u_link_*/rx_clk_*}]
 
 set_clock_uncertainty -setup 30 [all_clocks]
