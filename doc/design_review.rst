@@ -362,7 +362,8 @@ column that has not been judged yet is marked planned.
      - High
      - That option is struck from the budget. Only a faster mux cell is
        left for that segment, and insertion stays pending against 600 ps.
-     - clock report on the routed top (planned: run T26)
+     - clock report on the routed top (planned; run T26, which was to give
+       it, was ended in its detailed route)
    * - S2
      - Each spine leaf now also drives two partition ``scan_clk`` pins, a
        load that the leaf's budget line does not count, on a net that repair
@@ -370,8 +371,9 @@ column that has not been judged yet is marked planned.
      - Medium
      - The pin loads 0.87 fF in the partition's SS view (against 5.12 fF at
        ``core_clk``), and the partition buffers it behind the pin.
-     - partition view of run P10; leaf delay in the clock report (planned:
-       run T26)
+     - partition view of run P10; at run T26's global route the partitions'
+       ``core_clk`` pins lie at 389 to 405 ps at SS; leaf delay in the clock
+       report (planned)
    * - S3
      - Behind ``scan_clk`` the view reaches the lane trees as well as the
        core tree, so balancing the region roots against that pin would aim
@@ -380,7 +382,8 @@ column that has not been judged yet is marked planned.
      - The ``scan_clk`` pins are not on ``core_clock`` when the spine is
        built, and the regions are balanced on the ``core_clk`` pins alone.
        Each pin's gate then joins its ``core_clk`` pin's leaf.
-     - clock stage log and clock report (planned: run T26)
+     - clock stage log of run T26 (eight gates on their partitions' leaves,
+       regions balanced on the ``core_clk`` pins); clock report (planned)
    * - S4
      - A connection made only in layout would leave the RTL and the netlist
        driving the pin from different nets.
@@ -397,7 +400,8 @@ column that has not been judged yet is marked planned.
      - Both modes' constraints hold ``scan_mode`` by case analysis, at both
        levels and in flat timing, which holds the partitions' ``scan_clk``
        pins low in ``func``.
-     - sign-off crossings and slack in both modes (planned: run T26)
+     - sign-off crossings and slack in both modes (planned); the stage
+       check's case-analysis note, seen to fail with ``scan_mode`` free
    * - S6
      - A chain that leaves one partition chain on a lane-tree flop and
        enters the next on a core-tree flop passes between trees through the
@@ -406,7 +410,7 @@ column that has not been judged yet is marked planned.
      - Those links are timed at the top in ``shift`` through the views of
        both modes, and hold is repaired there by the ``shift`` round.
      - sign-off slack in ``shift`` at FF and the scan shift simulation
-       (planned: run T26)
+       (planned)
    * - S7
      - The die's test controller sees every chain clocked about one core
        insertion after its ``scan_clk`` edge.
@@ -414,7 +418,7 @@ column that has not been judged yet is marked planned.
      - The ``shift`` port budgets (2 ns of the 10 ns cycle on each side,
        counted from the mean ``scan_clk`` arrival at the registers) are
        given in the integration notes and the constraints.
-     - sign-off slack and port budgets in ``shift`` (planned: run T26)
+     - sign-off slack and port budgets in ``shift`` (planned)
    * - S8
      - Inside each partition the ``scan_clk`` pin's net now toggles at
        1 GHz in ``func``, as far as the scan inputs of its six clock muxes,
@@ -429,7 +433,8 @@ column that has not been judged yet is marked planned.
      - Low
      - The view of both modes gives every data port a ``scan_clk`` arc, with
        the ``shift`` budgets.
-     - sign-off unconstrained-endpoint check in ``shift`` (planned: run T26)
+     - sign-off unconstrained-endpoint check in ``shift``: passes in CI's
+       early run on the netlist; on a routed top (planned)
    * - S10
      - Capture (``scan_mode`` 1 with ``scan_en`` 0) is not described.
      - Low

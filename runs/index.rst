@@ -11,7 +11,7 @@ they stood at that stage (ideal before the clock tree). A dash marks a figure
 that the stage does not give. The DRC column of P3 is the detailed router's
 own count when the run was stopped, not a DRC deck result. T10's is the
 detailed router's own count after its two passes. T23's is the router's count after its first
-pass, T25's after its last, and P9's that of its repair round. The figures of S1 and S2 are sign-off's own: their DRC column counts
+pass, T25's after its last, T26's after its third (the run was ended in its fourth), T27's after its seventh (stopped in its eighth), whose slacks are the round's own before its route, and P9's that of its repair round. The figures of S1 and S2 are sign-off's own: their DRC column counts
 the rule violations of the routing check, and their hold is the worst in
 ``shift`` at SS. ``runs/signoff.csv`` holds the figures of the recorded
 sign-off runs.
@@ -63,4 +63,6 @@ T24 ``kerikeri_ilb`` placement       -320.9   -43,176.0  --             --      
 T25 ``kerikeri_ilb`` detail route    --       --         --             0        0      --             `T25 <t23_kerikeri_ilb_route.rst>`_
 S8  ``kerikeri_ilb`` timing on T22   -101.4   --         -681.1 (shift) --       --     --         `S8 <t23_kerikeri_ilb_route.rst>`_
 S10 ``kerikeri_ilb`` sign-off on T25 -101.2   --         -136.7 (FF)    --       1      --         `S10 <t23_kerikeri_ilb_route.rst>`_
+T26 ``kerikeri_ilb`` detail route    --       --         --             0        1,698  --         `T26 <t26_kerikeri_ilb_scan.rst>`_
+T27 ``kerikeri_ilb`` repair round    -9.9     --         -82.2 (FF)     --       334    --         `T27 <t26_kerikeri_ilb_scan.rst>`_
 === ================ =============== ======== ========== ============== ======== ====== ========== =====================================

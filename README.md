@@ -6,7 +6,7 @@ Kerikeri-ILB is the multi-link interleave bridge between a GPU compute die's fab
 
 The picture shows the whole block routed (trial run T25 on the current RTL, 1,211 x 160 um, with no router violation and before any repair round): the eight link partitions along the south edge, the two groups of four SRAMs at the north edge of the strip 250 um out from its centre, and the strip's own logic between them. It is the final stage's picture of the merged GDS.
 
-**The design is not signed off.** The partition is built on the current RTL and the committed flow (run P10, commit f8ed85f). Its whole `signoff` run S9 meets timing in both modes at every corner, and stays open on routing (168 rule violations, nearly all corner spacing that the flow's router does not count) and drc (50), which have had three attempts (run record P9). The top's SRAM groups now stand 250 um out from the centre of the strip, and its global route takes under three minutes without overflow (runs T17 to T22; T14 took 53 minutes and read -1,425.4 ps); after repair on the global routes, T22 reads -17.4 ps. Without the non-default rules on the spine, the detailed router finished T22's global routes with no violation in 2 h 02 min at 6 threads (trial run T25); that database has had no repair round, and the top's last whole sign-off is S3 on T10, on older RTL. Every miss is listed in `signoff/pending`.
+**The design is not signed off.** The partition is built on the current RTL and the committed flow (run P10, commit f8ed85f). Its whole `signoff` run S9 meets timing in both modes at every corner, and stays open on routing (168 rule violations, nearly all corner spacing that the flow's router does not count) and drc (50), which have had three attempts (run record P9). The top's SRAM groups now stand 250 um out from the centre of the strip, and its global route takes under three minutes without overflow (runs T17 to T22; T14 took 53 minutes and read -1,425.4 ps); after repair on the global routes, T22 reads -17.4 ps. Without the non-default rules on the spine, the detailed router finished T22's global routes with no violation in 2 h 02 min at 6 threads (trial run T25); that database has had no repair round, and the top's last whole sign-off is S3 on T10, on older RTL. T26, the top with the partitions' `scan_clk` pins gated from `core_clock`, was ended in its detailed route when the machine was replaced (run record T26). Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -58,15 +58,16 @@ The table gives every target of the specification with the best figure measured 
 
 Closed: the specification, the port and register specification and the integration notes in `doc/`, the review table (R1 to R10 of the plan review, the five cases of the second review, K1 to K13 of the review of the top's changed clock plan), the reference model and the two Murphi models, the full RTL of both levels, the self-checking testbench with twelve runs and a second top of two bridges joined link to link, constraints for both modes, scan chains stitched on the clock tree, clock trees at both levels, the Tcl flow through routing, both levels routed to GDS at full size (P5 and T10) with a whole sign-off run each (S1, S2 and S3), the partition rebuilt on the current RTL with the repair round in its chain (P6 and P7, sign-off S4 and S5), the lane pins placed by a fixed rule (integration notes, section 6), the project's reports on both final databases, coverage at both levels, CI, the hand-off views (`make handoff`: GDS, netlists, the block's LEF with the reserved tracks open, the block's Liberty per corner and mode, SPEF, resolved SDC, the PHY black boxes and interface models, and the south-edge pin table), and the outline goals at both levels.
 
-RTL freeze: the RTL of both levels is frozen at commit 19db615. An RTL change needs a reason from a report, a review or a failing test. Two were made since. At commit 0241515 the framer's staging pop is held off by its reset (failing run tx_reset). The register read path is now a `core_clk` pipeline of two stages behind core copies of the request fields, because the T8, T10 and T12 records show the read mux behind the `reg_clk` address register among the top's worst setup paths under its 1 ns bound (-543.2 ps routed in T10, -1,816.3 ps and -1,085.2 ps at global route in T12 and T13). An access takes two more `core_clk` cycles, and `reg_ack` still rises on the third `reg_clk` edge after the request is sampled. No layout has been built from it yet.
+RTL freeze: the RTL of both levels is frozen at commit 19db615. An RTL change needs a reason from a report, a review or a failing test. Three were made since. At commit 0241515 the framer's staging pop is held off by its reset (failing run tx_reset). The register read path is now a `core_clk` pipeline of two stages behind core copies of the request fields, because the T8, T10 and T12 records show the read mux behind the `reg_clk` address register among the top's worst setup paths under its 1 ns bound (-543.2 ps routed in T10, -1,816.3 ps and -1,085.2 ps at global route in T12 and T13). An access takes two more `core_clk` cycles, and `reg_ack` still rises on the third `reg_clk` edge after the request is sampled. At commit cd4a9f9 the partitions' `scan_clk` pins are fed from the top's `core_clock` (behind its clock mux) through a `scan_mode` gate, held low in `func`, in place of the `scan_clk` port: with views of both modes, sign-off S8 found the partitions' `scan_clk` pins reached 69 to 773 ps after the port against about 964 ps at the top's registers (run record T23, section 4), and the partition's bench check then found the ungated pin toggling at 1 ns against its 10 ns. The clock stage puts one copy of the gate beside each partition on its spine leaf (specification, sections 2.3 and 10.1; review rows S1 to S10). T26 built the top on it as far as the detailed router's fourth pass, and no routed database on it remains (run record T26).
 
 Open:
 
 - The partition (P10, sign-off S9) is open on routing and drc: 168 rule violations and 50 deck violations, nearly all corner spacing that the flow's router does not count. Its own check misses corner spacing at its patches against wiring that it did not route in the same pass, so every repair round adds some (run record P9, section 2). Three attempts (the router's own passes, cleanup rounds, neighbours kept as ordinary wiring) have not removed them, so both stay pending. Timing is met in both modes at every corner.
+- T26, the top on the current RTL with the gated `scan_clk` pins and the routing stage that clears the spine's and the region roots' non-default rules, reached the detailed router's fourth pass (1,698 violations after the third, 1 h 55 min at 6 threads, peak 23.8 GB) when the machine was replaced, which ended it and emptied the build folders; at its global route the partitions' `core_clk` pins lie at 389 to 405 ps at SS, within 16 ps of each other, and on its clock stage the partitions' `scan_clk` and `core_clk` pins lie within 46 ps of each other in `shift`. A `func` repair round on T25's routed database (T27) took setup from -101.2 to -9.9 ps before routing, left hold at -82.2 ps on the selector's `sel_data` paths, which have no setup room, and was stopped in its router's eighth pass after 1 h 51 min (about 334 violations) for lack of memory beside T26. A top repair round costs about two hours and 24 GB (run record T26).
 - The top has no clean routed database on the current RTL. T10 (sign-off S2 and S3, older RTL) stays OPEN on routing, drc, lvs, slack, electrical, clocks and ir. With the SRAM groups moved (run record T17), global routing no longer detours and repair on the global routes leaves -17.4 ps (T22), but the detailed router's first pass takes 37 to 46 minutes and leaves 17,000 to 18,500 violations, nine in ten on M2 to M4 in the central logic, and its second pass runs about an hour. T23 ran out of memory in that pass. T25, the same route with the non-default rules of the spine and the region roots cleared, finished with no router violation in 2 h 02 min at 6 threads (run record T23); it is a trial, not yet the committed routing stage, and its database has had no repair round. The repair rounds have not run at the top.
 - `core_clk` insertion misses 600 ps. On T22's global routes a partition pin is reached after 375.0 to 428.0 ps at SS (T14's clock stage: 398.6 ps) against the budget's 290 ps (specification, section 10.1), most of it on the spine root's 600 um net, and the partition's own tree adds 288 to 332 ps, where the budget asks for 65 ps less through a stronger scan clock mux and fewer gated levels.
 - The top's grid of T22 (an M7 pair over each partition's supply pins) reads 2.73% and 3.12% at the SRAM groups. The committed grid adds a macro grid of M5 to M7 over each SRAM and two rows of extra bumps over each group, which halves the drop there in OpenROAD's analysis of T22's placement. No routed top has been built on it, and its extra bumps stand 16.3 um from the row at y = 132 um, as the single extra pair did; the die's bump rule must allow that.
-- Partition views with both modes' arcs (trial S8 on T22, run record T23, section 4) take the `tx_data` shift output hold from -747.7 to -335.4 ps, and show the rest following `scan_clk`'s unbalanced arrival at the partitions' `scan_clk` pins (69 to 773 ps, against about 964 ps at the top's registers). They wait for a `scan_clk` distribution balanced with the spine, so the top still times `shift` through the functional views.
+- The top's flow and sign-off now read partition views of both modes, one corner a session, so the top times `shift` through the partitions (trial S8 on T22 took the `tx_data` shift output hold from -747.7 to -335.4 ps that way; run record T23, section 4). On T26's clock stage the worst `shift` hold, -660 ps with placement estimates, is the top's own: the `access_wdata` registers behind the `reg_clock` tree, whose `scan_clk` leg is far shorter than `core_clock`'s spine. The top's `shift` round has no delay on that leg yet (the partition's round has one on its lane and transmit legs); it has not been set or tried at the top.
 - The repair rounds on the routed database (func, shift, a shift hold round on routed parasitics, func again) stand in the chain to the final stage at both levels and have run on the partition (P6 to P8); they have not run at the top.
 - The four-state check elaborates the RTL with Yosys before Icarus, because Icarus 13 refuses the selector's constant selects in `always_comb` blocks.
 - The top's M6 straps cover some reserved M6 positions in the channels between partitions (integration notes, section 5).
@@ -98,7 +99,7 @@ Other targets:
 |---|---|
 | `make model` | both Murphi models (outside CI) |
 | `make place`, `cts`, `route`, `final` | both levels stage by stage, each stage redone when its inputs' content changes |
-| `make views` | the partition's LEF and one Liberty view per corner and mode, each corner in a session of its own |
+| `make views` | the partition's LEF, one Liberty view per corner with both modes' arcs (which the top reads) and one per corner with `shift`'s alone (for the hand-off), each in a session of its own |
 | `make signoff` | every level to GDS, `signoff run --record` at both levels, then `make reports` |
 | `make reports` | the project's own scripts on both final databases: flat timing, Gray buses, clocks, SLVT share, utilization, summed IR drop, the four-state check, the scan shift flush and the reserved M6 tracks |
 | `make handoff` | from the final databases as they stand: GDS, netlists with and without supply pins, the block's LEF with the reserved tracks open, Liberty of the block per corner and mode, SPEF and resolved SDC of both levels, PHY black boxes and interface models, the south-edge pin table, and a manifest with checksums |
