@@ -65,4 +65,7 @@ S8  ``kerikeri_ilb`` timing on T22   -101.4   --         -681.1 (shift) --      
 S10 ``kerikeri_ilb`` sign-off on T25 -101.2   --         -136.7 (FF)    --       1      --         `S10 <t23_kerikeri_ilb_route.rst>`_
 T26 ``kerikeri_ilb`` detail route    --       --         --             0        1,698  --         `T26 <t26_kerikeri_ilb_scan.rst>`_
 T27 ``kerikeri_ilb`` repair round    -9.9     --         -82.2 (FF)     --       334    --         `T27 <t26_kerikeri_ilb_scan.rst>`_
+S13 ``ilb_link``     sign-off on P11 +8.7     --         +3.4 (shift)   --       168    --         `S13 <t26_kerikeri_ilb_scan.rst>`_
+T28 ``kerikeri_ilb`` clock tree      +2.2     0          +4.2           --       --     --         `T28 <t26_kerikeri_ilb_scan.rst>`_
+P11 ``ilb_link``     final           +8.7     0          +5.8 (FF)      0        0      --         `P11 <t26_kerikeri_ilb_scan.rst>`_
 === ================ =============== ======== ========== ============== ======== ====== ========== =====================================

@@ -124,3 +124,85 @@ No final stage, GDS, layout picture or sign-off run was made from T26 or
 T27, and none of the checks that the review rows S1, S2, S3, S5, S6, S7
 and S9 name have been judged on a routed top with gated ``scan_clk``
 pins.
+
+6 P11: the partition rebuilt on a new machine
+=============================================
+
+P11 built the partition from a clean build folder on the replacement
+machine, at commit 790da3d and 6 threads, with ``make ilb_link.final`` and
+``make views``. It read the same figures as P10 at its final stage, which
+was built on the same RTL and flow settings on the earlier machine::
+
+   6_final    setup SS      8.7 ps   hold SS     14.8 ps
+   6_final    setup FF    226.5 ps   hold FF      5.8 ps
+   6_final tree core_clk   SS          9074     296.4     343.6     327.8      47.2
+
+The detailed router left no violation by its own count after the routing
+stage and after the last repair round (35 and 27 after the ``shift`` and
+hold rounds, which the last round cleared). Stage times, from the logs:
+
+=============================== ============
+Stage                           Elapsed
+=============================== ============
+synthesis                       29 s
+floorplan                       20 s
+placement                       2 min 49 s
+clock tree                      3 min 14 s
+routing (detailed: 22 min)      28 min 21 s
+extraction                      18 s
+repair round, ``func``          4 min 37 s
+repair round, ``shift``         11 min 31 s
+repair round, hold              12 min 7 s
+repair round, ``func`` again    10 min 10 s
+final stage and GDS             3 min 5 s
+views (LEF, six Liberty views)  8 min 13 s
+total                           1 h 25 min
+=============================== ============
+
+The repair rounds take 38 minutes, more than the routing stage.
+
+Sign-off S13 ran every check on P11's final database (``signoff run
+signoff/ilb_link.toml -j 6``, 24 min 53 s, not recorded). It gave the same
+verdict as S9 on P10: SIGNOFF OPEN, 26 checks pass, routing (168 rule
+violations: corner spacing on M2, M3 and M4 71, 80 and 1, end-of-line
+keepout on M2 and M4 3 and 9, end-of-line spacing on M4 3, metal spacing on
+M4 1) and drc (M2.S.6 16, M3.S.6 28, M4.S.2 6) open on their pending rows.
+Slack, which S9 failed only on its stale pending row, passes.
+
+7 T28: the top to its clock stage, and a ``shift`` probe
+========================================================
+
+T28 built the top from P11's views on the new machine, at commit 790da3d
+and 6 threads, to its clock stage (``make kerikeri_ilb.cts``): synthesis
+42 s, floorplan 18 s, placement 6 min, clock tree 8 min 28 s. It reads::
+
+   3_place    WNS    -34.9 ps   TNS     -228.9 ps
+   4_cts      WNS      2.2 ps   TNS        0.0 ps
+   4_cts      hold SS      4.2 ps
+   4_cts      hold FF      4.7 ps
+   4_cts tree core_clk   SS          7321     344.5     695.4     642.9     350.9
+
+On its clock stage, with placement parasitics at SS and the views of both
+modes, a probe timed ``shift``, then ran the repair round's
+``balance_scan_trees`` with ``reg_clock`` as the early tree and
+``core_clock`` as the late one, and timed ``shift`` again. The probe is a
+scratch script, not part of the flow:
+
+============================================ ==================
+``shift`` at SS, placement estimates         T28's clock stage
+============================================ ==================
+worst hold before                            -660.1 ps
+``core_clock`` registers' mean arrival       848.4 ps
+``reg_clock`` gap to that mean               646.9 ps
+delay buffers on the reg mux's scan input    27 (BUFx2)
+gap after, with 5 ps a buffer of wire        4.0 ps
+worst hold after                             -218.9 ps
+============================================ ==================
+
+Both worst paths end at ``access_wdata[1]``'s D pin, launched from the
+``reg_clock`` side and captured on ``core_clock`` at 918.5 ps, about 70 ps
+past the tree's mean. What remains after the chain is that 70 ps and the
+135 ps of wire that the chain is assumed to gain once routed; the round's
+hold repair, which runs after the chain, is left to close it. The setting
+is now in the top's repair round (``flow/kerikeri_ilb/eco.tcl``), and has
+not run in a routed round.

@@ -1,0 +1,26 @@
+# ============================================================================
+# eco.tcl
+# Top repair round settings
+# ============================================================================
+
+# ---------------------------------------------------------------- scan clock legs
+# In shift, scan_clk reaches the top's reg_clock registers through that
+# tree's short mux, while the core_clock registers and the partitions hang
+# on the spine behind the core mux. On run T28's clock stage (placement
+# estimates, SS) the reg_clock registers' mean arrival lay 646.9 ps before
+# the core_clock tree's 848.4 ps, and the worst shift hold, -660.1 ps, was
+# the access_wdata registers' data from the reg_clock side. The scan input
+# of the reg_clock mux gets a chain of delay buffers until the means meet,
+# as the partition's lane and transmit legs do. In that probe the chain
+# took 27 buffers and the worst shift hold became -218.9 ps on the same
+# registers (the chain's assumed wires and their capture clock's 70 ps
+# past the core mean), which the round's hold repair is left to close.
+# The chain sits on the mux's scan leg, which scan_mode holds off in func.
+set eco_scan_clock       scan_clk
+set eco_scan_early_trees {reg_clock}
+set eco_scan_late_tree   core_clock
+set eco_delay_buffer     BUFx2_ASAP7_75t_L
+
+# The partition's routed chains came out about 5 ps a buffer later than
+# built (run P6).
+set eco_scan_wire_delay  5.0

@@ -6,7 +6,7 @@ Kerikeri-ILB is the multi-link interleave bridge between a GPU compute die's fab
 
 The picture shows the whole block routed (trial run T25 on the current RTL, 1,211 x 160 um, with no router violation and before any repair round): the eight link partitions along the south edge, the two groups of four SRAMs at the north edge of the strip 250 um out from its centre, and the strip's own logic between them. It is the final stage's picture of the merged GDS.
 
-**The design is not signed off.** The partition is built on the current RTL and the committed flow (run P10, commit f8ed85f). Its whole `signoff` run S9 meets timing in both modes at every corner, and stays open on routing (168 rule violations, nearly all corner spacing that the flow's router does not count) and drc (50), which have had three attempts (run record P9). The top's SRAM groups now stand 250 um out from the centre of the strip, and its global route takes under three minutes without overflow (runs T17 to T22; T14 took 53 minutes and read -1,425.4 ps); after repair on the global routes, T22 reads -17.4 ps. Without the non-default rules on the spine, the detailed router finished T22's global routes with no violation in 2 h 02 min at 6 threads (trial run T25); that database has had no repair round, and the top's last whole sign-off is S3 on T10, on older RTL. T26, the top with the partitions' `scan_clk` pins gated from `core_clock`, was ended in its detailed route when the machine was replaced (run record T26). Every miss is listed in `signoff/pending`.
+**The design is not signed off.** The partition is built on the current RTL and the committed flow (run P10, commit f8ed85f; rebuilt from a clean build folder on a new machine as P11 at 790da3d in 1 h 25 min with views, with the same figures, and sign-off S13 on it gives S9's verdict). Its whole `signoff` run S9 meets timing in both modes at every corner, and stays open on routing (168 rule violations, nearly all corner spacing that the flow's router does not count) and drc (50), which have had three attempts (run record P9). The top's SRAM groups now stand 250 um out from the centre of the strip, and its global route takes under three minutes without overflow (runs T17 to T22; T14 took 53 minutes and read -1,425.4 ps); after repair on the global routes, T22 reads -17.4 ps. Without the non-default rules on the spine, the detailed router finished T22's global routes with no violation in 2 h 02 min at 6 threads (trial run T25); that database has had no repair round, and the top's last whole sign-off is S3 on T10, on older RTL. T26, the top with the partitions' `scan_clk` pins gated from `core_clock`, was ended in its detailed route when the machine was replaced (run record T26). Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -67,7 +67,7 @@ Open:
 - The top has no clean routed database on the current RTL. T10 (sign-off S2 and S3, older RTL) stays OPEN on routing, drc, lvs, slack, electrical, clocks and ir. With the SRAM groups moved (run record T17), global routing no longer detours and repair on the global routes leaves -17.4 ps (T22), but the detailed router's first pass takes 37 to 46 minutes and leaves 17,000 to 18,500 violations, nine in ten on M2 to M4 in the central logic, and its second pass runs about an hour. T23 ran out of memory in that pass. T25, the same route with the non-default rules of the spine and the region roots cleared, finished with no router violation in 2 h 02 min at 6 threads (run record T23); it is a trial, not yet the committed routing stage, and its database has had no repair round. The repair rounds have not run at the top.
 - `core_clk` insertion misses 600 ps. On T22's global routes a partition pin is reached after 375.0 to 428.0 ps at SS (T14's clock stage: 398.6 ps) against the budget's 290 ps (specification, section 10.1), most of it on the spine root's 600 um net, and the partition's own tree adds 288 to 332 ps, where the budget asks for 65 ps less through a stronger scan clock mux and fewer gated levels.
 - The top's grid of T22 (an M7 pair over each partition's supply pins) reads 2.73% and 3.12% at the SRAM groups. The committed grid adds a macro grid of M5 to M7 over each SRAM and two rows of extra bumps over each group, which halves the drop there in OpenROAD's analysis of T22's placement. No routed top has been built on it, and its extra bumps stand 16.3 um from the row at y = 132 um, as the single extra pair did; the die's bump rule must allow that.
-- The top's flow and sign-off now read partition views of both modes, one corner a session, so the top times `shift` through the partitions (trial S8 on T22 took the `tx_data` shift output hold from -747.7 to -335.4 ps that way; run record T23, section 4). On T26's clock stage the worst `shift` hold, -660 ps with placement estimates, is the top's own: the `access_wdata` registers behind the `reg_clock` tree, whose `scan_clk` leg is far shorter than `core_clock`'s spine. The top's `shift` round has no delay on that leg yet (the partition's round has one on its lane and transmit legs); it has not been set or tried at the top.
+- The top's flow and sign-off now read partition views of both modes, one corner a session, so the top times `shift` through the partitions (trial S8 on T22 took the `tx_data` shift output hold from -747.7 to -335.4 ps that way; run record T23, section 4). On T26's clock stage the worst `shift` hold, -660 ps with placement estimates, is the top's own: the `access_wdata` registers behind the `reg_clock` tree, whose `scan_clk` leg is far shorter than `core_clock`'s spine. The top's `shift` round now puts a delay chain on that leg's scan input (`flow/kerikeri_ilb/eco.tcl`), as the partition's round does on its lane and transmit legs. Tried only as a probe on T28's clock stage, it took 27 buffers and the worst `shift` hold from -660.1 to -218.9 ps before the round's hold repair (run record T26, section 7); it has not run in a routed round.
 - The repair rounds on the routed database (func, shift, a shift hold round on routed parasitics, func again) stand in the chain to the final stage at both levels and have run on the partition (P6 to P8); they have not run at the top.
 - The four-state check elaborates the RTL with Yosys before Icarus, because Icarus 13 refuses the selector's constant selects in `always_comb` blocks.
 - The top's M6 straps cover some reserved M6 positions in the channels between partitions (integration notes, section 5).
