@@ -206,3 +206,9 @@ past the tree's mean. What remains after the chain is that 70 ps and the
 hold repair, which runs after the chain, is left to close it. The setting
 is now in the top's repair round (``flow/kerikeri_ilb/eco.tcl``), and has
 not run in a routed round.
+
+T28's clock stage (``scripts/layout_picture.py`` on its DEF, M1 to M7,
+supply metal and placed cells; the eight partitions drawn from their
+abstract along the south edge, the two SRAM groups at the north edge):
+
+.. image:: images/t28_cts.png
