@@ -48,7 +48,7 @@ The table gives every target of the specification with the best figure measured 
 | Gray bus bit spread, SS and FF | 100 ps or less | lane buffers 71.6 ps or less; transmit FIFO 113.2 ps (`rd_gray`) and 108.2 ps (`wr_gray`) at SS in the flat report (misses); 11.2 and 10.4 ps after P7's repair round on the partition's own extraction (*flow*, not yet flat) | Gray report on P5 and T10; P7 |
 | SLVT share of cells | 25% or less | 0.3% partition, 0.6% top, 0.3% overall | vt_share on P5 and T10 |
 | Static IR drop per rail, partition plus top | 2% (0.6% + 1.4%) | partition 0.41%; top 2.73% on VDD and 3.12% on VSS on T22's grid, worst at the SRAM groups (run record T17, section 7); the grid of a563dde (M5 to M7 over each SRAM, two rows of extra bumps) reads 7.5 and 10.5 mV at the worst SRAM in OpenROAD's analysis of T22's placement (*flow*), against 19.2 and 21.9 mV there on T22's grid, not yet built (misses) | signoff S9 on P10; S7 on T22; flow analysis on T22's placement, a563dde |
-| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass, routing and drc open; slack failed only on the pending row that its pass made stale, and passes with the row removed (slack check again, same database) | signoff S9 on P10, f8ed85f (`runs/signoff.csv`) |
+| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass, routing and drc open; slack failed only on the pending row that its pass made stale, and passes with the row removed (slack check again, same database) | signoff S9 on P10, f8ed85f (`runs/signoff.csv`); S13 on P11, the partition rebuilt on a new machine at 790da3d, gives the same verdict and counts, with slack passing (run record T26, section 6) |
 | Whole sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass; routing, lvs, drc, slack, clocks, electrical, ir and levels open | signoff S3 on T10 (`runs/signoff.csv`) |
 | Scan chains flushed in `shift` | every chain | 4 chains of 2,445 to 2,446 flops per partition and 8 chains of 10,690 through the top, all pass | scan shift on P5 and T10 |
 | Reserved M6 tracks kept free over each partition, top GDS | every third track | 376 tracks over each of the 8 instances, none used | check_reserved_tracks on T10 |
