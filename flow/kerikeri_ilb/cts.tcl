@@ -75,12 +75,18 @@ foreach iterm [[[ord::get_db_block] findNet core_clock] getITerms] {
 # along the strip, just north of the partition row. The tree builder then
 # builds only the top's own register trees, from a root of their own. Left
 # to the builder, the partitions shared one macro tree with the SRAMs and
-# the far pins came 400 ps late. At SS a BUFx12f costs about 45 ps and
-# 150 um of clock wire about 15 ps, so the spine has three levels of
-# buffers and no repeaters, up to 300 um apart.
+# the far pins came 400 ps late. A branch longer than spine_step gets
+# repeaters. With a step of 400 um the root's two 300 um branches had none,
+# and on run T29's global routes they took 150 ps (west) and 102 ps (east)
+# at FF where the clock stage had estimated 73 ps, so the partition pins
+# spread from 389 to 473 ps at SS and the central register region came
+# 140 ps before its western neighbours at FF. With one repeater in each
+# (a step of 160 um, run T30 from T29's placement) the pins lie within
+# 412 to 435 ps, setup after the repair on the global routes went from
+# -39.8 to -0.7 ps and hold at FF from -106.0 to -79.6 ps.
 set block        [ord::get_db_block]
 set spine_master [[ord::get_db] findMaster $clock_root_buffer]
-set spine_step   400.0
+set spine_step   160.0
 set spine_nets   {}
 set spine_count  0
 set clock_net    [$block findNet core_clock]
