@@ -11,7 +11,7 @@ they stood at that stage (ideal before the clock tree). A dash marks a figure
 that the stage does not give. The DRC column of P3 is the detailed router's
 own count when the run was stopped, not a DRC deck result. T10's is the
 detailed router's own count after its two passes. T23's is the router's count after its first
-pass, T25's after its last, T26's after its third (the run was ended in its fourth), T27's after its seventh (stopped in its eighth), whose slacks are the round's own before its route, and P9's that of its repair round. The figures of S1 and S2 are sign-off's own: their DRC column counts
+pass, T25's after its last, T26's after its third (the run was ended in its fourth), T27's after its seventh (stopped in its eighth), whose slacks are the round's own before its route, T29's after its last, whose slacks are those of its global routes after repair, T31's before repair, and P9's that of its repair round. The figures of S1 and S2 are sign-off's own: their DRC column counts
 the rule violations of the routing check, and their hold is the worst in
 ``shift`` at SS. ``runs/signoff.csv`` holds the figures of the recorded
 sign-off runs.
@@ -68,4 +68,9 @@ T27 ``kerikeri_ilb`` repair round    -9.9     --         -82.2 (FF)     --      
 S13 ``ilb_link``     sign-off on P11 +8.7     --         +3.4 (shift)   --       168    --         `S13 <t26_kerikeri_ilb_scan.rst>`_
 T28 ``kerikeri_ilb`` clock tree      +2.2     0          +4.2           --       --     --         `T28 <t26_kerikeri_ilb_scan.rst>`_
 P11 ``ilb_link``     final           +8.7     0          +5.8 (FF)      0        0      --         `P11 <t26_kerikeri_ilb_scan.rst>`_
+P12 ``ilb_link``     final           +8.7     0          +5.8 (FF)      0        0      --         `P12 <t29_kerikeri_ilb_route.rst>`_
+T29 ``kerikeri_ilb`` detail route    -39.8    -782.3     -106.0 (FF)    0        0      --         `T29 <t29_kerikeri_ilb_route.rst>`_
+S14 ``kerikeri_ilb`` sign-off on T29 -92.7    --         -174.5 (FF)    --       0      --         `S14 <t29_kerikeri_ilb_route.rst>`_
+T30 ``kerikeri_ilb`` global route    -0.7     -1.6       -79.6 (FF)     0        --     --         `T30 <t29_kerikeri_ilb_route.rst>`_
+T31 ``kerikeri_ilb`` global route    -216.7   -40,286.5  -187.5 (FF)    0        --     --         `T31 <t29_kerikeri_ilb_route.rst>`_
 === ================ =============== ======== ========== ============== ======== ====== ========== =====================================
