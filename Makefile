@@ -96,7 +96,7 @@ $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.sum
 	scripts/check_log.sh $$(@D)/logs/4_cts.log
 
 $(BUILD)/$(1)/5_route.sum: $(BUILD)/$(1)/4_cts.odb $(FLOW_LIB) flow/lib/route.tcl flow/lib/checks.tcl \
-    flow/$(1)/setup.tcl $(wildcard flow/$(1)/route.tcl) constraints/$(1).func.sdc $(4) FORCE
+    flow/$(1)/setup.tcl $(wildcard flow/$(1)/route.tcl flow/$(1)/rebalance.tcl) constraints/$(1).func.sdc $(4) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.sum

@@ -29,6 +29,10 @@ T30 T29's placement through the clock stage and the global route with one
     stopped after the global route (``STOP_AFTER=global``).
 T31 T30's clock stage, with the non-default rules cleared before the global
     route as well, stopped after the global route. Rejected (section 5).
+T33 T30's clock stage through the global route with the register regions
+    balanced again on the global routes before the repair
+    (``flow/kerikeri_ilb/rebalance.tcl``), at 4 threads, stopped after the
+    global route (section 5).
 T32 T30's global routes through the detailed router (``ROUTE_FROM=5_global``,
     8 threads), on the flow of commit c7d4547.
 === ============================================================================
@@ -159,9 +163,39 @@ the central region and its neighbours: on T30's global routes the central
 region root is reached at 293.8 ps at FF and the others at 361.4 to
 385.9 ps. The repeaters narrow that gap from 140 to about 90 ps at FF but
 do not close it, since the regions were balanced on placement estimates
-of the spine wires. Balancing the region roots again on the global routes,
-or on the routed database in the repair round, is the next means; neither
-has been written or run.
+of the spine wires.
+
+T33 balances the regions again on the global routes, just before the
+repair there. It measures each region's registers and partitions at SS on
+the global-route parasitics and delays every region by BUFx4 buffers in
+front of its root until it meets the latest region or partition mean
+(delay can only be added). On T30's clock stage it found the regions'
+registers at 693.7 (central), 753.7, 755.5, 761.0 and 766.8 ps and the
+partitions' registers at 731.2 to 741.9 ps, and put three buffers (28.6 ps
+each at SS) in front of the central root alone. After the repair on the
+global routes:
+
+=================================== ============ ============
+Figure                              T30          T33
+=================================== ============ ============
+WNS                                 -0.7         -16.5
+hold SS                             -27.2        -52.9
+hold FF                             -79.6        -35.0
+hold misses at FF                   430          892
+worst hold at FF                    selector to  input ports to
+                                    ``sel_data`` ingress entries
+=================================== ============ ============
+
+The misses between the regions are gone from the top of the list: of 892
+hold misses at FF, 827 (and 879 of 893 at SS) are now the ingress buffers'
+entry registers behind the ``in0_flit`` and ``in1_flit`` ports, whose
+input budget is fixed at the clock port, so the later central registers
+eat into their hold. Those are paths from a port to a register, which hold
+buffers mend without touching setup; the selector's paths that the
+T27 round could not repair (setup-limited) no longer miss. Setup lost
+16 ps on the SRAM write data (15 endpoints). The flow now runs the step
+(commit of this record; ``REBALANCE=0`` turns it off); it has not run
+through a detailed route.
 
 6 T32
 =====

@@ -35,6 +35,9 @@ set repair_routed [expr {[info exists ::env(REPAIR_ROUTED)] ? $::env(REPAIR_ROUT
 # routes, hold repair (459 endpoints, worst -57.3 ps at FF) had not ended
 # after 25 minutes, and in run T9 after 85. REPAIR_HOLD=1 turns it on.
 set repair_hold [expr {[info exists ::env(REPAIR_HOLD)] ? $::env(REPAIR_HOLD) : 0}]
+# The register regions are balanced again on the global routes before the
+# repair (flow/kerikeri_ilb/rebalance.tcl). REBALANCE=0 turns that off.
+set rebalance [expr {[info exists ::env(REBALANCE)] ? $::env(REBALANCE) : 1}]
 
 if {$route_from eq "4_cts"} {
   # ---------------------------------------------------------------- layer adjustments
@@ -133,6 +136,10 @@ if {$route_from eq "4_cts"} {
   # ---------------------------------------------------------------- repair on routed estimates
   if {$repair_routed} {
     global_route -start_incremental
+    if {$rebalance} {
+      source flow/kerikeri_ilb/rebalance.tcl
+      rebalance_regions 5_global
+    }
     repair_design
     if {$repair_setup} {
       repair_timing -setup -repair_tns 100
