@@ -985,7 +985,11 @@ at the central logic, each wire segment has a full cycle.
 
 The ``core_clk`` port is at the centre of the north edge. Behind the scan
 clock mux the clock enters a spine, an H-tree of three levels of BUFx12f just
-north of the partition row. Each of its four last buffers drives two partition
+north of the partition row. No spine net spans more than 160 um of the
+strip: each of the root's two 300 um branches carries one BUFx12f repeater
+midway, because unrepeated they took 102 ps at FF at the clock stage, 183 ps
+on the global routes and 225 ps routed (run T29), which undid the balance
+below. Each of its four last buffers drives two partition
 ``core_clk`` pins and the root of one register region, which holds the top's
 registers nearest that buffer, so that each local tree is short and starts
 where its two partitions' clock starts. Each partition's ``scan_clk`` pin,
@@ -1009,8 +1013,13 @@ A partition pin is reached early by the partition's own insertion delay, as
 its timing view gives it (the mean of its early and late paths). Delay buffers
 in front of each region root bring the mean arrival at its registers to the
 mean arrival at its two partitions' registers, so that skew across the
-hierarchy stays within 100 ps. Insertion is to stay within 600 ps at every
-register.
+hierarchy stays within 100 ps. The clock stage sets them on placement
+estimates. The routing stage measures every region again on the global
+routes, just before its repair, and adds delay buffers in front of each
+region root until its registers meet the latest region or partition mean
+(delay can only be added), since the spine's wires come out slower than
+their placement estimate while the region chains are cell delay (run T33).
+Insertion is to stay within 600 ps at every register.
 
 The insertion budget at SS, with the sign-off derates, is given below against
 the chain to ``u_link_4`` measured on the routed run T10 (the east half,

@@ -194,7 +194,7 @@ eat into their hold. Those are paths from a port to a register, which hold
 buffers mend without touching setup; the selector's paths that the
 T27 round could not repair (setup-limited) no longer miss. Setup lost
 16 ps on the SRAM write data (15 endpoints). The flow now runs the step
-(commit of this record; ``REBALANCE=0`` turns it off); it has not run
+(commit 7a6c678; ``REBALANCE=0`` turns it off); it has not run
 through a detailed route.
 
 6 T32
