@@ -441,3 +441,99 @@ column that has not been judged yet is marked planned.
      - It is not a mode of this block and is not timed, as section 2.3 of
        the specification states.
      - not applicable
+
+The spine's root branches then got one repeater each, and the routing stage
+a second balance of the register regions on the global routes (section
+10.1 of the specification, runs T29 to T33). This changed plan was reviewed
+once more against the requirements alone. Its findings and the actions
+taken are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Action
+     - Covered by
+   * - B1
+     - The insertion budget still prices the root branch as one 300 um wire
+       and has no row for the repeater, nor for the default-rule routing
+       and the region delay buffers.
+     - High
+     - Section 10.1 now gives the repeater's segments on T30's global
+       routes. A budget at SS with every segment as its own row is still
+       to be derived, and insertion stays pending against 600 ps.
+     - clock report on a routed top with the repeaters (planned: run T32)
+   * - B2
+     - The section said the spine's long nets must stay single wires, which
+       the repeater contradicts, and a routed branch can still detour.
+     - Medium
+     - The text now separates repair buffers, which must not split the
+       spine, from the spine's own placed repeaters. The routing stage
+       prints each spine net's stray from its pins.
+     - spine lines of the routing log (T30: root net 41.7 um)
+   * - B3
+     - Raising every region to the latest mean moves a region away from
+       its own two partitions, which stay fixed on their leaf.
+     - High
+     - Kept: in T33 only the central region, which hangs on the root net
+       and has no leaf partitions of its own, was more than one buffer
+       behind, and balancing it to its neighbours removed the hold misses
+       between regions. Regions on leaves stayed within 13 ps.
+     - T33's routing log (buffers per region) and hold at FF on the global
+       routes; sign-off slack on a routed top (planned)
+   * - B4
+     - Both balances match mean arrivals, while the limit is on skew
+       between registers.
+     - Medium
+     - The clock report and sign-off's clocks check judge the spread; the
+       balance only sets the means.
+     - clock report and sign-off clocks on a routed top (planned)
+   * - B5
+     - The corner of the second balance is not named, and a balance of
+       cell-delay chains against wire-heavy paths moves between SS and FF.
+     - High
+     - It measures at SS, as section 10.1 now says. Hold at FF is read
+       after it and repaired in the rounds.
+     - T33 at global route: hold at FF -35.0 ps after the repair there
+   * - B6
+     - The detailed router routes the spine at the default rule after the
+       balance, which adds 50 to 70 ps that nothing measures again.
+     - Medium
+     - Measured after routing by sign-off and the repair rounds, which
+       repair hold and setup on the routed database.
+     - sign-off slack and clocks on T32 (planned)
+   * - B7
+     - Raising a region toward the insertion limit could take the fabric
+       output registers' cycle.
+     - High
+     - None needed: the port budgets count from the layout's mean clock
+       arrival (section 10.3), as for K2.
+     - port_skew and output setup of sign-off on a routed top (planned)
+   * - B8
+     - In ``shift`` the delay buffers sit on the scan clock path too, and
+       the chain links between a partition and a region are not measured.
+     - Medium
+     - The ``shift`` round balances the scan trees and repairs hold in
+       ``shift``; the chains keep their lockup latches at every hop.
+     - sign-off slack in ``shift`` at FF and the scan shift simulation on a
+       routed top (planned)
+   * - B9
+     - The number of buffers is decided at run time, with no stated step,
+       order or cap.
+     - Medium
+     - One pass, regions in index order, a step measured on the root's own
+       balance buffer, at most 20 buffers, and each count printed in the
+       routing log and kept in the run record.
+     - T33's routing log (three buffers of 28.6 ps, central region)
+   * - B10
+     - Where the delay buffers go, which rule their nets take, and whether
+       the partition pins move after them are not stated.
+     - Low
+     - They stand at the region root, on default-rule nets, and split only
+       the net between the region's chain and its root, so no spine leaf's
+       load changes.
+     - partition pin arrivals in the routing log of a run with the step
+       (planned)

@@ -1015,10 +1015,12 @@ in front of each region root bring the mean arrival at its registers to the
 mean arrival at its two partitions' registers, so that skew across the
 hierarchy stays within 100 ps. The clock stage sets them on placement
 estimates. The routing stage measures every region again on the global
-routes, just before its repair, and adds delay buffers in front of each
-region root until its registers meet the latest region or partition mean
-(delay can only be added), since the spine's wires come out slower than
-their placement estimate while the region chains are cell delay (run T33).
+routes at SS, just before its repair, and adds BUFx4 delay buffers in
+front of each region root until its registers meet the latest region or
+partition mean (delay can only be added), since the spine's wires come out
+slower than their placement estimate while the region chains are cell
+delay (run T33). The buffers stand at the region root, on nets of the
+default rule, and their number per region is printed in the routing log.
 Insertion is to stay within 600 ps at every register.
 
 The insertion budget at SS, with the sign-off derates, is given below against
@@ -1042,9 +1044,15 @@ partition pin to its registers           280 to 345 ps 280 ps
 ======================================== ============= ==========
 
 The budget leaves 30 ps of margin under 600 ps only with three changes. The
-spine's long nets must stay single wires at double width (run T10 split them
-with four repair buffers, which cost about 110 ps on the east half and,
-through a detour, 380 ps on the west half). The mux must cost half of what
+spine's long nets must not be split by repair (run T10 split them with four
+repair buffers, which cost about 110 ps on the east half and, through a
+detour, 380 ps on the west half). The root's repeaters are part of the
+spine itself: placed on the spine row at each branch's midpoint and never
+resized or moved by repair. On run T30's global routes at SS the root net
+takes 102 ps to each repeater and the repeater's net 17 ps to the first
+level, so the root net, which also carries the central region's chain and
+whose guides still climb toward the north edge, now holds most of that
+segment's time. The mux must cost half of what
 the AO21x2 costs, by a stronger cell, since the partitions now take their
 ``scan_clk`` from behind it (section 2.3). The partition's own tree must lose about 65 ps at its latest
 register, with fewer and stronger levels. Run T12 makes the first change
