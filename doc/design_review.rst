@@ -532,8 +532,8 @@ taken are listed in the following table.
      - Where the delay buffers go, which rule their nets take, and whether
        the partition pins move after them are not stated.
      - Low
-     - They stand at the region root, on default-rule nets, and split only
-       the net between the region's chain and its root, so no spine leaf's
-       load changes.
+     - They stand at the region root, on default-rule nets, and split the
+       net in front of the root. In T33 that was the end of the central
+       region's own balance chain, so no spine net's load changed.
      - partition pin arrivals in the routing log of a run with the step
        (planned)
