@@ -6,6 +6,10 @@
 include = "signoff/kerikeri_ilb.limits.toml"
 design  = "designs/kerikeri_ilb.json"
 
+# The clocks check's register audit in func at SS ran past its 60 minute
+# time-out on the routed top (S14 on run T29); the one in shift took 36.
+patience = 6
+
 # The layout stage is a variable so that --early and the checks that need
 # only a netlist can run on an earlier database (-D stage=3_place).
 [vars]
