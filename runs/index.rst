@@ -73,5 +73,7 @@ T29 ``kerikeri_ilb`` detail route    -39.8    -782.3     -106.0 (FF)    0       
 S14 ``kerikeri_ilb`` sign-off on T29 -92.7    --         -174.5 (FF)    --       0      --         `S14 <t29_kerikeri_ilb_route.rst>`_
 T30 ``kerikeri_ilb`` global route    -0.7     -1.6       -79.6 (FF)     0        --     --         `T30 <t29_kerikeri_ilb_route.rst>`_
 T31 ``kerikeri_ilb`` global route    -216.7   -40,286.5  -187.5 (FF)    0        --     --         `T31 <t29_kerikeri_ilb_route.rst>`_
+T32 ``kerikeri_ilb`` detail route    --       --         --             0        0      --         `T32 <t29_kerikeri_ilb_route.rst>`_
+S15 ``kerikeri_ilb`` sign-off on T32 -83.3    --         -183.5 (FF)    --       0      --         `S15 <t29_kerikeri_ilb_route.rst>`_
 T33 ``kerikeri_ilb`` global route    -16.5    -189.5     -35.0 (FF)     0        --     --         `T33 <t29_kerikeri_ilb_route.rst>`_
 === ================ =============== ======== ========== ============== ======== ====== ========== =====================================

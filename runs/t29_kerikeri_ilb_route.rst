@@ -200,14 +200,51 @@ through a detailed route.
 6 T32
 =====
 
-T32 routes T30's global routes in detailed, on the flow of commit c7d4547;
-its result follows in this record when it has finished.
+T32 took T30's global routes through the detailed router at 8 threads, on
+the flow of commit c7d4547 (without the second balance, which came later).
+The router left no violation after seven passes (16,583; 2,451; 1,763; 32;
+1; 1; 0) in 1 h 13 min, beside other runs, at a peak of 21.2 GB. Sign-off
+S15 ran the routing, slack and electrical checks on it (``-D
+stage=5_route -j 8``, not recorded). Its figures against S14 on T29:
+
+=================================== ============== ==============
+Item                                S14 on T29     S15 on T32
+=================================== ============== ==============
+setup, ``func``, SS                 -92.7 (115)    -83.3 (92)
+output setup, ``func``, SS          -20.6 (41)     -65.9 (161)
+hold, ``func``, SS                  -110.6 (392)   -124.9 (443)
+hold, ``func``, FF                  -174.5 (1,277) -183.5 (1,373)
+output hold, ``func``, FF           -61.0 (19)     -48.3 (19)
+hold, ``shift``, SS                 -758.8         -755.9
+slew over the limit, SS             199 pins       212 pins
+routing rule violations             none           none
+=================================== ============== ==============
+
+The repeaters did not carry their gain at the global route into the routed
+database. S15's worst ``func`` hold path runs again from the central region
+(its registers clocked at 369.0 ps at FF) to the western one (638.4 ps).
+Routed at the default rule, the root net takes 177.0 ps at FF from the
+root's output to the west repeater's output, for 150 um, where the global
+routes had given 120.8 ps and the clock stage 44.2 ps. That net is the one
+whose guides climb to the north edge (section 3): it joins the two
+repeaters on the spine row and the central region's chain 32 um above it,
+and the rows just north of the partitions are where the selector's 1,024
+``sel_data`` bits and the lane buses turn toward their partitions. Its
+route, not its length, now sets the skew, so the next means are a straight
+corridor for the spine's root net (or that net alone kept at double width
+through the detailed router), and a balance of the regions on the routed
+database in the ``func`` repair round. Neither has been written or run;
+T33's second balance on the global routes would have added about 45 ps at
+FF to the central region, against the 269 ps that S15 measures.
 
 7 Not run
 =========
 
 No repair round, final stage, GDS or whole sign-off was made from T29 or
-T32. The ``power``, ``ir``, ``drc`` and ``lvs`` checks have not run on a
+T32. S14's clocks check ran out of its 60 minute time-out on the
+register audit in ``func`` at SS (the one in ``shift`` took 36 minutes),
+so it gave no figure; the top's sign-off configuration now allows twice
+that (``patience = 6``). The ``power``, ``ir``, ``drc`` and ``lvs`` checks have not run on a
 routed top on the current RTL. The review rows S1, S2, S3, S5, S6, S7 and
 S9 that ask for routed figures in ``shift`` and after the repair rounds
 stay planned.

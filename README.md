@@ -33,7 +33,7 @@ The table gives every target of the specification with the best figure measured 
 | Setup, `shift`, partition | 0 ps or better | +895.7 ps at SS | signoff S9 on P10, f8ed85f |
 | Detailed routing, partition | no violation | 168 rule violations (152 corner spacing) that the flow's router did not count, no short; S6 on P8: 127 (misses, three attempts) | signoff S9 on P10, f8ed85f |
 | Reserved M6 tracks, partition GDS | every third track free | 376 tracks, none used | check_reserved_tracks on P5 |
-| Setup, `func`, SS, top | 0 ps or better | -92.7 ps routed and extracted, no repair round (115 endpoints, the SRAM write data); -0.7 ps on the global routes after repair there with the spine's repeaters (*flow*, T30), -16.5 ps with the regions balanced again there (*flow*, T33); T10 on the older RTL: -1,113.7 ps (misses) | signoff S14 on T29's routing stage, 8e508ab; T30, c7d4547; T33, 7a6c678; S2 on T10 |
+| Setup, `func`, SS, top | 0 ps or better | -83.3 ps routed and extracted, no repair round (92 endpoints; T32, with the spine's repeaters); T29 without them -92.7 ps (115, the SRAM write data); -0.7 ps on the global routes after repair there with the spine's repeaters (*flow*, T30), -16.5 ps with the regions balanced again there (*flow*, T33); T10 on the older RTL: -1,113.7 ps (misses) | signoff S15 on T32's routing stage, c7d4547; S14 on T29, 8e508ab; T30, c7d4547; T33, 7a6c678; S2 on T10 |
 | Hold, `func`, FF, top | 0 ps or better | -174.5 ps routed and extracted, no repair round (1,277 endpoints, the central register region 287 ps ahead of its western neighbour on the unrepeated spine); on the global routes after repair -79.6 ps with the spine's repeaters (T30) and -35.0 ps with the regions balanced again there, now on the ingress entries behind the input ports (T33) (*flow*); T10: -339.6 ps (misses) | signoff S14 on T29's routing stage, 8e508ab; T30, c7d4547; T33, 7a6c678 |
 | Setup and hold, both modes, both levels flat, extracted | 0 ps or better | setup -1,113.7 ps (`func`, SS) and -39.6 ps (`shift`, SS); hold -547.1 ps (`func`, FF) and -1,508.8 ps (`shift`, SS) (misses) | flat timing on P5 and T10 |
 | Hold at FF on every `rx_data` input, flat (R10) | 0 ps or better | +13.1 ps worst of 512 bits | flat timing on P5 and T10 |
@@ -43,7 +43,7 @@ The table gives every target of the specification with the best figure measured 
 | `rx_clk` and `tx_clk` insertion | 350 ps or less | 130.8 ps at SS or less in every instance | clock report on P5 and T10 |
 | `rx_clk` and `tx_clk` skew | 80 ps or less | 12.8 ps or less | clock report on P5 and T10 |
 | Global route of the top with no overflow (R8) | 0 | 0 in T19 to T22 with the SRAM groups out of the centre, in 2 to 4 minutes (T14: 0 in 53 minutes; T15: 47) | T22, 4ffee10; T14, 127bfeb |
-| Detailed routing, top | no violation | none by the router's count after seven passes (47 min at 12 threads, peak 25.7 GB) and none in sign-off's routing check, on the routing stage before any repair round (T29, the first routed top on the current RTL); T10: 3,180 after two passes, 150 shorts in the GDS | signoff S14 on T29, 8e508ab (routing, slack, clocks and electrical only); T10; signoff S2 |
+| Detailed routing, top | no violation | none by the router's count after seven passes (47 min at 12 threads, peak 25.7 GB) and none in sign-off's routing check, on the routing stage before any repair round (T29, the first routed top on the current RTL); the same for T32 with the spine's repeaters (1 h 13 min at 8 threads, sign-off S15); T10: 3,180 after two passes, 150 shorts in the GDS | signoff S14 on T29, 8e508ab (routing, slack, clocks and electrical only); S15 on T32, c7d4547; T10; signoff S2 |
 | Gray bus delay to first synchronizer, SS and FF | 500 ps or less | 254.8 ps worst, ten buses in every instance | Gray report on P5 and T10 |
 | Gray bus bit spread, SS and FF | 100 ps or less | lane buffers 71.6 ps or less; transmit FIFO 113.2 ps (`rd_gray`) and 108.2 ps (`wr_gray`) at SS in the flat report (misses); 11.2 and 10.4 ps after P7's repair round on the partition's own extraction (*flow*, not yet flat) | Gray report on P5 and T10; P7 |
 | SLVT share of cells | 25% or less | 0.3% partition, 0.6% top, 0.3% overall | vt_share on P5 and T10 |
@@ -63,7 +63,7 @@ RTL freeze: the RTL of both levels is frozen at commit 19db615. An RTL change ne
 Open:
 
 - The partition (P10, sign-off S9) is open on routing and drc: 168 rule violations and 50 deck violations, nearly all corner spacing that the flow's router does not count. Its own check misses corner spacing at its patches against wiring that it did not route in the same pass, so every repair round adds some (run record P9, section 2). Three attempts (the router's own passes, cleanup rounds, neighbours kept as ordinary wiring) have not removed them, so both stay pending. Timing is met in both modes at every corner.
-- T29 (run record T29), the top on the current RTL with the gated `scan_clk` pins, routed with no violation (sign-off S14: routing clean). Before any repair round it reads setup -92.7 ps at SS (115 endpoints, the SRAM write data), hold -174.5 ps at FF (1,277 endpoints), `shift` hold -758.8 ps at SS on `access_wdata[1]`, and 199 slew misses, the worst 5.2 ns on the `scan_mode` net of the partitions' scan clock gates, which only the `shift` round repairs. The `func` hold lies between the central register region and its neighbours: the spine root's two 300 um branches had no repeater, and their wire delay grew from 102 ps at FF at the clock stage to 225 ps routed while the central region's balance chain did not. With a repeater on each branch (T30) the partition pins lie within 23 ps of each other at the global route, and with the regions balanced again on the global routes (T33) the worst hold there moves to the input ports of the ingress buffers (-35.0 ps at FF), which hold buffers mend. T32, T30's global routes through the detailed router, was still running when this was written.
+- T29 (run record T29), the top on the current RTL with the gated `scan_clk` pins, routed with no violation (sign-off S14: routing clean). Before any repair round it reads setup -92.7 ps at SS (115 endpoints, the SRAM write data), hold -174.5 ps at FF (1,277 endpoints), `shift` hold -758.8 ps at SS on `access_wdata[1]`, and 199 slew misses, the worst 5.2 ns on the `scan_mode` net of the partitions' scan clock gates, which only the `shift` round repairs. The `func` hold lies between the central register region and its neighbours: the spine root's two 300 um branches had no repeater, and their wire delay grew from 102 ps at FF at the clock stage to 225 ps routed while the central region's balance chain did not. With a repeater on each branch (T30) the partition pins lie within 23 ps of each other at the global route, and with the regions balanced again on the global routes (T33) the worst hold there moves to the input ports of the ingress buffers (-35.0 ps at FF), which hold buffers mend. Routed (T32, no violation), the repeaters did not keep that gain: sign-off S15 reads hold -183.5 ps at FF and setup -83.3 ps, because the spine root's net, which joins both repeaters and the central region's chain and detours toward the north edge, takes 177 ps at FF for 150 um at the default rule. A straight corridor for that net, and a balance of the regions on the routed database, are the next means (run record T29, section 6).
 - The repair rounds on the routed database have not run through at the top. A `func` round on T25's routed database (T27) took setup from -101.2 to -9.9 ps before its route and was stopped in its router's eighth pass after 1 h 51 min; a top round costs about two hours and 24 GB at 6 threads (run record T26). T10 (sign-off S2 and S3, older RTL) stays the top's last whole sign-off, OPEN on routing, drc, lvs, slack, electrical, clocks and ir.
 - `core_clk` insertion misses 600 ps. On T22's global routes a partition pin is reached after 375.0 to 428.0 ps at SS (T14's clock stage: 398.6 ps) against the budget's 290 ps (specification, section 10.1), most of it on the spine root's 600 um net, and the partition's own tree adds 288 to 332 ps, where the budget asks for 65 ps less through a stronger scan clock mux and fewer gated levels. On T30's global routes, with a repeater on each of the spine root's branches, the pins lie at 412.3 to 435.0 ps at SS (run record T29).
 - The top's grid of T22 (an M7 pair over each partition's supply pins) reads 2.73% and 3.12% at the SRAM groups. The committed grid adds a macro grid of M5 to M7 over each SRAM and two rows of extra bumps over each group, which halves the drop there in OpenROAD's analysis of T22's placement. No routed top has been built on it, and its extra bumps stand 16.3 um from the row at y = 132 um, as the single extra pair did; the die's bump rule must allow that.
