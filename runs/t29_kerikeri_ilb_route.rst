@@ -1,5 +1,5 @@
 =====================================================================
-T29 to T32: the top routed with gated scan_clk pins, and spine repeaters
+T29 to T33: the top routed with gated scan_clk pins, and spine repeaters
 =====================================================================
 
 1 Runs
@@ -35,6 +35,8 @@ T33 T30's clock stage through the global route with the register regions
     global route (section 5).
 T32 T30's global routes through the detailed router (``ROUTE_FROM=5_global``,
     8 threads), on the flow of commit c7d4547.
+S15 Sign-off's routing, slack and electrical checks on T32's routing stage
+    (``-D stage=5_route -j 8``), not recorded.
 === ============================================================================
 
 2 T29 stage by stage
