@@ -1,6 +1,6 @@
-=====================================================================
+========================================================================
 T29 to T33: the top routed with gated scan_clk pins, and spine repeaters
-=====================================================================
+========================================================================
 
 1 Runs
 ======
