@@ -6,7 +6,7 @@ Kerikeri-ILB is the multi-link interleave bridge between a GPU compute die's fab
 
 The picture shows the whole block routed (trial run T25 on the current RTL, 1,211 x 160 um, with no router violation and before any repair round): the eight link partitions along the south edge, the two groups of four SRAMs at the north edge of the strip 250 um out from its centre, and the strip's own logic between them. It is the final stage's picture of the merged GDS.
 
-**The design is not signed off.** The partition is built on the current RTL and the committed flow (run P10, commit f8ed85f; rebuilt from a clean build folder on a new machine as P11 at 790da3d in 1 h 25 min with views, with the same figures, and sign-off S13 on it gives S9's verdict). Its whole `signoff` run S9 meets timing in both modes at every corner, and stays open on routing (168 rule violations, nearly all corner spacing that the flow's router does not count) and drc (50), which have had three attempts (run record P9). The top's SRAM groups stand 250 um out from the centre of the strip, and its global route takes about two minutes without overflow. T29 built the top on the current RTL and the committed flow of 8e508ab and routed it with no violation in 47 minutes at 12 threads (1 h 18 min from synthesis); sign-off S14 on that routing stage finds routing clean, and before any repair round setup at -92.7 ps and hold at -174.5 ps (FF), the hold caused by the spine root's unrepeated 300 um branches (run record T29). The clock stage now puts a repeater on each of them and the routing stage balances the register regions again on the global routes (T30 and T33, judged at global route only). No repair round has yet run through on a routed top, and the top's last whole sign-off is S3 on T10, on older RTL. Every miss is listed in `signoff/pending`.
+**The design is not signed off.** The partition is built on the current RTL and the committed flow (run P10, commit f8ed85f; rebuilt from a clean build folder on a new machine as P11 at 790da3d in 1 h 25 min with views, with the same figures, and sign-off S13 on it gives S9's verdict). Its whole `signoff` run S9 meets timing in both modes at every corner, and stays open on routing (168 rule violations, nearly all corner spacing that the flow's router does not count) and drc (50), which have had three attempts (run record P9). The top's SRAM groups stand 250 um out from the centre of the strip, and its global route takes about two minutes without overflow. T29 built the top on the current RTL and the committed flow of 8e508ab and routed it with no violation in 47 minutes at 12 threads (1 h 18 min from synthesis); sign-off S14 on that routing stage finds routing clean, and before any repair round setup at -92.7 ps and hold at -174.5 ps (FF), the hold caused by the spine root's unrepeated 300 um branches (run record T29). The clock stage now puts a repeater on each of them and the routing stage balances the register regions again on the global routes (T30 and T33, judged at global route). T32 routed T30's global routes with no violation (sign-off S15), but the root's own net detours when routed, so hold between the regions stays at -183.5 ps at FF. No repair round has yet run through on a routed top, and the top's last whole sign-off is S3 on T10, on older RTL. Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
