@@ -114,7 +114,7 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.sum
 # may name sign-off's parasitics of the routed database, CORNER standing
 # for the corner, for the first session in place of the flow's extraction.
 $(BUILD)/$(1)/5_eco.sum: $(BUILD)/$(1)/5_route.odb $(FLOW_LIB) flow/lib/eco.tcl flow/lib/checks.tcl \
-    flow/$(1)/setup.tcl $(wildcard flow/$(1)/eco.tcl) constraints/$(1).func.sdc constraints/$(1).shift.sdc $(4) FORCE
+    flow/$(1)/setup.tcl $(wildcard flow/$(1)/eco.tcl flow/$(1)/rebalance.tcl) constraints/$(1).func.sdc constraints/$(1).shift.sdc $(4) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/5_route.spef: $(BUILD)/$(1)/5_eco.sum

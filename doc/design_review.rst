@@ -537,3 +537,85 @@ taken are listed in the following table.
        region's own balance chain, so no spine net's load changed.
      - partition pin arrivals in the routing log of a run with the step
        (planned)
+
+The spine's root branches then got a head buffer beside the root, each
+partition pin a buffer of its own, and the repair after the global route
+holds the clock cells in place (section 10.1 of the specification, run
+T34). This changed plan was reviewed once more against the requirements
+alone. Its findings and the actions taken are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Action
+     - Covered by
+   * - C1
+     - The two new buffer levels add to an insertion that already misses
+       600 ps: T34's pins at 356.5 to 380.1 ps plus the partition's own
+       tree put the latest register near 725 ps at SS.
+     - High
+     - None in the spine. The miss stays open in the clock report's
+       pending row, and the budget's two remaining means (a faster mux and
+       a shorter partition tree) have not been taken.
+     - clock report on a routed top (planned)
+   * - C2
+     - The region balance only adds delay, so the fabric port registers are
+       clocked late against the 550 ps output budget.
+     - High
+     - As for B7: the port budgets count from the layout's mean clock
+       arrival (section 10.3).
+     - output setup and port skew in sign-off on a routed top (planned)
+   * - C3
+     - With the sign-off derates, registers on opposite root branches share
+       only the path to the root's output, so skew across the hierarchy
+       can exceed 100 ps.
+     - High
+     - Judged by sign-off's clocks check and the clock report, which time
+       the layout flat with the derates.
+     - sign-off clocks on a routed top (planned)
+   * - C4
+     - The balance is set at SS while the spine is mostly wire and the
+       region chains are cells, so the regions come early at FF.
+     - Medium
+     - Hold at FF is read after the balance and repaired in the rounds.
+       The head and pin buffers move the spine toward cell delay.
+     - T34's global routes: hold at FF -55.2 ps after repair (T30:
+       -79.6 ps); sign-off slack on T34 routed (planned)
+   * - C5
+     - A balance in every func round reroutes clock nets and can only
+       raise the target from round to round.
+     - Medium
+     - Each buffer splits the net between a region's last balance buffer
+       and its root, never a spine net, and the round logs the buffers per
+       region. The round's hold repair runs after the balance, and the last
+       func round rechecks both modes' setup and func hold.
+     - the func round's log on a routed top (planned)
+   * - C6
+     - In ``shift``, ``scan_clk`` reaches the partitions' core flops, their
+       lane flops and the top's other domains along paths of very
+       different length.
+     - Medium
+     - As for S6: every chain hop between trees has a lockup latch, and
+       the ``shift`` round balances the scan trees and repairs hold.
+     - sign-off slack in ``shift`` at FF and the scan shift simulation on
+       a routed top (planned)
+   * - C7
+     - The clock stage replaces the RTL's ``scan_clk`` gate by eight
+       copies fed from the pin buffers, which only holds if no clock
+       reaches a partition's ``scan_clk`` pin in ``func``.
+     - Medium
+     - Each copy is the same AND of ``scan_mode`` and the clock, and both
+       modes' constraints hold ``scan_mode`` by case analysis.
+     - sign-off crossings and slack in both modes and the scan shift
+       simulation on a routed top (planned)
+   * - C8
+     - The spine is routed at the default rule, and neither its current
+       density nor crosstalk on it is checked.
+     - Low
+     - Not checked by the flow. The kit's technology LEF gives no current
+       limits.
+     - not checked

@@ -989,12 +989,21 @@ north of the partition row. No spine net spans more than 160 um of the
 strip: each of the root's two 300 um branches carries one BUFx12f repeater
 midway, because unrepeated they took 102 ps at FF at the clock stage, 183 ps
 on the global routes and 225 ps routed (run T29), which undid the balance
-below. Each of its four last buffers drives two partition
-``core_clk`` pins and the root of one register region, which holds the top's
-registers nearest that buffer, so that each local tree is short and starts
-where its two partitions' clock starts. Each partition's ``scan_clk`` pin,
-1.25 um west of its ``core_clk`` pin, is driven by its own AND gate with
-``scan_mode`` beside the pins, clocked from the same spine leaf. Synthesis
+below. Each branch starts at a head buffer beside the root, so that the
+root's own net stays a few micrometres long and carries only the two heads
+and the central region's chain: when the root drove both repeaters and that
+chain, the net ran 150 um each way and 32 um north, its routes climbed
+toward the north edge, and it took 177 ps at FF routed (run T32). Each of
+the four last buffers drives the buffers of two partition ``core_clk`` pins,
+one BUFx12f just above each pin, and the root of one register region, which
+holds the top's registers nearest that buffer, so that each local tree is
+short and starts where its two partitions' clock starts. The pin buffers
+keep every spine net free of clock sinks, which the global router needs
+before it holds a clock net to the clock layers (M5 to M7): with the pins on
+them, the four last nets, 150 um each, were routed on M2 (run T32). Each
+partition's ``scan_clk`` pin, 1.25 um west of its ``core_clk`` pin, is
+driven by its own AND gate with ``scan_mode`` beside the pins, clocked from
+the same pin buffer. Synthesis
 folds the RTL's gate into the muxes' shared ``scan_mode`` and ``scan_clk``
 term, so the clock stage places the copies and takes the pins off that net. The
 spine's nets keep double width and spacing through global routing and are
@@ -1021,6 +1030,12 @@ partition mean (delay can only be added), since the spine's wires come out
 slower than their placement estimate while the region chains are cell
 delay (run T33). The buffers stand at the region root, on nets of the
 default rule, and their number per region is printed in the routing log.
+The clock cells that stood before that balance are held in place while the
+repairs' cells are legalized, because a clock net with a moved pin is
+routed again in the incremental pass: in run T34 a 0.27 um shift of one
+buffer sent a region's first tree net back through the router, and its new
+route took 176 ps at FF to one sink. Each func repair round on the routed
+database balances the regions once more, on the routed parasitics.
 Insertion is to stay within 600 ps at every register.
 
 The insertion budget at SS, with the sign-off derates, is given below against
@@ -1049,10 +1064,16 @@ repair buffers, which cost about 110 ps on the east half and, through a
 detour, 380 ps on the west half). The root's repeaters are part of the
 spine itself: placed on the spine row at each branch's midpoint and never
 resized or moved by repair. On run T30's global routes at SS the root net
-takes 102 ps to each repeater and the repeater's net 17 ps to the first
-level, so the root net, which also carries the central region's chain and
-whose guides still climb toward the north edge, now holds most of that
-segment's time. The mux must cost half of what
+took 102 ps to each repeater and the repeater's net 17 ps to the first
+level, so the root net, which also carried the central region's chain and
+whose guides climbed toward the north edge, held most of that segment's
+time. With the head buffers and the pin buffers (run T34's saved global-route
+stage, SS) the chain reads: port to the root's input 73 ps, root 38 ps,
+head 30 ps, head to the repeater's output 54 ps, repeater to the first
+level's output 62 to 64 ps, first to second level's output 64 to 73 ps,
+second level to the pin buffer's output 35 to 55 ps; the routing log puts
+the partition pins at 356.5 to 380.1 ps before the repair (T30: 412.3 to
+435.0 ps). The mux must cost half of what
 the AO21x2 costs, by a stronger cell, since the partitions now take their
 ``scan_clk`` from behind it (section 2.3). The partition's own tree must lose about 65 ps at its latest
 register, with fewer and stronger levels. Run T12 makes the first change

@@ -135,17 +135,35 @@ proc spine_branch {node child} {
   [$child findITerm A] connect $net
 }
 
-# Leaves in x order, paired up level by level. The last level drives two
-# partition pins directly.
-proc spine_build {leaves} {
+# Each partition pin gets a buffer of its own just above it, so that the
+# spine's last nets drive buffers only. The global router keeps a clock net
+# on the clock layers (M5 to M7) only where it drives no clock sink, and a
+# partition's core_clk pin is one: in run T32 the four last nets, 150 um
+# each, were routed on M2 (46 ohm/um against M6's 12).
+proc spine_pin_buffer {pin x} {
+  global spine_y row_top
+  set buffer [spine_buffer [expr {$x - 3.0}] [expr {$row_top + 1.08}]]
+  set net [spine_net $buffer]
+  $pin connect $net
+  return $buffer
+}
+
+# Leaves in x order, paired up level by level. The last level drives the
+# buffers of two partition pins. The root's net stays beside the root: each
+# root branch starts at a head buffer next to it, and only the central
+# region's root hangs on the root's net besides. In run T32 the root drove
+# both branches' repeaters, 150 um either side, and the central region's
+# balance chain, which the legalizer had put 32 um north of the spine; that
+# net was routed along a detour toward the north edge and took 177 ps at FF.
+proc spine_build {leaves {root 0}} {
   global spine_y spine_leaves
   if {[llength $leaves] == 2} {
     lassign [lindex $leaves 0] west_x west_pin
     lassign [lindex $leaves 1] east_x east_pin
     set node [spine_buffer [expr {($west_x + $east_x) / 2}] $spine_y]
     set net [spine_net $node]
-    $west_pin connect $net
-    $east_pin connect $net
+    [[spine_pin_buffer $west_pin $west_x] findITerm A] connect $net
+    [[spine_pin_buffer $east_pin $east_x] findITerm A] connect $net
     lappend spine_leaves [list $west_x $east_x $node \
       [[$west_pin getInst] getName] [[$east_pin getInst] getName]]
     return $node
@@ -155,8 +173,18 @@ proc spine_build {leaves} {
   set east [spine_build [lrange $leaves $half end]]
   set x [expr {([dbu_to_um [lindex [$west getLocation] 0]] + [dbu_to_um [lindex [$east getLocation] 0]]) / 2}]
   set node [spine_buffer $x $spine_y]
-  spine_branch $node $west
-  spine_branch $node $east
+  if {$root} {
+    set net [spine_net $node]
+    set west_head [spine_buffer [expr {$x - 4.0}] $spine_y]
+    set east_head [spine_buffer [expr {$x + 4.0}] $spine_y]
+    [$west_head findITerm A] connect $net
+    [$east_head findITerm A] connect $net
+    spine_branch $west_head $west
+    spine_branch $east_head $east
+  } else {
+    spine_branch $node $west
+    spine_branch $node $east
+  }
   return $node
 }
 
@@ -179,7 +207,7 @@ foreach leaf $leaves {
 }
 set spine_y [expr {$row_top + 4.32}]
 set spine_leaves {}
-set spine_root [spine_build [lsort -real -index 0 $leaves]]
+set spine_root [spine_build [lsort -real -index 0 $leaves] 1]
 [$spine_root findITerm A] connect $clock_net
 puts "cts: core_clk spine of $spine_count buffers to $partition_count partition pins at y $spine_y um"
 

@@ -24,3 +24,13 @@ set eco_delay_buffer     BUFx2_ASAP7_75t_L
 # The partition's routed chains came out about 5 ps a buffer later than
 # built (run P6).
 set eco_scan_wire_delay  5.0
+
+# ---------------------------------------------------------------- register regions
+# The regions are balanced once more in each func round, now on the routed
+# parasitics (flow/kerikeri_ilb/rebalance.tcl), ahead of the repairs. In run
+# T32 the routed root net of the spine took 177 ps at FF where its global
+# routes took 121, after the regions had been balanced on those routes.
+source flow/kerikeri_ilb/rebalance.tcl
+proc level_eco_func {} {
+  rebalance_regions $::to
+}

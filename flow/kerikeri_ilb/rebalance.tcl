@@ -110,11 +110,23 @@ proc rebalance_partition_pins {root} {
     }
     set net [[$driver findITerm A] getNet]
   }
+  # The partition pins hang on the spine node directly or behind a buffer
+  # of their own.
   set pins {}
   if {$net ne "NULL"} {
     foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] eq $partition} {
-        lappend pins [[$iterm getInst] getName]/core_clk
+      set loads [list $iterm]
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match core_clk_spine_* [$inst getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          set loads [$output getITerms]
+        }
+      }
+      foreach load $loads {
+        if {[[[$load getInst] getMaster] getName] eq $partition} {
+          lappend pins [[$load getInst] getName]/core_clk
+        }
       }
     }
   }

@@ -136,6 +136,25 @@ if {$route_from eq "4_cts"} {
   # ---------------------------------------------------------------- repair on routed estimates
   if {$repair_routed} {
     global_route -start_incremental
+    # The clock cells stay where the clock stage put them while the repairs'
+    # cells are legalized. A clock net with a moved pin is routed again in
+    # the incremental pass, and in run T34 a 0.27 um shift of one of its 32
+    # buffers sent the central region's first tree net back through the
+    # router, whose new route took 176 ps at FF to one of those buffers
+    # (hold at FF -55.2 -> -130.4 ps). The buffers that the balance below
+    # adds are not among them, so that they find a place.
+    set clock_cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED"} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          lappend clock_cells [list $inst [[$inst getMaster] getName]]
+          break
+        }
+      }
+    }
     if {$rebalance} {
       source flow/kerikeri_ilb/rebalance.tcl
       rebalance_regions 5_global
@@ -147,7 +166,20 @@ if {$route_from eq "4_cts"} {
     if {$repair_hold} {
       repair_timing -hold -hold_margin 5
     }
+    # A clock cell that a repair resized is legalized with the others.
+    set clock_locked {}
+    foreach cell $clock_cells {
+      lassign $cell inst master
+      if {[[$inst getMaster] getName] eq $master} {
+        $inst setPlacementStatus LOCKED
+        lappend clock_locked $inst
+      }
+    }
+    puts "5_repair   [llength $clock_locked] of [llength $clock_cells] clock cells held in place"
     detailed_placement
+    foreach inst $clock_locked {
+      $inst setPlacementStatus PLACED
+    }
     global_route -end_incremental -congestion_report_file $report_dir/5_incremental.congestion.rpt
     global_connect
 

@@ -669,6 +669,10 @@ if {$clean_round} {
   remove_fillers
   global_route -start_incremental
   if {$mode eq "func"} {
+    # A level may first correct its clock on the routed parasitics.
+    if {[info procs level_eco_func] ne ""} {
+      level_eco_func
+    }
     repair_design
     isolate_gray_bits
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
