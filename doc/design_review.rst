@@ -584,7 +584,8 @@ alone. Its findings and the actions taken are listed in the following table.
      - Hold at FF is read after the balance and repaired in the rounds.
        The head and pin buffers move the spine toward cell delay.
      - T34's global routes: hold at FF -55.2 ps after repair (T30:
-       -79.6 ps); sign-off slack on T34 routed (planned)
+       -79.6 ps); sign-off S16 on T34 routed: -137.7 ps at FF, the central
+       region's root 150 ps ahead of its neighbour's at FF (open)
    * - C5
      - A balance in every func round reroutes clock nets and can only
        raise the target from round to round.

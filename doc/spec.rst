@@ -1010,7 +1010,10 @@ spine's nets keep double width and spacing through global routing and are
 never buffered or resized by repair. The detailed router routes them, and the
 tree builder's root nets, at the default rule, because with the rules kept
 its first pass left 18,507 violations (run T23), and with them cleared it
-finished clean (run T25), for 50 to 70 ps more insertion. The SRAM clock
+finished clean (run T25), for 50 to 70 ps more insertion. Kept on the
+spine's nets alone (run T36), the double width took hold at FF from -137.7
+to -88.0 ps, but its bends and vias broke the kit's rectangle-only rule 180
+times on M4 and M5. The SRAM clock
 pins of each macro are driven by a clock buffer of its own beside its pins,
 fed from the register tree two nets above the leaf of the nearest flop of
 its resequencer, because each clock pin loads 25 fF and the macro's inputs

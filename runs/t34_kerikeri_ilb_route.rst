@@ -1,13 +1,13 @@
-=====================================================================
+=======================================================================
 T34 to T36: pin buffers on the spine, held clock cells, kept spine rules
-=====================================================================
+=======================================================================
 
 1 Runs
 ======
 
-All runs below were made on one machine in one session, at 12 threads,
-from T29's placement (commit 8e508ab's flow up to placement, which no later
-commit changes) against P12's partition views.
+All runs below were made on one machine in one session. The top's runs
+ran at 12 threads from T29's placement (commit 8e508ab's flow up to
+placement, which no later commit changes) against P12's partition views.
 
 === ============================================================================
 Run What it did
@@ -25,8 +25,8 @@ T35 T34 with the central register region hung on the spine's last buffer
     the global route. Rejected (section 5).
 T36 T34's global routes through the detailed router with the spine's own
     nets keeping their double width and spacing (``ROUTE_FROM=5_global``).
-S17 Sign-off's routing, slack and electrical checks on T36's routing stage,
-    not recorded.
+S17 Sign-off's slack check on T36's routing stage (``--only slack -D
+    stage=5_route -j 12``), not recorded.
 P13 The partition's repair rounds again, at 6 threads, because commit
     e315505 changed ``flow/lib/eco.tcl`` (a hook that the partition does
     not use). The rounds gave a database identical bit for bit to P12's
@@ -148,12 +148,39 @@ in the repair and not routed.
 
 T36 routes T34's global routes again, with the 19 spine nets keeping their
 double width and spacing through the detailed router, and the tree
-builder's 12 root nets cleared as before.
+builder's 12 root nets cleared as before. Its ten passes left 18,138;
+2,912; 2,119; 356; 260; 245; 239; 207; 195 and 183 violations, in 1 h 28 min
+(beside a CI run). Of the last 183, 180 are the kit's rectangle-only rule
+(``LEF58_RECTONLY``, which the technology LEF sets on M2 to M7), 156 on M5
+and 24 on M4, all on the spine's nets, whose double-width wires form
+shapes other than rectangles at their bends and vias. T34's router, with
+the rules cleared, ended with none.
 
-Results to follow.
+The timing shows what the wider spine is worth. S17 on T36 against S16 on
+T34:
+
+=================================== ==================== ====================
+Item                                S16 (T34)            S17 (T36)
+=================================== ==================== ====================
+setup, ``func``, SS                 -58.2 ps (56)        -76.8 ps (48)
+output setup, ``func``, SS          -56.3 ps (173)       -31.8 ps (76)
+hold, ``func``, SS                  -84.6 ps (327)       -49.2 ps (231)
+hold, ``func``, FF                  -137.7 ps (777)      -88.0 ps (745)
+output hold, ``func``, FF           -6.7 ps (1)          met
+hold, ``shift``, SS                 -691.5 ps (915)      -625.9 ps (835)
+=================================== ==================== ====================
+
+T36 is not taken, since its wiring breaks the kit's rules, and the routing
+stage clears the spine's rules as before. A rule that the kit allows on
+every layer (double spacing at the default width, or the spine's pieces
+held to M6 and M7) is the next means for the spine's wire, together with
+the ``func`` repair round, which has not run on T34.
 
 7 Not run
 =========
 
 No repair round on the routed database, final stage, GDS or whole sign-off
-was made from T34 or T36. The clocks check was not run on either.
+was made from T34 or T36. The clocks and electrical checks were not run on
+T36, nor the clocks check on T34. The changed flow was not rebuilt through
+``make`` in one run: T34's stages were run directly by OpenROAD in a
+worktree at commit e315505's flow files, and copied into the build folder.

@@ -6,7 +6,7 @@ Kerikeri-ILB is the multi-link interleave bridge between a GPU compute die's fab
 
 The picture shows the whole block routed (trial run T25 on the current RTL, 1,211 x 160 um, with no router violation and before any repair round): the eight link partitions along the south edge, the two groups of four SRAMs at the north edge of the strip 250 um out from its centre, and the strip's own logic between them. It is the final stage's picture of the merged GDS.
 
-**The design is not signed off.** The partition is built on the current RTL and the committed flow (run P10, commit f8ed85f; rebuilt from a clean build folder on a new machine as P11 at 790da3d in 1 h 25 min with views, with the same figures, and sign-off S13 on it gives S9's verdict). Its whole `signoff` run S9 meets timing in both modes at every corner, and stays open on routing (168 rule violations, nearly all corner spacing that the flow's router does not count) and drc (50), which have had three attempts (run record P9). The top's SRAM groups stand 250 um out from the centre of the strip, and its global route takes about two minutes without overflow. T29 built the top on the current RTL and the committed flow of 8e508ab and routed it with no violation in 47 minutes at 12 threads (1 h 18 min from synthesis); sign-off S14 on that routing stage finds routing clean, and before any repair round setup at -92.7 ps and hold at -174.5 ps (FF), the hold caused by the spine root's unrepeated 300 um branches (run record T29). The clock stage now puts a repeater on each of them and the routing stage balances the register regions again on the global routes (T30 and T33, judged at global route). T32 routed T30's global routes with no violation (sign-off S15), but the root's own net detours when routed, so hold between the regions stays at -183.5 ps at FF. No repair round has yet run through on a routed top, and the top's last whole sign-off is S3 on T10, on older RTL. Every miss is listed in `signoff/pending`.
+**The design is not signed off.** The partition is built on the current RTL and the committed flow (run P10, commit f8ed85f; rebuilt from a clean build folder on a new machine as P11 at 790da3d in 1 h 25 min with views, with the same figures, and sign-off S13 on it gives S9's verdict). Its whole `signoff` run S9 meets timing in both modes at every corner, and stays open on routing (168 rule violations, nearly all corner spacing that the flow's router does not count) and drc (50), which have had three attempts (run record P9). The top's SRAM groups stand 250 um out from the centre of the strip, and its global route takes about two minutes without overflow. T29 built the top on the current RTL and the committed flow of 8e508ab and routed it with no violation in 47 minutes at 12 threads (1 h 18 min from synthesis). The spine then got a repeater on each root branch, a head buffer beside the root and a buffer above each partition pin, and the routing stage holds the clock cells in place during its repair (commit e315505). T34 routed that with no violation (detailed route 49 min at 12 threads), and sign-off S16 on its routing stage finds routing clean, setup at -58.2 ps and hold at -137.7 ps (FF) before any repair round, the hold between the central register region and its neighbour, whose balance of cells against spine wire holds at SS but not at FF (run record T34). No repair round has yet run through on a routed top, and the top's last whole sign-off is S3 on T10, on older RTL. Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -33,17 +33,17 @@ The table gives every target of the specification with the best figure measured 
 | Setup, `shift`, partition | 0 ps or better | +895.7 ps at SS | signoff S9 on P10, f8ed85f |
 | Detailed routing, partition | no violation | 168 rule violations (152 corner spacing) that the flow's router did not count, no short; S6 on P8: 127 (misses, three attempts) | signoff S9 on P10, f8ed85f |
 | Reserved M6 tracks, partition GDS | every third track free | 376 tracks, none used | check_reserved_tracks on P5 |
-| Setup, `func`, SS, top | 0 ps or better | -83.3 ps routed and extracted, no repair round (92 endpoints; T32, with the spine's repeaters); T29 without them -92.7 ps (115, the SRAM write data); -0.7 ps on the global routes after repair there with the spine's repeaters (*flow*, T30), -16.5 ps with the regions balanced again there (*flow*, T33); T10 on the older RTL: -1,113.7 ps (misses) | signoff S15 on T32's routing stage, c7d4547; S14 on T29, 8e508ab; T30, c7d4547; T33, 7a6c678; S2 on T10 |
-| Hold, `func`, FF, top | 0 ps or better | -174.5 ps routed and extracted, no repair round (1,277 endpoints, the central register region 287 ps ahead of its western neighbour on the unrepeated spine); on the global routes after repair -79.6 ps with the spine's repeaters (T30) and -35.0 ps with the regions balanced again there, now on the ingress entries behind the input ports (T33) (*flow*); T10: -339.6 ps (misses) | signoff S14 on T29's routing stage, 8e508ab; T30, c7d4547; T33, 7a6c678 |
+| Setup, `func`, SS, top | 0 ps or better | -58.2 ps routed and extracted, no repair round (56 endpoints, the SRAM write data; T34, with head and pin buffers on the spine); S15 on T32 -83.3 ps; +0.2 ps on T34's global routes after repair there (*flow*); T10 on the older RTL: -1,113.7 ps (misses) | signoff S16 on T34's routing stage, e315505; S15 on T32, c7d4547; S2 on T10 |
+| Hold, `func`, FF, top | 0 ps or better | -137.7 ps routed and extracted, no repair round (777 endpoints, the central register region 150 ps ahead of its neighbour at FF); -88.0 ps with the spine's double width kept through the router, which broke the kit's rectangle-only rule (T36, not taken); -55.2 ps on T34's global routes after repair (*flow*); S15 on T32: -183.5 ps (misses) | signoff S16 on T34's routing stage, e315505; S17 on T36; S15 on T32, c7d4547 |
 | Setup and hold, both modes, both levels flat, extracted | 0 ps or better | setup -1,113.7 ps (`func`, SS) and -39.6 ps (`shift`, SS); hold -547.1 ps (`func`, FF) and -1,508.8 ps (`shift`, SS) (misses) | flat timing on P5 and T10 |
 | Hold at FF on every `rx_data` input, flat (R10) | 0 ps or better | +13.1 ps worst of 512 bits | flat timing on P5 and T10 |
-| `core_clk` insertion to any flop | 600 ps or less | partition pins 412.3 to 435.0 ps at SS on the global routes with the spine's repeaters (*flow*, T30; T29 without them: 389.1 to 473.5 ps) plus the partition's own 296.4 to 343.6 ps (P12 final), against a budget of about 290 ps to the pin (specification, section 10.1); the top's registers up to 773.4 ps at SS on T30's global routes (*flow*); up to 1,232.8 ps routed (T10) (misses) | T30, c7d4547; T29 and P12, 8e508ab; clock report on T10 |
+| `core_clk` insertion to any flop | 600 ps or less | partition pins 356.5 to 380.1 ps at SS on the global routes with head and pin buffers on the spine (*flow*, T34; T30: 412.3 to 435.0 ps) plus the partition's own 296.4 to 343.6 ps (P12 final), against a budget of about 290 ps to the pin (specification, section 10.1); the top's register regions balanced to 721.9 ps at SS on T34's global routes (*flow*); up to 1,232.8 ps routed (T10) (misses) | T34, e315505; P12, 8e508ab; clock report on T10 |
 | `core_clk` skew inside a partition | 80 ps or less | 42.2 ps at SS, 35.0 ps at FF in every instance | clock report on P5 and T10 |
 | `core_clk` skew across the hierarchy | 100 ps or less | top registers 625 to 671 ps between the 5th and 95th percentile against the partitions' 630 to 700 ps (*flow*, SS, T13); 584.8 ps routed (T10) (misses) | T13, b936520; clock report on T10 |
 | `rx_clk` and `tx_clk` insertion | 350 ps or less | 130.8 ps at SS or less in every instance | clock report on P5 and T10 |
 | `rx_clk` and `tx_clk` skew | 80 ps or less | 12.8 ps or less | clock report on P5 and T10 |
 | Global route of the top with no overflow (R8) | 0 | 0 in T19 to T22 with the SRAM groups out of the centre, in 2 to 4 minutes (T14: 0 in 53 minutes; T15: 47) | T22, 4ffee10; T14, 127bfeb |
-| Detailed routing, top | no violation | none by the router's count after seven passes (47 min at 12 threads, peak 25.7 GB) and none in sign-off's routing check, on the routing stage before any repair round (T29, the first routed top on the current RTL); the same for T32 with the spine's repeaters (1 h 13 min at 8 threads, sign-off S15); T10: 3,180 after two passes, 150 shorts in the GDS | signoff S14 on T29, 8e508ab (routing, slack, clocks and electrical only); S15 on T32, c7d4547; T10; signoff S2 |
+| Detailed routing, top | no violation | none by the router's count after seven passes (49 min at 12 threads, peak 25.3 GB) and none in sign-off's routing check, on the routing stage before any repair round (T34; T29 and T32 the same); T36 with the spine's rules kept: 183 (misses the rectangle-only rule, not taken); T10: 3,180 after two passes, 150 shorts in the GDS | signoff S16 on T34, e315505 (routing, slack and electrical only); S14 on T29, 8e508ab; S15 on T32, c7d4547; T10; signoff S2 |
 | Gray bus delay to first synchronizer, SS and FF | 500 ps or less | 254.8 ps worst, ten buses in every instance | Gray report on P5 and T10 |
 | Gray bus bit spread, SS and FF | 100 ps or less | lane buffers 71.6 ps or less; transmit FIFO 113.2 ps (`rd_gray`) and 108.2 ps (`wr_gray`) at SS in the flat report (misses); 11.2 and 10.4 ps after P7's repair round on the partition's own extraction (*flow*, not yet flat) | Gray report on P5 and T10; P7 |
 | SLVT share of cells | 25% or less | 0.3% partition, 0.6% top, 0.3% overall | vt_share on P5 and T10 |
@@ -63,15 +63,15 @@ RTL freeze: the RTL of both levels is frozen at commit 19db615. An RTL change ne
 Open:
 
 - The partition (P10, sign-off S9) is open on routing and drc: 168 rule violations and 50 deck violations, nearly all corner spacing that the flow's router does not count. Its own check misses corner spacing at its patches against wiring that it did not route in the same pass, so every repair round adds some (run record P9, section 2). Three attempts (the router's own passes, cleanup rounds, neighbours kept as ordinary wiring) have not removed them, so both stay pending. Timing is met in both modes at every corner.
-- T29 (run record T29), the top on the current RTL with the gated `scan_clk` pins, routed with no violation (sign-off S14: routing clean). Before any repair round it reads setup -92.7 ps at SS (115 endpoints, the SRAM write data), hold -174.5 ps at FF (1,277 endpoints), `shift` hold -758.8 ps at SS on `access_wdata[1]`, and 199 slew misses, the worst 5.2 ns on the `scan_mode` net of the partitions' scan clock gates, which only the `shift` round repairs. The `func` hold lies between the central register region and its neighbours: the spine root's two 300 um branches had no repeater, and their wire delay grew from 102 ps at FF at the clock stage to 225 ps routed while the central region's balance chain did not. With a repeater on each branch (T30) the partition pins lie within 23 ps of each other at the global route, and with the regions balanced again on the global routes (T33) the worst hold there moves to the input ports of the ingress buffers (-35.0 ps at FF), which hold buffers mend. Routed (T32, no violation), the repeaters did not keep that gain: sign-off S15 reads hold -183.5 ps at FF and setup -83.3 ps, because the spine root's net, which joins both repeaters and the central region's chain and detours toward the north edge, takes 177 ps at FF for 150 um at the default rule. A straight corridor for that net, and a balance of the regions on the routed database, are the next means (run record T29, section 6).
+- T34 (run record T34), the top on the current RTL and the flow files of commit e315505, routed with no violation. Sign-off S16 on its routing stage: routing clean; before any repair round, setup -58.2 ps at SS (56 endpoints, the SRAM write data), output setup -56.3 ps, hold -137.7 ps at FF (777) and -84.6 ps at SS, `shift` hold -691.5 ps at SS on `access_wdata[1]`, and 153 slew misses, the worst 4.1 ns on the `scan_mode` net of the partitions' scan clock gates, which only the `shift` round repairs (S15 on T32: setup -83.3 ps, hold -183.5 ps). The head buffers and pin buffers put the partition pins at 356.5 to 380.1 ps at SS on the global routes (T30: 412.3 to 435.0 ps). The remaining `func` hold lies between the central register region, reached through 15 balance buffers, and its neighbour, reached through 450 um of spine wire at the default rule: the balance meets at SS and leaves the roots 150 ps apart at FF. Two attempts at it did not land: hanging the central region on a last spine buffer (T35) made it 60 ps late on the global routes, and keeping the spine's double width through the detailed router (T36) took hold at FF to -88.0 ps but left 180 violations of the kit's rectangle-only rule on the spine's wires. A rule the kit allows (double spacing at the default width) and the `func` round, which now balances the regions again on the routed parasitics, are the next means.
 - The repair rounds on the routed database have not run through at the top. A `func` round on T25's routed database (T27) took setup from -101.2 to -9.9 ps before its route and was stopped in its router's eighth pass after 1 h 51 min; a top round costs about two hours and 24 GB at 6 threads (run record T26). T10 (sign-off S2 and S3, older RTL) stays the top's last whole sign-off, OPEN on routing, drc, lvs, slack, electrical, clocks and ir.
-- `core_clk` insertion misses 600 ps. On T22's global routes a partition pin is reached after 375.0 to 428.0 ps at SS (T14's clock stage: 398.6 ps) against the budget's 290 ps (specification, section 10.1), most of it on the spine root's 600 um net, and the partition's own tree adds 288 to 332 ps, where the budget asks for 65 ps less through a stronger scan clock mux and fewer gated levels. On T30's global routes, with a repeater on each of the spine root's branches, the pins lie at 412.3 to 435.0 ps at SS (run record T29).
+- `core_clk` insertion misses 600 ps. On T22's global routes a partition pin is reached after 375.0 to 428.0 ps at SS (T14's clock stage: 398.6 ps) against the budget's 290 ps (specification, section 10.1), most of it on the spine root's 600 um net, and the partition's own tree adds 288 to 332 ps, where the budget asks for 65 ps less through a stronger scan clock mux and fewer gated levels. On T30's global routes, with a repeater on each of the spine root's branches, the pins lie at 412.3 to 435.0 ps at SS (run record T29). With head buffers and a buffer above each partition pin (T34) they lie at 356.5 to 380.1 ps (run record T34).
 - The top's grid of T22 (an M7 pair over each partition's supply pins) reads 2.73% and 3.12% at the SRAM groups. The committed grid adds a macro grid of M5 to M7 over each SRAM and two rows of extra bumps over each group, which halves the drop there in OpenROAD's analysis of T22's placement. No routed top has been built on it, and its extra bumps stand 16.3 um from the row at y = 132 um, as the single extra pair did; the die's bump rule must allow that.
 - The top's flow and sign-off now read partition views of both modes, one corner a session, so the top times `shift` through the partitions (trial S8 on T22 took the `tx_data` shift output hold from -747.7 to -335.4 ps that way; run record T23, section 4). On T26's clock stage the worst `shift` hold, -660 ps with placement estimates, is the top's own: the `access_wdata` registers behind the `reg_clock` tree, whose `scan_clk` leg is far shorter than `core_clock`'s spine. The top's `shift` round now puts a delay chain on that leg's scan input (`flow/kerikeri_ilb/eco.tcl`), as the partition's round does on its lane and transmit legs. Tried only as a probe on T28's clock stage, it took 27 buffers and the worst `shift` hold from -660.1 to -218.9 ps before the round's hold repair (run record T26, section 7); it has not run in a routed round.
 - The repair rounds on the routed database (func, shift, a shift hold round on routed parasitics, func again) stand in the chain to the final stage at both levels and have run on the partition (P6 to P8); they have not run at the top.
 - The four-state check elaborates the RTL with Yosys before Icarus, because Icarus 13 refuses the selector's constant selects in `always_comb` blocks.
 - The top's M6 straps cover some reserved M6 positions in the channels between partitions (integration notes, section 5).
-- A `make signoff` from a clean checkout took about 7 to 8 hours (T12 record, section 6), most of it in the two levels' detailed routes. The partition now takes 1 h 20 min to its views at 6 threads (P12), and the top 1 h 18 min from synthesis to its routed database at 12 threads (T29, detailed route 47 min, against 2 h 02 min at 6 threads in T25); the top's four repair rounds, at about two hours each at 6 threads, are what keeps a whole run from one session.
+- A `make signoff` from a clean checkout took about 7 to 8 hours (T12 record, section 6), most of it in the two levels' detailed routes. The partition now takes 1 h 20 min to its views at 6 threads (P12; its repair rounds rerun in P13 gave a database identical bit for bit), and the top 1 h 18 min from synthesis to its routed database at 12 threads (T29, detailed route 47 min, against 2 h 02 min at 6 threads in T25; T34's routing stage 1 h 2 min); the top's four repair rounds, at about two hours each at 6 threads, are what keeps a whole run from one session.
 
 ## Tools
 
