@@ -79,6 +79,14 @@ if {$top_spef ne "" && ($partition_spef ne "" || [llength $partition_instances] 
 puts "REPORT parasitics $parasitics"
 
 # ---------------------------------------------------------------- constraints
+# The SDC sets its port budgets at the registers' mean clock arrival, which
+# it measures only on propagated clocks (at_mean_arrival in sign-off's SDC
+# helpers). Read before the clocks were propagated, every port delay was
+# counted from the ideal edge, and the flat report on run T37 read setup
+# -843.4 ps and hold -736.9 ps at SS on port paths that sign-off S20 met.
+if {[report_env REPORT_CLOCKS propagated] eq "propagated"} {
+  set ::clock_tree_built 1
+}
 foreach sdc [report_env REPORT_SDC] {
   read_sdc $sdc
 }

@@ -4,9 +4,9 @@ Kerikeri-ILB is the multi-link interleave bridge between a GPU compute die's fab
 
 ![kerikeri_ilb routed](doc/images/kerikeri_ilb.png)
 
-The picture shows the whole block routed (trial run T25 on the current RTL, 1,211 x 160 um, with no router violation and before any repair round): the eight link partitions along the south edge, the two groups of four SRAMs at the north edge of the strip 250 um out from its centre, and the strip's own logic between them. It is the final stage's picture of the merged GDS.
+The picture shows the whole block routed (run T37's final stage on the current RTL, after its four repair rounds, 1,211 x 160 um): the eight link partitions along the south edge, the two groups of four SRAMs at the north edge of the strip 250 um out from its centre, and the strip's own logic between them. It is the final stage's picture of the merged GDS.
 
-**The design is not signed off.** The partition is built on the current RTL and the committed flow (run P10, commit f8ed85f; rebuilt from a clean build folder on a new machine as P11 at 790da3d in 1 h 25 min with views, with the same figures, and sign-off S13 on it gives S9's verdict). Its whole `signoff` run S9 meets timing in both modes at every corner, and stays open on routing (168 rule violations, nearly all corner spacing that the flow's router does not count) and drc (50), which have had three attempts (run record P9). The top's SRAM groups stand 250 um out from the centre of the strip, and its global route takes about two minutes without overflow. T29 built the top on the current RTL and the committed flow of 8e508ab and routed it with no violation in 47 minutes at 12 threads (1 h 18 min from synthesis). The spine then got a repeater on each root branch, a head buffer beside the root and a buffer above each partition pin, and the routing stage holds the clock cells in place during its repair (commit e315505). T34 routed that with no violation (detailed route 49 min at 12 threads), and sign-off S16 on its routing stage finds routing clean, setup at -58.2 ps and hold at -137.7 ps (FF) before any repair round, the hold between the central register region and its neighbour, whose balance of cells against spine wire holds at SS but not at FF (run record T34). No repair round has yet run through on a routed top, and the top's last whole sign-off is S3 on T10, on older RTL. Every miss is listed in `signoff/pending`.
+**The design is not signed off.** The partition is built on the current RTL and the committed flow (run P10, commit f8ed85f; rebuilt as P11 and P12 with the same figures). Its whole `signoff` run S9 meets timing in both modes at every corner, and stays open on routing (168 rule violations) and drc (50), which have had three attempts (run record P9). The top (T34's routed database, commit e315505's flow) has now run through its four repair rounds and its final stage (run T37, flow of 7ad441f), and its whole sign-off S20 reads SIGNOFF FAIL: 21 checks pass; routing (1,514 rule violations that the rounds' routing left in the strip's centre, listed after the run) and levels (no partition run in this build folder) fail; slack (setup -70.5 ps, hold -5.2 ps at FF in `func`, -118.5 ps in `shift` at the partitions' `rx_data` inputs), clocks, electrical, drc, lvs and ir are open. A full detailed route of the last round's database from its guides (T38) ended with no router violation, and is not yet judged by sign-off. Every miss is listed in `signoff/pending` (run record T37).
 
 ## Targets and results
 
@@ -26,32 +26,33 @@ The table gives every target of the specification with the best figure measured 
 | Top cells of its own (`kerikeri_ilb`) | planned 19,000, ceiling 38,000 | 33,899 | synthesis at 344b29d |
 | Die area, partition | 10,320 um2 or less | 10,148.6 um2 (140.136 x 72.42 um) | P6 floorplan, d111f70 |
 | Die area, top | 197,100 um2 or less | 194,271 um2 (1,211.3 x 160.4 um); T10 had 198,852 | T12 to T15 floorplans, 0d8aa66 and later |
-| Starting utilization | 54% partition, 52% top (within 1 point) | 54.2%; top 52% | CI's floorplan check on 92bdb89; T14 floorplan |
+| Starting utilization | 54% partition, 52% top (within 1 point) | 54.2%; top 51.9% (53.2% at the final stage) | utilization report on T37 and P12 |
 | Setup, `func`, SS, partition | 0 ps or better | +8.7 ps (S6 on P8: -0.145 ps) | signoff S9 on P10, f8ed85f |
 | Hold, `func`, FF, partition | 0 ps or better | +5.8 ps (SS +14.8 ps, TT +10.8 ps) | signoff S9 on P10, f8ed85f |
 | Hold, `shift`, partition | 0 ps or better | +3.4 ps at FF, +7.1 ps at TT, +14.8 ps at SS (S6 on P8: -1.7 ps at FF) | signoff S9 on P10, f8ed85f |
 | Setup, `shift`, partition | 0 ps or better | +895.7 ps at SS | signoff S9 on P10, f8ed85f |
 | Detailed routing, partition | no violation | 168 rule violations (152 corner spacing) that the flow's router did not count, no short; S6 on P8: 127 (misses, three attempts) | signoff S9 on P10, f8ed85f |
 | Reserved M6 tracks, partition GDS | every third track free | 376 tracks, none used | check_reserved_tracks on P5 |
-| Setup, `func`, SS, top | 0 ps or better | -58.2 ps routed and extracted, no repair round (56 endpoints, the SRAM write data; T34, with head and pin buffers on the spine); S15 on T32 -83.3 ps; +0.2 ps on T34's global routes after repair there (*flow*); T10 on the older RTL: -1,113.7 ps (misses) | signoff S16 on T34's routing stage, e315505; S15 on T32, c7d4547; S2 on T10 |
-| Hold, `func`, FF, top | 0 ps or better | -137.7 ps routed and extracted, no repair round (777 endpoints, the central register region 150 ps ahead of its neighbour at FF); -88.0 ps with the spine's double width kept through the router, which broke the kit's rectangle-only rule (T36, not taken); -55.2 ps on T34's global routes after repair (*flow*); S15 on T32: -183.5 ps (misses) | signoff S16 on T34's routing stage, e315505; S17 on T36; S15 on T32, c7d4547 |
-| Setup and hold, both modes, both levels flat, extracted | 0 ps or better | setup -1,113.7 ps (`func`, SS) and -39.6 ps (`shift`, SS); hold -547.1 ps (`func`, FF) and -1,508.8 ps (`shift`, SS) (misses) | flat timing on P5 and T10 |
-| Hold at FF on every `rx_data` input, flat (R10) | 0 ps or better | +13.1 ps worst of 512 bits | flat timing on P5 and T10 |
-| `core_clk` insertion to any flop | 600 ps or less | partition pins 356.5 to 380.1 ps at SS on the global routes with head and pin buffers on the spine (*flow*, T34; T30: 412.3 to 435.0 ps) plus the partition's own 296.4 to 343.6 ps (P12 final), against a budget of about 290 ps to the pin (specification, section 10.1); the top's register regions balanced to 721.9 ps at SS on T34's global routes (*flow*); up to 1,232.8 ps routed (T10) (misses) | T34, e315505; P12, 8e508ab; clock report on T10 |
-| `core_clk` skew inside a partition | 80 ps or less | 42.2 ps at SS, 35.0 ps at FF in every instance | clock report on P5 and T10 |
-| `core_clk` skew across the hierarchy | 100 ps or less | top registers 625 to 671 ps between the 5th and 95th percentile against the partitions' 630 to 700 ps (*flow*, SS, T13); 584.8 ps routed (T10) (misses) | T13, b936520; clock report on T10 |
-| `rx_clk` and `tx_clk` insertion | 350 ps or less | 130.8 ps at SS or less in every instance | clock report on P5 and T10 |
-| `rx_clk` and `tx_clk` skew | 80 ps or less | 12.8 ps or less | clock report on P5 and T10 |
+| Setup, `func`, SS, top | 0 ps or better | -70.5 ps after the four repair rounds (70 endpoints; the worst a scan chain head on `reg_clk`, where the `shift` round's hold buffers meet the `func` bound of its crossing); output setup met; -58.2 ps before the rounds (S16 on T34); T10 on the older RTL: -1,113.7 ps (misses) | signoff S20 on T37, 7ad441f; S16 on T34, e315505 |
+| Hold, `func`, FF, top | 0 ps or better | -5.2 ps after the four repair rounds (1 endpoint); -30.1 ps after the first `func` round (S18); -137.7 ps before the rounds (S16) (misses) | signoff S20 on T37, 7ad441f; S18 on T37; S16 on T34, e315505 |
+| Hold, `shift`, top | 0 ps or better | -118.5 ps at SS, -87.9 ps at FF on the partitions' `rx_data` inputs (514 endpoints), which run from the die's edge into the partitions with no row for a hold buffer; -691.5 ps before the rounds (S16) (misses) | signoff S20 on T37, 7ad441f |
+| Setup and hold, both modes, both levels flat, extracted | 0 ps or better | setup -58.5 ps (`func`, SS); hold -41.6 ps (`func`, SS), -26.3 ps (`func`, FF), -81.2 ps (`shift`, SS) (misses); T10: -1,113.7 ps and -1,508.8 ps | flat timing on T37 and P12 |
+| Hold at FF on every `rx_data` input, flat (R10) | 0 ps or better | +31.6 ps worst of 512 bits | flat timing on T37 and P12 |
+| `core_clk` insertion to any flop | 600 ps or less | up to 904.9 ps at SS, flat and routed (top registers 796.5 to 904.9 ps, partitions 720.4 to 858.3 ps; routed partition pins 410.6 to 499.0 ps against a budget of about 290 ps, specification, section 10.1); T10: 1,232.8 ps (misses) | clock report on T37 and P12 |
+| `core_clk` skew inside a partition | 80 ps or less | 50.4 ps at SS, 32.5 ps at FF in every instance | clock report on T37 and P12 |
+| `core_clk` skew across the hierarchy | 100 ps or less | 184.5 ps at SS, 148.2 ps at FF, routed and flat; T10: 584.8 ps (misses) | clock report on T37 and P12 |
+| `rx_clk` and `tx_clk` insertion | 350 ps or less | 123.5 ps at SS or less in every instance | clock report on T37 and P12 |
+| `rx_clk` and `tx_clk` skew | 80 ps or less | 12.1 ps or less | clock report on T37 and P12 |
 | Global route of the top with no overflow (R8) | 0 | 0 in T19 to T22 with the SRAM groups out of the centre, in 2 to 4 minutes (T14: 0 in 53 minutes; T15: 47) | T22, 4ffee10; T14, 127bfeb |
-| Detailed routing, top | no violation | none by the router's count after seven passes (49 min at 12 threads, peak 25.3 GB) and none in sign-off's routing check, on the routing stage before any repair round (T34; T29 and T32 the same); T36 with the spine's rules kept: 183 (misses the rectangle-only rule, not taken); T10: 3,180 after two passes, 150 shorts in the GDS | signoff S16 on T34, e315505 (routing, slack and electrical only); S14 on T29, 8e508ab; S15 on T32, c7d4547; T10; signoff S2 |
-| Gray bus delay to first synchronizer, SS and FF | 500 ps or less | 254.8 ps worst, ten buses in every instance | Gray report on P5 and T10 |
-| Gray bus bit spread, SS and FF | 100 ps or less | lane buffers 71.6 ps or less; transmit FIFO 113.2 ps (`rd_gray`) and 108.2 ps (`wr_gray`) at SS in the flat report (misses); 11.2 and 10.4 ps after P7's repair round on the partition's own extraction (*flow*, not yet flat) | Gray report on P5 and T10; P7 |
-| SLVT share of cells | 25% or less | 0.3% partition, 0.6% top, 0.3% overall | vt_share on P5 and T10 |
-| Static IR drop per rail, partition plus top | 2% (0.6% + 1.4%) | partition 0.41%; top 2.73% on VDD and 3.12% on VSS on T22's grid, worst at the SRAM groups (run record T17, section 7); the grid of a563dde (M5 to M7 over each SRAM, two rows of extra bumps) reads 7.5 and 10.5 mV at the worst SRAM in OpenROAD's analysis of T22's placement (*flow*), against 19.2 and 21.9 mV there on T22's grid, not yet built (misses) | signoff S9 on P10; S7 on T22; flow analysis on T22's placement, a563dde |
+| Detailed routing, top | no violation | 1,514 rule violations in sign-off (1,130 corner spacing, 52 shorts), all in the strip's centre, left by the repair rounds' routing against held wiring (misses); none before the rounds (S16 on T34); none by the router's count after a full detailed route of the last round's database (T38, not yet signed off) | signoff S20 on T37, 7ad441f; S16 on T34; T38 |
+| Gray bus delay to first synchronizer, SS and FF | 500 ps or less | 327.9 ps worst, in every instance | Gray report on T37 and P12 |
+| Gray bus bit spread, SS and FF | 100 ps or less | 51.4 ps at SS, 24.8 ps at FF worst (T10 on P5: 113.2 ps) | Gray report on T37 and P12 |
+| SLVT share of cells | 25% or less | 0.2% partition, 0.5% top, 0.2% overall | vt_share on T37 and P12 |
+| Static IR drop per rail, partition plus top | 2% (0.6% + 1.4%) | partition 0.41%; top 1.80% on VDD and 1.92% on VSS at the central register region's root tree buffer, the first routed top on the committed grid; sums 2.21% and 2.32% (misses); T22's grid: 2.73% and 3.12% | signoff S9 on P10; S20 on T37, 7ad441f |
 | Whole sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass, routing and drc open; slack failed only on the pending row that its pass made stale, and passes with the row removed (slack check again, same database) | signoff S9 on P10, f8ed85f (`runs/signoff.csv`); S13 on P11, the partition rebuilt on a new machine at 790da3d, gives the same verdict and counts, with slack passing (run record T26, section 6) |
-| Whole sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass; routing, lvs, drc, slack, clocks, electrical, ir and levels open | signoff S3 on T10 (`runs/signoff.csv`) |
+| Whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing and levels fail; ir, drc, lvs, slack, clocks and electrical open | signoff S20 on T37 (`runs/signoff.csv`), 7ad441f; S3 on T10 |
 | Scan chains flushed in `shift` | every chain | 4 chains of 2,445 to 2,446 flops per partition and 8 chains of 10,690 through the top, all pass | scan shift on P5 and T10 |
-| Reserved M6 tracks kept free over each partition, top GDS | every third track | 376 tracks over each of the 8 instances, none used | check_reserved_tracks on T10 |
+| Reserved M6 tracks kept free over each partition, top GDS | every third track | 3,402 spans over the 8 instances, none used | check_reserved_tracks on T37 |
 | Reserved M6 tracks open in the block's LEF | every third track over each partition | 376 over each of the 8 instances, open (the check fails on the fully blocked abstract) | `make handoff` on T10, b1fc2fb |
 
 ## Status
@@ -64,11 +65,10 @@ Open:
 
 - The partition (P10, sign-off S9) is open on routing and drc: 168 rule violations and 50 deck violations, nearly all corner spacing that the flow's router does not count. Its own check misses corner spacing at its patches against wiring that it did not route in the same pass, so every repair round adds some (run record P9, section 2). Three attempts (the router's own passes, cleanup rounds, neighbours kept as ordinary wiring) have not removed them, so both stay pending. Timing is met in both modes at every corner.
 - T34 (run record T34), the top on the current RTL and the flow files of commit e315505, routed with no violation. Sign-off S16 on its routing stage: routing clean; before any repair round, setup -58.2 ps at SS (56 endpoints, the SRAM write data), output setup -56.3 ps, hold -137.7 ps at FF (777) and -84.6 ps at SS, `shift` hold -691.5 ps at SS on `access_wdata[1]`, and 153 slew misses, the worst 4.1 ns on the `scan_mode` net of the partitions' scan clock gates, which only the `shift` round repairs (S15 on T32: setup -83.3 ps, hold -183.5 ps). The head buffers and pin buffers put the partition pins at 356.5 to 380.1 ps at SS on the global routes (T30: 412.3 to 435.0 ps). The remaining `func` hold lies between the central register region, reached through 15 balance buffers, and its neighbour, reached through 450 um of spine wire at the default rule: the balance meets at SS and leaves the roots 150 ps apart at FF. Two attempts at it did not land: hanging the central region on a last spine buffer (T35) made it 60 ps late on the global routes, and keeping the spine's double width through the detailed router (T36) took hold at FF to -88.0 ps but left 180 violations of the kit's rectangle-only rule on the spine's wires. A rule the kit allows (double spacing at the default width) and the `func` round, which now balances the regions again on the routed parasitics, are the next means.
-- The repair rounds on the routed database have not run through at the top. A `func` round on T25's routed database (T27) took setup from -101.2 to -9.9 ps before its route and was stopped in its router's eighth pass after 1 h 51 min; a top round costs about two hours and 24 GB at 6 threads (run record T26). T10 (sign-off S2 and S3, older RTL) stays the top's last whole sign-off, OPEN on routing, drc, lvs, slack, electrical, clocks and ir.
+- The top's four repair rounds ran through on T34's routed database in 3 h 7 min at 12 threads (run T37): `func` hold at FF from -137.7 to -5.2 ps, `shift` hold from -691.5 to -118.5 ps, setup -70.5 ps. What they leave: the `shift` hold at the partitions' `rx_data` inputs, which have no row between port and pin for a buffer (a row band under the partitions, which would also take the 1,064 port buffers, is the next means); a disagreement between the `func` bound and the `shift` hold on the scan chain heads on `reg_clk`; and 1,514 routing violations in the strip's centre, where each round routes its changed nets against every other net held as fixed wiring. A full detailed route of the last round's database from its guides (T38) ended with none by the router's count.
 - `core_clk` insertion misses 600 ps. On T22's global routes a partition pin is reached after 375.0 to 428.0 ps at SS (T14's clock stage: 398.6 ps) against the budget's 290 ps (specification, section 10.1), most of it on the spine root's 600 um net, and the partition's own tree adds 288 to 332 ps, where the budget asks for 65 ps less through a stronger scan clock mux and fewer gated levels. On T30's global routes, with a repeater on each of the spine root's branches, the pins lie at 412.3 to 435.0 ps at SS (run record T29). With head buffers and a buffer above each partition pin (T34) they lie at 356.5 to 380.1 ps (run record T34).
 - The top's grid of T22 (an M7 pair over each partition's supply pins) reads 2.73% and 3.12% at the SRAM groups. The committed grid adds a macro grid of M5 to M7 over each SRAM and two rows of extra bumps over each group, which halves the drop there in OpenROAD's analysis of T22's placement. No routed top has been built on it, and its extra bumps stand 16.3 um from the row at y = 132 um, as the single extra pair did; the die's bump rule must allow that.
 - The top's flow and sign-off now read partition views of both modes, one corner a session, so the top times `shift` through the partitions (trial S8 on T22 took the `tx_data` shift output hold from -747.7 to -335.4 ps that way; run record T23, section 4). On T26's clock stage the worst `shift` hold, -660 ps with placement estimates, is the top's own: the `access_wdata` registers behind the `reg_clock` tree, whose `scan_clk` leg is far shorter than `core_clock`'s spine. The top's `shift` round now puts a delay chain on that leg's scan input (`flow/kerikeri_ilb/eco.tcl`), as the partition's round does on its lane and transmit legs. Tried only as a probe on T28's clock stage, it took 27 buffers and the worst `shift` hold from -660.1 to -218.9 ps before the round's hold repair (run record T26, section 7); it has not run in a routed round.
-- The repair rounds on the routed database (func, shift, a shift hold round on routed parasitics, func again) stand in the chain to the final stage at both levels and have run on the partition (P6 to P8); they have not run at the top.
 - The four-state check elaborates the RTL with Yosys before Icarus, because Icarus 13 refuses the selector's constant selects in `always_comb` blocks.
 - The top's M6 straps cover some reserved M6 positions in the channels between partitions (integration notes, section 5).
 - A `make signoff` from a clean checkout took about 7 to 8 hours (T12 record, section 6), most of it in the two levels' detailed routes. The partition now takes 1 h 20 min to its views at 6 threads (P12; its repair rounds rerun in P13 gave a database identical bit for bit), and the top 1 h 18 min from synthesis to its routed database at 12 threads (T29, detailed route 47 min, against 2 h 02 min at 6 threads in T25; T34's routing stage 1 h 2 min); the top's four repair rounds, at about two hours each at 6 threads, are what keeps a whole run from one session.
