@@ -49,7 +49,9 @@ endef
 
 # ---------------------------------------------------------------- stage rules
 # $(1) level, $(2) extra synthesis inputs, $(3) extra floorplan inputs, $(4) extra placement
-# inputs, $(5) settings for the GDS merge, $(6) its extra inputs
+# inputs, $(5) settings for the GDS merge, $(6) its extra inputs, $(7) the
+# database of the last repair round (5_eco unless the level routes it again)
+# and $(8) that stage's extra inputs
 define level_rules
 $(1)_ENV := LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1)
 
@@ -114,7 +116,7 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.sum
 # may name sign-off's parasitics of the routed database, CORNER standing
 # for the corner, for the first session in place of the flow's extraction.
 $(BUILD)/$(1)/5_eco.sum: $(BUILD)/$(1)/5_route.odb $(FLOW_LIB) flow/lib/eco.tcl flow/lib/checks.tcl \
-    flow/$(1)/setup.tcl $(wildcard flow/$(1)/eco.tcl flow/$(1)/rebalance.tcl) constraints/$(1).func.sdc constraints/$(1).shift.sdc $(4) FORCE
+    flow/$(1)/setup.tcl $(wildcard flow/$(1)/eco.tcl flow/$(1)/rebalance.tcl) constraints/$(1).func.sdc constraints/$(1).shift.sdc $(4) $(8) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/5_route.spef: $(BUILD)/$(1)/5_eco.sum
@@ -138,10 +140,10 @@ $(BUILD)/$(1)/5_eco_hold.odb: $(BUILD)/$(1)/5_eco_shift.odb
 	  $(OPENROAD) -log $$(@D)/logs/5_eco_hold.log flow/lib/eco.tcl
 	scripts/check_log.sh $$(@D)/logs/5_eco_hold.log
 
-$(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/5_eco_hold.odb
-	$$($(1)_ENV) ECO_MODE=func ECO_FROM=5_eco_hold ECO_TO=5_eco ECO_SPEF= \
-	  $(OPENROAD) -log $$(@D)/logs/5_eco.log flow/lib/eco.tcl
-	scripts/check_log.sh $$(@D)/logs/5_eco.log
+$(BUILD)/$(1)/$(7).odb: $(BUILD)/$(1)/5_eco_hold.odb
+	$$($(1)_ENV) ECO_MODE=func ECO_FROM=5_eco_hold ECO_TO=$(7) ECO_SPEF= \
+	  $(OPENROAD) -log $$(@D)/logs/$(7).log flow/lib/eco.tcl
+	scripts/check_log.sh $$(@D)/logs/$(7).log
 
 $(BUILD)/$(1)/6_final.sum: $(BUILD)/$(1)/5_eco.odb $(FLOW_LIB) flow/lib/final.tcl flow/lib/tree.tcl flow/lib/stream.py \
     flow/$(1)/setup.tcl $(wildcard flow/$(1)/final.tcl) constraints/$(1).func.sdc $(4) $(6) FORCE
@@ -168,10 +170,19 @@ PARTITION_VIEWS := $(BUILD)/$(PARTITION)/$(PARTITION).lef \
 PARTITION_FLOW_VIEWS := $(BUILD)/$(PARTITION)/$(PARTITION).lef \
                         $(foreach corner,$(CORNERS),$(BUILD)/$(PARTITION)/$(PARTITION)_$(corner).lib)
 
-$(eval $(call level_rules,$(PARTITION),,,))
+$(eval $(call level_rules,$(PARTITION),,,,,,5_eco,))
 PARTITION_STREAM := STREAM_GDS=$(BUILD)/$(PARTITION)/6_final.gds STREAM_LEFS=$(BUILD)/$(PARTITION)/$(PARTITION).lef
 
-$(eval $(call level_rules,$(TOP),$(BUILD)/$(PARTITION)/$(PARTITION)_SS.lib,$(PARTITION_FLOW_VIEWS),$(PARTITION_FLOW_VIEWS),$(PARTITION_STREAM),$(BUILD)/$(PARTITION)/6_final.odb))
+$(eval $(call level_rules,$(TOP),$(BUILD)/$(PARTITION)/$(PARTITION)_SS.lib,$(PARTITION_FLOW_VIEWS),$(PARTITION_FLOW_VIEWS),$(PARTITION_STREAM),$(BUILD)/$(PARTITION)/6_final.odb,5_eco_last,flow/lib/reroute.tcl))
+
+# The top's rounds route only the nets that they change, against the rest
+# held as special wiring, and left sign-off 1,514 routing violations in run
+# T37 (S20). Its last round's database is routed again in full from the
+# guides (flow/lib/reroute.tcl), which ended with none in run T38.
+$(BUILD)/$(TOP)/5_eco.odb: $(BUILD)/$(TOP)/5_eco_last.odb
+	$($(TOP)_ENV) REROUTE_FROM=5_eco_last REROUTE_TO=5_eco \
+	  $(OPENROAD) -log $(@D)/logs/5_reroute.log flow/lib/reroute.tcl
+	scripts/check_log.sh $(@D)/logs/5_reroute.log
 
 # ---------------------------------------------------------------- partition views
 # The top is built against the routed partition: an abstract LEF and one
