@@ -141,7 +141,7 @@ $(BUILD)/$(1)/5_eco_hold.odb: $(BUILD)/$(1)/5_eco_shift.odb
 	scripts/check_log.sh $$(@D)/logs/5_eco_hold.log
 
 $(BUILD)/$(1)/$(7).odb: $(BUILD)/$(1)/5_eco_hold.odb
-	$$($(1)_ENV) ECO_MODE=func ECO_FROM=5_eco_hold ECO_TO=$(7) ECO_SPEF= \
+	$$($(1)_ENV) $$($(1)_LAST_ROUND) ECO_MODE=func ECO_FROM=5_eco_hold ECO_TO=$(7) ECO_SPEF= \
 	  $(OPENROAD) -log $$(@D)/logs/$(7).log flow/lib/eco.tcl
 	scripts/check_log.sh $$(@D)/logs/$(7).log
 
@@ -173,6 +173,8 @@ PARTITION_FLOW_VIEWS := $(BUILD)/$(PARTITION)/$(PARTITION).lef \
 $(eval $(call level_rules,$(PARTITION),,,,,,5_eco,))
 PARTITION_STREAM := STREAM_GDS=$(BUILD)/$(PARTITION)/6_final.gds STREAM_LEFS=$(BUILD)/$(PARTITION)/$(PARTITION).lef
 
+# The top's last round leaves its changed nets to the full route after it.
+$(TOP)_LAST_ROUND := ECO_ROUTE=guides
 $(eval $(call level_rules,$(TOP),$(BUILD)/$(PARTITION)/$(PARTITION)_SS.lib,$(PARTITION_FLOW_VIEWS),$(PARTITION_FLOW_VIEWS),$(PARTITION_STREAM),$(BUILD)/$(PARTITION)/6_final.odb,5_eco_last,flow/lib/reroute.tcl))
 
 # The top's rounds route only the nets that they change, against the rest

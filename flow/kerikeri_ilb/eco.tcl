@@ -32,5 +32,6 @@ set eco_scan_wire_delay  5.0
 # routes took 121, after the regions had been balanced on those routes.
 source flow/kerikeri_ilb/rebalance.tcl
 proc level_eco_func {} {
+  split_region_roots $::to
   rebalance_regions $::to
 }

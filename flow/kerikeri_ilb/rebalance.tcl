@@ -229,3 +229,59 @@ proc rebalance_regions {tag} {
   }
   global_connect
 }
+
+# ---------------------------------------------------------------- root split
+# The tree builder gave the central regions' first buffer 32 loads: in
+# run T37 (sign-off S21) clkbuf_0_core_clock_region_4 drove 130 fF across
+# 64 um, its loads' inputs saw up to 328 ps of slew at SS against the
+# 320 ps limit, and the static drop peaked on that cell. A first buffer
+# with more than 16 loads gets a twin of the same size on the same input
+# net, which takes the eastern half of the loads and stands at their
+# centroid. Both then carry half the load, so the region's arrival moves
+# only by the change in load, which the balance after it measures.
+proc split_region_roots {tag} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_0_core_clock_region_(\d+)$} [$inst getName] -> index]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    if {[llength $loads] <= 16} {
+      continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set east [lrange $loads [expr {[llength $loads] / 2}] end]
+    set sum_x 0
+    set sum_y 0
+    foreach load $east {
+      incr sum_x [lindex $load 0]
+      incr sum_y [lindex $load 1]
+    }
+    set twin [odb::dbInst_create $block $master core_clk_region_split_$index]
+    set net [odb::dbNet_create $block core_clock_region_${index}_east]
+    $net setSigType CLOCK
+    if {[$output getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule [$output getNonDefaultRule]
+    }
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm Y] connect $net
+    foreach load $east {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $twin setLocation [expr {$sum_x / [llength $east]}] [expr {$sum_y / [llength $east]}]
+    $twin setPlacementStatus PLACED
+    puts [format "%-10s region %s: first buffer split, %d of %d loads on %s" \
+      $tag $index [llength $east] [llength $loads] [$twin getName]]
+  }
+  global_connect
+}

@@ -26,6 +26,12 @@ set clean_round [expr {$mode eq "clean"}]
 if {$clean_round} {
   set mode func
 }
+# A round routes the nets that it changed, unless its result is routed again
+# in full by the stage after it (ECO_ROUTE=guides).
+set eco_detailed_route 1
+if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "guides"} {
+  set eco_detailed_route 0
+}
 
 # ---------------------------------------------------------------- level settings
 set eco_hold_margin      5
@@ -764,15 +770,30 @@ if {$clean_round} {
   puts [format "%-10s %d nets to route again (%d near violations)" $to [llength $redo] $released]
 
   # ---------------------------------------------------------------- detailed route
-  set violations [route_again $redo route]
-  file copy -force $report_dir/$to.route.drc.rpt $report_dir/$to.drc.rpt
+  # A round whose result is routed again in full (flow/lib/reroute.tcl)
+  # leaves its changed nets with their global routes alone (ECO_ROUTE=guides).
+  if {$eco_detailed_route} {
+    set violations [route_again $redo route]
+    file copy -force $report_dir/$to.route.drc.rpt $report_dir/$to.drc.rpt
+  } else {
+    puts [format "%-10s %d nets keep their global routes for the full route that follows" $to [llength $redo]]
+  }
 
 }
 
-check_antennas -report_file $report_dir/$to.antenna.rpt
-puts "$to    violations $violations"
+if {$eco_detailed_route} {
+  check_antennas -report_file $report_dir/$to.antenna.rpt
+  puts "$to    violations $violations"
+}
 
 # ---------------------------------------------------------------- result
 save_stage $to
-read_parasitics after
+if {$eco_detailed_route} {
+  read_parasitics after
+} else {
+  # With no detailed wires on the changed nets, the report after the round
+  # reads global-route estimates for every net; the final stage times the
+  # fully routed result on its extraction.
+  estimate_parasitics -global_routing
+}
 report_round after
