@@ -83,8 +83,43 @@ set_output_delay {*}$core_outside -min 0   $fabric_outputs
 set scan_inputs  [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 
-set_input_delay  {*}$core_outside -max 100 $scan_inputs
-set_input_delay  {*}$core_outside -min 0   $scan_inputs
+# A chain may start in the register port's flops. Its input is then timed
+# on reg_clk, the clock of its first register: on core_clk, the crossing's
+# 1 ns bound counted the core_clk budget's 941.6 ps of input delay and left
+# setup at -70.5 ps into u_reg_port.wdata_q[7]/SI (sign-off S20 on run T37).
+# The first register is found by following the port's net through buffers.
+proc scan_chain_head {port} {
+  set net [get_nets -quiet [get_full_name $port]]
+  while {$net ne ""} {
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    if {[llength $loads] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $loads]
+    if {![string match {BUF*} [get_property $cell ref_name]]} {
+      return $cell
+    }
+    set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+  }
+  return ""
+}
+set reg_clock_registers {}
+foreach cell [all_registers -clock reg_clk -cells] {
+  lappend reg_clock_registers [get_full_name $cell]
+}
+set core_scan_inputs {}
+set reg_scan_inputs  {}
+foreach port $scan_inputs {
+  set head [scan_chain_head $port]
+  if {$head ne "" && [lsearch -exact $reg_clock_registers [get_full_name $head]] >= 0} {
+    lappend reg_scan_inputs $port
+  } else {
+    lappend core_scan_inputs $port
+  }
+}
+
+set_input_delay  {*}$core_outside -max 100 $core_scan_inputs
+set_input_delay  {*}$core_outside -min 0   $core_scan_inputs
 set_output_delay {*}$core_outside -max 100 $scan_outputs
 set_output_delay {*}$core_outside -min 0   $scan_outputs
 
@@ -97,6 +132,13 @@ set_false_path -hold -to [get_pins {u_link_*/scan_in[0]}]
 
 # ---------------------------------------------------------------- register port
 set reg_outside [at_mean_arrival reg_clk]
+
+# Scan inputs whose chains start in the register port keep the same small
+# budget, on reg_clk.
+if {[llength $reg_scan_inputs]} {
+  set_input_delay  {*}$reg_outside -max 100 $reg_scan_inputs
+  set_input_delay  {*}$reg_outside -min 0   $reg_scan_inputs
+}
 
 set reg_inputs  [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
 set reg_outputs [get_ports {reg_ack reg_rdata*}]

@@ -43,11 +43,11 @@ kerikeri_ilb,core_area_um2,170868
 kerikeri_ilb,die_area_um2,194273
 kerikeri_ilb,excepted_endpoints,346
 kerikeri_ilb,exceptions,15
-kerikeri_ilb,hold_slack_ns,-0.118481
+kerikeri_ilb,hold_slack_ns,-0.118015
 kerikeri_ilb,max_delays_ns,1
 kerikeri_ilb,period_ns,1
-kerikeri_ilb,power_mw,141.404
-kerikeri_ilb,setup_slack_ns,-0.070492
+kerikeri_ilb,power_mw,141.366
+kerikeri_ilb,setup_slack_ns,-0.069148
 kerikeri_ilb,synth_cells,33422
 kerikeri_ilb,timed_endpoints,36136
-kerikeri_ilb,wire_length_um,1.47395e+06
+kerikeri_ilb,wire_length_um,1.47117e+06
