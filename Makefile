@@ -126,22 +126,22 @@ $(BUILD)/$(1)/5_route.spef: $(BUILD)/$(1)/5_eco.sum
 	scripts/check_log.sh $$(@D)/logs/5_eco_extract.log
 
 $(BUILD)/$(1)/5_eco_func.odb: $(BUILD)/$(1)/5_route.spef
-	$$($(1)_ENV) ECO_MODE=func ECO_FROM=5_route ECO_TO=5_eco_func ECO_SPEF=$$($(1)_ECO_SPEF) \
+	$$($(1)_ENV) $$($(1)_ROUND) ECO_MODE=func ECO_FROM=5_route ECO_TO=5_eco_func ECO_SPEF=$$($(1)_ECO_SPEF) \
 	  $(OPENROAD) -log $$(@D)/logs/5_eco_func.log flow/lib/eco.tcl
 	scripts/check_log.sh $$(@D)/logs/5_eco_func.log
 
 $(BUILD)/$(1)/5_eco_shift.odb: $(BUILD)/$(1)/5_eco_func.odb
-	$$($(1)_ENV) ECO_MODE=shift ECO_FROM=5_eco_func ECO_TO=5_eco_shift ECO_SPEF= \
+	$$($(1)_ENV) $$($(1)_NEXT_ROUND) ECO_MODE=shift ECO_FROM=5_eco_func ECO_TO=5_eco_shift ECO_SPEF= \
 	  $(OPENROAD) -log $$(@D)/logs/5_eco_shift.log flow/lib/eco.tcl
 	scripts/check_log.sh $$(@D)/logs/5_eco_shift.log
 
 $(BUILD)/$(1)/5_eco_hold.odb: $(BUILD)/$(1)/5_eco_shift.odb
-	$$($(1)_ENV) ECO_MODE=hold ECO_FROM=5_eco_shift ECO_TO=5_eco_hold ECO_SPEF= \
+	$$($(1)_ENV) $$($(1)_NEXT_ROUND) ECO_MODE=hold ECO_FROM=5_eco_shift ECO_TO=5_eco_hold ECO_SPEF= \
 	  $(OPENROAD) -log $$(@D)/logs/5_eco_hold.log flow/lib/eco.tcl
 	scripts/check_log.sh $$(@D)/logs/5_eco_hold.log
 
 $(BUILD)/$(1)/$(7).odb: $(BUILD)/$(1)/5_eco_hold.odb
-	$$($(1)_ENV) $$($(1)_LAST_ROUND) ECO_MODE=func ECO_FROM=5_eco_hold ECO_TO=$(7) ECO_SPEF= \
+	$$($(1)_ENV) $$($(1)_NEXT_ROUND) ECO_MODE=func ECO_FROM=5_eco_hold ECO_TO=$(7) ECO_SPEF= \
 	  $(OPENROAD) -log $$(@D)/logs/$(7).log flow/lib/eco.tcl
 	scripts/check_log.sh $$(@D)/logs/$(7).log
 
@@ -170,21 +170,33 @@ PARTITION_VIEWS := $(BUILD)/$(PARTITION)/$(PARTITION).lef \
 PARTITION_FLOW_VIEWS := $(BUILD)/$(PARTITION)/$(PARTITION).lef \
                         $(foreach corner,$(CORNERS),$(BUILD)/$(PARTITION)/$(PARTITION)_$(corner).lib)
 
-$(eval $(call level_rules,$(PARTITION),,,,,,5_eco,))
+$(eval $(call level_rules,$(PARTITION),,,,,,5_eco_last,flow/lib/reroute.tcl))
 PARTITION_STREAM := STREAM_GDS=$(BUILD)/$(PARTITION)/6_final.gds STREAM_LEFS=$(BUILD)/$(PARTITION)/$(PARTITION).lef
 
-# The top's last round leaves its changed nets to the full route after it.
-$(TOP)_LAST_ROUND := ECO_ROUTE=guides
+# The top's rounds leave the nets that they change to the full route after
+# the last of them (ECO_ROUTE=guides), and each round after the first times
+# those nets on their global routes and the rest on their extracted wires
+# (ECO_PARASITICS=guides). With a detailed route in each, T37's four rounds
+# took 3 h 7 min at 12 threads, most of it in the router (38 min 45 s of
+# the first round's 55 min), which kept a whole run from one session.
+$(TOP)_ROUND      := ECO_ROUTE=guides
+$(TOP)_NEXT_ROUND := ECO_ROUTE=guides ECO_PARASITICS=guides
 $(eval $(call level_rules,$(TOP),$(BUILD)/$(PARTITION)/$(PARTITION)_SS.lib,$(PARTITION_FLOW_VIEWS),$(PARTITION_FLOW_VIEWS),$(PARTITION_STREAM),$(BUILD)/$(PARTITION)/6_final.odb,5_eco_last,flow/lib/reroute.tcl))
 
-# The top's rounds route only the nets that they change, against the rest
-# held as special wiring, and left sign-off 1,514 routing violations in run
-# T37 (S20). Its last round's database is routed again in full from the
-# guides (flow/lib/reroute.tcl), which ended with none in run T38.
-$(BUILD)/$(TOP)/5_eco.odb: $(BUILD)/$(TOP)/5_eco_last.odb
-	$($(TOP)_ENV) REROUTE_FROM=5_eco_last REROUTE_TO=5_eco \
-	  $(OPENROAD) -log $(@D)/logs/5_reroute.log flow/lib/reroute.tcl
-	scripts/check_log.sh $(@D)/logs/5_reroute.log
+# The rounds route only the nets that they change, against the rest held
+# as special wiring. At the top they left sign-off 1,514 routing violations
+# in run T37 (S20), in the partition 168 (S9 on run P10), nearly all corner
+# spacing between a net that a round routed and one that it held. The last
+# round's database is routed again in full from its guides
+# (flow/lib/reroute.tcl), which at the top ended with none in run T38 and
+# in sign-off S21.
+define reroute_rule
+$(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/5_eco_last.odb
+	$$($(1)_ENV) REROUTE_FROM=5_eco_last REROUTE_TO=5_eco \
+	  $(OPENROAD) -log $$(@D)/logs/5_reroute.log flow/lib/reroute.tcl
+	scripts/check_log.sh $$(@D)/logs/5_reroute.log
+endef
+$(foreach level,$(PARTITION) $(TOP),$(eval $(call reroute_rule,$(level))))
 
 # ---------------------------------------------------------------- partition views
 # The top is built against the routed partition: an abstract LEF and one

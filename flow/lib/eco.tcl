@@ -60,13 +60,20 @@ if {$hold_round && $eco_hold_round_margin ne ""} {
 
 read_physical
 
+proc define_extraction_corner {} {
+  if {![info exists ::extraction_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::extraction_corner X
+  }
+}
+
 # ---------------------------------------------------------------- parasitics of the input
 # Extraction reorders every wire and drops the router's patches, so the
 # routed database is extracted in a session of its own, and every round
 # hands the parasitics of what it saved to the next.
 if {$mode eq "extract"} {
   load_stage $from
-  define_process_corner -ext_model_index 0 X
+  define_extraction_corner
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/$from.spef
   exit
@@ -106,12 +113,50 @@ proc read_parasitics {tag} {
     }
     return
   }
-  define_process_corner -ext_model_index 0 X
+  define_extraction_corner
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/$to.spef
   foreach corner {SS FF} {
     read_spef -corner $corner $build_dir/$to.spef
   }
+}
+
+# A round that leaves its changed nets to the full route after the last
+# round (ECO_ROUTE=guides) saves them without wires. Its result is timed on
+# the extraction of the wired nets and on the global routes of the others,
+# merged into one file (flow/lib/spef_merge.py), which the next round reads
+# as the parasitics of its input.
+proc mixed_parasitics {} {
+  global build_dir platform_dir to
+  set unwired {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unwired [$net getName]
+    }
+  }
+  foreach file [glob -nocomplain $build_dir/$to.global*.spef] {
+    file delete $file
+  }
+  estimate_parasitics -global_routing -spef_file $build_dir/$to.global.spef
+  set estimated [glob -nocomplain $build_dir/$to.global*SS*.spef]
+  if {[llength $estimated] != 1} {
+    error "eco: no single global-route estimate for SS among [glob -nocomplain $build_dir/$to.global*.spef]"
+  }
+  define_extraction_corner
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$to.wired.spef
+  set names [open $build_dir/$to.unwired.txt w]
+  puts $names [join $unwired "\n"]
+  close $names
+  puts [exec python3 flow/lib/spef_merge.py $build_dir/$to.wired.spef [lindex $estimated 0] \
+    $build_dir/$to.unwired.txt $build_dir/$to.spef]
+  foreach corner {SS FF} {
+    read_spef -corner $corner $build_dir/$to.spef
+  }
+  puts [format "%-10s %d nets timed on global routes, the rest on extraction" $to [llength $unwired]]
 }
 
 # The path queries below read the timing graph as it stands, so it is
@@ -776,6 +821,14 @@ if {$clean_round} {
     set violations [route_again $redo route]
     file copy -force $report_dir/$to.route.drc.rpt $report_dir/$to.drc.rpt
   } else {
+    # Their old wires no longer reach their pins, and the full route
+    # destroys every wire in any case.
+    foreach net $redo {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
     puts [format "%-10s %d nets keep their global routes for the full route that follows" $to [llength $redo]]
   }
 
@@ -791,9 +844,6 @@ save_stage $to
 if {$eco_detailed_route} {
   read_parasitics after
 } else {
-  # With no detailed wires on the changed nets, the report after the round
-  # reads global-route estimates for every net; the final stage times the
-  # fully routed result on its extraction.
-  estimate_parasitics -global_routing
+  mixed_parasitics
 }
 report_round after
