@@ -17,14 +17,14 @@ ilb_link,core_area_um2,9306.69
 ilb_link,die_area_um2,10148.6
 ilb_link,excepted_endpoints,478
 ilb_link,exceptions,17
-ilb_link,hold_slack_ns,0.003356
+ilb_link,hold_slack_ns,0.002782
 ilb_link,max_delays_ns,1.5
 ilb_link,period_ns,1
-ilb_link,power_mw,15.6185
-ilb_link,setup_slack_ns,0.008723
+ilb_link,power_mw,15.6255
+ilb_link,setup_slack_ns,0.003373
 ilb_link,synth_cells,23366
 ilb_link,timed_endpoints,39722
-ilb_link,wire_length_um,232997
+ilb_link,wire_length_um,232861
 kerikeri_ilb,bench_cycles,10746
 kerikeri_ilb,bench_deskew_to_egress_cycles,8
 kerikeri_ilb,bench_deskew_to_egress_upper_cycles,10
