@@ -99,6 +99,10 @@ set block [ord::get_db_block]
 # wrote. The result is extracted after it is saved.
 proc read_parasitics {tag} {
   global build_dir platform_dir from to
+  if {$tag eq "before" && [info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) eq "guides"} {
+    mixed_parasitics $from
+    return
+  }
   if {$tag eq "before"} {
     set spef $build_dir/$from.spef
     if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
@@ -122,12 +126,15 @@ proc read_parasitics {tag} {
 }
 
 # A round that leaves its changed nets to the full route after the last
-# round (ECO_ROUTE=guides) saves them without wires. Its result is timed on
-# the extraction of the wired nets and on the global routes of the others,
-# merged into one file (flow/lib/spef_merge.py), which the next round reads
-# as the parasitics of its input.
-proc mixed_parasitics {} {
-  global build_dir platform_dir to
+# round (ECO_ROUTE=guides) saves them without wires. The round after it
+# (ECO_PARASITICS=guides) times its input on the extraction of the wired
+# nets and on the global routes of the others, merged into one file
+# (flow/lib/spef_merge.py). This runs at the start of a session: within the
+# round that made the changes, the estimate wrote only the nets that the
+# round itself had changed, and 7,560 of 8,948 unwired nets went without
+# parasitics in run T40's shift round; a fresh session estimates them all.
+proc mixed_parasitics {stage} {
+  global build_dir platform_dir
   set unwired {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -137,26 +144,26 @@ proc mixed_parasitics {} {
       lappend unwired [$net getName]
     }
   }
-  foreach file [glob -nocomplain $build_dir/$to.global*.spef] {
+  foreach file [glob -nocomplain $build_dir/$stage.global*.spef] {
     file delete $file
   }
-  estimate_parasitics -global_routing -spef_file $build_dir/$to.global.spef
-  set estimated [glob -nocomplain $build_dir/$to.global*SS*.spef]
+  estimate_parasitics -global_routing -spef_file $build_dir/$stage.global.spef
+  set estimated [glob -nocomplain $build_dir/$stage.global*SS*.spef]
   if {[llength $estimated] != 1} {
-    error "eco: no single global-route estimate for SS among [glob -nocomplain $build_dir/$to.global*.spef]"
+    error "eco: no single global-route estimate for SS among [glob -nocomplain $build_dir/$stage.global*.spef]"
   }
   define_extraction_corner
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/$to.wired.spef
-  set names [open $build_dir/$to.unwired.txt w]
+  write_spef $build_dir/$stage.wired.spef
+  set names [open $build_dir/$stage.unwired.txt w]
   puts $names [join $unwired "\n"]
   close $names
-  puts [exec python3 flow/lib/spef_merge.py $build_dir/$to.wired.spef [lindex $estimated 0] \
-    $build_dir/$to.unwired.txt $build_dir/$to.spef]
+  puts [exec python3 flow/lib/spef_merge.py $build_dir/$stage.wired.spef [lindex $estimated 0] \
+    $build_dir/$stage.unwired.txt $build_dir/$stage.spef]
   foreach corner {SS FF} {
-    read_spef -corner $corner $build_dir/$to.spef
+    read_spef -corner $corner $build_dir/$stage.spef
   }
-  puts [format "%-10s %d nets timed on global routes, the rest on extraction" $to [llength $unwired]]
+  puts [format "%-10s %d nets timed on global routes, the rest on extraction" $stage [llength $unwired]]
 }
 
 # The path queries below read the timing graph as it stands, so it is
@@ -844,6 +851,8 @@ save_stage $to
 if {$eco_detailed_route} {
   read_parasitics after
 } else {
-  mixed_parasitics
+  # The report after the round reads global-route estimates for every net;
+  # the next round times this result on its merged parasitics.
+  estimate_parasitics -global_routing
 }
 report_round after

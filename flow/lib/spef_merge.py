@@ -76,9 +76,11 @@ def main():
         blocks.append("\n".join(out))
     names_found = {plain(block.split()[1]) for block in blocks}
     missing = wanted - names_found
-    # A net with a single pin has no estimate and needs none.
-    print(f"spef_merge: {len(blocks)} of {len(wanted)} unwired nets estimated"
-          f" ({len(missing)} without an estimate)")
+    print(f"spef_merge: {len(blocks)} of {len(wanted)} unwired nets estimated")
+    # A named net without an estimate would be timed with no wire at all.
+    if missing:
+        sys.exit(f"spef_merge: {len(missing)} unwired nets have no estimate in"
+                 f" {estimated_file}, for example {sorted(missing)[:5]}")
     with open(target, "w") as handle:
         handle.write(extracted.rstrip("\n") + "\n\n" + "\n\n".join(blocks) + "\n")
 
