@@ -131,16 +131,25 @@ $(BUILD)/$(1)/5_eco_func.odb: $(BUILD)/$(1)/5_route.spef
 	scripts/check_log.sh $$(@D)/logs/5_eco_func.log
 
 $(BUILD)/$(1)/5_eco_shift.odb: $(BUILD)/$(1)/5_eco_func.odb
+	$$(if $$($(1)_MERGE),$$($(1)_ENV) ECO_MODE=merge ECO_FROM=5_eco_func ECO_TO=5_eco_func \
+	  $(OPENROAD) -log $$(@D)/logs/5_eco_func_merge.log flow/lib/eco.tcl)
+	$$(if $$($(1)_MERGE),scripts/check_log.sh $$(@D)/logs/5_eco_func_merge.log)
 	$$($(1)_ENV) $$($(1)_NEXT_ROUND) ECO_MODE=shift ECO_FROM=5_eco_func ECO_TO=5_eco_shift ECO_SPEF= \
 	  $(OPENROAD) -log $$(@D)/logs/5_eco_shift.log flow/lib/eco.tcl
 	scripts/check_log.sh $$(@D)/logs/5_eco_shift.log
 
 $(BUILD)/$(1)/5_eco_hold.odb: $(BUILD)/$(1)/5_eco_shift.odb
+	$$(if $$($(1)_MERGE),$$($(1)_ENV) ECO_MODE=merge ECO_FROM=5_eco_shift ECO_TO=5_eco_shift \
+	  $(OPENROAD) -log $$(@D)/logs/5_eco_shift_merge.log flow/lib/eco.tcl)
+	$$(if $$($(1)_MERGE),scripts/check_log.sh $$(@D)/logs/5_eco_shift_merge.log)
 	$$($(1)_ENV) $$($(1)_NEXT_ROUND) ECO_MODE=hold ECO_FROM=5_eco_shift ECO_TO=5_eco_hold ECO_SPEF= \
 	  $(OPENROAD) -log $$(@D)/logs/5_eco_hold.log flow/lib/eco.tcl
 	scripts/check_log.sh $$(@D)/logs/5_eco_hold.log
 
 $(BUILD)/$(1)/$(7).odb: $(BUILD)/$(1)/5_eco_hold.odb
+	$$(if $$($(1)_MERGE),$$($(1)_ENV) ECO_MODE=merge ECO_FROM=5_eco_hold ECO_TO=5_eco_hold \
+	  $(OPENROAD) -log $$(@D)/logs/5_eco_hold_merge.log flow/lib/eco.tcl)
+	$$(if $$($(1)_MERGE),scripts/check_log.sh $$(@D)/logs/5_eco_hold_merge.log)
 	$$($(1)_ENV) $$($(1)_NEXT_ROUND) ECO_MODE=func ECO_FROM=5_eco_hold ECO_TO=$(7) ECO_SPEF= \
 	  $(OPENROAD) -log $$(@D)/logs/$(7).log flow/lib/eco.tcl
 	scripts/check_log.sh $$(@D)/logs/$(7).log
@@ -174,13 +183,15 @@ $(eval $(call level_rules,$(PARTITION),,,,,,5_eco_last,flow/lib/reroute.tcl))
 PARTITION_STREAM := STREAM_GDS=$(BUILD)/$(PARTITION)/6_final.gds STREAM_LEFS=$(BUILD)/$(PARTITION)/$(PARTITION).lef
 
 # The top's rounds leave the nets that they change to the full route after
-# the last of them (ECO_ROUTE=guides), and each round after the first times
-# those nets on their global routes and the rest on their extracted wires
-# (ECO_PARASITICS=guides). With a detailed route in each, T37's four rounds
-# took 3 h 7 min at 12 threads, most of it in the router (38 min 45 s of
-# the first round's 55 min), which kept a whole run from one session.
+# the last of them (ECO_ROUTE=guides), and a session before each round
+# after the first merges the parasitics of its input: those nets on their
+# global routes, the rest on their extracted wires (ECO_MODE=merge). With a
+# detailed route in each, T37's four rounds took 3 h 7 min at 12 threads,
+# most of it in the router (38 min 45 s of the first round's 55 min), which
+# kept a whole run from one session.
 $(TOP)_ROUND      := ECO_ROUTE=guides
-$(TOP)_NEXT_ROUND := ECO_ROUTE=guides ECO_PARASITICS=guides
+$(TOP)_NEXT_ROUND := ECO_ROUTE=guides
+$(TOP)_MERGE      := 1
 $(eval $(call level_rules,$(TOP),$(BUILD)/$(PARTITION)/$(PARTITION)_SS.lib,$(PARTITION_FLOW_VIEWS),$(PARTITION_FLOW_VIEWS),$(PARTITION_STREAM),$(BUILD)/$(PARTITION)/6_final.odb,5_eco_last,flow/lib/reroute.tcl))
 
 # The rounds route only the nets that they change, against the rest held

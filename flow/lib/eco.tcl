@@ -26,6 +26,12 @@ set clean_round [expr {$mode eq "clean"}]
 if {$clean_round} {
   set mode func
 }
+# A merge session (ECO_MODE=merge) writes the parasitics of a guides
+# round's result for the round after it, and changes nothing.
+set merge_session [expr {$mode eq "merge"}]
+if {$merge_session} {
+  set mode func
+}
 # A round routes the nets that it changed, unless its result is routed again
 # in full by the stage after it (ECO_ROUTE=guides).
 set eco_detailed_route 1
@@ -99,10 +105,6 @@ set block [ord::get_db_block]
 # wrote. The result is extracted after it is saved.
 proc read_parasitics {tag} {
   global build_dir platform_dir from to
-  if {$tag eq "before" && [info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) eq "guides"} {
-    mixed_parasitics $from
-    return
-  }
   if {$tag eq "before"} {
     set spef $build_dir/$from.spef
     if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
@@ -127,12 +129,13 @@ proc read_parasitics {tag} {
 
 # A round that leaves its changed nets to the full route after the last
 # round (ECO_ROUTE=guides) saves them without wires. The round after it
-# (ECO_PARASITICS=guides) times its input on the extraction of the wired
-# nets and on the global routes of the others, merged into one file
-# (flow/lib/spef_merge.py). This runs at the start of a session: within the
-# round that made the changes, the estimate wrote only the nets that the
-# round itself had changed, and 7,560 of 8,948 unwired nets went without
-# parasitics in run T40's shift round; a fresh session estimates them all.
+# times its input on the extraction of the wired nets and on the global
+# routes of the others, merged into one file (flow/lib/spef_merge.py) by a
+# session of its own (ECO_MODE=merge): within the round that made the
+# changes, the estimate wrote only the nets that the round itself had
+# changed (7,560 of 8,948 unwired nets went without parasitics in run
+# T40's shift round), and a round that estimated and then read the merged
+# file stopped in its repairs on an inconsistent parasitics state (run T41).
 proc mixed_parasitics {stage} {
   global build_dir platform_dir
   set unwired {}
@@ -218,6 +221,10 @@ proc report_round {tag} {
   }
 }
 
+if {$merge_session} {
+  mixed_parasitics $from
+  exit
+}
 read_parasitics before
 report_round before
 
