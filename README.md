@@ -27,11 +27,11 @@ The table gives every target of the specification with the best figure measured 
 | Die area, partition | 10,320 um2 or less | 10,148.6 um2 (140.136 x 72.42 um) | P6 floorplan, d111f70 |
 | Die area, top | 197,100 um2 or less | 194,271 um2 (1,211.3 x 160.4 um); T10 had 198,852 | T12 to T15 floorplans, 0d8aa66 and later |
 | Starting utilization | 54% partition, 52% top (within 1 point) | 54.2%; top 51.9% (53.2% at the final stage) | utilization report on T37 and P12 |
-| Setup, `func`, SS, partition | 0 ps or better | +8.7 ps (S6 on P8: -0.145 ps) | signoff S9 on P10, f8ed85f |
-| Hold, `func`, FF, partition | 0 ps or better | +5.8 ps (SS +14.8 ps, TT +10.8 ps) | signoff S9 on P10, f8ed85f |
-| Hold, `shift`, partition | 0 ps or better | +3.4 ps at FF, +7.1 ps at TT, +14.8 ps at SS (S6 on P8: -1.7 ps at FF) | signoff S9 on P10, f8ed85f |
-| Setup, `shift`, partition | 0 ps or better | +895.7 ps at SS | signoff S9 on P10, f8ed85f |
-| Detailed routing, partition | no violation | 168 rule violations (152 corner spacing) that the flow's router did not count, no short; S6 on P8: 127 (misses, three attempts) | signoff S9 on P10, f8ed85f |
+| Setup, `func`, SS, partition | 0 ps or better | +3.4 ps (S9 on P10: +8.7 ps, before the full route of the last round) | signoff S23 on P14, e270f60 |
+| Hold, `func`, FF, partition | 0 ps or better | +4.9 ps (SS +14.2 ps, TT +9.8 ps) | signoff S23 on P14, e270f60 |
+| Hold, `shift`, partition | 0 ps or better | +2.8 ps at FF, +8.9 ps at TT, +14.2 ps at SS | signoff S23 on P14, e270f60 |
+| Setup, `shift`, partition | 0 ps or better | +4,798.1 ps at SS | signoff S23 on P14, e270f60 |
+| Detailed routing, partition | no violation | none: 0 rule violations, shorts or opens, and drc clean in the windows drawn, after the last repair round is routed again in full; S9 on P10 read 168 rule violations and 50 deck violations from the rounds' own routing | signoff S23 on P14, e270f60 |
 | Reserved M6 tracks, partition GDS | every third track free | 376 tracks, none used | check_reserved_tracks on P5 |
 | Setup, `func`, SS, top | 0 ps or better | -70.5 ps after the four repair rounds (70 endpoints; the worst a scan chain head on `reg_clk`, where the `shift` round's hold buffers meet the `func` bound of its crossing); output setup met; -58.2 ps before the rounds (S16 on T34); T10 on the older RTL: -1,113.7 ps (misses) | signoff S20 on T37, 7ad441f; S16 on T34, e315505 |
 | Hold, `func`, FF, top | 0 ps or better | -5.2 ps after the four repair rounds (1 endpoint); -30.1 ps after the first `func` round (S18); -137.7 ps before the rounds (S16) (misses) | signoff S20 on T37, 7ad441f; S18 on T37; S16 on T34, e315505 |
@@ -49,7 +49,7 @@ The table gives every target of the specification with the best figure measured 
 | Gray bus bit spread, SS and FF | 100 ps or less | 51.4 ps at SS, 24.8 ps at FF worst (T10 on P5: 113.2 ps) | Gray report on T37 and P12 |
 | SLVT share of cells | 25% or less | 0.2% partition, 0.5% top, 0.2% overall | vt_share on T37 and P12 |
 | Static IR drop per rail, partition plus top | 2% (0.6% + 1.4%) | partition 0.41%; top 1.80% on VDD and 1.92% on VSS at the central register region's root tree buffer, the first routed top on the committed grid; sums 2.21% and 2.32% (misses); T22's grid: 2.73% and 3.12% | signoff S9 on P10; S20 on T37, 7ad441f |
-| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass, routing and drc open; slack failed only on the pending row that its pass made stale, and passes with the row removed (slack check again, same database) | signoff S9 on P10, f8ed85f (`runs/signoff.csv`); S13 on P11, the partition rebuilt on a new machine at 790da3d, gives the same verdict and counts, with slack passing (run record T26, section 6) |
+| Whole sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**: 27 checks pass, none open (S22 on the same database failed only on the two pending rows that its pass made stale, which were removed) | signoff S23 on P14, e270f60 (`runs/signoff.csv`) |
 | Whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing and levels fail; ir, drc, lvs, slack, clocks and electrical open | signoff S20 on T37 (`runs/signoff.csv`), 7ad441f; S3 on T10 |
 | Scan chains flushed in `shift` | every chain | 4 chains of 2,445 to 2,446 flops per partition and 8 chains of 10,690 through the top, all pass | scan shift on P5 and T10 |
 | Reserved M6 tracks kept free over each partition, top GDS | every third track | 3,402 spans over the 8 instances, none used | check_reserved_tracks on T37 |
@@ -63,7 +63,7 @@ RTL freeze: the RTL of both levels is frozen at commit 19db615. An RTL change ne
 
 Open:
 
-- The partition (P10, sign-off S9) is open on routing and drc: 168 rule violations and 50 deck violations, nearly all corner spacing that the flow's router does not count. Its own check misses corner spacing at its patches against wiring that it did not route in the same pass, so every repair round adds some (run record P9, section 2). Three attempts (the router's own passes, cleanup rounds, neighbours kept as ordinary wiring) have not removed them, so both stay pending. Timing is met in both modes at every corner.
+- The partition is signed off: run P14 routes its last repair round's database again in full from its guides (`flow/lib/reroute.tcl`, as the top did in T38), which removed the 168 rule violations and 50 deck violations that the rounds' own routing had left (S9 on P10), and sign-off S23 reads SIGNOFF PASS with timing met in both modes at every corner (run record P14).
 - T34 (run record T34), the top on the current RTL and the flow files of commit e315505, routed with no violation. Sign-off S16 on its routing stage: routing clean; before any repair round, setup -58.2 ps at SS (56 endpoints, the SRAM write data), output setup -56.3 ps, hold -137.7 ps at FF (777) and -84.6 ps at SS, `shift` hold -691.5 ps at SS on `access_wdata[1]`, and 153 slew misses, the worst 4.1 ns on the `scan_mode` net of the partitions' scan clock gates, which only the `shift` round repairs (S15 on T32: setup -83.3 ps, hold -183.5 ps). The head buffers and pin buffers put the partition pins at 356.5 to 380.1 ps at SS on the global routes (T30: 412.3 to 435.0 ps). The remaining `func` hold lies between the central register region, reached through 15 balance buffers, and its neighbour, reached through 450 um of spine wire at the default rule: the balance meets at SS and leaves the roots 150 ps apart at FF. Two attempts at it did not land: hanging the central region on a last spine buffer (T35) made it 60 ps late on the global routes, and keeping the spine's double width through the detailed router (T36) took hold at FF to -88.0 ps but left 180 violations of the kit's rectangle-only rule on the spine's wires. A rule the kit allows (double spacing at the default width) and the `func` round, which now balances the regions again on the routed parasitics, are the next means.
 - The top's four repair rounds ran through on T34's routed database in 3 h 7 min at 12 threads (run T37): `func` hold at FF from -137.7 to -5.2 ps, `shift` hold from -691.5 to -118.5 ps, setup -70.5 ps. What they leave: the `shift` hold at the partitions' `rx_data` inputs, which have no row between port and pin for a buffer (a row band under the partitions, which would also take the 1,064 port buffers, is the next means); a disagreement between the `func` bound and the `shift` hold on the scan chain heads on `reg_clk`; and 1,514 routing violations in the strip's centre, where each round routes its changed nets against every other net held as fixed wiring. A full detailed route of the last round's database from its guides (T38) ended with none by the router's count.
 - `core_clk` insertion misses 600 ps. On T22's global routes a partition pin is reached after 375.0 to 428.0 ps at SS (T14's clock stage: 398.6 ps) against the budget's 290 ps (specification, section 10.1), most of it on the spine root's 600 um net, and the partition's own tree adds 288 to 332 ps, where the budget asks for 65 ps less through a stronger scan clock mux and fewer gated levels. On T30's global routes, with a repeater on each of the spine root's branches, the pins lie at 412.3 to 435.0 ps at SS (run record T29). With head buffers and a buffer above each partition pin (T34) they lie at 356.5 to 380.1 ps (run record T34).
