@@ -1,5 +1,5 @@
 ==========================================================================
-T38 and S21: the top's full re-route judged by sign-off; T39 and P13
+T38 and S21: the top's full re-route judged by sign-off; T39 and P15
 ==========================================================================
 
 1 Runs
@@ -20,8 +20,10 @@ T39 One ``func`` round on T38's routed database with the flow of commit
     19fb98d (the central region's root split, ``ECO_ROUTE=guides``), then
     the full route of its result. The machine was replaced while the route
     ran; its build folder, T38's and S21's output were lost with it.
-P13 A ``shift`` budget for the partition's ``rx_data`` inputs on their
+P15 A ``shift`` budget for the partition's ``rx_data`` inputs on their
     pin, tried in a separate work tree on P12's databases and not taken.
+    The message of commit e270f60 calls it P13, a name that run record T34
+    had already given to a rerun of the partition's rounds.
 === ============================================================================
 
 T38 ran at 6 threads beside S20 (1 h 38 min, seven passes, 0 violations,
@@ -104,7 +106,7 @@ full route after it. Its ``func`` round on T38's database ran in about
 6 minutes at 12 threads. The full route of its result was running when the
 machine was replaced; no figure of T39 survives, so none is quoted.
 
-4 P13: a ``shift`` budget on the partition's ``rx_data`` pins
+4 P15: a ``shift`` budget on the partition's ``rx_data`` pins
 ==============================================================
 
 The attempt moved the ``shift`` hold at ``rx_data`` from the top into the
