@@ -126,7 +126,10 @@ stand on the path. The ``shift`` hold at ``rx_data`` fell from -118.0 to
 -73.3 ps; its cause is unchanged (run record T38, section 2).
 
 S25 repeated the whole run on the same database with the stale rows
-removed (section 5 gives its verdict).
+removed (``-j 14``, 45 min) and reads SIGNOFF OPEN (not signed off): 25
+checks pass, routing, drc, lvs and levels among them; slack, clocks,
+electrical and ir are open with S24's figures. The IR sum report on S23
+and S25 reads 2.53% on VDD and 2.20% on VSS against 2%.
 
 The project's reports on T41 and P14 (``make reports.flat_timing
 reports.clock_report reports.gray_report reports.vt_share

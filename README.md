@@ -4,9 +4,9 @@ Kerikeri-ILB is the multi-link interleave bridge between a GPU compute die's fab
 
 ![kerikeri_ilb routed](doc/images/kerikeri_ilb.png)
 
-The picture shows the whole block routed (run T37's final stage on the current RTL, after its four repair rounds, 1,211 x 160 um): the eight link partitions along the south edge, the two groups of four SRAMs at the north edge of the strip 250 um out from its centre, and the strip's own logic between them. It is the final stage's picture of the merged GDS.
+The picture shows the whole block routed (run T41's final stage on the current RTL, after its four repair rounds and the full route of the last, 1,211 x 160 um): the eight link partitions along the south edge, the two groups of four SRAMs at the north edge of the strip 250 um out from its centre, and the strip's own logic between them. It is the final stage's picture of the merged GDS.
 
-**The design is not signed off.** The partition is built on the current RTL and the committed flow (run P10, commit f8ed85f; rebuilt as P11 and P12 with the same figures). Its whole `signoff` run S9 meets timing in both modes at every corner, and stays open on routing (168 rule violations) and drc (50), which have had three attempts (run record P9). The top (T34's routed database, commit e315505's flow) has now run through its four repair rounds and its final stage (run T37, flow of 7ad441f), and its whole sign-off S20 reads SIGNOFF FAIL: 21 checks pass; routing (1,514 rule violations that the rounds' routing left in the strip's centre, listed after the run) and levels (no partition run in this build folder) fail; slack (setup -70.5 ps, hold -5.2 ps at FF in `func`, -118.5 ps in `shift` at the partitions' `rx_data` inputs), clocks, electrical, drc, lvs and ir are open. A full detailed route of the last round's database from its guides (T38) ended with no router violation, and is not yet judged by sign-off. Every miss is listed in `signoff/pending` (run record T37).
+**The design is not signed off.** The partition is: run P14 (commit e270f60), built from an empty folder with its last repair round routed again in full, reads SIGNOFF PASS in its whole sign-off S23 (run record P14). The top is not: run T41 (flow of commit da06503) rebuilt it from an empty folder on P14, with repair rounds that leave their changed nets to one full route after the last round, and its whole sign-off S25 reads SIGNOFF OPEN (not signed off): 25 checks pass, routing, drc, lvs and levels among them, and slack (setup -50.2 ps, hold -26.9 ps at FF in `func`, -73.3 ps in `shift` at the partitions' `rx_data` inputs), clocks (port skew 50.9 ps at FF), electrical (35 slews, 1,064 lane ports without a buffer) and ir (2.13%) open (run record T41). Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -26,33 +26,33 @@ The table gives every target of the specification with the best figure measured 
 | Top cells of its own (`kerikeri_ilb`) | planned 19,000, ceiling 38,000 | 33,899 | synthesis at 344b29d |
 | Die area, partition | 10,320 um2 or less | 10,148.6 um2 (140.136 x 72.42 um) | P6 floorplan, d111f70 |
 | Die area, top | 197,100 um2 or less | 194,271 um2 (1,211.3 x 160.4 um); T10 had 198,852 | T12 to T15 floorplans, 0d8aa66 and later |
-| Starting utilization | 54% partition, 52% top (within 1 point) | 54.2%; top 51.9% (53.2% at the final stage) | utilization report on T37 and P12 |
+| Starting utilization | 54% partition, 52% top (within 1 point) | 54.2%; top 51.9% (53.2% at the final stage) | utilization report on T41 and P14 |
 | Setup, `func`, SS, partition | 0 ps or better | +3.4 ps (S9 on P10: +8.7 ps, before the full route of the last round) | signoff S23 on P14, e270f60 |
 | Hold, `func`, FF, partition | 0 ps or better | +4.9 ps (SS +14.2 ps, TT +9.8 ps) | signoff S23 on P14, e270f60 |
 | Hold, `shift`, partition | 0 ps or better | +2.8 ps at FF, +8.9 ps at TT, +14.2 ps at SS | signoff S23 on P14, e270f60 |
 | Setup, `shift`, partition | 0 ps or better | +4,798.1 ps at SS | signoff S23 on P14, e270f60 |
 | Detailed routing, partition | no violation | none: 0 rule violations, shorts or opens, and drc clean in the windows drawn, after the last repair round is routed again in full; S9 on P10 read 168 rule violations and 50 deck violations from the rounds' own routing | signoff S23 on P14, e270f60 |
 | Reserved M6 tracks, partition GDS | every third track free | 376 tracks, none used | check_reserved_tracks on P5 |
-| Setup, `func`, SS, top | 0 ps or better | -70.5 ps after the four repair rounds (70 endpoints; the worst a scan chain head on `reg_clk`, where the `shift` round's hold buffers meet the `func` bound of its crossing); output setup met; -58.2 ps before the rounds (S16 on T34); T10 on the older RTL: -1,113.7 ps (misses) | signoff S20 on T37, 7ad441f; S16 on T34, e315505 |
-| Hold, `func`, FF, top | 0 ps or better | -5.2 ps after the four repair rounds (1 endpoint); -30.1 ps after the first `func` round (S18); -137.7 ps before the rounds (S16) (misses) | signoff S20 on T37, 7ad441f; S18 on T37; S16 on T34, e315505 |
-| Hold, `shift`, top | 0 ps or better | -118.5 ps at SS, -87.9 ps at FF on the partitions' `rx_data` inputs (514 endpoints), which run from the die's edge into the partitions with no row for a hold buffer; -691.5 ps before the rounds (S16) (misses) | signoff S20 on T37, 7ad441f |
-| Setup and hold, both modes, both levels flat, extracted | 0 ps or better | setup -58.5 ps (`func`, SS); hold -41.6 ps (`func`, SS), -26.3 ps (`func`, FF), -81.2 ps (`shift`, SS) (misses); T10: -1,113.7 ps and -1,508.8 ps | flat timing on T37 and P12 |
-| Hold at FF on every `rx_data` input, flat (R10) | 0 ps or better | +31.6 ps worst of 512 bits | flat timing on T37 and P12 |
-| `core_clk` insertion to any flop | 600 ps or less | up to 904.9 ps at SS, flat and routed (top registers 796.5 to 904.9 ps, partitions 720.4 to 858.3 ps; routed partition pins 410.6 to 499.0 ps against a budget of about 290 ps, specification, section 10.1); T10: 1,232.8 ps (misses) | clock report on T37 and P12 |
-| `core_clk` skew inside a partition | 80 ps or less | 50.4 ps at SS, 32.5 ps at FF in every instance | clock report on T37 and P12 |
-| `core_clk` skew across the hierarchy | 100 ps or less | 184.5 ps at SS, 148.2 ps at FF, routed and flat; T10: 584.8 ps (misses) | clock report on T37 and P12 |
-| `rx_clk` and `tx_clk` insertion | 350 ps or less | 123.5 ps at SS or less in every instance | clock report on T37 and P12 |
-| `rx_clk` and `tx_clk` skew | 80 ps or less | 12.1 ps or less | clock report on T37 and P12 |
+| Setup, `func`, SS, top | 0 ps or better | -50.2 ps (59 endpoints, the selector's dispatch to order registers); output setup -5.8 ps; S21 on T38: -69.1 ps; S20 on T37: -70.5 ps; T10 on the older RTL: -1,113.7 ps (misses) | signoff S24 on T41, da06503 |
+| Hold, `func`, FF, top | 0 ps or better | -26.9 ps (68 endpoints, the worst a scan input into a chain head in a later register region), -9.8 ps at TT; S21 on T38: -7.2 ps; S16 before any round: -137.7 ps (misses) | signoff S24 on T41, da06503 |
+| Hold, `shift`, top | 0 ps or better | -73.3 ps at SS, -63.2 ps at FF on the partitions' `rx_data` inputs (392 endpoints at SS), which run from the die's edge into the partitions with no row for a hold buffer; S21 on T38: -118.0 ps; -691.5 ps before the rounds (S16) (misses) | signoff S24 on T41, da06503 |
+| Setup and hold, both modes, both levels flat, extracted | 0 ps or better | setup -85.6 ps (`func`, SS); hold -63.7 ps (`func`, SS), -72.8 ps (`func`, FF), -57.2 ps (`shift`, SS), -59.8 ps (`shift`, FF) (misses); T37 with P12: -58.5, -41.6, -26.3 and -81.2 ps; T10: -1,113.7 ps and -1,508.8 ps | flat timing on T41 and P14 |
+| Hold at FF on every `rx_data` input, flat (R10) | 0 ps or better | +31.4 ps worst of 512 bits | flat timing on T41 and P14 |
+| `core_clk` insertion to any flop | 600 ps or less | up to 914.9 ps at SS, flat and routed (top registers 850.9 to 914.9 ps, partitions 731.1 to 847.7 ps, on T41 and P14; T37 with P12: up to 904.9 ps; routed partition pins 410.6 to 499.0 ps against a budget of about 290 ps, specification, section 10.1); T10: 1,232.8 ps (misses) | clock report on T37 and P12 |
+| `core_clk` skew inside a partition | 80 ps or less | 49.5 ps at SS, 31.0 ps at FF in every instance | clock report on T41 and P14 |
+| `core_clk` skew across the hierarchy | 100 ps or less | 183.8 ps at SS, 146.1 ps at FF, routed and flat (T37 with P12: 184.5 and 148.2 ps); T10: 584.8 ps (misses) | clock report on T41 and P14 |
+| `rx_clk` and `tx_clk` insertion | 350 ps or less | 123.6 ps at SS or less in every instance | clock report on T41 and P14 |
+| `rx_clk` and `tx_clk` skew | 80 ps or less | 12.5 ps or less | clock report on T41 and P14 |
 | Global route of the top with no overflow (R8) | 0 | 0 in T19 to T22 with the SRAM groups out of the centre, in 2 to 4 minutes (T14: 0 in 53 minutes; T15: 47) | T22, 4ffee10; T14, 127bfeb |
-| Detailed routing, top | no violation | 1,514 rule violations in sign-off (1,130 corner spacing, 52 shorts), all in the strip's centre, left by the repair rounds' routing against held wiring (misses); none before the rounds (S16 on T34); none by the router's count after a full detailed route of the last round's database (T38, not yet signed off) | signoff S20 on T37, 7ad441f; S16 on T34; T38 |
-| Gray bus delay to first synchronizer, SS and FF | 500 ps or less | 327.9 ps worst, in every instance | Gray report on T37 and P12 |
-| Gray bus bit spread, SS and FF | 100 ps or less | 51.4 ps at SS, 24.8 ps at FF worst (T10 on P5: 113.2 ps) | Gray report on T37 and P12 |
-| SLVT share of cells | 25% or less | 0.2% partition, 0.5% top, 0.2% overall | vt_share on T37 and P12 |
-| Static IR drop per rail, partition plus top | 2% (0.6% + 1.4%) | partition 0.41%; top 1.80% on VDD and 1.92% on VSS at the central register region's root tree buffer, the first routed top on the committed grid; sums 2.21% and 2.32% (misses); T22's grid: 2.73% and 3.12% | signoff S9 on P10; S20 on T37, 7ad441f |
+| Detailed routing, top | no violation | none: 0 rule violations, shorts or opens, drc clean in the 415 windows drawn and lvs clean, after the full route of the last round; S20 on T37 (the rounds' own routing): 1,514 | signoff S24 and S25 on T41, da06503 |
+| Gray bus delay to first synchronizer, SS and FF | 500 ps or less | 328.4 ps worst, in every instance | Gray report on T41 and P14 |
+| Gray bus bit spread, SS and FF | 100 ps or less | 51.8 ps at SS, 24.5 ps at FF worst (T10 on P5: 113.2 ps) | Gray report on T41 and P14 |
+| SLVT share of cells | 25% or less | 0.2% partition, 0.6% top, 0.2% overall | vt_share on T41 and P14 |
+| Static IR drop per rail, partition plus top | 2% (0.6% + 1.4%) | partition 0.40% and 0.41%; top 2.13% on VDD (at u_link_4) and 1.79% on VSS; sums 2.53% and 2.20% (misses); S21 on T38: top 1.80% and 1.91% at the central clock roots; T22's grid: 2.73% and 3.12% | signoff S23 on P14; S25 on T41, da06503; IR sum report |
 | Whole sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**: 27 checks pass, none open (S22 on the same database failed only on the two pending rows that its pass made stale, which were removed) | signoff S23 on P14, e270f60 (`runs/signoff.csv`) |
-| Whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing and levels fail; ir, drc, lvs, slack, clocks and electrical open | signoff S20 on T37 (`runs/signoff.csv`), 7ad441f; S3 on T10 |
+| Whole sign-off, top | SIGNOFF PASS | SIGNOFF OPEN (not signed off): 25 checks pass, routing, drc, lvs and levels among them; slack, clocks, electrical and ir open (S24 failed routing, drc and lvs only on the pending rows that their pass made stale) | signoff S25 on T41 (`runs/signoff.csv`), da06503; S24 |
 | Scan chains flushed in `shift` | every chain | 4 chains of 2,445 to 2,446 flops per partition and 8 chains of 10,690 through the top, all pass | scan shift on P5 and T10 |
-| Reserved M6 tracks kept free over each partition, top GDS | every third track | 3,402 spans over the 8 instances, none used | check_reserved_tracks on T37 |
+| Reserved M6 tracks kept free over each partition, top GDS | every third track | 3,402 spans over the 8 instances, none used | check_reserved_tracks on T41 and P14 |
 | Reserved M6 tracks open in the block's LEF | every third track over each partition | 376 over each of the 8 instances, open (the check fails on the fully blocked abstract) | `make handoff` on T10, b1fc2fb |
 
 ## Status
@@ -64,14 +64,13 @@ RTL freeze: the RTL of both levels is frozen at commit 19db615. An RTL change ne
 Open:
 
 - The partition is signed off: run P14 routes its last repair round's database again in full from its guides (`flow/lib/reroute.tcl`, as the top did in T38), which removed the 168 rule violations and 50 deck violations that the rounds' own routing had left (S9 on P10), and sign-off S23 reads SIGNOFF PASS with timing met in both modes at every corner (run record P14).
-- T34 (run record T34), the top on the current RTL and the flow files of commit e315505, routed with no violation. Sign-off S16 on its routing stage: routing clean; before any repair round, setup -58.2 ps at SS (56 endpoints, the SRAM write data), output setup -56.3 ps, hold -137.7 ps at FF (777) and -84.6 ps at SS, `shift` hold -691.5 ps at SS on `access_wdata[1]`, and 153 slew misses, the worst 4.1 ns on the `scan_mode` net of the partitions' scan clock gates, which only the `shift` round repairs (S15 on T32: setup -83.3 ps, hold -183.5 ps). The head buffers and pin buffers put the partition pins at 356.5 to 380.1 ps at SS on the global routes (T30: 412.3 to 435.0 ps). The remaining `func` hold lies between the central register region, reached through 15 balance buffers, and its neighbour, reached through 450 um of spine wire at the default rule: the balance meets at SS and leaves the roots 150 ps apart at FF. Two attempts at it did not land: hanging the central region on a last spine buffer (T35) made it 60 ps late on the global routes, and keeping the spine's double width through the detailed router (T36) took hold at FF to -88.0 ps but left 180 violations of the kit's rectangle-only rule on the spine's wires. A rule the kit allows (double spacing at the default width) and the `func` round, which now balances the regions again on the routed parasitics, are the next means.
-- The top's four repair rounds ran through on T34's routed database in 3 h 7 min at 12 threads (run T37): `func` hold at FF from -137.7 to -5.2 ps, `shift` hold from -691.5 to -118.5 ps, setup -70.5 ps. What they leave: the `shift` hold at the partitions' `rx_data` inputs, which have no row between port and pin for a buffer (a row band under the partitions, which would also take the 1,064 port buffers, is the next means); a disagreement between the `func` bound and the `shift` hold on the scan chain heads on `reg_clk`; and 1,514 routing violations in the strip's centre, where each round routes its changed nets against every other net held as fixed wiring. A full detailed route of the last round's database from its guides (T38) ended with none by the router's count.
+- The top (run T41, run record T41) was rebuilt from an empty build folder on P14 with the flow of commit da06503. Its four repair rounds no longer route: each leaves the nets that it changed with their global routes, a session before each later round merges their global-route estimates into the extraction of the rest, and one full detailed route from the guides follows the last round (it ended with no violation in six passes). On T37's chain, with a detailed route in every round, the rounds took 3 h 7 min and left sign-off 1,514 routing violations; on T41's they took about 20 min and left none. What remains: setup -50.2 ps in `func` at SS; hold -26.9 ps at FF in `func`, mostly scan inputs into chain heads in register regions clocked about 90 ps after the register that their budget is counted from; the `shift` hold at the partitions' `rx_data` inputs (-73.3 ps at SS), which have no row between port and pin for a buffer (a row band under the partitions, which would also take the 1,064 port buffers, is the next means); 35 slews over the limit, which the guides-only rounds repair on estimates; and the IR drop, whose worst node now lies over the partitions.
 - `core_clk` insertion misses 600 ps. On T22's global routes a partition pin is reached after 375.0 to 428.0 ps at SS (T14's clock stage: 398.6 ps) against the budget's 290 ps (specification, section 10.1), most of it on the spine root's 600 um net, and the partition's own tree adds 288 to 332 ps, where the budget asks for 65 ps less through a stronger scan clock mux and fewer gated levels. On T30's global routes, with a repeater on each of the spine root's branches, the pins lie at 412.3 to 435.0 ps at SS (run record T29). With head buffers and a buffer above each partition pin (T34) they lie at 356.5 to 380.1 ps (run record T34).
 - The top's grid of T22 (an M7 pair over each partition's supply pins) reads 2.73% and 3.12% at the SRAM groups. The committed grid adds a macro grid of M5 to M7 over each SRAM and two rows of extra bumps over each group, which halves the drop there in OpenROAD's analysis of T22's placement. No routed top has been built on it, and its extra bumps stand 16.3 um from the row at y = 132 um, as the single extra pair did; the die's bump rule must allow that.
 - The top's flow and sign-off now read partition views of both modes, one corner a session, so the top times `shift` through the partitions (trial S8 on T22 took the `tx_data` shift output hold from -747.7 to -335.4 ps that way; run record T23, section 4). On T26's clock stage the worst `shift` hold, -660 ps with placement estimates, is the top's own: the `access_wdata` registers behind the `reg_clock` tree, whose `scan_clk` leg is far shorter than `core_clock`'s spine. The top's `shift` round now puts a delay chain on that leg's scan input (`flow/kerikeri_ilb/eco.tcl`), as the partition's round does on its lane and transmit legs. Tried only as a probe on T28's clock stage, it took 27 buffers and the worst `shift` hold from -660.1 to -218.9 ps before the round's hold repair (run record T26, section 7); it has not run in a routed round.
 - The four-state check elaborates the RTL with Yosys before Icarus, because Icarus 13 refuses the selector's constant selects in `always_comb` blocks.
 - The top's M6 straps cover some reserved M6 positions in the channels between partitions (integration notes, section 5).
-- A `make signoff` from a clean checkout took about 7 to 8 hours (T12 record, section 6), most of it in the two levels' detailed routes. The partition now takes 1 h 20 min to its views at 6 threads (P12; its repair rounds rerun in P13 gave a database identical bit for bit), and the top 1 h 18 min from synthesis to its routed database at 12 threads (T29, detailed route 47 min, against 2 h 02 min at 6 threads in T25; T34's routing stage 1 h 2 min); the top's four repair rounds, at about two hours each at 6 threads, are what keeps a whole run from one session.
+- A `make signoff` from a clean checkout took about 7 to 8 hours before (run records T12 and T37). In this session's runs from an empty folder the partition took about 66 min to its views at 6 threads (P14), the top 45 min to its routed database and 52 min from there to its final stage at 12 threads (T41), and the top's sign-off about 40 min at `-j 14` (S24): under 4 h together, with the stages run by `make` as in `make signoff` but at those thread and job counts, not in one `make signoff` run.
 
 ## Tools
 
@@ -104,4 +103,4 @@ Other targets:
 | `make reports` | the project's own scripts on both final databases: flat timing, Gray buses, clocks, SLVT share, utilization, summed IR drop, the four-state check, the scan shift flush and the reserved M6 tracks |
 | `make handoff` | from the final databases as they stand: GDS, netlists with and without supply pins, the block's LEF with the reserved tracks open, Liberty of the block per corner and mode, SPEF and resolved SDC of both levels, PHY black boxes and interface models, the south-edge pin table, and a manifest with checksums |
 | `make congestion-map` | a picture of track usage per 5 um tile and layer, drawn from each level's global-route guides |
-| `make LEVEL.eco` | the repair round on the routed database (func, shift, then func again), part of the chain to the final stage |
+| `make LEVEL.eco` | the repair rounds on the routed database (`func`, `shift`, the `shift` hold round, then `func` again) and a full detailed route of the last round's database from its guides, part of the chain to the final stage; the partition's rounds route the nets that they change, the top's leave them to the full route and time them on global routes merged into the extraction (`ECO_ROUTE=guides`, `ECO_MODE=merge`) |
