@@ -6,15 +6,21 @@
 SIGNOFF_CI   := $(BUILD)/signoff-ci
 SIGNOFF_JOBS ?= $(THREADS)
 
-.PHONY: test test-model test-function test-partition test-early
+.PHONY: test test-model test-function test-partition test-early check-resets
 
 # ---------------------------------------------------------------- entry
-test: test-model test-function test-partition ci-flow test-early
-	@echo "CI checks: model, function, partition bench, flow to global placement, early sign-off"
+test: test-model check-resets test-function test-partition ci-flow test-early
+	@echo "CI checks: model, crossing resets, function, partition bench, flow to global placement, early sign-off"
 
 # ---------------------------------------------------------------- reference model
 test-model:
 	python3 -m unittest discover -s model -p 'test_*.py'
+
+# ---------------------------------------------------------------- crossing resets
+# The core side of every crossing must come from registers without an
+# asynchronous set or clear, which zero-delay simulation cannot show.
+check-resets:
+	python3 scripts/checks/check_resets.py --work $(BUILD)/check-resets
 
 # ---------------------------------------------------------------- testbench and mutants
 test-function:
