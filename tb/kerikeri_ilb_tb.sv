@@ -342,6 +342,8 @@ module kerikeri_ilb_tb;
   real    release_mark_ns     = 0.0;
   longint route_id            = -1;
   int     route_link          = -1;
+  int     error_run_link      = -1;
+  bit     error_run_done      = 1'b0;
 
   function automatic logic [15:0] pop_lane(input int lane);
     lane_word_t word;
@@ -477,8 +479,10 @@ module kerikeri_ilb_tb;
 
   // framing on the training marks
   function automatic void sample_link(input int link);
-    logic [15:0] words [4];
-    bit          mark;
+    logic [15:0]  words [4];
+    bit           mark;
+    logic [255:0] bad_flit;
+    lane_word_t   held_word;
     // a marked data flit is sent again in place of the flit that follows it
     for (int n = 0; n < 4; n++) begin
       words[n] = tx_data[4*link+n];
@@ -552,6 +556,27 @@ module kerikeri_ilb_tb;
         noise_streak[link] = noise_streak[link] + 1;
       end else begin
         noise_streak[link] = 0;
+      end
+    end
+
+    // Four credit-only flits with window-valid 0 and a bad CRC go in ahead
+    // of a data flit. The lane stays 16 words longer from then on.
+    if (frame_word[link] == 0 && !mark && words[0][4:3] == TYPE_DATA && link == error_run_link) begin
+      error_run_link = -1;
+      error_run_done = 1'b1;
+      bad_flit = '0;
+      bad_flit[4:3] = TYPE_CREDIT;
+      bad_flit[20:13] = {words[1][4:0], words[0][15:13]};
+      bad_flit[31] = 1'b1;
+      bad_flit[255:240] = ~crc16(bad_flit[239:0]);
+      for (int n = 0; n < 4; n++) begin
+        held_word = lane_queue[4*link+n].pop_back();
+        repeat (4) begin
+          for (int word = 0; word < 4; word++) begin
+            lane_queue[4*link+n].push_back('{data: bad_flit[64*word + 16*n +: 16], tag: TAG_NONE});
+          end
+        end
+        lane_queue[4*link+n].push_back(held_word);
       end
     end
 
@@ -1575,6 +1600,7 @@ module kerikeri_ilb_tb;
   // one bit flipped in a data flit, then in a credit-only header
   task automatic run_crc_error();
     int          waited;
+    logic [31:0] status;
     real         present_ns;
     real         target_ns;
     wait_trained(3000);
@@ -1712,6 +1738,38 @@ module kerikeri_ilb_tb;
                     $sformatf("LINK_STATUS_6 after %0d CRC errors, one core cycle later", NOISE_TOTAL));
     expect_register(REG_LINK_TRAINED,    32'hFFFFFFFF, 32'hFF, "LINK_TRAINED after CRC errors three in a row");
     expect_register(REG_LINK_FAULT,      32'hFFFFFFFF, 32'h04, "LINK_FAULT after CRC errors on credit-only flits");
+
+    // Four CRC errors in a row on link 5, data behind them. The receiver
+    // drops training, and the data that reaches it before the far end
+    // learns is lost, so the run of errors must set the fault.
+    recover_by_core_reset();
+    traffic_mode = TRAFFIC_SPLIT;
+    traffic_on = 1'b1;
+    wait_cycles(300);
+    error_run_link = 5;
+    waited = 0;
+    while (!error_run_done && waited < 200) begin
+      wait_cycles(1);
+      waited = waited + 1;
+    end
+    if (!error_run_done) begin
+      fail("no data flit on link 5 to put the CRC errors ahead of");
+    end
+    wait_cycles(STALL_CYCLES + 300);
+
+    // The fourth error untrains the receiver, so the count may stop at 3.
+    reg_read(REG_LINK_STATUS + 12'(4 * 5), status);
+    $display("[%0.2f ns] LINK_STATUS_5 reads %08h after four CRC errors in a row", $realtime, status);
+    if (status[15:8] != 8'd3 && status[15:8] != 8'd4) begin
+      fail($sformatf("LINK_STATUS_5 counts %0d CRC errors after a run of four", status[15:8]));
+    end
+    expect_register(REG_LINK_FAULT, 32'hFF, 32'h20, "LINK_FAULT after four CRC errors in a row ahead of data");
+    expect_link_fault(5);
+
+    recover_by_core_reset();
+    wait_cycles(300);
+    drain_and_check(2000);
+    expect_clean_status();
   endtask
 
   // both egress ports held, released, then port 1 held alone
