@@ -28,7 +28,7 @@ gds   = "build/kerikeri_ilb/6_final.gds"
 [[extra_bench]]
 top      = "kerikeri_ilb_two_die_tb"
 files    = ["tb/kerikeri_ilb_tb_pkg.sv", "tb/kerikeri_ilb_two_die_tb.sv"]
-plusargs = ["+test=two_die"]
+plusargs = ["+test=two_die", "+test=window_refresh", "+test=staged_total"]
 
 # ---------------------------------------------------------------- modes
 [[mode]]

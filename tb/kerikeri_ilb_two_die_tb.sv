@@ -25,6 +25,25 @@ module kerikeri_ilb_two_die_tb;
   localparam int  SETTLE_CYCLES   = 200;
   localparam int  RESET_LINK      = 2;
 
+  // window totals resent after a transmit reset that loses one
+  localparam int  REFRESH_LINK    = 3;
+  localparam int  REFRESH_EXTRA   = 8;
+  localparam int  RESET_FIRST     = 14;
+  localparam int  RESET_LAST      = 19;
+  localparam int  RESET_HOLD      = 20;
+  localparam int  TRAIN_CYCLES    = 4 * 64;
+  localparam int  REFRESH_CYCLES  = 1024;
+  localparam int  ROUND_TRIP      = 300;
+  // training at both ends, one refresh interval and a window round trip
+  localparam int  REFRESH_BOUND   = 2 * TRAIN_CYCLES + REFRESH_CYCLES + ROUND_TRIP;
+
+  // flits kept in staging while their link trains
+  localparam int  STAGED_LINK     = 4;
+  localparam int  STAGED_DOMAIN   [2] = '{1, 5};
+  localparam int  STAGED_RELEASES = 30;
+  localparam int  STAGED_BURST    = 5;
+  localparam int  STAGED_HOLD     = 150;
+
   // die B leaves reset well after die A has started training
   localparam real DIE_A_LANES_NS  = 25.0;
   localparam real DIE_A_CORE_NS   = 30.3;
@@ -283,6 +302,7 @@ module kerikeri_ilb_two_die_tb;
   // ============================================================== transmit monitor
 
   logic [255:0] frame_flit      [DIES][LINKS];
+  bit           training_seen   [DIES][LINKS] = '{default: '{default: 1'b0}};
   int           frame_word      [DIES][LINKS] = '{default: '{default: 0}};
   bit           frame_locked    [DIES][LINKS] = '{default: '{default: 1'b0}};
   longint       data_flits_sent [DIES][LINKS] = '{default: '{default: 0}};
@@ -299,6 +319,7 @@ module kerikeri_ilb_two_die_tb;
       end
     end
     if (training) begin
+      training_seen[die][link] = 1'b1;
       return;
     end
     if (crc16(flit[239:0]) != flit[255:240]) begin
@@ -386,6 +407,7 @@ module kerikeri_ilb_two_die_tb;
   waiting_flit_t expected       [DIES][DOMAINS][$];
   longint        accepted_count [DIES][DOMAINS] = '{default: '{default: 0}};
   longint        delivered_total [DIES] = '{default: 0};
+  longint        delivered_count [DIES][DOMAINS] = '{default: '{default: 0}};
   int            release_edges  [DIES] = '{default: 0};
   bit            egress_held    [DIES][2] = '{default: '{default: 1'b0}};
   logic [255:0]  egress_held_flit [DIES][2];
@@ -402,6 +424,7 @@ module kerikeri_ilb_two_die_tb;
     int found;
     domain = int'(flit[2:0]);
     delivered_total[die] = delivered_total[die] + 1;
+    delivered_count[die][domain] = delivered_count[die][domain] + 1;
     if (domain / 4 != port) begin
       fail($sformatf("die %s egress port %0d delivered domain %0d", die_name(die), port, domain));
     end
@@ -497,6 +520,9 @@ module kerikeri_ilb_two_die_tb;
 
   bit           traffic_on   [DIES] = '{default: 1'b0};
   bit           ready_random [DIES] = '{default: 1'b0};
+  bit           egress_hold    [DIES][2] = '{default: '{default: 1'b0}};
+  int           traffic_domain [DIES][2] = '{default: '{default: -1}};
+  int           traffic_left   [DIES]    = '{default: -1};
   longint       next_flit_id = 1;
   int           rotation     [DIES][2] = '{default: '{default: 0}};
   logic         next_valid   [DIES][2] = '{default: '{default: 1'b0}};
@@ -522,14 +548,25 @@ module kerikeri_ilb_two_die_tb;
         next_flit[die][port] = ingress_flit[die][port];
         if (!ingress_valid[die][port] || ingress_ready[die][port]) begin
           next_valid[die][port] = 1'b0;
-          if (traffic_on[die]) begin
-            domain = 4 * port + rotation[die][port];
-            rotation[die][port] = (rotation[die][port] + 1) % 4;
+          // one domain or the port's rotation, for a count or unlimited
+          if (traffic_on[die] && traffic_left[die] != 0) begin
+            if (traffic_domain[die][port] >= 0) begin
+              domain = traffic_domain[die][port];
+            end else begin
+              domain = 4 * port + rotation[die][port];
+              rotation[die][port] = (rotation[die][port] + 1) % 4;
+            end
+            if (traffic_left[die] > 0) begin
+              traffic_left[die] = traffic_left[die] - 1;
+            end
             next_valid[die][port] = 1'b1;
             next_flit[die][port] = make_flit(domain);
           end
         end
         next_ready[die][port] = ready_random[die] ? (random_below(8) != 0) : 1'b1;
+        if (egress_hold[die][port]) begin
+          next_ready[die][port] = 1'b0;
+        end
       end
     end
 
@@ -586,6 +623,30 @@ module kerikeri_ilb_two_die_tb;
     reg_access(die, 1'b0, address, '0, data);
   endtask
 
+  task automatic reg_write_value(input int die, input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    reg_access(die, 1'b1, address, data, ignored);
+  endtask
+
+  // The reset falls a set number of core edges after the reg_clk edge that
+  // first samples the request.
+  task automatic write_with_transmit_reset(input int die, input logic [11:0] address, input logic [31:0] data,
+                                           input int link, input int edges);
+    fork
+      reg_write_value(die, address, data);
+      begin
+        wait (reg_req[die]);
+        @(posedge reg_clk);
+        repeat (edges) @(posedge core_clk[die]);
+        #(core_period_ns * 0.3);
+        tx_rst_n[die][link] = 1'b0;
+        repeat (RESET_HOLD) @(posedge core_clk[die]);
+        #(core_period_ns * 0.3);
+        tx_rst_n[die][link] = 1'b1;
+      end
+    join
+  endtask
+
   task automatic expect_register(input int die, input logic [11:0] address, input logic [31:0] mask,
                                  input logic [31:0] value, input string name);
     logic [31:0] data;
@@ -620,10 +681,20 @@ module kerikeri_ilb_two_die_tb;
     $display("[%0.2f ns] every link trained at both ends", $realtime);
   endtask
 
+  task automatic wait_delivered(input int die, input int domain, input longint count, input int timeout_cycles);
+    int waited;
+    waited = 0;
+    while (delivered_count[die][domain] < count && waited < timeout_cycles) begin
+      wait_cycles(1);
+      waited = waited + 1;
+    end
+  endtask
+
   task automatic drain_and_check(input int timeout_cycles);
     int waited;
     traffic_on = '{default: 1'b0};
     ready_random = '{default: 1'b0};
+    egress_hold = '{default: '{default: 1'b0}};
     waited = 0;
     while (waiting_total(0) + waiting_total(1) != 0 && waited < timeout_cycles) begin
       wait_cycles(10);
@@ -779,11 +850,11 @@ module kerikeri_ilb_two_die_tb;
     end
   endtask
 
-  task automatic expect_final_status(input int die);
-    expect_register(die, REG_LINK_TRAINED,    32'hFF,   32'hFF,              "LINK_TRAINED at the end");
-    expect_register(die, REG_LINK_FAULT,      32'hFF,   32'h1 << RESET_LINK, "LINK_FAULT at the end");
-    expect_register(die, REG_DOMAIN_STALL,    32'hFF,   32'h0,               "DOMAIN_STALL at the end");
-    expect_register(die, REG_PROTOCOL_ERRORS, 32'hFFFF, 32'h0,               "PROTOCOL_ERRORS at the end");
+  task automatic expect_final_status(input int die, input logic [7:0] fault, input logic [7:0] fault_mask = 8'hFF);
+    expect_register(die, REG_LINK_TRAINED,    32'hFF,              32'hFF,         "LINK_TRAINED at the end");
+    expect_register(die, REG_LINK_FAULT,      {24'h0, fault_mask}, {24'h0, fault}, "LINK_FAULT at the end");
+    expect_register(die, REG_DOMAIN_STALL,    32'hFF,              32'h0,          "DOMAIN_STALL at the end");
+    expect_register(die, REG_PROTOCOL_ERRORS, 32'hFFFF,            32'h0,          "PROTOCOL_ERRORS at the end");
     expect_domains_settled(die);
   endtask
 
@@ -838,8 +909,145 @@ module kerikeri_ilb_two_die_tb;
     wait_cycles(SETTLE_CYCLES);
 
     fork
-      expect_final_status(0);
-      expect_final_status(1);
+      expect_final_status(0, 8'h1 << RESET_LINK);
+      expect_final_status(1, 8'h1 << RESET_LINK);
+    join
+  endtask
+
+  // This die sends nothing and has every link disabled, so the total that
+  // frees the far die's full window waits here. Enabling one link sends it
+  // in a credit-only flit, which a transmit reset of that link then loses.
+  // The far die must learn the total again from the periodic resend. Each
+  // trial moves the reset one core cycle against the write, on a domain of
+  // its own.
+  task automatic run_window_refresh();
+    int     domain;
+    longint start;
+    longint reset_end;
+    wait (!core_rst_n[1]);
+    wait (core_rst_n[1]);
+    wait_trained(4000);
+    reg_write_value(0, REG_LINK_ENABLE, 32'h00);
+
+    for (int edges = RESET_FIRST; edges <= RESET_LAST; edges++) begin
+      domain = edges - RESET_FIRST;
+      start = delivered_count[0][domain];
+      traffic_domain[1] = '{default: domain};
+      traffic_left[1] = WINDOW + REFRESH_EXTRA;
+      traffic_on[1] = 1'b1;
+      wait_delivered(0, domain, start + WINDOW, 1000);
+      wait_cycles(100);
+      expect_register(1, REG_DOMAIN_STATE + 12'(4 * domain), 32'h3F000000, 32'(WINDOW) << 24,
+                      $sformatf("DOMAIN_STATE_%0d with the window full", domain));
+      if (delivered_count[0][domain] != start + WINDOW) begin
+        fail($sformatf("domain %0d delivered %0d flits at die A, expected a full window of %0d",
+                       domain, delivered_count[0][domain] - start, WINDOW));
+      end
+
+      write_with_transmit_reset(0, REG_LINK_ENABLE, 32'h1 << REFRESH_LINK, REFRESH_LINK, edges);
+      reset_end = cycle[0];
+      wait_delivered(0, domain, start + WINDOW + REFRESH_EXTRA, REFRESH_BOUND);
+      if (delivered_count[0][domain] != start + WINDOW + REFRESH_EXTRA) begin
+        fail($sformatf("domain %0d: %0d of %0d flits at die A %0d cycles after a transmit reset of link %0d, %0d core edges after the write",
+                       domain, delivered_count[0][domain] - start, WINDOW + REFRESH_EXTRA, REFRESH_BOUND,
+                       REFRESH_LINK, edges));
+        return;
+      end
+      $display("[%0.2f ns] reset %0d core edges after the write: domain %0d free again %0d cycles after the reset ended",
+               $realtime, edges, domain, cycle[0] - reset_end);
+      traffic_on[1] = 1'b0;
+      wait_cycles(200);
+      expect_register(1, REG_DOMAIN_STATE + 12'(4 * domain), 32'h3F000000, 32'h0,
+                      $sformatf("DOMAIN_STATE_%0d after the window was returned", domain));
+      reg_write_value(0, REG_LINK_ENABLE, 32'h00);
+    end
+
+    // A cut credit-only flit that carries a total may set the far fault bit.
+    traffic_domain[1] = '{default: -1};
+    traffic_left[1] = -1;
+    reg_write_value(0, REG_LINK_ENABLE, 32'hFF);
+    drain_and_check(3000);
+    wait_cycles(SETTLE_CYCLES);
+    fork
+      expect_final_status(0, 8'h00, 8'h00);
+      expect_final_status(1, 8'h00, 8'h00);
+    join
+  endtask
+
+  // Die A saturates every link, and die B sends one domain on each
+  // ingress port, on every link but one. Die B's transmitter of that link
+  // is held in reset, so die A's receiver realigns and die A's transmitter
+  // trains with flits in staging. Die A's egress ports are held until both
+  // windows are full and released just after the reset, so the kept flits
+  // are picked while both totals change in every cycle and carry one of
+  // them. Each domain then releases 30 more flits and the egress ports stop
+  // again until die B fills the windows. A kept total is then 35 to 57
+  // behind die B's stored one, which reads as 7 to 29 ahead, and must not
+  // be taken.
+  task automatic run_staged_total();
+    int          waited;
+    longint      start  [2];
+    logic [31:0] state;
+    traffic_domain[1] = STAGED_DOMAIN;
+    traffic_on = '{default: 1'b1};
+    wait (!core_rst_n[1]);
+    wait (core_rst_n[1]);
+    wait_trained(4000);
+    reg_write_value(1, REG_LINK_ENABLE, 32'hFF & ~(32'h1 << STAGED_LINK));
+    egress_hold[0] = '{default: 1'b1};
+    wait_cycles(300);
+
+    // die A's transmitter trains, with releases in every cycle
+    training_seen[0][STAGED_LINK] = 1'b0;
+    tx_rst_n[1][STAGED_LINK] = 1'b0;
+    wait_cycles(STAGED_BURST);
+    egress_hold[0] = '{default: 1'b0};
+    waited = 0;
+    while (!training_seen[0][STAGED_LINK] && waited < 300) begin
+      wait_cycles(1);
+      waited = waited + 1;
+    end
+    if (!training_seen[0][STAGED_LINK]) begin
+      fail($sformatf("die A link %0d never trained while die B's transmitter was in reset", STAGED_LINK));
+    end
+
+    // releases behind the kept totals
+    for (int port = 0; port < 2; port++) begin
+      start[port] = delivered_count[0][STAGED_DOMAIN[port]];
+    end
+    for (int port = 0; port < 2; port++) begin
+      wait_delivered(0, STAGED_DOMAIN[port], start[port] + STAGED_RELEASES, 1000);
+      egress_hold[0][port] = 1'b1;
+    end
+    $display("[%0.2f ns] die A link %0d trains, domains %0d and %0d released %0d and %0d more, egress ports held",
+             $realtime, STAGED_LINK, STAGED_DOMAIN[0], STAGED_DOMAIN[1],
+             delivered_count[0][STAGED_DOMAIN[0]] - start[0], delivered_count[0][STAGED_DOMAIN[1]] - start[1]);
+    wait_cycles(STAGED_HOLD);
+    for (int port = 0; port < 2; port++) begin
+      expect_register(1, REG_DOMAIN_STATE + 12'(4 * STAGED_DOMAIN[port]), 32'h3F000000, 32'(WINDOW) << 24,
+                      $sformatf("DOMAIN_STATE_%0d with die A's egress ports held", STAGED_DOMAIN[port]));
+    end
+
+    // kept flits sent, egress released
+    tx_rst_n[1][STAGED_LINK] = 1'b1;
+    wait_trained(4000);
+    wait_cycles(400);
+    expect_register(0, REG_PROTOCOL_ERRORS, 32'hFFFF, 32'h0,
+                    $sformatf("PROTOCOL_ERRORS after link %0d sent its kept flits", STAGED_LINK));
+    egress_hold[0] = '{default: 1'b0};
+    reg_write_value(1, REG_LINK_ENABLE, 32'hFF);
+    wait_cycles(300);
+
+    // Flits kept in staging through the reset can hold their domains' heads
+    // at die B past the 1024-cycle stall count, so the sticky bits are
+    // cleared before the last check.
+    traffic_domain[1] = '{default: -1};
+    drain_and_check(3000);
+    wait_cycles(SETTLE_CYCLES);
+    reg_write_value(1, REG_DOMAIN_STALL, 32'hFF);
+    fork
+      expect_final_status(0, 8'h00);
+      expect_final_status(1, 8'h00);
     join
   endtask
 
@@ -867,8 +1075,10 @@ module kerikeri_ilb_two_die_tb;
     join_none
 
     case (test_name)
-      "two_die": run_two_die();
-      default:   fail($sformatf("unknown run %s", test_name));
+      "two_die":        run_two_die();
+      "window_refresh": run_window_refresh();
+      "staged_total":   run_staged_total();
+      default:          fail($sformatf("unknown run %s", test_name));
     endcase
     $display("FIGURE cycles %0d", cycle[0]);
     finish_run();
