@@ -27,11 +27,15 @@ module ilb_crossing_reset (
     .rst_n_sync  (side_rst_n_sync)
   );
 
-  ilb_reset_sync u_core_reset (
-    .clk         (core_clk),
-    .rst_n_async (both_rst_n),
-    .scan_mode   (scan_mode),
-    .rst_n_sync  (core_own_rst_n)
+  // The core side takes the reset through a plain two-flop synchronizer, so
+  // it asserts on a core_clk edge and every register behind it sees the
+  // assertion in the same cycle.
+  ilb_sync #(
+    .WIDTH (1)
+  ) u_core_reset (
+    .clk (core_clk),
+    .d   (both_rst_n),
+    .q   (core_own_rst_n)
   );
 
   // The side clock may be stopped during its reset. The core side stays in

@@ -70,9 +70,9 @@ module ilb_rx
   // deskew and training
   assign drop = !(&lane_core_rst_n) || (|lane_error) || crc_run_lost;
 
-  // A lane reset or lane error while trained can cut a data flit. Losing
-  // alignment to misplaced training words or a run of CRC errors alone does
-  // not: a data flit among them is counted by its own CRC error.
+  // A lane reset or lane error while trained can cut a data flit. Misplaced
+  // training words come only from a transmitter that is training, and a run
+  // of CRC errors is judged where the errors are checked.
   assign lost = trained && (!(&lane_core_rst_n) || (|lane_error));
 
   ilb_rx_deskew #(

@@ -76,6 +76,8 @@ module ilb_rx_check
   logic [1:0]  header_type;
   logic        costly;
   logic [1:0]  crc_run_q;
+  logic        run_other_type_q;
+  logic        run_costly;
   logic        crc_run_lost_q;
   logic        far_trained_q;
   logic [3:0]  far_credit_0_q;
@@ -177,16 +179,30 @@ module ilb_rx_check
 
   // A CRC error is a fault when the header reads data, or carries a window
   // total that may have been the domain's last. Credit-only flits of the
-  // partition's own carry only link totals, which every later header repeats,
-  // and realignment after an idle transmit reset frames only those and cut
-  // training words, so it raises no fault.
+  // partition's own carry only link totals, which every later header repeats.
   assign header_type = header[HDR_TYPE_LSB +: 2];
   assign costly      = (header_type == TYPE_DATA) || ((header_type != TYPE_TRAINING) && header[HDR_WIN_VALID_BIT]);
+
+  // A run of four CRC errors retrains the receiver, and the flits that arrive
+  // before the far die sees the untrained bit are lost. After a transmit reset
+  // every frame on the old boundary reads training, except the one cut by the
+  // reset, so the run is a fault when a later error of it reads another type.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !trained) begin
+      run_other_type_q <= 1'b0;
+    end else if (crc_error && (crc_run_q != 2'd0) && (header_type != TYPE_TRAINING)) begin
+      run_other_type_q <= 1'b1;
+    end else if (checked && !crc_error) begin
+      run_other_type_q <= 1'b0;
+    end
+  end
+
+  assign run_costly = crc_error && (crc_run_q == 2'd3) && (run_other_type_q || (header_type != TYPE_TRAINING));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fault_q <= 1'b0;
-    end else if ((crc_error && costly) || dropped || lost) begin
+    end else if ((crc_error && costly) || run_costly || dropped || lost) begin
       fault_q <= 1'b1;
     end
   end

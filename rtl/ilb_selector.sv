@@ -435,6 +435,9 @@ module ilb_selector
   logic [DOMAINS-1:0]      pending_q;
   logic [1:0][1:0]         group_pointer_q;
   logic                    group_swap_q;
+  logic [6:0]              refresh_count_q;
+  logic [2:0]              refresh_domain_q;
+  logic [DOMAINS-1:0]      refresh_q;
 
   // release pulses
   always_ff @(posedge clk) begin
@@ -447,6 +450,25 @@ module ilb_selector
 
   always_ff @(posedge clk) begin
     release_domain_q <= release_domain;
+  end
+
+  // A total can be lost on the link or leave staging without its window-valid
+  // bit, and an idle bridge would never send it again. One domain after
+  // another is marked pending every 128 cycles, so each total is offered
+  // again every 1,024 cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refresh_count_q  <= '0;
+      refresh_domain_q <= '0;
+      refresh_q        <= '0;
+    end else begin
+      refresh_count_q <= refresh_count_q + 7'd1;
+      refresh_q       <= '0;
+      if (&refresh_count_q) begin
+        refresh_domain_q            <= refresh_domain_q + 3'd1;
+        refresh_q[refresh_domain_q] <= 1'b1;
+      end
+    end
   end
 
   // rotating pick per group of four domains
@@ -612,6 +634,7 @@ module ilb_selector
         end
       endcase
       pending_next[domain] = bump[domain] != 2'd0
+                             || refresh_q[domain]
                              || (pending_q[domain]
                                  && !(carried[domain / 4] && chosen[domain / 4] == domain[1:0]));
     end

@@ -31,6 +31,7 @@ module ilb_tx
 
   logic                 head_valid;
   logic [FLIT_BITS-1:0] head_flit;
+  logic                 head_stale;
   logic                 head_pop;
   logic                 overflow;
 
@@ -56,8 +57,10 @@ module ilb_tx
     .write_last  (sel_last),
     .write_data  (sel_data),
     .pop         (head_pop),
+    .sending     (sel_ready),
     .head_valid  (head_valid),
     .head_flit   (head_flit),
+    .head_stale  (head_stale),
     .overflow    (overflow)
   );
 
@@ -71,6 +74,7 @@ module ilb_tx
     .own_credit_1 (own_credit_1),
     .head_valid   (head_valid),
     .head_flit    (head_flit),
+    .head_stale   (head_stale),
     .head_pop     (head_pop),
     .fifo_full    (fifo_full),
     .fifo_count   (fifo_write_count),

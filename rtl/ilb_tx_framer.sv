@@ -16,6 +16,7 @@ module ilb_tx_framer
 
   input  logic                 head_valid,
   input  logic [FLIT_BITS-1:0] head_flit,
+  input  logic                 head_stale,
   output logic                 head_pop,
 
   input  logic                 fifo_full,
@@ -153,7 +154,7 @@ module ilb_tx_framer
   assign head_pop = rst_n && advance && (word_q == 2'd3) && (kind_q == KIND_STAGING);
 
   // word build
-  assign staging_header = {rx_trained, head_flit[30:21], own_credit_1, own_credit_0, head_flit[12:0]};
+  assign staging_header = {rx_trained, head_flit[30:22], head_flit[21] && !head_stale, own_credit_1, own_credit_0, head_flit[12:0]};
   assign credit_header  = {rx_trained, 10'h000, own_credit_1, own_credit_0, 8'h00, TYPE_CREDIT, 3'h0};
   assign head_word      = head_flit[64*word_q +: 64];
 

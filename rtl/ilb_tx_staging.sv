@@ -15,8 +15,10 @@ module ilb_tx_staging
   input  logic [HALF_BITS-1:0] write_data,
 
   input  logic                 pop,
+  input  logic                 sending,
   output logic                 head_valid,
   output logic [FLIT_BITS-1:0] head_flit,
+  output logic                 head_stale,
   output logic                 overflow
 );
 
@@ -26,6 +28,7 @@ module ilb_tx_staging
   logic [INDEX_BITS-1:0] tail_q;
   logic [INDEX_BITS:0]   count_q;
   logic                  drop_q;
+  logic [STAGING_DEPTH-1:0] stale_q;
 
   logic full;
   logic write_first;
@@ -77,6 +80,19 @@ module ilb_tx_staging
     end
   end
 
+  // A flit that waits while the link is not sending, through training or a
+  // transmit reset, holds a window total that the far die could misread as
+  // new. It is marked stale and leaves with window-valid clear.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale_q <= '0;
+    end else if (!sending) begin
+      stale_q <= '1;
+    end else if (write_second) begin
+      stale_q[tail_q] <= 1'b0;
+    end
+  end
+
   // gated entries
   for (genvar e = 0; e < STAGING_DEPTH; e++) begin : g_entry
     logic [HALF_BITS-1:0] low_q;
@@ -111,5 +127,6 @@ module ilb_tx_staging
   // head
   assign head_valid = (count_q != '0);
   assign head_flit  = {high_entry[head_q], low_entry[head_q]};
+  assign head_stale = stale_q[head_q];
 
 endmodule
