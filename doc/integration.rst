@@ -29,7 +29,8 @@ Clock          Frequency Source                           Pin location
 ``core_clk``   1.0 GHz   die PLL                          north edge, centre
 ``rx_clk_K``   1.0 GHz   PHY, recovered clock of lane K,  south edge, with lane K's pins
                          same reference as ``core_clk``
-``tx_clk_L``   1.0 GHz   PHY transmit PLL of link L       south edge, with link L's pins
+``tx_clk_L``   1.0 GHz   PHY transmit PLL of link L,      south edge, with link L's pins
+                         same reference as ``core_clk``
 ``reg_clk``    100 MHz   management subsystem             north edge, with the register port
 ``scan_clk``   100 MHz   test controller                  north edge
 ============== ========= ================================ =====================================

@@ -123,9 +123,10 @@ the payload in bits [239:32], and ignores the other bits. Domains 0 to 3 leave
 on egress port 0 and domains 4 to 7 on egress port 1, whichever ingress port
 they entered on.
 
-``in0_ready`` and ``in1_ready`` are low during a core reset and stay low until
-at least one enabled link is trained. After that they show room in the port's
-two-entry ingress buffer.
+``in0_ready`` and ``in1_ready`` are low during a core reset, and otherwise high
+while the port's two-entry ingress buffer has room and at least one link is set
+in both ``LINK_ENABLE`` and ``LINK_TRAINED``. The fabric may lower
+``in*_valid`` or change ``in*_flit`` before the flit is taken.
 
 The flits of one domain leave their egress port in the order in which the
 selector stamped them. That is the order in which the ingress ports accepted

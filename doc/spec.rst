@@ -70,9 +70,11 @@ address or resource.
 
 Every clock enters on an input port, and the clock names below are the names
 used in the constraints and the sign-off limits. All functional clocks are
-asynchronous to each other. The receive lane clocks share the reference of
-``core_clk``, so they have no lasting frequency offset, but their phase is
-unknown and drifts.
+asynchronous to each other. The receive lane clocks and the transmit clocks
+share the reference of ``core_clk``, so they have no lasting frequency offset,
+but their phase is unknown, and that of the lane clocks drifts. The far die
+recovers its lane clocks from the transmit lanes and needs them on the
+reference of its own ``core_clk``.
 
 ============= ====== ======================== ================== ============================================
 Clock         Period Top ports                Partition ports    Logic
@@ -178,8 +180,9 @@ Bits    Field                                    Written by
 
 A received flit of the reserved type is handled as a credit-only flit. A
 credit-only flit has domain 0, sequence number 0 and a payload of zeros, and
-one made by the partition also has window-valid 0. The egress flit is the flit
-as it was carried on the link, with its link header, payload and CRC.
+one made by the partition also has window-valid, window domain and window
+total 0. The egress flit is the flit as it was carried on the link, with its
+link header, payload and CRC.
 
 The CRC is CRC-16-CCITT (polynomial 0x1021, initial value 0xFFFF, no final
 inversion) over flit bits [239:0], fed bit 0 first into a shift register that
@@ -359,15 +362,15 @@ frames those words raises no fault.
 Each lane enters its own elastic buffer (``ilb_async_fifo``, 8 words of 16
 bits), written on ``rx_clk_N`` in every cycle and read on ``core_clk`` through
 two Gray pointer buses. The read side starts once it sees 3 words and then
-reads one word per cycle, which leaves room for the phase to wander by half a
-cycle either way. A buffer that runs empty, or that the read side sees holding
-5 words or more, is a lane error. The four lanes then enter the deskew buffer
-in ``core_clk``, which aligns them on training index 0. Each lane's deskew
-buffer holds ``DESKEW_DEPTH + 2`` words, because the crossing and the phase
-between lanes can add two words of offset to the wire skew. The tolerated
-lane-to-lane skew is ``DESKEW_DEPTH - 1`` words at 1 ns a word, which is 5
-words (5 ns) at depth 6. A mark that is not found within the tolerance is a
-training failure.
+reads one word per cycle, which leaves room for the phase to wander by up to
+half a cycle either way of the lane's phase when its read side started. A
+buffer that runs empty, or that the read side sees holding 5 words or more, is
+a lane error. The four lanes then enter the deskew buffer in ``core_clk``,
+which aligns them on training index 0. Each lane's deskew buffer holds
+``DESKEW_DEPTH + 2`` words, because the crossing and the phase between lanes
+can add two words of offset to the wire skew. The tolerated lane-to-lane skew
+is ``DESKEW_DEPTH - 1`` words at 1 ns a word, which is 5 words (5 ns) at
+depth 6. A mark that is not found within the tolerance is a training failure.
 
 Each partition has exactly ten Gray pointer buses: two for each lane and two in
 the transmit FIFO.
@@ -376,14 +379,16 @@ the transmit FIFO.
 --------------------------------
 
 After deskew, the four words of a flit are reassembled and its CRC is checked.
-A flit that fails the CRC is dropped and counted, and section 8.3 gives the
-errors that set the link's fault bit. From a flit that passes, the
-link credit totals and any window credit total go to the selector on the
-``sel_`` outputs, and the receiver-trained bit goes to the partition's own
-transmitter. Credit-only and training flits end here. A data flit enters the
-receive FIFO of its egress port (domain bit 2), and only then is an
-``rsq_request`` pulse sent for it. A request is never sent for a flit that
-failed its CRC, so the top's waiting count never needs a cancel.
+A flit whose word 0 on lane 0 is a training mark is not checked or counted, and
+it neither adds to nor ends a run of CRC errors (section 6). A flit that fails
+the CRC is dropped and counted, and section 8.3 gives the errors that set the
+link's fault bit. From a flit that passes, the link credit totals and any
+window credit total go to the selector on the ``sel_`` outputs, and the
+receiver-trained bit goes to the partition's own transmitter. Credit-only and
+training flits end here. A data flit enters the receive FIFO of its egress port
+(domain bit 2), and only then is an ``rsq_request`` pulse sent for it. A
+request is never sent for a flit that failed its CRC, so the top's waiting
+count never needs a cancel.
 
 The receive queue is two FIFOs of ``RX_FIFO_DEPTH`` flits, one per egress
 port, so that one egress port never blocks the other. The far die holds
@@ -804,6 +809,8 @@ reset, and ``LINK_FAULT`` is set from it in every cycle, so a write of 1 to
 * a flit finds the staging queue full,
 * the serializer runs out of words inside a flit,
 * a transmit reset loses a data flit in the transmit FIFO or in the framer.
+  The write side sees the read pointer 2 to 3 cycles late (section 7), so a
+  data flit read out in those cycles before the reset also sets the fault.
 
 A CRC error on a flit whose header reads training, or reads credit-only with
 window-valid clear, sets no fault. Such a flit is either a training flit or
@@ -816,8 +823,11 @@ type training (section 3.3), and four such CRC errors in a row make it retrain
 (section 6).
 
 A domain whose head has been missing for 1024 cycles while a later flit is
-present is flagged as stalled. Recovery is ``core_rst_n`` on both dies. Credits
-are not lost in a fault, because they travel as running totals.
+present is flagged as stalled. Recovery is ``core_rst_n`` on both dies. A data
+flit lost on a link takes its link credit for that link and egress port with
+it until the core reset, because the flit never enters a receive FIFO and the
+link credit total counts only popped flits. A lost or corrupted header costs no
+credit, because credits travel as running totals (section 3.2).
 
 The fault rule reads the class of a flit from a header that has failed its
 CRC. A bit error in the type field or in window-valid can therefore make a
