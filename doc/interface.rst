@@ -221,7 +221,10 @@ overlap.
 
 The status outputs are levels. ``csr_fault`` is set on every event that can
 cost a data flit or a window total, as the specification's section 8.3 lists,
-and stays set until a core reset. ``csr_crc_errors`` counts flits that failed the CRC while the
+among them a run of four CRC errors that makes the receiver retrain while the
+far transmitter still sends flits, and stays set until a core reset. A window
+total lost in a transmit reset sets no fault, because the selector sends every
+total again within 1,024 cycles. ``csr_crc_errors`` counts flits that failed the CRC while the
 receiver was trained, saturates at 255 and clears on a core reset.
 
 4 Registers
@@ -392,7 +395,7 @@ Reset             During the reset                        First cycle after the 
                   while its clock runs, and the clock may ``sel_ready`` stays low until training
                   be stopped. Flits in its transmit FIFO  has ended, so the selector sends new flits
                   are lost, and its ``sel_ready`` is low. to other links. Flits kept in staging are
-                  The selector sends no flit to link L.   sent after training.
+                  The selector sends no flit to link L.   sent after training, with window-valid 0.
 ``rx_rst_n_K``    ``rx_data_K`` is ignored, and its clock Link K/4's receiver searches for training
                   may be stopped. Link K/4's receiver is  marks and ignores other words until it is
                   untrained, so the link sends training   trained. Flits in its receive FIFOs are

@@ -100,7 +100,9 @@ Each clock domain has its own active-low reset port: ``core_rst_n``,
 ``core_rst_n``, ``tx_rst_n`` and ``rx_rst_n_0`` to ``rx_rst_n_3`` in the
 partition. A reset is asserted asynchronously and released through a two-stage
 synchronizer (``ilb_reset_sync``) on its own clock, so it ends two clock edges
-after the port rises. Every other register has a synchronous reset, because the
+after the port rises. The core side of a lane or transmit crossing is the
+exception: it is asserted as well as released through a plain two-flop
+synchronizer on ``core_clk`` (section 8.1). Every other register has a synchronous reset, because the
 ASAP7 scan flops have no asynchronous reset. The reset handshake at each
 crossing and the effect of each reset alone are given in section 8.
 
@@ -206,8 +208,10 @@ header carries the same total or a later one.
   credit-only header that it makes. Domains 0 to 3 and domains 4 to 7 form
   two groups, and the two headers made in a cycle carry one group each,
   swapping groups every cycle. Within a group the selector takes the next
-  domain in rotation whose total changed since it was last sent, or the
-  rotation's current domain when none did.
+  domain in rotation whose total is pending, or the rotation's current domain
+  when none is. A total is pending when it changed since it was last sent, and
+  every 128 cycles the next domain in turn is made pending as well, so each
+  total is sent again at least once in 1,024 cycles while a link is open.
 
 A domain has ``(next_seq - stored_total) mod 64`` flits outstanding at the far
 die, and its flits are held while that figure is 32. Totals of one domain sent
@@ -325,7 +329,9 @@ credit-only flit on the lowest-numbered spare link, one that is enabled,
 trained, has a free staging slot and was not picked in the cycle before. A
 credit-only flit needs no link credit, because it never enters a receive FIFO.
 Released credits therefore reach the far die even when every ingress head
-waits for a window credit.
+waits for a window credit. The refresh of section 3.2 also brings home a total
+that was lost on a link or left out of a stale header (section 7.4), even on
+a bridge without traffic.
 
 A flit crosses the ``sel_`` channel as two 128-bit halves in consecutive
 cycles, bits [127:0] first. A link can start a flit every two cycles, so at the
@@ -339,7 +345,10 @@ per cycle and writes it into the transmit FIFO whenever the FIFO has room. At
 each flit boundary it chooses training (section 6), the flit at the head of
 staging, or, when staging is empty, a credit-only flit of its own. Into a
 staged flit it writes its own link credit totals and receiver-trained bit, and
-it appends the CRC to word 3. The staging slot is freed when the framer has
+it appends the CRC to word 3. A staged flit that waited in any cycle in which
+the link was not sending (``sel_ready`` low, during training or a transmit
+reset) leaves with window-valid 0, because its total may be too old (section
+7.4). The staging slot is freed when the framer has
 read the fourth word. The link therefore carries training, data or credit-only
 flits back to back.
 
@@ -663,7 +672,12 @@ total                                        25      31
 ============================================ ======= ========
 
 The spread leaves 7 cycles of margin at depth 6 and 1 cycle at depth 12. The
-PHY and die-to-die latency is taken as equal on every link, and any difference
+table counts a flit in staging only while its link is sending. Training keeps
+staged flits for at least 64 flits (256 cycles), far beyond the bound, so a
+flit that waited in staging in any cycle in which its link was not sending
+leaves with window-valid 0 and carries no total. The total it would have
+carried is sent again by the refresh of section 3.2. The PHY and die-to-die
+latency is taken as equal on every link, and any difference
 between links, or any stage later added to this path that varies by link, uses
 up part of that margin. The model counterexample M3 shows the misread when the
 bound is broken, and testbench run max_skew checks that totals overtaken on an
@@ -724,36 +738,42 @@ A clock other than ``core_clk`` can be stopped while its domain is in reset, so
 every crossing has a reset handshake (``ilb_crossing_reset``). Both sides of a
 lane or transmit crossing take the AND of the crossing's own reset port and
 ``core_rst_n``. The far side is released by a synchronizer on its own clock.
-The core side is released by a synchronizer on ``core_clk`` and is then held
-further until it has seen the far side released, through a synchronizer on
-``core_clk``. A core side therefore never reads a stale pointer from a stopped
-clock. Only one direction of handshake is needed, because ``core_clk`` never
-stops and the core side is reset on every reset of the crossing.
+The core side takes the reset through a two-flop synchronizer on ``core_clk``,
+for assertion as well as release, and is then held further until it has seen
+the far side released, through a second synchronizer on ``core_clk``. A core
+side therefore never reads a stale pointer from a stopped clock. Only one
+direction of handshake is needed, because ``core_clk`` never stops and the
+core side is reset on every reset of the crossing.
 
-Both sides enter reset as the reset port falls, without waiting for a clock
-edge, because their reset synchronizers clear asynchronously (section 2.2). The
-core side of a transmit crossing therefore stops at the first ``core_clk`` edge
-after ``tx_rst_n`` or ``core_rst_n`` falls, whatever the phase of ``tx_clk``
-and whether it runs. Counting that edge as edge 1, the transmit path stops as
-shown in the following table. Edges 2 to 4 follow the selector's stages of
-section 7.2.
+The far side enters reset as the reset port falls, without waiting for a clock
+edge, because its reset synchronizer clears asynchronously (section 2.2). The
+core side enters reset only on a ``core_clk`` edge, so every register behind it
+sees the assertion in the same cycle, while the rest of the core domain runs
+on. Counting the first ``core_clk`` edge after ``tx_rst_n`` or ``core_rst_n``
+falls as edge 1, the transmit path stops as shown in the following table. A
+fall within a flop's setup or hold window of edge 1 can be taken one edge
+later. Edges 4 to 6 follow the selector's stages of section 7.2.
 
 ==== ========================================================================
 Edge Effect
 ==== ========================================================================
-1    The framer and the write side of the transmit FIFO are in reset. From
-     this edge the framer writes no word into the transmit FIFO and takes no
-     flit from staging, and ``sel_ready`` is low at the partition's pins.
-2    ``sel_ready`` is low in the selector's register.
-3    Link eligibility is updated. The pick registered at this edge is the
+1    The synchronizer's first stage takes the reset.
+2    The core side of the transmit crossing is in reset. In the cycle that
+     follows, the framer takes no flit from staging and ``sending`` is low,
+     and a fault cause of the reset (section 8.3) is held for the whole
+     cycle.
+3    The framer and the write side of the transmit FIFO are cleared, and
+     ``sel_ready`` is low at the partition's pins.
+4    ``sel_ready`` is low in the selector's register.
+5    Link eligibility is updated. The pick registered at this edge is the
      last that can use the link.
-4    The first pick without the link.
+6    The first pick without the link.
 ==== ========================================================================
 
-A flit whose fourth word the framer has not read before the cycle in which
-``tx_rst_n`` falls is therefore kept in staging and sent after training
-(section 8.2). Transmit resets that fall in one core cycle stop their links in
-the same pick.
+A flit whose fourth word the framer has not read before the cycle that follows
+edge 2 is therefore kept in staging and sent after training (section 8.2),
+with window-valid 0 (section 4.2). Transmit resets that fall in one core cycle
+stop their links in the same pick, unless one of them is taken an edge later.
 
 8.2 Reset of one domain alone
 -----------------------------
@@ -774,9 +794,9 @@ Reset             Effect
                   reset.
 ``tx_rst_n_L``    Link L's transmit FIFO and serializer clear. Flits in the
                   transmit FIFO are lost, which is a link fault if any was a data
-                  flit. Flits in staging are kept and are sent after training.
-                  The transmitter trains again, and ``sel_ready`` is low until
-                  it has finished.
+                  flit. Flits in staging are kept and are sent after training,
+                  with window-valid 0. The transmitter trains again, and
+                  ``sel_ready`` is low until it has finished.
 ``rx_rst_n_K``    Lane K's elastic buffer clears and link K/4's receiver loses
                   training. The flit in progress and every flit that arrives
                   before the receiver is trained again are dropped, and the
@@ -806,6 +826,8 @@ reset, and ``LINK_FAULT`` is set from it in every cycle, so a write of 1 to
   window-valid set,
 * a data flit finds its receive FIFO full,
 * a lane reset or a lane error occurs while the receiver is trained,
+* four CRC errors in a row make the receiver retrain, and the second, third
+  or fourth of them reads a type other than training,
 * a flit finds the staging queue full,
 * the serializer runs out of words inside a flit,
 * a transmit reset loses a data flit in the transmit FIFO or in the framer.
@@ -813,14 +835,15 @@ reset, and ``LINK_FAULT`` is set from it in every cycle, so a write of 1 to
   data flit read out in those cycles before the reset also sets the fault.
 
 A CRC error on a flit whose header reads training, or reads credit-only with
-window-valid clear, sets no fault. Such a flit is either a training flit or
-the partition's own credit-only flit, whose link totals every later header
-repeats. Realignment after a transmit reset on a link without data therefore
-sets no fault. The transmitter sends at least 64 training flits after the
-reset, so while the far receiver is still on the old flit boundary it frames
-only training flits and idle lanes. Every word it can cut from them reads as
-type training (section 3.3), and four such CRC errors in a row make it retrain
-(section 6).
+window-valid clear, sets no fault by itself. Such a flit is either a training
+flit or the partition's own credit-only flit, whose link totals every later
+header repeats. A run of four CRC errors is different, because the receiver
+retrains and the flits that arrive before the far die reads its trained bit 0
+are never framed. Realignment after a transmit reset on a link without data
+still sets no fault. The reset cuts at most one flit, which is the first error
+of the run, and the transmitter then sends idle lanes and at least 64 training
+flits, so while the far receiver is still on the old flit boundary every frame
+that it checks reads as type training (section 3.3).
 
 A domain whose head has been missing for 1024 cycles while a later flit is
 present is flagged as stalled. Recovery is ``core_rst_n`` on both dies. A data
@@ -833,10 +856,9 @@ The fault rule reads the class of a flit from a header that has failed its
 CRC. A bit error in the type field or in window-valid can therefore make a
 flit that carried data or a total read as one that costs nothing, and no fault
 is set. A lost data flit is still flagged in ``DOMAIN_STALL`` once a later
-flit of its domain waits for 1024 cycles. A lost total is sent again when the
-domain's total changes or when a data header carries it in rotation, but if
-the far die has no data to send on any link, its domain stays held with no
-bit set. This is an open hazard of the design.
+flit of its domain waits for 1024 cycles. A window total lost in this way, or
+in a transmit reset, costs nothing for good, because the refresh of section
+3.2 sends every total again within 1,024 cycles, with or without traffic.
 
 A replay buffer would avoid the stop, but it would add about a quarter to the
 partition, and link-level retry is not required of the bridge.
