@@ -123,9 +123,10 @@ the payload in bits [239:32], and ignores the other bits. Domains 0 to 3 leave
 on egress port 0 and domains 4 to 7 on egress port 1, whichever ingress port
 they entered on.
 
-``in0_ready`` and ``in1_ready`` are low during a core reset and stay low until
-at least one enabled link is trained. After that they show room in the port's
-two-entry ingress buffer.
+``in0_ready`` and ``in1_ready`` are low during a core reset, and otherwise high
+while the port's two-entry ingress buffer has room and at least one link is set
+in both ``LINK_ENABLE`` and ``LINK_TRAINED``. The fabric may lower
+``in*_valid`` or change ``in*_flit`` before the flit is taken.
 
 The flits of one domain leave their egress port in the order in which the
 selector stamped them. That is the order in which the ingress ports accepted
@@ -220,7 +221,10 @@ overlap.
 
 The status outputs are levels. ``csr_fault`` is set on every event that can
 cost a data flit or a window total, as the specification's section 8.3 lists,
-and stays set until a core reset. ``csr_crc_errors`` counts flits that failed the CRC while the
+among them a run of four CRC errors that makes the receiver retrain while the
+far transmitter still sends flits, and stays set until a core reset. A window
+total lost in a transmit reset sets no fault, because the selector sends every
+total again within 1,024 cycles. ``csr_crc_errors`` counts flits that failed the CRC while the
 receiver was trained, saturates at 255 and clears on a core reset.
 
 4 Registers
@@ -391,7 +395,7 @@ Reset             During the reset                        First cycle after the 
                   while its clock runs, and the clock may ``sel_ready`` stays low until training
                   be stopped. Flits in its transmit FIFO  has ended, so the selector sends new flits
                   are lost, and its ``sel_ready`` is low. to other links. Flits kept in staging are
-                  The selector sends no flit to link L.   sent after training.
+                  The selector sends no flit to link L.   sent after training, with window-valid 0.
 ``rx_rst_n_K``    ``rx_data_K`` is ignored, and its clock Link K/4's receiver searches for training
                   may be stopped. Link K/4's receiver is  marks and ignores other words until it is
                   untrained, so the link sends training   trained. Flits in its receive FIFOs are
