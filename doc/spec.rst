@@ -1315,7 +1315,11 @@ of them together must take less than 40 seconds.
        to ``LINK_FAULT`` and of 1 to ``DOMAIN_STALL`` that meet held bits are
        checked, then recovery by ``core_rst_n``. A credit-only flit is then
        corrupted so that its type reads data. It sets the fault, but nothing
-       is granted for it and nothing is lost (M4).
+       is granted for it and nothing is lost (M4). Last, four credit-only
+       flits with window-valid 0 and a bad CRC are put on link 5's lanes
+       ahead of a data flit. The receiver retrains, the data behind them is
+       lost, and ``LINK_FAULT`` must read bit 5 alone, with a stalled domain
+       on each egress port that stopped (section 8.3).
    * - backpressure
      - Both egress ports held until no flit is accepted and each port has a
        full window, then released, with at least 1,900 flits delivered in
@@ -1354,7 +1358,7 @@ lane model above, with random skew, drifting phase, and on every link and
 direction one lane at no skew and early phase and another at 5 words and late
 phase. The sign-off configuration holds the design once in its own bench, so
 this top runs as a second bench, which the coverage and mutant checks run but
-the bench check does not. Its one run is described below.
+the bench check does not. Its three runs are described below.
 
 .. list-table::
    :header-rows: 1
@@ -1378,6 +1382,30 @@ the bench check does not. Its one run is described below.
        The next burst must use link 2 in both directions. After each burst
        every domain's window credits must be back, and each die's heads must
        equal the other die's stamps.
+   * - window_refresh
+     - Die A sends nothing and has every link disabled while die B sends 40
+       flits of one domain, so die B's window fills at 32 and the released
+       total waits at die A. Enabling link 3 alone sends the total in a
+       credit-only flit, and a transmit reset of link 3, 20 cycles long,
+       falls 14 to 19 core edges after the ``reg_clk`` edge that samples the
+       write, one edge later in each of six trials on a domain of its own.
+       The other 8 flits must reach die A within 1,836 cycles of the reset,
+       which covers training at both ends, the refresh interval of 1,024
+       cycles (section 3.2) and a window round trip. At the end no protocol
+       error may be counted and every domain must be settled.
+   * - staged_total
+     - Die A sends at the full rate, and die B sends domain 1 on ingress port
+       0 and domain 5 on port 1, on every link but link 4. Die A's egress
+       ports are held until both windows are full. Die B's transmitter of
+       link 4 is then held in reset, so die A's receiver realigns and die
+       A's transmitter trains with flits in staging, and the egress ports are
+       released 5 cycles after the reset, so those flits are picked while
+       both totals change in every cycle. After 30 more releases of each
+       domain the egress ports stop again until die B has 32 outstanding.
+       A total kept in staging would now read as 7 to 29 ahead (section
+       7.4). After link 4 trains again, ``PROTOCOL_ERRORS`` must read 0, and
+       at the end no flit may be lost, ``LINK_FAULT`` must read 0 on both
+       dies and every domain must be settled.
 
 The figures from the bench of the sign-off run of 07:14 UTC are given in the
 following table. All twelve runs passed. The bench check of that run still
@@ -1448,7 +1476,11 @@ scripts measure what the command does not:
 * the summed IR drop per rail, partition plus top,
 * a scan shift simulation through every chain,
 * a short four-state simulation in which no control output is unknown after
-  reset.
+  reset,
+* a structural check (``make check-resets``) that the fan-in of every
+  crossing's core-side reset, up to the nearest registers, holds no register
+  with an asynchronous set or clear, no latch and no input port other than
+  ``scan_mode`` and ``scan_en`` (section 8.1).
 
 The testbench, mutants and coverage of the top were last run on the RTL
 with the register read pipeline (section 12.4): 12 of 12 runs pass, 30 of 30
