@@ -1600,7 +1600,6 @@ module kerikeri_ilb_tb;
   // one bit flipped in a data flit, then in a credit-only header
   task automatic run_crc_error();
     int          waited;
-    logic [31:0] status;
     real         present_ns;
     real         target_ns;
     wait_trained(3000);
@@ -1757,12 +1756,8 @@ module kerikeri_ilb_tb;
     end
     wait_cycles(STALL_CYCLES + 300);
 
-    // The fourth error untrains the receiver, so the count may stop at 3.
-    reg_read(REG_LINK_STATUS + 12'(4 * 5), status);
-    $display("[%0.2f ns] LINK_STATUS_5 reads %08h after four CRC errors in a row", $realtime, status);
-    if (status[15:8] != 8'd3 && status[15:8] != 8'd4) begin
-      fail($sformatf("LINK_STATUS_5 counts %0d CRC errors after a run of four", status[15:8]));
-    end
+    expect_register(REG_LINK_STATUS + 12'(4 * 5), 32'h0000FF04, 32'h00000404,
+                    "LINK_STATUS_5 after four CRC errors in a row ahead of data");
     expect_register(REG_LINK_FAULT, 32'hFF, 32'h20, "LINK_FAULT after four CRC errors in a row ahead of data");
     expect_link_fault(5);
 
