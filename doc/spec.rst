@@ -1319,7 +1319,13 @@ of them together must take less than 40 seconds.
        flits with window-valid 0 and a bad CRC are put on link 5's lanes
        ahead of a data flit. The receiver retrains, the data behind them is
        lost, and ``LINK_FAULT`` must read bit 5 alone, with a stalled domain
-       on each egress port that stopped (section 8.3).
+       on each egress port that stopped (section 8.3). Then link 0, disabled
+       so that it carries only its own credit-only flits, takes two runs of
+       four CRC errors. In the first, errors 2 to 4 carry the training fill
+       16'hA55A in word 0 of lanes 0 and 1, so their type reads training,
+       and ``LINK_FAULT`` must stay 0. In the second, only error 4 reads
+       training, and ``LINK_FAULT`` must read bit 0. After each run link 0
+       must send at least 64 training flits and count 4 more CRC errors.
    * - backpressure
      - Both egress ports held until no flit is accepted and each port has a
        full window, then released, with at least 1,900 flits delivered in
@@ -1330,7 +1336,12 @@ of them together must take less than 40 seconds.
      - Link 2 enabled alone at the full ingress rate. No other link carries
        data, no flit is lost, and each ingress port must take at least 40% of
        the flits sent while both ports offered. It prints the link's rate and
-       each port's share.
+       each port's share. Then link 0 is enabled alone at the full rate, and
+       in three trials the lane model clears the receiver-trained bit in a
+       few headers, with a new CRC, so that link 0 trains with flits in
+       staging. After the training flits, 1 to 4 data flits with
+       window-valid 0 must come first, and every later data flit must have
+       it set (sections 4.2 and 6).
    * - latency
      - The uncontended latency of one flit of each domain, asserted at 12
        cycles or less as section 7.5 describes. Then bursts of 24

@@ -344,6 +344,17 @@ module kerikeri_ilb_tb;
   int     route_link          = -1;
   int     error_run_link      = -1;
   bit     error_run_done      = 1'b0;
+  int     fill_run_link       = -1;
+  int     fill_run_from       = 0;
+  int     fill_run_count      = 0;
+  bit     fill_run_done       = 1'b0;
+  int     untrained_link      = -1;
+  int     untrained_left      = 0;
+  bit     untrained_crc       = 1'b0;
+  int     stale_link          = -1;
+  bit     stale_training      = 1'b0;
+  int     stale_flits         = 0;
+  int     fresh_flits         = 0;
 
   function automatic logic [15:0] pop_lane(input int lane);
     lane_word_t word;
@@ -404,6 +415,7 @@ module kerikeri_ilb_tb;
   int           frame_index     [LINKS] = '{default: 0};
   bit           frame_reported  [LINKS] = '{default: 1'b0};
   longint       data_flits_sent [LINKS] = '{default: 0};
+  longint       training_sent   [LINKS] = '{default: 0};
   logic [255:0] repeat_flit     [LINKS];
   int           repeat_words    [LINKS] = '{default: 0};
 
@@ -436,6 +448,10 @@ module kerikeri_ilb_tb;
       end
       frame_training[link] = 1'b1;
       frame_index[link] = int'(flit[2:0]);
+      training_sent[link] = training_sent[link] + 1;
+      if (link == stale_link) begin
+        stale_training = 1'b1;
+      end
       return;
     end
 
@@ -462,6 +478,18 @@ module kerikeri_ilb_tb;
           repeat_done = 1'b1;
           repeat_flit[link] = flit;
           repeat_words[link] = 4;
+        end
+        // Flits kept in staging through training leave first, with
+        // window-valid 0. Every later one carries the selector's total.
+        if (link == stale_link && stale_training) begin
+          if (!flit[21] && fresh_flits == 0) begin
+            stale_flits = stale_flits + 1;
+          end else if (!flit[21]) begin
+            fail($sformatf("link %0d sent flit %0d with window-valid 0 after %0d flits with it set, past training",
+                           link, id, fresh_flits));
+          end else begin
+            fresh_flits = fresh_flits + 1;
+          end
         end
         if (id == corrupt_id && !corrupt_tagged) begin
           corrupt_tagged = 1'b1;
@@ -578,6 +606,48 @@ module kerikeri_ilb_tb;
         end
         lane_queue[4*link+n].push_back(held_word);
       end
+    end
+
+    // Four credit-only flits with window-valid 0 fail the CRC in a row. From
+    // error fill_run_from on, word 0 of lanes 0 and 1 carries the training
+    // fill, which is not a mark, so the header's type reads training.
+    if (frame_word[link] == 0 && !mark && link == fill_run_link) begin
+      if (words[0][4:3] == TYPE_CREDIT && !words[1][5]) begin
+        lane_queue[4*link+2][lane_queue[4*link+2].size()-1].data ^= 16'h0001;
+        if (fill_run_count >= fill_run_from) begin
+          lane_queue[4*link][lane_queue[4*link].size()-1].data = TRAIN_FILL;
+          lane_queue[4*link+1][lane_queue[4*link+1].size()-1].data = TRAIN_FILL;
+        end
+        fill_run_count = fill_run_count + 1;
+        if (fill_run_count == 4) begin
+          fill_run_link = -1;
+          fill_run_done = 1'b1;
+        end
+      end else begin
+        fill_run_count = 0;
+      end
+    end
+
+    // The far receiver reports untrained in the headers of a few flits, up
+    // to the first training flit. Each header gets bit 31 clear here and a
+    // matching CRC with its last word.
+    if (link == untrained_link && (mark || untrained_left == 0)) begin
+      untrained_link = -1;
+    end
+    if (frame_word[link] == 0 && !mark && link == untrained_link) begin
+      lane_queue[4*link+1][lane_queue[4*link+1].size()-1].data[15] = 1'b0;
+      untrained_left = untrained_left - 1;
+      untrained_crc = 1'b1;
+      stale_link = link;
+    end
+    if (frame_word[link] == 3 && untrained_crc && link == stale_link) begin
+      untrained_crc = 1'b0;
+      bad_flit = frame_flit[link];
+      bad_flit[31] = 1'b0;
+      for (int n = 0; n < 4; n++) begin
+        bad_flit[192 + 16*n +: 16] = words[n];
+      end
+      lane_queue[4*link+3][lane_queue[4*link+3].size()-1].data = crc16(bad_flit[239:0]);
     end
 
     for (int n = 0; n < 4; n++) begin
@@ -1220,6 +1290,74 @@ module kerikeri_ilb_tb;
     tx_clock_run[link] = 1'b1;
   endtask
 
+  // Four CRC errors in a row on idle link 0. The receiver retrains either
+  // way, and the run sets the fault only when its second, third or fourth
+  // error reads a type other than training.
+  task automatic fill_error_run(input int from, input logic fault_expected, input int errors_before);
+    int     waited;
+    longint training_start;
+    fill_run_from = from;
+    fill_run_count = 0;
+    fill_run_done = 1'b0;
+    fill_run_link = 0;
+    waited = 0;
+    while (!fill_run_done && waited < 200) begin
+      wait_cycles(1);
+      waited = waited + 1;
+    end
+    if (!fill_run_done) begin
+      fill_run_link = -1;
+      fail("no four credit-only flits in a row on link 0 to corrupt");
+      return;
+    end
+    training_start = training_sent[0];
+    wait_trained(4000);
+    wait_cycles(300);
+    if (training_sent[0] - training_start < 64) begin
+      fail($sformatf("link 0 sent %0d training flits after four CRC errors, training read from error %0d",
+                     training_sent[0] - training_start, from));
+    end
+    expect_register(REG_LINK_STATUS, 32'h0000FF04, {16'h0, 8'(errors_before + 4), 5'h0, fault_expected, 2'b00},
+                    $sformatf("LINK_STATUS_0 after four CRC errors, training read from error %0d", from));
+    expect_register(REG_LINK_FAULT, 32'hFF, {31'h0, fault_expected},
+                    $sformatf("LINK_FAULT after four CRC errors, training read from error %0d", from));
+  endtask
+
+  // Link 0 alone at the full rate, and the far receiver reports untrained
+  // in a few headers. Link 0 trains with flits waiting in staging, which
+  // leave first after training, each with window-valid 0.
+  task automatic stale_staging(input int trials);
+    int waited;
+    reg_write_value(REG_LINK_ENABLE, 32'h01);
+    traffic_mode = TRAFFIC_RANDOM;
+    traffic_on = 1'b1;
+    wait_cycles(300);
+    for (int trial = 0; trial < trials; trial++) begin
+      stale_link = -1;
+      stale_training = 1'b0;
+      stale_flits = 0;
+      fresh_flits = 0;
+      untrained_left = 4;
+      untrained_link = 0;
+      waited = 0;
+      while (fresh_flits < 40 && waited < 2000) begin
+        wait_cycles(10);
+        waited = waited + 10;
+      end
+      $display("[%0.2f ns] link 0 trained again, %0d flits with window-valid 0, then %0d with it set",
+               $realtime, stale_flits, fresh_flits);
+      if (!stale_training || fresh_flits < 40) begin
+        fail($sformatf("link 0 trial %0d: training seen %0d, %0d flits with window-valid set after it",
+                       trial, stale_training, fresh_flits));
+      end
+      if (stale_flits == 0 || stale_flits > 4) begin
+        fail($sformatf("link 0 trial %0d: %0d flits with window-valid 0 after training, expected 1 to 4",
+                       trial, stale_flits));
+      end
+    end
+    stale_link = -1;
+  endtask
+
   // ============================================================== runs
 
   // A lone data flit on link 3 meets a transmit reset that falls one core
@@ -1761,7 +1899,21 @@ module kerikeri_ilb_tb;
     expect_register(REG_LINK_FAULT, 32'hFF, 32'h20, "LINK_FAULT after four CRC errors in a row ahead of data");
     expect_link_fault(5);
 
+    // Runs of four on link 0, disabled so that only its own credit-only
+    // flits pass. Errors 2 to 4 reading training, as on the old boundary
+    // after a far transmitter's reset, set no fault. Errors 2 and 3 reading
+    // credit-only do, though error 4 reads training.
     recover_by_core_reset();
+    drain_and_check(2000);
+    reg_write_value(REG_LINK_ENABLE, 32'hFE);
+    wait_cycles(200);
+    fill_error_run(1, 1'b0, 0);
+    fill_error_run(3, 1'b1, 4);
+    reg_write_value(REG_LINK_ENABLE, 32'hFF);
+
+    recover_by_core_reset();
+    traffic_mode = TRAFFIC_SPLIT;
+    traffic_on = 1'b1;
     wait_cycles(300);
     drain_and_check(2000);
     expect_clean_status();
@@ -1873,6 +2025,9 @@ module kerikeri_ilb_tb;
         fail($sformatf("disabled link %0d carried %0d data flits", link, data_flits_sent[link] - start[link]));
       end
     end
+    drain_and_check(2000);
+
+    stale_staging(3);
     drain_and_check(2000);
     reg_write_value(REG_LINK_ENABLE, 32'hFF);
     expect_clean_status();
