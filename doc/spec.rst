@@ -1297,7 +1297,10 @@ of them together must take less than 40 seconds.
    * - rx_reset
      - A reset of lane 21 (link 5) in mid-traffic, asserted and released with
        its clock stopped. The checks are those of the reset in mid-traffic of
-       tx_reset.
+       tx_reset. Then lane 3 (link 0) is reset in traffic with its clock
+       running. ``LINK_STATUS_0`` must show the receiver trained again, the
+       fault set and no CRC error, and link 0 must send at least 64 training
+       flits.
    * - tx_reset_idle
      - A transmit reset of link 6 while it carries no data. After training,
        link 6 is enabled alone and must carry at least 200 data flits in 1,000
@@ -1493,14 +1496,27 @@ scripts measure what the command does not:
   with an asynchronous set or clear, no latch and no input port other than
   ``scan_mode`` and ``scan_en`` (section 8.1).
 
-The testbench, mutants and coverage of the top were last run on the RTL
-with the register read pipeline (section 12.4): 12 of 12 runs pass, 30 of 30
-mutants in the full draw and 20 of 20 in the control draw are caught, and
-the testbench covers 99.1% of lines and 98.2% of branches at the top (97.9%
-of branches without the two-die run). The partition's coverage, 97.8% of
-lines and 96.2% of branches, was measured on the commit that changed the
-framer, and the partition's RTL has not changed since. The implementation
-runs are recorded in runs/, and the README lists the measured figures.
+The testbench, mutants and coverage were last run on the RTL with the
+register read pipeline (section 12.4). All 12 runs pass, and they take 16.4 s
+together. The results at both levels are given in the following table.
+
+================ ============ ======== ===== ==============================
+Level            Mutants, all Control  Lines Branches
+================ ============ ======== ===== ==============================
+``kerikeri_ilb`` 30 of 30     20 of 20 99.3% 98.8% (98.6% without the
+                                             two-die runs)
+``ilb_link``     26 of 30     16 of 20 98.4% 97.6%
+================ ============ ======== ===== ==============================
+
+The partition's four surviving mutants in the full draw show no difference
+at the ports that the specification defines. The staging queue's full
+compare never acts, because the selector never sends into a full queue.
+An inverted clock of lane 1 samples the same words half a cycle later. A
+serializer that reads in every cycle sends the same words earlier. The core
+side of lane 3's crossing, never reset, reads only the words already written
+before its buffer reports an error, so the receiver drops training as it
+would in reset. The implementation runs are recorded in runs/, and the
+README lists the measured figures.
 
 12.4 RTL freeze
 ---------------

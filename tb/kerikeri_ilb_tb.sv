@@ -1677,8 +1677,9 @@ module kerikeri_ilb_tb;
     expect_clean_status(32'hFF);
   endtask
 
-  // reset of lane 21 (link 5, lane 1) in traffic
+  // reset of lane 21 (link 5, lane 1) in traffic, then of lane 3
   task automatic run_rx_reset();
+    longint start;
     traffic_mode = TRAFFIC_SPLIT;
     ready_mode = READY_ALWAYS;
     traffic_on = 1'b1;
@@ -1691,6 +1692,26 @@ module kerikeri_ilb_tb;
     expect_link_fault(5);
     recover_by_core_reset();
     wait_cycles(800);
+    drain_and_check(2000);
+    expect_clean_status();
+
+    // Lane 3 of link 0 reset in traffic with its clock running. The
+    // receiver loses training as the reset reaches the core side, so no
+    // flit is checked until it has trained again.
+    traffic_on = 1'b1;
+    wait_cycles(500);
+    start = training_sent[0];
+    rx_rst_n[3] = 1'b0;
+    #40.0;
+    rx_rst_n[3] = 1'b1;
+    wait_cycles(400);
+    expect_register(REG_LINK_STATUS, 32'h0000FF05, 32'h00000005, "LINK_STATUS_0 after the reset of lane 3");
+    if (training_sent[0] - start < 64) begin
+      fail($sformatf("link 0 sent %0d training flits after the reset of lane 3", training_sent[0] - start));
+    end
+    expect_register(REG_LINK_FAULT, 32'hFF, 32'h01, "LINK_FAULT after the reset of lane 3");
+    recover_by_core_reset();
+    wait_cycles(500);
     drain_and_check(2000);
     expect_clean_status();
   endtask
