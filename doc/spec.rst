@@ -1329,6 +1329,11 @@ of them together must take less than 40 seconds.
        and ``LINK_FAULT`` must stay 0. In the second, only error 4 reads
        training, and ``LINK_FAULT`` must read bit 0. After each run link 0
        must send at least 64 training flits and count 4 more CRC errors.
+       Last, link 0's transmit clock runs at twice and then half the rate,
+       as link 2's did. Flits break as its FIFO runs empty, but every flit
+       on ``tx_data`` that starts after idle fill words must leave without
+       a gap, because the serializer starts only with a whole flit in the
+       FIFO (section 4.2).
    * - backpressure
      - Both egress ports held until no flit is accepted and each port has a
        full window, then released, with at least 1,900 flits delivered in
@@ -1497,7 +1502,7 @@ scripts measure what the command does not:
   ``scan_mode`` and ``scan_en`` (section 8.1).
 
 The testbench, mutants and coverage were last run on the RTL with the
-register read pipeline (section 12.4). All 12 runs pass, and they take 16.4 s
+register read pipeline (section 12.4). All 12 runs pass, and they take 17.8 s
 together. The results at both levels are given in the following table.
 
 ================ ============ ======== ===== ==============================
@@ -1505,17 +1510,16 @@ Level            Mutants, all Control  Lines Branches
 ================ ============ ======== ===== ==============================
 ``kerikeri_ilb`` 30 of 30     20 of 20 99.3% 98.8% (98.6% without the
                                              two-die runs)
-``ilb_link``     26 of 30     16 of 20 98.4% 97.6%
+``ilb_link``     27 of 30     16 of 20 98.4% 97.6%
 ================ ============ ======== ===== ==============================
 
-The partition's four surviving mutants in the full draw show no difference
+The partition's three surviving mutants in the full draw show no difference
 at the ports that the specification defines. The staging queue's full
 compare never acts, because the selector never sends into a full queue.
-An inverted clock of lane 1 samples the same words half a cycle later. A
-serializer that reads in every cycle sends the same words earlier. The core
-side of lane 3's crossing, never reset, reads only the words already written
-before its buffer reports an error, so the receiver drops training as it
-would in reset. The implementation runs are recorded in runs/, and the
+An inverted clock of lane 1 samples the same words half a cycle later. The
+core side of lane 3's crossing, never reset, reads only the words already
+written before its buffer reports an error, so the receiver drops training
+as it would in reset. The implementation runs are recorded in runs/, and the
 README lists the measured figures.
 
 12.4 RTL freeze

@@ -355,6 +355,13 @@ module kerikeri_ilb_tb;
   bit     stale_training      = 1'b0;
   int     stale_flits         = 0;
   int     fresh_flits         = 0;
+  int     whole_link          = -1;
+  int     whole_left          = 0;
+  bit     whole_training      = 1'b0;
+  bit     whole_idle          = 1'b0;
+  bit     whole_after_idle    = 1'b0;
+  int     whole_starts        = 0;
+  int     whole_broken        = 0;
 
   function automatic logic [15:0] pop_lane(input int lane);
     lane_word_t word;
@@ -509,6 +516,7 @@ module kerikeri_ilb_tb;
   function automatic void sample_link(input int link);
     logic [15:0]  words [4];
     bit           mark;
+    bit           idle;
     logic [255:0] bad_flit;
     lane_word_t   held_word;
     // a marked data flit is sent again in place of the flit that follows it
@@ -522,6 +530,38 @@ module kerikeri_ilb_tb;
     end
     if (repeat_words[link] > 0) begin
       repeat_words[link] = repeat_words[link] - 1;
+    end
+
+    // The serializer starts only with a whole flit in its FIFO, so a flit
+    // that begins after idle fill words must leave without a gap. Words 2
+    // and 3 of a training flit are fill words of their own.
+    if (link == whole_link) begin
+      idle = 1'b1;
+      for (int n = 0; n < 4; n++) begin
+        if (words[n] != TRAIN_FILL) begin
+          idle = 1'b0;
+        end
+      end
+      if (whole_left == 0) begin
+        if (idle) begin
+          whole_idle = 1'b1;
+        end else begin
+          whole_after_idle = whole_idle;
+          whole_idle = 1'b0;
+          whole_training = words[0][15:3] == TRAIN_MARK;
+          whole_left = 3;
+          if (whole_after_idle) begin
+            whole_starts = whole_starts + 1;
+          end
+        end
+      end else if (idle && !(whole_training && whole_left <= 2)) begin
+        if (whole_after_idle) begin
+          whole_broken = whole_broken + 1;
+          whole_after_idle = 1'b0;
+        end
+      end else begin
+        whole_left = whole_left - 1;
+      end
     end
 
     if (!tx_rst_n[link] || !core_rst_n || tx_unframed[link]) begin
@@ -1930,6 +1970,31 @@ module kerikeri_ilb_tb;
     wait_cycles(200);
     fill_error_run(1, 1'b0, 0);
     fill_error_run(3, 1'b1, 4);
+
+    // Link 0's transmit clock at twice and then half the rate, as on link 2.
+    // Flits break as the FIFO runs empty, but each flit that starts after
+    // idle words must leave whole.
+    whole_link = 0;
+    whole_left = 0;
+    whole_idle = 1'b0;
+    whole_starts = 0;
+    whole_broken = 0;
+    tx_unframed[0] = 1'b1;
+    tx_half_ns[0] = 0.25;
+    #20.0;
+    tx_half_ns[0] = 1.0;
+    #40.0;
+    tx_half_ns[0] = 0.5;
+    tx_unframed[0] = 1'b0;
+    whole_link = -1;
+    $display("[%0.2f ns] link 0 at twice the rate: %0d flits started after idle words, %0d of them broken",
+             $realtime, whole_starts, whole_broken);
+    if (whole_starts == 0 || whole_broken != 0) begin
+      fail($sformatf("link 0 at twice the rate started %0d flits after idle words and broke %0d of them",
+                     whole_starts, whole_broken));
+    end
+    wait_cycles(300);
+    wait_trained(4000);
     reg_write_value(REG_LINK_ENABLE, 32'hFF);
 
     recover_by_core_reset();
