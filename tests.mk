@@ -10,7 +10,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 
 # ---------------------------------------------------------------- entry
 test: test-model check-resets test-function test-partition ci-flow test-early
-	@echo "CI checks: model, crossing resets, function, partition bench, flow to global placement, early sign-off"
+	@echo "CI checks: model, crossing resets, bench, coverage and mutants at both levels, flow to global placement, early sign-off"
 
 # ---------------------------------------------------------------- reference model
 test-model:
@@ -22,12 +22,12 @@ test-model:
 check-resets:
 	python3 scripts/checks/check_resets.py --work $(BUILD)/check-resets
 
-# ---------------------------------------------------------------- testbench and mutants
+# ---------------------------------------------------------------- testbench, coverage and mutants
 test-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/$(TOP)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/$(TOP)
 
 test-partition:
-	signoff run signoff/$(PARTITION).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/$(PARTITION)
+	signoff run signoff/$(PARTITION).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/$(PARTITION)
 
 # ---------------------------------------------------------------- constraints before routing
 # The partition is judged on the database that ci-flow placed. The top is
