@@ -39,7 +39,8 @@ final_spef = $(foreach corner,$(2),$(BUILD)/$(1)/6_final_$(corner).spef)
 # ---------------------------------------------------------------- reports
 # Every report runs even when another fails, and each leaves its text in
 # $(REPORTS) with the verdict on its last line.
-REPORT_NAMES := xcheck vt_share utilization scan_shift.$(PARTITION) scan_shift.$(TOP) \
+REPORT_NAMES := xcheck_rtl.$(PARTITION) xcheck_rtl.$(TOP) xcheck.$(PARTITION) xcheck.$(TOP) \
+                vt_share utilization scan_shift.$(PARTITION) scan_shift.$(TOP) \
                 flat_timing clock_report gray_report ir_sum reserved_tracks
 
 # Both levels flat: the top's netlist, then the partition's, with the
@@ -67,10 +68,23 @@ reports:
 # Icarus 13 stops at the selector's constant selects in always_comb
 # blocks, so the RTL is elaborated by Yosys first and Icarus simulates
 # the elaborated design in four states (XCHECK_FRONTEND=rtl reads it raw).
+# The layout netlists run on cell models that Yosys writes from the kit's
+# Liberty into a folder under TMPDIR, the top with the partition's netlist
+# under each instance. XCHECK_STAGE names another stage while the final
+# one is not built.
 XCHECK_FRONTEND ?= yosys
+XCHECK_STAGE    ?= 6_final
 
-reports.xcheck:
-	python3 scripts/reports/xcheck.py --frontend $(XCHECK_FRONTEND) --output $(REPORTS)/xcheck.txt
+define xcheck_report
+reports.xcheck_rtl.$(1):
+	python3 scripts/reports/xcheck.py --level $(1) --frontend $(XCHECK_FRONTEND) --output $(REPORTS)/xcheck_rtl.$(1).txt
+
+reports.xcheck.$(1):
+	python3 scripts/reports/xcheck.py --level $(1) --frontend netlist --build $(BUILD) --stage $(XCHECK_STAGE) \
+	  --timeout 900 --output $(REPORTS)/xcheck.$(1).txt
+endef
+
+$(foreach level,$(PARTITION) $(TOP),$(eval $(call xcheck_report,$(level))))
 
 reports.vt_share:
 	python3 scripts/reports/vt_share.py --level $(PARTITION)=$(BUILD)/$(PARTITION)/6_final.odb \

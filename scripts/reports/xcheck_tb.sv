@@ -266,7 +266,7 @@ module xcheck_tb;
     end
 
     for (int index = 0; index < CONTROLS; index++) begin
-      $display("XCHECK %s %0d %0d %0d", names[index], CHECK_CYCLES, unknown[index], first[index]);
+      $display("XCHECK %s %0d %0d %0d %b", names[index], CHECK_CYCLES, unknown[index], first[index], control[index]);
     end
     $display("XCHECK DONE");
     $finish;
