@@ -242,11 +242,17 @@ foreach name [dict keys $physical] {
 close $handle
 lappend sources $work_dir/physical_cells.v
 
-# logic cells from Liberty, clock gates by hand
+# Logic cells come from the kit's Liberty and are written under TMPDIR,
+# outside the build, and removed once the simulation is compiled. Clock
+# gates are written by hand.
+set temp_root [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}]
+if {[catch {exec mktemp -d $temp_root/scan_shift_cells.XXXXXX} models_dir]} {
+  fail "no folder for cell models under $temp_root ($models_dir)"
+}
 set ::env(SCAN_SHIFT_LIBS) [corner_libs TT]
-set ::env(SCAN_SHIFT_MODELS) $work_dir/cell_models.v
+set ::env(SCAN_SHIFT_MODELS) $models_dir/cell_models.v
 run $work_dir/cell_models.log yosys -c [file join $script_dir cell_models.tcl]
-lappend sources $work_dir/cell_models.v [file join $script_dir cells.v]
+lappend sources $models_dir/cell_models.v [file join $script_dir cells.v]
 
 # The SRAM is off every chain, and the project's own model stands for it.
 foreach netlist_file $sources {
@@ -267,6 +273,7 @@ run $work_dir/verilator.log verilator --binary --timing -Wno-fatal -Wno-lint -Wn
   --x-initial unique --x-assign unique -CFLAGS -O1 \
   -j $threads --build-jobs $threads --Mdir $work_dir/obj \
   [file join $script_dir scan_shift_tb.sv] {*}$sources
+file delete -force $models_dir
 
 set simulation_log $work_dir/simulation.log
 set status [catch {exec timeout $time_limit $work_dir/obj/Vscan_shift_tb \
