@@ -194,6 +194,10 @@ $(TOP)_NEXT_ROUND := ECO_ROUTE=guides
 $(TOP)_MERGE      := 1
 $(eval $(call level_rules,$(TOP),$(BUILD)/$(PARTITION)/$(PARTITION)_SS.lib,$(PARTITION_FLOW_VIEWS),$(PARTITION_FLOW_VIEWS),$(PARTITION_STREAM),$(BUILD)/$(PARTITION)/6_final.odb,5_eco_last,flow/lib/reroute.tcl))
 
+# The top's flow reads the partition's views from this build, not from the
+# build/ folder that flow/kerikeri_ilb/setup.tcl assumes when run by hand.
+$(TOP)_ENV += PARTITION_VIEWS=$(BUILD)/$(PARTITION)
+
 # The rounds route only the nets that they change, against the rest held
 # as special wiring. At the top they left sign-off 1,514 routing violations
 # in run T37 (S20), in the partition 168 (S9 on run P10), nearly all corner
