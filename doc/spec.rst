@@ -1414,9 +1414,11 @@ scripts measure what the command does not:
 * SLVT share, utilization of each level as defined in section 9, and the
   reserved M6 tracks,
 * the summed IR drop per rail, partition plus top,
-* a scan shift simulation through every chain,
+* a scan shift simulation through every chain of each level's final
+  database, the top's chains run on through the partition's netlist,
 * a short four-state simulation in which no control output is unknown after
-  reset.
+  reset, on the RTL and on each level's final netlist, the top's with the
+  partition's netlist under every instance.
 
 The testbench, mutants and coverage of the top were last run on the RTL
 with the register read pipeline (section 12.4): 12 of 12 runs pass, 30 of 30

@@ -236,6 +236,7 @@ def body(report, options):
 
     # ---------------------------------------------------------------- simulation
     output = run(["vvp", "-n", str(program)], "vvp", options.timeout)
+    program.unlink()
     (work / "xcheck.log").write_text(output)
 
     # ---------------------------------------------------------------- results

@@ -100,7 +100,7 @@ Other targets:
 | `make place`, `cts`, `route`, `final` | both levels stage by stage, each stage redone when its inputs' content changes |
 | `make views` | the partition's LEF, one Liberty view per corner with both modes' arcs (which the top reads) and one per corner with `shift`'s alone (for the hand-off), each in a session of its own |
 | `make signoff` | every level to GDS, `signoff run --record` at both levels, then `make reports` |
-| `make reports` | the project's own scripts on both final databases: flat timing, Gray buses, clocks, SLVT share, utilization, summed IR drop, the four-state check, the scan shift flush and the reserved M6 tracks |
+| `make reports` | the project's own scripts on both final databases: flat timing, Gray buses, clocks, SLVT share, utilization, summed IR drop, the four-state check on the RTL and on both final netlists, the scan shift flush through both final databases and the reserved M6 tracks |
 | `make handoff` | from the final databases as they stand: GDS, netlists with and without supply pins, the block's LEF with the reserved tracks open, Liberty of the block per corner and mode, SPEF and resolved SDC of both levels, PHY black boxes and interface models, the south-edge pin table, and a manifest with checksums |
 | `make congestion-map` | a picture of track usage per 5 um tile and layer, drawn from each level's global-route guides |
 | `make LEVEL.eco` | the repair rounds on the routed database (`func`, `shift`, the `shift` hold round, then `func` again) and a full detailed route of the last round's database from its guides, part of the chain to the final stage; the partition's rounds route the nets that they change, the top's leave them to the full route and time them on global routes merged into the extraction (`ECO_ROUTE=guides`, `ECO_MODE=merge`) |
