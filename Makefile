@@ -249,10 +249,12 @@ SCAN_STAGE ?= 6_final
 
 .PHONY: $(PARTITION).scan-shift $(TOP).scan-shift
 $(PARTITION).scan-shift:
-	THREADS=$(THREADS) BUILD=$(BUILD) tclsh scripts/scan_shift/scan_shift.tcl $(PARTITION) $(SCAN_STAGE)
+	THREADS=$(THREADS) BUILD=$(BUILD) SCAN_SHIFT_REPORT=$(SCAN_SHIFT_REPORT) \
+	  tclsh scripts/scan_shift/scan_shift.tcl $(PARTITION) $(SCAN_STAGE)
 
 $(TOP).scan-shift:
-	THREADS=$(THREADS) BUILD=$(BUILD) tclsh scripts/scan_shift/scan_shift.tcl $(TOP) $(SCAN_STAGE) $(SCAN_STAGE)
+	THREADS=$(THREADS) BUILD=$(BUILD) SCAN_SHIFT_REPORT=$(SCAN_SHIFT_REPORT) \
+	  tclsh scripts/scan_shift/scan_shift.tcl $(TOP) $(SCAN_STAGE) $(SCAN_STAGE)
 
 # ---------------------------------------------------------------- congestion map
 # Track usage per 5 um tile and layer from the global-route guides saved

@@ -97,11 +97,10 @@ reports.utilization:
 	  --level $(TOP)=$(BUILD)/$(TOP)/2_floorplan.odb,$(BUILD)/$(TOP)/6_final.odb \
 	  --output $(REPORTS)/utilization.txt
 
-# The simulation writes its own log beside the level's build, which becomes
-# the report once the run has passed.
+# The flush writes its report, verdict last, whether it passes or not.
 define scan_shift_report
-reports.scan_shift.$(1): $(1).scan-shift
-	cp $(BUILD)/$(1)/scan_shift/simulation.log $(REPORTS)/scan_shift.$(1).txt
+reports.scan_shift.$(1):
+	$(MAKE) --no-print-directory SCAN_SHIFT_REPORT=$(REPORTS)/scan_shift.$(1).txt $(1).scan-shift
 endef
 
 $(foreach level,$(PARTITION) $(TOP),$(eval $(call scan_shift_report,$(level))))

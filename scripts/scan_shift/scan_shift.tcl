@@ -7,6 +7,10 @@
 # Usage, from the repository root:
 #   tclsh scripts/scan_shift/scan_shift.tcl LEVEL [STAGE [PARTITION_STAGE]]
 #
+# The chains are stitched in the clock stage, so STAGE is 4_cts or later
+# (6_final by default). SCAN_SHIFT_REPORT names a report file that ends in
+# the verdict, written whether the run passes or not.
+#
 # SCAN_BREAK=CHAIN:POSITION ties low the scan input of the level's own flop
 # or lockup latch at that place in the chain list, so that a run can be seen
 # to fail. It is for that negative test only and is unset by default.
@@ -14,14 +18,35 @@
 # ---------------------------------------------------------------- settings
 set script_dir      [file dirname [file normalize [info script]]]
 set level           [lindex $argv 0]
-set stage           [expr {[llength $argv] > 1 ? [lindex $argv 1] : "3_place"}]
+set stage           [expr {[llength $argv] > 1 ? [lindex $argv 1] : "6_final"}]
 set partition_stage [expr {[llength $argv] > 2 ? [lindex $argv 2] : $stage}]
 set build           [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set threads         [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set time_limit      1800
 
+# ---------------------------------------------------------------- report
+set report_lines [list "Scan shift of $level at $stage" ""]
+
+proc write_report {verdict} {
+  global report_lines
+  if {![info exists ::env(SCAN_SHIFT_REPORT)] || $::env(SCAN_SHIFT_REPORT) eq ""} {
+    return
+  }
+  file mkdir [file dirname $::env(SCAN_SHIFT_REPORT)]
+  set handle [open $::env(SCAN_SHIFT_REPORT) w]
+  puts $handle [join $report_lines \n]
+  puts $handle "SCAN_SHIFT $verdict"
+  close $handle
+}
+
 proc fail {message} {
+  global report_lines
   puts "scan_shift: FAIL $message"
+  if {[lindex $report_lines end] ne ""} {
+    lappend report_lines ""
+  }
+  lappend report_lines "cannot run or missed: $message"
+  write_report FAIL
   exit 1
 }
 
@@ -214,6 +239,7 @@ dict for {chain entries} $chains {
       check_ports $listed $partition_netlist
       check_listed $listed [read_instances $partition_netlist] $partition_netlist
       lappend sources $partition_netlist
+      lappend report_lines "Partition $partition_level at $partition_stage" ""
       dict set partition_chains $partition_level $listed
     }
     dict for {inner inner_entries} [dict get $partition_chains $partition_level] {
@@ -282,8 +308,14 @@ set handle [open $simulation_log]
 set output [read $handle]
 close $handle
 puts -nonewline $output
+foreach line [split $output \n] {
+  if {[regexp {^chain \d+: } $line]} {
+    lappend report_lines $line
+  }
+}
 if {$status || ![regexp -line {^SCAN SHIFT PASS$} $output] ||
     [regexp -line {^SCAN SHIFT FAIL|%Fatal|%Error} $output]} {
   fail "the shift simulation of $level ($stage) did not pass, see $simulation_log"
 }
 puts "scan_shift: PASS $level ($stage), [llength $lengths] chains of [join $lengths {, }] flops"
+write_report PASS
