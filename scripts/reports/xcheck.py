@@ -19,12 +19,18 @@ from report_common import CannotRun, ROOT, TCL_DIR, need_file, run_main
 SCAN_SHIFT_DIR = ROOT / "scripts" / "scan_shift"
 
 # ---------------------------------------------------------------- levels
-#   level           bench                 controls
 LEVELS = {
-    "kerikeri_ilb": ("xcheck_tb",      ["in0_ready", "in1_ready", "out0_valid", "out1_valid", "reg_ack"]),
-    "ilb_link":     ("xcheck_link_tb", ["sel_slot_free", "sel_ready", "sel_window_valid", "rsq_request[0]",
-                                        "rsq_request[1]", "rsq_valid", "rsq_last", "rsq_port",
-                                        "csr_rx_trained", "csr_far_trained", "csr_fault"]),
+    "kerikeri_ilb": {
+        "bench":    "xcheck_tb",
+        "controls": ["in0_ready", "in1_ready", "out0_valid", "out1_valid", "reg_ack"],
+        "inputs":   "Lanes are looped back, fabric inputs are idle and the egress ports are ready.",
+    },
+    "ilb_link": {
+        "bench":    "xcheck_link_tb",
+        "controls": ["sel_slot_free", "sel_ready", "sel_window_valid", "rsq_request[0]", "rsq_request[1]",
+                     "rsq_valid", "rsq_last", "rsq_port", "csr_rx_trained", "csr_far_trained", "csr_fault"],
+        "inputs":   "Lanes are looped back, selector and grant inputs are idle and scan_clk is held low.",
+    },
 }
 
 
@@ -213,12 +219,15 @@ def stage_note(options):
         return ""
     if options.netlist:
         return f", netlist {options.netlist}"
-    return f", stage {options.stage} ({options.partition_stage or options.stage} for partitions)"
+    if options.level == "kerikeri_ilb":
+        return f", stage {options.stage} ({options.partition_stage or options.stage} for partitions)"
+    return f", stage {options.stage}"
 
 
 def body(report, options):
     level = options.level
-    bench_top, controls = LEVELS[level]
+    bench_top = LEVELS[level]["bench"]
+    controls = LEVELS[level]["controls"]
     bench = need_file(TCL_DIR / f"{bench_top}.sv", "bench")
     work = report_common.work_dir / f"xcheck.{level}.{options.frontend}"
     work.mkdir(parents=True, exist_ok=True)
@@ -264,7 +273,7 @@ def body(report, options):
 
     report.text("All resets are asserted for 20 core cycles with every clock running, then released together.",
                 "Each control output is sampled at every falling core clock edge from the release on.",
-                "Lanes are looped back, fabric inputs are idle and the egress ports are ready.",
+                LEVELS[level]["inputs"],
                 f"Front end: {options.frontend}{stage_note(options)}.", "")
     report.table(["output", "cycles", "unknown", "first unknown", "last", "status"], rows)
 
