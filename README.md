@@ -68,7 +68,7 @@ Open:
 - `core_clk` insertion misses 600 ps. On T22's global routes a partition pin is reached after 375.0 to 428.0 ps at SS (T14's clock stage: 398.6 ps) against the budget's 290 ps (specification, section 10.1), most of it on the spine root's 600 um net, and the partition's own tree adds 288 to 332 ps, where the budget asks for 65 ps less through a stronger scan clock mux and fewer gated levels. On T30's global routes, with a repeater on each of the spine root's branches, the pins lie at 412.3 to 435.0 ps at SS (run record T29). With head buffers and a buffer above each partition pin (T34) they lie at 356.5 to 380.1 ps (run record T34).
 - The top's grid of T22 (an M7 pair over each partition's supply pins) reads 2.73% and 3.12% at the SRAM groups. The committed grid adds a macro grid of M5 to M7 over each SRAM and two rows of extra bumps over each group, which halves the drop there in OpenROAD's analysis of T22's placement. No routed top has been built on it, and its extra bumps stand 16.3 um from the row at y = 132 um, as the single extra pair did; the die's bump rule must allow that.
 - The top's flow and sign-off now read partition views of both modes, one corner a session, so the top times `shift` through the partitions (trial S8 on T22 took the `tx_data` shift output hold from -747.7 to -335.4 ps that way; run record T23, section 4). On T26's clock stage the worst `shift` hold, -660 ps with placement estimates, is the top's own: the `access_wdata` registers behind the `reg_clock` tree, whose `scan_clk` leg is far shorter than `core_clock`'s spine. The top's `shift` round now puts a delay chain on that leg's scan input (`flow/kerikeri_ilb/eco.tcl`), as the partition's round does on its lane and transmit legs. Tried only as a probe on T28's clock stage, it took 27 buffers and the worst `shift` hold from -660.1 to -218.9 ps before the round's hold repair (run record T26, section 7); it has not run in a routed round.
-- The four-state check runs on the RTL of both levels, which Yosys elaborates before Icarus because Icarus 13 refuses the selector's constant selects in `always_comb` blocks, and on each level's final netlist over cell models that Yosys writes from the kit's Liberty, the top's with the partition's netlist under every instance. The netlist check and the scan shift flush have not yet run on final databases of the current flow (T41 and P14): on clock-stage databases (`XCHECK_STAGE=4_cts`, `SCAN_STAGE=4_cts`) both pass at both levels, also with a delay chain on each early tree's `scan_clk` leg, the flush fails on a copy with one chain link cut, and the four-state check fails on one with a control output's driver cut.
+- The four-state check runs on the RTL of both levels, which Yosys elaborates before Icarus because Icarus 13 refuses the selector's constant selects in `always_comb` blocks, and on each level's final netlist over cell models that Yosys writes from the kit's Liberty, the top's with the partition's netlist under every instance. The netlist check and the scan shift flush have not yet run on T41 and P14. On a partition built to its final stage with the current flow from an empty folder, both pass (15 s and 65 s), and so does the flush on its `shift` round's database with 51 delay buffers on the lane and transmit legs. The top has not been taken past its clock stage for them: on clock-stage databases (`XCHECK_STAGE=4_cts`, `SCAN_STAGE=4_cts`) both pass at both levels, also with a delay chain on each early tree's `scan_clk` leg, the flush fails on a copy with one chain link cut, and the four-state check fails on one with a control output's driver cut.
 - The top's M6 straps cover some reserved M6 positions in the channels between partitions (integration notes, section 5).
 - A `make signoff` from a clean checkout took about 7 to 8 hours before (run records T12 and T37). In this session's runs from an empty folder the partition took about 66 min to its views at 6 threads (P14), the top 45 min to its routed database and 52 min from there to its final stage at 12 threads (T41), and the top's sign-off about 40 min at `-j 14` (S24): under 4 h together, with the stages run by `make` as in `make signoff` but at those thread and job counts, not in one `make signoff` run.
 
