@@ -194,6 +194,10 @@ $(TOP)_NEXT_ROUND := ECO_ROUTE=guides
 $(TOP)_MERGE      := 1
 $(eval $(call level_rules,$(TOP),$(BUILD)/$(PARTITION)/$(PARTITION)_SS.lib,$(PARTITION_FLOW_VIEWS),$(PARTITION_FLOW_VIEWS),$(PARTITION_STREAM),$(BUILD)/$(PARTITION)/6_final.odb,5_eco_last,flow/lib/reroute.tcl))
 
+# The top's flow reads the partition's views from this build, not from the
+# build/ folder that flow/kerikeri_ilb/setup.tcl assumes when run by hand.
+$(TOP)_ENV += PARTITION_VIEWS=$(BUILD)/$(PARTITION)
+
 # The rounds route only the nets that they change, against the rest held
 # as special wiring. At the top they left sign-off 1,514 routing violations
 # in run T37 (S20), in the partition 168 (S9 on run P10), nearly all corner
@@ -245,10 +249,12 @@ SCAN_STAGE ?= 6_final
 
 .PHONY: $(PARTITION).scan-shift $(TOP).scan-shift
 $(PARTITION).scan-shift:
-	THREADS=$(THREADS) BUILD=$(BUILD) tclsh scripts/scan_shift/scan_shift.tcl $(PARTITION) $(SCAN_STAGE)
+	THREADS=$(THREADS) BUILD=$(BUILD) SCAN_SHIFT_REPORT=$(SCAN_SHIFT_REPORT) \
+	  tclsh scripts/scan_shift/scan_shift.tcl $(PARTITION) $(SCAN_STAGE)
 
 $(TOP).scan-shift:
-	THREADS=$(THREADS) BUILD=$(BUILD) tclsh scripts/scan_shift/scan_shift.tcl $(TOP) $(SCAN_STAGE) $(SCAN_STAGE)
+	THREADS=$(THREADS) BUILD=$(BUILD) SCAN_SHIFT_REPORT=$(SCAN_SHIFT_REPORT) \
+	  tclsh scripts/scan_shift/scan_shift.tcl $(TOP) $(SCAN_STAGE) $(SCAN_STAGE)
 
 # ---------------------------------------------------------------- congestion map
 # Track usage per 5 um tile and layer from the global-route guides saved

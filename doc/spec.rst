@@ -1493,9 +1493,11 @@ scripts measure what the command does not:
 * SLVT share, utilization of each level as defined in section 9, and the
   reserved M6 tracks,
 * the summed IR drop per rail, partition plus top,
-* a scan shift simulation through every chain,
+* a scan shift simulation through every chain of each level's final
+  database, the top's chains run on through the partition's netlist,
 * a short four-state simulation in which no control output is unknown after
-  reset,
+  reset, on the RTL and on each level's final netlist, the top's with the
+  partition's netlist under every instance,
 * a structural check (``make check-resets``) that the fan-in of every
   crossing's core-side reset, up to the nearest registers, holds no register
   with an asynchronous set or clear, no latch and no input port other than
