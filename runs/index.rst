@@ -11,7 +11,7 @@ they stood at that stage (ideal before the clock tree). A dash marks a figure
 that the stage does not give. The DRC column of P3 is the detailed router's
 own count when the run was stopped, not a DRC deck result. T10's is the
 detailed router's own count after its two passes. T23's is the router's count after its first
-pass, T25's after its last, T26's after its third (the run was ended in its fourth), T27's after its seventh (stopped in its eighth), whose slacks are the round's own before its route, T29's, T34's and T36's after their last, whose slacks are those of their global routes after repair, T31's and T35's before repair, T37's the router's count after its last repair round with the final stage's flow slacks, S18's on the first func round, S20's and S21's the routing check's count and their worst hold in ``shift`` at SS, P15's the partition's hold round (``func`` setup and ``shift`` hold at FF after it), S22's and S23's the routing check's count and the worst ``shift`` hold (FF), T40's its first round's report in its own session, T41's the full route's count with the final stage's flow slacks, S24's and S25's the routing check's count and the worst ``shift`` hold at SS, S26's and S27's the routing check's count and the worst ``shift`` hold (FF), and P9's that of its repair round. The figures of S1 and S2 are sign-off's own: their DRC column counts
+pass, T25's after its last, T26's after its third (the run was ended in its fourth), T27's after its seventh (stopped in its eighth), whose slacks are the round's own before its route, T29's, T34's and T36's after their last, whose slacks are those of their global routes after repair, T31's and T35's before repair, T37's the router's count after its last repair round with the final stage's flow slacks, S18's on the first func round, S20's and S21's the routing check's count and their worst hold in ``shift`` at SS, P15's the partition's hold round (``func`` setup and ``shift`` hold at FF after it), S22's and S23's the routing check's count and the worst ``shift`` hold (FF), T40's its first round's report in its own session, T41's the full route's count with the final stage's flow slacks, S24's and S25's the routing check's count and the worst ``shift`` hold at SS, S26's and S27's the routing check's count and the worst ``shift`` hold (FF), T42's the full route's count with the final stage's flow slacks, S28's and S29's the routing check's count and the worst ``shift`` hold at SS, and P9's that of its repair round. The figures of S1 and S2 are sign-off's own: their DRC column counts
 the rule violations of the routing check, and their hold is the worst in
 ``shift`` at SS. ``runs/signoff.csv`` holds the figures of the recorded
 sign-off runs.
@@ -97,4 +97,7 @@ S25 ``kerikeri_ilb`` sign-off on T41 -50.2    --         -73.3 (shift)  --      
 P16 ``ilb_link``     final           +7.0     0          +6.4 (FF)      0        0      --         `P16 <p16_ilb_link_mends.rst>`_
 S26 ``ilb_link``     sign-off on P16 +7.0     --         +6.4 (shift)   --       0      --         `S26 <p16_ilb_link_mends.rst>`_
 S27 ``ilb_link``     sign-off on P16 +7.0     --         +6.4 (shift)   --       0      --         `S27 <p16_ilb_link_mends.rst>`_
+T42 ``kerikeri_ilb`` final           -12.7    -49.9      -3.5 (FF)      --       0      90,890     `T42 <t42_kerikeri_ilb_mends.rst>`_
+S28 ``kerikeri_ilb`` sign-off on T42 -8.2     --         -136.4 (shift) --       0      --         `S28 <t42_kerikeri_ilb_mends.rst>`_
+S29 ``kerikeri_ilb`` sign-off on T42 -8.2     --         -136.4 (shift) --       0      --         `S29 <t42_kerikeri_ilb_mends.rst>`_
 === ================ =============== ======== ========== ============== ======== ====== ========== =====================================
