@@ -1503,9 +1503,9 @@ scripts measure what the command does not:
   with an asynchronous set or clear, no latch and no input port other than
   ``scan_mode`` and ``scan_en`` (section 8.1).
 
-The testbench, mutants and coverage were last run on the RTL with the
-register read pipeline (section 12.4). All 12 runs pass, and they take 17.8 s
-together. The results at both levels are given in the following table.
+The testbench, mutants and coverage were last run on the current RTL, with
+the mends of section 12.4, in the whole sign-off of each level. All 12 runs
+pass, and they take 17.8 s together. The results at both levels are given in the following table.
 
 ================ ============ ======== ===== ==============================
 Level            Mutants, all Control  Lines Branches
@@ -1529,7 +1529,8 @@ README lists the measured figures.
 
 The RTL of both levels is frozen at commit 19db615. An RTL change after it
 needs a reason from a report, a review or a failing test, and is listed with
-that reason in the commit that makes it. Two changes have been made since.
+that reason in the commit that makes it. The changes made since are given
+below.
 The framer's staging pop is held off by the framer's reset, because run
 tx_reset showed a transmit reset in the cycle of a flit's fourth word losing
 the flit with ``LINK_FAULT`` clear (section 8.1). The register read path is a
@@ -1538,5 +1539,13 @@ because the run records of T8, T10 and T12 show the read mux behind the
 ``reg_clk`` address register among the worst setup paths of the top, at
 -543.2 ps in the routed run T10. The change adds two ``core_clk`` cycles to an access,
 and ``reg_ack`` still rises on the third ``reg_clk`` edge after the request is
-sampled. The layouts of runs P5 to T13 were built from the RTL before both
-changes.
+sampled. The partitions' ``scan_clk`` pins are fed from the top's core clock
+through a ``scan_mode`` gate (section 10.1), because sign-off found them far
+earlier than the top's registers in ``shift``. Four mends follow failing tests
+(section 12.1): a lost window total is sent again by the refresh (section
+3.2), a flit kept in staging while its link is not sending leaves without its
+total (sections 4.2 and 7.4), a run of four CRC errors that retrains the
+receiver is a fault unless its later errors read training (section 8.3), and
+the core side of every crossing takes its reset through a synchronizer
+(section 8.1). The layouts of runs P5 to T13 were built from the RTL before
+the register read pipeline.
