@@ -33,6 +33,7 @@ module ilb_async_fifo #(
   logic [3:0] rd_bin;
   logic [3:0] wr_bin_rd;
   logic [3:0] rd_bin_wr;
+  logic [3:0] rd_bin_kept_q [2];
   logic [3:0] wr_bin_next;
   logic [3:0] rd_bin_next;
   logic       wr_push;
@@ -78,7 +79,17 @@ module ilb_async_fifo #(
     end
   end
 
-  assign wr_count = wr_bin - rd_bin_wr;
+  // In reset the count uses the read pointer seen two cycles before, since
+  // the read side may clear its pointer before this side enters reset and
+  // the cleared pointer must not reach a count taken in reset.
+  always_ff @(posedge wr_clk) begin
+    if (wr_rst_n) begin
+      rd_bin_kept_q[0] <= rd_bin_wr;
+      rd_bin_kept_q[1] <= rd_bin_kept_q[0];
+    end
+  end
+
+  assign wr_count = wr_bin - (wr_rst_n ? rd_bin_wr : rd_bin_kept_q[1]);
   assign wr_full  = wr_count[3];
 
   // read side

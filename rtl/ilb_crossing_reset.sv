@@ -3,7 +3,9 @@
 // Reset handshake for a core clock crossing
 // ============================================================================
 
-module ilb_crossing_reset (
+module ilb_crossing_reset #(
+  parameter int SETTLE_EDGES = 10
+) (
   input  logic core_clk,
   input  logic side_clk,
   input  logic core_rst_n,
@@ -13,28 +15,36 @@ module ilb_crossing_reset (
   output logic side_rst_n_sync
 );
 
-  logic both_rst_n;
-  logic core_own_rst_n;
-  logic side_released_core;
+  logic                    both_rst_n;
+  logic                    core_request_n_q;
+  logic                    core_own_rst_n;
+  logic                    side_released_core;
+  logic                    side_first_q;
+  logic                    side_rst_n_q;
+  logic [SETTLE_EDGES-2:0] settle_q;
+  logic                    settled_q;
 
   // either port resets both sides of the crossing
   assign both_rst_n = core_rst_n & side_rst_n;
 
-  ilb_reset_sync u_side_reset (
-    .clk         (side_clk),
-    .rst_n_async (both_rst_n),
-    .scan_mode   (scan_mode),
-    .rst_n_sync  (side_rst_n_sync)
-  );
-
-  // The core side takes the reset through a plain two-flop synchronizer, so
-  // it asserts on a core_clk edge and every register behind it sees the
+  // core side
+  // The request flop clears asynchronously, so that a pulse between two
+  // core_clk edges still resets the core side. A plain two-flop
+  // synchronizer follows, so that every register behind it sees the
   // assertion in the same cycle.
+  always_ff @(posedge core_clk or negedge both_rst_n) begin
+    if (!both_rst_n) begin
+      core_request_n_q <= 1'b0;
+    end else begin
+      core_request_n_q <= 1'b1;
+    end
+  end
+
   ilb_sync #(
     .WIDTH (1)
   ) u_core_reset (
     .clk (core_clk),
-    .d   (both_rst_n),
+    .d   (core_request_n_q),
     .q   (core_own_rst_n)
   );
 
@@ -49,5 +59,34 @@ module ilb_crossing_reset (
   );
 
   assign core_side_rst_n = (core_own_rst_n & side_released_core) | scan_mode;
+
+  // side
+  // After a short pulse the side must not leave reset before the core
+  // side's cleared pointers have crossed to it, so its synchronizer releases
+  // only after SETTLE_EDGES of its own edges in reset. No side clock is
+  // faster than core_clk. A longer reset has settled before it ends and is
+  // released two edges after the ports rise.
+  always_ff @(posedge side_clk or negedge both_rst_n) begin
+    if (!both_rst_n) begin
+      side_first_q <= 1'b0;
+      side_rst_n_q <= 1'b0;
+    end else begin
+      side_first_q <= 1'b1;
+      side_rst_n_q <= side_first_q & settled_q;
+    end
+  end
+
+  always_ff @(posedge side_clk) begin
+    if (!side_rst_n_sync) begin
+      settle_q  <= (settle_q << 1) | 1'b1;
+      settled_q <= settle_q[SETTLE_EDGES-2];
+    end else begin
+      settle_q  <= '0;
+      settled_q <= 1'b1;
+    end
+  end
+
+  // held released in scan so that shift reaches every register
+  assign side_rst_n_sync = side_rst_n_q | scan_mode;
 
 endmodule

@@ -46,6 +46,7 @@ module ilb_rx
   logic [1:0]           word_index;
   logic                 trained;
   logic                 lost;
+  logic                 misaligned;
   logic [FLIT_BITS-1:0] flit;
   logic                 flit_valid;
   logic                 flit_good;
@@ -70,10 +71,11 @@ module ilb_rx
   // deskew and training
   assign drop = !(&lane_core_rst_n) || (|lane_error) || crc_run_lost;
 
-  // A lane reset or lane error while trained can cut a data flit. Misplaced
-  // training words come only from a transmitter that is training, and a run
-  // of CRC errors is judged where the errors are checked.
-  assign lost = trained && (!(&lane_core_rst_n) || (|lane_error));
+  // Every loss of training but a run of CRC errors, which is judged where
+  // the errors are checked, can cut data flits and is counted here. A mark
+  // on lane 0 with other words on the other lanes is a line error, because
+  // a training or idle transmitter drives the same word on every lane.
+  assign lost = trained && (!(&lane_core_rst_n) || (|lane_error) || misaligned);
 
   ilb_rx_deskew #(
     .DESKEW_DEPTH (DESKEW_DEPTH)
@@ -85,7 +87,8 @@ module ilb_rx
     .drop       (drop),
     .word       (word),
     .word_index (word_index),
-    .trained    (trained)
+    .trained    (trained),
+    .misaligned (misaligned)
   );
 
   // reassembly and check

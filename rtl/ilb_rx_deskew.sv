@@ -15,7 +15,8 @@ module ilb_rx_deskew
   input  logic                         drop,
   output logic [LANES*LANE_BITS-1:0]   word,
   output logic [1:0]                   word_index,
-  output logic                         trained
+  output logic                         trained,
+  output logic                         misaligned
 );
 
   // Two slots beyond the tolerated skew absorb the crossing and the phase
@@ -170,5 +171,6 @@ module ilb_rx_deskew
   assign word       = word_q;
   assign word_index = word_index_q;
   assign trained    = (state_q == STATE_TRAINED);
+  assign misaligned = trained && flit_start && lane0_mark && !lanes_equal;
 
 endmodule

@@ -232,8 +232,11 @@ module kerikeri_ilb
   );
 
   // Either reset clears both sides of the register handshake. The register
-  // values follow core_rst_n alone.
-  ilb_crossing_reset u_reg_port_reset (
+  // values follow core_rst_n alone. Two reg_clk edges already outlast the
+  // core side's clear, so the side settles no longer than its synchronizer.
+  ilb_crossing_reset #(
+    .SETTLE_EDGES (2)
+  ) u_reg_port_reset (
     .core_clk        (core_clock),
     .side_clk        (reg_clock),
     .core_rst_n      (core_rst_n),

@@ -95,7 +95,7 @@ reason = "read pointers of the lane elastic buffers and the transmit FIFO, Gray 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["g_lane_reset*.u_rx_reset.u_side_reset.stage2_q", "u_tx_reset.u_side_reset.stage2_q"]
+from   = ["g_lane_reset*.u_rx_reset.side_rst_n_q", "u_tx_reset.side_rst_n_q"]
 reason = "reset handshake: each lane or transmit side's released reset, synchronized into core_clk"
 
 [[crossing]]

@@ -93,7 +93,7 @@ reason = "read data, held until the next access while the done flag crosses back
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reg_port_reset.u_side_reset.stage2_q"]
+from   = ["u_reg_port_reset.side_rst_n_q"]
 reason = "reset handshake of the register port: its released reset, synchronized into core_clk"
 
 [[crossing]]
