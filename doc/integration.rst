@@ -60,6 +60,10 @@ synchronizer inside the block. The rules for driving them are listed below.
 * ``core_rst_n`` of the compute die and the matching reset of the I/O die's
   link logic must overlap, because sequence numbers and windows restart at
   zero. Their release order is free, since training is a two-way handshake.
+* A reset port needs no shortest low time beyond that of the flip-flops'
+  clear pins. A pulse between two clock edges still resets both sides of its
+  crossing, and the lane or transmit side then stays in reset for ten cycles
+  of its own clock from the fall.
 * A lane or transmit reset alone loses the flits in flight on that link, which
   is latched as a link fault. Recovery from a link fault is a core reset of
   both dies.

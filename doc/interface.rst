@@ -222,7 +222,9 @@ overlap.
 The status outputs are levels. ``csr_fault`` is set on every event that can
 cost a data flit or a window total, as the specification's section 8.3 lists,
 among them a run of four CRC errors that makes the receiver retrain while the
-far transmitter still sends flits, and stays set until a core reset. A window
+far transmitter still sends flits and an index mark on lane 0 that untrains the
+receiver while the other lanes carry other words. It stays set until a core
+reset. A window
 total lost in a transmit reset sets no fault, because the selector sends every
 total again within 1,024 cycles. ``csr_crc_errors`` counts flits that failed the CRC while the
 receiver was trained, saturates at 255 and clears on a core reset.
@@ -372,7 +374,10 @@ hardware updates it
 
 A reset ends when its port rises. The logic behind it leaves reset two edges of
 its own clock later, and the core side of a lane or transmit crossing waits
-further until it has seen the other side released. No port accepts a transfer
+further until it has seen the other side released. After a pulse shorter than
+about ten cycles, the lane or transmit side stays in reset until ten edges of
+its own clock have passed since the fall, and the register port's ``reg_clk``
+side until two, so that the core side's cleared pointers reach it first. No port accepts a transfer
 while the logic behind it is in reset. The outcome during each reset alone, and
 for an access in the first cycle after it ends, is given in the following
 table.

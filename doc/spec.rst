@@ -100,9 +100,11 @@ Each clock domain has its own active-low reset port: ``core_rst_n``,
 ``core_rst_n``, ``tx_rst_n`` and ``rx_rst_n_0`` to ``rx_rst_n_3`` in the
 partition. A reset is asserted asynchronously and released through a two-stage
 synchronizer (``ilb_reset_sync``) on its own clock, so it ends two clock edges
-after the port rises. The core side of a lane or transmit crossing is the
-exception: it is asserted as well as released through a plain two-flop
-synchronizer on ``core_clk`` (section 8.1). Every other register has a synchronous reset, because the
+after the port rises. The crossings are the exception (section 8.1). The core
+side of a crossing is asserted as well as released through a plain two-flop
+synchronizer on ``core_clk``, behind a request flop that clears
+asynchronously, and the far side stays in reset for a set number of its own
+edges after the fall. Every other register has a synchronous reset, because the
 ASAP7 scan flops have no asynchronous reset. The reset handshake at each
 crossing and the effect of each reset alone are given in section 8.
 
@@ -482,10 +484,15 @@ arrives with the same word 0 on every lane. It loses training in four cases:
 * the core side of any of its lanes is in reset,
 * a lane's elastic buffer reports an error,
 * four consecutive flits fail the CRC,
-* a training flit arrives with word 0 differing between lanes.
+* word 0 of a flit carries an index mark on lane 0 and another word on
+  some other lane.
 
 The third case recovers a receiver that kept an old flit boundary after the
-far transmitter was reset. A search for marks during normal traffic is not
+far transmitter was reset. A training or idle transmitter drives the same word
+0 on every lane, so the fourth case comes from a line error or a slipped lane,
+and data flits sent before the far die reads the untrained bit are lost. Every
+case but the third is therefore a link fault, and the third is one unless the
+errors read as training (section 8.3). A search for marks during normal traffic is not
 used, because payload on any lane can equal a mark.
 
 7 Round trips and latency
@@ -738,12 +745,23 @@ A clock other than ``core_clk`` can be stopped while its domain is in reset, so
 every crossing has a reset handshake (``ilb_crossing_reset``). Both sides of a
 lane or transmit crossing take the AND of the crossing's own reset port and
 ``core_rst_n``. The far side is released by a synchronizer on its own clock.
-The core side takes the reset through a two-flop synchronizer on ``core_clk``,
-for assertion as well as release, and is then held further until it has seen
-the far side released, through a second synchronizer on ``core_clk``. A core
-side therefore never reads a stale pointer from a stopped clock. Only one
-direction of handshake is needed, because ``core_clk`` never stops and the
-core side is reset on every reset of the crossing.
+On the core side a request flop clears as the reset falls, so that a pulse
+between two ``core_clk`` edges is not missed, and a two-flop synchronizer on
+``core_clk`` behind it asserts and releases the core side. The core side is
+then held further until it has seen the far side released, through a second
+synchronizer on ``core_clk``. A core side therefore never reads a stale
+pointer from a stopped clock.
+
+The far side must not leave reset before the core side's cleared pointers have
+reached it, or its first reads would use the core side's old pointers. The
+core side clears on edge 3 of the table below, and its pointers reach the far
+side two far-side edges later, which is at most 7 ns after the fall. The far
+side's synchronizer therefore releases only after ten of its own edges in
+reset (``SETTLE_EDGES``), which is at least 9 ns because no far-side clock runs
+faster than ``core_clk`` (section 2.1). The register port's ``reg_clk`` side
+counts two edges, which is 10 ns. A reset longer than that is released two
+edges after its port rises, as before, and no reset port has a shortest low
+time beyond that of the flip-flops' clear pins.
 
 The far side enters reset as the reset port falls, without waiting for a clock
 edge, because its reset synchronizer clears asynchronously (section 2.2). The
@@ -757,7 +775,7 @@ later. Edges 4 to 6 follow the selector's stages of section 7.2.
 ==== ========================================================================
 Edge Effect
 ==== ========================================================================
-1    The synchronizer's first stage takes the reset.
+1    The synchronizer's first stage takes the cleared request flop.
 2    The core side of the transmit crossing is in reset. In the cycle that
      follows, the framer takes no flit from staging and ``sending`` is low,
      and a fault cause of the reset (section 8.3) is held for the whole
@@ -796,7 +814,9 @@ Reset             Effect
                   transmit FIFO are lost, which is a link fault if any was a data
                   flit. Flits in staging are kept and are sent after training,
                   with window-valid 0. The transmitter trains again, and
-                  ``sel_ready`` is low until it has finished.
+                  ``sel_ready`` is low until it has finished. A pulse of any
+                  width clears both sides of the crossing, and no word written
+                  before it is sent after it (section 8.1).
 ``rx_rst_n_K``    Lane K's elastic buffer clears and link K/4's receiver loses
                   training. The flit in progress and every flit that arrives
                   before the receiver is trained again are dropped, and the
@@ -825,14 +845,18 @@ reset, and ``LINK_FAULT`` is set from it in every cycle, so a write of 1 to
 * a flit fails its CRC while its header reads credit-only or reserved with
   window-valid set,
 * a data flit finds its receive FIFO full,
-* a lane reset or a lane error occurs while the receiver is trained,
+* a lane reset, a lane error or an index mark on lane 0 with other words on
+  the other lanes (section 6) untrains a trained receiver,
 * four CRC errors in a row make the receiver retrain, and the second, third
   or fourth of them reads a type other than training,
 * a flit finds the staging queue full,
 * the serializer runs out of words inside a flit,
 * a transmit reset loses a data flit in the transmit FIFO or in the framer.
-  The write side sees the read pointer 2 to 3 cycles late (section 7), so a
-  data flit read out in those cycles before the reset also sets the fault.
+  The read side clears its pointer on its first edge after the fall, which
+  can come before edge 1 of section 8.1, so the write side counts unread
+  words in reset against the read pointer that it saw two cycles before its
+  own reset. That pointer is 1 to 3 cycles old at the fall, so a data flit
+  whose last word was read in those cycles also sets the fault.
 
 A CRC error on a flit whose header reads training, or reads credit-only with
 window-valid clear, sets no fault by itself. Such a flit is either a training
