@@ -31,7 +31,14 @@ set eco_scan_wire_delay  5.0
 # T32 the routed root net of the spine took 177 ps at FF where its global
 # routes took 121, after the regions had been balanced on those routes.
 source flow/kerikeri_ilb/rebalance.tcl
+#
+# The slews are then repaired with a 20% margin. In run T42 the full route
+# after the last round raised the capacitance of the long selector and
+# partition-pin nets by up to 54% with coupling to new neighbours, and 67
+# pins on 26 nets ended over 320 ps at SS (sign-off S29), 41 of them within
+# 10 ps of it, on nets that the rounds had repaired to the limit itself.
 proc level_eco_func {} {
   split_region_roots $::to
   rebalance_regions $::to
+  repair_design -slew_margin 20
 }
