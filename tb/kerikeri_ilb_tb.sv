@@ -61,6 +61,26 @@ module kerikeri_ilb_tb;
   localparam int  FRAMING_FIRST   = 8;
   localparam int  FRAMING_LAST    = 24;
 
+  // Transmit resets of link 0 with tx_clk running, swept across one flit in
+  // the transmit FIFO. Each fall comes just after a core edge and 0.25 ns
+  // ahead of a tx_clk edge.
+  localparam int  LONE_FIRST      = 0;
+  localparam int  LONE_LAST       = 23;
+  localparam int  LONE_RESET      = 20;
+  localparam real LONE_FALL_NS    = 0.05;
+  localparam real LONE_LAG_NS     = 0.30;
+
+  // 20-cycle transmit resets of link 0 in traffic, one per FIFO pointer value
+  localparam int  TRAFFIC_RESETS  = 16;
+  localparam int  TRAFFIC_WAIT    = 50;
+
+  // short reset pulses, 0.875 ns after a core edge with tx_clk 0.75 ns after
+  localparam real PULSE_FALL_NS   = 0.875;
+  localparam real PULSE_LAG_NS    = 0.75;
+  localparam real PULSE_NS [4]    = '{1.0, 1.5, 1.75, 2.0};
+  localparam real CORE_PULSE_NS [2] = '{1.0, 1.75};
+  localparam real LANE_PULSE_NS   = 1.75;
+
   // traffic and egress ready patterns
   localparam int TRAFFIC_SPLIT  = 0;
   localparam int TRAFFIC_RANDOM = 1;
@@ -298,6 +318,7 @@ module kerikeri_ilb_tb;
   int  tx_phase     [LINKS] = '{default: 0};
   bit  tx_clock_run [LINKS] = '{default: 1'b1};
   real tx_half_ns   [LINKS] = '{default: 0.5};
+  real tx_delay_ns  [LINKS] = '{default: 0.0};
   bit  tx_unframed  [LINKS] = '{default: 1'b0};
 
   // phase wander in steps of GRID_NS, within each lane's band
@@ -342,6 +363,9 @@ module kerikeri_ilb_tb;
   real    release_mark_ns     = 0.0;
   longint route_id            = -1;
   int     route_link          = -1;
+  int     mark_link           = -1;
+  logic [2:0] mark_index      = '0;
+  bit     mark_done           = 1'b0;
   int     error_run_link      = -1;
   bit     error_run_done      = 1'b0;
   int     fill_run_link       = -1;
@@ -425,6 +449,10 @@ module kerikeri_ilb_tb;
   longint       training_sent   [LINKS] = '{default: 0};
   logic [255:0] repeat_flit     [LINKS];
   int           repeat_words    [LINKS] = '{default: 0};
+  int           sent_link       [longint];
+  bit           retrain_watch   [LINKS] = '{default: 1'b0};
+  int           retrain_word    [LINKS] = '{default: 0};
+  int           retrain_flits   [LINKS] = '{default: 0};
 
   // training format, CRC, data count and lane marks
   function automatic void check_transmitted(input int link, input logic [255:0] flit);
@@ -472,6 +500,10 @@ module kerikeri_ilb_tb;
       TYPE_DATA: begin
         id = longint'(flit[63:32]);
         data_flits_sent[link] = data_flits_sent[link] + 1;
+        if (sent_link.exists(id)) begin
+          fail($sformatf("flit %0d left link %0d after it had left link %0d", id, link, sent_link[id]));
+        end
+        sent_link[id] = link;
         if (id == route_id) begin
           route_link = link;
         end
@@ -510,6 +542,38 @@ module kerikeri_ilb_tb;
         fail($sformatf("link %0d transmitted flit type %0d", link, flit[4:3]));
       end
     endcase
+  endfunction
+
+  // After a transmit or core reset the link sends fill words, then at least
+  // TRAIN_FLITS training flits before any other flit. The bench's framing is
+  // lost in the reset, so this check alone sees old FIFO words sent again.
+  function automatic void watch_retraining(input int link, input logic [63:0] lanes);
+    bit fill;
+    bit mark;
+    fill = 1'b1;
+    mark = 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      if (lanes[16*n +: 16] != TRAIN_FILL) begin
+        fill = 1'b0;
+      end
+      if (lanes[16*n+3 +: 13] != TRAIN_MARK || lanes[16*n +: 3] != lanes[2:0]) begin
+        mark = 1'b0;
+      end
+    end
+    if (retrain_word[link] != 0) begin
+      retrain_word[link] = (retrain_word[link] + 1) % 4;
+    end else if (mark) begin
+      retrain_flits[link] = retrain_flits[link] + 1;
+      retrain_word[link] = 1;
+    end else if (!fill) begin
+      retrain_watch[link] = 1'b0;
+      if (retrain_flits[link] == 0) begin
+        fail($sformatf("link %0d sent lanes %016h after its reset, ahead of any training flit", link, lanes));
+      end else if (retrain_flits[link] < TRAIN_FLITS) begin
+        fail($sformatf("link %0d sent lanes %016h after %0d training flits that followed its reset",
+                       link, lanes, retrain_flits[link]));
+      end
+    end
   endfunction
 
   // framing on the training marks
@@ -564,6 +628,10 @@ module kerikeri_ilb_tb;
       end
     end
 
+    if (retrain_watch[link] && tx_rst_n[link] && core_rst_n && !tx_unframed[link]) begin
+      watch_retraining(link, {words[3], words[2], words[1], words[0]});
+    end
+
     if (!tx_rst_n[link] || !core_rst_n || tx_unframed[link]) begin
       frame_locked[link] = 1'b0;
       frame_training[link] = 1'b0;
@@ -591,6 +659,13 @@ module kerikeri_ilb_tb;
     if (frame_word[link] == 0 && !mark && words[0][4:3] == TYPE_CREDIT && link == type_link && !type_done) begin
       lane_queue[4*link][lane_queue[4*link].size()-1].tag = TAG_TYPE;
       type_link = -1;
+    end
+
+    // a burst error that turns lane 0 of a data flit's word 0 into a mark
+    if (frame_word[link] == 0 && !mark && words[0][4:3] == TYPE_DATA && link == mark_link) begin
+      lane_queue[4*link][lane_queue[4*link].size()-1].data = {TRAIN_MARK, mark_index};
+      mark_link = -1;
+      mark_done = 1'b1;
     end
 
     // A credit-only flit is replaced by a data flit that the far die should
@@ -712,8 +787,15 @@ module kerikeri_ilb_tb;
         #(tx_half_ns[link]);
         tx_clk[link] = 1'b0;
         sample_link(link);
-        #(tx_half_ns[link]);
+        #(tx_half_ns[link] + tx_delay_ns[link]);
+        tx_delay_ns[link] = 0.0;
       end
+    end
+
+    always @(posedge tx_rst_n[link] or posedge core_rst_n) begin
+      retrain_watch[link] = 1'b1;
+      retrain_word[link] = 0;
+      retrain_flits[link] = 0;
     end
   end
 
@@ -1398,6 +1480,136 @@ module kerikeri_ilb_tb;
     stale_link = -1;
   endtask
 
+  // Waits for the link's first flit other than training after a reset. The
+  // reset may rise in the caller's time step, before the watch is armed, so
+  // the first look is one cycle later.
+  task automatic wait_training_end(input int link, input int timeout_cycles);
+    int waited;
+    wait_cycles(1);
+    waited = 1;
+    while (retrain_watch[link] && waited < timeout_cycles) begin
+      wait_cycles(1);
+      waited = waited + 1;
+    end
+    if (retrain_watch[link]) begin
+      fail($sformatf("link %0d sent nothing but training for %0d cycles after its reset", link, timeout_cycles));
+    end
+  endtask
+
+  // Core reset for the sweeps on link 0, which continue once link 0 sends
+  // again. The register checks of recover_by_core_reset run elsewhere.
+  task automatic restart_link_zero();
+    core_reset_pulse();
+    wait_training_end(0, 4000);
+  endtask
+
+  // Moves the rising edges of a link's tx_clk to lag_ns after core_clk's by
+  // stretching one low phase. The lane model counts words, so nothing is lost.
+  task automatic set_transmit_lag(input int link, input real lag_ns);
+    real core_rise_ns;
+    real delay_ns;
+    @(posedge core_clk);
+    core_rise_ns = $realtime;
+    @(posedge tx_clk[link]);
+    delay_ns = lag_ns - ($realtime - core_rise_ns);
+    while (delay_ns < 0.0) begin
+      delay_ns = delay_ns + core_period_ns;
+    end
+    tx_delay_ns[link] = delay_ns;
+    repeat (2) @(posedge tx_clk[link]);
+  endtask
+
+  // A lone data flit on link 0, the selector otherwise idle, meets a 20-cycle
+  // transmit reset with tx_clk running, which falls one cycle later against
+  // the offer in every trial. Judged from tx_data, the flit left before the
+  // fall, was kept in staging and sent after training, or was lost in the
+  // transmit FIFO or framer, which must set the fault.
+  task automatic lone_flit_transmit_reset();
+    logic [31:0] fault;
+    int          domain;
+    int          lost_count;
+    bit          left;
+    bit          lost;
+    string       outcome;
+    domain = 1;
+    lost_count = 0;
+    traffic_on = 1'b0;
+    traffic_mode = TRAFFIC_SINGLE;
+    single_domain[0] = domain;
+    reg_write_value(REG_LINK_ENABLE, 32'h01);
+    set_transmit_lag(0, LONE_LAG_NS);
+    wait_cycles(200);
+
+    for (int offset = LONE_FIRST; offset <= LONE_LAST; offset++) begin
+      route_id = next_flit_id;
+      route_link = -1;
+      wait_settled();
+      traffic_on = 1'b1;
+      single_left[0] = 1;
+      wait_cycles(offset);
+      #(LONE_FALL_NS);
+      tx_rst_n[0] = 1'b0;
+      left = route_link == 0;
+      wait_cycles(LONE_RESET);
+      tx_rst_n[0] = 1'b1;
+      wait_training_end(0, 4000);
+      wait_cycles(60);
+      reg_read(REG_LINK_FAULT, fault);
+      lost = route_link != 0;
+      outcome = left ? "left before the reset" : (lost ? "lost" : "sent after training");
+      $display("[%0.2f ns] transmit reset of link 0 %0d cycles after the offer: flit %0d %s, %0d waiting, LINK_FAULT %02h",
+               $realtime, offset, route_id, outcome, expected[domain].size(), fault[7:0]);
+      if (lost && !fault[0]) begin
+        fail($sformatf("a transmit reset of link 0 %0d cycles after the offer lost flit %0d with LINK_FAULT %02h",
+                       offset, route_id, fault[7:0]));
+      end
+      if (lost) begin
+        lost_count = lost_count + 1;
+      end
+      if (lost || fault[0]) begin
+        restart_link_zero();
+        reg_write_value(REG_LINK_ENABLE, 32'h01);
+      end
+    end
+    if (lost_count == 0) begin
+      fail("no transmit reset of link 0 caught the lone flit in the transmit FIFO");
+    end
+    reg_write_value(REG_LINK_ENABLE, 32'hFF);
+  endtask
+
+  // Link 0 takes a transmit reset in traffic with tx_clk running, and no
+  // flit is offered from the fall on. Flits that still wait once link 0 has
+  // trained and sent what staging kept were lost, which must set the fault
+  // bit of link 0. The link must train before it sends again.
+  task automatic transmit_reset_in_traffic(input int delay, input real fall_ns, input real width_ns);
+    logic [31:0] fault;
+    int          waiting;
+    traffic_mode = TRAFFIC_SPLIT;
+    ready_mode = READY_ALWAYS;
+    traffic_on = 1'b1;
+    wait_cycles(delay);
+    @(posedge core_clk);
+    #(fall_ns);
+    tx_rst_n[0] = 1'b0;
+    traffic_on = 1'b0;
+    #(width_ns);
+    tx_rst_n[0] = 1'b1;
+    wait_training_end(0, 4000);
+    wait_cycles(150);
+    waiting = 0;
+    for (int domain = 0; domain < DOMAINS; domain++) begin
+      waiting = waiting + expected[domain].size();
+    end
+    reg_read(REG_LINK_FAULT, fault);
+    $display("[%0.2f ns] %0.3f ns transmit reset of link 0 in traffic: %0d flits waiting, %0d training flits first, LINK_FAULT %02h",
+             $realtime, width_ns, waiting, retrain_flits[0], fault[7:0]);
+    if (waiting != 0 && !fault[0]) begin
+      fail($sformatf("a %0.3f ns transmit reset of link 0 in traffic lost %0d flits with LINK_FAULT %02h",
+                     width_ns, waiting, fault[7:0]));
+    end
+    restart_link_zero();
+  endtask
+
   // ============================================================== runs
 
   // A lone data flit on link 3 meets a transmit reset that falls one core
@@ -1640,6 +1852,25 @@ module kerikeri_ilb_tb;
     end
     drain_and_check(2000);
     expect_clean_status();
+
+    // Short core resets in traffic. Every transmit crossing takes them, and
+    // each link must train before it sends a flit.
+    set_transmit_lag(0, PULSE_LAG_NS);
+    foreach (CORE_PULSE_NS[pulse]) begin
+      traffic_on = 1'b1;
+      wait_cycles(300);
+      @(posedge core_clk);
+      #(PULSE_FALL_NS);
+      core_rst_n = 1'b0;
+      #(CORE_PULSE_NS[pulse]);
+      core_rst_n = 1'b1;
+      wait_trained(4000);
+      wait_cycles(300);
+      $display("[%0.2f ns] %0.3f ns core reset: link 0 sent %0d training flits first",
+               $realtime, CORE_PULSE_NS[pulse], retrain_flits[0]);
+      drain_and_check(2000);
+      expect_clean_status();
+    end
   endtask
 
   // read of ID cut by reg_rst_n, then a read in the first cycle after
@@ -1710,6 +1941,25 @@ module kerikeri_ilb_tb;
     expect_clean_status();
 
     framing_transmit_reset();
+    lone_flit_transmit_reset();
+
+    // Link 0 in traffic, 20 cycles with tx_clk running. Every trial starts
+    // from a core reset, so the transmit FIFO pointers move one word a cycle
+    // from the same point, and a fall one cycle later in each trial meets
+    // every pointer value. A cut flit on the lanes sets the fault through
+    // the loopback receiver, so only a fall on a flit boundary tests the
+    // transmit side.
+    restart_link_zero();
+    for (int trial = 0; trial < TRAFFIC_RESETS; trial++) begin
+      transmit_reset_in_traffic(TRAFFIC_WAIT + trial, LONE_FALL_NS, core_period_ns * LONE_RESET);
+    end
+
+    // short pulses in traffic
+    set_transmit_lag(0, PULSE_LAG_NS);
+    foreach (PULSE_NS[pulse]) begin
+      transmit_reset_in_traffic(TRAFFIC_WAIT, PULSE_FALL_NS, PULSE_NS[pulse]);
+    end
+
     traffic_mode = TRAFFIC_SPLIT;
     traffic_on = 1'b1;
     wait_cycles(500);
@@ -1752,6 +2002,27 @@ module kerikeri_ilb_tb;
     expect_register(REG_LINK_FAULT, 32'hFF, 32'h01, "LINK_FAULT after the reset of lane 3");
     recover_by_core_reset();
     wait_cycles(500);
+    drain_and_check(2000);
+    expect_clean_status();
+
+    // A short reset of lane 1 of link 0 in traffic. The scoreboard sees any
+    // corrupted or repeated flit that the receiver lets through.
+    traffic_on = 1'b1;
+    wait_cycles(300);
+    start = training_sent[0];
+    @(posedge core_clk);
+    #(PULSE_FALL_NS);
+    rx_rst_n[1] = 1'b0;
+    #(LANE_PULSE_NS);
+    rx_rst_n[1] = 1'b1;
+    wait_cycles(400);
+    expect_register(REG_LINK_STATUS, 32'h00000005, 32'h00000005, "LINK_STATUS_0 after a short reset of lane 1");
+    if (training_sent[0] - start < TRAIN_FLITS) begin
+      fail($sformatf("link 0 sent %0d training flits after a short reset of lane 1", training_sent[0] - start));
+    end
+    expect_register(REG_LINK_FAULT, 32'hFF, 32'h01, "LINK_FAULT after a short reset of lane 1");
+    recover_by_core_reset();
+    wait_cycles(300);
     drain_and_check(2000);
     expect_clean_status();
   endtask
@@ -1999,6 +2270,35 @@ module kerikeri_ilb_tb;
 
     recover_by_core_reset();
     traffic_mode = TRAFFIC_SPLIT;
+    traffic_on = 1'b1;
+    wait_cycles(300);
+    drain_and_check(2000);
+    expect_clean_status();
+
+    // A burst error turns lane 0 of a data flit's word 0 into a training mark
+    // on link 0, then on link 4, in traffic. The receiver drops training, and
+    // the data that reaches it before the far end learns is lost.
+    for (int link = 0; link < LINKS; link = link + 4) begin
+      traffic_on = 1'b1;
+      wait_cycles(300);
+      mark_index = (link == 0) ? 3'd0 : 3'd5;
+      mark_done = 1'b0;
+      mark_link = link;
+      waited = 0;
+      while (!mark_done && waited < 200) begin
+        wait_cycles(1);
+        waited = waited + 1;
+      end
+      if (!mark_done) begin
+        mark_link = -1;
+        fail($sformatf("no data flit on link %0d to put a training mark in", link));
+      end
+      wait_trained(4000);
+      wait_cycles(300);
+      expect_register(REG_LINK_FAULT, 32'hFF, 32'h01 << link,
+                      $sformatf("LINK_FAULT after a training mark on lane 0 of a data flit on link %0d", link));
+      recover_by_core_reset();
+    end
     traffic_on = 1'b1;
     wait_cycles(300);
     drain_and_check(2000);
@@ -2450,6 +2750,9 @@ module kerikeri_ilb_tb;
     end
     if (test_name == "workload") begin
       watchdog_ns = 60000.0;
+    end
+    if (test_name == "tx_reset") begin
+      watchdog_ns = 80000.0;
     end
 
     // lanes and resets

@@ -20,6 +20,7 @@ package kerikeri_ilb_tb_pkg;
   localparam logic [15:0] TRAIN_FILL    = 16'hA55A;
   localparam logic [1:0]  TYPE_DATA     = 2'd0;
   localparam logic [1:0]  TYPE_CREDIT   = 2'd1;
+  localparam int          TRAIN_FLITS   = 64;
 
   // ----------------------------------------------------------- register map
   localparam logic [11:0] REG_ID              = 12'h000;
