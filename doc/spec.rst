@@ -1279,7 +1279,10 @@ an engineer other than the RTL's author. It loops each link's transmit lanes
 back to its receive lanes through a lane model with a base delay of 4 cycles
 (the PHY latency of section 7), drifting phase on every ``rx_clk_K`` and a
 random skew per lane of up to ``DESKEW_DEPTH - 1`` words at the built depth of
-6. Every flit is checked for loss, order and payload. The partition is tested
+6. Every flit is checked for loss, order and payload, and a data flit that
+leaves any link whole a second time fails the run. After every rise of a
+transmit reset or ``core_rst_n``, a link may send only fill words and then at
+least 64 training flits before any other flit. The partition is tested
 where it stands, by this testbench. The twelve runs are listed below, and all
 of them together must take less than 40 seconds.
 
@@ -1305,6 +1308,9 @@ of them together must take less than 40 seconds.
      - ``core_rst_n`` in mid-traffic with a register read waiting in it, which
        returns the reset value. The links retrain, ``LINK_FAULT`` and
        ``DOMAIN_STALL`` read 0, and every enabled link carries data again.
+       Then pulses of 1.0 and 1.75 ns on ``core_rst_n`` in traffic, after
+       which every link must train before it sends anything else and the
+       bridge must drain clean.
    * - reg_reset
      - ``reg_rst_n`` during a read, and an access in the first ``reg_clk``
        cycle after it, which returns the register's value.
@@ -1317,14 +1323,20 @@ of them together must take less than 40 seconds.
        cycle later in each trial, from 8 cycles after its offer, every offer
        at the same ``tx_data`` word phase, until a trial sets the fault. In
        every trial the flit must be delivered, or lost with ``LINK_FAULT``
-       set (sections 8.1 and 8.3).
+       set (sections 8.1 and 8.3). Link 0 then takes the same rule with
+       ``tx_clk`` running: a lone flit meets a 20-cycle reset falling 0 to
+       23 cycles after its offer, 0.25 ns before a ``tx_clk`` edge, and in
+       traffic 16 such resets, each from a core reset and one cycle later, meet
+       every FIFO pointer value. Last, pulses of 1.0, 1.5, 1.75 and 2.0 ns on
+       ``tx_rst_n_0`` in traffic, under the rules for every run above.
    * - rx_reset
      - A reset of lane 21 (link 5) in mid-traffic, asserted and released with
        its clock stopped. The checks are those of the reset in mid-traffic of
        tx_reset. Then lane 3 (link 0) is reset in traffic with its clock
        running. ``LINK_STATUS_0`` must show the receiver trained again, the
        fault set and no CRC error, and link 0 must send at least 64 training
-       flits.
+       flits. A 1.75 ns pulse on lane 1 of link 0 follows, with the same
+       checks.
    * - tx_reset_idle
      - A transmit reset of link 6 while it carries no data. After training,
        link 6 is enabled alone and must carry at least 200 data flits in 1,000
@@ -1357,7 +1369,9 @@ of them together must take less than 40 seconds.
        as link 2's did. Flits break as its FIFO runs empty, but every flit
        on ``tx_data`` that starts after idle fill words must leave without
        a gap, because the serializer starts only with a whole flit in the
-       FIFO (section 4.2).
+       FIFO (section 4.2). Last, lane 0 of a data flit's word 0 is replaced
+       by an index mark at the receiver, on link 0 and on link 4 in traffic,
+       and ``LINK_FAULT`` must name that link (section 6).
    * - backpressure
      - Both egress ports held until no flit is accepted and each port has a
        full window, then released, with at least 1,900 flits delivered in
