@@ -206,11 +206,24 @@ $(TOP)_ENV += PARTITION_VIEWS=$(BUILD)/$(PARTITION)
 # (flow/lib/reroute.tcl), which at the top ended with none in run T38 and
 # in sign-off S21.
 define reroute_rule
-$(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/5_eco_last.odb
-	$$($(1)_ENV) REROUTE_FROM=5_eco_last REROUTE_TO=5_eco \
+$(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/$$($(1)_REROUTE_FROM).odb
+	$$($(1)_ENV) REROUTE_FROM=$$($(1)_REROUTE_FROM) REROUTE_TO=5_eco \
 	  $(OPENROAD) -log $$(@D)/logs/5_reroute.log flow/lib/reroute.tcl
 	scripts/check_log.sh $$(@D)/logs/5_reroute.log
 endef
+# In the partition each constant pin gets its own tie cell ahead of the full
+# route (flow/ilb_link/ties.tcl).
+$(PARTITION)_REROUTE_FROM := 5_tie
+$(TOP)_REROUTE_FROM       := 5_eco_last
+
+$(BUILD)/$(PARTITION)/5_tie.sum: $(BUILD)/$(PARTITION)/5_eco_last.odb $(FLOW_LIB) flow/ilb_link/ties.tcl FORCE
+	$(stamp)
+
+$(BUILD)/$(PARTITION)/5_tie.odb: $(BUILD)/$(PARTITION)/5_tie.sum
+	$($(PARTITION)_ENV) TIES_FROM=5_eco_last TIES_TO=5_tie \
+	  $(OPENROAD) -log $(@D)/logs/5_tie.log flow/ilb_link/ties.tcl
+	scripts/check_log.sh $(@D)/logs/5_tie.log
+
 $(foreach level,$(PARTITION) $(TOP),$(eval $(call reroute_rule,$(level))))
 
 # ---------------------------------------------------------------- partition views

@@ -109,9 +109,10 @@ from   = ["u_rx.g_lane*.u_lane.u_buffer.entry_q", "u_tx.u_fifo.entry_q"]
 reason = "FIFO words, read only behind the synchronized write pointer"
 
 [[crossing]]
-scheme = "reset"
-from   = ["core_rst_n", "tx_rst_n", "rx_rst_n_*"]
-modes  = ["func"]
+scheme   = "reset"
+from     = ["core_rst_n", "tx_rst_n", "rx_rst_n_*"]
+modes    = ["func"]
+gated_by = ["g_lane_reset*.u_rx_reset.settled_q", "u_tx_reset.settled_q"]
 reason = "asynchronous reset ports, released through a synchronizer in each domain"
 
 # ---------------------------------------------------------------- scan

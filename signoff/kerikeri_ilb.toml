@@ -110,9 +110,10 @@ modes  = ["func"]
 reason = "reset ports of the partitions, each released through the partition's own synchronizers, which its own sign-off checks"
 
 [[crossing]]
-scheme = "reset"
-from   = ["core_rst_n", "reg_rst_n"]
-modes  = ["func"]
+scheme   = "reset"
+from     = ["core_rst_n", "reg_rst_n"]
+modes    = ["func"]
+gated_by = ["u_reg_port_reset.settled_q"]
 reason = "asynchronous reset ports, released through a synchronizer in each domain of the top"
 
 # ---------------------------------------------------------------- scan
