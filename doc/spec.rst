@@ -1585,5 +1585,11 @@ earlier than the top's registers in ``shift``. Four mends follow failing tests
 total (sections 4.2 and 7.4), a run of four CRC errors that retrains the
 receiver is a fault unless its later errors read training (section 8.3), and
 the core side of every crossing takes its reset through a synchronizer
-(section 8.1). The layouts of runs P5 to T13 were built from the RTL before
+(section 8.1). Three more follow failing checks of runs tx_reset, core_reset
+and crc_error: the write side of the transmit FIFO counts unread words in
+reset against the read pointer seen two cycles earlier (section 8.3), the
+core side's request flop clears asynchronously and the far side stays in
+reset for ten of its own edges after the fall (section 8.1), and an index
+mark on lane 0 that untrains the receiver is a link fault (section 6). The
+layouts of runs P5 to T13 were built from the RTL before
 the register read pipeline.

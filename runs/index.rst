@@ -100,4 +100,8 @@ S27 ``ilb_link``     sign-off on P16 +7.0     --         +6.4 (shift)   --      
 T42 ``kerikeri_ilb`` final           -12.7    -49.9      -3.5 (FF)      --       0      90,890     `T42 <t42_kerikeri_ilb_mends.rst>`_
 S28 ``kerikeri_ilb`` sign-off on T42 -8.2     --         -136.4 (shift) --       0      --         `S28 <t42_kerikeri_ilb_mends.rst>`_
 S29 ``kerikeri_ilb`` sign-off on T42 -8.2     --         -136.4 (shift) --       0      --         `S29 <t42_kerikeri_ilb_mends.rst>`_
+P17 ``ilb_link``     final           +17.8    0          +4.5 (FF)      0        0      --         `P17 <p18_ilb_link_ties.rst>`_
+S30 ``ilb_link``     sign-off on P17 +17.8    --         +4.5 (shift)   --       0      --         `S30 <p18_ilb_link_ties.rst>`_
+P18 ``ilb_link``     final           +18.2    0          +4.9 (FF)      0        0      --         `P18 <p18_ilb_link_ties.rst>`_
+S31 ``ilb_link``     sign-off on P18 +18.2    --         +4.9 (shift)   --       0      --         `S31 <p18_ilb_link_ties.rst>`_
 === ================ =============== ======== ========== ============== ======== ====== ========== =====================================
