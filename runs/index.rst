@@ -104,4 +104,7 @@ P17 ``ilb_link``     final           +17.8    0          +4.5 (FF)      0       
 S30 ``ilb_link``     sign-off on P17 +17.8    --         +4.5 (shift)   --       0      --         `S30 <p18_ilb_link_ties.rst>`_
 P18 ``ilb_link``     final           +18.2    0          +4.9 (FF)      0        0      --         `P18 <p18_ilb_link_ties.rst>`_
 S31 ``ilb_link``     sign-off on P18 +18.2    --         +4.9 (shift)   --       0      --         `S31 <p18_ilb_link_ties.rst>`_
+T43 ``kerikeri_ilb`` routing (stopped) --       --         --             --       --     --         `T43 <t44_kerikeri_ilb_resets.rst>`_
+T44 ``kerikeri_ilb`` final           -62.0    -7,168.1   -26.7 (FF)     --       331    91,878     `T44 <t44_kerikeri_ilb_resets.rst>`_
+S32 ``kerikeri_ilb`` sign-off on T44 -62.0    --         -65.3 (shift)  --       331    --         `S32 <t44_kerikeri_ilb_resets.rst>`_
 === ================ =============== ======== ========== ============== ======== ====== ========== =====================================
