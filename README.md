@@ -67,8 +67,8 @@ Open:
 
 - The partition is signed off: run P18 on the RTL of commit b493dc4 reads SIGNOFF PASS in sign-off S31, timing met in both modes at every corner, 28 of 30 mutants caught (run record P18). S30 on P17 failed on the crossing check's reading of the new settle flop, now listed under `gated_by`, and on 324.5 ps of slew at FF on the one tie cell that drove 28 reset pins, which P18's tie stage (`flow/ilb_link/ties.tcl`) removed.
 - The top is not: run T44 on P18 reads SIGNOFF FAIL in sign-off S32 (run record T44). Routing, lvs and drc fail on 331 violations and 49 shorts in one window of about 6 by 2 um at x = 583 to 589 um on the strip's north edge, which T42 routed clean; a scripted ECO that routes that window again has not been written. Open: setup -62.0 ps in `func` at SS (449 endpoints, the resequencers' SRAM write data), hold -26.7 ps at FF in `func`, the `shift` hold at the partitions' `rx_data` inputs (-65.3 ps at SS, against -136.4 ps in T42), whose cause is the partitions' longer `scan_clk` tree against the top registers' mean arrival, with no row between port and pin for a hold buffer (run record T44, section 3); 1,064 lane ports without a buffer; the IR drop (2.16% against 1.4%). The top's rounds now repair slews with a 20% margin (commit 775888d), which cleared T42's 67 slews, but T44's setup and hold misses grew against T42's (-8.2 and -7.0 ps) and the margin's 403 buffers have not been ruled out as the cause. A row band under the partitions, which would take the hold buffers and the port buffers, is the next means for the lane ports.
-- Weaknesses found and not mended: a transmit reset that falls as the framer selects the last word of a data flit keeps the flit in staging and sends it after training, yet sets `LINK_FAULT`, because the framer's write stage already holds that word's data-end tag (seen in the bench's sweep on both RTLs, not covered by a check; a false fault, no loss); the bench's lone-flit check of run latency and the twice-rate check of run crc_error depend on the exact cycle of the runs' earlier events, and fail on the RTL before commit b493dc4 when those events move by one to fifteen cycles (some of those shifts show two flits broken after idle words at the twice rate, which has not been traced).
-- `core_clk` insertion misses 600 ps (857.2 ps at SS flat): the routed spine reaches the partition pins far later than the budget's 290 ps (specification, section 10.1), and the partition's own tree adds about 310 to 360 ps. Skew across the hierarchy now meets its limit (91.1 ps at SS).
+- Weaknesses found and not mended: a transmit reset that falls as the framer selects the last word of a data flit keeps the flit in staging and sends it after training, yet sets `LINK_FAULT`, probably because the framer's write stage already holds that word's data-end tag, which was not confirmed (seen in the bench's sweep on both RTLs, not covered by a check; a false fault, no loss); the bench's lone-flit check of run latency and the twice-rate check of run crc_error depend on the exact cycle of the runs' earlier events, and fail on the RTL before commit b493dc4 when those events move by one to fifteen cycles (some of those shifts show two flits broken after idle words at the twice rate, which has not been traced).
+- `core_clk` insertion misses 600 ps (995.2 ps at SS flat in T44, 857.2 ps in T42): the routed spine reaches the partition pins far later than the budget's 290 ps (specification, section 10.1), and the partition's own tree adds about 310 to 360 ps. Skew across the hierarchy, which T42 met (91.1 ps at SS), misses again in T44 (265.4 ps at SS), with the top's registers about 140 ps later than in T42; that has not been traced.
 - The top's M6 straps cover some reserved M6 positions in the channels between partitions (integration notes, section 5).
 - The scan shift flush is a zero-delay simulation; it checks the chains' connection and order, and hold on the scan paths is left to the timing checks.
 - A whole `make signoff` has not been run in one piece. The stages that it runs took, from empty build folders at 8 threads for the partition and 12 for the top: 52 min to the partition's views (P17) and 15 min for P18's tie stage onward at 12 threads, 1 h 54 min for the top (T44), 39 min for the partition's sign-off at `-j 3` and 43 min for the top's at `-j 11`, with the reports beside them.
