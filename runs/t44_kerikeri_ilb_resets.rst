@@ -46,7 +46,7 @@ violations and inserted 403 buffers in 365 nets. The later rounds added
 than T42's.
 
 The full route destroyed 46,041 wires and routed from the guides in its
-nine passes to 331 violations (24,067; 5,497; 4,562; 1,214; 661; 552; 457;
+ten passes to 331 violations (24,067; 5,497; 4,562; 1,214; 661; 552; 457;
 412; 404; 331), where T42's reached 0 in eight. All 331 lie in one window
 of about 6 by 2 um at x = 583 to 589 um, y = 147 to 148 um, on the strip's
 north edge at its centre. The region from x = 500 to 610 um above y = 130
