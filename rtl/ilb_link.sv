@@ -145,7 +145,15 @@ module ilb_link
   // Resets
   // --------------------------------------------------------------------------
 
-  ilb_reset_sync u_core_reset (
+  // The core side of each crossing enters reset through a synchronizer, on
+  // edge 2 after core_rst_n falls, or edge 3 when the fall meets edge 1's
+  // setup window (ilb_crossing_reset). A fault cause of that reset is
+  // registered on the edge after. The core domain is therefore held in reset
+  // through edge 4, so a core reset pulse of any width never latches a fault
+  // from its own crossings.
+  ilb_reset_sync #(
+    .HOLD_EDGES (2)
+  ) u_core_reset (
     .clk         (core_clock),
     .rst_n_async (core_rst_n),
     .scan_mode   (scan_mode),
