@@ -56,14 +56,16 @@ synchronizer inside the block. The rules for driving them are listed below.
   4 cycles of a running ``core_clk``.
 * The resets can be released in any order. A lane or link whose clock is not
   yet running stays in reset on its core side and untrained, and the selector
-  does not use it.
+  does not use it. Once its clock runs, it leaves reset within eleven edges
+  of that clock and trains.
 * ``core_rst_n`` of the compute die and the matching reset of the I/O die's
   link logic must overlap, because sequence numbers and windows restart at
   zero. Their release order is free, since training is a two-way handshake.
 * A reset port needs no shortest low time beyond that of the flip-flops'
   clear pins. A pulse between two clock edges still resets both sides of its
   crossing, and the lane or transmit side then stays in reset for ten cycles
-  of its own clock from the fall.
+  of its own clock from the fall. A ``core_rst_n`` pulse of any width leaves
+  every link's fault bit clear.
 * A lane or transmit reset alone loses the flits in flight on that link, which
   is latched as a link fault. Recovery from a link fault is a core reset of
   both dies.

@@ -373,8 +373,10 @@ hardware updates it
 ==========================
 
 A reset ends when its port rises. The logic behind it leaves reset two edges of
-its own clock later, and the core side of a lane or transmit crossing waits
-further until it has seen the other side released. After a pulse shorter than
+its own clock later, the partitions' core logic four, and the core side of a
+lane or transmit crossing waits further until it has seen the other side
+released. A lane or transmit clock that first runs after its reset has risen
+releases its side on one of its first eleven edges. After a pulse shorter than
 about ten cycles, the lane or transmit side stays in reset until ten edges of
 its own clock have passed since the fall, and the register port's ``reg_clk``
 side until two, so that the core side's cleared pointers reach it first. No port accepts a transfer

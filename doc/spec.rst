@@ -760,8 +760,16 @@ side's synchronizer therefore releases only after ten of its own edges in
 reset (``SETTLE_EDGES``), which is at least 9 ns because no far-side clock runs
 faster than ``core_clk`` (section 2.1). The register port's ``reg_clk`` side
 counts two edges, which is 10 ns. A reset longer than that is released two
-edges after its port rises, as before, and no reset port has a shortest low
-time beyond that of the flip-flops' clear pins.
+edges after its port rises, and no reset port has a shortest low time beyond
+that of the flip-flops' clear pins.
+
+The settle count has no reset of its own. A far-side clock that first runs
+after the ports have risen, as at power-up with a late lane or transmit clock,
+finds the count in its power-up state, so the far side is released on one of
+its first eleven edges. A release holds until the ports fall again, whatever
+the count does after it. The core side has been in reset all the while, so
+its pointers are cleared, and the far side's two edges in reset flush its
+synchronizers before the first read.
 
 The far side enters reset as the reset port falls, without waiting for a clock
 edge, because its reset synchronizer clears asynchronously (section 2.2). The
@@ -788,6 +796,13 @@ Edge Effect
 6    The first pick without the link.
 ==== ========================================================================
 
+A core reset also clears the partition's core domain as it falls, and that
+domain's reset synchronizer holds the release through edge 4, two plain stages
+behind the usual two. A fault cause that a crossing's reset raises in the
+cycles after edges 2 and 3 is therefore never latched, and ``csr_fault`` reads
+0 after a core reset of any width. The top's register port crossing raises
+no fault, so the top's core domain keeps the two-edge release.
+
 A flit whose fourth word the framer has not read before the cycle that follows
 edge 2 is therefore kept in staging and sent after training (section 8.2),
 with window-valid 0 (section 4.2). Transmit resets that fall in one core cycle
@@ -804,7 +819,8 @@ Reset             Effect
 ================= ================================================================
 ``core_rst_n``    Bridge reset. Every queue, window, counter, credit and register
                   clears, every crossing resets with it, and the links retrain
-                  after release. ``in0_ready`` and ``in1_ready`` stay low until at
+                  after release. The partitions' core logic leaves reset four
+                  edges after the port rises and sets no fault on the way. ``in0_ready`` and ``in1_ready`` stay low until at
                   least one enabled link is trained. The far die must be reset
                   too, because sequence numbers and windows restart at zero.
 ``reg_rst_n``     The register port's handshake in ``reg_clk`` clears, and the

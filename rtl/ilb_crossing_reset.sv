@@ -66,23 +66,24 @@ module ilb_crossing_reset #(
   // only after SETTLE_EDGES of its own edges in reset. No side clock is
   // faster than core_clk. A longer reset has settled before it ends and is
   // released two edges after the ports rise.
-  // The settle count has no reset, so a side clock that starts after the
-  // ports have risen can find it in any power-up state. A release therefore
-  // holds until the ports fall again, whatever the count does after it.
   always_ff @(posedge side_clk or negedge both_rst_n) begin
     if (!both_rst_n) begin
       side_first_q <= 1'b0;
       side_rst_n_q <= 1'b0;
     end else begin
       side_first_q <= 1'b1;
-      side_rst_n_q <= side_first_q & (settled_q | side_rst_n_q);
+      side_rst_n_q <= side_first_q & settled_q;
     end
   end
 
+  // The count has no reset, so a side clock that first runs after the ports
+  // have risen finds it in its power-up state. Settled means every stage is
+  // full, which stays true in reset from any start, so a release can never be
+  // followed by a fall of settled_q and a second reset.
   always_ff @(posedge side_clk) begin
     if (!side_rst_n_sync) begin
       settle_q  <= (settle_q << 1) | 1'b1;
-      settled_q <= settle_q[SETTLE_EDGES-2];
+      settled_q <= &settle_q;
     end else begin
       settle_q  <= '0;
       settled_q <= 1'b1;
