@@ -765,9 +765,9 @@ that of the flip-flops' clear pins.
 
 The settle count has no reset of its own. A far-side clock that first runs
 after the ports have risen, as at power-up with a late lane or transmit clock,
-finds the count in its power-up state, so the far side is released on one of
-its first eleven edges. A release holds until the ports fall again, whatever
-the count does after it. The core side has been in reset all the while, so
+finds the count in its power-up state. The count reads settled only when
+every stage is full, which stays so in reset from any start, so the far side
+is released on one of its first eleven edges and stays released. The core side has been in reset all the while, so
 its pointers are cleared, and the far side's two edges in reset flush its
 synchronizers before the first read.
 
