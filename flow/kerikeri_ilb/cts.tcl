@@ -619,8 +619,9 @@ proc balance_add {late_side name} {
 }
 
 # The first buffer of each region measures the step, and each later round
-# adds as many as the gap needs at the step last measured. A region later
-# than its partitions is reported, since only the spine could move it.
+# adds as many as the gap needs at the step last measured. A region stops
+# within half a step of its partitions, on either side. A region later than
+# its partitions is reported, since only the spine could move it.
 proc balance_core_clock {} {
   global region_roots
   set ::clock_tree_built 1
@@ -628,15 +629,18 @@ proc balance_core_clock {} {
   set count   [llength $region_roots]
   set added   [lrepeat $count 0]
   set wanted  [lrepeat $count 1]
+  set steps   [lrepeat $count 25.0]
   set gaps    [region_gaps_ps]
   for {set round 0} {$round < 8} {incr round} {
     set busy 0
+    set grew [lrepeat $count 0]
     for {set region 0} {$region < $count} {incr region} {
       set gap [lindex $gaps $region]
-      if {$gap <= 12.0 || [lindex $added $region] >= 40} {
+      if {$gap <= [lindex $steps $region] / 2 || [lindex $added $region] >= 40} {
         continue
       }
       set busy 1
+      lset grew $region 1
       for {set step 0} {$step < [lindex $wanted $region]} {incr step} {
         balance_add [lindex $region_roots $region] ${region}_[lindex $added $region]
         lset added $region [expr {[lindex $added $region] + 1}]
@@ -648,9 +652,11 @@ proc balance_core_clock {} {
     set previous $gaps
     set gaps [region_gaps_ps]
     for {set region 0} {$region < $count} {incr region} {
-      set moved [expr {[lindex $previous $region] - [lindex $gaps $region]}]
-      set step  [expr {max(5.0, $moved / max(1, [lindex $wanted $region]))}]
-      lset wanted $region [expr {max(1, round([lindex $gaps $region] / $step))}]
+      if {[lindex $grew $region]} {
+        set moved [expr {[lindex $previous $region] - [lindex $gaps $region]}]
+        lset steps $region [expr {max(5.0, $moved / max(1, [lindex $wanted $region]))}]
+      }
+      lset wanted $region [expr {max(1, round([lindex $gaps $region] / [lindex $steps $region]))}]
     }
   }
   for {set region 0} {$region < $count} {incr region} {

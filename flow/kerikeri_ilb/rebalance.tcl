@@ -13,8 +13,14 @@
 # against 361 to 386 ps at FF on the global routes), and the worst hold of
 # the top lies between them. Here each region is measured again on the
 # global routes, and every region is delayed by buffers in front of its
-# root until its registers meet the latest region or partition mean; a
-# region can only be made later, so the latest one sets the target.
+# root until its registers meet the latest partition mean. A region can only
+# be made later, and one that is already later is left as it stands.
+#
+# In run T44 the target was the latest region or partition mean, and the
+# step fell back to 20 ps wherever a rebalance buffer, not a balance buffer,
+# drove the root, against a true 25 to 29 ps at SS. One region then
+# overshot, became the next round's target, and the top's registers ended
+# 111 ps later than in T42 (insertion 995.2 ps, hierarchy skew 265.4 ps).
 
 # Clock arrival of a pin at one corner, in ps (-1 where the pin has none)
 proc rebalance_arrival_ps {pin_name corner} {
@@ -176,9 +182,8 @@ proc rebalance_regions {tag} {
     dict set sums $region [expr {([dict exists $sums $region] ? [dict get $sums $region] : 0.0) + $arrival}]
   }
 
-  # Each region and its partitions are measured first. Delay can only be
-  # added, so every region is brought to the latest of all: the regions
-  # then meet each other, and the partitions lie at most that far behind.
+  # Each region and its partitions are measured first, and every region is
+  # brought to the latest partition mean, so the regions meet each other.
   set measured_regions {}
   set target 0.0
   foreach index [lsort -integer [dict keys $roots]] {
@@ -192,25 +197,25 @@ proc rebalance_regions {tag} {
     foreach pin $pins {
       set partition_mean [expr {$partition_mean + ([rebalance_arrival_ps $pin SS] + $insertion) / [llength $pins]}]
     }
-    set target [expr {max($target, $register_mean, $partition_mean)}]
+    set target [expr {max($target, $partition_mean)}]
     lappend measured_regions [list $index $root $register_mean $partition_mean]
   }
 
   foreach region $measured_regions {
     lassign $region index root register_mean partition_mean
     set gap [expr {$target - $register_mean}]
-    # The step is the SS delay of the balance buffer that drives the root,
-    # where there is one.
-    set step 20.0
+    # The step is the SS delay of the balance or rebalance buffer that
+    # drives the root, where there is one.
+    set step 25.0
     set driver [rebalance_driver [[$root findITerm A] getNet]]
-    if {$driver ne "" && [string match core_clk_balance_* [$driver getName]]} {
+    if {$driver ne "" && [regexp {^core_clk_(re)?balance_} [$driver getName]]} {
       set measured [expr {[rebalance_arrival_ps [$driver getName]/Y SS] - [rebalance_arrival_ps [$driver getName]/A SS]}]
       if {$measured > 5.0} {
         set step $measured
       }
     }
     set added 0
-    if {$gap > 12.0} {
+    if {$gap > $step / 2} {
       set added [expr {min(20, int(round($gap / $step)))}]
     }
     lassign [$root getLocation] x y
