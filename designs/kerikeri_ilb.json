@@ -473,7 +473,7 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=tx_reset",
-      "+test=rx_reset",
+      "+test=rx_reset +verilator+rand+reset+2 +verilator+seed+4",
       "+test=tx_reset_idle",
       "+test=crc_error",
       "+test=backpressure",

@@ -1310,7 +1310,12 @@ of them together must take less than 40 seconds.
        ``DOMAIN_STALL`` read 0, and every enabled link carries data again.
        Then pulses of 1.0 and 1.75 ns on ``core_rst_n`` in traffic, after
        which every link must train before it sends anything else and the
-       bridge must drain clean.
+       bridge must drain clean. Last, three pulses of 0.25 ns in traffic,
+       falling 0.125, 0.375 and 0.625 ns after a ``core_clk`` edge, so that
+       each falls and rises between two edges while every transmit FIFO
+       holds data. After training, ``LINK_FAULT`` and the fault bit of every
+       ``LINK_STATUS_L`` must read 0 (sections 8.1 and 8.3), and every link
+       must carry data again.
    * - reg_reset
      - ``reg_rst_n`` during a read, and an access in the first ``reg_clk``
        cycle after it, which returns the register's value.
@@ -1330,13 +1335,22 @@ of them together must take less than 40 seconds.
        every FIFO pointer value. Last, pulses of 1.0, 1.5, 1.75 and 2.0 ns on
        ``tx_rst_n_0`` in traffic, under the rules for every run above.
    * - rx_reset
-     - A reset of lane 21 (link 5) in mid-traffic, asserted and released with
-       its clock stopped. The checks are those of the reset in mid-traffic of
-       tx_reset. Then lane 3 (link 0) is reset in traffic with its clock
-       running. ``LINK_STATUS_0`` must show the receiver trained again, the
-       fault set and no CRC error, and link 0 must send at least 64 training
-       flits. A 1.75 ns pulse on lane 1 of link 0 follows, with the same
-       checks.
+     - The run powers up with ``tx_clk_0`` to ``tx_clk_3`` and the lane clocks
+       of links 4 to 6 stopped, while every reset port rises at its own
+       random cycle within 300 cycles. For 3,000 cycles only link 7 may
+       train, and links 4 to 6 must carry no data. After the clocks start,
+       every link must send training, train and carry traffic, and the
+       bridge must drain clean (*Kerikeri-ILB Integration Notes*, section
+       3). The run starts from random flip-flop values with a fixed seed
+       (``+verilator+rand+reset+2 +verilator+seed+4``), because a crossing's
+       settle count has no reset, and only such a start can release a late
+       side and then drop the release again. Then a reset of lane 21 (link
+       5) in mid-traffic, asserted and released with its clock stopped. The
+       checks are those of the reset in mid-traffic of tx_reset. Then lane 3
+       (link 0) is reset in traffic with its clock running. ``LINK_STATUS_0``
+       must show the receiver trained again, the fault set and no CRC error,
+       and link 0 must send at least 64 training flits. A 1.75 ns pulse on
+       lane 1 of link 0 follows, with the same checks.
    * - tx_reset_idle
      - A transmit reset of link 6 while it carries no data. After training,
        link 6 is enabled alone and must carry at least 200 data flits in 1,000

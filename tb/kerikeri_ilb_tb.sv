@@ -81,6 +81,17 @@ module kerikeri_ilb_tb;
   localparam real CORE_PULSE_NS [2] = '{1.0, 1.75};
   localparam real LANE_PULSE_NS   = 1.75;
 
+  // core resets inside one core cycle, as fractions of the period
+  localparam real INSIDE_FALL [3] = '{0.125, 0.375, 0.625};
+  localparam real INSIDE_WIDTH    = 0.25;
+
+  // Power-up with the transmit clocks of links 0 to 3 and the lane clocks
+  // of links 4 to 6 started only after every reset has risen
+  localparam logic [7:0] LATE_TRANSMIT     = 8'h0F;
+  localparam logic [7:0] LATE_LANES        = 8'h70;
+  localparam int         LATE_RISE_CYCLES  = 300;
+  localparam int         LATE_START_CYCLES = 3000;
+
   // traffic and egress ready patterns
   localparam int TRAFFIC_SPLIT  = 0;
   localparam int TRAFFIC_RANDOM = 1;
@@ -439,7 +450,7 @@ module kerikeri_ilb_tb;
 
   // ============================================================== transmit monitor
 
-  logic [255:0] frame_flit      [LINKS];
+  logic [255:0] frame_flit      [LINKS] = '{default: '0};
   int           frame_word      [LINKS] = '{default: 0};
   bit           frame_locked    [LINKS] = '{default: 1'b0};
   bit           frame_training  [LINKS] = '{default: 1'b0};
@@ -447,12 +458,13 @@ module kerikeri_ilb_tb;
   bit           frame_reported  [LINKS] = '{default: 1'b0};
   longint       data_flits_sent [LINKS] = '{default: 0};
   longint       training_sent   [LINKS] = '{default: 0};
-  logic [255:0] repeat_flit     [LINKS];
+  logic [255:0] repeat_flit     [LINKS] = '{default: '0};
   int           repeat_words    [LINKS] = '{default: 0};
   int           sent_link       [longint];
   bit           retrain_watch   [LINKS] = '{default: 1'b0};
   int           retrain_word    [LINKS] = '{default: 0};
   int           retrain_flits   [LINKS] = '{default: 0};
+  bit           reset_fell      [LINKS] = '{default: 1'b0};
 
   // training format, CRC, data count and lane marks
   function automatic void check_transmitted(input int link, input logic [255:0] flit);
@@ -628,11 +640,12 @@ module kerikeri_ilb_tb;
       end
     end
 
-    if (retrain_watch[link] && tx_rst_n[link] && core_rst_n && !tx_unframed[link]) begin
+    if (retrain_watch[link] && tx_rst_n[link] && core_rst_n && !tx_unframed[link] && !reset_fell[link]) begin
       watch_retraining(link, {words[3], words[2], words[1], words[0]});
     end
 
-    if (!tx_rst_n[link] || !core_rst_n || tx_unframed[link]) begin
+    if (!tx_rst_n[link] || !core_rst_n || tx_unframed[link] || reset_fell[link]) begin
+      reset_fell[link] = 1'b0;
       frame_locked[link] = 1'b0;
       frame_training[link] = 1'b0;
       return;
@@ -797,6 +810,13 @@ module kerikeri_ilb_tb;
       retrain_word[link] = 0;
       retrain_flits[link] = 0;
     end
+
+    // A reset shorter than half a cycle can fall and rise between two
+    // samples. The next sample can then still hold a word launched before
+    // the fall, so it is neither framed nor watched.
+    always @(negedge tx_rst_n[link] or negedge core_rst_n) begin
+      reset_fell[link] = 1'b1;
+    end
   end
 
   // With every functional clock stopped, tx_data may change only at a rising
@@ -836,7 +856,7 @@ module kerikeri_ilb_tb;
   int           reset_edges     = 0;
   int           release_edges   = 0;
   bit           egress_held     [2] = '{default: 1'b0};
-  logic [255:0] egress_held_flit [2];
+  logic [255:0] egress_held_flit [2] = '{default: '0};
 
   function automatic void clear_scoreboard();
     for (int domain = 0; domain < DOMAINS; domain++) begin
@@ -1279,6 +1299,107 @@ module kerikeri_ilb_tb;
     reg_rst_n = 1'b1;
     #5.3;
     core_rst_n = 1'b1;
+  endtask
+
+  function automatic void set_reset_port(input int port, input logic level);
+    if (port == 0) begin
+      core_rst_n = level;
+    end else if (port == 1) begin
+      reg_rst_n = level;
+    end else if (port < 2 + LANES) begin
+      rx_rst_n[port - 2] = level;
+    end else begin
+      tx_rst_n[port - 2 - LANES] = level;
+    end
+  endfunction
+
+  // Every reset falls at power-up and rises at its own random cycle, while
+  // the late clocks are stopped. Each late link must stay untrained and
+  // unused until its clocks start, then train and carry traffic. Link 7
+  // has every clock from the start.
+  // The run that calls this carries +verilator+rand+reset+2 and a fixed
+  // +verilator+seed+ in its plusargs. A crossing's settle count has no
+  // reset and sees no edge before the ports rise, so only a random
+  // power-up value of it tests that a late clock still leaves reset, and
+  // the bench can't set that value without reaching into the design.
+  task automatic late_clock_power_on();
+    int     rise_cycle [2 + LANES + LINKS];
+    longint training_start [LINKS];
+    longint data_start [LINKS];
+    for (int link = 0; link < LINKS; link++) begin
+      if (LATE_TRANSMIT[link]) begin
+        tx_clock_run[link] = 1'b0;
+        tx_unframed[link] = 1'b1;
+      end
+      for (int n = 0; n < 4; n++) begin
+        if (LATE_LANES[link]) begin
+          rx_clock_run[4*link+n] = 1'b0;
+        end
+      end
+    end
+    #0.1;
+    for (int port = 0; port < 2 + LANES + LINKS; port++) begin
+      set_reset_port(port, 1'b0);
+      rise_cycle[port] = random_below(LATE_RISE_CYCLES);
+    end
+    #25;
+    for (int step = 0; step < LATE_RISE_CYCLES; step++) begin
+      for (int port = 0; port < 2 + LANES + LINKS; port++) begin
+        if (rise_cycle[port] == step) begin
+          set_reset_port(port, 1'b1);
+        end
+      end
+      #(core_period_ns);
+    end
+    $display("[%0.2f ns] every reset risen, core_rst_n at cycle %0d, late clocks stopped", $realtime, rise_cycle[0]);
+
+    // Links 4 to 6 send training, but the selector must not use them.
+    traffic_mode = TRAFFIC_SPLIT;
+    ready_mode = READY_ALWAYS;
+    traffic_on = 1'b1;
+    wait_cycles(LATE_START_CYCLES);
+    expect_register(REG_LINK_TRAINED, 32'hFF, 32'h80, "LINK_TRAINED with late clocks stopped");
+    for (int link = 0; link < LINKS; link++) begin
+      if (LATE_LANES[link] && data_flits_sent[link] != 0) begin
+        fail($sformatf("link %0d carried %0d data flits with its lane clocks stopped", link, data_flits_sent[link]));
+      end
+      training_start[link] = training_sent[link];
+    end
+
+    // A stopped transmit clock leaves tx_data as it powered up, so its
+    // framing starts only after the first edge.
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_clock_run[lane] = 1'b1;
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      tx_clock_run[link] = 1'b1;
+    end
+    wait_cycles(3);
+    for (int link = 0; link < LINKS; link++) begin
+      if (LATE_TRANSMIT[link]) begin
+        tx_unframed[link] = 1'b0;
+      end
+    end
+    $display("[%0.2f ns] late clocks started", $realtime);
+    wait_trained(4000);
+    for (int link = 0; link < LINKS; link++) begin
+      data_start[link] = data_flits_sent[link];
+    end
+    wait_cycles(500);
+    for (int link = 0; link < LINKS; link++) begin
+      if (LATE_TRANSMIT[link] && training_sent[link] - training_start[link] < TRAIN_FLITS) begin
+        fail($sformatf("link %0d sent %0d training flits after its transmit clock started",
+                       link, training_sent[link] - training_start[link]));
+      end
+      if (LATE_LANES[link] && training_sent[link] == training_start[link]) begin
+        fail($sformatf("link %0d sent no training flit after its lane clocks started", link));
+      end
+      if (data_flits_sent[link] == data_start[link]) begin
+        fail($sformatf("link %0d carried no data after its late clocks started", link));
+      end
+    end
+    drain_and_check(2000);
+    expect_clean_status();
   endtask
 
   task automatic core_reset_pulse();
@@ -1871,6 +1992,36 @@ module kerikeri_ilb_tb;
       drain_and_check(2000);
       expect_clean_status();
     end
+
+    // Core resets that fall and rise between two core edges, with data in
+    // every transmit FIFO. The monitor sees no edge in reset, so the
+    // scoreboard is cleared just after edge 1, where the fabric ports stop.
+    foreach (INSIDE_FALL[index]) begin
+      traffic_on = 1'b1;
+      wait_cycles(300);
+      @(posedge core_clk);
+      #(core_period_ns * INSIDE_FALL[index]);
+      core_rst_n = 1'b0;
+      #(core_period_ns * INSIDE_WIDTH);
+      core_rst_n = 1'b1;
+      wait_settled();
+      clear_scoreboard();
+      wait_trained(4000);
+      expect_register(REG_LINK_FAULT, 32'hFF, 32'h00,
+                      $sformatf("LINK_FAULT after a core reset from %0.3f to %0.3f of a cycle",
+                                INSIDE_FALL[index], INSIDE_FALL[index] + INSIDE_WIDTH));
+      for (int link = 0; link < LINKS; link++) begin
+        data_flits_sent[link] = 0;
+      end
+      wait_cycles(300);
+      for (int link = 0; link < LINKS; link++) begin
+        if (data_flits_sent[link] == 0) begin
+          fail($sformatf("link %0d carried no data after a core reset inside one cycle", link));
+        end
+      end
+      drain_and_check(2000);
+      expect_clean_status();
+    end
   endtask
 
   // read of ID cut by reg_rst_n, then a read in the first cycle after
@@ -1967,7 +2118,7 @@ module kerikeri_ilb_tb;
     expect_clean_status(32'hFF);
   endtask
 
-  // reset of lane 21 (link 5, lane 1) in traffic, then of lane 3
+  // late clocks at power-up, then resets of lane 21 (link 5, lane 1) and lane 3
   task automatic run_rx_reset();
     longint start;
     traffic_mode = TRAFFIC_SPLIT;
@@ -2759,7 +2910,11 @@ module kerikeri_ilb_tb;
     configure_lanes(test_name == "max_skew");
     $display("run %s, core period %0.3f ns, seed %0d", test_name, core_period_ns, seed);
     config_done = 1'b1;
-    power_on_reset();
+    if (test_name == "rx_reset") begin
+      late_clock_power_on();
+    end else begin
+      power_on_reset();
+    end
 
     // run
     case (test_name)
