@@ -1621,7 +1621,7 @@ reset against the read pointer seen two cycles earlier (section 8.3), the
 core side's request flop clears asynchronously and the far side stays in
 reset for ten of its own edges after the fall (section 8.1), and an index
 mark on lane 0 that untrains the receiver is a link fault (section 6). Two
-more follow failing checks of runs tx_reset_idle and core_reset: the far
+more follow failing checks of runs rx_reset and core_reset: the far
 side's settle count reads settled only when full, so a lane or transmit clock
 that starts after its reset has risen releases its side once, and the
 partition's core domain is held in reset through edge 4 of a core reset
