@@ -409,6 +409,11 @@ Reset             During the reset                        First cycle after the 
                   and its ``sel_ready`` is low.           still granted and delivered.
 ================= ======================================= ==========================================
 
+The ready and valid outputs are registers, so a ``core_rst_n`` that falls
+between two ``core_clk`` edges takes them low on the next edge. A flit offered
+on that edge while ``in*_ready`` still reads high is taken, and it is lost
+with every other flit in the bridge.
+
 A lane reset, and a transmit reset that loses a data flit, set the link's fault
 bit, and a domain that lost a flit stops as the specification's section 8.3
 describes. The register rule for a write done twice has one exception. A
