@@ -13,14 +13,18 @@
 # against 361 to 386 ps at FF on the global routes), and the worst hold of
 # the top lies between them. Here each region is measured again on the
 # global routes, and every region is delayed by buffers in front of its
-# root until its registers meet the latest partition mean. A region can only
-# be made later, and one that is already later is left as it stands.
+# root until its registers meet the latest region or partition mean; a
+# region can only be made later, so the latest one sets the target.
 #
-# In run T44 the target was the latest region or partition mean, and the
-# step fell back to 20 ps wherever a rebalance buffer, not a balance buffer,
-# drove the root, against a true 25 to 29 ps at SS. One region then
-# overshot, became the next round's target, and the top's registers ended
-# 111 ps later than in T42 (insertion 995.2 ps, hierarchy skew 265.4 ps).
+# The step is measured on the buffer that drives the root, balance or
+# rebalance, and a region is raised only when it lies more than half a step
+# early. In run T44 the step fell back to 20 ps on the rebalance buffers,
+# against a true 25 to 29 ps at SS. One region then overshot by 57 ps,
+# became the next round's target, and the top's registers ended 111 ps later
+# than in T42 (insertion 995.2 ps, hierarchy skew 265.4 ps). Aiming at the
+# partitions alone was tried in run T45: on the global routes the central
+# regions stood 33 ps past the latest partition mean and another 44 ps
+# after the earliest region, which only a common target closes.
 
 # Clock arrival of a pin at one corner, in ps (-1 where the pin has none)
 proc rebalance_arrival_ps {pin_name corner} {
@@ -182,8 +186,9 @@ proc rebalance_regions {tag} {
     dict set sums $region [expr {([dict exists $sums $region] ? [dict get $sums $region] : 0.0) + $arrival}]
   }
 
-  # Each region and its partitions are measured first, and every region is
-  # brought to the latest partition mean, so the regions meet each other.
+  # Each region and its partitions are measured first. Delay can only be
+  # added, so every region is brought to the latest of all: the regions
+  # then meet each other, and the partitions lie at most that far behind.
   set measured_regions {}
   set target 0.0
   foreach index [lsort -integer [dict keys $roots]] {
@@ -197,7 +202,7 @@ proc rebalance_regions {tag} {
     foreach pin $pins {
       set partition_mean [expr {$partition_mean + ([rebalance_arrival_ps $pin SS] + $insertion) / [llength $pins]}]
     }
-    set target [expr {max($target, $partition_mean)}]
+    set target [expr {max($target, $register_mean, $partition_mean)}]
     lappend measured_regions [list $index $root $register_mean $partition_mean]
   }
 
