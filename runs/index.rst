@@ -107,4 +107,6 @@ S31 ``ilb_link``     sign-off on P18 +18.2    --         +4.9 (shift)   --      
 T43 ``kerikeri_ilb`` routing (stopped) --       --         --             --       --     --         `T43 <t44_kerikeri_ilb_resets.rst>`_
 T44 ``kerikeri_ilb`` final           -62.0    -7,168.1   -26.7 (FF)     --       331    91,878     `T44 <t44_kerikeri_ilb_resets.rst>`_
 S32 ``kerikeri_ilb`` sign-off on T44 -62.0    --         -65.3 (shift)  --       331    --         `S32 <t44_kerikeri_ilb_resets.rst>`_
+P19 ``ilb_link``     final           +4.6     0          +4.7 (FF)      0        0      --         `P19 <p19_ilb_link_settle.rst>`_
+S33 ``ilb_link``     sign-off on P19 +4.6     --         +4.7 (shift)   --       0      --         `S33 <p19_ilb_link_settle.rst>`_
 === ================ =============== ======== ========== ============== ======== ====== ========== =====================================

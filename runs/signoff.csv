@@ -12,19 +12,19 @@ ilb_link,bench_single_link_port0_percent,49
 ilb_link,bench_single_link_port1_percent,50
 ilb_link,bench_window_end_ns,9409
 ilb_link,bench_window_start_ns,1217
-ilb_link,cell_area_um2,6069.33
-ilb_link,core_area_um2,9399.03
-ilb_link,die_area_um2,10245.4
+ilb_link,cell_area_um2,6082.81
+ilb_link,core_area_um2,9410.14
+ilb_link,die_area_um2,10257.1
 ilb_link,excepted_endpoints,458
 ilb_link,exceptions,17
-ilb_link,hold_slack_ns,0.004864
+ilb_link,hold_slack_ns,0.004697
 ilb_link,max_delays_ns,1.5
 ilb_link,period_ns,1
-ilb_link,power_mw,15.7928
-ilb_link,setup_slack_ns,0.018181
-ilb_link,synth_cells,23605
-ilb_link,timed_endpoints,40072
-ilb_link,wire_length_um,232371
+ilb_link,power_mw,15.7507
+ilb_link,setup_slack_ns,0.004567
+ilb_link,synth_cells,23641
+ilb_link,timed_endpoints,40080
+ilb_link,wire_length_um,229790
 kerikeri_ilb,bench_cycles,10746
 kerikeri_ilb,bench_deskew_to_egress_cycles,8
 kerikeri_ilb,bench_deskew_to_egress_upper_cycles,10
