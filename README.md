@@ -17,22 +17,22 @@ The table gives every target of the specification with the best figure measured 
 | Ingress throughput, sustained workload | 1995 flits per 1,000 cycles or more | 2000 | signoff bench, 344b29d |
 | Egress throughput, sustained workload | 1995 flits per 1,000 cycles or more | 1998 | same |
 | Uncontended latency, last word out of deskew to `outP_valid` | 12 cycles or less | 8 to 10 (lower and upper bound of the method) | testbench run latency, 19db615 |
-| No flit lost or reordered, drifting phase, skew up to depth less one word | all runs | 12 of 12 runs pass on the current RTL, with tx_reset, core_reset, rx_reset and crc_error extended by the checks of commit 5fc6642 (a lost flit in a transmit reset with `tx_clk` running, 1 to 2 ns reset pulses, a misplaced mark), which fail on the RTL before commit b493dc4; 21 to 24 s for all twelve | signoff bench in S31 and S32, 5d75144 |
+| No flit lost or reordered, drifting phase, skew up to depth less one word | all runs | 12 of 12 runs pass on the current RTL. Runs tx_reset, core_reset, rx_reset and crc_error carry the checks of commit 5fc6642 (a lost flit in a transmit reset with `tx_clk` running, 1 to 2 ns reset pulses, a misplaced mark), which fail on the RTL before commit b493dc4, and runs rx_reset and core_reset those of commit eae0d4b (late transmit and lane clocks at power-up from a random start, three core resets inside one cycle), which fail on the RTL before commit 9614d18 | signoff bench in S33, bde7733 |
 | Two dies joined link to link, staggered resets, one link reset on both dies, a total lost in a transmit reset, totals kept in staging through training | no flit lost or reordered | runs two_die, window_refresh and staged_total pass (extra bench `kerikeri_ilb_two_die_tb`, run in coverage and mutants); window_refresh and staged_total fail on the RTL before commit 2ecb811 | signoff coverage in S32, 45f19f4 |
 | Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff mutants in S32, 45f19f4 |
-| Mutants caught, partition | 26 of 30, 14 of 20 | 28 of 30, 16 of 20; survivors in the full draw: the staging queue's full test (never reached, since the selector never sends into a full queue) and lane 1's clock inverted (no difference at the ports); in the control draw four more, not studied one by one (run record P18) | signoff mutants in S31, 45f19f4 |
+| Mutants caught, partition | 26 of 30, 14 of 20 | 28 of 30, 16 of 20; survivors in the full draw: the staging queue's full test (never reached, since the selector never sends into a full queue) and lane 1's clock inverted (no difference at the ports); in the control draw four more, not studied one by one (run record P19) | signoff mutants in S33, 25c8e34 |
 | Line and branch coverage, top | 90% each | 99.5% lines, 99.2% branches | signoff coverage in S32, 45f19f4 |
-| Line and branch coverage, partition | 90% each | 99.0% lines, 98.3% branches | signoff coverage in S31, 45f19f4 |
-| Partition cells (`ilb_link`) | planned 21,000, ceiling 42,000 | 23,605 at `DESKEW_DEPTH` 6 | P17 synthesis, b493dc4 |
+| Line and branch coverage, partition | 90% each | 99.0% lines, 98.9% branches | signoff coverage in S33, 25c8e34 |
+| Partition cells (`ilb_link`) | planned 21,000, ceiling 42,000 | 23,641 at `DESKEW_DEPTH` 6 | P19 synthesis, c77ab73 |
 | Top cells of its own (`kerikeri_ilb`) | planned 19,000, ceiling 38,000 | 33,598 | T44 synthesis, b493dc4 |
 | Die area, partition | 10,320 um2 or less | 10,148.6 um2 (140.136 x 72.42 um) | P6 floorplan, d111f70 |
 | Die area, top | 197,100 um2 or less | 194,271 um2 (1,211.3 x 160.4 um); T10 had 198,852 | T12 to T15 floorplans, 0d8aa66 and later |
 | Starting utilization | 54% partition, 52% top (within 1 point) | 54.2%; top 51.9% (53.4% at the final stage) | utilization report on T44 and P18 |
-| Setup, `func`, SS, partition | 0 ps or better | +18.2 ps | signoff S31 on P18, b493dc4 and 4086a7a |
-| Hold, `func`, FF, partition | 0 ps or better | +4.9 ps (SS +13.9 ps, TT +8.9 ps) | signoff S31 on P18, b493dc4 and 4086a7a |
-| Hold, `shift`, partition | 0 ps or better | +4.9 ps at FF, +8.9 ps at TT, +13.9 ps at SS | signoff S31 on P18, b493dc4 and 4086a7a |
-| Setup, `shift`, partition | 0 ps or better | +4,799.5 ps at SS | signoff S31 on P18, b493dc4 and 4086a7a |
-| Detailed routing, partition | no violation | none: 0 rule violations, shorts or opens, drc clean in the windows drawn, lvs clean | signoff S31 on P18, b493dc4 and 4086a7a |
+| Setup, `func`, SS, partition | 0 ps or better | +4.6 ps | signoff S33 on P19, c77ab73 |
+| Hold, `func`, FF, partition | 0 ps or better | +4.7 ps (SS +13.1 ps, TT +10.1 ps) | signoff S33 on P19, c77ab73 |
+| Hold, `shift`, partition | 0 ps or better | +4.7 ps at FF, +10.1 ps at TT, +13.1 ps at SS | signoff S33 on P19, c77ab73 |
+| Setup, `shift`, partition | 0 ps or better | +899.6 ps at SS | signoff S33 on P19, c77ab73 |
+| Detailed routing, partition | no violation | none: 0 rule violations, shorts or opens, drc clean in the windows drawn, lvs clean | signoff S33 on P19, c77ab73 |
 | Reserved M6 tracks, partition GDS | every third track free | 376 tracks, none used | check_reserved_tracks on P5 |
 | Setup, `func`, SS, top | 0 ps or better | -62.0 ps (449 endpoints, the resequencers' SRAM write data); output setup -0.4 ps; S29 on T42, on the RTL before b493dc4: -8.2 ps (misses) | signoff S32 on T44, b493dc4 and 4086a7a |
 | Hold, `func`, FF, top | 0 ps or better | -26.7 ps (334 endpoints, partition `rsq_data` into `u_resequencer_0.xfer_data`), -17.2 ps at SS and TT; S29 on T42: -7.0 ps (misses) | signoff S32 on T44, b493dc4 and 4086a7a |
@@ -50,7 +50,7 @@ The table gives every target of the specification with the best figure measured 
 | Gray bus bit spread, SS and FF | 100 ps or less | 51.9 ps at SS, 25.1 ps at FF worst | Gray report on T44 and P18 |
 | SLVT share of cells | 25% or less | 1.7% top, 0.4% overall | vt_share on T44 and P18 |
 | Static IR drop per rail, partition plus top | 2% (0.6% + 1.4%) | partition 0.37% and 0.34%; top 2.16% on VDD (at u_link_4) and 1.79% on VSS (at u_link_1); sums 2.54% and 2.14% (misses) | signoff S31 on P18, S32 on T44; IR sum report |
-| Whole sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**: 27 checks pass, none open (S30 on P17 failed on crossings, whose reset entry now lists the settle flop, and on one shared tie's slew at FF, 324.5 ps, which P18's tie stage removed) | signoff S31 on P18, b493dc4 and 4086a7a (`runs/signoff.csv`) |
+| Whole sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**: 27 checks pass, none open | signoff S33 on P19, c77ab73 (`runs/signoff.csv`) |
 | Whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL (not signed off): 22 checks pass; routing, lvs and drc fail on the one window of routing violations, and clocks on port skew (59.9 ps at FF against 50); slack, electrical (1,064 lane ports without a buffer, no slew miss) and ir open; S29 on T42, on the RTL before b493dc4, read SIGNOFF OPEN with 26 checks passing | signoff S32 on T44, b493dc4 and 4086a7a (`runs/signoff.csv`) |
 | Scan chains flushed in `shift` | every chain | 4 chains of 2,445 to 2,446 flops per partition and 8 chains through the top, all pass on the final databases | scan shift on P18 and T44 |
 | No control output unknown after reset, four-state (Icarus) | every control output | RTL and final netlists of both levels pass (top: `in0_ready`, `in1_ready`, `out0_valid`, `out1_valid`, `reg_ack`; partition: 11 one-bit outputs) | four-state check on P18 and T44 |
@@ -61,13 +61,14 @@ The table gives every target of the specification with the best figure measured 
 
 Closed: the specification, the port and register specification and the integration notes in `doc/`, the review table (R1 to R10 of the plan review, the five cases of the second review, K1 to K13 of the review of the top's changed clock plan), the reference model and the two Murphi models, the full RTL of both levels, the self-checking testbench with twelve runs and a second top of two bridges joined link to link, constraints for both modes, scan chains stitched on the clock tree, clock trees at both levels, the Tcl flow through routing, both levels routed to GDS at full size (P5 and T10) with a whole sign-off run each (S1, S2 and S3), the partition rebuilt on the current RTL with the repair round in its chain (P6 and P7, sign-off S4 and S5), the lane pins placed by a fixed rule (integration notes, section 6), the project's reports on both final databases, coverage at both levels, CI, the hand-off views (`make handoff`: GDS, netlists, the block's LEF with the reserved tracks open, the block's Liberty per corner and mode, SPEF, resolved SDC, the PHY black boxes and interface models, and the south-edge pin table), and the outline goals at both levels.
 
-RTL freeze: the RTL of both levels is frozen at commit 19db615. An RTL change needs a reason from a report, a review or a failing test, and each change since has one. At commit 0241515 the framer's staging pop is held off by its reset (failing run tx_reset). The register read path is a `core_clk` pipeline of two stages behind core copies of the request fields, because the read mux behind the `reg_clk` address register set the top's worst setup paths (run records T8, T10 and T12). At commit cd4a9f9 the partitions' `scan_clk` pins are fed from the top's `core_clock` through a `scan_mode` gate (specification, sections 2.3 and 10.1; run record T23, section 4). At commit 2ecb811 four defects are mended, each with a test that fails on the RTL before it: a window total lost with its credit-only flit in a transmit reset is now sent again, because the selector marks one domain after another pending every 128 cycles (two-die run window_refresh); a flit kept in staging while its link is not sending leaves with window-valid 0, so a total far older than the age bound never reaches the far die (two-die run staged_total); a run of four CRC errors that retrains the receiver sets the fault unless every error after the first reads training (run crc_error); and the core side of every lane, transmit and register-port crossing is asserted through a plain two-flop synchronizer on `core_clk`, so every register behind it sees the reset in the same cycle (`make check-resets`, a structural check of the RTL). Specification sections 2.2, 3.2, 4.1, 4.2, 7.4, 8.1 and 8.3 and Ports and Registers sections 3.6 and 6 describe the result. At commit b493dc4 three more defects are mended, each with a bench check that fails on the RTL before it (commit 5fc6642): a transmit reset with `tx_clk` running could lose a data flit in the transmit FIFO with `LINK_FAULT` clear, because the read side's cleared pointer reached the write side's count before its own reset, and that count now uses the read pointer seen two cycles earlier (run tx_reset); a reset pulse of 1 to 2 ns on `tx_rst_n` or `core_rst_n` let the transmitter send old FIFO words again, a data flit twice, with no training, because the core side missed or took late a short pulse, and the core side's request flop now clears asynchronously and the far side stays in reset for ten of its own edges from the fall (runs tx_reset and core_reset); and an index mark on lane 0 of a data flit untrained the receiver with `LINK_FAULT` clear, which is now a lost event (run crc_error). The bench also checks after every transmit and core reset that a link sends training before anything else, and that no data flit leaves twice. Specification sections 2.2, 6, 8.1, 8.2, 8.3, 12.1 and 12.4, Ports and Registers sections 3.6 and 6 and integration notes section 3 describe the result.
+RTL freeze: the RTL of both levels is frozen at commit 19db615. An RTL change needs a reason from a report, a review or a failing test, and each change since has one. At commit 0241515 the framer's staging pop is held off by its reset (failing run tx_reset). The register read path is a `core_clk` pipeline of two stages behind core copies of the request fields, because the read mux behind the `reg_clk` address register set the top's worst setup paths (run records T8, T10 and T12). At commit cd4a9f9 the partitions' `scan_clk` pins are fed from the top's `core_clock` through a `scan_mode` gate (specification, sections 2.3 and 10.1; run record T23, section 4). At commit 2ecb811 four defects are mended, each with a test that fails on the RTL before it: a window total lost with its credit-only flit in a transmit reset is now sent again, because the selector marks one domain after another pending every 128 cycles (two-die run window_refresh); a flit kept in staging while its link is not sending leaves with window-valid 0, so a total far older than the age bound never reaches the far die (two-die run staged_total); a run of four CRC errors that retrains the receiver sets the fault unless every error after the first reads training (run crc_error); and the core side of every lane, transmit and register-port crossing is asserted through a plain two-flop synchronizer on `core_clk`, so every register behind it sees the reset in the same cycle (`make check-resets`, a structural check of the RTL). Specification sections 2.2, 3.2, 4.1, 4.2, 7.4, 8.1 and 8.3 and Ports and Registers sections 3.6 and 6 describe the result. At commit b493dc4 three more defects are mended, each with a bench check that fails on the RTL before it (commit 5fc6642): a transmit reset with `tx_clk` running could lose a data flit in the transmit FIFO with `LINK_FAULT` clear, because the read side's cleared pointer reached the write side's count before its own reset, and that count now uses the read pointer seen two cycles earlier (run tx_reset); a reset pulse of 1 to 2 ns on `tx_rst_n` or `core_rst_n` let the transmitter send old FIFO words again, a data flit twice, with no training, because the core side missed or took late a short pulse, and the core side's request flop now clears asynchronously and the far side stays in reset for ten of its own edges from the fall (runs tx_reset and core_reset); and an index mark on lane 0 of a data flit untrained the receiver with `LINK_FAULT` clear, which is now a lost event (run crc_error). The bench also checks after every transmit and core reset that a link sends training before anything else, and that no data flit leaves twice. Specification sections 2.2, 6, 8.1, 8.2, 8.3, 12.1 and 12.4, Ports and Registers sections 3.6 and 6 and integration notes section 3 describe the result. At commits 9614d18 and c77ab73 two defects of the new crossing reset are mended, each with a bench check that fails on the RTL before them (commit eae0d4b): a lane or transmit clock that first ran after its reset had risen could find the far side's settle count in a power-up state that released the side and put it back into reset on alternate edges, so the link never trained, and the count now reads settled only when every stage is full (run rx_reset, from a random start with a fixed seed); and a `core_rst_n` pulse between two `core_clk` edges left `LINK_FAULT` set, because the partition's core domain left reset on the edge on which its transmit crossing's core side entered it, and that domain is now held in reset through edge 4 by two plain stages behind its reset synchronizer (run core_reset). Specification sections 8.1, 8.2 and 12.4, Ports and Registers section 6 and integration notes section 3 describe the result.
 
 Open:
 
 - The partition is signed off: run P18 on the RTL of commit b493dc4 reads SIGNOFF PASS in sign-off S31, timing met in both modes at every corner, 28 of 30 mutants caught (run record P18). S30 on P17 failed on the crossing check's reading of the new settle flop, now listed under `gated_by`, and on 324.5 ps of slew at FF on the one tie cell that drove 28 reset pins, which P18's tie stage (`flow/ilb_link/ties.tcl`) removed.
 - The top is not: run T44 on P18 reads SIGNOFF FAIL in sign-off S32 (run record T44). Routing, lvs and drc fail on 331 violations and 49 shorts in one window of about 6 by 2 um at x = 583 to 589 um on the strip's north edge, which T42 routed clean; a scripted ECO that routes that window again has not been written. Open: setup -62.0 ps in `func` at SS (449 endpoints, the resequencers' SRAM write data), hold -26.7 ps at FF in `func`, the `shift` hold at the partitions' `rx_data` inputs (-65.3 ps at SS, against -136.4 ps in T42), whose cause is the partitions' longer `scan_clk` tree against the top registers' mean arrival, with no row between port and pin for a hold buffer (run record T44, section 3); 1,064 lane ports without a buffer; the IR drop (2.16% against 1.4%). The top's rounds now repair slews with a 20% margin (commit 775888d), which cleared T42's 67 slews, but T44's setup and hold misses grew against T42's (-8.2 and -7.0 ps) and the margin's 403 buffers have not been ruled out as the cause. A row band under the partitions, which would take the hold buffers and the port buffers, is the next means for the lane ports.
 - Weaknesses found and not mended: a transmit reset that falls as the framer selects the last word of a data flit keeps the flit in staging and sends it after training, yet sets `LINK_FAULT`, probably because the framer's write stage already holds that word's data-end tag, which was not confirmed (seen in the bench's sweep on both RTLs, not covered by a check; a false fault, no loss); the bench's lone-flit check of run latency and the twice-rate check of run crc_error depend on the exact cycle of the runs' earlier events, and fail on the RTL before commit b493dc4 when those events move by one to fifteen cycles (some of those shifts show two flits broken after idle words at the twice rate, which has not been traced).
+- Weaknesses of the bench checks of commit eae0d4b: run rx_reset carries its own `+verilator+rand+reset+2 +verilator+seed+4`, and Verilator takes the last such argument, so sign-off's gatesim and mutant runs of rx_reset all start from that one random state and lose their all-ones start there; the seed exposes 16 crossings, each of which fails the RTL before commit 9614d18 with about even odds, so a change in the number of flops could draw other start values that still catch it with near certainty but not surely; after every reset fall the retrain watch skips one `tx_data` sample, so a word sent inside a pulse shorter than 1 ns is not checked to be fill; and the rule that the selector leaves an untrained link alone is checked only on the links with late lane clocks, since a stopped transmit clock shows no `tx_data`.
 - `core_clk` insertion misses 600 ps (995.2 ps at SS flat in T44, 857.2 ps in T42): the routed spine reaches the partition pins far later than the budget's 290 ps (specification, section 10.1), and the partition's own tree adds about 310 to 360 ps. Skew across the hierarchy, which T42 met (91.1 ps at SS), misses again in T44 (265.4 ps at SS), with the top's registers about 140 ps later than in T42; that has not been traced.
 - The top's M6 straps cover some reserved M6 positions in the channels between partitions (integration notes, section 5).
 - The scan shift flush is a zero-delay simulation; it checks the chains' connection and order, and hold on the scan paths is left to the timing checks.
