@@ -192,7 +192,7 @@ PARTITION_STREAM := STREAM_GDS=$(BUILD)/$(PARTITION)/6_final.gds STREAM_LEFS=$(B
 $(TOP)_ROUND      := ECO_ROUTE=guides
 $(TOP)_NEXT_ROUND := ECO_ROUTE=guides
 $(TOP)_MERGE      := 1
-$(eval $(call level_rules,$(TOP),$(BUILD)/$(PARTITION)/$(PARTITION)_SS.lib,$(PARTITION_FLOW_VIEWS),$(PARTITION_FLOW_VIEWS),$(PARTITION_STREAM),$(BUILD)/$(PARTITION)/6_final.odb,5_eco_last,flow/lib/reroute.tcl))
+$(eval $(call level_rules,$(TOP),$(BUILD)/$(PARTITION)/$(PARTITION)_SS.lib,$(PARTITION_FLOW_VIEWS),$(PARTITION_FLOW_VIEWS),$(PARTITION_STREAM),$(BUILD)/$(PARTITION)/6_final.odb $(BUILD)/$(TOP)/5_vt.odb,5_eco_last,flow/lib/reroute.tcl))
 
 # The top's flow reads the partition's views from this build, not from the
 # build/ folder that flow/kerikeri_ilb/setup.tcl assumes when run by hand.
@@ -225,6 +225,18 @@ $(BUILD)/$(PARTITION)/5_tie.odb: $(BUILD)/$(PARTITION)/5_tie.sum
 	scripts/check_log.sh $(@D)/logs/5_tie.log
 
 $(foreach level,$(PARTITION) $(TOP),$(eval $(call reroute_rule,$(level))))
+
+# The top's routed database takes threshold swaps for its last setup misses,
+# which need no routing (flow/kerikeri_ilb/vt_eco.tcl), and its final stage
+# starts from them (flow/kerikeri_ilb/final.tcl).
+$(BUILD)/$(TOP)/5_vt.sum: $(BUILD)/$(TOP)/5_eco.odb $(FLOW_LIB) flow/kerikeri_ilb/vt_eco.tcl \
+    flow/$(TOP)/setup.tcl constraints/$(TOP).func.sdc $(PARTITION_FLOW_VIEWS) FORCE
+	$(stamp)
+
+$(BUILD)/$(TOP)/5_vt.odb: $(BUILD)/$(TOP)/5_vt.sum
+	$($(TOP)_ENV) VT_FROM=5_eco VT_TO=5_vt \
+	  $(OPENROAD) -log $(@D)/logs/5_vt.log flow/kerikeri_ilb/vt_eco.tcl
+	scripts/check_log.sh $(@D)/logs/5_vt.log
 
 # ---------------------------------------------------------------- partition views
 # The top is built against the routed partition: an abstract LEF and one
