@@ -237,6 +237,9 @@ $(BUILD)/$(TOP)/5_vt.odb: $(BUILD)/$(TOP)/5_vt.sum
 	$($(TOP)_ENV) VT_FROM=5_eco VT_TO=5_vt \
 	  $(OPENROAD) -log $(@D)/logs/5_vt.log flow/kerikeri_ilb/vt_eco.tcl
 	scripts/check_log.sh $(@D)/logs/5_vt.log
+	$($(TOP)_ENV) VT_FROM=5_eco VT_TO=5_vt VT_APPLY=1 \
+	  $(OPENROAD) -log $(@D)/logs/5_vt_apply.log flow/kerikeri_ilb/vt_eco.tcl
+	scripts/check_log.sh $(@D)/logs/5_vt_apply.log
 
 # ---------------------------------------------------------------- partition views
 # The top is built against the routed partition: an abstract LEF and one

@@ -8,12 +8,37 @@
 # that the rounds timed on global routes (run T46: -50.7 ps at SS, most of
 # them into the selector's sel_data registers). Only combinational cells are
 # swapped, so the scan chains' clock-to-output and every shift path keep
-# their delays, and hold is reported at FF before and after.
+# their delays.
 
 source flow/lib/common.tcl
 
 set from $::env(VT_FROM)
 set to   $::env(VT_TO)
+
+# ---------------------------------------------------------------- apply
+# Extraction drops the router's patches from the database it runs on, so
+# the swaps are chosen in one session and applied in a second one to a
+# fresh copy of the routed database (VT_APPLY=1).
+if {[info exists ::env(VT_APPLY)]} {
+  read_physical
+  load_stage $from
+  set block [ord::get_db_block]
+  set file [open $build_dir/$to.swaps.tsv]
+  set applied 0
+  while {[gets $file line] >= 0} {
+    lassign [split $line \t] name master_name
+    set inst   [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL" || ![$inst swapMaster $master]} {
+      error "vt_eco: cannot swap $name to $master_name"
+    }
+    incr applied
+  }
+  close $file
+  puts "vt_eco: $applied swaps applied to $from"
+  save_stage $to
+  exit
+}
 
 read_physical
 read_timing {SS FF}
@@ -204,12 +229,14 @@ foreach inst [$block getInsts] {
   }
   incr swapped
 }
-foreach inst $held {
-  $inst setDoNotTouch 0
-}
 puts "vt_eco: $swapped cells swapped to another threshold flavour"
-vt_report after
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 > $report_dir/$to.setup.rpt
-report_checks -path_delay min -corner FF -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 > $report_dir/$to.hold.rpt
 
-save_stage $to
+# The timing after replace_cell reads stale parasitics, so the result is
+# judged by the final stage's extraction.
+set file [open $build_dir/$to.swaps.tsv w]
+foreach inst [$block getInsts] {
+  if {[dict get $masters [$inst getName]] ne [$inst getMaster]} {
+    puts $file "[$inst getName]\t[[$inst getMaster] getName]"
+  }
+}
+close $file
