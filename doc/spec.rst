@@ -1572,23 +1572,22 @@ scripts measure what the command does not:
   ``scan_mode`` and ``scan_en`` (section 8.1).
 
 The testbench, mutants and coverage were last run on the current RTL, with
-the mends of section 12.4, in the whole sign-off of each level (S31 and
-S32). All 12 runs pass, and they take 21 to 24 s together. The results at
-both levels are given in the following table.
+the mends of section 12.4, in the whole sign-off of each level (S33 and
+S36). All 12 runs pass, and they took 35 s together on a loaded machine.
+The results at both levels are given in the following table.
 
 ================ ============ ======== ===== ==============================
 Level            Mutants, all Control  Lines Branches
 ================ ============ ======== ===== ==============================
-``kerikeri_ilb`` 28 of 30     19 of 20 99.5% 99.2% (98.9% without the
-                                             two-die runs)
-``ilb_link``     28 of 30     16 of 20 99.0% 98.3%
+``kerikeri_ilb`` 29 of 30     20 of 20 99.5% 99.2%
+``ilb_link``     28 of 30     16 of 20 99.0% 98.9%
 ================ ============ ======== ===== ==============================
 
 The partition's two surviving mutants in the full draw show no difference
 at the ports that the specification defines. The staging queue's full
 compare never acts, because the selector never sends into a full queue.
-An inverted clock of lane 1 samples the same words half a cycle later. Of
-the top's, one sits in a lane buffer's copy of the kept read pointer, which
+An inverted clock of lane 1 samples the same words half a cycle later. The
+top's survivor sits in a lane buffer's copy of the kept read pointer, which
 the lane's write side never reads. The implementation runs are recorded in runs/, and the
 README lists the measured figures.
 

@@ -109,4 +109,11 @@ T44 ``kerikeri_ilb`` final           -62.0    -7,168.1   -26.7 (FF)     --      
 S32 ``kerikeri_ilb`` sign-off on T44 -62.0    --         -65.3 (shift)  --       331    --         `S32 <t44_kerikeri_ilb_resets.rst>`_
 P19 ``ilb_link``     final           +4.6     0          +4.7 (FF)      0        0      --         `P19 <p19_ilb_link_settle.rst>`_
 S33 ``ilb_link``     sign-off on P19 +4.6     --         +4.7 (shift)   --       0      --         `S33 <p19_ilb_link_settle.rst>`_
+T45 ``kerikeri_ilb`` routing (stopped) --       --         --             --       --     --         `T45 <t46_kerikeri_ilb_balance.rst>`_
+T46 ``kerikeri_ilb`` final           -50.7    -1,334.1   -11.8 (FF)     --       0      --         `T46 <t46_kerikeri_ilb_balance.rst>`_
+S34 ``kerikeri_ilb`` sign-off on T46 -50.7    --         -151.3 (shift) --       0      --         `S34 <t46_kerikeri_ilb_balance.rst>`_
+T47 ``kerikeri_ilb`` threshold ECO   +12.7    0          -7.6 (FF)      --       0      --         `T47 <t46_kerikeri_ilb_balance.rst>`_
+S35 ``kerikeri_ilb`` sign-off on T47 -3.0     --         -151.3 (shift) --       --     --         `S35 <t46_kerikeri_ilb_balance.rst>`_
+T48 ``kerikeri_ilb`` threshold ECO   +12.7    0          -7.6 (FF)      --       0      92,156     `T48 <t46_kerikeri_ilb_balance.rst>`_
+S36 ``kerikeri_ilb`` sign-off on T48 -3.0     --         -151.3 (shift) --       0      --         `S36 <t46_kerikeri_ilb_balance.rst>`_
 === ================ =============== ======== ========== ============== ======== ====== ========== =====================================

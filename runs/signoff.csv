@@ -38,16 +38,16 @@ kerikeri_ilb,bench_single_link_port0_percent,49
 kerikeri_ilb,bench_single_link_port1_percent,50
 kerikeri_ilb,bench_window_end_ns,9409
 kerikeri_ilb,bench_window_start_ns,1217
-kerikeri_ilb,cell_area_um2,7667.72
-kerikeri_ilb,core_area_um2,172158
-kerikeri_ilb,die_area_um2,195581
+kerikeri_ilb,cell_area_um2,7606.55
+kerikeri_ilb,core_area_um2,172803
+kerikeri_ilb,die_area_um2,196235
 kerikeri_ilb,excepted_endpoints,340
 kerikeri_ilb,exceptions,15
-kerikeri_ilb,hold_slack_ns,-0.066046
+kerikeri_ilb,hold_slack_ns,-0.151344
 kerikeri_ilb,max_delays_ns,1
 kerikeri_ilb,period_ns,1
-kerikeri_ilb,power_mw,268.394
-kerikeri_ilb,setup_slack_ns,-0.061995
-kerikeri_ilb,synth_cells,33598
+kerikeri_ilb,power_mw,267.577
+kerikeri_ilb,setup_slack_ns,-0.003015
+kerikeri_ilb,synth_cells,33997
 kerikeri_ilb,timed_endpoints,36220
-kerikeri_ilb,wire_length_um,1.47038e+06
+kerikeri_ilb,wire_length_um,1.47174e+06
