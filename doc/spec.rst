@@ -376,12 +376,30 @@ two Gray pointer buses. The read side starts once it sees 3 words and then
 reads one word per cycle, which leaves room for the phase to wander by up to
 half a cycle either way of the lane's phase when its read side started. A
 buffer that runs empty, or that the read side sees holding 5 words or more, is
-a lane error. The four lanes then enter the deskew buffer in ``core_clk``,
-which aligns them on training index 0. Each lane's deskew buffer holds
-``DESKEW_DEPTH + 2`` words, because the crossing and the phase between lanes
-can add two words of offset to the wire skew. The tolerated lane-to-lane skew
-is ``DESKEW_DEPTH - 1`` words at 1 ns a word, which is 5 words (5 ns) at
-depth 6. A mark that is not found within the tolerance is a training failure.
+a lane error.
+
+The write side refuses a word while it sees 8 words. Each side sees the other's
+pointer through two flops, so at a steady phase the read side sees 3 words
+fewer than the write side, and 5 words on the read side is a full write side.
+A lane whose phase moves early past this margin is therefore found in one of
+two ways:
+
+* A lane that moves early by two words at 0.2 ns per cycle (ten lane cycles of
+  0.8 ns) is seen at 5 words. Its lane error untrains the receiver before the
+  first flit that the refused word breaks reaches the CRC check, so the link
+  fault is set and no CRC error is counted.
+* A lane whose phase creeps early makes the write side see 8 while the read
+  side still sees 4. The word is refused with no lane error, the buffer
+  settles at 4 words, and only the CRC check finds the slip. Four failed flits
+  in a row untrain the receiver, and the failed data flits set the fault
+  (section 8.3).
+
+The four lanes then enter the deskew buffer in ``core_clk``, which aligns them
+on training index 0. Each lane's deskew buffer holds ``DESKEW_DEPTH + 2``
+words, because the crossing and the phase between lanes can add two words of
+offset to the wire skew. The tolerated lane-to-lane skew is
+``DESKEW_DEPTH - 1`` words at 1 ns a word, which is 5 words (5 ns) at depth 6.
+A mark that is not found within the tolerance is a training failure.
 
 Each partition has exactly ten Gray pointer buses: two for each lane and two in
 the transmit FIFO.
@@ -1320,6 +1338,10 @@ of them together must take less than 40 seconds.
        Link 0 is then enabled alone to fill its staging queue, and link 1
        joins, so that its window totals overtake older ones held on link 0
        (M3). No flit may be dropped as out of window.
+       Last, lane 1 of link 0 moves early by two words at 0.2 ns per cycle
+       in traffic. ``LINK_TRAINED`` bit 0 must fall and return,
+       ``LINK_FAULT`` must read 01 and ``LINK_STATUS_0`` must count no CRC
+       error (section 5.1), and recovery is by ``core_rst_n``.
    * - core_reset
      - ``core_rst_n`` in mid-traffic with a register read waiting in it, which
        returns the reset value. The links retrain, ``LINK_FAULT`` and
