@@ -85,6 +85,12 @@ module kerikeri_ilb_tb;
   localparam real INSIDE_FALL [3] = '{0.125, 0.375, 0.625};
   localparam real INSIDE_WIDTH    = 0.25;
 
+  // early move of one lane past the elastic buffer's margin
+  localparam int  GAIN_LANE       = 1;
+  localparam int  GAIN_PER_CYCLE  = 4;
+  localparam int  GAIN_TOTAL      = 40;
+  localparam int  GAIN_SETTLE     = 30;
+
   // Power-up with the transmit clocks of links 0 to 3 and the lane clocks
   // of links 4 to 6 started only after every reset has risen
   localparam logic [7:0] LATE_TRANSMIT     = 8'h0F;
@@ -326,6 +332,7 @@ module kerikeri_ilb_tb;
   int  phase_high   [LANES] = '{default: 19};
   int  phase_now    [LANES] = '{default: 0};
   bit  rx_clock_run [LANES] = '{default: 1'b1};
+  int  gain_left    [LANES] = '{default: 0};
   int  tx_phase     [LINKS] = '{default: 0};
   bit  tx_clock_run [LINKS] = '{default: 1'b1};
   real tx_half_ns   [LINKS] = '{default: 0.5};
@@ -342,6 +349,21 @@ module kerikeri_ilb_tb;
         step = -step;
       end
       phase_now[lane] = phase_now[lane] + step;
+    end
+    return step;
+  endfunction
+
+  // Early move in grid steps, taken from the low phase. The wander band
+  // moves with the lane to keep the wander around the new phase.
+  function automatic int gain_step(input int lane);
+    int step;
+    step = 0;
+    if (gain_left[lane] > 0) begin
+      step = (gain_left[lane] < GAIN_PER_CYCLE) ? gain_left[lane] : GAIN_PER_CYCLE;
+      gain_left[lane] = gain_left[lane] - step;
+      phase_low[lane] = phase_low[lane] - step;
+      phase_high[lane] = phase_high[lane] - step;
+      phase_now[lane] = phase_now[lane] - step;
     end
     return step;
   endfunction
@@ -443,7 +465,7 @@ module kerikeri_ilb_tb;
           release_lane = -1;
           release_mark_ns = $realtime - 0.5;
         end
-        #(0.5 + GRID_NS * drift_step(lane));
+        #(0.5 + GRID_NS * (drift_step(lane) - gain_step(lane)));
       end
     end
   end
@@ -1904,7 +1926,10 @@ module kerikeri_ilb_tb;
 
   // lane 23 reset before its link trains, so it joins training late
   task automatic run_max_skew();
-    longint start [LINKS];
+    longint      start [LINKS];
+    logic [31:0] trained;
+    logic [31:0] fault;
+    logic [31:0] status;
     traffic_mode = TRAFFIC_SPLIT;
     ready_mode = READY_RANDOM;
     traffic_on = 1'b1;
@@ -1932,6 +1957,38 @@ module kerikeri_ilb_tb;
              data_flits_sent[0] - start[0], data_flits_sent[1] - start[1]);
     expect_register(REG_PROTOCOL_ERRORS, 32'hFFFF, 32'h0, "PROTOCOL_ERRORS after totals overtaken");
 
+    drain_and_check(2000);
+    expect_clean_status();
+
+    // Lane 1 of link 0 moves early by two words in traffic. The lane error
+    // must untrain the receiver before the broken flit reaches the CRC
+    // check, so the fault is set and no CRC error is counted.
+    traffic_on = 1'b1;
+    wait_cycles(300);
+    gain_left[GAIN_LANE] = GAIN_TOTAL;
+    while (gain_left[GAIN_LANE] > 0) begin
+      wait_cycles(1);
+    end
+    wait_cycles(GAIN_SETTLE);
+    reg_read(REG_LINK_TRAINED, trained);
+    if (trained[0]) begin
+      fail($sformatf("LINK_TRAINED reads %02h %0d cycles after lane %0d moved early",
+                     trained[7:0], GAIN_SETTLE, GAIN_LANE));
+    end
+    wait_trained(4000);
+    reg_read(REG_LINK_FAULT, fault);
+    reg_read(REG_LINK_STATUS, status);
+    $display("[%0.2f ns] lane %0d moved early by %0.2f ns: LINK_TRAINED %02h, then LINK_FAULT %02h, LINK_STATUS_0 %08h",
+             $realtime, GAIN_LANE, GRID_NS * GAIN_TOTAL, trained[7:0], fault[7:0], status);
+    if (fault[7:0] != 8'h01) begin
+      fail($sformatf("LINK_FAULT reads %02h after lane %0d moved early, expected 01", fault[7:0], GAIN_LANE));
+    end
+    if ((status & 32'h0000FF04) != 32'h00000004) begin
+      fail($sformatf("LINK_STATUS_0 reads %08h after lane %0d moved early, expected 00000004 under mask 0000ff04",
+                     status, GAIN_LANE));
+    end
+    recover_by_core_reset();
+    wait_cycles(300);
     drain_and_check(2000);
     expect_clean_status();
   endtask
