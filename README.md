@@ -68,6 +68,7 @@ Open:
 - The partition is signed off: run P19 on the RTL of commit c77ab73 reads SIGNOFF PASS in sign-off S33, timing met in both modes at every corner (setup +4.6 ps at SS, hold +4.7 ps at FF), 28 of 30 mutants caught (run record P19).
 - The top is not: run T48 on P19 reads SIGNOFF OPEN (25 checks pass) in sign-off S36 (run record T46). Routing, lvs and drc are clean, and `func` setup is met after the threshold ECO (S34 on T46 before it: -50.7 ps). Open: output setup -3.0 ps on one port; `func` hold -11.8 ps at FF on the fabric inputs `out1_ready` into `u_resequencer_1`'s egress registers, whose capture clock lies 91.3 ps after the budget's reference register, and -1.7 ps at TT on one scan path that the flow, which repairs hold at SS and FF, does not see; the `shift` hold at the partitions' `rx_data` inputs (-151.3 ps at SS, against -136.4 ps in T42), from the partitions' longer `scan_clk` tree and P19's 17.4 ps longer hold time there, with no row between port and pin for a hold buffer; port skew 51.1 ps at FF against 50, where region 4 was left 13.1 ps under the last round's target and the full route moved the egress region later; 7 slews up to 331.5 ps at SS; 1,064 lane ports without a buffer; the IR drop (2.17% against 1.4%). A row band under the partitions, which would take the hold buffers and the port buffers, is the next means for the lane ports. The ECO's swaps are applied in a session of their own, because extraction drops the router's patches from the database it runs on (S35 on T47 failed lvs on 6 such patches).
 - Weaknesses found and not mended: a transmit reset that falls as the framer selects the last word of a data flit keeps the flit in staging and sends it after training, yet sets `LINK_FAULT`, probably because the framer's write stage already holds that word's data-end tag, which was not confirmed (seen in the bench's sweep on both RTLs, not covered by a check; a false fault, no loss); the bench's lone-flit check of run latency and the twice-rate check of run crc_error depend on the exact cycle of the runs' earlier events, and fail on the RTL before commit b493dc4 when those events move by one to fifteen cycles (some of those shifts show two flits broken after idle words at the twice rate, which has not been traced).
+- A weakness of the lane crossing, found by a probe of the bench and not mended: a lane whose phase creeps early past its elastic buffer's margin loses a word with no lane error, because the write side refuses the word while the read side still sees 4 words and the lane error needs 5 (specification, section 5.1). The receiver then finds the slip only through four CRC errors in a row, and the fault is set when the broken flits carry data. Run max_skew checks the fast case alone (two words at 0.2 ns per cycle), in which the lane error comes first and no CRC error is counted. In the probe, the max_skew run's lane model from 40 random starts (bench edits that were not committed) raised the lane error first in 40 starts at 0.1 ns per cycle, 39 at 0.05 ns, and 2 at 0.025 and 0.0125 ns per cycle.
 - Weaknesses of the bench checks of commit eae0d4b: run rx_reset carries its own `+verilator+rand+reset+2 +verilator+seed+4`, and Verilator takes the last such argument, so sign-off's gatesim and mutant runs of rx_reset all start from that one random state and lose their all-ones start there; the seed exposes 16 crossings, each of which fails the RTL before commit 9614d18 with about even odds, so a change in the number of flops could draw other start values that still catch it with near certainty but not surely; after every reset fall the retrain watch skips one `tx_data` sample, so a word sent inside a pulse shorter than 1 ns is not checked to be fill; and the rule that the selector leaves an untrained link alone is checked only on the links with late lane clocks, since a stopped transmit clock shows no `tx_data`.
 - `core_clk` insertion misses 600 ps (898.8 ps at SS in T48, 857.2 ps in T42), and the skew across the hierarchy misses 100 ps (145.6 ps at SS): the routed spine reaches the partition pins far later than the budget's 290 ps (specification, section 10.1), and the partition's own tree adds about 260 to 350 ps. T44's 995.2 ps and 265.4 ps of hierarchy skew came from the rounds' region rebalance, which measured a 20 ps step against a true 25 to 29 ps and chased the region that overshot (run record T46, section 2); commits b4006c1 and 8c5abe7 mend it. T48 still lies 41.6 ps later than T42, because the global-route pass raised four regions to a region whose first buffer is split only in the `func` round.
 - The top's M6 straps cover some reserved M6 positions in the channels between partitions (integration notes, section 5).
